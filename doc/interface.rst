@@ -1,0 +1,337 @@
+=======================
+Sorsogon-ATTN interface
+=======================
+
+You integrate Sorsogon-ATTN as one hard block, ``attn_top``. Software starts
+a block through the APB registers, a source streams the block's rows, keys and
+values in on the west edge, and the engine streams P and dS out on the east
+edge to the matrix engine. The vector unit's writeback bus crosses the block
+from south to north. The arithmetic and the cycle counts are fixed in the
+specification (Sorsogon-ATTN specification). This document gives everything
+that you can see at the ports and registers.
+
+Ports of attn_top
+=================
+
+Every port is registered inside the block. A budget is the part of the cycle
+that the outside uses, counted from the mean clock arrival at the port
+registers. An input arrives at most that long after the clock edge, and an
+output must be valid that long before the next edge. The minimum delay of
+every budget is 0.
+
+=============================  ===  =====  ======  =====  ===========
+Port                           Dir  Width  Clock   Edge   Budget
+=============================  ===  =====  ======  =====  ===========
+``clk``                        in   1              West
+``rst_n``                      in   1      async   West
+``pclk``                       in   1              West
+``presetn``                    in   1      async   West
+``apb_paddr``                  in   12     pclk    West   5 ns
+``apb_psel``                   in   1      pclk    West   5 ns
+``apb_penable``                in   1      pclk    West   5 ns
+``apb_pwrite``                 in   1      pclk    West   5 ns
+``apb_pwdata``                 in   32     pclk    West   5 ns
+``apb_prdata``                 out  32     pclk    West   5 ns
+``apb_pready``                 out  1      pclk    West   5 ns
+``apb_pslverr``                out  1      pclk    West   5 ns
+``s_axis_load_tdata``          in   256    clk     West   560 ps
+``s_axis_load_tvalid``         in   1      clk     West   560 ps
+``s_axis_load_tlast``          in   1      clk     West   560 ps
+``s_axis_load_tready``         out  1      clk     West   560 ps
+``m_axis_pds_tdata``           out  128    clk     East   440 ps
+``m_axis_pds_tvalid``          out  1      clk     East   440 ps
+``m_axis_pds_tlast``           out  1      clk     East   440 ps
+``m_axis_pds_tready``          in   1      clk     East   440 ps
+``irq_done``                   out  1      pclk    East   5 ns
+``wb_s_data``                  in   512    clk     South  680 ps
+``wb_s_valid``                 in   1      clk     South  680 ps
+``wb_n_data``                  out  512    clk     North  680 ps
+``wb_n_valid``                 out  1      clk     North  680 ps
+``scan_en``                    in   1      both    West   5 ns, shift
+``scan_mode``                  in   1      static  West
+``scan_in``                    in   17     both    West   5 ns, shift
+``scan_out``                   out  17     both    West   5 ns, shift
+=============================  ===  =====  ======  =====  ===========
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+synchronizers inside the block. ``scan_mode`` is a constant in each mode. The
+scan budgets apply in mode ``shift`` against the chain's own clock, which is
+``clk`` for chains 0 to 15 and ``pclk`` for chain 16. In mode ``func`` you
+must hold ``scan_en`` and ``scan_mode`` at 0.
+
+Load stream
+===========
+
+``s_axis_load`` is an AXI4-Stream input without ``tkeep``, ``tstrb`` or
+``tuser``. A beat transfers at a rising ``clk`` edge at which both
+``s_axis_load_tvalid`` and ``s_axis_load_tready`` are 1. One block is 1,216
+beats in a fixed order:
+
+============  ==========================================================
+Beats         Content
+============  ==========================================================
+0 to 191      Rows, with row r in beats 12r to 12r + 11 as q in the
+              first four, dO in the next four and O in the last four
+192 to 703    K, with key j in beats 192 + 4j to 192 + 4j + 3
+704 to 1215   V, with key j in beats 704 + 4j to 704 + 4j + 3
+============  ==========================================================
+
+Beat b (0 to 3) of a row vector carries elements 16b to 16b + 15, and element
+e of the beat (0 to 15) is in ``tdata[16e+15:16e]``. Beat b of a key carries
+words 2b and 2b + 1 of the key, word 2b in ``tdata[127:0]`` and word 2b + 1 in
+``tdata[255:128]``, each with element e of the word (0 to 7) in bits
+[16e+15:16e]. Both orders put element i of a vector or key at bit
+16 (i mod 16) of beat i div 16. Every element is BF16. ``tlast`` must be 1 on
+beat 1215 and 0 on every other beat.
+
+The block raises ``s_axis_load_tready`` only in the load phases of a started
+block. During row beats it is high at most every other cycle, and during K and
+V beats it can be high every cycle. It is 0 while the engine is idle, while
+the core is in reset, and from the cycle after the block's last accepted beat
+until the next start. You may leave ``tvalid`` low for any number of cycles
+between beats. Gaps only delay the block.
+
+The block counts beats itself and only checks ``tlast``:
+
+* A beat with ``tlast`` before beat 1215 is an early end. It is the block's
+  last accepted beat, and the block is aborted.
+* Beat 1215 without ``tlast`` is a missing end. It is the block's last
+  accepted beat, and the block is aborted.
+* A late ``tlast`` is seen as a missing end. The beats after beat 1215 stay at
+  the source, and the next start takes them as its first beats.
+
+An aborted block sends no P/dS beat. The core raises done within 256 cycles
+after its last accepted beat, with ``STATUS.LOAD_ERR`` set. Flush your source
+before the next start after any framing error.
+
+P/dS stream
+===========
+
+``m_axis_pds`` is an AXI4-Stream output without ``tkeep``, ``tstrb`` or
+``tuser``. A block gives 512 beats, four for each key j = 0 to 127 in key
+order. Beat b (0 to 3) of key j carries tiles 4b to 4b + 3. Tile t's pair is
+at ``tdata[32(t - 4b) + 31 : 32(t - 4b)]``, with P16 in the low half and dS16
+in the high half:
+
+=======  =====================  =====================  =====================  =====================
+Beat     ``tdata[31:0]``        ``tdata[63:32]``       ``tdata[95:64]``       ``tdata[127:96]``
+=======  =====================  =====================  =====================  =====================
+0        tile 0                 tile 1                 tile 2                 tile 3
+1        tile 4                 tile 5                 tile 6                 tile 7
+2        tile 8                 tile 9                 tile 10                tile 11
+3        tile 12                tile 13                tile 14                tile 15
+=======  =====================  =====================  =====================  =====================
+
+``m_axis_pds_tlast`` is 1 on beat 3 of key 127 only. Once ``tvalid`` is 1 it
+stays 1 with ``tdata`` and ``tlast`` unchanged until ``tready`` is 1, except
+when a core reset cuts the stream. Gaps between beats carry no meaning.
+
+You may hold ``m_axis_pds_tready`` low for any time. The engine then stops
+issuing new keys once its output buffer is full, the tiles never stall, and no
+beat is lost, repeated or reordered.
+
+Writeback pass-through
+======================
+
+``wb_n_valid`` and ``wb_n_data`` at clock edge n + 2 equal ``wb_s_valid`` and
+``wb_s_data`` at edge n. The two stages have no ready and no reset, and
+neither ``rst_n`` nor ``presetn`` touches them. A data stage loads only when
+its incoming valid is 1, so while ``wb_n_valid`` is 0 ``wb_n_data`` holds the
+last valid data, which you must ignore. After power-up ``wb_n_valid`` is
+unknown until ``wb_s_valid`` has been 0 for two cycles, so the vector unit
+must drive ``wb_s_valid`` to 0 in its own reset.
+
+APB registers
+=============
+
+The APB3 slave runs on ``pclk``. It decodes ``apb_paddr[11:2]`` and ignores
+``apb_paddr[1:0]``. Every access has one wait state. The slave samples the
+access at the first edge at which it sees ``apb_psel`` and ``apb_penable``
+both 1, and in the cycle after that edge it drives ``apb_pready`` to 1 with
+``apb_prdata`` and ``apb_pslverr``. A read returns the register values as they
+stood before that sampling edge, and a write takes effect at that edge. An
+access whose setup phase fell while the slave was in reset is taken the same
+way, once the slave runs.
+
+=======  ==========  ======  ===============  ===========================================
+Offset   Name        Access  Reset            Function
+=======  ==========  ======  ===============  ===========================================
+0x000    ``CTRL``    RW      0x0000_0000      Start and interrupt enable
+0x004    ``STATUS``  RO      0x0000_0004      State of the engine, with the core running
+0x008    ``IRQ``     W1C     0x0000_0000      Pending events
+0x00C    ``CYCLES``  RO      0x0000_0000      Length of the last ended block
+0x010    ``ID``      RO      0x4154_0004      0x4154_0000 + ``LANES``
+=======  ==========  ======  ===============  ===========================================
+
+Offsets 0x014 to 0xFFC read 0 and ignore writes. Writes to ``STATUS``,
+``CYCLES`` and ``ID`` are ignored. Bits that the tables below do not list read
+0. ``apb_pslverr`` is 1 only for a refused start.
+
+``CTRL``
+
+=====  ==========  ======  ===========================================================
+Bit    Field       Access  Function
+=====  ==========  ======  ===========================================================
+0      ``START``   W1      Writing 1 requests a block. Reads 1 until the core takes
+                           the block. Writing 0 has no effect.
+1      ``IRQ_EN``  RW      Enables ``irq_done``
+=====  ==========  ======  ===========================================================
+
+A write with ``START`` = 1 is refused when ``CORE_READY`` reads 0, when
+``BUSY`` reads 1, when ``START`` already reads 1, or while the handshake of
+the previous start is still completing, which takes a few ``pclk`` cycles
+after ``START`` falls. A refused write ends with
+``apb_pslverr`` = 1, changes nothing in ``CTRL`` (``IRQ_EN`` included) and
+sets ``IRQ.START_ERR``. To change ``IRQ_EN`` while a block runs, write
+``START`` = 0. Every accepted start runs exactly one block. The core takes a
+new start only after the APB side has seen the previous block's done.
+
+``STATUS``
+
+=====  ================  ==========================================================
+Bit    Field             Function
+=====  ================  ==========================================================
+0      ``BUSY``          The core is running a block. It follows the core through a
+                         synchronizer, up to three ``pclk`` edges late.
+1      ``DONE``          Equal to ``IRQ.DONE_PENDING``
+2      ``CORE_READY``    The core is out of reset. It reads 0 at once when
+                         ``rst_n`` falls and 1 after the second ``pclk`` edge after
+                         ``rst_n`` rises.
+3      ``LOAD_ERR``      The last ended block was aborted by a framing error.
+                         Updated with every done, 0 after an APB reset.
+4      ``START_ERR``     Equal to ``IRQ.START_ERR``
+=====  ================  ==========================================================
+
+``BUSY`` reads 0 from the edge at which ``DONE_PENDING`` is set, so a start
+that you write after you see ``DONE`` is never refused because of ``BUSY``. A
+block shorter than about three ``pclk`` cycles, such as one aborted at its
+first beat, may never show ``BUSY``. Use ``DONE`` or the interrupt, not
+``BUSY``, to see that a block has ended.
+
+``IRQ``
+
+=====  ==================  ======  ============================================================
+Bit    Field               Access  Function
+=====  ==================  ======  ============================================================
+0      ``DONE_PENDING``    W1C     Set when the APB side sees a block's done, aborted blocks
+                                   included
+1      ``START_ERR``       W1C     Set when a start is refused
+=====  ==================  ======  ============================================================
+
+``CYCLES`` holds the number of ``clk`` cycles from the edge that accepted the
+block's first load beat to the edge at which the core raised done, for the
+last block that ended. It takes the new value at the edge at which
+``DONE_PENDING`` is set, and it counts modulo 2\ :sup:`32`. The core raises
+done two edges after the edge that accepts the last P/dS beat, or for an
+aborted block as the load stream section states.
+
+Interrupt
+=========
+
+``irq_done`` is a ``pclk`` register output equal to ``DONE_PENDING`` AND
+``IRQ_EN``. It changes at the same edge as those bits. It is a level, so you
+clear it by writing 1 to ``IRQ.DONE_PENDING`` or 0 to ``CTRL.IRQ_EN``.
+
+Scan ports
+==========
+
+``scan_in[c]`` and ``scan_out[c]`` are the ends of chain c. Chains 0 to 15
+shift on ``clk`` and chain 16 on ``pclk``. In mode ``shift`` you hold
+``scan_mode`` and ``scan_en`` at 1 and run both clocks at 100 MHz. With
+``scan_mode`` at 1 both reset synchronizers pass ``rst_n`` and ``presetn``
+straight through. The RTL ties ``scan_out`` to 0, and the chains exist only
+in the netlist after placement.
+
+Tile ports
+==========
+
+``attn_tile`` is placed sixteen times inside ``attn_top``, and you see its
+ports only when you work inside the block. Every input is captured in a
+register at the tile's edge, the ``bus_data`` capture register being the word
+register, and ``res_valid`` and ``res_data`` come straight from registers. The
+port budgets and their derivation are in the specification's section on tile
+port budgets, and the tile bus rules in its section on the tile bus.
+
+==============  ===  =====  ==============================================================
+Port            Dir  Width  Function
+==============  ===  =====  ==============================================================
+``clk``         in   1      Core clock
+``rst_n``       in   1      Synchronous active-low reset from the top's reset tree
+``tile_id``     in   4      Tied at the top to the instance number n
+``bus_valid``   in   1      Tile-bus word valid
+``bus_op``      in   3      Opcode
+``bus_tag``     in   7      {tile, word} for row words, {0, word or marker code} otherwise
+``bus_data``    in   128    Eight BF16 elements, element e in bits [16e+15:16e]
+``res_valid``   out  1      One P/dS pair of one key
+``res_data``    out  32     {dS16, P16}, P16 in bits [15:0]
+``scan_en``     in   1      Scan shift enable and clock-gate test enable
+``scan_in``     in   4      Chain inputs
+``scan_out``    out  4      Chain outputs, tied to 0 in the RTL
+==============  ===  =====  ==============================================================
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one register,
+port or resource. The edge counts of each reset are given in the
+specification's section on resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Start written while ``BUSY`` or ``START`` reads 1
+     - Refused with ``apb_pslverr``, ``START_ERR`` set, the running block
+       unaffected
+   * - Start written while the core is in reset
+     - ``CORE_READY`` reads 0, so the start is refused with ``apb_pslverr``,
+       ``START_ERR`` is set and no block runs
+   * - Start whose setup phase is the first ``pclk`` cycle after ``rst_n``
+       rises
+     - ``CORE_READY`` reads 1 when the access is sampled, so the start is
+       accepted and exactly one block runs
+   * - ``rst_n`` falls while a start is pending
+     - The start stays pending and its block runs once the core is out of
+       reset
+   * - ``rst_n`` falls during a block
+     - The block is lost. ``s_axis_load_tready`` and ``m_axis_pds_tvalid``
+       fall at once, ``BUSY`` falls, no done follows, and a partly sent key
+       is cut off. The source must send the block again from beat 0 after a
+       new start.
+   * - Load beat offered while the core is in reset or idle
+     - Not accepted. ``s_axis_load_tready`` stays 0 and the beat waits at
+       the source until the next block takes it as its first beat.
+   * - Any access whose setup phase is the first ``pclk`` cycle after
+       ``presetn`` rises
+     - Completes normally with one wait state
+   * - Access while ``presetn`` is low
+     - ``apb_pready`` is 0, and the access does not complete until the slave
+       runs again
+   * - ``presetn`` falls while a start is pending
+     - The start may be lost or may run, and the order is free
+   * - ``presetn`` falls during a block
+     - The block finishes and the core holds its done. After ``presetn``
+       rises ``DONE_PENDING`` is set and ``CYCLES`` and ``LOAD_ERR`` take the
+       block's values, but ``irq_done`` stays 0 until you set ``IRQ_EN``.
+   * - Write of 1 to ``IRQ.DONE_PENDING`` at the edge at which a new done is
+       seen
+     - The new done wins, and ``DONE_PENDING`` stays set
+   * - Refused start and write to ``IRQ``
+     - They are separate transfers and never meet
+   * - Read of ``CYCLES`` while a block runs
+     - The value of the last block that ended
+   * - Read of any register at the edge at which it changes
+     - The value before the change, as for every read
+   * - ``tlast`` early, late or missing
+     - As in the load stream section. The block is aborted, ``LOAD_ERR`` is
+       set and no P/dS beat is sent.
+   * - Gaps in ``s_axis_load_tvalid``
+     - Only delay the block
+   * - ``m_axis_pds_tready`` held low for thousands of cycles
+     - The engine stops issuing keys when its buffer is full. ``tvalid``
+       stays 1 on the waiting beat, the tiles never stall, no beat is lost
+       and ``CYCLES`` counts the wait.
+   * - Writeback beat during either reset
+     - Leaves unchanged on ``wb_n`` two cycles later

@@ -1,0 +1,862 @@
+===========================
+Sorsogon-ATTN specification
+===========================
+
+Sorsogon-ATTN computes the backward pass of attention for sixteen query rows
+against one block of 128 keys. The accelerator does not keep the log-sum-exp
+(LSE) of the forward pass, so the engine rebuilds it for every row before it
+forms the gradients. Sixteen copies of one tile (``attn_tile``) each own one
+query row and do all of its arithmetic. The top (``attn_top``) loads the
+block, keeps K and V in eight SRAMs, broadcasts them to the tiles, collects the
+results and carries the vector unit's writeback bus across the block.
+
+Tile n holds query row n with its query q, output gradient dO and forward
+output O. For every key j = 0 to 127 it sees the key k[j] and the value v[j].
+Every vector has 64 BF16 elements. The engine computes::
+
+    s[j]  = (q . k[j]) / 8
+    LSE   = ln( sum over j of exp(s[j]) )
+    P[j]  = exp(s[j] - LSE)
+    D     = dO . O
+    dP[j] = dO . v[j]
+    dS[j] = P[j] * (dP[j] - D)
+
+P and dS leave rounded to BF16 for the neighboring matrix engine, which
+accumulates dQ, dK and dV. This document fixes the arithmetic bit by bit, the
+cycles at the tile bus and the physical plan. The ports, stream formats and
+registers are given in the interface document (Sorsogon-ATTN interface).
+
+Levels, clocks and modes
+========================
+
+============  ==============  ===================================================
+Item          Name            Notes
+============  ==============  ===================================================
+Top level     ``attn_top``    Sequencer, APB registers, load path, spine, eight
+                              SRAMs, result collector, writeback pass-through
+Tile level    ``attn_tile``   Hardened once, placed as ``u_tile_00`` to
+                              ``u_tile_15``. Tile n owns query row n.
+Core clock    ``clk``         1.25 ns in mode ``func``, 10 ns in mode ``shift``
+APB clock     ``pclk``        10 ns in both modes, asynchronous to ``clk``.
+                              The tile has no APB clock.
+Core reset    ``rst_n``       Active low, asserted asynchronously, released
+                              through a synchronizer
+APB reset     ``presetn``     Active low, asserted asynchronously, released
+                              through a synchronizer
+Mode          ``func``        ``scan_mode`` and ``scan_en`` held at 0
+Mode          ``shift``       ``scan_mode`` and ``scan_en`` held at 1, both
+                              clocks at 100 MHz
+============  ==============  ===================================================
+
+The tile's sizing parameter ``LANES`` is the number of BF16 multipliers in its
+dot-product unit. It is 4 in this design and may be 2 or 8, because it must
+divide both the 64 elements of a vector and the 8 elements of a bus word. It is
+set once, in ``rtl/attn_config.vh``, and no instance overrides it. Every
+figure below that depends on it is written as a function of ``LANES`` and then
+given for ``LANES`` = 4.
+
+Numerics
+========
+
+The reference model (``model/attn_model.py``) and the RTL follow the rules
+below bit for bit. The model works on integer bit patterns, so you can compare
+any internal value with the RTL.
+
+Formats and rounding
+--------------------
+
+BF16 has a sign bit, an 8-bit exponent with bias 127 and a 7-bit fraction.
+FP32 has the same sign and exponent and a 23-bit fraction. Every input and
+every result uses flush to zero (FTZ):
+
+* An operand whose exponent field is 0 is read as a zero of its own sign.
+* A result is first rounded to 24 significant bits as if the exponent range
+  were unbounded, with round to nearest, ties to even (RNE). If the rounded
+  magnitude is 2\ :sup:`128` or more, the result is an infinity of its sign.
+  If it is below 2\ :sup:`-126`, the result is a zero of its sign. Note that
+  a value that rounds up to exactly 2\ :sup:`-126` stays normal.
+
+Every NaN that the engine produces is the canonical NaN (FP32 ``0x7FC00000``,
+BF16 ``0x7FC0``), and any NaN operand gives the canonical NaN.
+
+Primitive operations
+--------------------
+
+Every unit is built from the operations below, which carry the model's names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Operation
+     - Definition
+   * - ``fadd(a, b)``
+     - IEEE 754 binary32 addition with FTZ and RNE. An infinity plus a finite
+       value is that infinity, and +inf plus -inf is NaN. The sum of x and -x
+       is +0 for finite x, (+0) + (-0) is +0 and (-0) + (-0) is -0. A sum
+       flushed to zero keeps the sign of the exact sum.
+   * - ``fsub(a, b)``
+     - ``fadd`` of a and b with the sign bit of b inverted
+   * - ``fmul(a, b)``
+     - IEEE 754 binary32 multiplication with FTZ and RNE. The sign is the XOR
+       of the signs, and zero times infinity is NaN.
+   * - ``bmul(a, b)``
+     - BF16 times BF16 into FP32. The two 8-bit significands give a 16-bit
+       product, so the result is exact unless its magnitude is
+       2\ :sup:`128` or more (infinity) or below 2\ :sup:`-126` (signed zero).
+   * - ``scale8(x)``
+     - Exactly x/8 with FTZ, formed on the exponent field e. If e is 255 the
+       value passes unchanged (NaN canonical). If e is 0 to 3 the result is a
+       zero of the sign of x. Otherwise e becomes e - 3 and the fraction is
+       kept.
+   * - ``bf16(x)``
+     - FP32 to BF16 with RNE. NaN gives ``0x7FC0``. Otherwise the result is
+       the 16-bit sum ``x[31:16] + (x[15] & (x[14:0] != 0 | x[16]))``. A
+       carry into the exponent is correct, so a magnitude of ``0x7F7F8000``
+       or more becomes infinity. FP32 results are never subnormal, so nothing
+       is flushed here.
+   * - ``fgt(a, b)``
+     - IEEE 754 "a greater than b". It is false if either operand is NaN, and
+       -0 is not greater than +0.
+
+Dot product
+-----------
+
+A dot product of two 64-element BF16 vectors a and b keeps sixteen FP32
+partial sums. Partial sum p (p = 0 to 15) adds the products of the elements i
+with i mod 16 = p in ascending i::
+
+    prod[i] = bmul(a[i], b[i])
+    ps[p]   = fadd(fadd(fadd(prod[p], prod[p+16]), prod[p+32]), prod[p+48])
+
+The RTL may start each partial sum at -0 and add ``prod[p]`` to it, because
+``fadd(-0, x)`` equals x for every x. The sixteen sums then meet in one fixed
+tree of four levels, with ``x1[p] = fadd(ps[p], ps[p+8])`` for p = 0 to 7,
+``x2[p] = fadd(x1[p], x1[p+4])`` for p = 0 to 3,
+``x3[p] = fadd(x2[p], x2[p+2])`` for p = 0 and 1, and
+``dot = fadd(x3[0], x3[1])``::
+
+    ps0 ps8  ps4 ps12   ps2 ps10  ps6 ps14     ps1 ps9  ps5 ps13   ps3 ps11  ps7 ps15
+      x1[0]    x1[4]      x1[2]     x1[6]        x1[1]    x1[5]      x1[3]     x1[7]
+          x2[0]               x2[2]                  x2[1]               x2[3]
+                    x3[0]                                      x3[1]
+                                           dot
+
+In cycle c (c = 0 to 64/``LANES`` - 1) lane l takes element
+i = c ``LANES`` + l. Lane l therefore owns the partial sums with
+p mod ``LANES`` = l and updates each of them once every 16/``LANES`` cycles,
+so its accumulating adder can take up to 16/``LANES`` pipeline stages.
+
+=========  ===================  ===============  ===========================
+``LANES``  Partial sums a lane  Update interval  Tree levels inside one lane
+=========  ===================  ===============  ===========================
+2          8                    8 cycles         1, 2 and 3
+4          4                    4 cycles         1 and 2
+8          2                    2 cycles         1
+=========  ===================  ===============  ===========================
+
+The lane count never changes a result bit. Every partial sum receives the same
+products in the same order, and the tree adds the same operands in the same
+pairs, so ``LANES`` decides only which adder does each addition and in which
+cycle. The design review's case shows why the order is fixed this way. Let
+elements 0, 8 and 24 of q and k be 1, 2\ :sup:`-12` and 2\ :sup:`-12` (BF16
+``0x3F80``, ``0x3980``, ``0x3980``) and the rest zero, so the products are 1,
+2\ :sup:`-24` and 2\ :sup:`-24`. Elements 8 and 24 both fall into ``ps[8]``,
+which adds them exactly to 2\ :sup:`-23`, and level 1 gives 1 + 2\ :sup:`-23`
+(``0x3F800001``) at every lane count. An order that followed the lanes would
+add the small products to 1 one at a time at four lanes, rounding to 1.0
+twice, but add them to each other first at eight lanes, and the score would
+differ in its last bit.
+
+Row computation
+---------------
+
+Every score is ``s[j] = scale8(dot(q, k[j]))``. Pass one visits the keys in
+order 0 to 127 and keeps a running maximum m and a running sum l::
+
+    m = -inf (0xFF800000), l = +0
+    for each key j:
+        if s[j] == -inf:
+            no change
+        elif fgt(s[j], m):
+            l = fadd(fmul(l, exp(fsub(m, s[j]))), 1.0)
+            m = s[j]
+        else:
+            l = fadd(l, exp(fsub(s[j], m)))
+    LSE = fadd(m, ln(l))
+
+The rule for a score of -inf keeps a row finite when its first score is -inf.
+Without it, m = -inf and s = -inf would form exp(-inf - (-inf)), which is
+exp(NaN), and the whole row would turn to NaN. One exponential a key is
+enough, and for finite scores its argument is never positive. After the first
+key with a finite score l is at least 1, and since every key adds at most 1, l
+never exceeds 128. LSE is therefore at least m, and m is at least every score.
+
+D is formed once a row, right after the row's O is loaded, as
+``D = dot(dO, O)`` without scaling. Pass two visits the keys in the same
+order::
+
+    if LSE == -inf:
+        P = +0, dS = +0
+    else:
+        P  = exp(fsub(s[j], LSE))
+        dP = dot(dO, v[j])
+        dS = fmul(P, fsub(dP, D))
+    P16 = bf16(P), dS16 = bf16(dS)
+
+LSE is -inf only when every score of the row is -inf, because a finite m
+always gives a finite LSE.
+
+Exponential
+-----------
+
+``exp(x)`` takes and returns FP32. With a = -x it evaluates
+2\ :sup:`-a log2(e)` as 2\ :sup:`-n` times a table entry 2\ :sup:`-j/64` times
+a cubic in the remaining fraction. Special arguments come first:
+
+=============================  ==================================================
+Argument                       Result
+=============================  ==================================================
+NaN                            NaN
+-inf                           +0
++0, -0, positive, +inf         1.0 (``0x3F800000``). The data flow never gives a
+                               positive argument, and the unit clamps it to 0.
+Finite, at most -128           +0
+Finite, in (-128, 0)           The recipe below
+=============================  ==================================================
+
+Every quantity in the recipe is an unsigned integer, and every division is a
+right shift that truncates::
+
+    a  = |x|                            (a < 128)
+    A  = floor(a * 2^24)                31 bits, the 24-bit significand shifted left by
+                                        (exponent field - 126), right if that is negative
+    t  = floor(A * L / 2^30)            32 bits, L = 1549082005
+    n  = t >> 24                        8 bits
+    f  = t mod 2^24
+    j  = f >> 18                        6 bits, the table index
+    r  = f mod 2^18                     rho = r * 2^-24, 0 <= rho < 2^-6
+
+    term1 = floor(C1 * r / 2^24)        C1 = 744261118
+    r2    = floor(r * r / 2^18)
+    term2 = floor(C2 * r2 / 2^20)       C2 = 251898
+    r3    = floor(r2 * r / 2^24)
+    term3 = floor(C3 * r3 / 2^20)       C3 = 58200
+    P     = 2^30 - term1 + term2 - term3        2^-rho at a scale of 2^-30
+
+    M  = E[j] * P                       59 bits, M * 2^-58 in (0.49, 1]
+
+To round, find the leading one of M at bit k (56, 57 or 58), keep the 24 bits
+from bit k down, and round them to nearest even with the next bit as the guard
+bit and the OR of all lower bits as the sticky bit. If rounding carries out to
+2\ :sup:`24`, the significand becomes 2\ :sup:`23` and k grows by 1. The biased
+exponent is 127 - n + (k - 58), and if it is 0 or less the result is +0. The
+sign is always positive.
+
+L is round(log2(e) x 2\ :sup:`30`), C1 is round(ln 2 x 2\ :sup:`30`) and C3 is
+round((ln 2)\ :sup:`3`/6 x 2\ :sup:`20`). C2 is 251898, two above
+round((ln 2)\ :sup:`2`/2 x 2\ :sup:`20`) = 251896. The exponential unit is
+built with 251898, and the difference moves P by less than one unit of
+2\ :sup:`-30`, so C2 keeps that value.
+
+Logarithm
+---------
+
+``ln(l)`` takes and returns FP32. In the data flow it sees only l in
+[1, 128], +0 and NaN, but it is defined for every input:
+
+=====================================  =====================
+Argument                               Result
+=====================================  =====================
+NaN, or negative including -inf        NaN
++0 or -0                               -inf
++inf                                   +inf
+Finite and positive                    The recipe below
+=====================================  =====================
+
+Write l = 2\ :sup:`e` (1 + u), with e the exponent field minus 127 and u the
+23-bit fraction ``frac`` times 2\ :sup:`-23`. The method splits 1 + u into
+(1 + j/64)(1 + delta) and adds e ln 2, a table entry ln(1 + j/64) and a
+polynomial for ln(1 + delta)::
+
+    j  = frac >> 17                     6 bits, the table index
+    rr = frac mod 2^17                  rho = rr * 2^-23, 0 <= rho < 2^-6
+    d  = floor(rr * R[j] / 2^17)        delta = rho / (1 + j/64) at 2^-30, d < 2^24
+    d2 = floor(d * d / 2^30)
+    d3 = floor(d2 * d / 2^30)
+    d4 = floor(d2 * d2 / 2^30)
+    poly = d - floor(d2 / 2) + floor(K3 * d3 / 2^20) - floor(d4 / 4)     K3 = 349525
+
+    S  = e * LN2 + T[j] + poly          signed, at 2^-30, |S| < 2^37, LN2 = 744261118
+
+If S is 0 the result is +0. Otherwise the sign is that of S, and the
+magnitude of S is rounded exactly as M is in the exponential, with the leading
+one at bit k and the biased exponent k - 30 + 127. The result can neither overflow nor
+underflow, because a nonzero S is at least 2\ :sup:`-30`. K3 is
+round(2\ :sup:`20`/3) and LN2 is round(ln 2 x 2\ :sup:`30`).
+
+The architecture plan describes the table as log2(1 + j/64). It is kept in
+natural-log units instead, as T[j] = ln(1 + j/64), which equals ln 2 times
+log2(1 + j/64), so no final multiplication by ln 2 is needed.
+
+Tables
+------
+
+``model/gen_tables.py`` computes the three tables and the constants and writes
+them both for the model (``model/tables.py``) and for the RTL
+(``rtl/generated/``). Both outputs are committed and marked as generated.
+Every entry is rounded to nearest, ties to even.
+
+=====  ======================================  =====  ==============  ======================
+Table  Entry j (j = 0 to 63)                   Width  Scale           End point
+=====  ======================================  =====  ==============  ======================
+E      round(2\ :sup:`-j/64` x 2\ :sup:`28`)   29     2\ :sup:`-28`   E[0] = 2\ :sup:`28`
+R      round(2\ :sup:`24` / (1 + j/64))        25     2\ :sup:`-24`   R[0] = 2\ :sup:`24`
+T      round(ln(1 + j/64) x 2\ :sup:`30`)      30     2\ :sup:`-30`   T[0] = 0
+=====  ======================================  =====  ==============  ======================
+
+Accuracy
+--------
+
+Both functions are bit-exact against the model, so their error against the
+exact function is a property of the method and not of the RTL. The model's
+tests (``tests/model``) measure it against the double-precision ``math.exp``
+and ``math.log`` on fixed sets of points: for the exponential, arguments spread
+uniformly on [-87.3, 0], every table interval, and arguments of every exponent
+below 1 in magnitude, where truncating A loses bits. The error of the
+exponential is given in units in the last place (ulp) of the FP32 result. The
+logarithm's error is given in ulp away from 1, and as an absolute error in
+units of 2\ :sup:`-30` near 1, where the result is small and only the absolute
+error matters to the LSE.
+
+========  ======================================  ========  ======================
+Function  Inputs                                  Points    Worst error
+========  ======================================  ========  ======================
+exp       [-87.3, 0]                              286,513   2.187 ulp
+ln        [2, 128]                                270,000   0.528 ulp
+ln        [1, 1 + 2\ :sup:`-6`)                   same set  1.557 x 2\ :sup:`-30`
+ln        Normal, more than 2\ :sup:`-6` from 1   300,000   1.770 ulp
+ln        Normal, within 2\ :sup:`-6` of 1        same set  2.577 x 2\ :sup:`-30`
+========  ======================================  ========  ======================
+
+The worst exponential error lies at small arguments (about -0.00076), where A
+keeps fewer than 24 bits of the argument. The figures hold on these points
+only, and the tests fail if a change makes either function worse on them.
+
+Special values
+--------------
+
+The table gives the outcome of every special value at each step of the row
+computation. A NaN anywhere is the canonical NaN.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Subnormal BF16 input element
+     - Read as a zero of its sign before the product
+   * - Zero element
+     - The product is a zero with the XOR of the signs, or NaN against an
+       infinity
+   * - Infinite element
+     - The product is an infinity, or NaN against a zero
+   * - NaN element
+     - The product is NaN, and so is the dot product
+   * - Product beyond the FP32 range
+     - An infinity of the product's sign. A product below 2\ :sup:`-126` in
+       magnitude becomes a zero of its sign.
+   * - Partial or tree sum beyond the range
+     - An infinity, and +inf meeting -inf in any later sum gives NaN
+   * - Dot product of zero
+     - ``scale8`` keeps the zero and its sign
+   * - Dot product below 2\ :sup:`-123` in magnitude
+     - ``scale8`` flushes it to a zero of its sign
+   * - Score -inf in pass one
+     - The key leaves m and l unchanged, on key 0 as on any other
+   * - Score -inf in pass two, LSE finite
+     - P = exp(-inf) = +0. dS = fmul(+0, dP - D), a zero with the sign of
+       dP - D, or NaN if dP - D is infinite or NaN.
+   * - Every score of the row -inf
+     - m stays -inf and l stays +0, so ln(l) = -inf and LSE = -inf. Every P
+       and dS of the row is +0 (``0x0000``), whatever dP and D are.
+   * - Score +inf
+     - The key sets m = +inf and l = 1, later finite keys add exp(-inf) = 0,
+       and LSE = +inf. In pass two a key with a finite or -inf score gets
+       P = +0, and a key with a score of +inf gets exp(NaN) = NaN.
+   * - Two scores of +inf in one row
+     - The second forms exp(+inf - (+inf)) = NaN, so l, LSE and every P and
+       dS of the row are NaN
+   * - Score NaN
+     - l becomes NaN, so LSE and every P and dS of the row are NaN
+   * - D or dP infinite or NaN
+     - dS of the affected keys follows ``fmul`` and may be infinite or NaN.
+       P is not affected.
+   * - dS beyond the BF16 range
+     - ``bf16`` rounds a magnitude of ``0x7F7F8000`` or more to an infinity
+       (``0x7F80`` or ``0xFF80``)
+   * - FP32 result below 2\ :sup:`-126`
+     - Flushed to a zero of its sign at the step that produces it. exp gives
+       +0 for arguments below about -87.34.
+
+Tile
+====
+
+A tile owns one query row. It holds the row, takes one bus word at a time, and
+runs every unit behind its input registers on tile-local counters.
+
+================  =============================================================
+Unit              Function
+================  =============================================================
+Row registers     q, dO and O, 64 BF16 elements each. They load 8 elements a
+                  cycle from the bus and rotate by ``LANES`` elements a cycle
+                  in a dot product, so element 0 is in front again at its end.
+Word register     One 128-bit K or V word, consumed ``LANES`` elements a
+                  cycle. It is the tile's bus capture register.
+Dot-product unit  ``LANES`` BF16 multipliers, sixteen partial sums, the tree
+Scaler            ``scale8`` on every score
+Statistics unit   m and l in pass one, then LSE = m + ln(l)
+Exponential unit  ``exp``, pipelined, one result a key
+Logarithm unit    ``ln``, once a row
+Gradient unit     D once a row, then dS = P (dP - D) for each key
+Result register   P16 and dS16 with a valid flag
+================  =============================================================
+
+The tile has no stall input and no ready output. A valid bus word loads only
+the word register or a row register. Everything behind them runs every cycle
+in fixed-length sequences that an opcode starts: a dot product on each K or V
+word group, D after the row's last O word, and ln(l) and the LSE after the end
+of pass one. Every tile sees the same words in the same cycle, so all sixteen
+run in lockstep and give their results in the same cycle.
+
+Tile bus
+--------
+
+The tile bus carries ``bus_valid``, a 3-bit opcode ``bus_op``, a 7-bit tag
+``bus_tag`` and 128 data bits ``bus_data``. Element e (0 to 7) of a word is in
+bits [16e+15:16e], and word w of a vector holds elements 8w to 8w+7.
+``bus_op`` is NOP whenever ``bus_valid`` is 0.
+
+====  ======  ===============  ==============================================
+Code  Name    Tag              Action
+====  ======  ===============  ==============================================
+0     NOP     0                None
+1     ROW_Q   {tile, word}     Loads q word ``tag[2:0]`` in the tile whose
+                               ``tile_id`` equals ``tag[6:3]``
+2     ROW_DO  {tile, word}     Loads a dO word, selected the same way
+3     ROW_O   {tile, word}     Loads an O word, selected the same way. After
+                               word 7 the tile forms D.
+4     K1      {0, word}        K word in pass one, for the score and the
+                               statistics
+5     K2      {0, word}        K word in pass two, for the score and then P
+6     V2      {0, word}        V word in pass two, for dP, dS and the result
+7     MARK    {0, code}        Code 0 is BEGIN1 (m = -inf, l = +0). Code 1
+                               is END1 (form the LSE).
+====  ======  ===============  ==============================================
+
+The top keeps to the rules below, and the tile must work for every sequence
+that keeps to them.
+
+* Row words of one vector arrive in order w0 to w7, and a row arrives as q,
+  then dO, then O. Row words may arrive one a cycle or with any gap.
+* The K or V words of one key form a group, w0 to w7, with exactly one word
+  every 8/``LANES`` cycles (every 2 cycles at ``LANES`` = 4) and no gap inside
+  the group. Groups may follow each other directly or after any gap. A dot
+  product starts with a group's w0.
+* BEGIN1 comes before the first K1 group of a block. END1 comes in the next
+  word slot, 8/``LANES`` cycles after the last K1 word.
+* The first K2 word reaches the tile at least 64 cycles after END1 does.
+* In pass two every K2 group is followed by its key's V2 group before the next
+  K2 group. The top sends the V2 group directly after its K2 group and puts
+  any gap only before a K2 group.
+* A block may end after any whole group when the top aborts it. The next
+  block's row words may then follow, and BEGIN1 and the new row words replace
+  all the state that a block uses.
+
+The tile guarantees the following in return, and its own testbench checks
+them.
+
+* D is ready before the first K2 word arrives.
+* The LSE is ready for the first K2 word under the 64-cycle rule above.
+* ``res_valid`` is high for exactly one cycle for each key of pass two, in key
+  order, and never otherwise.
+* ``res_valid`` rises a fixed number of cycles L\ :sub:`res` after the key's
+  V2 w7 reaches the tile. The tile's RTL states L\ :sub:`res`, and it must be
+  at most 96 cycles.
+
+Top
+===
+
+The top holds the sequencer, the APB registers, the load path, the eight SRAMs,
+the broadcast spine, the result collector and the writeback pass-through. The
+sequencer runs a block through the phases idle, row load, K load, pass one
+with V load, LSE, pass two, drain and done. It issues the SRAM reads and the
+tile-bus words and counts output credits.
+
+A framing error on the load stream aborts the block (the rules are in the
+interface document). The sequencer then finishes the group in progress, issues
+no further words and raises done with the block marked as aborted. An aborted
+block sends no P/dS beat, because every framing error comes before pass two.
+The tiles' row registers are free once the group ends, and any statistics
+still in flight are cleared by the next block's BEGIN1, which follows its row
+load.
+
+Memory map
+----------
+
+A key is 64 BF16 elements in eight 128-bit words w0 to w7. Word w of key j is
+kept in macro (w mod 4) of its group at address 2j + (w div 4). The K group
+is ``u_sram_k0`` to ``u_sram_k3`` and the V group ``u_sram_v0`` to
+``u_sram_v3``. Each is an ``attn_sram`` wrapper around one
+``fakeram_256x128``, whose instance is ``u_macro``.
+
+========  =======  ========  ===================================
+Words     Macros   Address   Load beat of the key
+========  =======  ========  ===================================
+w0, w1    0, 1     2j        Beat 0, low and high half
+w2, w3    2, 3     2j        Beat 1
+w4, w5    0, 1     2j + 1    Beat 2
+w6, w7    2, 3     2j + 1    Beat 3
+========  =======  ========  ===================================
+
+Every one of the 256 words of a macro is used. The two words of a 256-bit load
+beat always fall into two different macros, so the top writes one beat a
+cycle. A key is read as w0 to w7, round robin over the four macros, so each
+macro is read at most once in four cycles, and each of its words is read
+exactly once in each pass. Reads and writes never meet in one macro, because
+pass one reads K while V loads and pass two starts only after the last V beat
+is written.
+
+Broadcast
+---------
+
+An SRAM read reaches the word register of every tile in exactly four cycles.
+The tiles stand in two rows of eight. Column c (0 to 7) runs from west to
+east, tile c stands in the south row and tile c + 8 in the north row of column
+c, and tiles c and c + 8 form pair c.
+
+====  ==================================================  ======================
+Edge  Register                                            Place
+====  ==================================================  ======================
+0     SRAM read clocked                                   Hub
+1     Hub read register ``u_hub``                         Hub, beside the spine
+2     Spine register, west copy for pairs 0 to 3 or east  Spine, beside the hub
+      copy for pairs 4 to 7
+3     Branch register c                                   Spine, beside pair c
+4     Tile word register                                  Each tile, at its pins
+====  ==================================================  ======================
+
+The opcode, tag and valid flag travel with the data through the same
+registers. Row words from the gearbox enter at the input multiplexer of the
+hub read register and take the same three stages from there. All sixteen paths
+have the same depth, so the tiles stay in lockstep. The two spine copies and
+the eight branch registers must survive synthesis as separate registers. An
+assertion in the top's RTL checks that every word reaches the bus inputs of
+all sixteen tiles exactly four edges after its SRAM read, and a trace of the
+netlist checks that every path from an SRAM output to a tile passes exactly
+three registers.
+
+Results and back-pressure
+-------------------------
+
+All sixteen tiles give the P and dS of a key in the same cycle. The collector
+captures the 512 bits in its first registers in the spine, stores them as one
+entry of the output buffer, and sends them as four 128-bit beats, tiles 0 to 3
+first. The beat format is given in the interface document.
+
+The sequencer issues the K2 group of a key only while the buffer has a free
+entry for that key. It keeps a count of free entries, takes one when it issues
+a key's K2 w0, and returns it when the key's fourth beat leaves the buffer. A
+stalled ``m_axis_pds_tready`` therefore stops the issue of new keys and never
+stops a tile. With the stream never stalled, an entry returns after the round
+trip::
+
+    R = 128/LANES + 4 + Lres + Lcol + 4
+
+which counts the key's two groups, the broadcast, the tile, the collector's
+latency Lcol from the tile outputs to its output register, and the four beats.
+The buffer holds at least B = ceil(R / (128/``LANES``)) + 1 entries, the keys
+in flight plus one, and the top's RTL states B. At ``LANES`` = 4 with
+L\ :sub:`res` at its limit of 96 cycles and Lcol of 3, R is 139 and B is 6.
+
+Schedule and cycle counts
+=========================
+
+A block arrives on the load stream as the sixteen rows, then K, then V. Row
+beats cross the 256-to-128-bit gearbox at half rate, one beat every two cycles
+and one row word a cycle. K and V beats are written at one beat a cycle. Pass
+one needs only q and K, so it starts once the last K beat is written and runs
+while V loads. Pass two starts once the LSE gap has passed and the last V beat
+is written.
+
+=============================================  ==========================  =====================
+Phase                                          Cycles                      ``LANES`` = 4
+=============================================  ==========================  =====================
+Row load, 192 beats at half rate               384                         384
+K load, 512 beats                              512                         512
+Pass one, 128 K1 groups, V loading beside it   128 x 64/``LANES``          2,048
+LSE gap, END1 to the first K2 word             at least 64                 64
+Pass two, 128 keys of a K2 and a V2 group      128 x 128/``LANES``         4,096
+Drain, last V2 word to ``irq_done``            L\ :sub:`res` + about 45    L\ :sub:`res` + 45
+Block, first load beat to ``irq_done``         960 + 24,576/``LANES``      about
+                                               + drain                     7,150 + L\ :sub:`res`
+=============================================  ==========================  =====================
+
+The drain counts the broadcast, the tile's result latency, the collector and
+its four beats, and the crossing of done into the APB domain with the
+``irq_done`` register, which take up to four ``pclk`` cycles. A few more
+cycles go to the BEGIN1 marker and to the write of the last K beat before
+pass one. With L\ :sub:`res` at its limit a block ends in about 7,250 cycles.
+The top's testbench prints ``FIGURE block_cycles N`` for a block with both
+streams never stalled, from the first accepted load beat to ``irq_done``
+rising, and the specification's limit for that figure is 7,600 cycles. A
+stalled output stream, a throttled load stream and the time from a start to
+the first beat all lengthen a block, and none of them changes a result.
+
+Resets
+======
+
+Each domain's reset synchronizer (``attn_reset_sync``) asserts its output as
+soon as its reset input falls and releases it at the second rising edge of its
+clock after the input rises. Every other register resets synchronously from
+that output, and the core's reset reaches the tiles through a registered tree
+of two stages. The handshake outputs ``s_axis_load_tready``,
+``m_axis_pds_tvalid`` and ``apb_pready`` are ANDed with their domain's
+synchronizer output after their port registers, so they fall at the moment a
+reset is asserted. No transfer completes at any port while the logic behind it
+is in reset.
+
+Hold ``rst_n`` low for at least four ``clk`` cycles and ``presetn`` low for
+at least two ``pclk`` cycles. In the tables, edge 1 is the first rising edge
+of the domain's clock after the reset input changes, and a part "runs from"
+the first edge at which it samples its reset as released. In silicon a release
+that meets a clock edge can take one edge more, but in simulation the counts
+are exact.
+
+Core reset alone
+----------------
+
+===================================  ===================  ==========================
+Part                                 Enters reset         Leaves reset
+===================================  ===================  ==========================
+Core synchronizer output             At once              Rises at ``clk`` edge 2
+Load tready, P/dS tvalid             Forced to 0 at once  0 until raised in a block
+Top's ``clk`` control registers      ``clk`` edge 1       Run from ``clk`` edge 3
+Tiles, by the tree and their port    ``clk`` edge 4       Run from ``clk`` edge 6
+``STATUS.CORE_READY``                Reads 0 at once      Reads 1 after ``pclk`` edge 2
+APB registers, ``irq_done``          Not reset
+Writeback pass-through               Not reset
+===================================  ===================  ==========================
+
+A block that is running when ``rst_n`` falls is lost. The sequencer stops,
+``STATUS.BUSY`` falls and no done follows. A key that is partly sent on the
+P/dS stream is cut off, so the sink must drop a partial key when the engine is
+reset. The tiles run for three edges after the top has entered reset, and the
+collector, being in reset, discards their results.
+
+``CORE_READY`` is the output of a second reset synchronizer, on ``pclk``, fed
+by ``rst_n``. A start written while it reads 0 is refused with
+``apb_pslverr``. A start that still reads as pending in ``CTRL.START`` when
+``rst_n`` falls stays pending and runs once the core is out of reset. The tiles
+run from ``clk`` edge 6, which comes before the second ``pclk`` edge, so every
+start that the APB side accepts finds the core and the tiles running. A start
+whose setup phase is the first ``pclk`` cycle after ``rst_n`` rises is sampled
+after ``CORE_READY`` has risen, and exactly one block runs.
+
+APB reset alone
+---------------
+
+=================================  ====================  ==========================
+Part                               Enters reset          Leaves reset
+=================================  ====================  ==========================
+APB synchronizer output            At once               Rises at ``pclk`` edge 2
+``apb_pready``                     Forced to 0 at once   Follows its register after
+                                                         ``pclk`` edge 2
+APB registers, ``irq_done``        ``pclk`` edge 1       Run from ``pclk`` edge 3
+Core, tiles, streams, writeback    Not reset
+=================================  ====================  ==========================
+
+A running block finishes. The core holds its done until the APB side has seen
+it, so after ``presetn`` rises ``DONE_PENDING`` is set and ``CYCLES`` and
+``LOAD_ERR`` take the block's values. ``IRQ_EN`` is then 0, so ``irq_done``
+stays low until you set ``IRQ_EN`` again. A start that the core has not yet
+taken when ``presetn`` falls may be lost or may run, and the order is free.
+
+Writeback pass-through
+----------------------
+
+The writeback stages belong to the vector unit's bus, so neither ``rst_n``
+nor ``presetn`` touches them. Their valid stages empty two cycles after
+``wb_s_valid`` is driven low, which the vector unit does in its own reset. A
+beat that enters during a core reset leaves unchanged two cycles later.
+
+Floorplan
+=========
+
+The block is a rectangle twice as wide as it is tall. The tiles stand in two
+rows of eight, and a horizontal spine runs between the rows from the west edge
+to the east edge. A hub column in the middle splits each row into four tiles
+west and four east. The north row is mirrored (MX), so every tile turns its
+pin edge to the spine. Tiles stand side by side with the least gap that legal
+placement allows, and every channel between tiles, the spine included, is at
+most 12 um wide. In the sketch, which is not to scale, a colon marks the pin
+channel of a pair of macros::
+
+    +------+------+------+------+-------------------+------+------+------+------+
+    | t08  | t09  | t10  | t11  | K0 : K1   K2 : K3 | t12  | t13  | t14  | t15  |
+    |      |      |      |      |      hub rows     |      |      |      |      |
+    +------+------+------+------+-------------------+------+------+------+------+
+    | load in     spine: branch registers, writeback stages            P/dS out |
+    +------+------+------+------+-------------------+------+------+------+------+
+    |      |      |      |      |      hub rows     |      |      |      |      |
+    | t00  | t01  | t02  | t03  | V0 : V1   V2 : V3 | t04  | t05  | t06  | t07  |
+    +------+------+------+------+-------------------+------+------+------+------+
+     column 0                                                           column 7
+
+The hub holds the eight SRAMs, the sequencer, the APB registers, the load
+path's SRAM side, the hub read register and the output buffer. The four K
+macros stand side by side at the north edge and the four V macros at the south
+edge, each group as two pairs whose pin edges face a shared channel of about
+6 um. Rows that narrow get no taps, so the channels carry only wires, which
+climb to M5 to M7 over the macros. The read multiplexers and write registers
+sit in the hub's rows between each group and the spine. The spine holds the
+branch registers, the writeback stages, the collector's first registers and
+the reset tree. The load input registers sit at the spine's west end and the
+P/dS output registers at its east end.
+
+The writeback bus enters in the middle half of the south edge, runs north on
+M7 over the south row, passes its two stages in the spine and leaves through
+the middle half of the north edge. Long horizontal buses run on M6 over the
+tiles and are buffered in the spine.
+
+Sizes
+-----
+
+The outline follows from the two utilization targets, the aspect ratio and the
+macros. Tile utilization is the tile's standard cells over its core. The top's
+own region is the top's core less the tile footprints, and its utilization
+counts the top's standard cells and the SRAMs.
+
+==============  ====================================================================
+Quantity        Derivation
+==============  ====================================================================
+Tile footprint  26,000 cells of about 4,300 um\ :sup:`2` at 58% need about
+                7,400 um\ :sup:`2`
+SRAM area       8 macros of 16.72 x 84.0 um = 11,236 um\ :sup:`2`
+Top's region    (11,236 + about 3,000 um\ :sup:`2` of top cells) / 0.52 = about
+                27,400 um\ :sup:`2`
+Hub width       4 x 16.72 um of macros and two pin channels of about 6 um, about
+                80 um
+Spine height    At most 12 um, the channel limit
+Tile shape      w h = 7,400 and 8w + 80 = 2 (2h + 12) give h = 129 um, w = 57 um
+Block           8 x 57 + 80 = about 540 um wide, 2 x 129 + 12 = 270 um tall
+Check           540 x 270 - 16 x 7,400 = about 27,400 um\ :sup:`2` for the top's
+                region
+==============  ====================================================================
+
+A macro is 84 um tall, so each half of the hub keeps about 45 um of rows
+between its macros and the spine. The outline is fixed at RTL freeze from
+measured areas. If the top's region misses 52%, the hub width is the figure
+that moves. The project's floorplan check measures both utilizations on the
+placed design.
+
+Layers and power
+----------------
+
+==========  ==========================================  ==========================================
+Layer       Tile                                        Top
+==========  ==========================================  ==========================================
+M1 to M5    Signals, rails on M1 and M2, power straps   Signals, rails, straps over the SRAMs on
+            and pins on M5                              M5
+M6, M7      Not used                                    Signals over the tiles, straps down to
+                                                        the tiles' M5
+M8, M9      Not used                                    Power mesh
+==========  ==========================================  ==========================================
+
+The SRAMs block M1 to M4 only, and their pins are on M4 along one long edge.
+
+The static drop of 3% a rail is shared between the levels because their drops
+add. The tile's share is 1% and the top's 2% of the typical supply, and every
+SRAM counts 5 mW. The top's mesh is fed at bump sites on M9, not over every
+strap. VDD and VSS each have eight sites, at the centers of a grid of four by
+two equal cells of the outline (x at 1/8, 3/8, 5/8 and 7/8 of the width, y at
+1/4 and 3/4 of the height), each on the nearest M9 strap of its net. On the
+540 x 270 um outline the sites are 135 um apart.
+
+Clocking
+========
+
+The ``clk`` tree of the top drives the top's registers, the eight SRAM clock
+pins and the sixteen tile clock pins. It is balanced against the tiles' own
+insertion delay, so that the branch registers and the tile word registers,
+and the tile result registers and the collector's first registers, meet
+within the skew budget at every corner. Flat timing across both levels checks
+this in every mode and corner.
+
+The SRAM clock pins hang on a branch about 60 ps earlier than the hub
+registers that drive their inputs. The macros have a typical timing view only,
+so their 50 ps of input hold is derated by 10% to 55 ps. At FF a hub register
+launches about 38 ps after its clock. With the SRAM clock 60 ps early an input
+must hold only until -60 + 55 + 10 = 5 ps, so all 1,104 inputs meet hold
+without delay cells. A late SRAM clock would have needed 125 ps. The inputs
+give up 60 ps of about 1 ns of setup slack, and the read path from the SRAMs
+to the hub read register gains them.
+
+The ``pclk`` tree drives the APB registers and the ``pclk`` side of the
+crossings. Every crossing between the domains goes through ``attn_sync`` or
+``attn_reset_sync``. ``CTRL.START`` and the core's done are levels held until
+the other side acknowledges them, and configuration is static while a block
+runs.
+
+Every clock gate is an ``attn_clock_gate``, which wraps the kit's integrated
+clock gate and takes ``scan_en`` on its test input. The tiles gate their row
+registers, and the top gates the writeback data stages with their valid.
+
+Scan
+====
+
+Every flip-flop is scanned except the stages of ``attn_sync`` and
+``attn_reset_sync``, so no chain begins or ends on a synchronizer's first
+stage. The kit's scan flip-flops have no asynchronous reset, which is why all
+other registers reset synchronously. In ``scan_mode`` each reset synchronizer
+passes its reset input straight through, so the tester controls the resets.
+Chains are stitched after placement, and the RTL ties the scan outputs to 0.
+
+=====  ===============  =============================================================
+Level  Chains           Contents
+=====  ===============  =============================================================
+Tile   0 to 3           The tile's registers, in four chains of near equal length
+Top    0 to 15, clk     Chain c joins the four chains of tile c and the c-th of
+                        sixteen segments of the top's ``clk`` registers, so the
+                        chains come out of near equal length
+Top    16, pclk         The top's ``pclk`` registers
+=====  ===============  =============================================================
+
+Threshold voltage
+=================
+
+Synthesis maps to RVT and LVT cells, and SLVT cells are allowed only in timing
+repair. Once timing closes at both corners, recovery moves cells back to a
+higher threshold voltage wherever setup and hold still pass. At each level
+SLVT stays at most 25% of the cells and RVT at least 30%.
+
+Tile port budgets
+=================
+
+Every tile port is registered inside the tile. Branch register c sits in the
+spine beside pair c and drives the input registers of both tiles of the pair
+over up to about 130 um of wire. The 1,250 ps cycle from the branch register
+to a tile's input register is split in two parts:
+
+* Outside the tile, 300 ps, for the branch register's clock-to-output and the
+  buffered wire along the spine to the tile's pins.
+* Inside the tile, the remaining 910 ps after the 40 ps of setup uncertainty,
+  for the wire from the pin to the input register and its setup.
+
+The result outputs are split the same way. The tile's result registers and
+their wire to the pins take the inside part, and the wire to the collector's
+first registers in the spine takes 300 ps outside. The tile's constraints use
+these planned values, input 300 ps and output 300 ps of the 1,250 ps cycle, so
+that one netlist times in all sixteen placements. Flat timing checks the real
+sum in each placement.
