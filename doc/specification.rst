@@ -239,7 +239,7 @@ right shift that truncates::
 
     term1 = floor(C1 * r / 2^24)        C1 = 744261118
     r2    = floor(r * r / 2^18)
-    term2 = floor(C2 * r2 / 2^20)       C2 = 251898
+    term2 = floor(C2 * r2 / 2^20)       C2 = 251896
     r3    = floor(r2 * r / 2^24)
     term3 = floor(C3 * r3 / 2^20)       C3 = 58200
     P     = 2^30 - term1 + term2 - term3        2^-rho at a scale of 2^-30
@@ -253,11 +253,9 @@ bit and the OR of all lower bits as the sticky bit. If rounding carries out to
 exponent is 127 - n + (k - 58), and if it is 0 or less the result is +0. The
 sign is always positive.
 
-L is round(log2(e) x 2\ :sup:`30`), C1 is round(ln 2 x 2\ :sup:`30`) and C3 is
-round((ln 2)\ :sup:`3`/6 x 2\ :sup:`20`). C2 is 251898, two above
-round((ln 2)\ :sup:`2`/2 x 2\ :sup:`20`) = 251896. The exponential unit is
-built with 251898, and the difference moves P by less than one unit of
-2\ :sup:`-30`, so C2 keeps that value.
+L is round(log2(e) x 2\ :sup:`30`), C1 is round(ln 2 x 2\ :sup:`30`), C2 is
+round((ln 2)\ :sup:`2`/2 x 2\ :sup:`20`) and C3 is
+round((ln 2)\ :sup:`3`/6 x 2\ :sup:`20`).
 
 Logarithm
 ---------

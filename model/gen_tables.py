@@ -24,11 +24,6 @@ def constants():
         "K3": nearest(Decimal(2**20) / 3),
         "LN2": nearest(ln2 * 2**30),
     }
-
-    # Keep the specification's C2 of 251898, two above the rounded Taylor
-    # coefficient, because the exponential unit is built with it. The change
-    # moves term2 by at most one unit of 2^-30.
-    values["C2"] = 251898
     return values
 
 

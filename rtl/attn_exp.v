@@ -17,7 +17,7 @@ module attn_exp (
 
     localparam [30:0] LOG2E = 31'd1549082005;
     localparam [29:0] C1 = 30'd744261118;
-    localparam [17:0] C2 = 18'd251898;
+    localparam [17:0] C2 = 18'd251896;
     localparam [15:0] C3 = 16'd58200;
 
     // Stage 1: classify and form floor(|x| * 2^24)

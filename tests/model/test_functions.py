@@ -82,7 +82,7 @@ class Constants(unittest.TestCase):
     def test_specification_figures(self):
         self.assertEqual(tables.L, 1549082005)
         self.assertEqual(tables.C1, 744261118)
-        self.assertEqual(tables.C2, 251898)
+        self.assertEqual(tables.C2, 251896)
         self.assertEqual(tables.C3, 58200)
         self.assertEqual(tables.K3, 349525)
         self.assertEqual(tables.LN2, 744261118)
@@ -93,12 +93,10 @@ class Constants(unittest.TestCase):
         ln2 = Decimal(2).ln()
         self.assertEqual(tables.L, round(2**30 / ln2))
         self.assertEqual(tables.C1, round(ln2 * 2**30))
+        self.assertEqual(tables.C2, round(ln2**2 / 2 * 2**20))
         self.assertEqual(tables.C3, round(ln2**3 / 6 * 2**20))
         self.assertEqual(tables.K3, round(Decimal(2**20) / 3))
         self.assertEqual(tables.LN2, round(ln2 * 2**30))
-
-        # C2 is kept two above the rounded Taylor coefficient
-        self.assertEqual(tables.C2 - round(ln2**2 / 2 * 2**20), 2)
 
     def test_tables_follow_their_formulas(self):
         self.assertEqual(list(tables.E), [round(2.0 ** (-j / 64) * 2**28) for j in range(64)])
