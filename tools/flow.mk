@@ -1,0 +1,50 @@
+# Tool command lines
+
+THREADS ?= 4
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Synthesis
+# The script takes DESIGN_NAME, VERILOG_FILES, VERILOG_INCLUDE_DIRS, LIB_FILES,
+# DONT_USE_CELLS, SDC_FILE, RESULTS_DIR and REPORTS_DIR from the environment.
+SYNTH = SYNTH_THREADS=$(THREADS) gatesyn $(TOOLS_DIR)/synth.tcl
+
+# Layout
+# $(call run_layout,SCRIPT,LOG,ENVIRONMENT) runs one script of OpenROAD
+# commands, then prints the script's own summary lines and its time.
+LAYOUT = laypnr -threads $(THREADS) -no_init -no_splash -exit
+LAYOUT_SUMMARY = ^(scan netlist|outline|pins|scan swap|timing|checks|removed|saved|FAIL)
+run_layout = start=$$(date +%s); \
+	if ! $(3) $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1; then \
+	    tail -n 30 $(2); echo "FAILED: $(notdir $(1)), log in $(2)"; exit 1; \
+	fi; \
+	grep -E '$(LAYOUT_SUMMARY)' $(2) || true; \
+	echo "$(notdir $(1)) took $$(( $$(date +%s) - start )) s"
+
+# Pictures
+# The router draws none and OpenROAD can't read its databases, so OpenROAD
+# draws from the stage's DEF.
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
+
+# Equivalence reference
+# $(call write_reference,TOP,OUTPUT,REMOVED_PORTS,SOURCES,INCLUDE_DIRS) writes
+# the RTL as one flat module, without the outputs that scan stitching rewires.
+write_reference = gatesyn ref --threads $(THREADS) --top $(1) \
+	$(foreach lib,$(EQUIV_LIB_FILES),--lib $(lib)) \
+	$(foreach port,$(3),--remove-port $(port)) \
+	$(foreach folder,$(5),-I $(folder)) -o $(2) $(4)
+
+# Equivalence job
+# $(call fill_job,JOB,TOP,CONSTANTS) fills the job template for a block with
+# one clock, with CONSTANTS as NAME=VALUE words. eqcheck refuses a path through
+# a symbolic link and inputs in its own folder, so the job runs in the real
+# build folder with its inputs one folder below.
+EQUIV_JOB_TEMPLATE = $(TOOLS_DIR)/eqcheck/block.yaml.in
+EQUIV_BUDGET_S ?= 900
+fill_job = sed -e 's|@TOP@|$(2)|g' \
+	-e "s|@LIBERTY_FILES@|$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIB_FILES),'$(lib)'))|" \
+	-e 's|@CONSTANTS@|$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(3))))|' \
+	-e 's|@THREADS@|$(THREADS)|' \
+	-e 's|@BUDGET_S@|$(EQUIV_BUDGET_S)|' $(EQUIV_JOB_TEMPLATE) > $(1)
+EQUIV = eqcheck --config
