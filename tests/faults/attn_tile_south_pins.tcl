@@ -1,0 +1,61 @@
+# Tile layout settings, pins on the wrong edge
+
+set ::env(DESIGN_NAME) attn_tile
+
+# Floorplan
+# The core is sized so that the scan netlist and its taps fill 58% of it, in
+# the planned shape of 57 x 129 um. Die sizes snap to 0.432 um (8 sites, 9 M5
+# tracks) and 2.16 um (8 rows, 45 M4 tracks), so that every copy in the top
+# lands on the same sites and tracks.
+set ::env(CORE_UTILIZATION) 58
+set ::env(CORE_ASPECT_RATIO) 2.263
+set ::env(CORE_MARGIN_X) 0.216
+set ::env(CORE_MARGIN_Y) 0.54
+set ::env(DIE_GRID_X) 0.432
+set ::env(DIE_GRID_Y) 2.16
+
+# Frozen outline
+# Width and height of the die in um. While this is empty, the floorplan sizes
+# the die from the netlist as above.
+set ::env(DIE_AREA) {}
+
+# Pins
+# Every signal pin faces the spine, in the order in which data passes the
+# tile, with the clock at the centre of the edge.
+set ::env(PIN_EDGE) south
+set ::env(PIN_LAYER) M5
+set ::env(PIN_ORDER) {
+    rst_n scan_en scan_in[*] tile_id[*] bus_valid bus_op[*] bus_tag[*]
+    bus_data[0:63] clk bus_data[64:127] res_valid res_data[*] scan_out[*]
+}
+
+# Rows and taps
+# A tap every 25 um in each row keeps every cell within 30 um of one.
+set ::env(TAP_DISTANCE) 25
+
+# Power grid
+# The M5 straps are the supply pins, which the top's M6 straps cross. M3 straps
+# lie midway between M5 pairs and tie the rails together.
+set ::env(PDN_SUPPLY_PIN_LAYER) M5
+set ::env(PDN_M5_WIDTH) 0.12
+set ::env(PDN_M5_SPACING) 0.072
+set ::env(PDN_M5_PITCH) 5.4
+set ::env(PDN_M5_OFFSET) 1.35
+set ::env(PDN_M3_WIDTH) 0.09
+set ::env(PDN_M3_SPACING) 0.054
+set ::env(PDN_M3_PITCH) 10.8
+set ::env(PDN_M3_OFFSET) 4.05
+
+# Routing
+# M6 and M7 above the tile belong to the top.
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M5
+set ::env(MIN_CLK_ROUTING_LAYER) M3
+
+# Placement
+set ::env(PLACE_DENSITY) 0.66
+
+# Scan
+# The tile has no synchronizer, so every flip-flop becomes a scan flip-flop.
+set ::env(SCAN_ENABLE_PORT) scan_en
+set ::env(SCAN_EXEMPT_INSTANCES) {}
