@@ -1,0 +1,56 @@
+# Sorsogon-ATTN build
+
+SHELL := /bin/bash
+TOOLS_DIR = tools
+FLOW_COMMON = flow/common
+SIGNOFF_JOBS ?= 8
+
+include $(TOOLS_DIR)/flow.mk
+include $(FLOW_COMMON)/platform.mk
+include flow/attn_tile.mk
+include flow/attn_top.mk
+
+.PHONY: all test ci deps model-test unit-test bench early signoff clean
+
+all: attn_tile-place attn_top-place
+
+# Packages the checks and pictures need beyond the installed tools
+deps:
+	@scripts/install_deps.sh
+
+# Reference model
+model-test:
+	python3 tests/model/run.py
+
+# Unit benches of the RTL
+unit-test:
+	@scripts/run_steps.sh \
+	    "unit-fp=sh tests/unit/fp/run.sh" \
+	    "unit-dot=sh tests/unit/dot/run.sh" \
+	    "unit-scalar=python3 tests/unit/scalar/run.py --work build/unit/scalar" \
+	    "unit-tile=sh tests/unit/tile/run.sh" \
+	    "unit-top=bash tests/unit/top/run_smoke.sh"
+
+# Testbenches, coverage and mutants of both levels, on the RTL
+bench:
+	@scripts/run_steps.sh \
+	    "attn_tile-function=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/attn_tile.function" \
+	    "attn_top-function=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/attn_top.function"
+
+# Constraints and taps of both levels before routing
+early: attn_tile-gpl attn_top-synth
+	@scripts/run_steps.sh \
+	    "attn_tile-early=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) --early build/attn_tile/3_1_gpl.def" \
+	    "attn_top-early=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) --early build/attn_top/1_synth.v"
+
+# Everything that continuous integration runs
+test ci:
+	@scripts/run_steps.sh \
+	    "model=$(MAKE) --no-print-directory model-test" \
+	    "bench=$(MAKE) --no-print-directory bench" \
+	    "attn_tile-flow=$(MAKE) --no-print-directory attn_tile-gpl attn_tile-check-floorplan attn_tile-check-floorplan-fault ATTN_TILE_CHECK_STAGE=3_1_gpl" \
+	    "attn_tile-equivalence=$(MAKE) --no-print-directory attn_tile-equivalence ATTN_TILE_EQUIV_STAGE=3_1_gpl" \
+	    "early=$(MAKE) --no-print-directory early"
+
+clean: attn_tile-clean attn_top-clean
+	rm -rf build/signoff build/steps build/unit

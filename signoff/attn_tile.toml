@@ -1,0 +1,44 @@
+# Tile sign-off configuration
+
+include = "signoff/attn_tile.limits.toml"
+design = "designs/attn_tile.json"
+
+[files]
+synth = "build/attn_tile/1_synth.v"
+def = "build/attn_tile/6_final.def"
+gds = "build/attn_tile/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/attn_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attn_tile.sdc"]
+
+# Tile bus and results
+# The branch register beside the tile pair launches the bus and the collector's
+# first registers capture the results, so 300 ps of the cycle stays outside.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
