@@ -19,22 +19,59 @@
     "rtl/attn_scalar.v",
     "rtl/attn_tile.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "attn_tile_tb",
-    "files": ["tb/attn_tile_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/attn_tile_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=rows", "+test=special", "+test=gaps +seed=3", "+test=reset +seed=5"]
+    "plusargs": [
+      "+test=rows",
+      "+test=special",
+      "+test=gaps +seed=3",
+      "+test=reset +seed=5",
+      "+test=tight"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/attn_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/attn_tile.mk", "sdc": ["constraints/attn_tile.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/attn_tile.mk",
+    "sdc": [
+      "constraints/attn_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -32,28 +32,78 @@
     "rtl/attn_writeback.v",
     "rtl/attn_top.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "attn_top_tb",
-    "files": ["tb/attn_top_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/attn_top_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=backpressure +seed=2", "+test=throttle +seed=3",
-                 "+test=core_reset +seed=4", "+test=apb_reset +seed=5", "+test=writeback +seed=6",
-                 "+test=special", "+test=framing +seed=7", "+test=registers"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=throttle +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=apb_reset +seed=5",
+      "+test=writeback +seed=6",
+      "+test=special",
+      "+test=framing +seed=7",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/attn_model.py",
-  "macros": ["fakeram_256x128", "attn_tile"],
+  "macros": [
+    "fakeram_256x128",
+    "attn_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/attn_top.mk", "sdc": ["constraints/attn_top.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/attn_top.mk",
+    "sdc": [
+      "constraints/attn_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -407,9 +407,10 @@ runs every unit behind its input registers on tile-local counters.
 ================  =============================================================
 Unit              Function
 ================  =============================================================
-Row registers     q, dO and O, 64 BF16 elements each. They load 8 elements a
-                  cycle from the bus and rotate by ``LANES`` elements a cycle
-                  in a dot product, so element 0 is in front again at its end.
+Row registers     q, dO and O, 64 BF16 elements each. They load a whole
+                  word (8 elements) a cycle from the bus and rotate by
+                  ``LANES`` elements a cycle in a dot product, so element 0 is
+                  in front again at its end.
 Word register     One 128-bit K or V word, consumed ``LANES`` elements a
                   cycle. It is the tile's bus capture register.
 Dot-product unit  ``LANES`` BF16 multipliers, sixteen partial sums, the tree
@@ -462,6 +463,10 @@ that keeps to them.
   every 8/``LANES`` cycles (every 2 cycles at ``LANES`` = 4) and no gap inside
   the group. Groups may follow each other directly or after any gap. A dot
   product starts with a group's w0.
+* The first K or V word after a tile's own ROW_O w7 reaches the tile at
+  least (8 + 64)/``LANES`` cycles (18 at ``LANES`` = 4) after that word,
+  because D occupies the dot-product unit until then. The K load of 512
+  cycles keeps the top far from this bound.
 * BEGIN1 comes before the first K1 group of a block. END1 comes in the next
   word slot, 8/``LANES`` cycles after the last K1 word.
 * The first K2 word reaches the tile at least 64 cycles after END1 does.
@@ -481,7 +486,8 @@ them.
   order, and never otherwise.
 * ``res_valid`` rises a fixed number of cycles L\ :sub:`res` after the key's
   V2 w7 reaches the tile. The tile's RTL states L\ :sub:`res`, and it must be
-  at most 96 cycles.
+  at most 96 cycles. At ``LANES`` = 4 it is 45 cycles (49 at 2 lanes, 43 at
+  8).
 
 Top
 ===
@@ -575,8 +581,9 @@ trip::
 which counts the key's two groups, the broadcast, the tile, the collector's
 latency Lcol from the tile outputs to its output register, and the four beats.
 The buffer holds at least B = ceil(R / (128/``LANES``)) + 1 entries, the keys
-in flight plus one, and the top's RTL states B. At ``LANES`` = 4 with
-L\ :sub:`res` at its limit of 96 cycles and Lcol of 3, R is 139 and B is 6.
+in flight plus one, and the top's RTL states B. At ``LANES`` = 4 the tile's
+L\ :sub:`res` is 45 cycles and Lcol is 3, so R is 88 and B is 4. Four entries
+keep the issue at full rate for any L\ :sub:`res` up to 86 cycles.
 
 Schedule and cycle counts
 =========================
@@ -605,7 +612,8 @@ The drain counts the broadcast, the tile's result latency, the collector and
 its four beats, and the crossing of done into the APB domain with the
 ``irq_done`` register, which take up to four ``pclk`` cycles. A few more
 cycles go to the BEGIN1 marker and to the write of the last K beat before
-pass one. With L\ :sub:`res` at its limit a block ends in about 7,250 cycles.
+pass one. With L\ :sub:`res` of 45 cycles a block ends in about 7,200 cycles,
+and the workload run of the top's testbench measures 7,180.
 The top's testbench prints ``FIGURE block_cycles N`` for a block with both
 streams never stalled, from the first accepted load beat to ``irq_done``
 rising, and the specification's limit for that figure is 7,600 cycles. A

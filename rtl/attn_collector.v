@@ -24,12 +24,13 @@ module attn_collector (
     `include "attn_config.vh"
 
     // A key holds its entry from its issue until its last beat leaves, which is
-    // 42 cycles plus the tile's result latency. Keys are issued every 128 / LANES
-    // cycles, so the entries below keep the issue running for results that come
-    // up to 54 cycles after the last V word (three entries at four lanes).
-    localparam integer RESULT_LATENCY = 54;
+    // 42 cycles plus the tile's result latency of 45 cycles. Keys are issued
+    // every 128 / LANES cycles, so the buffer holds the keys in flight plus one
+    // (four entries at four lanes), which also keeps the issue at full rate for
+    // a tile latency of up to 86 cycles.
+    localparam integer RESULT_LATENCY = 45;
     localparam integer KEY_CYCLES = 128 / LANES;
-    localparam integer ENTRIES = (42 + RESULT_LATENCY + KEY_CYCLES - 1) / KEY_CYCLES;
+    localparam integer ENTRIES = (42 + RESULT_LATENCY + KEY_CYCLES - 1) / KEY_CYCLES + 1;
 
     reg  [15:0]            capture_valid;
     reg  [511:0]           capture_data;

@@ -228,11 +228,12 @@ module attn_sequencer (
                     end
                 end
                 PHASE_ROWS: begin
+                    // The load path clears its flags one edge after block_start, so skip that edge
                     if (frame_error) begin
                         phase <= PHASE_DONE;
                         busy <= 1'b0;
                         load_error <= 1'b1;
-                    end else if (rows_loaded) begin
+                    end else if (rows_loaded && !block_start) begin
                         phase <= PHASE_KLOAD;
                     end
                 end

@@ -1,0 +1,1463 @@
+// Top-level testbench
+
+module attn_top_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+`include "attn_config.vh"
+
+    // Block geometry
+    localparam integer ROW_BEATS = 192;
+    localparam integer LOAD_BEATS = 1216;
+    localparam integer PDS_BEATS = 512;
+    localparam integer CASES = 5;
+
+    // Register map
+    localparam logic [11:0] CTRL = 12'h000;
+    localparam logic [11:0] STATUS = 12'h004;
+    localparam logic [11:0] IRQ = 12'h008;
+    localparam logic [11:0] CYCLES = 12'h00C;
+    localparam logic [11:0] ID = 12'h010;
+    localparam logic [31:0] ID_VALUE = 32'h41540000 + LANES;
+
+    // Register fields
+    localparam logic [31:0] START = 32'h1;
+    localparam logic [31:0] IRQ_EN = 32'h2;
+    localparam logic [31:0] BUSY = 32'h1;
+    localparam logic [31:0] DONE = 32'h2;
+    localparam logic [31:0] CORE_READY = 32'h4;
+    localparam logic [31:0] LOAD_ERR = 32'h8;
+    localparam logic [31:0] START_ERR = 32'h10;
+    localparam logic [31:0] DONE_PENDING = 32'h1;
+    localparam logic [31:0] START_ERR_PENDING = 32'h2;
+
+    // Cases written by the reference model
+    localparam integer RANDOM0 = 0;
+    localparam integer RANDOM1 = 1;
+    localparam integer RANDOM2 = 2;
+    localparam integer RANDOM3 = 3;
+    localparam integer SPECIAL = 4;
+    string case_names [CASES] = '{"block_random0", "block_random1", "block_random2", "block_random3", "block_special"};
+
+    // Clocks
+    real clk_period = 1.25;
+    real pclk_period = 10.0;
+    logic clk = 1'b0;
+    logic pclk = 1'b0;
+
+    // Resets
+    logic rst_n = 1'b0;
+    logic presetn = 1'b0;
+
+    // APB
+    logic [11:0] apb_paddr = 12'h0;
+    logic apb_psel = 1'b0;
+    logic apb_penable = 1'b0;
+    logic apb_pwrite = 1'b0;
+    logic [31:0] apb_pwdata = 32'h0;
+    wire [31:0] apb_prdata;
+    wire apb_pready;
+    wire apb_pslverr;
+
+    // Load stream
+    logic [255:0] s_axis_load_tdata = 256'h0;
+    logic s_axis_load_tvalid = 1'b0;
+    logic s_axis_load_tlast = 1'b0;
+    wire s_axis_load_tready;
+
+    // P/dS stream
+    wire [127:0] m_axis_pds_tdata;
+    wire m_axis_pds_tvalid;
+    wire m_axis_pds_tlast;
+    logic m_axis_pds_tready = 1'b0;
+
+    wire irq_done;
+
+    // Writeback pass-through
+    logic [511:0] wb_s_data = 512'h0;
+    logic wb_s_valid = 1'b0;
+    wire [511:0] wb_n_data;
+    wire wb_n_valid;
+
+    // Scan, held off
+    logic scan_en = 1'b0;
+    logic scan_mode = 1'b0;
+    logic [16:0] scan_in = 17'h0;
+    wire [16:0] scan_out;
+
+    attn_top dut (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .pclk               (pclk),
+        .presetn            (presetn),
+        .apb_paddr          (apb_paddr),
+        .apb_psel           (apb_psel),
+        .apb_penable        (apb_penable),
+        .apb_pwrite         (apb_pwrite),
+        .apb_pwdata         (apb_pwdata),
+        .apb_prdata         (apb_prdata),
+        .apb_pready         (apb_pready),
+        .apb_pslverr        (apb_pslverr),
+        .s_axis_load_tdata  (s_axis_load_tdata),
+        .s_axis_load_tvalid (s_axis_load_tvalid),
+        .s_axis_load_tlast  (s_axis_load_tlast),
+        .s_axis_load_tready (s_axis_load_tready),
+        .m_axis_pds_tdata   (m_axis_pds_tdata),
+        .m_axis_pds_tvalid  (m_axis_pds_tvalid),
+        .m_axis_pds_tlast   (m_axis_pds_tlast),
+        .m_axis_pds_tready  (m_axis_pds_tready),
+        .irq_done           (irq_done),
+        .wb_s_data          (wb_s_data),
+        .wb_s_valid         (wb_s_valid),
+        .wb_n_data          (wb_n_data),
+        .wb_n_valid         (wb_n_valid),
+        .scan_en            (scan_en),
+        .scan_mode          (scan_mode),
+        .scan_in            (scan_in),
+        .scan_out           (scan_out)
+    );
+
+    // ------------------------------------------------------------------
+    // Reporting
+
+    longint cycle = 0;
+    longint pclk_cycle = 0;
+    int errors = 0;
+    string test_name = "workload";
+    int seed = 1;
+
+    task automatic note(input string message);
+        $display("[%10.3f ns] %s", $realtime, message);
+    endtask
+
+    task automatic finish_bench();
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d checks failed in test %s", errors, test_name);
+            $error("%0d checks failed in test %s", errors, test_name);
+        end
+        $finish;
+    endtask
+
+    task automatic fail(input string message);
+        errors++;
+        $display("BENCH FAIL [%10.3f ns, clk cycle %0d] %s", $realtime, cycle, message);
+    endtask
+
+    // Stop after twenty failures
+    always begin
+        wait (errors >= 20);
+        finish_bench();
+    end
+
+    // ------------------------------------------------------------------
+    // Clocks
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", clk_period));
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
+
+    // Start pclk at an odd phase so that its edges never meet those of clk
+    initial begin
+        #3.71;
+        forever #(pclk_period / 2.0) pclk = ~pclk;
+    end
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    always @(posedge pclk)
+        pclk_cycle <= pclk_cycle + 1;
+
+    // ------------------------------------------------------------------
+    // Case data
+
+    logic [255:0] load_data [CASES * LOAD_BEATS];
+    logic [127:0] pds_data [CASES * PDS_BEATS];
+    logic [255:0] load_file [LOAD_BEATS];
+    logic [127:0] pds_file [PDS_BEATS];
+
+    // Fill with a marker first, so that a missing or short file is caught
+    task automatic read_case(input int index);
+        string path;
+        foreach (load_file[i])
+            load_file[i] = {8{32'hDEADBEEF}};
+        foreach (pds_file[i])
+            pds_file[i] = {4{32'hDEADBEEF}};
+        path = {"tests/cases/", case_names[index], ".load.hex"};
+        $readmemh(path, load_file);
+        if (load_file[0] === {8{32'hDEADBEEF}} || load_file[LOAD_BEATS - 1] === {8{32'hDEADBEEF}})
+            fail({"case file missing or short: ", path});
+        path = {"tests/cases/", case_names[index], ".pds.hex"};
+        $readmemh(path, pds_file);
+        if (pds_file[0] === {4{32'hDEADBEEF}} || pds_file[PDS_BEATS - 1] === {4{32'hDEADBEEF}})
+            fail({"case file missing or short: ", path});
+        for (int i = 0; i < LOAD_BEATS; i++)
+            load_data[index * LOAD_BEATS + i] = load_file[i];
+        for (int i = 0; i < PDS_BEATS; i++)
+            pds_data[index * PDS_BEATS + i] = pds_file[i];
+    endtask
+
+    // ------------------------------------------------------------------
+    // Scoreboard state
+
+    bit judge_core = 0;
+    bit judge_apb = 0;
+
+    // Load side
+    bit load_open = 0;
+    int load_beat = 0;
+    bit strict_rate = 0;
+    longint first_beat_cycle = 0;
+    longint prev_beat_cycle = 0;
+    longint row_phase_cycles = 0;
+    longint key_gap_cycles = 0;
+    longint kv_phase_cycles = 0;
+    longint key_start_cycle = 0;
+
+    // Result side
+    bit pds_open = 0;
+    int pds_case = 0;
+    int pds_beat = 0;
+    longint first_pds_cycle = 0;
+    longint last_pds_cycle = 0;
+    bit pds_stalled = 0;
+    logic [127:0] pds_held_data = '0;
+    logic pds_held_last = 1'b0;
+    bit core_reset_seen = 0;
+
+    // Block outcome
+    bit block_aborted = 0;
+    bit block_lost = 0;
+    bit done_allowed = 0;
+    longint block_end_cycle = 0;
+    longint irq_rise_cycle = 0;
+    realtime irq_rise_time = 0.0;
+    realtime block_end_time = 0.0;
+    logic [31:0] cycles_shadow = '0;
+
+    // Register shadows
+    bit irq_en_shadow = 0;
+    bit start_err_shadow = 0;
+    bit load_err_shadow = 0;
+
+    // ------------------------------------------------------------------
+    // Core-domain checks
+
+    task automatic accept_load_beat();
+        bit ended;
+        bit aborted;
+        longint gap;
+
+        gap = cycle - prev_beat_cycle;
+        if (load_beat == 0) begin
+            first_beat_cycle = cycle;
+        end else begin
+            if (load_beat < ROW_BEATS && gap < 2)
+                fail($sformatf("row beat %0d accepted %0d cycle after row beat %0d, row beats must be at least two cycles apart",
+                               load_beat, gap, load_beat - 1));
+            if (strict_rate && load_beat < ROW_BEATS && gap != 2)
+                fail($sformatf("row beat %0d accepted %0d cycles after the previous one with tvalid held high, expected 2",
+                               load_beat, gap));
+            if (strict_rate && load_beat > ROW_BEATS && gap != 1)
+                fail($sformatf("K/V beat %0d accepted %0d cycles after the previous one with tvalid held high, expected 1",
+                               load_beat, gap));
+        end
+        if (load_beat == ROW_BEATS - 1)
+            row_phase_cycles = cycle - first_beat_cycle + 1;
+        if (load_beat == ROW_BEATS) begin
+            key_gap_cycles = gap;
+            key_start_cycle = cycle;
+        end
+        prev_beat_cycle = cycle;
+
+        ended = 0;
+        aborted = 0;
+        if (s_axis_load_tlast !== 1'b0 && load_beat != LOAD_BEATS - 1) begin
+            ended = 1;
+            aborted = 1;
+        end
+        if (load_beat == LOAD_BEATS - 1) begin
+            ended = 1;
+            aborted = s_axis_load_tlast !== 1'b1;
+            kv_phase_cycles = cycle - key_start_cycle + 1;
+        end
+        load_beat++;
+
+        if (ended) begin
+            load_open = 0;
+            if (aborted) begin
+                block_aborted = 1;
+                block_end_cycle = cycle;
+                if (pds_beat != 0)
+                    fail($sformatf("aborted block had already sent %0d P/dS beats", pds_beat));
+                pds_open = 0;
+                done_allowed = 1;
+                block_end_time = $realtime;
+            end
+        end
+    endtask
+
+    task automatic check_pds_beat();
+        logic [127:0] expected;
+        int key;
+        expected = pds_data[pds_case * PDS_BEATS + pds_beat];
+        key = pds_beat / 4;
+        if (m_axis_pds_tdata !== expected) begin
+            for (int slot = 0; slot < 4; slot++) begin
+                if (m_axis_pds_tdata[32 * slot +: 32] !== expected[32 * slot +: 32])
+                    fail($sformatf("%s key %0d tile %0d (beat %0d): expected P %h dS %h, got P %h dS %h",
+                                   case_names[pds_case], key, 4 * (pds_beat % 4) + slot, pds_beat,
+                                   expected[32 * slot +: 16], expected[32 * slot + 16 +: 16],
+                                   m_axis_pds_tdata[32 * slot +: 16], m_axis_pds_tdata[32 * slot + 16 +: 16]));
+            end
+        end
+        if (m_axis_pds_tlast !== (pds_beat == PDS_BEATS - 1))
+            fail($sformatf("m_axis_pds_tlast is %b on beat %0d", m_axis_pds_tlast, pds_beat));
+        if (pds_beat == 0)
+            first_pds_cycle = cycle;
+        last_pds_cycle = cycle;
+        pds_beat++;
+        if (pds_beat == PDS_BEATS) begin
+            pds_open = 0;
+            done_allowed = 1;
+            block_end_cycle = cycle;
+            block_end_time = $realtime;
+        end
+    endtask
+
+    always begin : core_monitor
+        @(posedge clk);
+        if (judge_core) begin
+            // Handshake outputs
+            if ($isunknown(s_axis_load_tready))
+                fail("s_axis_load_tready is unknown");
+            if ($isunknown(m_axis_pds_tvalid))
+                fail("m_axis_pds_tvalid is unknown");
+            if (!rst_n && s_axis_load_tready === 1'b1)
+                fail("s_axis_load_tready is high in core reset");
+            if (!rst_n && m_axis_pds_tvalid === 1'b1)
+                fail("m_axis_pds_tvalid is high in core reset");
+
+            // Load stream
+            if (s_axis_load_tready === 1'b1 && !load_open)
+                fail($sformatf("s_axis_load_tready is high outside the load of a started block (%0d beats taken)", load_beat));
+            if (s_axis_load_tvalid && s_axis_load_tready === 1'b1 && load_open)
+                accept_load_beat();
+
+            // P/dS stream
+            if (rst_n && pds_stalled && !core_reset_seen) begin
+                if (m_axis_pds_tvalid !== 1'b1)
+                    fail($sformatf("m_axis_pds_tvalid fell before tready on beat %0d", pds_beat));
+                else if (m_axis_pds_tdata !== pds_held_data || m_axis_pds_tlast !== pds_held_last)
+                    fail($sformatf("m_axis_pds_tdata or tlast changed while stalled on beat %0d", pds_beat));
+            end
+            if (m_axis_pds_tvalid === 1'b1 && rst_n) begin
+                if (!pds_open)
+                    fail($sformatf("m_axis_pds_tvalid is high with no result due (%0d beats of the block taken)", pds_beat));
+                else if (m_axis_pds_tready)
+                    check_pds_beat();
+            end
+            pds_stalled = m_axis_pds_tvalid === 1'b1 && !m_axis_pds_tready && rst_n;
+            pds_held_data = m_axis_pds_tdata;
+            pds_held_last = m_axis_pds_tlast;
+        end
+        core_reset_seen = 0;
+    end
+
+    // Handshake outputs must fall with the reset itself, not at the next edge
+    always @(negedge rst_n) begin
+        core_reset_seen = 1;
+        if (judge_core) begin
+            if (load_open || pds_open)
+                block_lost = 1;
+            load_open = 0;
+            pds_open = 0;
+            #0.001;
+            if (s_axis_load_tready !== 1'b0)
+                fail("s_axis_load_tready did not fall when rst_n fell");
+            if (m_axis_pds_tvalid !== 1'b0)
+                fail("m_axis_pds_tvalid did not fall when rst_n fell");
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Writeback pass-through: a two-stage model with no reset
+
+    logic wb_valid1 = 1'b0;
+    logic wb_valid2 = 1'b0;
+    logic [511:0] wb_data1 = '0;
+    logic [511:0] wb_data2 = '0;
+    bit wb_valid1_known = 0;
+    bit wb_valid2_known = 0;
+    bit wb_data1_known = 0;
+    bit wb_data2_known = 0;
+    longint wb_beats = 0;
+    int wb_percent = 50;
+
+    always begin : writeback_monitor
+        @(posedge clk);
+
+        // Compare the outputs with the model
+        if (wb_valid2_known && wb_n_valid !== wb_valid2)
+            fail($sformatf("wb_n_valid is %b, expected %b (wb_s_valid two cycles earlier)", wb_n_valid, wb_valid2));
+        if (wb_valid2_known && wb_data2_known && wb_n_data !== wb_data2)
+            fail($sformatf("wb_n_data differs from the last valid beat (wb_n_valid %b): expected %h, got %h",
+                           wb_valid2, wb_data2, wb_n_data));
+        if (wb_valid2_known && wb_valid2)
+            wb_beats++;
+
+        // Advance the model by one edge
+        if (!wb_valid1_known)
+            wb_data2_known = 0;
+        else if (wb_valid1) begin
+            wb_data2 = wb_data1;
+            wb_data2_known = wb_data1_known;
+        end
+        wb_valid2 = wb_valid1;
+        wb_valid2_known = wb_valid1_known;
+        if (wb_s_valid === 1'b1) begin
+            wb_data1 = wb_s_data;
+            wb_data1_known = 1;
+        end
+        wb_valid1 = wb_s_valid;
+        wb_valid1_known = !$isunknown(wb_s_valid);
+    end
+
+    // Drive random traffic, with random data also in idle cycles
+    always @(negedge clk) begin
+        for (int i = 0; i < 16; i++)
+            wb_s_data[32 * i +: 32] = $urandom;
+        wb_s_valid = $urandom_range(0, 99) < wb_percent;
+    end
+
+    // ------------------------------------------------------------------
+    // APB-domain checks
+
+    bit presetn_prev = 0;
+    bit irq_prev = 0;
+
+    always begin : apb_monitor
+        @(posedge pclk);
+        if (judge_apb) begin
+            if (!presetn) begin
+                if (apb_pready !== 1'b0)
+                    fail("apb_pready is not low in APB reset");
+                if (!presetn_prev && irq_done !== 1'b0)
+                    fail("irq_done is not low in APB reset");
+            end else if (presetn_prev) begin
+                if ($isunknown(irq_done))
+                    fail("irq_done is unknown");
+                if (irq_done === 1'b1 && !irq_en_shadow)
+                    fail("irq_done is high while CTRL.IRQ_EN is 0");
+                if (irq_done === 1'b1 && !done_allowed)
+                    fail("irq_done is high with no finished block pending");
+                if (irq_prev && irq_done === 1'b0 && irq_en_shadow && done_allowed)
+                    fail("irq_done fell with no clear and IRQ_EN still set");
+            end
+        end
+        presetn_prev = presetn;
+        irq_prev = irq_done === 1'b1;
+    end
+
+    always @(negedge presetn) begin
+        irq_en_shadow = 0;
+        start_err_shadow = 0;
+        load_err_shadow = 0;
+        cycles_shadow = 0;
+        if (judge_apb) begin
+            #0.001;
+            if (apb_pready !== 1'b0)
+                fail("apb_pready did not fall when presetn fell");
+        end
+    end
+
+    always begin
+        @(posedge irq_done);
+        irq_rise_cycle = cycle;
+        irq_rise_time = $realtime;
+    end
+
+    // ------------------------------------------------------------------
+    // APB master
+
+    realtime apb_free_time = -1.0;
+
+    task automatic block_started(input int case_index);
+        load_open = 1;
+        load_beat = 0;
+        pds_open = 1;
+        pds_case = case_index;
+        pds_beat = 0;
+        block_aborted = 0;
+        block_lost = 0;
+        done_allowed = 0;
+    endtask
+
+    int start_case = 0;
+
+    // Requests to the APB master
+    bit apb_request = 0;
+    bit apb_request_write = 0;
+    logic [11:0] apb_request_address = '0;
+    logic [31:0] apb_request_data = '0;
+    logic apb_request_error = 1'b0;
+    logic [31:0] apb_request_expected = '0;
+    logic [31:0] apb_request_mask = '0;
+    string apb_request_what = "";
+    logic [31:0] apb_response_data = '0;
+    logic apb_response_error = 1'b0;
+    event apb_sampled;
+
+    // One access, whose outcome the master checks
+    task automatic apb_checked(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                               input logic error, input logic [31:0] expected, input logic [31:0] mask,
+                               input string what);
+        apb_request_write = write;
+        apb_request_address = {address[11:2], 2'($urandom_range(0, 3))};
+        apb_request_data = wdata;
+        apb_request_error = error;
+        apb_request_expected = expected;
+        apb_request_mask = mask;
+        apb_request_what = what;
+        apb_request = 1;
+        wait (!apb_request);
+    endtask
+
+    // Setup and access phases driven on the falling edge of pclk. The slave
+    // samples the access one edge before PREADY, and a write takes effect there.
+    always begin : apb_master
+        int waits;
+        bit write;
+        bit start;
+        bit opened;
+        logic [11:0] address;
+        logic [31:0] wdata;
+
+        wait (apb_request);
+        write = apb_request_write;
+        address = apb_request_address;
+        wdata = apb_request_data;
+        start = write && address[11:2] == CTRL[11:2] && wdata[0];
+        opened = 0;
+        if ($realtime != apb_free_time)
+            @(negedge pclk);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = address;
+        apb_pwdata = write ? wdata : $urandom;
+        @(posedge pclk);
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        waits = 0;
+        forever begin
+            @(posedge pclk);
+            if (apb_pready === 1'b1)
+                break;
+            if (apb_pready !== 1'b0)
+                fail($sformatf("apb_pready is unknown in the access phase at %h", address));
+            waits++;
+            if (waits > 8) begin
+                fail($sformatf("no apb_pready within 8 wait states at %h", address));
+                break;
+            end
+            if (waits > 1)
+                continue;
+
+            // Open the load window before the core can raise tready
+            -> apb_sampled;
+            if (start && !apb_request_error && !load_open && !pds_open) begin
+                block_started(start_case);
+                opened = 1;
+            end
+
+            // Shadows follow the registers, which change at this edge
+            @(negedge pclk);
+            if (write && address[11:2] == CTRL[11:2] && !apb_request_error)
+                irq_en_shadow = wdata[1];
+            if (start && apb_request_error)
+                start_err_shadow = 1;
+            if (write && address[11:2] == IRQ[11:2] && wdata[0])
+                done_allowed = 0;
+            if (write && address[11:2] == IRQ[11:2] && wdata[1])
+                start_err_shadow = 0;
+        end
+        if (waits != 1)
+            fail($sformatf("%s: %s at %h took %0d wait states, expected exactly one", apb_request_what,
+                           write ? "write" : "read", address, waits));
+        apb_response_data = apb_prdata;
+        apb_response_error = apb_pslverr;
+        if ($isunknown(apb_response_error))
+            fail($sformatf("apb_pslverr is unknown at %h", address));
+        if (!write && $isunknown(apb_response_data))
+            fail($sformatf("apb_prdata is unknown at %h: %h", address, apb_response_data));
+        if (apb_response_error !== apb_request_error)
+            fail($sformatf("%s: %s at %h gave apb_pslverr %b, expected %b", apb_request_what,
+                           write ? "write" : "read", address, apb_response_error, apb_request_error));
+        if (!write && (apb_response_data & apb_request_mask) !== (apb_request_expected & apb_request_mask))
+            fail($sformatf("%s: read %h at %h, expected %h (mask %h)", apb_request_what, apb_response_data, address,
+                           apb_request_expected & apb_request_mask, apb_request_mask));
+        if (opened && apb_response_error === 1'b1) begin
+            load_open = 0;
+            pds_open = 0;
+            if (load_beat != 0)
+                fail("a refused start took load beats");
+        end
+
+        @(negedge pclk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_paddr = 12'($urandom);
+        apb_pwrite = 1'($urandom);
+        apb_pwdata = $urandom;
+        apb_free_time = $realtime;
+        apb_request = 0;
+    end
+
+    // Put the setup phase of the next access in the first pclk cycle after a reset ends
+    task automatic first_cycle_after_release();
+        @(posedge pclk);
+        @(negedge pclk);
+        apb_free_time = $realtime;
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
+        apb_checked(1, address, data, expect_error, 0, 0, "write");
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+        apb_checked(0, address, 0, 0, 0, 0, "read");
+        data = apb_response_data;
+    endtask
+
+    task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                               input string what);
+        apb_checked(0, address, 0, 0, expected, mask, what);
+    endtask
+
+    // Expected STATUS from the shadows
+    task automatic expect_status(input bit busy, input bit done, input string what);
+        logic [31:0] expected;
+        logic [31:0] mask;
+        expected = CORE_READY | (busy ? BUSY : 0) | (done ? DONE : 0) | (start_err_shadow ? START_ERR : 0)
+                 | (load_err_shadow ? LOAD_ERR : 0);
+        mask = 32'hFFFFFFFF;
+        expect_read(STATUS, expected, mask, what);
+    endtask
+
+    task automatic pclk_edges(input int count);
+        repeat (count) @(posedge pclk);
+    endtask
+
+    task automatic wait_core_ready(input string what);
+        logic [31:0] data;
+        int polls;
+        polls = 0;
+        forever begin
+            apb_read(STATUS, data);
+            if (data[2])
+                break;
+            if ((data & ~START_ERR & ~LOAD_ERR) !== 32'h0)
+                fail($sformatf("%s: STATUS %h before CORE_READY, expected no flag but START_ERR or LOAD_ERR", what, data));
+            polls++;
+            if (polls > 40) begin
+                fail($sformatf("%s: CORE_READY never rose", what));
+                break;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Stream drivers
+
+    bit load_cancel = 0;
+    bit load_driver_busy = 0;
+    int gap_percent = 0;
+    int long_gap_beat [3] = '{-1, -1, -1};
+    int long_gap_cycles [3] = '{0, 0, 0};
+    realtime load_free_time = -1.0;
+
+    task automatic load_idle_data();
+        for (int i = 0; i < 8; i++)
+            s_axis_load_tdata[32 * i +: 32] = $urandom;
+        s_axis_load_tlast = 1'($urandom_range(0, 1));
+    endtask
+
+    typedef struct {
+        int case_index;
+        int early_tlast;
+        bit drop_tlast;
+        bit keep_offering;
+    } load_command_t;
+
+    load_command_t load_queue [$];
+    int load_queued = 0;
+
+    // Queue one block. With early_tlast at -1 tlast comes on beat 1215 alone, unless
+    // drop_tlast. With keep_offering the beats after the last stay offered until cancelled.
+    task automatic drive_load(input int case_index, input int early_tlast, input bit drop_tlast,
+                              input bit keep_offering);
+        load_command_t command;
+        command.case_index = case_index;
+        command.early_tlast = early_tlast;
+        command.drop_tlast = drop_tlast;
+        command.keep_offering = keep_offering;
+        load_queue.push_back(command);
+        load_queued++;
+    endtask
+
+    always begin : load_driver
+        load_command_t command;
+        int beat;
+        int gap;
+        int final_beat;
+        bit taken;
+
+        wait (load_queued > 0);
+        command = load_queue.pop_front();
+        load_queued--;
+        load_driver_busy = 1;
+        final_beat = command.early_tlast >= 0 ? command.early_tlast : LOAD_BEATS - 1;
+        if ($realtime != load_free_time)
+            @(negedge clk);
+        beat = 0;
+        while (!load_cancel) begin
+            // Insert the gap before this beat
+            gap = 0;
+            if (gap_percent > 0 && $urandom_range(0, 99) < gap_percent)
+                gap = $urandom_range(1, 4);
+            for (int i = 0; i < 3; i++)
+                if (long_gap_beat[i] == beat)
+                    gap = long_gap_cycles[i];
+            for (int i = 0; i < gap && !load_cancel; i++) begin
+                s_axis_load_tvalid = 1'b0;
+                load_idle_data();
+                @(negedge clk);
+            end
+            if (load_cancel)
+                break;
+
+            // Offer the beat until it is taken
+            s_axis_load_tvalid = 1'b1;
+            if (beat < LOAD_BEATS) begin
+                s_axis_load_tdata = load_data[command.case_index * LOAD_BEATS + beat];
+                s_axis_load_tlast = (beat == command.early_tlast) || (beat == LOAD_BEATS - 1 && !command.drop_tlast);
+            end else begin
+                for (int i = 0; i < 8; i++)
+                    s_axis_load_tdata[32 * i +: 32] = $urandom;
+                s_axis_load_tlast = 1'b0;
+            end
+            taken = 0;
+            while (!taken && !load_cancel) begin
+                @(posedge clk);
+                taken = s_axis_load_tready === 1'b1;
+                @(negedge clk);
+            end
+            if (taken && beat == final_beat && !command.keep_offering)
+                break;
+            if (taken)
+                beat++;
+        end
+
+        // Leave tvalid high only when the next block follows at once
+        if (load_cancel || load_queued == 0) begin
+            s_axis_load_tvalid = 1'b0;
+            load_idle_data();
+        end
+        load_free_time = $realtime;
+        load_driver_busy = 0;
+    end
+
+    task automatic cancel_load();
+        load_cancel = 1;
+        load_queue.delete();
+        load_queued = 0;
+        wait (!load_driver_busy);
+        load_cancel = 0;
+    endtask
+
+    // Ready for the P/dS stream
+    int pds_ready_percent = 100;
+    bit pds_hold_low = 0;
+
+    always @(negedge clk)
+        m_axis_pds_tready = !pds_hold_low && ($urandom_range(0, 99) < pds_ready_percent);
+
+    // ------------------------------------------------------------------
+    // Block-level steps
+
+    task automatic start_block(input int case_index, input bit irq_enable);
+        start_case = case_index;
+        apb_write(CTRL, START | (irq_enable ? IRQ_EN : 0), 0);
+        note($sformatf("block %s started", case_names[case_index]));
+    endtask
+
+    task automatic wait_irq(input int max_cycles, input string what);
+        longint limit;
+        limit = cycle + longint'(max_cycles);
+        while (irq_done !== 1'b1 && cycle < limit)
+            @(posedge clk);
+        if (irq_done !== 1'b1)
+            fail($sformatf("%s: irq_done did not rise within %0d cycles (load beats %0d, P/dS beats %0d)",
+                           what, max_cycles, load_beat, pds_beat));
+    endtask
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    // CYCLES runs from the first beat to the core's done, two edges after the
+    // last P/dS beat, or at most 256 cycles after the last beat of an aborted block.
+    task automatic check_cycles(input string what);
+        logic [31:0] data;
+        longint low;
+        longint high;
+        low = block_end_cycle - first_beat_cycle + (block_aborted ? 0 : 2);
+        high = low + (block_aborted ? 256 : 0);
+        apb_read(CYCLES, data);
+        if (longint'(data) < low || longint'(data) > high)
+            fail($sformatf("%s: CYCLES %0d, expected %0d to %0d", what, data, low, high));
+        else
+            note($sformatf("%s: CYCLES %0d", what, data));
+        cycles_shadow = data;
+    endtask
+
+    // Clear DONE_PENDING and see irq_done and STATUS.DONE fall
+    task automatic clear_done(input string what);
+        apb_write(IRQ, DONE_PENDING, 0);
+        if (irq_done !== 1'b0)
+            fail($sformatf("%s: irq_done still high after the IRQ write", what));
+        expect_read(IRQ, start_err_shadow ? START_ERR_PENDING : 0, 32'hFFFFFFFF, {what, ": IRQ after clear"});
+        expect_status(0, 0, {what, ": STATUS after clear"});
+    endtask
+
+    // Check a block once DONE_PENDING is set. With irq_timed, irq_done rose with
+    // it and must come within four pclk cycles of the core's done.
+    task automatic finish_block(input string what, input bit irq_timed);
+        realtime done_time;
+        realtime limit;
+        if (!done_allowed)
+            fail($sformatf("%s: done came before the block ended (load beats %0d, P/dS beats %0d)",
+                           what, load_beat, pds_beat));
+        done_time = block_end_time + (block_aborted ? 0.0 : 2.0 * clk_period);
+        limit = 4.0 * pclk_period + (block_aborted ? 256.0 * clk_period : 0.0);
+        if (irq_timed && (irq_rise_time < done_time || irq_rise_time > done_time + limit))
+            fail($sformatf("%s: irq_done rose %0.3f ns after the core's done, expected 0 to %0.3f ns",
+                           what, irq_rise_time - done_time, limit));
+        load_err_shadow = block_aborted;
+        expect_status(0, 1, {what, ": STATUS at done"});
+        expect_read(CTRL, irq_en_shadow ? IRQ_EN : 0, 32'hFFFFFFFF, {what, ": CTRL at done"});
+        expect_read(IRQ, DONE_PENDING | (start_err_shadow ? START_ERR_PENDING : 0), 32'hFFFFFFFF, {what, ": IRQ at done"});
+        check_cycles(what);
+        clear_done(what);
+    endtask
+
+    // Run one block to completion with irq_done enabled
+    task automatic run_block(input int case_index, input string what);
+        start_block(case_index, 1);
+        wait (load_beat >= 400 || !load_open);
+        expect_status(1, 0, {what, ": STATUS in load"});
+        expect_read(CTRL, IRQ_EN, 32'hFFFFFFFF, {what, ": CTRL in load, START taken"});
+        expect_read(CYCLES, cycles_shadow, 32'hFFFFFFFF, {what, ": CYCLES of the last block, in load"});
+        wait_irq(30000, what);
+        finish_block(what, 1);
+        note($sformatf("%s: %0d P/dS beats checked, irq_done %0d cycles after the first load beat",
+                       what, pds_beat, irq_rise_cycle - first_beat_cycle));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Reset and reset values
+
+    task automatic reset_all();
+        rst_n = 1'b0;
+        presetn = 1'b0;
+
+        // Registers reset through the synchronizers, so give them a few edges
+        repeat (8) @(posedge clk);
+        judge_core = 1;
+        wait (pclk_cycle >= 4);
+        @(posedge pclk);
+        judge_apb = 1;
+        #(1.3 + $urandom_range(0, 999) * 0.001);
+        presetn = 1'b1;
+        #(5.2 + $urandom_range(0, 999) * 0.001 * clk_period);
+        rst_n = 1'b1;
+        note("resets released");
+        wait_core_ready("after reset");
+        expect_read(CTRL, 0, 32'hFFFFFFFF, "CTRL reset value");
+        expect_status(0, 0, "STATUS reset value");
+        expect_read(IRQ, 0, 32'hFFFFFFFF, "IRQ reset value");
+        expect_read(CYCLES, 0, 32'hFFFFFFFF, "CYCLES reset value");
+        expect_read(ID, ID_VALUE, 32'hFFFFFFFF, "ID value");
+    endtask
+
+    // Assert a reset at a random phase of its own clock
+    task automatic core_reset_at_random_phase();
+        @(posedge clk);
+        #($urandom_range(1, 999) * 0.001 * clk_period);
+        rst_n = 1'b0;
+        note("rst_n asserted");
+    endtask
+
+    task automatic core_release_at_random_phase();
+        @(posedge clk);
+        #($urandom_range(1, 999) * 0.001 * clk_period);
+        rst_n = 1'b1;
+        note("rst_n released");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Tests
+
+    task automatic test_workload();
+        longint block_cycles [3];
+        strict_rate = 1;
+        wb_percent = 50;
+        pds_ready_percent = 100;
+        drive_load(RANDOM0, -1, 0, 0);
+        drive_load(RANDOM1, -1, 0, 0);
+        drive_load(RANDOM2, -1, 0, 0);
+        for (int b = 0; b < 3; b++) begin
+            run_block(b, $sformatf("workload block %0d", b));
+            block_cycles[b] = irq_rise_cycle - first_beat_cycle;
+            note($sformatf("block %0d: row load %0d cycles, beat 191 to 192 %0d, K and V load %0d, results %0d to %0d, irq_done at %0d",
+                           b, row_phase_cycles, key_gap_cycles, kv_phase_cycles, first_pds_cycle - first_beat_cycle,
+                           last_pds_cycle - first_beat_cycle, block_cycles[b]));
+        end
+        $display("FIGURE block_cycles %0d", block_cycles[0]);
+    endtask
+
+    task automatic test_backpressure();
+        pds_ready_percent = 50;
+        drive_load(RANDOM3, -1, 0, 0);
+        start_block(RANDOM3, 1);
+
+        // Hold tready low from the first result for thousands of cycles
+        pds_hold_low = 1;
+        wait (m_axis_pds_tvalid === 1'b1);
+        note("first P/dS beat offered, tready held low for 3000 cycles");
+        wait_cycles(3000);
+        expect_status(1, 0, "STATUS while the output is stalled");
+        if (pds_beat != 0)
+            fail("P/dS beats were taken while tready was low");
+        pds_hold_low = 0;
+        wait (pds_beat >= 200);
+        pds_hold_low = 1;
+        note("tready held low for 1500 cycles");
+        wait_cycles(1500);
+        pds_hold_low = 0;
+        wait (pds_beat >= 380);
+        pds_ready_percent = 15;
+        wait (pds_beat >= 440);
+        pds_ready_percent = 50;
+        wait_irq(20000, "backpressure");
+        finish_block("backpressure", 1);
+    endtask
+
+    task automatic test_throttle();
+        gap_percent = 40;
+        long_gap_beat = '{100, 400, 900};
+        long_gap_cycles = '{300, 200, 2500};
+        drive_load(RANDOM1, -1, 0, 0);
+        run_block(RANDOM1, "throttle");
+    endtask
+
+    task automatic test_core_reset();
+        int stop_beat;
+
+        apb_write(CTRL, IRQ_EN, 0);
+        drive_load(RANDOM0, -1, 0, 1);
+        start_block(RANDOM0, 1);
+
+        // Reset in the load, with a beat offered
+        stop_beat = $urandom_range(150, 700);
+        wait (load_beat >= stop_beat);
+        core_reset_at_random_phase();
+        pclk_edges(4);
+        expect_read(STATUS, load_err_shadow ? LOAD_ERR : 0, 32'hFFFFFFFF, "STATUS in core reset");
+
+        // A start while the core is in reset is refused and changes nothing in CTRL
+        apb_write(CTRL, START, 1);
+        expect_read(STATUS, START_ERR, 32'hFFFFFFFF, "STATUS after a start in core reset");
+        expect_read(IRQ, START_ERR_PENDING, 32'hFFFFFFFF, "IRQ after a start in core reset");
+        expect_read(CTRL, IRQ_EN, 32'hFFFFFFFF, "CTRL after a start in core reset");
+        apb_write(IRQ, START_ERR_PENDING, 0);
+        expect_read(STATUS, 0, 32'hFFFFFFFF, "STATUS after clearing START_ERR");
+        expect_read(IRQ, 0, 32'hFFFFFFFF, "IRQ after clearing START_ERR");
+        wait_cycles($urandom_range(10, 30));
+
+        // Release with the old beat still offered, then offer the next block
+        core_release_at_random_phase();
+        fork
+            begin
+                wait_cycles(2);
+                cancel_load();
+                drive_load(RANDOM1, -1, 0, 0);
+            end
+        join_none
+
+        // A start in the first pclk cycle after the release runs exactly one block
+        first_cycle_after_release();
+        start_block(RANDOM1, 1);
+
+        // Reset in pass two with a P/dS beat offered
+        pds_ready_percent = 70;
+        stop_beat = $urandom_range(100, 300);
+        wait (pds_beat >= stop_beat);
+        pds_hold_low = 1;
+        wait (m_axis_pds_tvalid === 1'b1);
+        core_reset_at_random_phase();
+        pds_hold_low = 0;
+        drive_load(RANDOM2, -1, 0, 0);
+        wait_cycles($urandom_range(20, 40));
+        core_release_at_random_phase();
+        wait_core_ready("after the second core reset");
+        if (!block_lost)
+            fail("the core reset did not find a block running");
+        expect_status(0, 0, "STATUS after a block lost to core reset");
+        expect_read(IRQ, 0, 32'hFFFFFFFF, "IRQ after a block lost to core reset");
+        expect_read(CYCLES, 0, 32'hFFFFFFFF, "CYCLES with no block ended");
+
+        // A start still pending when rst_n falls runs once the core is out of reset
+        pds_ready_percent = 100;
+        start_case = RANDOM2;
+        fork
+            apb_write(CTRL, START | IRQ_EN, 0);
+        join_none
+        @(apb_sampled);
+        #(0.3 * clk_period);
+        rst_n = 1'b0;
+        note("rst_n asserted with the start pending");
+
+        // Reopen the block after the reset monitor has closed it
+        #0.01;
+        block_started(RANDOM2);
+        wait_cycles($urandom_range(20, 40));
+        core_release_at_random_phase();
+        wait (load_beat >= 400);
+        expect_status(1, 0, "STATUS in the block started across the reset");
+        wait_irq(30000, "block started across the reset");
+        finish_block("block started across the reset", 1);
+        wait_cycles(200);
+    endtask
+
+    task automatic test_apb_reset();
+        logic [31:0] data;
+        int polls;
+        int stop_beat;
+
+        apb_write(CTRL, IRQ_EN, 0);
+        drive_load(RANDOM2, -1, 0, 0);
+        start_block(RANDOM2, 1);
+        stop_beat = $urandom_range(100, 300);
+        wait (pds_beat >= stop_beat);
+
+        // Assert presetn in the access phase of a read
+        @(negedge pclk);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = STATUS;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        #($urandom_range(1, 999) * 0.001 * pclk_period);
+        presetn = 1'b0;
+        note("presetn asserted in an access phase");
+        pclk_edges(6);
+        @(negedge pclk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+
+        // The block finishes while the APB side is in reset
+        wait (done_allowed);
+        note("block finished in APB reset");
+        wait_cycles(300);
+        @(posedge pclk);
+        #($urandom_range(1, 999) * 0.001 * pclk_period);
+        presetn = 1'b1;
+        note("presetn released");
+
+        // Read in the first cycle after the release, before DONE_PENDING can be set
+        first_cycle_after_release();
+        expect_read(IRQ, 0, ~DONE_PENDING, "first IRQ read after presetn release");
+
+        // The done held by the core must reach DONE_PENDING
+        polls = 0;
+        data = 0;
+        while (!data[0] && polls < 10) begin
+            apb_read(IRQ, data);
+            polls++;
+        end
+        if (!data[0])
+            fail("DONE_PENDING not set after presetn release");
+        expect_read(CTRL, 0, 32'hFFFFFFFF, "CTRL after APB reset");
+        if (irq_done !== 1'b0)
+            fail("irq_done high with IRQ_EN reset");
+        apb_write(CTRL, IRQ_EN, 0);
+        if (irq_done !== 1'b1)
+            fail("irq_done did not rise with IRQ_EN on a pending done");
+        finish_block("block across APB reset", 0);
+
+        // A short APB reset in the load, which the block survives
+        drive_load(RANDOM3, -1, 0, 0);
+        start_block(RANDOM3, 1);
+        stop_beat = $urandom_range(20, 600);
+        wait (load_beat >= stop_beat);
+        @(posedge pclk);
+        #($urandom_range(1, 999) * 0.001 * pclk_period);
+        presetn = 1'b0;
+        note("presetn asserted in the load");
+        pclk_edges($urandom_range(3, 8));
+        #($urandom_range(1, 999) * 0.001 * pclk_period);
+        presetn = 1'b1;
+        note("presetn released");
+        first_cycle_after_release();
+        expect_read(CTRL, 0, 32'hFFFFFFFF, "first CTRL read after presetn release");
+        expect_read(CYCLES, 0, 32'hFFFFFFFF, "CYCLES after APB reset");
+        apb_write(CTRL, IRQ_EN, 0);
+        expect_status(1, 0, "STATUS in a block after APB reset");
+        wait_irq(30000, "block with APB reset in the load");
+        finish_block("block with APB reset in the load", 1);
+    endtask
+
+    task automatic test_writeback();
+        wb_percent = 97;
+        drive_load(RANDOM3, -1, 0, 0);
+        start_block(RANDOM3, 1);
+        wait (load_beat >= 300);
+
+        // Core reset alone in continuous traffic
+        core_reset_at_random_phase();
+        wait_cycles(25);
+        core_release_at_random_phase();
+        cancel_load();
+        wait_cycles(60);
+
+        // Runs of idle cycles
+        wb_percent = 0;
+        wait_cycles(6);
+        wb_percent = 100;
+        wait_cycles(40);
+        wb_percent = 50;
+        wait_cycles(40);
+        wb_percent = 100;
+
+        // APB reset alone
+        @(posedge pclk);
+        #($urandom_range(1, 999) * 0.001 * pclk_period);
+        presetn = 1'b0;
+        note("presetn asserted");
+        pclk_edges(4);
+        #($urandom_range(1, 999) * 0.001 * pclk_period);
+        presetn = 1'b1;
+        note("presetn released");
+        wait_cycles(60);
+
+        // Both resets together
+        core_reset_at_random_phase();
+        presetn = 1'b0;
+        wait_cycles(30);
+        #($urandom_range(1, 999) * 0.001 * clk_period);
+        presetn = 1'b1;
+        core_release_at_random_phase();
+        first_cycle_after_release();
+        wait_core_ready("after both resets");
+        wait_cycles(20);
+        if (wb_beats < 300)
+            fail($sformatf("only %0d writeback beats checked", wb_beats));
+        note($sformatf("%0d writeback beats checked", wb_beats));
+    endtask
+
+    task automatic test_special();
+        logic [31:0] data;
+        int polls;
+        pds_ready_percent = 80;
+        apb_write(CTRL, 0, 0);
+        drive_load(SPECIAL, -1, 0, 0);
+        start_block(SPECIAL, 0);
+
+        // Poll STATUS instead of waiting for the interrupt
+        wait (done_allowed);
+        polls = 0;
+        data = 0;
+        while (!data[1] && polls < 20) begin
+            apb_read(STATUS, data);
+            polls++;
+        end
+        if (!data[1])
+            fail("STATUS.DONE not set after the last P/dS beat");
+        if (irq_done !== 1'b0)
+            fail("irq_done rose with IRQ_EN clear");
+        apb_write(CTRL, IRQ_EN, 0);
+        if (irq_done !== 1'b1)
+            fail("irq_done did not rise with IRQ_EN on a pending done");
+        finish_block("special", 0);
+    endtask
+
+    task automatic run_aborted_block(input int case_index, input int early_tlast, input bit drop_tlast, input string what);
+        drive_load(case_index, early_tlast, drop_tlast, 1);
+        start_block(case_index, 1);
+        wait_irq(10000, what);
+        if (!block_aborted)
+            fail($sformatf("%s: irq_done rose but the block was not aborted", what));
+        finish_block(what, 1);
+
+        // The next beat stays offered and must not be taken
+        wait_cycles(100);
+        cancel_load();
+    endtask
+
+    task automatic test_framing();
+        // The beat offered through the reset must not have been taken
+        wait_cycles(50);
+        cancel_load();
+
+        apb_write(CTRL, IRQ_EN, 0);
+        run_aborted_block(RANDOM0, 100, 0, "tlast on row beat 100");
+        run_aborted_block(RANDOM1, 1000, 0, "tlast on V beat 1000");
+        run_aborted_block(RANDOM2, -1, 1, "no tlast on beat 1215");
+
+        drive_load(RANDOM3, -1, 0, 0);
+        run_block(RANDOM3, "block after framing errors");
+    endtask
+
+    task automatic test_registers();
+        logic [11:0] unmapped [$];
+        logic [11:0] address;
+        logic [31:0] cycles_value;
+
+        // Every offset outside the map reads 0 and ignores writes
+        for (int b = 5; b < 12; b++)
+            unmapped.push_back(12'(1 << b));
+        unmapped.push_back(12'h014);
+        unmapped.push_back(12'h018);
+        unmapped.push_back(12'h01C);
+        unmapped.push_back(12'h0FC);
+        unmapped.push_back(12'h104);
+        unmapped.push_back(12'h40C);
+        unmapped.push_back(12'h808);
+        unmapped.push_back(12'hFF0);
+        unmapped.push_back(12'hFFC);
+        repeat (6)
+            unmapped.push_back(12'($urandom_range(12'h014, 12'hFFF)));
+        foreach (unmapped[i]) begin
+            expect_read(unmapped[i], 0, 32'hFFFFFFFF, $sformatf("unmapped offset %h", unmapped[i]));
+            apb_write(unmapped[i], 32'hFFFFFFFF, 0);
+        end
+        expect_read(CTRL, 0, 32'hFFFFFFFF, "CTRL after writes to unmapped offsets");
+        expect_status(0, 0, "STATUS after writes to unmapped offsets");
+        expect_read(IRQ, 0, 32'hFFFFFFFF, "IRQ after writes to unmapped offsets");
+
+        // Read-only registers ignore writes
+        apb_write(STATUS, 32'hFFFFFFFF, 0);
+        apb_write(CYCLES, 32'hFFFFFFFF, 0);
+        apb_write(ID, 32'h0, 0);
+        expect_status(0, 0, "STATUS after a write");
+        expect_read(CYCLES, 0, 32'hFFFFFFFF, "CYCLES after a write");
+        expect_read(ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write");
+
+        // W1C with nothing pending
+        apb_write(IRQ, 32'hFFFFFFFF, 0);
+        expect_read(IRQ, 0, 32'hFFFFFFFF, "IRQ after writing ones");
+
+        // CTRL keeps IRQ_EN alone, and START only through a start
+        apb_write(CTRL, 32'hFFFFFFFE, 0);
+        expect_read(CTRL, IRQ_EN, 32'hFFFFFFFF, "CTRL after writing all ones but START");
+        apb_write(CTRL, 32'hFFFFFFFC, 0);
+        expect_read(CTRL, 0, 32'hFFFFFFFF, "CTRL after clearing IRQ_EN");
+        apb_write(CTRL, IRQ_EN, 0);
+        expect_read(CTRL, IRQ_EN, 32'hFFFFFFFF, "CTRL with IRQ_EN");
+
+        // A second start right behind the first is refused
+        drive_load(RANDOM0, -1, 0, 0);
+        start_block(RANDOM0, 1);
+        apb_write(CTRL, START | IRQ_EN, 1);
+        expect_read(STATUS, START_ERR | CORE_READY, ~BUSY, "STATUS after a start while one is pending");
+        expect_read(IRQ, START_ERR_PENDING, 32'hFFFFFFFF, "IRQ after a start while one is pending");
+        apb_write(IRQ, DONE_PENDING, 0);
+        expect_read(IRQ, START_ERR_PENDING, 32'hFFFFFFFF, "IRQ after clearing DONE_PENDING alone");
+        apb_write(IRQ, START_ERR_PENDING, 0);
+        expect_read(IRQ, 0, 32'hFFFFFFFF, "IRQ after clearing START_ERR");
+
+        // A start while busy is refused and leaves IRQ_EN alone, and START as 0 does nothing
+        wait (load_beat >= 100);
+        expect_read(CTRL, IRQ_EN, 32'hFFFFFFFF, "CTRL while busy");
+        expect_status(1, 0, "STATUS while busy");
+        apb_write(CTRL, START, 1);
+        expect_status(1, 0, "STATUS after a start while busy");
+        expect_read(CTRL, IRQ_EN, 32'hFFFFFFFF, "CTRL after a refused start without IRQ_EN");
+        apb_write(CTRL, IRQ_EN, 0);
+        apb_write(IRQ, START_ERR_PENDING, 0);
+        expect_status(1, 0, "STATUS after clearing START_ERR while busy");
+        for (int offset = 0; offset < 'h20; offset += 4) begin
+            address = 12'(offset);
+            if (address == STATUS)
+                continue;
+            expect_read(address, address == CTRL ? IRQ_EN : address == ID ? ID_VALUE : 0, 32'hFFFFFFFF,
+                        $sformatf("offset %h while busy", address));
+        end
+
+        // Done, then IRQ_EN and the W1C bits one at a time
+        wait_irq(30000, "registers block");
+        if (!done_allowed)
+            fail("irq_done rose before the block ended");
+        expect_status(0, 1, "STATUS at done");
+        check_cycles("registers block");
+        apb_read(CYCLES, cycles_value);
+        apb_write(CTRL, 0, 0);
+        if (irq_done !== 1'b0)
+            fail("irq_done still high after IRQ_EN was cleared");
+        expect_read(IRQ, DONE_PENDING, 32'hFFFFFFFF, "IRQ with IRQ_EN clear");
+        expect_status(0, 1, "STATUS with IRQ_EN clear");
+        apb_write(CTRL, IRQ_EN, 0);
+        if (irq_done !== 1'b1)
+            fail("irq_done did not rise after IRQ_EN was set");
+        apb_write(IRQ, START_ERR_PENDING, 0);
+        pclk_edges(2);
+        if (irq_done !== 1'b1)
+            fail("irq_done fell after a write of IRQ bit 1 alone");
+        expect_read(IRQ, DONE_PENDING, 32'hFFFFFFFF, "IRQ after clearing bit 1 alone");
+        clear_done("registers block");
+        expect_read(CYCLES, cycles_value, 32'hFFFFFFFF, "CYCLES after clearing DONE_PENDING");
+
+        // CYCLES follows the last block
+        run_aborted_block(RANDOM1, 20, 0, "short block for CYCLES");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Main
+
+    // Each test runs in a process of its own once the resets are done
+    bit test_running = 0;
+    int test_number = -1;
+
+    function automatic int number_of(input string name);
+        case (name)
+            "workload":      return 0;
+            "backpressure":  return 1;
+            "throttle":      return 2;
+            "core_reset":    return 3;
+            "apb_reset":     return 4;
+            "writeback":     return 5;
+            "special":       return 6;
+            "framing":       return 7;
+            "registers":     return 8;
+            default:        return -1;
+        endcase
+    endfunction
+
+    initial begin
+        wait (test_running);
+        if (test_number < 0) begin
+            fail({"unknown test ", test_name});
+            test_running = 0;
+        end
+    end
+
+    initial begin
+        wait (test_running && test_number == 0);
+        test_workload();
+        test_running = 0;
+    end
+
+    initial begin
+        wait (test_running && test_number == 1);
+        test_backpressure();
+        test_running = 0;
+    end
+
+    initial begin
+        wait (test_running && test_number == 2);
+        test_throttle();
+        test_running = 0;
+    end
+
+    initial begin
+        wait (test_running && test_number == 3);
+        test_core_reset();
+        test_running = 0;
+    end
+
+    initial begin
+        wait (test_running && test_number == 4);
+        test_apb_reset();
+        test_running = 0;
+    end
+
+    initial begin
+        wait (test_running && test_number == 5);
+        test_writeback();
+        test_running = 0;
+    end
+
+    initial begin
+        wait (test_running && test_number == 6);
+        test_special();
+        test_running = 0;
+    end
+
+    initial begin
+        wait (test_running && test_number == 7);
+        test_framing();
+        test_running = 0;
+    end
+
+    initial begin
+        wait (test_running && test_number == 8);
+        test_registers();
+        test_running = 0;
+    end
+
+    // Allow about twice the expected length of each test
+    function automatic int watchdog_for(input string name);
+        case (name)
+            "workload":     return 45000;
+            "backpressure": return 30000;
+            "throttle":     return 30000;
+            "core_reset":   return 30000;
+            "apb_reset":    return 35000;
+            "writeback":    return 10000;
+            "special":      return 16000;
+            "framing":      return 30000;
+            "registers":    return 20000;
+            default:        return 5000;
+        endcase
+    endfunction
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        #0.001;
+        note($sformatf("test %s, seed %0d, clk period %0.3f ns, LANES %0d", test_name, seed, clk_period, LANES));
+        for (int i = 0; i < CASES; i++)
+            read_case(i);
+
+        // Offer a load beat through the reset in the framing test
+        if (test_name == "framing")
+            drive_load(RANDOM0, -1, 0, 0);
+        reset_all();
+
+        test_number = number_of(test_name);
+        test_running = 1;
+        wait (!test_running);
+
+        // Nothing more may come out after the last block
+        wait_cycles(100);
+        if (load_open || pds_open)
+            fail($sformatf("test ended with a block still open (load beats %0d, P/dS beats %0d)", load_beat, pds_beat));
+        finish_bench();
+    end
+
+    initial begin
+        #0.002;
+        #(watchdog_for(test_name) * clk_period);
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_for(test_name)));
+        finish_bench();
+    end
+
+endmodule
