@@ -429,6 +429,15 @@ word group, D after the row's last O word, and ln(l) and the LSE after the end
 of pass one. Every tile sees the same words in the same cycle, so all sixteen
 run in lockstep and give their results in the same cycle.
 
+Each row register is built as 8/``LANES`` rotating chains of eight groups of
+``LANES`` elements, and chain k holds groups k, k + 8/``LANES`` and so on. A
+row word shifts one group into every chain at once, so a whole word loads in
+one cycle. A dot product reads the chains in turn and rotates only the chain
+it has just read, so the front still advances ``LANES`` elements a cycle.
+Every other group of a chain is held inverted, so that each flip-flop takes
+its neighbour's inverted output directly. Eight groups a chain keep the front
+in true polarity.
+
 Tile bus
 --------
 
