@@ -10,7 +10,7 @@ include $(FLOW_COMMON)/platform.mk
 include flow/attn_tile.mk
 include flow/attn_top.mk
 
-.PHONY: all test ci deps model-test unit-test bench early signoff clean
+.PHONY: all test ci deps model-test unit-test bench bench-sim early signoff clean
 
 all: attn_tile-place attn_top-place
 
@@ -37,6 +37,12 @@ bench:
 	    "attn_tile-function=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/attn_tile.function" \
 	    "attn_top-function=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/attn_top.function"
 
+# The same testbench runs in the four-state simulator
+bench-sim:
+	@scripts/run_steps.sh \
+	    "attn_tile-sim=$(TOOLS_DIR)/bench_sim.sh designs/attn_tile.json build/bench_sim/attn_tile" \
+	    "attn_top-sim=$(TOOLS_DIR)/bench_sim.sh designs/attn_top.json build/bench_sim/attn_top"
+
 # Constraints and taps of both levels before routing
 early: attn_tile-gpl attn_top-synth
 	@scripts/run_steps.sh \
@@ -48,6 +54,7 @@ test ci:
 	@scripts/run_steps.sh \
 	    "model=$(MAKE) --no-print-directory model-test" \
 	    "bench=$(MAKE) --no-print-directory bench" \
+	    "bench-sim=$(MAKE) --no-print-directory bench-sim" \
 	    "attn_tile-flow=$(MAKE) --no-print-directory attn_tile-gpl attn_tile-check-floorplan attn_tile-check-floorplan-fault ATTN_TILE_CHECK_STAGE=3_1_gpl" \
 	    "attn_tile-equivalence=$(MAKE) --no-print-directory attn_tile-equivalence ATTN_TILE_EQUIV_STAGE=3_1_gpl" \
 	    "early=$(MAKE) --no-print-directory early"
