@@ -73,10 +73,7 @@ set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Tile number
-# The top ties tile_id to the instance number, so it never changes while the
-# clock runs. It keeps the bus budget, its paths are bounded by one period,
-# and hold is not checked on them.
+# The top ties tile_id to the instance number. It is timed as a bus input, so
+# no exception is needed and the tile's views keep ordinary arcs on it.
 set_input_delay {*}$outside -max $budget [get_ports {tile_id[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {tile_id[*]}]
-set_max_delay $period -ignore_clock_latency -from [get_ports {tile_id[*]}]
-set_false_path -hold -from [get_ports {tile_id[*]}]

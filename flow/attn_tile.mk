@@ -27,7 +27,8 @@ ATTN_TILE_ENV = FLOW_DIR=$(ATTN_TILE_FLOW) FLOW_COMMON=$(FLOW_COMMON) SDC_FILE=$
 # A stage whose checks fail leaves no database behind, so make runs it again
 .DELETE_ON_ERROR:
 
-.PHONY: attn_tile-synth attn_tile-floorplan attn_tile-pdn attn_tile-scan attn_tile-gpl attn_tile-place \
+.PHONY: attn_tile-synth attn_tile-floorplan attn_tile-pdn attn_tile-scan attn_tile-gpl attn_tile-chains \
+	attn_tile-place attn_tile-cts attn_tile-grt attn_tile-route attn_tile-fill attn_tile-final \
 	attn_tile-ci attn_tile-equivalence attn_tile-pictures attn_tile-check-floorplan \
 	attn_tile-check-floorplan-fault attn_tile-clean
 
@@ -36,7 +37,13 @@ attn_tile-floorplan: $(ATTN_TILE_BUILD)/2_1_floorplan.odb
 attn_tile-pdn: $(ATTN_TILE_BUILD)/2_2_pdn.odb
 attn_tile-scan: $(ATTN_TILE_BUILD)/2_3_scan.odb
 attn_tile-gpl: $(ATTN_TILE_BUILD)/3_1_gpl.odb
-attn_tile-place: $(ATTN_TILE_BUILD)/3_2_detail.odb
+attn_tile-chains: $(ATTN_TILE_BUILD)/3_2_chains.odb
+attn_tile-place: $(ATTN_TILE_BUILD)/3_3_detail.odb
+attn_tile-cts: $(ATTN_TILE_BUILD)/4_1_cts.odb
+attn_tile-grt: $(ATTN_TILE_BUILD)/5_1_grt.odb
+attn_tile-route: $(ATTN_TILE_BUILD)/5_2_route.odb
+attn_tile-fill: $(ATTN_TILE_BUILD)/5_3_fill.odb
+attn_tile-final: $(ATTN_TILE_BUILD)/6_final.odb $(ATTN_TILE_BUILD)/6_final.gds
 
 # Synthesis
 $(ATTN_TILE_BUILD)/1_synth.v: $(ATTN_TILE_RTL) rtl/attn_config.vh $(ATTN_TILE_SDC) $(TOOLS_DIR)/synth.tcl
@@ -68,10 +75,50 @@ $(ATTN_TILE_BUILD)/3_1_gpl.odb: $(ATTN_TILE_BUILD)/2_3_scan.odb $(ATTN_TILE_COMM
 		$(FLOW_COMMON)/report_timing.tcl $(FLOW_COMMON)/checks.tcl
 	@$(call run_layout,$(ATTN_TILE_FLOW)/global_place.tcl,$(ATTN_TILE_LOGS)/3_1_gpl.log,$(ATTN_TILE_ENV))
 
+# Scan chains, stitched by location
+$(ATTN_TILE_BUILD)/3_2_chains.odb: $(ATTN_TILE_BUILD)/3_1_gpl.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/scan_chains.tcl
+	@$(call run_layout,$(ATTN_TILE_FLOW)/scan_chains.tcl,$(ATTN_TILE_LOGS)/3_2_chains.log,\
+		$(ATTN_TILE_ENV) SCAN_CHAIN_FILE=$(ATTN_TILE_BUILD)/scan_chains.tsv)
+
 # Repair and detailed placement, with the stage checks
-$(ATTN_TILE_BUILD)/3_2_detail.odb: $(ATTN_TILE_BUILD)/3_1_gpl.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/detail_place.tcl \
+$(ATTN_TILE_BUILD)/3_3_detail.odb: $(ATTN_TILE_BUILD)/3_2_chains.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/detail_place.tcl \
 		$(FLOW_COMMON)/report_timing.tcl $(FLOW_COMMON)/checks.tcl
-	@$(call run_layout,$(ATTN_TILE_FLOW)/detail_place.tcl,$(ATTN_TILE_LOGS)/3_2_detail.log,$(ATTN_TILE_ENV))
+	@$(call run_layout,$(ATTN_TILE_FLOW)/detail_place.tcl,$(ATTN_TILE_LOGS)/3_3_detail.log,$(ATTN_TILE_ENV))
+
+# Clock tree, with repair at both corners
+$(ATTN_TILE_BUILD)/4_1_cts.odb: $(ATTN_TILE_BUILD)/3_3_detail.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/clock_tree.tcl \
+		$(wildcard $(TOOLS_DIR)/hooks/clock_tree.tcl) \
+		$(FLOW_COMMON)/report_timing.tcl $(FLOW_COMMON)/report_cells.tcl $(FLOW_COMMON)/checks.tcl
+	@$(call run_layout,$(ATTN_TILE_FLOW)/clock_tree.tcl,$(ATTN_TILE_LOGS)/4_1_cts.log,$(ATTN_TILE_ENV))
+
+# Global routing, with repair on the routes
+$(ATTN_TILE_BUILD)/5_1_grt.odb: $(ATTN_TILE_BUILD)/4_1_cts.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/global_route.tcl \
+		$(FLOW_COMMON)/report_timing.tcl $(FLOW_COMMON)/report_cells.tcl $(FLOW_COMMON)/checks.tcl
+	@$(call run_layout,$(ATTN_TILE_FLOW)/global_route.tcl,$(ATTN_TILE_LOGS)/5_1_grt.log,$(ATTN_TILE_ENV))
+
+# Detailed routing
+$(ATTN_TILE_BUILD)/5_2_route.odb: $(ATTN_TILE_BUILD)/5_1_grt.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/detail_route.tcl \
+		$(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/report_timing.tcl $(FLOW_COMMON)/report_cells.tcl
+	@$(call run_layout,$(ATTN_TILE_FLOW)/detail_route.tcl,$(ATTN_TILE_LOGS)/5_2_route.log,$(ATTN_TILE_ENV))
+
+# Fill
+$(ATTN_TILE_BUILD)/5_3_fill.odb: $(ATTN_TILE_BUILD)/5_2_route.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/fill.tcl
+	@$(call run_layout,$(ATTN_TILE_FLOW)/fill.tcl,$(ATTN_TILE_LOGS)/5_3_fill.log,$(ATTN_TILE_ENV))
+
+# Final database, DEF and netlist, timed on extracted wires
+$(ATTN_TILE_BUILD)/6_final.odb: $(ATTN_TILE_BUILD)/5_3_fill.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/final.tcl \
+		$(ATTN_TILE_FLOW)/trace_chains.tcl $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/report_timing.tcl \
+		$(FLOW_COMMON)/report_cells.tcl $(FLOW_COMMON)/checks.tcl
+	@$(call run_layout,$(ATTN_TILE_FLOW)/final.tcl,$(ATTN_TILE_LOGS)/6_final.log,\
+		$(ATTN_TILE_ENV) SCAN_CHAIN_FILE=$(ATTN_TILE_BUILD)/scan_chains.tsv)
+$(ATTN_TILE_BUILD)/6_final.def $(ATTN_TILE_BUILD)/6_final.v: $(ATTN_TILE_BUILD)/6_final.odb
+$(ATTN_TILE_BUILD)/scan_chains.tsv: $(ATTN_TILE_BUILD)/3_2_chains.odb
+
+# Final GDS
+# KLayout streams the DEF with the kit's layer map and puts the kit's cell
+# layouts under the instances.
+$(ATTN_TILE_BUILD)/6_final.gds: $(ATTN_TILE_BUILD)/6_final.def $(FLOW_COMMON)/merge_gds.py
+	@$(call merge_gds,$(ATTN_TILE_BUILD)/6_final.def,$@,$(ATTN_TILE_LOGS)/6_final_gds.log)
 
 # Continuous integration
 # The flow runs through global placement, with its checks, on to detailed
@@ -81,7 +128,7 @@ attn_tile-ci: attn_tile-gpl attn_tile-place attn_tile-equivalence attn_tile-chec
 
 # Equivalence of a placed netlist with the RTL
 # ATTN_TILE_EQUIV_STAGE names the stage; scan_en is held low and scan_out is left out.
-ATTN_TILE_EQUIV_STAGE ?= 3_2_detail
+ATTN_TILE_EQUIV_STAGE ?= 3_3_detail
 ATTN_TILE_EQUIV = $(realpath build)/attn_tile/equivalence
 attn_tile-equivalence: $(ATTN_TILE_BUILD)/$(ATTN_TILE_EQUIV_STAGE).odb $(ATTN_TILE_RTL) \
 		$(FLOW_COMMON)/equivalence_netlist.tcl $(EQUIV_JOB_TEMPLATE)
@@ -103,14 +150,14 @@ attn_tile-equivalence: $(ATTN_TILE_BUILD)/$(ATTN_TILE_EQUIV_STAGE).odb $(ATTN_TI
 	fi
 
 # Pictures of a stage
-ATTN_TILE_PICTURE_STAGE ?= 3_2_detail
+ATTN_TILE_PICTURE_STAGE ?= 3_3_detail
 attn_tile-pictures: $(ATTN_TILE_BUILD)/$(ATTN_TILE_PICTURE_STAGE).odb $(FLOW_COMMON)/pictures.tcl
 	@$(ATTN_TILE_ENV) PICTURE_STAGE=$(ATTN_TILE_PICTURE_STAGE) $(VIEWER) $(FLOW_COMMON)/pictures.tcl \
 		> $(ATTN_TILE_LOGS)/pictures.log 2>&1 || { tail -n 20 $(ATTN_TILE_LOGS)/pictures.log; exit 1; }
 	@grep -E '^picture' $(ATTN_TILE_LOGS)/pictures.log
 
 # Floorplan and scan targets of the placed tile
-ATTN_TILE_CHECK_STAGE ?= 3_2_detail
+ATTN_TILE_CHECK_STAGE ?= 3_3_detail
 ATTN_TILE_CHECK = python3 scripts/check_floorplan.py --design attn_tile \
 	--lef $(TECH_LEF) $(foreach lef,$(SC_LEF_FILES),--lef $(lef))
 attn_tile-check-floorplan: $(ATTN_TILE_BUILD)/$(ATTN_TILE_CHECK_STAGE).odb scripts/check_floorplan.py
@@ -130,4 +177,72 @@ attn_tile-check-floorplan-fault: $(ATTN_TILE_BUILD)/$(ATTN_TILE_CHECK_STAGE).odb
 
 attn_tile-clean:
 	rm -rf $(ATTN_TILE_BUILD)/[0-9]_* $(ATTN_TILE_BUILD)/stages $(ATTN_TILE_REPORTS) $(ATTN_TILE_LOGS) \
-		$(ATTN_TILE_BUILD)/equivalence
+		$(ATTN_TILE_BUILD)/equivalence $(ATTN_TILE_BUILD)/views $(ATTN_TILE_BUILD)/scan_chains.tsv $(ATTN_TILE_VIEWS)
+
+# Views for the top
+# The views come from ATTN_TILE_VIEW_STAGE: the final database by default, or
+# 3_3_detail while the tile is not yet routed. Each timing view is written in
+# a session of its own with one corner loaded, from a copy of the SDC without
+# set_driving_cell. A routed stage also gives the corner's SPEF.
+ATTN_TILE_VIEW_STAGE ?= 6_final
+ATTN_TILE_VIEW_SDC = $(ATTN_TILE_BUILD)/views/attn_tile_views.sdc
+ATTN_TILE_CORNER_LIBS_SS = $(SLOW_LIB_FILES)
+ATTN_TILE_CORNER_LIBS_TT = $(TYPICAL_LIB_FILES)
+ATTN_TILE_CORNER_LIBS_FF = $(FAST_LIB_FILES)
+ATTN_TILE_VIEWS = $(ATTN_TILE_BUILD)/attn_tile.lef \
+	$(foreach corner,SS TT FF,$(ATTN_TILE_BUILD)/attn_tile_$(corner).lib $(ATTN_TILE_BUILD)/attn_tile_$(corner).spef) \
+	$(ATTN_TILE_BUILD)/attn_tile.v $(ATTN_TILE_BUILD)/attn_tile.sdc
+
+.PHONY: attn_tile-abstract attn_tile-views
+attn_tile-abstract: $(ATTN_TILE_BUILD)/attn_tile.lef $(ATTN_TILE_BUILD)/attn_tile_SS.lib
+attn_tile-views: $(ATTN_TILE_VIEWS)
+
+# View constraints
+$(ATTN_TILE_VIEW_SDC): $(ATTN_TILE_SDC)
+	@mkdir -p $(dir $@)
+	@grep -v '^set_driving_cell' $< > $@
+	@removed=$$(( $$(wc -l < $<) - $$(wc -l < $@) )); \
+	if [ $$removed -ne 1 ]; then echo "FAILED: expected one set_driving_cell line in $<, found $$removed"; rm -f $@; exit 1; fi
+
+# Abstract
+$(ATTN_TILE_BUILD)/attn_tile.lef: $(ATTN_TILE_BUILD)/$(ATTN_TILE_VIEW_STAGE).odb $(ATTN_TILE_FLOW)/abstract.tcl
+	@$(call run_layout,$(ATTN_TILE_FLOW)/abstract.tcl,$(ATTN_TILE_LOGS)/view_lef.log,\
+		$(ATTN_TILE_ENV) VIEW_STAGE=$(ATTN_TILE_VIEW_STAGE) VIEW_LEF=$@)
+
+# Timing view and parasitics of one corner
+$(ATTN_TILE_BUILD)/attn_tile_%.lib: $(ATTN_TILE_BUILD)/$(ATTN_TILE_VIEW_STAGE).odb \
+		$(ATTN_TILE_VIEW_SDC) $(ATTN_TILE_FLOW)/timing_view.tcl $(ATTN_TILE_COMMON)
+	@$(call run_layout,$(ATTN_TILE_FLOW)/timing_view.tcl,$(ATTN_TILE_LOGS)/view_$*.log,\
+		$(ATTN_TILE_ENV) SDC_FILE=$(ATTN_TILE_VIEW_SDC) VIEW_STAGE=$(ATTN_TILE_VIEW_STAGE) VIEW_CORNER=$* \
+		VIEW_LIB_FILES="$(ATTN_TILE_CORNER_LIBS_$*)" VIEW_LIB=$(ATTN_TILE_BUILD)/attn_tile_$*.lib \
+		VIEW_SPEF=$(if $(filter 6_final,$(ATTN_TILE_VIEW_STAGE)),$(ATTN_TILE_BUILD)/attn_tile_$*.spef))
+
+# The corner's session writes the SPEF beside its Liberty
+$(ATTN_TILE_BUILD)/attn_tile_%.spef: $(ATTN_TILE_BUILD)/attn_tile_%.lib
+	@test -s $@ || { echo "FAILED: no $@, which only a routed stage gives"; exit 1; }
+	@touch $@
+
+# Final netlist
+# The final stage writes it without taps and fill.
+$(ATTN_TILE_BUILD)/attn_tile.v: $(ATTN_TILE_BUILD)/6_final.v
+	@cp $< $@
+	@echo "netlist $@"
+
+# Hand-off constraints of the functional mode, resolved on the final tree
+$(ATTN_TILE_BUILD)/attn_tile.sdc: $(ATTN_TILE_BUILD)/6_final.odb $(ATTN_TILE_SDC) $(ATTN_TILE_FLOW)/handoff_sdc.tcl
+	@$(call run_layout,$(ATTN_TILE_FLOW)/handoff_sdc.tcl,$(ATTN_TILE_LOGS)/view_sdc.log,\
+		$(ATTN_TILE_ENV) SIGNOFF_MODE=func VIEW_STAGE=6_final VIEW_SDC=$@)
+
+# Picture of the routed tile
+# OpenROAD leaves out shapes under a pixel, so the tile is drawn large, then
+# scaled down and reduced to 32 colours to stay under 200 kB.
+.PHONY: attn_tile-picture
+attn_tile-picture: doc/figures/attn_tile_routed.png
+ATTN_TILE_PICTURE = $(ATTN_TILE_REPORTS)/6_final_layout.png
+doc/figures/attn_tile_routed.png: $(ATTN_TILE_BUILD)/6_final.def $(ATTN_TILE_FLOW)/image.tcl
+	@mkdir -p doc/figures
+	@IMAGE_DEF=$(ATTN_TILE_BUILD)/6_final.def IMAGE_FILE=$(ATTN_TILE_PICTURE) IMAGE_WIDTH=1200 \
+		$(VIEWER) $(ATTN_TILE_FLOW)/image.tcl > $(ATTN_TILE_LOGS)/picture.log 2>&1 || { tail -n 20 $(ATTN_TILE_LOGS)/picture.log; exit 1; }
+	@convert $(ATTN_TILE_PICTURE) -resize 400x -colors 32 -strip $@
+	@size=$$(stat -c %s $@); echo "picture $@, $$size bytes"; \
+	    if [ $$size -ge 200000 ]; then echo "FAILED: $@ is over 200 kB"; rm -f $@; exit 1; fi

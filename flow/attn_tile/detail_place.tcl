@@ -1,6 +1,6 @@
 # Tile detailed placement
 
-set input_stage 3_1_gpl
+set input_stage 3_2_chains
 source $::env(FLOW_COMMON)/open_stage.tcl
 set_routing_layers \
     -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -16,7 +16,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-set stage 3_2_detail
+set stage 3_3_detail
 source $::env(FLOW_COMMON)/report_timing.tcl
 source $::env(FLOW_COMMON)/save_stage.tcl
 write_verilog $::env(RESULTS_DIR)/$stage.v

@@ -59,3 +59,40 @@ set ::env(PLACE_DENSITY) 0.66
 # The tile has no synchronizer, so every flip-flop becomes a scan flip-flop.
 set ::env(SCAN_ENABLE_PORT) scan_en
 set ::env(SCAN_EXEMPT_INSTANCES) {}
+
+# Scan chains
+# Four chains of near equal length are stitched by location after global
+# placement. A slab of two rows keeps each step between flops short.
+set ::env(SCAN_CHAINS) 4
+set ::env(SCAN_FLOP_PATTERN) {^SDFH}
+set ::env(SCAN_IN_PORT) scan_in
+set ::env(SCAN_OUT_PORT) scan_out
+set ::env(SCAN_SLAB_HEIGHT) 0.54
+
+# Clock tree
+# LVT buffers keep the insertion delay short, which the top's tree must match
+# at every tile. The skew bound keeps the tree builder from spending skew on
+# timing, so the port registers stay close to the mean arrival.
+set ::env(CTS_ROOT_BUFFER) BUFx12f_ASAP7_75t_L
+set ::env(CTS_BUFFERS) {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::env(CTS_MAX_SKEW) 25
+
+# Timing repair
+# Times in ps. The hold margin covers the 4 to 6 ps that hold inside a tile
+# loses in flat timing at the top. Hold on global routes reads 1.5 to 2.5 ps
+# better than on the extracted tile, so the repair there aims 4 ps higher.
+set ::env(SETUP_MARGIN) 10
+set ::env(HOLD_MARGIN) 10
+set ::env(ROUTE_HOLD_MARGIN) 14
+
+# Global routing
+set ::env(GRT_LAYER_ADJUSTMENT) 0.1
+
+# Fill
+# The fill cells carry their own Vt implant, and the filler must find one of
+# each flavour to close the implant beside every cell.
+set ::env(FILL_CELLS) {
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -21,4 +21,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "removed $removed ports"
 
-write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(EQUIV_NETLIST)
+# Leave out the physical cells
+# Routed stages hold fill as well as taps.
+set physical_cells [list $::env(TAP_CELL_NAME)]
+if {[info exists ::env(FILL_CELLS)]} {
+    lappend physical_cells {*}$::env(FILL_CELLS)
+}
+write_verilog -remove_cells $physical_cells $::env(EQUIV_NETLIST)
