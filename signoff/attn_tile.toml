@@ -42,3 +42,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["res_data[15]"]
+reason = "the sign bit of P, which is never negative, so the tile drives it low"
