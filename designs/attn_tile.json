@@ -52,7 +52,10 @@
       "+test=special",
       "+test=gaps +seed=3",
       "+test=reset +seed=5",
-      "+test=tight"
+      "+test=tight",
+      "+test=logs +seed=6",
+      "+test=values +seed=7",
+      "+test=rounding +seed=8"
     ],
     "timescale": "1ns/1ps"
   },

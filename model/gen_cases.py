@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Bench case generator."""
 
+import math
 import os
 import random
 import struct
@@ -20,6 +21,9 @@ BF16_NAN = 0x7FC0
 BF16_POS_INF = 0x7F80
 BF16_HUGE = 0x6780
 BF16_NEG_HUGE = 0xE780
+BF16_NEG_INF = 0xFF80
+BF16_NEG_ONE = 0xBF80
+BF16_NEG_ZERO = 0x8000
 
 # Elements 0 to 4 carry the forced scores of rows 0, 1, 2, 5 and 11
 FORCED_ELEMENTS = range(5)
@@ -28,6 +32,30 @@ FORCED_ELEMENTS = range(5)
 def bf16_of(value):
     bits = struct.unpack("<I", struct.pack("<f", value))[0]
     return model.bf16(bits)
+
+
+def fp32_of(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def value_of(bits):
+    return struct.unpack("<f", struct.pack("<I", bits))[0]
+
+
+def power_of_two(exponent, sign=0):
+    return (sign << 15) | ((exponent + 127) << 7)
+
+
+def split_fp32(bits):
+    """Three BF16 elements whose exact sum is the normal FP32 value bits."""
+    parts = []
+    rest = value_of(bits)
+    for _ in range(3):
+        part = fp32_of(rest) >> 16
+        parts.append(part)
+        rest -= value_of(part << 16)
+    assert rest == 0.0
+    return parts
 
 
 def normal_vector(rng, sigma):
@@ -114,6 +142,424 @@ def special_block(seed):
     return [tuple(row) for row in rows], keys, values
 
 
+def corner_block(seed):
+    """Each row reads only its own four elements of q and K, so the scores of every row can be set."""
+    rng = random.Random(seed)
+    rows = [[[0] * DIM, normal_vector(rng, 1.0), normal_vector(rng, 1.0)] for _ in range(ROWS)]
+    keys = [normal_vector(rng, 1.0) for _ in range(KEYS)]
+    values = [normal_vector(rng, 1.0) for _ in range(KEYS)]
+    for r, row in enumerate(rows):
+        row[0][4 * r:4 * r + 4] = normal_vector(rng, 4.0)[:4]
+        row[0][4 * r + 3] = BF16_ONE
+
+    # Key 127 sets a new maximum in every row, so l leaves its binade just before the LSE
+    for r, (q, _, _) in enumerate(rows):
+        scores = [model.scale8(model.dot(q, key)) for key in keys[:KEYS - 1]]
+        highest = max(value_of(s) for s in scores)
+        keys[KEYS - 1][4 * r:4 * r + 3] = [0] * 3
+        keys[KEYS - 1][4 * r + 3] = bf16_of(8.0 * (highest + rng.uniform(2.0, 4.0)))
+
+    # NaN and infinity in V, so dS of a key is NaN or infinite in every row
+    values[3][20] = BF16_NAN
+    values[4][21] = BF16_POS_INF
+    values[4][22] = BF16_POS_INF
+
+    # Row 11: key 127 alone has a finite score, so its P is 1, and its dP lies in the lowest
+    # binades, from partial sums of each lane with an exponent field of 2
+    q, d_out, o = rows[11]
+    q[47] = BF16_NEG_HUGE
+    for key in keys[:KEYS - 1]:
+        key[47] = BF16_HUGE
+    keys[KEYS - 1][47] = 0
+    d_out[:] = [0] * DIM
+    for lane in range(4):
+        d_out[lane] = power_of_two(-62)
+        d_out[lane + 16] = power_of_two(-62)
+        o[lane] = 0
+        o[lane + 16] = 0
+        values[KEYS - 1][lane] = power_of_two(-63) | (0x40 >> lane)
+        values[KEYS - 1][lane + 16] = power_of_two(-63)
+    return [tuple(row) for row in rows], keys, values
+
+
+# Tile sets: short rows of a few keys each, so that many rows fit in one run
+
+LOG_Q = [BF16_ONE] * 3 + [0] * (DIM - 3)
+
+
+def score_key(rng, score):
+    """K vector whose score against LOG_Q is exactly the FP32 value score."""
+    if score & 0x7FFFFFFF == 0:
+        return [score >> 16] * DIM
+    key = [0] * 3 + normal_vector(rng, 1.0)[3:]
+    key[0:3] = split_fp32(score + (3 << 23))
+    return key
+
+
+def scored_row(rng, scores):
+    """Row with LOG_Q and one key per score, given as floats or FP32 patterns."""
+    patterns = [score if isinstance(score, int) else fp32_of(score) for score in scores]
+    keys = [score_key(rng, pattern) for pattern in patterns]
+    values = [normal_vector(rng, 1.0) for _ in keys]
+    return (list(LOG_Q), normal_vector(rng, 1.0), normal_vector(rng, 1.0), keys, values)
+
+
+def log_rows(seed):
+    rng = random.Random(seed)
+    rows = []
+
+    # One row for each entry of the logarithm tables, with l in one of three octaves
+    for j in range(64):
+        octave = j % 3
+        target = 2.0 ** octave * (1 + (j + 0.5) / 64)
+        whole = int(target)
+        offset = rng.uniform(-30.0, 30.0)
+        scores = [offset] * whole
+        lowest = offset + math.log(target - whole)
+        if j % 2:
+            scores.insert(0, lowest)
+        else:
+            scores.append(lowest)
+        rows.append(scored_row(rng, scores))
+
+    # l of 128, the largest a block can give
+    rows.append(scored_row(rng, [rng.uniform(-4.0, 4.0)] * 128))
+
+    # l of exactly 1: one key, or exponentials that flush to zero
+    rows.append(scored_row(rng, [0.75]))
+    rows.append(scored_row(rng, [2.5, 2.5 - 100.0, 2.5 - 90.0]))
+    rows.append(scored_row(rng, [-3.0 - 200.0, -3.0, -3.0 - 87.5]))
+
+    # l just above 1, where ln(l) is tiny
+    rows.append(scored_row(rng, [1.0, 1.0 - 13.8, 1.0 - 16.6, 1.0 - 15.9]))
+
+    # Scores that tie the running maximum exactly, and zeros of both signs
+    rows.append(scored_row(rng, [1.5, 1.5, 1.5, -0.25, 1.5]))
+    rows.append(scored_row(rng, [0, 0x80000000, 0, 0x80000000]))
+    rows.append(scored_row(rng, [0x80000000, 0x80000000, -0.5, 0]))
+    rows.append(scored_row(rng, [-0.75, -0.75, -2.0, -0.75]))
+
+    # Large and extreme running maxima
+    rows.append(scored_row(rng, [5000.0, 5000.5, 4999.0, 5001.0]))
+    rows.append(scored_row(rng, [-7000.0, -7003.0, -6999.5]))
+    rows.append(scored_row(rng, [2.0 ** 100, 2.0 ** 100 * (1 - 2.0 ** -20), -(2.0 ** 100)]))
+    rows.append(scored_row(rng, [2.0 ** -100, -(2.0 ** -100), 2.0 ** -90]))
+
+    # Arguments of exp beyond -128 and in the underflow range, in pass two
+    rows.append(scored_row(rng, [0.0, -60.0, -95.0, -127.5, -300.0, -2.0 ** 60]))
+
+    # A score one unit below the running maximum, and the l just below e^2, whose ln rounds
+    # up into the next binade to 2.0
+    rows.append(scored_row(rng, [1.0, 1.0 - 2.0 ** -24, 0.5]))
+    rows.append(scored_row(rng, [0.0] * 7 + [score_for_log_of_two()]))
+    return rows
+
+
+def score_for_log_of_two():
+    """Score x such that l = 7 + exp(x) is the smallest FP32 value whose ln rounds to 2.0."""
+    l = fp32_of(math.exp(2.0)) - 64
+    while model.fln(l) != fp32_of(2.0):
+        l += 1
+    seven = fp32_of(7.0)
+    guess = fp32_of(math.log(value_of(l) - 7.0))
+    for step in range(256):
+        for score in (guess - step, guess + step):
+            if model.fadd(seven, model.fexp(score)) == l:
+                return score
+    raise ValueError("no score gives the l just below e^2")
+
+
+def plain_row(rng, keys):
+    vectors = [normal_vector(rng, 1.0) for _ in range(3)]
+    return vectors + [[normal_vector(rng, 1.0) for _ in range(keys)], [normal_vector(rng, 1.0) for _ in range(keys)]]
+
+
+def force_score(row, key, elements, q_values, k_values):
+    """Set q and one key at the given elements, and clear them in the other keys."""
+    q, _, _, keys, _ = row
+    for element, q_value, k_value in zip(elements, q_values, k_values):
+        q[element] = q_value
+        for index, vector in enumerate(keys):
+            vector[element] = k_value if index == key else 0
+
+
+def value_rows(seed):
+    rng = random.Random(seed)
+    rows = []
+
+    # Infinite K element in each lane: +inf and -inf scores
+    for lane in range(4):
+        row = plain_row(rng, 4)
+        force_score(row, 1, [4 + lane], [0x3FC0], [BF16_POS_INF if lane % 2 else BF16_NEG_INF])
+        force_score(row, 2, [8 + lane], [BF16_NEG_ONE], [BF16_POS_INF])
+        rows.append(row)
+
+    # Infinite q element against finite elements of both signs, with no zero
+    row = plain_row(rng, 5)
+    q, _, _, keys, _ = row
+    q[8] = BF16_POS_INF
+    for key, element in zip(keys, (BF16_NEG_ONE, 0x4000, 0xBF00, 0xC040, 0xBE80)):
+        key[8] = element
+    rows.append(row)
+    row = plain_row(rng, 4)
+    q, _, _, keys, _ = row
+    q[1] = BF16_NEG_INF
+    for key, element in zip(keys, (0x3F80, BF16_NEG_ONE, 0x4100, 0x3C00)):
+        key[1] = element
+    rows.append(row)
+
+    # Zero times infinity in q and in K
+    row = plain_row(rng, 3)
+    force_score(row, 2, [6], [0], [BF16_POS_INF])
+    rows.append(row)
+    row = plain_row(rng, 3)
+    q, _, _, keys, _ = row
+    q[11] = BF16_NEG_INF
+    for key, element in zip(keys, (BF16_NEG_ZERO, 0x3F80, 0x4000)):
+        key[11] = element
+    rows.append(row)
+
+    # Infinite dO element against O of -1, so D = -inf, and V of both signs and zero
+    row = plain_row(rng, 5)
+    _, d_out, o, _, values = row
+    d_out[12] = BF16_POS_INF
+    d_out[13] = BF16_POS_INF
+    o[12] = BF16_NEG_ONE
+    o[13] = 0xC000
+    for value, first, second in zip(values, (0x3F80, 0xC000, 0, 0x3F00, 0x4000), (0x3F80, 0xBF80, 0x3F80, 0, 0x4040)):
+        value[12] = first
+        value[13] = second
+    rows.append(row)
+
+    # Infinite O element, so D = +inf, with one key whose P flushes to zero
+    row = plain_row(rng, 3)
+    _, d_out, o, _, _ = row
+    d_out[7] = 0x3F80
+    o[7] = BF16_POS_INF
+    force_score(row, 2, [20], [0x3F80], [power_of_two(10, 1)])
+    rows.append(row)
+
+    # +inf and -inf products in one partial sum of each lane, and +inf twice
+    for lane in range(4):
+        for sign in (1, 0):
+            row = plain_row(rng, 3)
+            force_score(row, 1, [lane, lane + 16], [BF16_HUGE, BF16_HUGE], [BF16_HUGE, BF16_HUGE | (sign << 15)])
+            rows.append(row)
+
+    # +inf meeting -inf at each level of the tree
+    for first, second in ((5, 13), (1, 5), (0, 2), (0, 1), (6, 14)):
+        row = plain_row(rng, 3)
+        force_score(row, 1, [first, second], [BF16_HUGE, BF16_HUGE], [BF16_HUGE, BF16_NEG_HUGE])
+        rows.append(row)
+
+    # Products with an exponent field of 254 in each lane, with and without a fraction
+    for lane in range(4):
+        row = plain_row(rng, 4)
+        force_score(row, 1, [lane, lane + 16], [power_of_two(64), 0x3F80], [0x5F40, 0x3FC0])
+        force_score(row, 2, [lane + 4], [power_of_two(64)], [power_of_two(63, 1)])
+        force_score(row, 3, [lane + 8], [0xDF80], [0x5F70])
+        rows.append(row)
+
+    # Sums beyond the FP32 range in a lane and in the tree
+    row = plain_row(rng, 3)
+    force_score(row, 1, [2, 18], [power_of_two(64), power_of_two(64)], [0x5F40, 0x5F40])
+    rows.append(row)
+    row = plain_row(rng, 3)
+    force_score(row, 1, [3, 11], [power_of_two(64), power_of_two(64)], [0x5F40, 0x5F60])
+    rows.append(row)
+
+    # Products that overflow, underflow and land exactly on the smallest normal
+    row = plain_row(rng, 4)
+    force_score(row, 1, [9], [power_of_two(64)], [power_of_two(64)])
+    force_score(row, 2, [10], [power_of_two(-64)], [power_of_two(-63)])
+    force_score(row, 3, [15], [power_of_two(-63)], [power_of_two(-63, 1)])
+    rows.append(row)
+
+    # NaN in each operand position, canonical or not
+    for position, element, nan in (("k", 3, BF16_NAN), ("k", 12, 0xFFC1), ("v", 6, BF16_NAN), ("v", 9, 0x7F81),
+                                   ("q", 2, 0xFF81), ("dO", 5, BF16_NAN), ("O", 14, 0x7FC1)):
+        row = plain_row(rng, 4)
+        q, d_out, o, keys, values = row
+        if position == "k":
+            keys[1][element] = nan
+        elif position == "v":
+            values[2][element] = nan
+        elif position == "q":
+            q[element] = nan
+        elif position == "dO":
+            d_out[element] = nan
+        else:
+            o[element] = nan
+        rows.append(row)
+
+    # Products that are all -0 but one +0, so the sign of dP depends on every partial sum.
+    # One positive dO element against O of +0 makes D = +0, and some zeros are subnormal.
+    row = plain_row(rng, 49)
+    _, d_out, o, _, values = row
+    o[:] = [0] * DIM
+    d_out[0] = BF16_ONE
+    for index, value in enumerate(values):
+        value[:] = [(x & 0x8000) ^ 0x8000 for x in d_out]
+        if index < 48:
+            value[index] ^= 0x8000
+        value[1::5] = [x | rng.randrange(1, 128) for x in value[1::5]]
+    rows.append(row)
+
+    # dS beyond the BF16 range, with P of 1 and D of zero
+    for target in (0x7F7F8000, 0x7F7F7FFF, 0x7F7E8000, 0xFF7F8000, 0x7F7FFFFF, 0xFF7FC000):
+        rows.append(single_key_row(rng, target))
+    return rows
+
+
+def single_key_row(rng, target):
+    """Key 0 alone has a finite score, so its P is 1, and its dP is the FP32 value target."""
+    row = plain_row(rng, 3)
+    q, d_out, o, keys, values = row
+    force_score(row, 1, [9], [BF16_NEG_HUGE], [BF16_HUGE])
+    force_score(row, 2, [10], [BF16_NEG_HUGE], [BF16_HUGE])
+    o[:] = [0] * DIM
+    d_out[0:3] = [BF16_ONE] * 3
+    values[0][:] = split_fp32(target) + [0] * (DIM - 3)
+    return row
+
+
+def zero_d_row(rng, keys):
+    """Row with O of zero, so D is zero and dS = P x dP, and V left for the caller."""
+    q, d_out = normal_vector(rng, 1.0), normal_vector(rng, 1.0)
+    return [q, d_out, [0] * DIM, [normal_vector(rng, 1.0) for _ in range(keys)], [[0] * DIM for _ in range(keys)]]
+
+
+def balance(d_out, value, element, pair):
+    """Give value[pair] the product that cancels the product at element exactly."""
+    product = value_of(d_out[element] << 16) * value_of(value[element] << 16)
+    value[pair] = bf16_of(-product / value_of(d_out[pair] << 16))
+
+
+def rounding_rows(seed):
+    rng = random.Random(seed)
+    rows = []
+
+    # Products that cancel to zero in each partial sum, some followed by one more product,
+    # and at each level of the tree
+    pairs = [(p, p + 16) for p in range(16)] + [(p, p + 8) for p in range(8)]
+    pairs += [(p, p + 4) for p in range(4)] + [(0, 2), (1, 3), (0, 1)]
+    for first in range(0, len(pairs), 16):
+        chunk = pairs[first:first + 16]
+        row = zero_d_row(rng, len(chunk))
+        _, d_out, _, _, values = row
+        d_out[:] = [power_of_two(rng.randrange(-2, 3), rng.getrandbits(1)) for _ in range(DIM)]
+        for value, (element, pair) in zip(values, chunk):
+            value[element] = power_of_two(rng.randrange(0, 12), rng.getrandbits(1)) | rng.getrandbits(7)
+            balance(d_out, value, element, pair)
+            if pair == element + 16 and rng.getrandbits(1):
+                value[element + 48] = bf16_of(rng.gauss(0.0, 1.0))
+        rows.append(row)
+
+    # Cancellation that leaves only the lowest bits of a partial sum
+    row = zero_d_row(rng, 6)
+    _, d_out, _, _, values = row
+    d_out[:] = [BF16_ONE] * DIM
+    for value, depth in zip(values, (23, 22, 21, 20, 16, 9)):
+        p = rng.randrange(16)
+        exponent = rng.randrange(-3, 4)
+        value[p] = power_of_two(exponent)
+        value[p + 16] = power_of_two(exponent - depth)
+        value[p + 32] = power_of_two(exponent, 1)
+    rows.append(row)
+
+    # dP - D at every depth of cancellation, for D of both signs and two sizes
+    for scale, negative in ((1.0, False), (1.0, True), (300.0, False)):
+        row = plain_row(rng, 28)
+        _, d_out, o, _, values = row
+        o[:] = [bf16_of(rng.gauss(0.0, scale)) for _ in range(32)] + [0] * 32
+        d_out[32:] = [BF16_ONE] * 32
+        d = value_of(model.dot(d_out, o))
+        if (d < 0) != negative:
+            o[:] = [x ^ 0x8000 if x else x for x in o]
+            d = -d
+        for depth, value in enumerate(values):
+            value[:] = list(o)
+            delta = abs(d) * 2.0 ** -depth * rng.uniform(1.0, 2.0)
+            value[32 + depth] = bf16_of(delta if rng.getrandbits(1) else -delta)
+        rows.append(row)
+
+    # Large products that cancel across the tree, leaving small ones that were rounded into them
+    for _ in range(2):
+        row = zero_d_row(rng, 32)
+        _, d_out, _, _, values = row
+        d_out[:] = [power_of_two(rng.randrange(-1, 2), rng.getrandbits(1)) for _ in range(DIM)]
+        for value in values:
+            element = rng.randrange(DIM)
+            pair = rng.choice([e for e in range(DIM) if e % 16 != element % 16])
+            size = rng.randrange(4, 20)
+            value[element] = bf16_of(2.0 ** size / value_of(d_out[element] << 16))
+            balance(d_out, value, element, pair)
+            for small in rng.sample([e for e in range(DIM) if e not in (element, pair)], 12):
+                magnitude = 2.0 ** (size - 24 + rng.randrange(-2, 9)) * rng.uniform(1.0, 2.0)
+                value[small] = bf16_of(magnitude if rng.getrandbits(1) else -magnitude)
+        rows.append(row)
+
+    # dS on BF16 ties, and on FP32 products just above a rounding midpoint that decides a tie
+    for _ in range(2):
+        rows.append(tie_row(rng, 16))
+    return rows
+
+
+def tie_row(rng, keys):
+    """Row with D of zero, whose dP of each key is chosen against its P to place dS.
+    Every third key gets a product just above a rounding midpoint, the others exact ties."""
+    row = zero_d_row(rng, keys)
+    q, d_out, o, key_list, values = row
+    d_out[0:3] = [BF16_ONE] * 3
+    lse = model.row(q, d_out, o, key_list, values).lse
+    for index, (key, value) in enumerate(zip(key_list, values)):
+        probability = model.fexp(model.fsub(model.scale8(model.dot(q, key)), lse))
+        sign = rng.getrandbits(1) << 31
+        exponent = rng.randrange(-4, 9)
+        if probability < 0x00800000:
+            gradient = fp32_of(rng.uniform(1.0, 2.0))
+        else:
+            gradient = None
+            if index % 3 == 0 and probability & 0x7FFFFF:
+                gradient = near_midpoint(rng, probability, exponent)
+            if gradient is None:
+                gradient = exact_product(rng, probability, exponent, index % 3 == 1)
+        value[0:3] = split_fp32(gradient | sign)
+    return row
+
+
+def near_midpoint(rng, probability, exponent):
+    """dP whose exact product with P lies less than 1/16 ulp above an FP32 rounding midpoint, where
+    rounding up gives an odd BF16 tie or the value just above an even one. None if no such dP exists."""
+    significand = (probability & 0x7FFFFF) | 0x800000
+    targets = [0x818000 | (upper << 17) for upper in range(64)] + [0x808001 | (upper << 17) for upper in range(64)]
+    rng.shuffle(targets)
+    for target in targets:
+        scale = 23 if target < significand else 22
+        midpoint = (2 * target - 1) << scale
+        factor = -(-midpoint // significand)
+        excess = factor * significand - midpoint
+        if 0 < excess < 1 << (scale - 4) and 1 << 23 <= factor < 1 << 24:
+            gradient = ((exponent + 127) << 23) | (factor & 0x7FFFFF)
+            assert model.fmul(probability, gradient) & 0x7FFFFF == target & 0x7FFFFF
+            return gradient
+    return None
+
+
+def exact_product(rng, probability, exponent, odd):
+    """dP whose product with P is exactly a BF16 tie, or one unit beside it."""
+    for _ in range(1000):
+        target = 0x3F808000 | (rng.getrandbits(6) << 17) | (odd << 16)
+        target += rng.choice((0, 0, -1, 1))
+        gradient = fp32_of(value_of(target) / value_of(probability))
+        gradient = (gradient & 0x807FFFFF) | ((exponent + 127) << 23)
+        for candidate in (gradient, gradient + 1, gradient - 1):
+            product = model.fmul(probability, candidate)
+            if product & 0x7FFFFF == target & 0x7FFFFF:
+                return candidate
+    raise ValueError(f"no dP places the product with P {probability:08x} on a tie")
+
+
 def words(vector):
     """Eight 128-bit words of a 64-element vector, element 8w+e at bits [16e+15:16e] of word w."""
     result = []
@@ -185,12 +631,30 @@ def write_row(directory, name, block, index, result):
     write_hex(os.path.join(directory, name + ".res.hex"), response, 8)
 
 
+def write_set(directory, name, rows):
+    """Several short rows: a word with the key count ahead of each row, and a count of 0 at the end."""
+    bus = []
+    response = []
+    for q, d_out, o, keys, values in rows:
+        result = model.row(q, d_out, o, keys, values)
+        bus += [len(keys)] + words(q) + words(d_out) + words(o)
+        for group in (keys, values):
+            for vector in group:
+                bus += words(vector)
+        response += [(ds << 16) | p for p, ds in zip(result.p16, result.ds16)]
+    bus.append(0)
+    write_hex(os.path.join(directory, name + ".rows.hex"), bus, 32)
+    write_hex(os.path.join(directory, name + ".out.hex"), response, 8)
+    return len(response)
+
+
 BLOCKS = (
     ("block_random0", lambda: random_block(101, 1.0)),
     ("block_random1", lambda: random_block(102, 2.0)),
     ("block_random2", lambda: random_block(103, 3.0)),
     ("block_random3", lambda: random_block(104, 4.0)),
     ("block_special", lambda: special_block(105)),
+    ("block_corners", lambda: corner_block(106)),
 )
 
 TILE_ROWS = (
@@ -202,6 +666,12 @@ TILE_ROWS = (
     ("row_nan_q", "block_special", 3),
     ("row_pos_inf", "block_special", 5),
     ("row_subnormal", "block_special", 7),
+)
+
+TILE_SETS = (
+    ("set_logs", lambda: log_rows(201)),
+    ("set_values", lambda: value_rows(202)),
+    ("set_rounding", lambda: rounding_rows(203)),
 )
 
 
@@ -222,6 +692,12 @@ def main():
         write_row(directory, name, blocks[source], index, results[source][index])
         result = results[source][index]
         print(f"wrote {name}: LSE {result.lse:08x} D {result.d:08x} m {result.m:08x} l {result.l:08x}")
+
+    # Write the short-row sets for the tile bench
+    for name, build in TILE_SETS:
+        rows = build()
+        keys = write_set(directory, name, rows)
+        print(f"wrote {name}: {len(rows)} rows, {keys} keys")
     return 0
 
 

@@ -138,11 +138,41 @@ module attn_tile_tb;
             results[index * KEYS + i] = result_file[i];
     endtask
 
+    // Sets of short rows, each row behind a word that holds its key count
+    localparam integer SET_LINES = 16384;
+    localparam integer SET_RESULTS = 1024;
+
+    logic [127:0] set_words [SET_LINES];
+    logic [31:0] set_results [SET_RESULTS];
+
+    task automatic read_set(input string name);
+        string path;
+        foreach (set_words[i])
+            set_words[i] = {4{32'hDEADBEEF}};
+        foreach (set_results[i])
+            set_results[i] = 32'hDEADBEEF;
+        path = {"tests/cases/", name, ".rows.hex"};
+        $readmemh(path, set_words);
+        if (set_words[0] === {4{32'hDEADBEEF}})
+            fail({"case file missing: ", path});
+        path = {"tests/cases/", name, ".out.hex"};
+        $readmemh(path, set_results);
+        if (set_results[0] === 32'hDEADBEEF)
+            fail({"case file missing: ", path});
+    endtask
+
+    // Row under test, copied here for the bus driver
+    logic [127:0] row_words [BUS_WORDS];
+    logic [31:0] row_results [KEYS];
+    int row_keys = KEYS;
+    string row_name = "";
+
     // ------------------------------------------------------------------
     // Result checks
 
     bit judge = 0;
-    int result_case = 0;
+    logic [31:0] expected_results [KEYS];
+    string result_name = "";
     int keys_sent = 0;          // keys whose V2 word 7 has reached the tile
     int keys_checked = 0;       // results seen or given up
     longint v2_edge [KEYS];
@@ -168,9 +198,9 @@ module attn_tile_tb;
                     fail($sformatf("res_valid with no key outstanding (%0d keys sent, %0d results)", keys_sent, keys_checked));
                     unexpected++;
                 end else begin
-                    expected = results[result_case * KEYS + keys_checked];
+                    expected = expected_results[keys_checked];
                     if (res_data !== expected)
-                        fail($sformatf("%s key %0d: expected P %h dS %h, got P %h dS %h", case_names[result_case],
+                        fail($sformatf("%s key %0d: expected P %h dS %h, got P %h dS %h", result_name,
                                        keys_checked, expected[15:0], expected[31:16], res_data[15:0], res_data[31:16]));
                     late = cycle - 1 - v2_edge[keys_checked];
                     if (latency < 0) begin
@@ -178,7 +208,7 @@ module attn_tile_tb;
                         note($sformatf("res_valid rises %0d cycles after V2 word 7 is captured", latency));
                     end else if (late != longint'(latency)) begin
                         fail($sformatf("%s key %0d: result %0d cycles after V2 word 7, the first key took %0d",
-                                       case_names[result_case], keys_checked, late, latency));
+                                       result_name, keys_checked, late, latency));
                     end
                     keys_checked++;
                 end
@@ -186,7 +216,7 @@ module attn_tile_tb;
 
             // A result may not come later than the bound
             if (rst_n && keys_checked < keys_sent && cycle - 1 - v2_edge[keys_checked] > longint'(RESULT_LIMIT)) begin
-                fail($sformatf("%s key %0d: no res_valid within %0d cycles of V2 word 7", case_names[result_case],
+                fail($sformatf("%s key %0d: no res_valid within %0d cycles of V2 word 7", result_name,
                                keys_checked, RESULT_LIMIT));
                 keys_checked++;
             end
@@ -198,11 +228,13 @@ module attn_tile_tb;
 
     bit gaps = 0;
     bit tight = 0;              // BEGIN1 right after the last row word
+    bit own_row_only = 0;       // no row words of other tiles
+    bit lead_in = 1;            // wait for a falling edge before the first row word
     int stop_pass = 0;          // 1: stop in pass one, 2: stop in pass two
     int stop_key = 0;
     bit driver_busy = 0;
     bit driver_stopped = 0;
-    int row_request = -1;
+    bit row_request = 0;
 
     // Idle cycles carry junk, which the tile must ignore with bus_valid low
     task automatic idle(input int count);
@@ -246,22 +278,24 @@ module attn_tile_tb;
     endfunction
 
     always begin : bus_driver
-        int index;
-        int base;
+        int value_base;
         logic [127:0] word;
 
-        wait (row_request >= 0);
-        index = row_request;
+        wait (row_request);
         driver_busy = 1;
         driver_stopped = 0;
-        base = index * BUS_WORDS;
-        @(negedge clk);
+        value_base = ROW_WORDS + 8 * row_keys;
+        if (lead_in)
+            @(negedge clk);
+        lead_in = 1;
 
         // Rows of all sixteen tiles, with this tile's own at its place
         for (int tile = 0; tile < 16; tile++) begin
+            if (own_row_only && 4'(tile) != tile_id)
+                continue;
             for (int vector = 0; vector < 3; vector++) begin
                 for (int w = 0; w < 8; w++) begin
-                    word = 4'(tile) == tile_id ? bus_words[base + 8 * vector + w] : random_word();
+                    word = 4'(tile) == tile_id ? row_words[8 * vector + w] : random_word();
                     send_row(ROW_Q + 3'(vector), {4'(tile), 3'(w)}, word);
                     idle(gap(30, 4));
                 end
@@ -278,17 +312,19 @@ module attn_tile_tb;
         // Pass one, with END1 in the slot after the last K1 word
         send(MARK, 7'd0, random_word());
         idle(gap(50, 6));
-        result_case = index;
+        for (int i = 0; i < row_keys; i++)
+            expected_results[i] = row_results[i];
+        result_name = row_name;
         keys_sent = 0;
         keys_checked = 0;
-        for (int key = 0; key < KEYS && !driver_stopped; key++) begin
+        for (int key = 0; key < row_keys && !driver_stopped; key++) begin
             if (stop_pass == 1 && key == stop_key) begin
                 driver_stopped = 1;
                 break;
             end
             for (int w = 0; w < 8; w++)
-                send(K1, {4'd0, 3'(w)}, bus_words[base + ROW_WORDS + 8 * key + w]);
-            if (key != KEYS - 1)
+                send(K1, {4'd0, 3'(w)}, row_words[ROW_WORDS + 8 * key + w]);
+            if (key != row_keys - 1)
                 idle(gap(20, 40));
         end
         if (!driver_stopped) begin
@@ -297,17 +333,17 @@ module attn_tile_tb;
         end
 
         // Pass two, each V2 group right behind its K2 group
-        for (int key = 0; key < KEYS && !driver_stopped; key++) begin
+        for (int key = 0; key < row_keys && !driver_stopped; key++) begin
             if (stop_pass == 2 && key == stop_key) begin
                 driver_stopped = 1;
                 break;
             end
             for (int w = 0; w < 8; w++)
-                send(K2, {4'd0, 3'(w)}, bus_words[base + ROW_WORDS + 8 * key + w]);
+                send(K2, {4'd0, 3'(w)}, row_words[ROW_WORDS + 8 * key + w]);
             for (int w = 0; w < 8; w++) begin
                 if (w == 7)
                     v2_edge[key] = cycle;
-                send(V2, {4'd0, 3'(w)}, bus_words[base + ROW_WORDS + 8 * KEYS + 8 * key + w]);
+                send(V2, {4'd0, 3'(w)}, row_words[value_base + 8 * key + w]);
             end
             keys_sent = key + 1;
             idle(gap(20, 30) + (gaps && key % 37 == 36 ? 200 : 0));
@@ -319,29 +355,101 @@ module attn_tile_tb;
                 @(negedge clk);
             idle(4 + gap(100, 50));
         end
-        row_request = -1;
+        row_request = 0;
         driver_busy = 0;
     end
 
-    task automatic run_row(input int index);
-        note($sformatf("row %s on tile %0d", case_names[index], tile_id));
-        row_request = index;
-        wait (!driver_busy && row_request < 0);
-        if (!driver_stopped && keys_checked != KEYS)
-            fail($sformatf("%s: %0d of %0d results checked", case_names[index], keys_checked, KEYS));
+    // Hand the row in row_words to the driver and wait until its results are in
+    task automatic drive_row();
+        row_request = 1;
+        wait (!driver_busy && !row_request);
+        if (!driver_stopped && keys_checked != row_keys)
+            fail($sformatf("%s: %0d of %0d results checked", row_name, keys_checked, row_keys));
     endtask
 
-    // Reset in mid-pass, at a falling edge as the registered reset tree gives it
+    task automatic run_row(input int index);
+        note($sformatf("row %s on tile %0d", case_names[index], tile_id));
+        for (int i = 0; i < BUS_WORDS; i++)
+            row_words[i] = bus_words[index * BUS_WORDS + i];
+        for (int i = 0; i < KEYS; i++)
+            row_results[i] = results[index * KEYS + i];
+        row_keys = KEYS;
+        row_name = case_names[index];
+        drive_row();
+    endtask
+
+    // Run every row of a set, in the shortest schedule that the bus rules allow
+    task automatic run_set(input string name);
+        int line;
+        int first_result;
+        int rows;
+
+        read_set(name);
+        tight = 1;
+        own_row_only = 1;
+        line = 0;
+        first_result = 0;
+        rows = 0;
+        forever begin
+            if (set_words[line] === {4{32'hDEADBEEF}} || set_words[line] > 128'(KEYS)) begin
+                fail($sformatf("%s: no key count at line %0d", name, line));
+                break;
+            end
+            row_keys = int'(set_words[line]);
+            if (row_keys == 0)
+                break;
+            if (line + 1 + ROW_WORDS + 16 * row_keys >= SET_LINES || first_result + row_keys > SET_RESULTS) begin
+                fail($sformatf("%s: row %0d runs past the end of the set", name, rows));
+                break;
+            end
+
+            // Copy the row and its results
+            for (int i = 0; i < ROW_WORDS + 16 * row_keys; i++)
+                row_words[i] = set_words[line + 1 + i];
+            for (int i = 0; i < row_keys; i++)
+                row_results[i] = set_results[first_result + i];
+            row_name = $sformatf("%s row %0d", name, rows);
+            note($sformatf("%s with %0d keys on tile %0d", row_name, row_keys, tile_id));
+            drive_row();
+
+            line += 1 + ROW_WORDS + 16 * row_keys;
+            first_result += row_keys;
+            rows++;
+        end
+        if (first_result == 0 || set_results[first_result - 1] === 32'hDEADBEEF
+            || (first_result < SET_RESULTS && set_results[first_result] !== 32'hDEADBEEF))
+            fail($sformatf("%s: the result file does not hold exactly the %0d results of its rows", name, first_result));
+        note($sformatf("%s: %0d rows, %0d results checked on tile %0d", name, rows, first_result, tile_id));
+        tight = 0;
+        own_row_only = 0;
+    endtask
+
+    // Valid words of every kind, which the tile must drop while it is in reset
+    task automatic junk(input int count);
+        for (int i = 0; i < count; i++) begin
+            bus_valid = 1'b1;
+            bus_op = 3'($urandom_range(1, 7));
+            bus_tag = 7'($urandom);
+            bus_data = random_word();
+            @(negedge clk);
+        end
+    endtask
+
+    // Reset in mid-pass, at a falling edge as the registered reset tree gives it.
+    // The tile runs from the second edge after the release, so the word offered in the
+    // release cycle (a V2 w0, which would start a result) is dropped and the next one is
+    // the first it takes. The next row starts in that cycle.
     task automatic reset_tile(input int cycles, input logic [3:0] new_id);
         @(negedge clk);
         rst_n = 1'b0;
         reset_edge = cycle;
         note("rst_n asserted");
-        idle(cycles);
+        junk(cycles);
         tile_id = new_id;
         rst_n = 1'b1;
         note("rst_n released");
-        idle(4);
+        send_row(V2, 7'd0, random_word());
+        lead_in = 0;
     endtask
 
     // ------------------------------------------------------------------
@@ -393,9 +501,27 @@ module attn_tile_tb;
         note($sformatf("%0d results checked before the reset", keys_checked));
         if (keys_checked < stop_key - 4)
             fail($sformatf("only %0d results before the reset in pass two at key %0d", keys_checked, stop_key));
-        reset_tile($urandom_range(3, 20), 4'd6);
+        reset_tile($urandom_range(3, 20), 4'd0);
         stop_pass = 0;
         run_row(RANDOM0);
+    endtask
+
+    // LSE over every entry of the logarithm tables, l from 1 to 128, tied and extreme scores
+    task automatic test_logs();
+        tile_id = 4'($urandom);
+        run_set("set_logs");
+    endtask
+
+    // Infinities, NaN, overflow and underflow at each step and in each lane
+    task automatic test_values();
+        tile_id = 4'($urandom);
+        run_set("set_values");
+    endtask
+
+    // Cancellation in the lanes, the tree and dP - D, and BF16 rounding ties of dS
+    task automatic test_rounding();
+        tile_id = 4'($urandom);
+        run_set("set_rounding");
     endtask
 
     // ------------------------------------------------------------------
@@ -406,12 +532,15 @@ module attn_tile_tb;
 
     function automatic int number_of(input string name);
         case (name)
-            "rows":    return 0;
-            "special": return 1;
-            "gaps":    return 2;
-            "reset":   return 3;
-            "tight":   return 4;
-            default:   return -1;
+            "rows":     return 0;
+            "special":  return 1;
+            "gaps":     return 2;
+            "reset":    return 3;
+            "tight":    return 4;
+            "logs":     return 5;
+            "values":   return 6;
+            "rounding": return 7;
+            default:    return -1;
         endcase
     endfunction
 
@@ -450,6 +579,24 @@ module attn_tile_tb;
     initial begin
         wait (test_running && test_number == 4);
         test_tight();
+        test_running = 0;
+    end
+
+    initial begin
+        wait (test_running && test_number == 5);
+        test_logs();
+        test_running = 0;
+    end
+
+    initial begin
+        wait (test_running && test_number == 6);
+        test_values();
+        test_running = 0;
+    end
+
+    initial begin
+        wait (test_running && test_number == 7);
+        test_rounding();
         test_running = 0;
     end
 

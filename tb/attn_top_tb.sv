@@ -11,7 +11,7 @@ module attn_top_tb;
     localparam integer ROW_BEATS = 192;
     localparam integer LOAD_BEATS = 1216;
     localparam integer PDS_BEATS = 512;
-    localparam integer CASES = 5;
+    localparam integer CASES = 6;
 
     // Register map
     localparam logic [11:0] CTRL = 12'h000;
@@ -38,7 +38,9 @@ module attn_top_tb;
     localparam integer RANDOM2 = 2;
     localparam integer RANDOM3 = 3;
     localparam integer SPECIAL = 4;
-    string case_names [CASES] = '{"block_random0", "block_random1", "block_random2", "block_random3", "block_special"};
+    localparam integer CORNERS = 5;
+    string case_names [CASES] = '{"block_random0", "block_random1", "block_random2", "block_random3", "block_special",
+                                  "block_corners"};
 
     // Clocks
     real clk_period = 1.25;
@@ -1196,6 +1198,10 @@ module attn_top_tb;
         if (irq_done !== 1'b1)
             fail("irq_done did not rise with IRQ_EN on a pending done");
         finish_block("special", 0);
+
+        // Rows whose last key sets a new maximum, NaN and infinite V, and dP near the smallest normal
+        drive_load(CORNERS, -1, 0, 0);
+        run_block(CORNERS, "corners");
     endtask
 
     task automatic run_aborted_block(input int case_index, input int early_tlast, input bit drop_tlast, input string what);
@@ -1421,7 +1427,7 @@ module attn_top_tb;
             "core_reset":   return 30000;
             "apb_reset":    return 35000;
             "writeback":    return 10000;
-            "special":      return 16000;
+            "special":      return 32000;
             "framing":      return 30000;
             "registers":    return 20000;
             default:        return 5000;
