@@ -263,9 +263,19 @@ module attn_scalar (
         .product (product)
     );
 
-    // Check the spacing that the schedule guarantees
+    // Check the spacing that the schedule guarantees, once a reset has been seen.
+    // The flag starts at zero in simulation, because a netlist around this RTL
+    // starts from random states and reaches the tile's reset a few edges late.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n & reset_seen) begin
             assert (!(next_valid & op_valid & ~op_issue));
             assert (!(mul_update & ((|arg1_stage[MUL_OUT:MUL_IN+1]) | (|update_stage))));
             assert (!(lend & ((|arg1_stage) | (|arg2_stage))));

@@ -16,8 +16,9 @@ set ::env(DIE_GRID_Y) 2.16
 
 # Frozen outline
 # Width and height of the die in um. While this is empty, the floorplan sizes
-# the die from the netlist as above.
-set ::env(DIE_AREA) {}
+# the die from the netlist as above. The frozen outline gives the routed
+# tile's cells and taps 58% of the core, as the specification derives.
+set ::env(DIE_AREA) {61.344 131.76}
 
 # Pins
 # Every signal pin faces the spine, in the order in which data passes the
@@ -35,16 +36,18 @@ set ::env(TAP_DISTANCE) 25
 
 # Power grid
 # The M5 straps are the supply pins, which the top's M6 straps cross. M3 straps
-# lie midway between M5 pairs and tie the rails together.
+# lie midway between M5 pairs and tie the rails together. The offsets centre
+# every strap on a routing track: straps half a track off blocked one track
+# more and left M2 shorts beside them that the router could not clear.
 set ::env(PDN_SUPPLY_PIN_LAYER) M5
 set ::env(PDN_M5_WIDTH) 0.12
 set ::env(PDN_M5_SPACING) 0.072
 set ::env(PDN_M5_PITCH) 5.4
-set ::env(PDN_M5_OFFSET) 1.35
+set ::env(PDN_M5_OFFSET) 1.332
 set ::env(PDN_M3_WIDTH) 0.09
 set ::env(PDN_M3_SPACING) 0.054
 set ::env(PDN_M3_PITCH) 10.8
-set ::env(PDN_M3_OFFSET) 4.05
+set ::env(PDN_M3_OFFSET) 4.041
 
 # Routing
 # M6 and M7 above the tile belong to the top.
