@@ -32,6 +32,125 @@ lib = { slow = "build/attn_tile/attn_tile_SS.lib", typical = "build/attn_tile/at
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# Ports outside the specification's budgets
+# The pclk scan chain and the interrupt keep 20% and half of the 10 ns APB
+# period outside the block; the clk scan chains keep 20% of the core period.
+[[timing.port]]
+name = "scan_in[16]"
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[16]"
+output_ns = [0.0, 2.0]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "irq_done"
+output_ns = [0.0, 5.0]
+load_ff = 4.0
+
+# Shift mode keeps the functional budgets on the data ports
+[[timing.port]]
+name = "s_axis_load_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "m_axis_pds_*"
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "wb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clocks, resets and test controls
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata"]
+reason = "registers are word aligned, and only CTRL and IRQ take written bits; the other write data bits have no register behind them"
+
+# Crossings
+# Scan mode bypasses both reset synchronizers, so the tester drives each
+# domain's reset directly while shifting.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "in scan mode the reset synchronizers are bypassed, so each domain's reset comes straight from its pin"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_core_ready_sync.stage1", "u_reset_ctrl.u_core_ready_sync.stage2", "u_reset_ctrl.u_core_sync.stage1", "u_reset_ctrl.u_core_sync.stage2"]
+reason = "the core reset enters only the core's reset synchronizer and the APB side's core-ready synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_reset_ctrl.u_apb_sync.stage1", "u_reset_ctrl.u_apb_sync.stage2"]
+reason = "the APB reset enters only the APB domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.done_ack", "u_apb_regs.start_request", "u_sequencer.busy", "u_sequencer.done_flag", "u_sequencer.start_ack"]
+reason = "start request and acknowledge, done and its acknowledge, and busy are levels held until the other side answers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.load_error", "u_sequencer.cycle_count"]
+to = ["u_apb_regs.block_error", "u_apb_regs.block_cycles"]
+reason = "the block's error flag and cycle count hold still from done until the next start, and the APB side captures them when the synchronized done flag rises"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n", "presetn"]
+reason = "each reset synchronizer asserts its output as soon as its reset falls and releases it on the second clock edge, so the logic behind it sees an asynchronous assertion and a synchronous release"
