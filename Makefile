@@ -9,10 +9,11 @@ include $(TOOLS_DIR)/flow.mk
 include $(FLOW_COMMON)/platform.mk
 include flow/attn_tile.mk
 include flow/attn_top.mk
+include flow/checks.mk
 
-.PHONY: all test ci deps model-test unit-test bench bench-sim early signoff clean
+.PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-sim early signoff clean
 
-all: attn_tile-place attn_top-place
+all: attn_tile-views attn_top-views
 
 # Packages the checks and pictures need beyond the installed tools
 deps:
@@ -32,10 +33,17 @@ unit-test:
 	    "unit-top=bash tests/unit/top/run_smoke.sh"
 
 # Testbenches, coverage and mutants of both levels, on the RTL
+# The two levels run side by side, each with its own share of the cores.
 bench:
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target bench-tile bench-top
+
+bench-tile:
 	@scripts/run_steps.sh \
-	    "attn_tile-function=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/attn_tile.function" \
-	    "attn_top-function=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/attn_top.function"
+	    "attn_tile-function=signoff run signoff/attn_tile.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/attn_tile.function"
+
+bench-top:
+	@scripts/run_steps.sh \
+	    "attn_top-function=signoff run signoff/attn_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/attn_top.function"
 
 # The same testbench runs in the four-state simulator
 bench-sim:
@@ -58,6 +66,16 @@ test ci:
 	    "attn_tile-flow=$(MAKE) --no-print-directory attn_tile-gpl attn_tile-check-floorplan attn_tile-check-floorplan-fault ATTN_TILE_CHECK_STAGE=3_1_gpl" \
 	    "attn_tile-equivalence=$(MAKE) --no-print-directory attn_tile-equivalence ATTN_TILE_EQUIV_STAGE=3_1_gpl" \
 	    "early=$(MAKE) --no-print-directory early"
+
+# Both levels from the sources to GDS and views, the sign-off command at both
+# levels, and the project's own checks
+signoff:
+	@scripts/run_steps.sh \
+	    "attn_tile-layout=$(MAKE) --no-print-directory attn_tile-final attn_tile-views attn_tile-picture" \
+	    "attn_tile-signoff=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS)" \
+	    "attn_top-layout=$(MAKE) --no-print-directory attn_top-final attn_top-gds attn_top-views attn_top-picture" \
+	    "attn_top-signoff=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS)" \
+	    "own-checks=$(MAKE) --no-print-directory check-all"
 
 clean: attn_tile-clean attn_top-clean
 	rm -rf build/signoff build/steps build/unit

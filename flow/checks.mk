@@ -1,0 +1,233 @@
+# Project checks beyond sign-off
+
+TOOLS_DIR ?= tools
+FLOW_COMMON ?= flow/common
+THREADS ?= 4
+ifndef ASAP7_LIB_DIR
+include $(FLOW_COMMON)/platform.mk
+endif
+
+CHECKS_BUILD = build/checks
+CHECKS_LOGS = $(CHECKS_BUILD)/logs
+CHECK_SEED ?= 1
+CHECK_OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
+CHECK_STA = sta -no_splash -no_init -exit
+
+# Kit views
+CHECK_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CHECK_SRAM_LIB = $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+CHECK_SRAM_MODEL = $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+CHECK_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+CHECK_ICG_MODEL = $(CHECK_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CHECK_LIBS_SS = $(SLOW_LIB_FILES) $(CHECK_SRAM_LIB)
+CHECK_LIBS_FF = $(FAST_LIB_FILES) $(CHECK_SRAM_LIB)
+CHECK_LIBS_TT = $(foreach vt,RVT LVT SLVT,$(call asap7_libs,$(vt),TT)) $(CHECK_SRAM_LIB)
+CHECK_PIN_LEFS = $(foreach lef,$(SC_LEF_FILES) $(CHECK_SRAM_LEF),--lef $(lef))
+
+# Views of each level
+# Each defaults to the routed database. Give placed views on the command
+# line until the routed ones exist.
+CHECK_TILE_NETLIST ?= build/attn_tile/6_final.v
+CHECK_TILE_DEF ?= build/attn_tile/6_final.def
+CHECK_TILE_CHAINS ?= build/attn_tile/scan_chains.tsv
+CHECK_TILE_SPEF_SS ?= build/attn_tile/attn_tile_SS.spef
+CHECK_TILE_SPEF_FF ?= build/attn_tile/attn_tile_FF.spef
+CHECK_TILE_LEF ?= build/attn_tile/attn_tile.lef
+CHECK_TILE_LIB_SS ?= build/attn_tile/attn_tile_SS.lib
+CHECK_TILE_LIB_TT ?= build/attn_tile/attn_tile_TT.lib
+CHECK_TILE_LIB_FF ?= build/attn_tile/attn_tile_FF.lib
+CHECK_TOP_NETLIST ?= build/attn_top/6_final.v
+CHECK_TOP_DEF ?= build/attn_top/6_final.def
+CHECK_TOP_CHAINS ?= build/attn_top/scan_chains.txt
+CHECK_TOP_SPEF_SS ?= build/attn_top/6_final.spef
+CHECK_TOP_SPEF_FF ?= build/attn_top/6_final.spef
+
+.PHONY: check-all check-scan check-scan-fault check-fourstate check-fourstate-fault check-vt check-vt-fault \
+	check-clocks check-clocks-fault check-depth check-depth-fault check-flat check-flat-fault
+
+# Every check and every fault, each to the end
+CHECK_TARGETS = check-scan check-fourstate check-vt check-clocks check-depth check-flat
+check-all:
+	@mkdir -p $(CHECKS_LOGS)
+	@passed=0; failed=0; \
+	for target in $(CHECK_TARGETS) $(addsuffix -fault,$(CHECK_TARGETS)); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target > $(CHECKS_LOGS)/$$target.log 2>&1; then \
+	        passed=$$((passed + 1)); result=passed; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; \
+	    fi; \
+	    echo "$$target $$result in $$(( $$(date +%s) - start )) s (log in $(CHECKS_LOGS)/$$target.log)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Scan shift through every chain of the tile, then of the top
+CHECK_SCAN = python3 scripts/check_scan.py $(CHECK_PIN_LEFS) --cells $(CHECK_CELL_MODELS) \
+	--bench-dir tests/scan --threads $(THREADS) --seed $(CHECK_SEED)
+check-scan:
+	@tile=0; top=0; \
+	$(CHECK_SCAN) --level tile --netlist $(CHECK_TILE_NETLIST) --chains $(CHECK_TILE_CHAINS) \
+	    --work $(CHECKS_BUILD)/scan_tile || tile=1; \
+	$(CHECK_SCAN) --level top --netlist $(CHECK_TOP_NETLIST) --chains $(CHECK_TOP_CHAINS) \
+	    --tile-netlist $(CHECK_TILE_NETLIST) --tile-chains $(CHECK_TILE_CHAINS) --work $(CHECKS_BUILD)/scan_top || top=1; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
+
+# The check must refuse a tile whose chain 1 skips a flip-flop
+check-scan-fault:
+	@mkdir -p $(CHECKS_BUILD)/scan_fault
+	@python3 tests/faults/own_scan_skip.py --netlist $(CHECK_TILE_NETLIST) --chains $(CHECK_TILE_CHAINS) \
+	    --output $(CHECKS_BUILD)/scan_fault/attn_tile.v
+	@$(CHECK_SCAN) --level tile --netlist $(CHECKS_BUILD)/scan_fault/attn_tile.v --chains $(CHECK_TILE_CHAINS) \
+	    --work $(CHECKS_BUILD)/scan_fault > $(CHECKS_BUILD)/scan_fault/check.log 2>&1; \
+	status=$$?; grep '^scan:' $(CHECKS_BUILD)/scan_fault/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q "chain 1 FAILED, expected length" $(CHECKS_BUILD)/scan_fault/check.log; then \
+	    echo "FAILED: the scan check did not catch the skipped flip-flop"; exit 1; \
+	fi; \
+	echo "the scan check caught the skipped flip-flop, as it must"
+
+# Four-state simulation of the top's RTL from reset
+CHECK_FOURSTATE_RTL ?= $(wildcard rtl/*.v) $(wildcard rtl/generated/*.v)
+CHECK_FOURSTATE_BENCH = tests/fourstate/attn_top_fourstate_tb.sv
+write_file_list = { echo "-I$(1)"; echo "-I$(1)/generated"; for file in $(2); do echo "$$file"; done; \
+	echo "$(CHECK_ICG_MODEL)"; echo "$(CHECK_SRAM_MODEL)"; echo "$(CHECK_FOURSTATE_BENCH)"; } > $(3)
+check-fourstate:
+	@mkdir -p $(CHECKS_BUILD)/fourstate
+	@$(call write_file_list,rtl,$(CHECK_FOURSTATE_RTL),$(CHECKS_BUILD)/fourstate/files.f)
+	@$(TOOLS_DIR)/checks_fourstate.sh $(CHECKS_BUILD)/fourstate/files.f attn_top_fourstate_tb $(CHECK_SEED) \
+	    $(CHECKS_BUILD)/fourstate/run.log
+
+# The check must refuse an RTL copy whose collector keeps tlast out of reset
+CHECK_FOURSTATE_FAULT = $(CHECKS_BUILD)/fourstate_fault
+check-fourstate-fault:
+	@rm -rf $(CHECK_FOURSTATE_FAULT)
+	@mkdir -p $(CHECK_FOURSTATE_FAULT)
+	@cp -r rtl $(CHECK_FOURSTATE_FAULT)/rtl
+	@patch -s -p1 -d $(CHECK_FOURSTATE_FAULT) < tests/faults/own_fourstate_no_reset.patch
+	@$(call write_file_list,$(CHECK_FOURSTATE_FAULT)/rtl,$(addprefix $(CHECK_FOURSTATE_FAULT)/,$(CHECK_FOURSTATE_RTL)),\
+	    $(CHECK_FOURSTATE_FAULT)/files.f)
+	@$(TOOLS_DIR)/checks_fourstate.sh $(CHECK_FOURSTATE_FAULT)/files.f attn_top_fourstate_tb $(CHECK_SEED) \
+	    $(CHECK_FOURSTATE_FAULT)/run.log > $(CHECK_FOURSTATE_FAULT)/check.log 2>&1; \
+	status=$$?; cat $(CHECK_FOURSTATE_FAULT)/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q "unknown control output" $(CHECK_FOURSTATE_FAULT)/check.log; then \
+	    echo "FAILED: the four-state check did not catch the missing reset"; exit 1; \
+	fi; \
+	echo "the four-state check caught the missing reset, as it must"
+
+# Vt mix and typical leakage of each level, from its newest stage by default
+CHECK_VT_TILE_DEF ?= $(lastword $(sort $(wildcard build/attn_tile/[0-9]_*.def)))
+CHECK_VT_TOP_DEF ?= $(lastword $(sort $(wildcard build/attn_top/[0-9]_*.def)))
+CHECK_VT_SETTINGS ?=
+CHECK_VT_TILE_ENV = CHECK_LEVEL=attn_tile CHECK_LEF_FILES="$(TECH_LEF) $(SC_LEF_FILES)" \
+	CHECK_LIB_FILES="$(CHECK_LIBS_TT)" CHECK_SETTINGS=$(CHECK_VT_SETTINGS)
+CHECK_VT_TOP_ENV = CHECK_LEVEL=attn_top CHECK_LEF_FILES="$(TECH_LEF) $(SC_LEF_FILES) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)" \
+	CHECK_LIB_FILES="$(CHECK_LIBS_TT) $(CHECK_TILE_LIB_TT)" CHECK_SETTINGS=$(CHECK_VT_SETTINGS)
+check_vt = $(1) CHECK_DEF=$(2) $(CHECK_OPENROAD) scripts/check_vt.tcl > $(3) 2>&1; \
+	status=$$?; grep '^vt:' $(3); [ $$status -eq 0 ] && grep -q '^vt: .* meets the Vt mix' $(3)
+check-vt:
+	@mkdir -p $(CHECKS_LOGS)
+	@tile=0; top=0; \
+	$(call check_vt,$(CHECK_VT_TILE_ENV),$(CHECK_VT_TILE_DEF),$(CHECKS_LOGS)/vt_tile.log) || tile=1; \
+	$(call check_vt,$(CHECK_VT_TOP_ENV),$(CHECK_VT_TOP_DEF),$(CHECKS_LOGS)/vt_top.log) || top=1; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
+
+# The check must refuse a tile with a third of its cells at SLVT, and settings
+# that relax the SLVT limit
+check-vt-fault:
+	@mkdir -p $(CHECKS_BUILD)/vt_fault
+	@python3 tests/faults/own_vt_swap.py --def $(CHECK_VT_TILE_DEF) --output $(CHECKS_BUILD)/vt_fault/attn_tile.def
+	@$(call check_vt,$(CHECK_VT_TILE_ENV),$(CHECKS_BUILD)/vt_fault/attn_tile.def,$(CHECKS_BUILD)/vt_fault/swap.log); \
+	if [ $$? -eq 0 ] || ! grep -q "FAILED: SLVT is" $(CHECKS_BUILD)/vt_fault/swap.log; then \
+	    echo "FAILED: the Vt check passed a tile with a third of its cells at SLVT"; exit 1; \
+	fi
+	@$(call check_vt,$(CHECK_VT_TILE_ENV) CHECK_SETTINGS=tests/faults/own_vt_relaxed.tcl,$(CHECK_VT_TILE_DEF),\
+	    $(CHECKS_BUILD)/vt_fault/relaxed.log); \
+	if [ $$? -eq 0 ] || ! grep -q "above the specification's" $(CHECKS_BUILD)/vt_fault/relaxed.log; then \
+	    echo "FAILED: the Vt check took settings that relax the SLVT limit"; exit 1; \
+	fi
+	@echo "the Vt check refused the SLVT-heavy tile and the relaxed limit, as it must"
+
+# Clock insertion delay and skew of each level, and the SRAM side of the top
+CHECK_HOLD_CELL_LIMIT ?= 0
+CHECK_CLOCKS_TOP_SDC ?= constraints/attn_top.sdc
+CHECK_CLOCKS_TILE_ENV = CHECK_LEVEL=attn_tile CHECK_DEF=$(CHECK_TILE_DEF) \
+	CHECK_LEF_FILES="$(TECH_LEF) $(SC_LEF_FILES)" CHECK_LIBS_SS="$(CHECK_LIBS_SS)" CHECK_LIBS_FF="$(CHECK_LIBS_FF)" \
+	CHECK_SPEF_SS=$(CHECK_TILE_SPEF_SS) CHECK_SPEF_FF=$(CHECK_TILE_SPEF_FF) CHECK_SDC=constraints/attn_tile.sdc \
+	CHECK_HOLD_CELL_LIMIT=$(CHECK_HOLD_CELL_LIMIT)
+CHECK_CLOCKS_TOP_ENV = CHECK_LEVEL=attn_top CHECK_DEF=$(CHECK_TOP_DEF) \
+	CHECK_LEF_FILES="$(TECH_LEF) $(SC_LEF_FILES) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)" \
+	CHECK_LIBS_SS="$(CHECK_LIBS_SS) $(CHECK_TILE_LIB_SS)" CHECK_LIBS_FF="$(CHECK_LIBS_FF) $(CHECK_TILE_LIB_FF)" \
+	CHECK_SPEF_SS=$(CHECK_TOP_SPEF_SS) CHECK_SPEF_FF=$(CHECK_TOP_SPEF_FF) CHECK_HOLD_CELL_LIMIT=$(CHECK_HOLD_CELL_LIMIT)
+check_clocks = $(1) $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(2) 2>&1; \
+	status=$$?; grep '^clocks:' $(2); [ $$status -eq 0 ] && grep -q '^clocks: .* passed' $(2)
+check-clocks:
+	@mkdir -p $(CHECKS_LOGS)
+	@tile=0; top=0; \
+	$(call check_clocks,$(CHECK_CLOCKS_TILE_ENV),$(CHECKS_LOGS)/clocks_tile.log) || tile=1; \
+	$(call check_clocks,$(CHECK_CLOCKS_TOP_ENV) CHECK_SDC=$(CHECK_CLOCKS_TOP_SDC),$(CHECKS_LOGS)/clocks_top.log) || top=1; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
+
+# The check must refuse a top whose SRAM clock comes 300 ps late for hold
+check-clocks-fault:
+	@mkdir -p $(CHECKS_BUILD)/clocks_fault
+	@$(call check_clocks,$(CHECK_CLOCKS_TOP_ENV) CHECK_SDC=tests/faults/own_clocks_sram_hold.sdc,\
+	    $(CHECKS_BUILD)/clocks_fault/check.log); \
+	if [ $$? -eq 0 ] || ! grep -q "FAILED: 1104 SRAM inputs miss hold at FF" $(CHECKS_BUILD)/clocks_fault/check.log; then \
+	    echo "FAILED: the clock check did not catch the late SRAM clock at every SRAM input"; exit 1; \
+	fi
+	@echo "the clock check caught the late SRAM clock, as it must"
+
+# Register stages from every SRAM read to every tile
+CHECK_DEPTH_NETLIST ?= $(CHECK_TOP_NETLIST)
+CHECK_DEPTH = python3 scripts/check_depth.py --tile-netlist $(CHECK_TILE_NETLIST) $(CHECK_PIN_LEFS)
+check-depth:
+	@$(CHECK_DEPTH) --netlist $(CHECK_DEPTH_NETLIST)
+
+# The check must refuse a top with an extra register in front of one tile
+check-depth-fault:
+	@mkdir -p $(CHECKS_BUILD)/depth_fault
+	@python3 tests/faults/own_depth_extra_stage.py --netlist $(CHECK_DEPTH_NETLIST) \
+	    --output $(CHECKS_BUILD)/depth_fault/attn_top.v
+	@$(CHECK_DEPTH) --netlist $(CHECKS_BUILD)/depth_fault/attn_top.v > $(CHECKS_BUILD)/depth_fault/check.log 2>&1; \
+	status=$$?; tail -n 4 $(CHECKS_BUILD)/depth_fault/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q "after 4 registers" $(CHECKS_BUILD)/depth_fault/check.log; then \
+	    echo "FAILED: the depth check did not catch the extra stage"; exit 1; \
+	fi; \
+	echo "the depth check caught the extra stage, as it must"
+
+# Flat timing of the top with sixteen tile netlists, in both modes at SS and FF
+# Give CHECK_FLAT_PARASITICS=none to time placed netlists without parasitics.
+CHECK_FLAT_PARASITICS ?= spef
+CHECK_FLAT_SDC ?= constraints/attn_top.sdc
+CHECK_FLAT_ENV = FLAT_LIBS_SS="$(CHECK_LIBS_SS)" FLAT_LIBS_FF="$(CHECK_LIBS_FF)" \
+	FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+	FLAT_TOP_SPEF_SS=$(CHECK_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(CHECK_TOP_SPEF_FF) \
+	FLAT_TILE_SPEF_SS=$(CHECK_TILE_SPEF_SS) FLAT_TILE_SPEF_FF=$(CHECK_TILE_SPEF_FF) \
+	FLAT_PARASITICS=$(CHECK_FLAT_PARASITICS)
+check_flat = $(CHECK_FLAT_ENV) $(4) FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_REPORT=$(3).paths.rpt \
+	$(CHECK_STA) -threads 2 scripts/check_flat.tcl > $(3).log 2>&1
+check-flat:
+	@mkdir -p $(CHECKS_LOGS)
+	@echo "flat: timing both modes side by side, logs in $(CHECKS_LOGS)/flat_*.log"
+	@( $(call check_flat,func,$(CHECK_FLAT_SDC),$(CHECKS_LOGS)/flat_func) ) & func=$$!; \
+	( $(call check_flat,shift,$(CHECK_FLAT_SDC),$(CHECKS_LOGS)/flat_shift) ) & shift=$$!; \
+	wait $$func; func_status=$$?; wait $$shift; shift_status=$$?; \
+	grep -h '^flat:' $(CHECKS_LOGS)/flat_func.log $(CHECKS_LOGS)/flat_shift.log; \
+	[ $$func_status -eq 0 ] && [ $$shift_status -eq 0 ] && \
+	    grep -q "meets setup and hold" $(CHECKS_LOGS)/flat_func.log && grep -q "meets setup and hold" $(CHECKS_LOGS)/flat_shift.log
+
+# The check must refuse a 700 ps core clock and a missing top SPEF
+check-flat-fault:
+	@mkdir -p $(CHECKS_BUILD)/flat_fault
+	@$(call check_flat,func,tests/faults/own_flat_tight.sdc,$(CHECKS_BUILD)/flat_fault/tight); \
+	status=$$?; grep '^flat: func' $(CHECKS_BUILD)/flat_fault/tight.log | head -n 2; \
+	if [ $$status -eq 0 ] || ! grep -q "FAILED: negative slack" $(CHECKS_BUILD)/flat_fault/tight.log; then \
+	    echo "FAILED: flat timing passed a 700 ps core clock"; exit 1; \
+	fi
+	@$(call check_flat,func,$(CHECK_FLAT_SDC),$(CHECKS_BUILD)/flat_fault/missing,\
+	    FLAT_PARASITICS=spef FLAT_TOP_SPEF_SS=$(CHECKS_BUILD)/flat_fault/absent.spef); \
+	status=$$?; grep '^flat:' $(CHECKS_BUILD)/flat_fault/missing.log; \
+	if [ $$status -eq 0 ] || ! grep -q "missing file" $(CHECKS_BUILD)/flat_fault/missing.log; then \
+	    echo "FAILED: flat timing ran without the top's SPEF"; exit 1; \
+	fi
+	@echo "flat timing refused the fast clock and the missing SPEF, as it must"
