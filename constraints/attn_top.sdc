@@ -6,8 +6,15 @@ if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
 } elseif {![info exists mode]} {
     set mode flow
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift flow views}} {
     error "attn_top.sdc: unknown mode '$mode'"
+}
+
+# The timing views are written in functional mode without port drivers,
+# because a timing model counts the driver's delay into every arc.
+set drivers [expr {$mode ne "views"}]
+if {$mode eq "views"} {
+    set mode func
 }
 
 # Units of the library
@@ -47,7 +54,9 @@ if {$mode eq "shift"} {
 # Port drivers and loads
 # Outputs keep the library's own slew limit of 320 ps, so that repair also
 # buffers the wire from a port register to its pin.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+if {$drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_max_transition 320 [all_outputs]
 
@@ -85,6 +94,13 @@ set_output_delay {*}$core_outside -max 440 $pds_outputs
 set_output_delay {*}$core_outside -min 0 $pds_outputs
 set_input_delay {*}$core_outside -max 440 [get_ports m_axis_pds_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports m_axis_pds_tready]
+
+# Tile results
+# P is a probability, so bit 15 of every tile's res_data, the sign of P in
+# BF16, is a constant 0 that the tile drives from a tie cell, and its view has
+# no arc there. The case analysis states that constant, so the collector's
+# registers that take it count as constant rather than as unconstrained.
+set_case_analysis 0 [get_pins {u_tile_*/res_data[15]}]
 
 # Writeback pass-through
 set writeback_inputs [get_ports {wb_s_data[*] wb_s_valid}]
@@ -124,6 +140,13 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[16]}]
 if {$mode eq "flow"} {
     set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+    # Give scan_en the shift clock's period
+    # The tester switches scan_en only around shift cycles of 10 ns, so its
+    # paths to every scan flip-flop, clock gate and tile get eight core
+    # periods here, as they have in shift mode, and hold stays at edge 0.
+    set_multicycle_path 8 -setup -from [get_ports scan_en]
+    set_multicycle_path 7 -hold -from [get_ports scan_en]
 }
 
 # Clock crossings

@@ -1,5 +1,6 @@
 # Top floorplan check
 
+source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -227,12 +228,15 @@ result pin_sides [expr {[llength $misplaced] == 0}] \
 # Signals use M1 to M7. M8 and M9 carry only the power mesh, which must
 # exist on both for VDD and VSS.
 set signal_wires {}
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getName] ni $signal_layers} {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
             lappend signal_wires [$net getName]
             break
         }
@@ -259,19 +263,171 @@ result routing_layers [expr {[llength $signal_wires] == 0 && [llength $wrong_lay
     "[llength $signal_wires] signal nets and [llength $wrong_layer] pins above M7, [llength $mesh] supplies without M8 and M9 straps"
 
 # Scan flip-flops
-# Every flip-flop but the synchronizers' stages is a scan flip-flop.
+# Every flip-flop but the stages of the synchronizers is a scan flip-flop.
+proc synchronizer_stage {name} {
+    foreach pattern $::env(SCAN_EXEMPT_INSTANCES) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 set plain {}
-set scan 0
+set scan_flops {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match SDFH* $master_name]} {
-        incr scan
-    } elseif {[string match DFFHQN* $master_name] && ![regexp {\.stage[12]\$} [$inst getName]]} {
+        lappend scan_flops $inst
+    } elseif {[string match DFF* $master_name] && ![synchronizer_stage [$inst getName]]} {
         lappend plain [$inst getName]
     }
 }
-result scan_flops [expr {[llength $plain] == 0 && $scan > 0}] \
-    "$scan scan flip-flops, [llength $plain] plain ones outside the synchronizers"
+result scan_flops [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
+    "[llength $scan_flops] scan flip-flops, [llength $plain] plain ones outside the synchronizers"
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set next "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+                set next [$iterm getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Scan elements that a net feeds, through buffers and inverters
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[$master isBlock] && [string match {scan_in*} $pin]} {
+                lappend found [list tile $iterm]
+            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Trace the scan chains
+# Chain c (0 to 15) runs from scan_in[c] through clk flip-flops and the four
+# chains of u_tile_c, in order, to scan_out[c]. Chain 16 holds the pclk
+# flip-flops alone. Every scan flip-flop lies on exactly one chain, and the
+# sixteen clk segments differ in length by one at most.
+set faults {}
+set seen [dict create]
+set segment_lengths {}
+for {set chain 0} {$chain <= 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops 0
+    set tile_chains {}
+    set ended 0
+    set want_clock [expr {$chain < 16 ? "clk" : "pclk"}]
+    for {set step 0} {$step < 20000 && !$ended} {incr step} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            lappend faults "chain $chain has [llength $loads] next elements after $flops flip-flops"
+            break
+        }
+        lassign [lindex $loads 0] kind object
+        if {$kind eq "port"} {
+            if {$object ne "scan_out\[$chain\]"} {
+                lappend faults "chain $chain ends on $object"
+            }
+            set ended 1
+        } elseif {$kind eq "flop"} {
+            if {[llength $tile_chains] > 0} {
+                lappend faults "chain $chain returns to a flip-flop after its tile"
+            }
+            if {[dict exists $seen [$object getName]]} {
+                lappend faults "[$object getName] lies on two chains"
+                break
+            }
+            dict set seen [$object getName] $chain
+            set clock [clock_port [[$object findITerm CLK] getNet]]
+            if {$clock ne $want_clock} {
+                lappend faults "chain $chain holds [$object getName] on clock '$clock'"
+            }
+            incr flops
+            set net [[$object findITerm QN] getNet]
+        } else {
+            set tile [[$object getInst] getName]
+            set pin [[$object getMTerm] getName]
+            lappend tile_chains "$tile/$pin"
+            regexp {\[([0-9])\]} $pin -> index
+            set net [[[$object getInst] findITerm "scan_out\[$index\]"] getNet]
+        }
+        if {$net eq "NULL"} {
+            lappend faults "chain $chain stops after $flops flip-flops"
+            break
+        }
+    }
+    if {!$ended} {
+        lappend faults "chain $chain does not reach its scan_out port"
+    }
+    set expected {}
+    if {$chain < 16} {
+        for {set index 0} {$index < 4} {incr index} {
+            lappend expected [format "u_tile_%02d/scan_in\[%d\]" $chain $index]
+        }
+        lappend segment_lengths $flops
+    } else {
+        set apb_flops $flops
+    }
+    if {$tile_chains ne $expected} {
+        lappend faults "chain $chain passes [llength $tile_chains] tile chains, not those of its own tile in order"
+    }
+}
+if {[dict size $seen] != [llength $scan_flops]} {
+    lappend faults "[expr {[llength $scan_flops] - [dict size $seen]}] scan flip-flops lie on no chain"
+}
+if {[llength $segment_lengths] == 16} {
+    set shortest [tcl::mathfunc::min {*}$segment_lengths]
+    set longest [tcl::mathfunc::max {*}$segment_lengths]
+    if {$longest - $shortest > 1} {
+        lappend faults "clk segments range from $shortest to $longest flip-flops"
+    }
+    set text [format "17 chains, clk segments of %d to %d flip-flops with their tiles' four chains, %d pclk flip-flops in chain 16" \
+        $shortest $longest $apb_flops]
+} else {
+    set text "chains not traced"
+}
+result scan_chains [expr {[llength $faults] == 0}] [expr {[llength $faults] == 0 ? $text : [join [lrange $faults 0 4] "; "]}]
 
 # Placement
 set unplaced 0

@@ -159,28 +159,56 @@ foreach group {k v} {
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
     -halo_width_x [expr {20 * $site_width}] -halo_width_y $row_height -row_min_width 8
 
+# Hold a group of registers in a stretch of the spine
+# The region spans the spine's height from x_from to x_to, in um from the
+# core's west edge. Registers whose names match a pattern of include and none
+# of exclude join it, and the placer pulls their logic after them.
+set spine_bottom [expr {$margin_y + $tile_height}]
+proc hold_in_spine {name x_from x_to include exclude} {
+    global block dbu margin_x spine_bottom spine_height
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round(($margin_x + $x_from) * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
+        [expr {round(($margin_x + $x_to) * $dbu)}] [expr {round(($spine_bottom + $spine_height) * $dbu)}]
+    set held 0
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        set wanted 0
+        foreach pattern $include {
+            if {[string match $pattern $inst_name]} {
+                set wanted 1
+            }
+        }
+        foreach pattern $exclude {
+            if {[string match $pattern $inst_name]} {
+                set wanted 0
+            }
+        }
+        if {$wanted} {
+            $region addInst $inst
+            incr held
+        }
+    }
+    if {$held == 0} {
+        error "no instance for region $name"
+    }
+    puts "outline: region $name holds $held instances"
+}
+
 # Hold the reset synchronizers at the spine's west end
 # rst_n and presetn enter from the west, and the core synchronizer gates both
 # stream handshakes at once, the load stream's on the west edge and the P/dS
 # stream's on the east edge. Left to the placer, it sat beside the hub, and
 # both paths missed their budgets.
-set spine_bottom [expr {$margin_y + $tile_height}]
-set region [odb::dbRegion_create $block reset_synchronizers]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($margin_x * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
-    [expr {round(($margin_x + $::env(RESET_REGION_WIDTH)) * $dbu)}] [expr {round(($spine_bottom + $spine_height) * $dbu)}]
-set held 0
-foreach inst [$block getInsts] {
-    foreach pattern $::env(RESET_SYNC_INSTANCES) {
-        if {[string match $pattern [$inst getName]]} {
-            $region addInst $inst
-            incr held
-        }
-    }
-}
-if {$held == 0} {
-    error "no instance matches RESET_SYNC_INSTANCES"
-}
+hold_in_spine reset_synchronizers 0 $::env(RESET_REGION_WIDTH) $::env(RESET_SYNC_INSTANCES) {}
+
+# Hold the load stream's control beside the reset synchronizers
+# s_axis_load_tvalid steps the beat counters in the cycle that it arrives,
+# after 560 ps outside the block. Left to the placer, the counters sat in the
+# hub, 240 um from the pin, and missed by 70 ps.
+hold_in_spine load_control $::env(RESET_REGION_WIDTH) \
+    [expr {$::env(RESET_REGION_WIDTH) + $::env(LOAD_REGION_WIDTH)}] \
+    $::env(LOAD_CONTROL_INSTANCES) $::env(LOAD_CONTROL_EXCLUDED)
 
 # Place the pins
 source $::env(FLOW_DIR)/pins.tcl

@@ -1,10 +1,8 @@
 # Top global placement
 
 set input_stage 2_3_scan
-source $::env(FLOW_COMMON)/open_stage.tcl
-set_routing_layers \
-    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set clock_tree_built 0
+source $::env(FLOW_DIR)/open_stage.tcl
 
 # Keep SLVT for the timing repair after the clock tree
 set_dont_use *_ASAP7_75t_SL
@@ -12,6 +10,7 @@ set_dont_use *_ASAP7_75t_SL
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 set stage 3_1_gpl
-source $::env(FLOW_COMMON)/report_timing.tcl
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/report_timing.tcl
 source $::env(FLOW_COMMON)/save_stage.tcl
 source $::env(FLOW_COMMON)/checks.tcl

@@ -122,4 +122,10 @@ puts [format "pdn: %d bumps on a %s x %s um lattice, %d VDD and %d VSS feed poin
 
 set stage 2_2_pdn
 source $::env(FLOW_COMMON)/save_stage.tcl
+
+# Time the unplaced design once before the checks
+# The tiles' tile_id pins are tied, which the timer notes once a session when
+# it first builds its graph. Doing that here keeps the note in the log and
+# out of the constraint check's report.
+report_worst_slack -max
 source $::env(FLOW_COMMON)/checks.tcl

@@ -8,18 +8,27 @@ set ::env(DESIGN_NAME) attn_top
 # The spine is the widest gap between tiles and may not pass 12 um. The hub
 # holds the SRAM group with two pin channels of 6 um, and widens beyond that
 # only as far as the top's region needs to come down to 52%. Taps, port
-# buffers and repair are expected to add about 20% to the top's cells.
+# buffers, the clock tree and repair took the top's cell area from 2,828 um2
+# in the scan netlist to 3,839 um2 in the final layout, 36% more, much of it
+# hold delay on the input ports and scan paths.
 set ::env(TILE_GRID_X) 0.432
 set ::env(TILE_GRID_Y) 2.16
 set ::env(SPINE_LIMIT) 12.0
 set ::env(SRAM_CHANNEL) 6.0
 set ::env(REGION_UTILIZATION) 52
-set ::env(PLACEMENT_GROWTH) 1.20
+set ::env(PLACEMENT_GROWTH) 1.36
 
 # Reset synchronizers
 # Their flip-flops stay within this width of the spine's west end.
 set ::env(RESET_SYNC_INSTANCES) {u_reset_ctrl.u_*_sync.*}
 set ::env(RESET_REGION_WIDTH) 15.0
+
+# Load stream control
+# The load path's registers, but for the 256 beat data registers, stay in
+# the next stretch of the spine east of the reset synchronizers.
+set ::env(LOAD_CONTROL_INSTANCES) {u_load_path.*}
+set ::env(LOAD_CONTROL_EXCLUDED) {u_load_path.beat_data*}
+set ::env(LOAD_REGION_WIDTH) 20.0
 
 # Rows and taps
 # A tap every 25 um in each row keeps every cell within 30 um of one.
@@ -50,9 +59,60 @@ set ::env(MAX_ROUTING_LAYER) M7
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 
 # Placement
+# Slew and load are repaired on the placement alone, with a fifth of each
+# limit kept in hand for the routes.
 set ::env(PLACE_DENSITY) 0.6
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
 
 # Scan
-# The synchronizers' stages stay plain flip-flops.
+# The stages of every attn_sync and attn_reset_sync instance stay plain
+# flip-flops, found by the instance names of those modules.
 set ::env(SCAN_ENABLE_PORT) scan_en
-set ::env(SCAN_EXEMPT_INSTANCES) {*.stage1$* *.stage2$*}
+set ::env(SCAN_EXEMPT_INSTANCES) {u_apb_regs.u_sync_*.* u_sequencer.u_sync_*.* u_reset_ctrl.u_*_sync.*}
+
+# Clock tree
+# LVT buffers build the tree. Skew stays under 30 ps, the limit on port
+# registers. The SRAM clock pins hang on a branch 60 ps ahead of the hub
+# registers that drive their inputs: a tree net within reach of each SRAM
+# group drives one buffer for the group, and the best of the nets whose
+# arrival lies nearest the target is kept.
+set ::env(CTS_ROOT_BUFFER) BUFx16f_ASAP7_75t_L
+set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set ::env(CTS_CLUSTER_SIZE) 24
+set ::env(CTS_CLUSTER_DIAMETER) 40
+set ::env(CTS_MAX_SKEW) 30
+set ::env(CTS_BUFFER_DISTANCE) 80
+set ::env(SRAM_MASTER) fakeram_256x128
+set ::env(SRAM_CLOCK_PIN) clk
+set ::env(SRAM_CLOCK_LEAD) 60
+set ::env(SRAM_CLOCK_ROOT) BUFx12f_ASAP7_75t_L
+set ::env(SRAM_CLOCK_BUFFER) BUFx8_ASAP7_75t_L
+set ::env(SRAM_CLOCK_BRANCH_DELAY) 150
+set ::env(SRAM_CLOCK_REACH) 60
+set ::env(SRAM_CLOCK_TRIES) 8
+
+# Timing repair
+# Hold repair on the global routes aims 10 ps past zero. With 5 ps it left
+# 2 ps missing at FF on the extracted wires. The input ports need the most
+# hold delay: their minimum delay of 0 counts from the mean arrival of a tree
+# of about 500 ps at SS, which the 5% derates widen on both sides. The kit's
+# delay cells, which the platform bars, are freed for hold repair alone, and
+# its cells may reach 40% of the design's.
+set ::env(HOLD_MARGIN) 10
+set ::env(HOLD_DELAY_CELLS) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set ::env(HOLD_BUFFER_PERCENT) 40
+
+# Global route
+# Every signal layer keeps 30% of its capacity back for the detailed router.
+set ::env(GRT_ADJUSTMENT) 0.3
+
+# Fill
+# Every threshold voltage needs fill of its own, because the fill cells
+# carry the implant of the cells beside them.
+set ::env(FILL_CELLS) {}
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend ::env(FILL_CELLS) ${cell}_ASAP7_75t_$flavour
+    }
+}
