@@ -66,6 +66,14 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# Tile views in the layout flow
+# Flat timing found the tile's timing view about 33 ps optimistic on hold
+# from the tiles' result registers to the collector at FF, so the layout
+# flow takes a quarter off the views' early delays before it repairs hold.
+if {$mode eq "flow"} {
+    set_timing_derate -early -cell_delay 0.75 [get_lib_cells */attn_tile]
+}
+
 # SRAM derate
 # The SRAMs have a typical view only, so their delays take 10% in place of
 # 5%. Their setup and hold times both grow by 10%, and a hold check takes
