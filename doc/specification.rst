@@ -794,10 +794,11 @@ The SRAMs block M1 to M4 only, and their pins are on M4 along one long edge.
 The static drop of 3% a rail is shared between the levels because their drops
 add. The tile's share is 1% and the top's 2% of the typical supply, and every
 SRAM counts 5 mW. The top's mesh is fed at bump sites on M9, not over every
-strap. VDD and VSS each have eight sites, at the centers of a grid of four by
-two equal cells of the outline (x at 1/8, 3/8, 5/8 and 7/8 of the width, y at
-1/4 and 3/4 of the height), each on the nearest M9 strap of its net. On the
-540 x 270 um outline the sites are 135 um apart.
+strap. The bumps are 16 um pads on a lattice of 43.2 x 45.36 um centred on
+the die, with VDD and VSS alternating in both directions. Each pad lies
+between the two straps of an M9 pair, so it covers one strap of each net, and
+feeds its own net's strap at three points along the pad. The power-grid
+stage writes these feed points, and the sign-off configuration reads them.
 
 Clocking
 ========
