@@ -1,6 +1,6 @@
 # Top sign-off configuration
 
-include = "signoff/attn_top.limits.toml"
+include = ["signoff/attn_top.limits.toml", "signoff/attn_top_bumps.toml"]
 design = "designs/attn_top.json"
 patience = 4
 
@@ -29,10 +29,16 @@ lef = "build/attn_tile/attn_tile.lef"
 gds = "build/attn_tile/6_final.gds"
 lib = { slow = "build/attn_tile/attn_tile_SS.lib", typical = "build/attn_tile/attn_tile_TT.lib", fast = "build/attn_tile/attn_tile_FF.lib" }
 
+# Bump feed points
+# The power-grid stage writes them; the committed copy must equal the built one.
+[[rebuilt]]
+committed = "signoff/attn_top_bumps.toml"
+built = "build/attn_top/2_2_pdn_bumps.toml"
+
 # Scan
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_tile_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
 
