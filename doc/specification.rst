@@ -776,6 +776,38 @@ measured areas. If the top's region misses 52%, the hub width is the figure
 that moves. The project's floorplan check measures both utilizations on the
 placed design.
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at commit ``84718e8``, and the outline follows from the
+areas measured on the routed layouts of that RTL. The clock tree, the hold
+buffers of the scan hops and timing repair add about 6% to a tile's scan
+netlist, so the tile's outline is sized from its routed cells, not from the
+synthesized ones.
+
+=====================  ==============================================================
+Quantity               Derivation
+=====================  ==============================================================
+Tile cells and taps    4,657 um\ :sup:`2` routed (4,613 um\ :sup:`2` of cells)
+Tile core              4,657 / 0.58 = 8,030 um\ :sup:`2`. The die keeps its height of
+                       131.76 um (61 steps of the top's 2.16 um grid), so the core
+                       is 130.68 um tall and 60.912 um wide on the 0.432 um grid:
+                       7,960 um\ :sup:`2`, 58.5%
+Tile die               61.344 x 131.760 um = 8,083 um\ :sup:`2`
+Hub                    The SRAM group needs 78.9 um. The flow widens the hub until
+                       the top's region reaches 52% and gives 86.832 um
+Top core               8 x 61.344 + 86.832 = 577.584 um wide, 2 x 131.76 + 10.8 =
+                       274.32 um tall
+Top die                580.176 x 278.640 um = 161,660 um\ :sup:`2`, 2.08 times as
+                       wide as tall
+Top's region           158,443 - 16 x 8,083 = 29,120 um\ :sup:`2`, holding
+                       11,236 um\ :sup:`2` of SRAMs and 4,109 um\ :sup:`2` of routed
+                       cells: 52.7%
+=====================  ==============================================================
+
+The die areas, 8,083 um\ :sup:`2` for the tile and 161,660 um\ :sup:`2` for the
+top, are the figures for a goal on ``die_area_um2`` at each level.
+
 Layers and power
 ----------------
 
