@@ -52,7 +52,8 @@ bench-sim:
 	    "attn_top-sim=$(TOOLS_DIR)/bench_sim.sh designs/attn_top.json build/bench_sim/attn_top"
 
 # Constraints and taps of both levels before routing
-early: attn_tile-gpl attn_top-synth
+# The top's early run reads the tile's timing view at every corner.
+early: attn_tile-gpl attn_tile-views attn_top-synth
 	@scripts/run_steps.sh \
 	    "attn_tile-early=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) --early build/attn_tile/3_1_gpl.def" \
 	    "attn_top-early=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) --early build/attn_top/1_synth.v"

@@ -16,11 +16,13 @@ for step in "$@"; do
     log=build/steps/$name.log
     echo "=== $name: $command"
     start=$(date +%s)
-    if bash -o pipefail -c "$command" 2>&1 | tee "$log"; then
+    bash -o pipefail -c "$command" 2>&1 | tee "$log"
+    status=${PIPESTATUS[0]}
+    if [ "$status" -eq 0 ]; then
         echo "=== $name passed in $(( $(date +%s) - start )) s"
         passed=$((passed + 1))
     else
-        echo "=== $name FAILED in $(( $(date +%s) - start )) s (log in $log)"
+        echo "=== $name FAILED with exit $status in $(( $(date +%s) - start )) s (log in $log)"
         failed=$((failed + 1))
         failed_names="$failed_names $name"
     fi
