@@ -15,6 +15,7 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 `attn_tile_01_routed_hold.rst`_        tile     GDS (flow)       +35.5      0      +11.6      0         0      4,580
 `attn_tile_02_layout_signoff.rst`_     tile     sign-off         +43.2      0      +11.5      0         0      4,580
 `attn_tile_03_outline.rst`_            tile     GDS (flow)       +37.1      0      +7.4       0         0      4,613
+`attn_tile_04_frozen_signoff.rst`_     tile     sign-off PASS    +45.2      0      +7.1       0         0      4,613
 `attn_top_01_placement.rst`_           top      placement        +117.2     0      --         0         --     3,448
 `attn_top_02_clock_tree.rst`_          top      clock tree       --         --     --         --        --     --
 `attn_top_03_routing.rst`_             top      GDS (flow)       +89.1      0      +11.3      0         0      3,934
@@ -25,6 +26,7 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 .. _attn_tile_01_routed_hold.rst: attn_tile_01_routed_hold.rst
 .. _attn_tile_02_layout_signoff.rst: attn_tile_02_layout_signoff.rst
 .. _attn_tile_03_outline.rst: attn_tile_03_outline.rst
+.. _attn_tile_04_frozen_signoff.rst: attn_tile_04_frozen_signoff.rst
 .. _attn_top_01_placement.rst: attn_top_01_placement.rst
 .. _attn_top_02_clock_tree.rst: attn_top_02_clock_tree.rst
 .. _attn_top_03_routing.rst: attn_top_03_routing.rst
@@ -32,8 +34,8 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
-``tile_id`` lost its exception; run 03 is the frozen outline, which has not
-yet been through the sign-off command. Run 04 passed slack at every corner
+``tile_id`` lost its exception; run 03 is the frozen outline, and run 04 its
+sign-off run, which passed. Run 04 passed slack at every corner
 in both modes but failed on configuration and one simulation assertion, as
 its record says; its slack figures were not kept when the next run emptied
 its folder.
