@@ -19,7 +19,7 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 `attn_top_01_placement.rst`_           top      placement        +117.2     0      --         0         --     3,448
 `attn_top_02_clock_tree.rst`_          top      clock tree       --         --     --         --        --     --
 `attn_top_03_routing.rst`_             top      GDS (flow)       +89.1      0      +11.3      0         0      3,934
-`attn_top_04_first_signoff.rst`_       top      sign-off         passed     0      passed     0         0      3,934
+`attn_top_04_signoff.rst`_             top      sign-off         +83.5      0      +9.2       0         0      4,065
 =====================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
@@ -30,12 +30,11 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 .. _attn_top_01_placement.rst: attn_top_01_placement.rst
 .. _attn_top_02_clock_tree.rst: attn_top_02_clock_tree.rst
 .. _attn_top_03_routing.rst: attn_top_03_routing.rst
-.. _attn_top_04_first_signoff.rst: attn_top_04_first_signoff.rst
+.. _attn_top_04_signoff.rst: attn_top_04_signoff.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
 ``tile_id`` lost its exception; run 03 is the frozen outline, and run 04 its
-sign-off run, which passed. Run 04 passed slack at every corner
-in both modes but failed on configuration and one simulation assertion, as
-its record says; its slack figures were not kept when the next run emptied
-its folder.
+sign-off run, which passed. Run 04 passed slack at every corner in both
+modes but failed on configuration, one simulation assertion and the runs
+that the levels and record checks need, as its record says.

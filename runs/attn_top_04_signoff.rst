@@ -46,14 +46,34 @@ routing, drc (314 windows, 5,041 s) and lvs.
 Second run
 ----------
 
-The second run passed electrical, sdc, structure, crossings and gatesim,
-with entries that the configuration now has. equiv and rtl stopped at once::
+The second run passed 26 checks and failed four, none of them the flow's::
+
+    SIGNOFF FAIL attn_top (not signed off): 26 passed; failed: equiv, rtl, levels, record
+
+electrical passed with the port buffer in place. sdc, structure and
+crossings passed with entries that the configuration now has, and gatesim on
+the tile RTL of that day. equiv and rtl stopped at once::
 
     ERROR equiv        0 of 1 items passed
             error run: [[inserted]] ports: u_tile_*/scan_in* matches no port of the final netlist
 
 ``ports`` takes the top's own ports only. The hold named above is the entry
-that serves.
+that serves. levels waits for a tile run on the tile's current GDS, and
+record for the top's row in ``runs/signoff.csv``.
+
+==========================  ==============  ==============
+Figure                      First run       Second run
+==========================  ==============  ==============
+Checks passed               21              26
+Worst setup slack           84.0 ps         83.5 ps
+Worst hold slack            10.5 ps         9.2 ps
+Cell area                   3,883 um2       4,065 um2
+Wire length                 827,630 um      836,340 um
+Power (workload)            69.4 mW         69.8 mW
+Router violations           0               0
+drc, lvs                    pass, pass      pass, pass
+drc run time                5,041 s         6,086 s
+==========================  ==============  ==============
 
 Power sources
 -------------
@@ -61,3 +81,12 @@ Power sources
 Both runs fed the grid at every M9 pin. A separate run of ir with the bump
 plan of the power grid stage as ``[power] sources`` (78 bumps, 117 feed
 points for each net) read 1.50% of drop, 10.5 mV, against the limit of 2%.
+
+Not judged
+----------
+
+Flat timing across both levels was not part of these runs. The constraints
+have since taken a quarter off the tile views' early delays in the layout
+mode, for hold from the tiles to the collector. The flow rebuilt with that
+reads +52.1 ps of setup at SS and +4.8 ps of hold at FF on its own
+extraction, and has not been through sign-off yet.

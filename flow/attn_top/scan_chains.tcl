@@ -16,12 +16,13 @@ proc centre {object} {
 # Remove cells left driving nothing
 # Stitching takes loads off the tie cells and port buffers that held the
 # scan pins. Whatever then drives no load is removed, back along its inputs.
-proc remove_unloaded {nets} {
+proc remove_unloaded {names} {
+    global block
     set removed 0
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {[llength [$net getBTerms]] > 0} continue
+    while {[llength $names] > 0} {
+        set net [$block findNet [lindex $names 0]]
+        set names [lrange $names 1 end]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
         set loads 0
         set drivers {}
         foreach iterm [$net getITerms] {
@@ -35,9 +36,8 @@ proc remove_unloaded {nets} {
         foreach driver $drivers {
             if {[llength [$driver getITerms]] > 4 || [[$driver getMaster] isSequential]} continue
             foreach iterm [$driver getITerms] {
-                set input [$iterm getNet]
-                if {$input ne "NULL" && [$iterm isInputSignal]} {
-                    lappend nets $input
+                if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
+                    lappend names [[$iterm getNet] getName]
                 }
             }
             odb::dbInst_destroy $driver
@@ -169,7 +169,7 @@ for {set chain 0} {$chain <= 16} {incr chain} {
     set previous [$input_port getNet]
     foreach flop $flops {
         set scan_input [$flop findITerm SI]
-        lappend freed [$scan_input getNet]
+        lappend freed [[$scan_input getNet] getName]
         $scan_input disconnect
         $scan_input connect $previous
         set previous [output_net $flop]
@@ -184,7 +184,7 @@ for {set chain 0} {$chain <= 16} {incr chain} {
         set driver [$iterm getInst]
         foreach pin [$driver getITerms] {
             if {[$pin getNet] ne "NULL" && [$pin isInputSignal]} {
-                lappend freed [$pin getNet]
+                lappend freed [[$pin getNet] getName]
             }
         }
         odb::dbInst_destroy $driver
@@ -194,7 +194,7 @@ for {set chain 0} {$chain <= 16} {incr chain} {
         set tile [$block findInst [format "u_tile_%02d" $chain]]
         for {set tile_chain 0} {$tile_chain < 4} {incr tile_chain} {
             set tile_input [$tile findITerm "scan_in\[$tile_chain\]"]
-            lappend freed [$tile_input getNet]
+            lappend freed [[$tile_input getNet] getName]
             $tile_input disconnect
             $tile_input connect $previous
             set tile_output [$tile findITerm "scan_out\[$tile_chain\]"]
@@ -222,8 +222,7 @@ for {set chain 0} {$chain <= 16} {incr chain} {
 }
 close $report
 
-set freed [lsort -unique [lsearch -all -inline -not -exact $freed NULL]]
-set removed [remove_unloaded $freed]
+set removed [remove_unloaded [lsort -unique $freed]]
 puts [format "scan chains: 17 chains, clk segments of %d to %d flip-flops, %d pclk flip-flops, %d tie and port cells removed" \
     [tcl::mathfunc::min {*}[lrange $lengths 0 15]] [tcl::mathfunc::max {*}[lrange $lengths 0 15]] [lindex $lengths 16] $removed]
 

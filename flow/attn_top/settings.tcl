@@ -8,9 +8,9 @@ set ::env(DESIGN_NAME) attn_top
 # The spine is the widest gap between tiles and may not pass 12 um. The hub
 # holds the SRAM group with two pin channels of 6 um, and widens beyond that
 # only as far as the top's region needs to come down to 52%. Taps, port
-# buffers, the clock tree and repair took the top's cell area from 2,828 um2
-# in the scan netlist to 3,839 um2 in the final layout, 36% more, much of it
-# hold delay on the input ports and scan paths.
+# buffers, the clock tree and repair add to the scan netlist's cell area
+# (2,828 um2), most of it hold delay on the input ports and scan paths. The
+# factor of 1.36 put the final layouts at 52.2% to 52.8%.
 set ::env(TILE_GRID_X) 0.432
 set ::env(TILE_GRID_Y) 2.16
 set ::env(SPINE_LIMIT) 12.0
@@ -73,10 +73,13 @@ set ::env(SCAN_EXEMPT_INSTANCES) {u_apb_regs.u_sync_*.* u_sequencer.u_sync_*.* u
 
 # Clock tree
 # LVT buffers build the tree. Skew stays under 30 ps, the limit on port
-# registers. The SRAM clock pins hang on a branch 60 ps ahead of the hub
-# registers that drive their inputs: a tree net within reach of each SRAM
-# group drives one buffer for the group, and the best of the nets whose
-# arrival lies nearest the target is kept.
+# registers, and tree buffers stand at most 80 um apart, because longer
+# trunks read up to 225 ps of slew on the global routes. The SRAM clock pins
+# hang on a branch 60 ps ahead, at FF, of the hub registers that drive their
+# inputs. A root buffer in the hub drives one buffer at the mouth of each pin
+# channel, and takes its clock from the ungated tree net within 60 um that
+# comes nearest to that lead. The branch delay of 150 ps is the first guess,
+# which each try replaces by the measured one.
 set ::env(CTS_ROOT_BUFFER) BUFx16f_ASAP7_75t_L
 set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set ::env(CTS_CLUSTER_SIZE) 24
