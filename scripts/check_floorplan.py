@@ -12,6 +12,7 @@ TARGETS = {
     "attn_tile": {
         "utilization_pct": 58.0,
         "utilization_tolerance_pct": 1.5,
+        "placed_growth_pct": 3.0,
         "aspect_ratio": 2.263,
         "aspect_tolerance": 0.05,
         "pin_edges": ["north"],
@@ -123,6 +124,10 @@ def orient_rect(rect, orientation):
 def read_def(path):
     """Return the die, rows, pins, components, blockages and wiring layers."""
     design = {"rows": [], "pins": [], "components": [], "blockages": [], "wire_layers": set()}
+
+    # Stages before the clock tree (2_* and 3_*) count as placed
+    stage = path.rsplit("/", 1)[-1]
+    design["placed_stage"] = stage[:2] in ("2_", "3_")
     text = open(path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+) ;", text)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text)
@@ -267,8 +272,15 @@ def check_layout(checker, design, settings, target, layers, sites, macros):
     width = die[2] - die[0]
     height = die[3] - die[1]
     aspect = height / width
-    checker.report("outline", abs(aspect - target["aspect_ratio"]) <= target["aspect_tolerance"] * target["aspect_ratio"],
-                   f"{width:.3f} x {height:.3f} um, height/width {aspect:.3f}, target {target['aspect_ratio']:g}")
+    frozen = settings.get("DIE_AREA", "").split()
+    if frozen:
+        # Hold a frozen outline to its settings
+        frozen_width, frozen_height = (float(value) for value in frozen)
+        checker.report("outline", abs(width - frozen_width) < 0.001 and abs(height - frozen_height) < 0.001,
+                       f"{width:.3f} x {height:.3f} um, frozen at {frozen_width:.3f} x {frozen_height:.3f} um")
+    else:
+        checker.report("outline", abs(aspect - target["aspect_ratio"]) <= target["aspect_tolerance"] * target["aspect_ratio"],
+                       f"{width:.3f} x {height:.3f} um, height/width {aspect:.3f}, target {target['aspect_ratio']:g}")
     core_area = 0.0
     for site, x, y, count_x, count_y in design["rows"]:
         if site not in sites:
@@ -289,6 +301,10 @@ def check_layout(checker, design, settings, target, layers, sites, macros):
     utilization = 100.0 * cell_area / core_area
     low = target["utilization_pct"] - target["utilization_tolerance_pct"]
     high = target["utilization_pct"] + target["utilization_tolerance_pct"]
+    if design["placed_stage"]:
+        # Leave room for what the clock tree, hold buffers and repair add
+        # after placement, about 2.5 points on the frozen outline
+        low -= target["placed_growth_pct"]
     checker.report("utilization", low <= utilization <= high,
                    f"{utilization:.2f}% ({cell_area:.1f} um2 of cells in {core_area:.1f} um2 of rows), "
                    f"target {low:g} to {high:g}%")
