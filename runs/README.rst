@@ -20,6 +20,7 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 `attn_top_02_clock_tree.rst`_          top      clock tree       --         --     --         --        --     --
 `attn_top_03_routing.rst`_             top      GDS (flow)       +89.1      0      +11.3      0         0      3,934
 `attn_top_04_signoff.rst`_             top      sign-off         +83.5      0      +9.2       0         0      4,065
+`attn_top_05_frozen_signoff.rst`_      top      sign-off         +70.7      0      +10.9      0         0      4,109
 =====================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
@@ -31,6 +32,7 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 .. _attn_top_02_clock_tree.rst: attn_top_02_clock_tree.rst
 .. _attn_top_03_routing.rst: attn_top_03_routing.rst
 .. _attn_top_04_signoff.rst: attn_top_04_signoff.rst
+.. _attn_top_05_frozen_signoff.rst: attn_top_05_frozen_signoff.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
@@ -38,3 +40,6 @@ of the commit that took the tile to GDS, before the constraint on
 sign-off run, which passed. Run 04 passed slack at every corner in both
 modes but failed on configuration, one simulation assertion and the runs
 that the levels and record checks need, as its record says.
+Run 05 is the top on the frozen outline. Its hold figure is the sign-off
+command's; flat timing across both levels reads -13.8 ps at FF on the
+tile-to-collector paths, which stays open.
