@@ -69,9 +69,10 @@ set_timing_derate -late -net_delay 1.05
 # Tile views in the layout flow
 # Flat timing found the tile's timing view about 33 ps optimistic on hold
 # from the tiles' result registers to the collector at FF, so the layout
-# flow takes a quarter off the views' early delays before it repairs hold.
+# flow takes half off the views' early delays before it repairs hold. A
+# quarter left 13.8 ps of that miss.
 if {$mode eq "flow"} {
-    set_timing_derate -early -cell_delay 0.75 [get_lib_cells */attn_tile]
+    set_timing_derate -early -cell_delay 0.50 [get_lib_cells */attn_tile]
 }
 
 # SRAM derate

@@ -21,6 +21,7 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 `attn_top_03_routing.rst`_             top      GDS (flow)       +89.1      0      +11.3      0         0      3,934
 `attn_top_04_signoff.rst`_             top      sign-off         +83.5      0      +9.2       0         0      4,065
 `attn_top_05_frozen_signoff.rst`_      top      sign-off         +70.7      0      +10.9      0         0      4,109
+`attn_top_06_flat_margin.rst`_         top      GDS (flow)       +134.7     0      +4.2       0         0      --
 =====================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
@@ -33,6 +34,7 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 .. _attn_top_03_routing.rst: attn_top_03_routing.rst
 .. _attn_top_04_signoff.rst: attn_top_04_signoff.rst
 .. _attn_top_05_frozen_signoff.rst: attn_top_05_frozen_signoff.rst
+.. _attn_top_06_flat_margin.rst: attn_top_06_flat_margin.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
@@ -42,4 +44,5 @@ modes but failed on configuration, one simulation assertion and the runs
 that the levels and record checks need, as its record says.
 Run 05 is the top on the frozen outline. Its hold figure is the sign-off
 command's; flat timing across both levels reads -13.8 ps at FF on the
-tile-to-collector paths, which stays open.
+tile-to-collector paths, and run 06, with a larger margin in the layout
+flow, -10.6 ps in func mode and -2.2 ps in shift mode; that miss stays open.

@@ -20,7 +20,7 @@ Figures name the run that made them; the records are in [runs/](runs/README.rst)
 |---|---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 800 MHz | tile +45.2 ps (sign-off), top +70.7 ps (sign-off) | tile 04, top 05 |
 | Hold at FF, 10 ps uncertainty | met | tile +7.1 ps (sign-off), top +10.9 ps (sign-off) | tile 04, top 05 |
-| Flat timing across both levels, each tile at its own instance | setup and hold met in both modes | setup +60.2 ps at SS; hold -13.8 ps at FF on the tile-to-collector paths (open) | check-flat on top 05 |
+| Flat timing across both levels, each tile at its own instance | setup and hold met in both modes | setup +60.2 ps at SS; hold -13.8 ps at FF on run 05, -10.6 ps with the larger margin of run 06 (open) | check-flat on top 05 and 06 |
 | Placed WNS at SS | within 62 ps of the period | tile +75.7 ps, top +117.2 ps | tile 00, top 01 |
 | Block time, first load beat to `irq_done` | at most 7,600 cycles | 7,180 cycles | top testbench, run workload |
 | Cells per tile (planned 26,000) | limit 52,000, synthesis at most 1.5 times that | 24,363 at the first synthesis with `LANES` = 4, 25,015 now | tile 00, tile 04 |
@@ -38,12 +38,12 @@ Figures name the run that made them; the records are in [runs/](runs/README.rst)
 
 ## Status
 
-The design is not signed off: the tile passes sign-off, the top's whole run had not ended when this state was committed, and flat timing across both levels still misses hold by 13.8 ps. What stands:
+The design is not signed off: the tile passes sign-off, the top's whole run had not ended when this state was committed, and flat timing across both levels still misses hold at FF (-10.6 ps on the latest layout). What stands:
 
 - Closed: the specification, interface and review table; the bit-exact model with its tests; the full RTL at `LANES` = 4; both testbenches, in Verilator and the four-state simulator, with coverage and mutants above their bars; constraints by mode; both levels placed within the timing target; CI.
 - Signed off: the tile, on its frozen outline (SIGNOFF PASS, tile run 04).
 - Done but not closed: scan chains, clock trees, routing, GDS and views at both levels; the top's whole run on the frozen outline, which passed every check that had reported (top run 05); the project's own checks, each seen to fail on a bad input.
-- Open: flat-timing hold at FF on the tile-to-collector paths (-13.8 ps), the top's levels and record checks, and `make signoff` from a clean checkout, which has not been run end to end. The open items stand in [signoff/pending](signoff/pending).
+- Open: flat-timing hold at FF (-10.6 ps in func mode on top run 06, whose layout has not had a whole sign-off run), the top's levels and record checks, and `make signoff` from a clean checkout, which has not been run end to end. The open items stand in [signoff/pending](signoff/pending).
 
 RTL freeze: the RTL is frozen at commit `84718e8`. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
