@@ -172,10 +172,10 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
-# Each reset asserts at any moment and gates its domain's handshake outputs at
-# once, so its paths are bounded to one period of its own clock and hold is
-# not checked. The input delay only names the domain. In scan modes the
-# paths pass the synchronizers' bypass.
+# Each reset changes at any moment and enters only its domain's reset
+# synchronizer, so its path is bounded to one period of its own clock and hold
+# is not checked. The input delay only names the domain. In scan modes the
+# paths pass the synchronizers' bypass to the logic.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
 

@@ -53,8 +53,9 @@ Port                           Dir  Width  Clock   Edge   Budget
 ``scan_out``                   out  17     both    West   5 ns, shift
 =============================  ===  =====  ======  =====  ===========
 
-``rst_n`` and ``presetn`` are asserted asynchronously and released through
-synchronizers inside the block. ``scan_mode`` is a constant in each mode. The
+``rst_n`` and ``presetn`` may change at any time. Synchronizers inside the
+block take both their assertion and their release to the clock, so every
+output changes only at a clock edge. ``scan_mode`` is a constant in each mode. The
 scan budgets apply in mode ``shift`` against the chain's own clock, which is
 ``clk`` for chains 0 to 15 and ``pclk`` for chain 16. In mode ``func`` you
 must hold ``scan_en`` and ``scan_mode`` at 0.
@@ -194,9 +195,10 @@ Bit    Field             Function
 0      ``BUSY``          The core is running a block. It follows the core through a
                          synchronizer, up to three ``pclk`` edges late.
 1      ``DONE``          Equal to ``IRQ.DONE_PENDING``
-2      ``CORE_READY``    The core is out of reset. It reads 0 at once when
-                         ``rst_n`` falls and 1 after the second ``pclk`` edge after
-                         ``rst_n`` rises.
+2      ``CORE_READY``    The core is out of reset and takes starts. It follows a
+                         core flag through a synchronizer, as the specification's
+                         section on resets states, so it reads 0 a few cycles after
+                         ``rst_n`` falls and 1 a few cycles after it rises.
 3      ``LOAD_ERR``      The last ended block was aborted by a framing error.
                          Updated with every done, 0 after an APB reset.
 4      ``START_ERR``     Equal to ``IRQ.START_ERR``
@@ -287,19 +289,23 @@ specification's section on resets.
        unaffected
    * - Start written while the core is in reset
      - ``CORE_READY`` reads 0, so the start is refused with ``apb_pslverr``,
-       ``START_ERR`` is set and no block runs
+       ``START_ERR`` is set and no block runs. A start accepted in the few
+       cycles before ``CORE_READY`` falls is dropped without an error.
    * - Start whose setup phase is the first ``pclk`` cycle after ``rst_n``
        rises
-     - ``CORE_READY`` reads 1 when the access is sampled, so the start is
-       accepted and exactly one block runs
+     - ``CORE_READY`` still reads 0 when the access is sampled, so the start
+       is refused with ``apb_pslverr`` and no block runs
    * - ``rst_n`` falls while a start is pending
-     - The start stays pending and its block runs once the core is out of
-       reset
+     - The start is dropped, together with any block that the core had begun
+       for it. ``START`` reads 0 once ``CORE_READY`` reads 0, and no block
+       runs after the reset until you write a new start.
    * - ``rst_n`` falls during a block
      - The block is lost. ``s_axis_load_tready`` and ``m_axis_pds_tvalid``
-       fall at once, ``BUSY`` falls, no done follows, and a partly sent key
-       is cut off. The source must send the block again from beat 0 after a
-       new start.
+       fall at the third ``clk`` edge, ``BUSY`` falls, no done follows, and a
+       partly sent key is cut off. Reset or flush the load source and the
+       P/dS sink, then send the block again from beat 0 after a new start.
+       A source that keeps the rest of the cut block makes the next block end
+       early with ``LOAD_ERR``.
    * - Load beat offered while the core is in reset or idle
      - Not accepted. ``s_axis_load_tready`` stays 0 and the beat waits at
        the source until the next block takes it as its first beat.
@@ -307,8 +313,8 @@ specification's section on resets.
        ``presetn`` rises
      - Completes normally with one wait state
    * - Access while ``presetn`` is low
-     - ``apb_pready`` is 0, and the access does not complete until the slave
-       runs again
+     - ``apb_pready`` is 0 from the third ``pclk`` edge after ``presetn``
+       falls, and the access does not complete until the slave runs again
    * - ``presetn`` falls while a start is pending
      - The start may be lost or may run, and the order is free
    * - ``presetn`` falls during a block

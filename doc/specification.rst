@@ -39,10 +39,10 @@ Tile level    ``attn_tile``   Hardened once, placed as ``u_tile_00`` to
 Core clock    ``clk``         1.25 ns in mode ``func``, 10 ns in mode ``shift``
 APB clock     ``pclk``        10 ns in both modes, asynchronous to ``clk``.
                               The tile has no APB clock.
-Core reset    ``rst_n``       Active low, asserted asynchronously, released
-                              through a synchronizer
-APB reset     ``presetn``     Active low, asserted asynchronously, released
-                              through a synchronizer
+Core reset    ``rst_n``       Active low and asynchronous. It is asserted and
+                              released through a synchronizer.
+APB reset     ``presetn``     Active low and asynchronous. It is asserted and
+                              released through a synchronizer.
 Mode          ``func``        ``scan_mode`` and ``scan_en`` held at 0
 Mode          ``shift``       ``scan_mode`` and ``scan_en`` held at 1, both
                               clocks at 100 MHz
@@ -632,20 +632,25 @@ the first beat all lengthen a block, and none of them changes a result.
 Resets
 ======
 
-Each domain's reset synchronizer (``attn_reset_sync``) asserts its output as
-soon as its reset input falls and releases it at the second rising edge of its
-clock after the input rises. Every other register resets synchronously from
-that output, and the core's reset reaches the tiles through a registered tree
-of two stages. The handshake outputs ``s_axis_load_tready``,
-``m_axis_pds_tvalid`` and ``apb_pready`` are ANDed with their domain's
-synchronizer output after their port registers, so they fall at the moment a
-reset is asserted. No transfer completes at any port while the logic behind it
-is in reset.
+Each domain's reset synchronizer (``attn_reset_sync``) is a pair of plain
+flip-flops, so its output falls at the second rising edge of its clock after
+the reset input falls and rises at the second edge after it rises. A reset
+input can therefore change at any time without a register of the domain ever
+seeing an edge that is not aligned to its clock. The synchronizer output
+clears the handshake port registers (``s_axis_load_tready``,
+``m_axis_pds_tvalid`` and ``apb_pready``) one edge ahead of the logic behind
+them, and one register more takes it to that logic. The port outputs come
+straight from their registers, so they change only at a clock edge, and no
+transfer completes at any port while the logic behind it is in reset. The
+core's reset reaches the tiles through a registered tree of two stages and
+the tiles' own port register.
 
 Hold ``rst_n`` low for at least four ``clk`` cycles and ``presetn`` low for
-at least two ``pclk`` cycles. In the tables, edge 1 is the first rising edge
+at least two ``pclk`` cycles. A shorter pulse may be missed, or it may reset
+the domain as a longer one does, but it never resets only a part of it. In
+the tables, edge 1 is the first rising edge
 of the domain's clock after the reset input changes, and a part "runs from"
-the first edge at which it samples its reset as released. In silicon a release
+the first edge at which it samples its reset as released. In silicon a change
 that meets a clock edge can take one edge more, but in simulation the counts
 are exact.
 
@@ -655,29 +660,41 @@ Core reset alone
 ===================================  ===================  ==========================
 Part                                 Enters reset         Leaves reset
 ===================================  ===================  ==========================
-Core synchronizer output             At once              Rises at ``clk`` edge 2
-Load tready, P/dS tvalid             Forced to 0 at once  0 until raised in a block
-Top's ``clk`` control registers      ``clk`` edge 1       Run from ``clk`` edge 3
-Tiles, by the tree and their port    ``clk`` edge 4       Run from ``clk`` edge 6
-``STATUS.CORE_READY``                Reads 0 at once      Reads 1 after ``pclk`` edge 2
+Core synchronizer output             Falls at edge 2      Rises at edge 2
+Load tready, P/dS tvalid             0 from edge 3        0 until raised in a block
+Top's ``clk`` control registers      Edge 4               Run from edge 4
+Tiles, by the tree and their port    Edge 7               Run from edge 7
+``STATUS.CORE_READY``                Reads 0 after the    Reads 1 after the second
+                                     second ``pclk``      ``pclk`` edge after the
+                                     edge after edge 4    core is ready again
 APB registers, ``irq_done``          Not reset
 Writeback pass-through               Not reset
 ===================================  ===================  ==========================
 
-A block that is running when ``rst_n`` falls is lost. The sequencer stops,
-``STATUS.BUSY`` falls and no done follows. A key that is partly sent on the
-P/dS stream is cut off, so the sink must drop a partial key when the engine is
-reset. The tiles run for three edges after the top has entered reset, and the
-collector, being in reset, discards their results.
+The edges are ``clk`` edges unless the table names ``pclk``. A block that is
+running when ``rst_n`` falls is lost. The sequencer stops, ``STATUS.BUSY``
+falls and no done follows. A key that is partly sent on the P/dS stream is
+cut off, so the sink must drop a partial key when the engine is reset. The
+tiles run for three edges after the top has entered reset, and the collector,
+being in reset, discards their results.
 
-``CORE_READY`` is the output of a second reset synchronizer, on ``pclk``, fed
-by ``rst_n``. A start written while it reads 0 is refused with
-``apb_pslverr``. A start that still reads as pending in ``CTRL.START`` when
-``rst_n`` falls stays pending and runs once the core is out of reset. The tiles
-run from ``clk`` edge 6, which comes before the second ``pclk`` edge, so every
-start that the APB side accepts finds the core and the tiles running. A start
-whose setup phase is the first ``pclk`` cycle after ``rst_n`` rises is sampled
-after ``CORE_READY`` has risen, and exactly one block runs.
+The core does not realign the load stream after a reset. You must reset or
+flush the load source and the P/dS sink with the core before the next start.
+A source that keeps the rest of a cut block gives its ``tlast`` before beat
+1215 of the next block, so that block ends early with ``STATUS.LOAD_ERR``
+and sends no P/dS beat, as the interface's load stream section states.
+
+``STATUS.CORE_READY`` follows a core register, ``core_ready``, through a
+synchronizer. The register is cleared while the core is in reset, and it is
+set at the first edge after reset at which the core samples ``CTRL.START``
+as 0. The core takes a start only while ``core_ready`` is 1. While the APB
+side reads ``CORE_READY`` as 0 it clears ``CTRL.START`` and refuses every
+start with ``apb_pslverr``. A core reset therefore drops a start that is
+pending when ``rst_n`` falls, or that is accepted before ``CORE_READY``
+reads 0, together with any block that the core had already begun for it. No
+block runs for a dropped start, and the core cannot see a start that was
+written before its reset as a new one. Write the start again once
+``CORE_READY`` reads 1.
 
 APB reset alone
 ---------------
@@ -685,18 +702,22 @@ APB reset alone
 =================================  ====================  ==========================
 Part                               Enters reset          Leaves reset
 =================================  ====================  ==========================
-APB synchronizer output            At once               Rises at ``pclk`` edge 2
-``apb_pready``                     Forced to 0 at once   Follows its register after
-                                                         ``pclk`` edge 2
-APB registers, ``irq_done``        ``pclk`` edge 1       Run from ``pclk`` edge 3
+APB synchronizer output            Falls at edge 2       Rises at edge 2
+``apb_pready``                     0 from edge 3         Follows its register from
+                                                         edge 3
+APB registers, ``irq_done``        Edge 4                Run from edge 4
 Core, tiles, streams, writeback    Not reset
 =================================  ====================  ==========================
 
-A running block finishes. The core holds its done until the APB side has seen
-it, so after ``presetn`` rises ``DONE_PENDING`` is set and ``CYCLES`` and
-``LOAD_ERR`` take the block's values. ``IRQ_EN`` is then 0, so ``irq_done``
-stays low until you set ``IRQ_EN`` again. A start that the core has not yet
-taken when ``presetn`` falls may be lost or may run, and the order is free.
+All edges are ``pclk`` edges. A running block finishes with the values that
+it started with, because the core reads no setting from the APB side. The
+start request is the only control that crosses into the core, and
+``CTRL.IRQ_EN`` acts only on the ``pclk`` side. The core holds its done until
+the APB side has seen it, so after ``presetn`` rises ``DONE_PENDING`` is set
+and ``CYCLES`` and ``LOAD_ERR`` take the block's values. ``IRQ_EN`` is then 0,
+so ``irq_done`` stays low until you set ``IRQ_EN`` again. A start that the
+core has not yet taken when ``presetn`` falls may be lost or may run, and the
+order is free.
 
 Writeback pass-through
 ----------------------
@@ -854,8 +875,9 @@ to the hub read register gains them.
 The ``pclk`` tree drives the APB registers and the ``pclk`` side of the
 crossings. Every crossing between the domains goes through ``attn_sync`` or
 ``attn_reset_sync``. ``CTRL.START`` and the core's done are levels held until
-the other side acknowledges them, and configuration is static while a block
-runs.
+the other side acknowledges them. The busy, done and ``core_ready`` flags
+cross back the same way. No other setting crosses, because the core reads
+none from the APB side.
 
 Every clock gate is an ``attn_clock_gate``, which wraps the kit's integrated
 clock gate and takes ``scan_en`` on its test input. The tiles gate their row

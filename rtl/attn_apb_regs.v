@@ -2,8 +2,8 @@
 
 module attn_apb_regs (
     input  wire        pclk,
+    input  wire        port_reset_n,
     input  wire        reset_n,
-    input  wire        core_ready,
 
     // APB3
     input  wire [11:0] apb_paddr,
@@ -20,6 +20,7 @@ module attn_apb_regs (
     output reg         start_request,
     output reg         done_ack,
     input  wire        start_ack,
+    input  wire        core_ready,
     input  wire        busy,
     input  wire        done_flag,
     input  wire        load_error,
@@ -44,6 +45,7 @@ module attn_apb_regs (
     reg  [31:0] read_value;
 
     wire        start_ack_sync;
+    wire        core_ready_sync;
     wire        busy_sync;
     wire        done_sync;
 
@@ -52,6 +54,12 @@ module attn_apb_regs (
         .clk (pclk),
         .d   (start_ack),
         .q   (start_ack_sync)
+    );
+
+    attn_sync u_sync_core_ready (
+        .clk (pclk),
+        .d   (core_ready),
+        .q   (core_ready_sync)
     );
 
     attn_sync u_sync_busy (
@@ -68,11 +76,11 @@ module attn_apb_regs (
 
     // Decode the access, which completes one cycle after it is seen
     wire [9:0] word_address = apb_paddr[11:2];
-    wire access = apb_psel && apb_penable && !ready_q;
+    wire access = apb_psel && apb_penable && !ready_q && port_reset_n;
     wire write_ctrl = access && apb_pwrite && (word_address == ADDRESS_CTRL);
     wire write_irq = access && apb_pwrite && (word_address == ADDRESS_IRQ);
-    wire busy_view = busy_sync && core_ready;
-    wire start_blocked = !core_ready || busy_view || start_request || start_ack_sync;
+    wire busy_view = busy_sync && core_ready_sync;
+    wire start_blocked = !core_ready_sync || busy_view || start_request || start_ack_sync;
     wire start_refused = write_ctrl && apb_pwdata[0] && start_blocked;
     wire done_event = done_sync && !done_ack;
 
@@ -80,14 +88,13 @@ module attn_apb_regs (
     wire done_pending_next = done_event || (done_pending && !(write_irq && apb_pwdata[0]));
     wire start_error_next = start_refused || (start_error && !(write_irq && apb_pwdata[1]));
 
-    // Gate the ready by the reset so that no access completes in reset
-    assign apb_pready = ready_q && reset_n;
+    assign apb_pready = ready_q;
 
     // Select the read data
     always @* begin
         case (word_address)
             ADDRESS_CTRL:   read_value = {30'd0, irq_enable, start_request};
-            ADDRESS_STATUS: read_value = {27'd0, start_error, block_error, core_ready, done_pending, busy_view};
+            ADDRESS_STATUS: read_value = {27'd0, start_error, block_error, core_ready_sync, done_pending, busy_view};
             ADDRESS_IRQ:    read_value = {30'd0, start_error, done_pending};
             ADDRESS_CYCLES: read_value = block_cycles;
             ADDRESS_ID:     read_value = ID_VALUE;
@@ -97,12 +104,18 @@ module attn_apb_regs (
 
     // Answer the access
     always @(posedge pclk) begin
-        if (!reset_n) begin
+        if (!port_reset_n || !reset_n) begin
             ready_q <= 1'b0;
+        end else begin
+            ready_q <= access;
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (!reset_n) begin
             apb_pslverr <= 1'b0;
             apb_prdata <= 32'd0;
         end else begin
-            ready_q <= access;
             apb_pslverr <= start_refused;
             if (access && !apb_pwrite) begin
                 apb_prdata <= read_value;
@@ -123,9 +136,10 @@ module attn_apb_regs (
             done_pending <= done_pending_next;
             start_error <= start_error_next;
             irq_done <= done_pending_next && irq_enable_next;
+            // Drop a pending start once the core is seen in reset
             if (write_ctrl && apb_pwdata[0] && !start_blocked) begin
                 start_request <= 1'b1;
-            end else if (start_ack_sync) begin
+            end else if (start_ack_sync || !core_ready_sync) begin
                 start_request <= 1'b0;
             end
         end

@@ -2,6 +2,7 @@
 
 module attn_collector (
     input  wire         clk,
+    input  wire         port_reset_n,
     input  wire         reset_n,
     input  wire         scan_en,
 
@@ -135,10 +136,20 @@ module attn_collector (
         end
     end
 
+    // Clear the valid one edge ahead of the logic behind it
+    always @(posedge clk) begin
+        if (!port_reset_n || !reset_n) begin
+            out_valid <= 1'b0;
+        end else if (out_load) begin
+            out_valid <= 1'b1;
+        end else if (m_axis_pds_tready) begin
+            out_valid <= 1'b0;
+        end
+    end
+
     // Send four beats a key, tiles 0 to 3 first
     always @(posedge clk) begin
         if (!reset_n) begin
-            out_valid <= 1'b0;
             out_last <= 1'b0;
             beat <= 2'd0;
             key_count <= 7'd0;
@@ -146,14 +157,11 @@ module attn_collector (
         end else begin
             block_sent <= out_valid && m_axis_pds_tready && out_last;
             if (out_load) begin
-                out_valid <= 1'b1;
                 out_last <= (beat == 2'd3) && (key_count == 7'd127);
                 beat <= beat + 2'd1;
                 if (beat == 2'd3) begin
                     key_count <= key_count + 7'd1;
                 end
-            end else if (m_axis_pds_tready) begin
-                out_valid <= 1'b0;
             end
         end
     end
@@ -164,8 +172,7 @@ module attn_collector (
         end
     end
 
-    // Drop the valid at once when the core reset asserts
-    assign m_axis_pds_tvalid = out_valid && reset_n;
+    assign m_axis_pds_tvalid = out_valid;
     assign m_axis_pds_tdata = out_data;
     assign m_axis_pds_tlast = out_last;
 

@@ -2,6 +2,7 @@
 
 module attn_load_path (
     input  wire         clk,
+    input  wire         port_reset_n,
     input  wire         reset_n,
     input  wire         scan_en,
 
@@ -83,13 +84,22 @@ module attn_load_path (
         end
     end
 
-    // Drop the ready at once when the core reset asserts
-    assign s_axis_load_tready = ready_q && reset_n;
+    // Clear the ready one edge ahead of the logic behind it
+    always @(posedge clk) begin
+        if (!port_reset_n || !reset_n) begin
+            ready_q <= 1'b0;
+        end else if (block_start) begin
+            ready_q <= 1'b1;
+        end else begin
+            ready_q <= open_q && (row_wait_next == 3'd0) && !(accept && (last_beat || s_axis_load_tlast));
+        end
+    end
+
+    assign s_axis_load_tready = ready_q;
 
     // Count the beats of the block
     always @(posedge clk) begin
         if (!reset_n) begin
-            ready_q <= 1'b0;
             open_q <= 1'b0;
             section <= SECTION_ROWS;
             row_beat <= 2'd0;
@@ -97,7 +107,6 @@ module attn_load_path (
             row_tile <= 4'd0;
             kv_index <= 9'd0;
         end else if (block_start) begin
-            ready_q <= 1'b1;
             open_q <= 1'b1;
             section <= SECTION_ROWS;
             row_beat <= 2'd0;
@@ -105,7 +114,6 @@ module attn_load_path (
             row_tile <= 4'd0;
             kv_index <= 9'd0;
         end else begin
-            ready_q <= open_q && (row_wait_next == 3'd0) && !(accept && (last_beat || s_axis_load_tlast));
             if (accept && (last_beat || s_axis_load_tlast)) begin
                 open_q <= 1'b0;
             end

@@ -6,36 +6,43 @@ module attn_reset_ctrl (
     input  wire        rst_n,
     input  wire        presetn,
     input  wire        scan_mode,
+    output wire        core_port_reset_n,
     output wire        core_reset_n,
+    output wire        apb_port_reset_n,
     output wire        apb_reset_n,
-    output wire        core_ready,
     output wire [15:0] tile_reset_n
 );
+
+    reg core_reset_q;
+    reg apb_reset_q;
 
     // Synchronize each domain's reset
     attn_reset_sync u_core_sync (
         .clk       (clk),
         .rst_in_n  (rst_n),
         .scan_mode (scan_mode),
-        .rst_out_n (core_reset_n)
+        .rst_out_n (core_port_reset_n)
     );
 
     attn_reset_sync u_apb_sync (
         .clk       (pclk),
         .rst_in_n  (presetn),
         .scan_mode (scan_mode),
-        .rst_out_n (apb_reset_n)
+        .rst_out_n (apb_port_reset_n)
     );
 
-    // Watch the core reset from the APB side. This flag falls as soon as
-    // rst_n falls and rises two pclk edges after it rises, by which time the
-    // core and the tiles are already out of reset.
-    attn_reset_sync u_core_ready_sync (
-        .clk       (pclk),
-        .rst_in_n  (rst_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (core_ready)
-    );
+    // Reset the logic one edge after the port registers, so that no port
+    // completes a transfer at the edge at which the logic behind it resets
+    always @(posedge clk) begin
+        core_reset_q <= core_port_reset_n;
+    end
+
+    always @(posedge pclk) begin
+        apb_reset_q <= apb_port_reset_n;
+    end
+
+    assign core_reset_n = scan_mode ? rst_n : core_reset_q;
+    assign apb_reset_n = scan_mode ? presetn : apb_reset_q;
 
     // Registered tree to the tiles, west and east roots then one register per tile pair
     (* keep *) reg tree_west;

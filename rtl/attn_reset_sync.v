@@ -10,15 +10,11 @@ module attn_reset_sync (
     reg stage1;
     reg stage2;
 
-    // Assert at once, release on the second edge
-    always @(posedge clk or negedge rst_in_n) begin
-        if (!rst_in_n) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= 1'b1;
-            stage2 <= stage1;
-        end
+    // Take assertion and release to the clock alike, so that no register of
+    // the domain sees the reset change between its edges
+    always @(posedge clk) begin
+        stage1 <= rst_in_n;
+        stage2 <= stage1;
     end
 
     // Let the tester drive the reset directly in scan mode

@@ -8,6 +8,7 @@ module attn_sequencer (
     input  wire        start_request,
     input  wire        done_ack,
     output reg         start_ack,
+    output reg         core_ready,
     output reg         busy,
     output reg         done_flag,
     output reg         load_error,
@@ -97,7 +98,7 @@ module attn_sequencer (
     wire new_key = (word == 3'd0) && !value_group;
     wire gap_done = (gap_count >= LSE_GAP);
     wire pass_two_open = (phase == PHASE_PASS2) || ((phase == PHASE_GAP) && gap_done && v_stored);
-    wire can_start = start_request_sync && !start_ack && !done_flag && !done_ack_sync;
+    wire can_start = core_ready && start_request_sync && !start_ack && !done_flag && !done_ack_sync;
     wire last_word = (word == 3'd7);
 
     // Choose the word of this slot
@@ -157,6 +158,7 @@ module attn_sequencer (
         if (!reset_n) begin
             phase <= PHASE_IDLE;
             start_ack <= 1'b0;
+            core_ready <= 1'b0;
             busy <= 1'b0;
             done_flag <= 1'b0;
             load_error <= 1'b0;
@@ -204,6 +206,11 @@ module attn_sequencer (
             // Release the start request once it is dropped
             if (start_ack && !start_request_sync) begin
                 start_ack <= 1'b0;
+            end
+
+            // Take starts only after one is seen low, so that none from before a reset runs
+            if (!start_request_sync) begin
+                core_ready <= 1'b1;
             end
 
             // Hold done until the APB side has seen it

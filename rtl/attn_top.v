@@ -38,7 +38,9 @@ module attn_top (
     output wire [16:0]  scan_out
 );
 
+    wire          core_port_reset_n;
     wire          core_reset_n;
+    wire          apb_port_reset_n;
     wire          apb_reset_n;
     wire          core_ready;
     wire [15:0]   tile_reset_n;
@@ -99,22 +101,23 @@ module attn_top (
 
     // Resets
     attn_reset_ctrl u_reset_ctrl (
-        .clk          (clk),
-        .pclk         (pclk),
-        .rst_n        (rst_n),
-        .presetn      (presetn),
-        .scan_mode    (scan_mode),
-        .core_reset_n (core_reset_n),
-        .apb_reset_n  (apb_reset_n),
-        .core_ready   (core_ready),
-        .tile_reset_n (tile_reset_n)
+        .clk               (clk),
+        .pclk              (pclk),
+        .rst_n             (rst_n),
+        .presetn           (presetn),
+        .scan_mode         (scan_mode),
+        .core_port_reset_n (core_port_reset_n),
+        .core_reset_n      (core_reset_n),
+        .apb_port_reset_n  (apb_port_reset_n),
+        .apb_reset_n       (apb_reset_n),
+        .tile_reset_n      (tile_reset_n)
     );
 
     // APB registers on pclk
     attn_apb_regs u_apb_regs (
         .pclk          (pclk),
+        .port_reset_n  (apb_port_reset_n),
         .reset_n       (apb_reset_n),
-        .core_ready    (core_ready),
         .apb_paddr     (apb_paddr),
         .apb_psel      (apb_psel),
         .apb_penable   (apb_penable),
@@ -127,6 +130,7 @@ module attn_top (
         .start_request (start_request),
         .done_ack      (done_ack),
         .start_ack     (start_ack),
+        .core_ready    (core_ready),
         .busy          (busy),
         .done_flag     (done_flag),
         .load_error    (load_error),
@@ -140,6 +144,7 @@ module attn_top (
         .start_request    (start_request),
         .done_ack         (done_ack),
         .start_ack        (start_ack),
+        .core_ready       (core_ready),
         .busy             (busy),
         .done_flag        (done_flag),
         .load_error       (load_error),
@@ -163,6 +168,7 @@ module attn_top (
     // Load path
     attn_load_path u_load_path (
         .clk                (clk),
+        .port_reset_n       (core_port_reset_n),
         .reset_n            (core_reset_n),
         .scan_en            (scan_en),
         .s_axis_load_tdata  (s_axis_load_tdata),
@@ -520,6 +526,7 @@ module attn_top (
     // Result collector
     attn_collector u_collector (
         .clk               (clk),
+        .port_reset_n      (core_port_reset_n),
         .reset_n           (core_reset_n),
         .scan_en           (scan_en),
         .res_valid         (res_valid),

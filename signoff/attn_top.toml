@@ -131,32 +131,26 @@ from = ["rst_n", "presetn"]
 reason = "in scan mode the reset synchronizers are bypassed, so each domain's reset comes straight from its pin"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_reset_ctrl.u_core_ready_sync.stage1", "u_reset_ctrl.u_core_ready_sync.stage2", "u_reset_ctrl.u_core_sync.stage1", "u_reset_ctrl.u_core_sync.stage2"]
-reason = "the core reset enters only the core's reset synchronizer and the APB side's core-ready synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["presetn"]
-to = ["u_reset_ctrl.u_apb_sync.stage1", "u_reset_ctrl.u_apb_sync.stage2"]
-reason = "the APB reset enters only the APB domain's reset synchronizer"
+to = ["u_reset_ctrl.u_core_sync.stage1"]
+reason = "the core reset is asserted and released through the core's two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.done_ack", "u_apb_regs.start_request", "u_sequencer.busy", "u_sequencer.done_flag", "u_sequencer.start_ack"]
-reason = "start request and acknowledge, done and its acknowledge, and busy are levels held until the other side answers, each through a two-flop synchronizer"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_reset_ctrl.u_apb_sync.stage1"]
+reason = "the APB reset is asserted and released through the APB domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.done_ack", "u_apb_regs.start_request", "u_sequencer.busy", "u_sequencer.core_ready", "u_sequencer.done_flag", "u_sequencer.start_ack"]
+reason = "start request and acknowledge, done and its acknowledge, busy and core ready are levels held until the other side answers, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_sequencer.load_error", "u_sequencer.cycle_count"]
 to = ["u_apb_regs.block_error", "u_apb_regs.block_cycles"]
 reason = "the block's error flag and cycle count hold still from done until the next start, and the APB side captures them when the synchronized done flag rises"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_n", "presetn"]
-reason = "each reset synchronizer asserts its output as soon as its reset falls and releases it on the second clock edge, so the logic behind it sees an asynchronous assertion and a synchronous release"
