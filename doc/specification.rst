@@ -378,11 +378,17 @@ computation. A NaN anywhere is the canonical NaN.
        dP - D, or NaN if dP - D is infinite or NaN.
    * - Every score of the row -inf
      - m stays -inf and l stays +0, so ln(l) = -inf and LSE = -inf. Every P
-       and dS of the row is +0 (``0x0000``), whatever dP and D are.
+       and dS of the row is +0 (``0x0000``), whatever dP and D are. This is
+       the only row that the zero rule covers.
+   * - No finite score, but some +inf or NaN
+     - The rows above apply, not the zero rule. Every score +inf gives a
+       NaN l at the second key, and a NaN score gives a NaN l even while m
+       stays -inf, so LSE and every P and dS of such a row are NaN.
    * - Score +inf
      - The key sets m = +inf and l = 1, later finite keys add exp(-inf) = 0,
        and LSE = +inf. In pass two a key with a finite or -inf score gets
-       P = +0, and a key with a score of +inf gets exp(NaN) = NaN.
+       P = +0 and dS = fmul(+0, dP - D), and a key with a score of +inf gets
+       exp(NaN) = NaN in P and dS.
    * - Two scores of +inf in one row
      - The second forms exp(+inf - (+inf)) = NaN, so l, LSE and every P and
        dS of the row are NaN

@@ -182,6 +182,65 @@ def corner_block(seed):
     return [tuple(row) for row in rows], keys, values
 
 
+# Full rows without a finite score, built alone rather than taken from a block
+
+# BF16 NaN patterns of both signs, canonical and not
+NAN_PATTERNS = (BF16_NAN, 0xFFC0, 0x7F81, 0xFFC1, 0x7FFF)
+
+# Element that carries a forced score of -inf or +inf
+FORCED_ELEMENT = 40
+
+# Key of the +inf score among -inf scores
+POSITIVE_KEY = 77
+
+
+def large_vector(rng):
+    """Positive elements of 2^64 or more, so that any product of two overflows to +inf."""
+    return [power_of_two(rng.randrange(64, 100)) | rng.getrandbits(7) for _ in range(DIM)]
+
+
+def positive_infinity_row(seed):
+    rng = random.Random(seed)
+    q, d_out, o, keys, values = plain_row(rng, KEYS)
+    q[:] = large_vector(rng)
+    keys[:] = [large_vector(rng) for _ in range(KEYS)]
+    return q, d_out, o, keys, values
+
+
+def nan_row(seed):
+    """Finite q, and one NaN element in every key, at every position in turn."""
+    rng = random.Random(seed)
+    q, d_out, o, keys, values = plain_row(rng, KEYS)
+    for j, key in enumerate(keys):
+        key[j % DIM] = NAN_PATTERNS[j % len(NAN_PATTERNS)]
+    return q, d_out, o, keys, values
+
+
+def negative_infinity_keys(q, keys):
+    """Give every key a score of -inf through the forced element."""
+    q[FORCED_ELEMENT] = BF16_NEG_HUGE
+    for key in keys:
+        key[FORCED_ELEMENT] = BF16_HUGE
+
+
+def nan_then_negative_infinity_row(seed):
+    """NaN score on key 0, and -inf on keys 1 to 127, so m stays -inf while l is NaN."""
+    rng = random.Random(seed)
+    q, d_out, o, keys, values = plain_row(rng, KEYS)
+    negative_infinity_keys(q, keys)
+    keys[0][21] = 0xFFC1
+    return q, d_out, o, keys, values
+
+
+def negative_then_positive_infinity_row(seed):
+    """-inf on every key but one, whose score is +inf."""
+    rng = random.Random(seed)
+    q, d_out, o, keys, values = plain_row(rng, KEYS)
+    negative_infinity_keys(q, keys)
+    keys[POSITIVE_KEY][FORCED_ELEMENT] = BF16_NEG_HUGE
+    return q, d_out, o, keys, values
+
+
 # Tile sets: short rows of a few keys each, so that many rows fit in one run
 
 LOG_Q = [BF16_ONE] * 3 + [0] * (DIM - 3)
@@ -668,6 +727,13 @@ TILE_ROWS = (
     ("row_subnormal", "block_special", 7),
 )
 
+STANDALONE_ROWS = (
+    ("row_pos_inf_all", lambda: positive_infinity_row(301)),
+    ("row_nan_all", lambda: nan_row(302)),
+    ("row_nan_then_neg_inf", lambda: nan_then_negative_infinity_row(303)),
+    ("row_neg_inf_then_pos_inf", lambda: negative_then_positive_infinity_row(304)),
+)
+
 TILE_SETS = (
     ("set_logs", lambda: log_rows(201)),
     ("set_values", lambda: value_rows(202)),
@@ -691,6 +757,13 @@ def main():
     for name, source, index in TILE_ROWS:
         write_row(directory, name, blocks[source], index, results[source][index])
         result = results[source][index]
+        print(f"wrote {name}: LSE {result.lse:08x} D {result.d:08x} m {result.m:08x} l {result.l:08x}")
+
+    # Write the rows built alone for the tile bench
+    for name, build in STANDALONE_ROWS:
+        q, d_out, o, keys, values = build()
+        result = model.row(q, d_out, o, keys, values)
+        write_row(directory, name, ([(q, d_out, o)], keys, values), 0, result)
         print(f"wrote {name}: LSE {result.lse:08x} D {result.d:08x} m {result.m:08x} l {result.l:08x}")
 
     # Write the short-row sets for the tile bench

@@ -29,12 +29,13 @@ module attn_tile_tb;
     localparam logic [2:0] MARK = 3'd7;
 
     // Rows written by the reference model
-    localparam integer CASES = 8;
+    localparam integer CASES = 12;
     localparam integer RANDOM0 = 0;
     localparam integer RANDOM2 = 1;
     localparam integer INF_KEY0 = 2;
     string case_names [CASES] = '{"row_random0", "row_random2", "row_inf_key0", "row_inf_key127", "row_inf_all",
-                                  "row_nan_q", "row_pos_inf", "row_subnormal"};
+                                  "row_nan_q", "row_pos_inf", "row_subnormal", "row_pos_inf_all", "row_nan_all",
+                                  "row_nan_then_neg_inf", "row_neg_inf_then_pos_inf"};
 
     real clk_period = 1.25;
     logic clk = 1'b0;

@@ -11,6 +11,7 @@ import attn_model as model
 NEG_INF = 0xFF800000
 POS_INF = 0x7F800000
 NAN = 0x7FC00000
+BF16_NAN = 0x7FC0
 HUGE = 0x6780
 NEG_HUGE = 0xE780
 
@@ -138,6 +139,83 @@ class RowSpecials(unittest.TestCase):
             q[i] = 0x0011 | (q[i] & 0x8000)
             flushed[i] = q[i] & 0x8000
         self.assertEqual(model.row(q, d_out, o, keys, values), model.row(flushed, d_out, o, keys, values))
+
+
+class RowsWithoutFiniteScore(unittest.TestCase):
+    """Only a row whose every score is -inf gets zeros. Other rows with no finite score follow IEEE 754."""
+
+    def check_nan_row(self, result):
+        self.assertEqual(result.lse, NAN)
+        self.assertEqual(result.p16, [BF16_NAN] * 128)
+        self.assertEqual(result.ds16, [BF16_NAN] * 128)
+
+    def test_every_score_positive_infinity(self):
+        rng = random.Random(84)
+        q, d_out, o, keys, values = random_row(80)
+
+        # Make every product at least 2^128, so it overflows to +inf
+        def large():
+            return [((rng.randrange(64, 100) + 127) << 7) | rng.getrandbits(7) for _ in range(64)]
+
+        q = large()
+        keys = [large() for _ in keys]
+        result = model.row(q, d_out, o, keys, values)
+        self.assertEqual(result.scores, [POS_INF] * 128)
+
+        # The second key forms exp(+inf - (+inf)) = NaN
+        self.assertEqual((result.m, result.l), (POS_INF, NAN))
+        self.check_nan_row(result)
+
+    def test_every_score_nan(self):
+        q, d_out, o, keys, values = random_row(81)
+        for j, key in enumerate(keys):
+            key[(7 * j) % 64] = (0x7FC0, 0xFF81, 0x7FFF)[j % 3]
+        result = model.row(q, d_out, o, keys, values)
+        self.assertTrue(all(model.is_nan(s) for s in result.scores))
+
+        # m never moves, so a zero rule keyed on m = -inf would hide the NaN
+        self.assertEqual((result.m, result.l), (NEG_INF, NAN))
+        self.check_nan_row(result)
+
+    def test_nan_then_negative_infinity(self):
+        q, d_out, o, keys, values = random_row(82)
+        force_negative_infinity(q, keys, 12, set(range(128)))
+        keys[0][30] = 0xFFC1
+        result = model.row(q, d_out, o, keys, values)
+        self.assertTrue(model.is_nan(result.scores[0]))
+        self.assertEqual(result.scores[1:], [NEG_INF] * 127)
+        self.assertEqual((result.m, result.l), (NEG_INF, NAN))
+        self.check_nan_row(result)
+
+        # Without the NaN key the same row has every score -inf and gives zeros
+        keys[0][30] = 0
+        clean = model.row(q, d_out, o, keys, values)
+        self.assertEqual(clean.lse, NEG_INF)
+        self.assertEqual(clean.p16 + clean.ds16, [0] * 256)
+
+    def test_negative_then_positive_infinity(self):
+        q, d_out, o, keys, values = random_row(83)
+        force_negative_infinity(q, keys, 12, set(range(128)))
+        keys[77][12] = NEG_HUGE
+        result = model.row(q, d_out, o, keys, values)
+        self.assertEqual(result.scores[77], POS_INF)
+        self.assertEqual([s for j, s in enumerate(result.scores) if j != 77], [NEG_INF] * 127)
+        self.assertEqual((result.m, result.l, result.lse), (POS_INF, model.ONE, POS_INF))
+
+        # Key 77 meets exp(+inf - (+inf)), the others exp(-inf) = +0
+        self.assertEqual((result.p16[77], result.ds16[77]), (BF16_NAN, BF16_NAN))
+        signs = set()
+        for j in range(128):
+            if j == 77:
+                continue
+            difference = model.fsub(model.dot(d_out, values[j]), result.d)
+            self.assertFalse(model.is_nan(difference) or model.is_inf(difference))
+            sign = (difference >> 16) & 0x8000
+            signs.add(sign)
+            self.assertEqual((result.p16[j], result.ds16[j]), (0, sign), f"key {j}")
+
+        # dS of a zero P takes the sign of dP - D, and both signs occur
+        self.assertEqual(signs, {0, 0x8000})
 
 
 class RowAgainstFloat(unittest.TestCase):
