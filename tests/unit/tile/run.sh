@@ -36,7 +36,8 @@ fi
 passed=0
 failed=0
 tile=0
-for case in row_random0 row_random2 row_inf_key0 row_inf_key127 row_inf_all row_nan_q row_pos_inf row_subnormal; do
+for case in row_random0 row_random2 row_inf_key0 row_inf_key127 row_inf_all row_nan_q row_pos_inf row_subnormal \
+        row_pos_inf_all row_nan_all row_nan_then_neg_inf row_neg_inf_then_pos_inf; do
     dots="$build/$case.dots"
     if ! python3 "$root/tests/unit/tile/expected_dots.py" "$root/tests/cases/$case.bus.hex" > "$dots"; then
         echo "tile: $case: expected dot products not generated"
