@@ -1,6 +1,7 @@
 # Sorsogon-ATTN build
 
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 TOOLS_DIR = tools
 FLOW_COMMON = flow/common
 SIGNOFF_JOBS ?= 8
@@ -69,14 +70,40 @@ test ci:
 	    "early=$(MAKE) --no-print-directory early"
 
 # Both levels from the sources to GDS and views, the sign-off command at both
-# levels, and the project's own checks
+# levels, and the project's own checks. Once the tile's views exist, its
+# sign-off runs beside the top's layout, and the own checks beside the top's
+# sign-off, so make runs three branches at once.
+.PHONY: signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-checks
 signoff:
+	@$(MAKE) --no-print-directory -k -j 3 signoff-tile signoff-top signoff-checks; \
+	status=$$?; grep -h -E '^=== .* (passed|FAILED)' build/steps/signoff.*.status 2>/dev/null; \
+	exit $$status
+
+signoff-tile-layout:
+	@mkdir -p build/steps
 	@scripts/run_steps.sh \
-	    "attn_tile-layout=$(MAKE) --no-print-directory attn_tile-final attn_tile-views attn_tile-picture" \
+	    "attn_tile-layout=$(MAKE) --no-print-directory -j 1 attn_tile-final attn_tile-views attn_tile-picture" \
+	    | tee build/steps/signoff.1-tile-layout.status
+
+signoff-tile: signoff-tile-layout
+	@scripts/run_steps.sh \
 	    "attn_tile-signoff=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS)" \
-	    "attn_top-layout=$(MAKE) --no-print-directory attn_top-final attn_top-gds attn_top-views attn_top-picture" \
+	    | tee build/steps/signoff.2-tile.status
+
+signoff-top-layout: signoff-tile-layout
+	@scripts/run_steps.sh \
+	    "attn_top-layout=$(MAKE) --no-print-directory -j 1 attn_top-final attn_top-gds attn_top-views attn_top-picture" \
+	    | tee build/steps/signoff.3-top-layout.status
+
+signoff-top: signoff-top-layout
+	@scripts/run_steps.sh \
 	    "attn_top-signoff=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS)" \
-	    "own-checks=$(MAKE) --no-print-directory check-all"
+	    | tee build/steps/signoff.4-top.status
+
+signoff-checks: signoff-top-layout
+	@scripts/run_steps.sh \
+	    "own-checks=$(MAKE) --no-print-directory -j 1 check-all" \
+	    | tee build/steps/signoff.5-checks.status
 
 clean: attn_tile-clean attn_top-clean
 	rm -rf build/signoff build/steps build/unit

@@ -37,10 +37,10 @@ goes through the same review and adds rows here.
        ``m_axis_pds_tvalid`` under ``rst_n`` and ``apb_pready`` under
        ``presetn`` fail the same way.
      - High
-     - The three handshake outputs are ANDed after their port registers with
-       the reset synchronizer's output, which asserts at once. The
-       specification gives the edges that each part takes to enter and leave
-       reset.
+     - The three handshake ports are registers that the reset synchronizer
+       clears one edge ahead of the logic behind them, with no gate after
+       them (see R9). The specification gives the edges that each part takes
+       to enter and leave reset.
      - Top bench, runs core_reset and apb_reset: each reset alone in
        mid-traffic at a random phase, no handshake after the reset is
        asserted, and an access in the first cycle after the reset ends
@@ -110,3 +110,79 @@ goes through the same review and adds rows here.
        areas.
      - The floorplan check script on the placed top, with the outline's
        derivation in the specification
+
+Second reading
+==============
+
+A second reading of the plan, after the RTL freeze, worked five more cases
+through it. Each held for the plan as written. The table gives the design's
+answer and the test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - ``rst_n`` falls in mid-traffic at an arbitrary point of the cycle. A
+       gate after the port register passes that edge straight to
+       ``s_axis_load_tready``, and a neighbour that samples it near its own
+       edge may skip or repeat a beat or go metastable. ``m_axis_pds_tvalid``
+       and ``apb_pready`` behave alike. Neither static timing nor an RTL run
+       shows it.
+     - High
+     - Both reset synchronizers take assertion as well as release to their
+       clock. The synchronizer output clears the three port registers one
+       edge ahead of the logic behind them, and the ports come straight from
+       those registers, so they change only at a clock edge.
+     - Top bench: a monitor in every run that the three handshake outputs
+       change only at their clock's rising edge, and runs core_reset and
+       apb_reset with each reset at a random phase in mid-traffic and the
+       edge counts of the specification
+   * - R10
+     - A core reset cuts a block after 600 of its 1,216 load beats while the
+       source runs on. The next block takes the old block's beats 600 to
+       1,215 as its first, and every later block stays shifted with no error.
+     - High
+     - The block checks ``tlast`` against its own beat count, so the cut
+       block's ``tlast`` ends the next block early with
+       ``STATUS.LOAD_ERR`` and no P/dS beat. The specification requires
+       the source and the sink to be reset or flushed with the core.
+     - Top bench: a core reset in the load with the source left running,
+       then a block that must end with ``LOAD_ERR``, then a flushed source
+       and a block with exact results
+   * - R11
+     - A start is pending, or the core has just taken it, when ``rst_n``
+       falls. The APB side keeps ``START`` at 1, so the core starts a block
+       after the reset that the reset should have stopped. A start written
+       just after ``rst_n`` falls completes without error and runs as well.
+     - High
+     - A core flag ``core_ready`` is cleared in reset and set only once the
+       core has seen ``START`` at 0. It crosses to ``STATUS.CORE_READY``, and
+       while the APB side reads it as 0 it clears ``START`` and refuses
+       starts with ``apb_pslverr``.
+     - Top bench: starts at a sweep of delays around a core reset, none of
+       which may run a block afterwards, and a start in the first APB cycle
+       after the reset ends, which is refused
+   * - R12
+     - ``presetn`` alone is asserted during a block with a setting other than
+       its reset value. If the core read the setting across the crossing, it
+       would finish the block with the reset value.
+     - Medium
+     - The core reads no setting from the APB side. ``START`` is the only
+       control that crosses, and ``IRQ_EN`` acts on the ``pclk`` side only.
+     - Top bench: ``presetn`` alone in pass two with ``IRQ_EN`` set, and
+       exact results, ``DONE_PENDING`` and a low ``irq_done`` afterwards
+   * - R13
+     - Every score of a row is +inf, or some are NaN. No score is finite, so
+       the zero rule would give P and dS of zero, while IEEE 754 gives NaN
+       from +inf - (+inf) or from the NaN itself.
+     - Medium
+     - The zero rule covers only a row whose every score is -inf, detected
+       as LSE = -inf. Every other special value follows IEEE 754.
+     - Model tests and tile bench, run special: rows of all +inf, all NaN,
+       NaN then -inf, and -inf with one +inf

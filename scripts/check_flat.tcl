@@ -117,6 +117,20 @@ foreach corner $corners {
         }
     }
 }
+# Show the worst endpoints of every path group, the top's and the tiles' own included
+foreach corner $corners {
+    foreach {delay side} {max setup min hold} {
+        sta::redirect_string_begin
+        report_checks -path_delay $delay -scenes $corner -group_path_count 4 -endpoint_path_count 1 -format end
+        set text [sta::redirect_string_end]
+        puts "flat: $mode $corner $side, worst endpoints of each group:"
+        foreach line [split $text "\n"] {
+            if {[regexp {\((MET|VIOLATED)\)$} $line]} {
+                puts "flat:   $line"
+            }
+        }
+    }
+}
 puts "flat: full paths in $report, [expr {[clock seconds] - $started}] s in all"
 
 if {$misses} {
