@@ -81,7 +81,9 @@
       "+test=writeback +seed=6",
       "+test=special",
       "+test=framing +seed=7",
-      "+test=registers"
+      "+test=registers",
+      "+test=start_reset +seed=8",
+      "+test=load_realign +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

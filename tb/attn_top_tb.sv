@@ -229,7 +229,6 @@ module attn_top_tb;
     bit pds_stalled = 0;
     logic [127:0] pds_held_data = '0;
     logic pds_held_last = 1'b0;
-    bit core_reset_seen = 0;
 
     // Block outcome
     bit block_aborted = 0;
@@ -331,18 +330,109 @@ module attn_top_tb;
         end
     endtask
 
+    // Edges of each clock since its reset input last changed. They count
+    // nonblocking, so a process woken by the same edge reads the edges before it.
+    int core_fall_edges = 0;
+    int apb_fall_edges = 0;
+    int apb_rise_edges = 0;
+    bit core_cut_pending = 1;
+    int tready_low_edge = 0;
+    int tvalid_low_edge = 0;
+
+    always @(posedge clk)
+        core_fall_edges <= core_fall_edges + 1;
+
+    always @(posedge pclk) begin
+        apb_fall_edges <= apb_fall_edges + 1;
+        apb_rise_edges <= apb_rise_edges + 1;
+    end
+
+    always @(negedge rst_n) begin
+        core_fall_edges = 0;
+        core_cut_pending = 1;
+        tready_low_edge = s_axis_load_tready === 1'b1 ? 0 : -1;
+        tvalid_low_edge = m_axis_pds_tvalid === 1'b1 ? 0 : -1;
+        pds_stalled = 0;
+    end
+
+    always @(negedge presetn)
+        apb_fall_edges = 0;
+
+    always @(posedge presetn)
+        apb_rise_edges = 0;
+
+    // Handshake outputs come from registers, so they change only at their own clock edge
+    realtime clk_rise_time = -1.0;
+    realtime pclk_rise_time = -1.0;
+
+    always @(posedge clk)
+        clk_rise_time = $realtime;
+
+    always @(posedge pclk)
+        pclk_rise_time = $realtime;
+
+    always @(s_axis_load_tready)
+        if ($realtime > 0.0 && $realtime != clk_rise_time)
+            fail($sformatf("s_axis_load_tready changed to %b between clk edges (last edge at %0.3f ns)",
+                           s_axis_load_tready, clk_rise_time));
+
+    always @(m_axis_pds_tvalid)
+        if ($realtime > 0.0 && $realtime != clk_rise_time)
+            fail($sformatf("m_axis_pds_tvalid changed to %b between clk edges (last edge at %0.3f ns)",
+                           m_axis_pds_tvalid, clk_rise_time));
+
+    always @(apb_pready)
+        if ($realtime > 0.0 && $realtime != pclk_rise_time)
+            fail($sformatf("apb_pready changed to %b between pclk edges (last edge at %0.3f ns)",
+                           apb_pready, pclk_rise_time));
+
+    always @(irq_done)
+        if ($realtime > 0.0 && $realtime != pclk_rise_time)
+            fail($sformatf("irq_done changed to %b between pclk edges (last edge at %0.3f ns)",
+                           irq_done, pclk_rise_time));
+
     always begin : core_monitor
+        int edge_number;
+
         @(posedge clk);
+        edge_number = core_fall_edges + 1;
+
+        // Load tready and P/dS tvalid are 0 from edge 3 after rst_n falls, and a
+        // block that was open is lost. Transfers at edges 1 to 3 still count.
+        if (!rst_n && edge_number >= 4) begin
+            if (s_axis_load_tready !== 1'b0)
+                fail($sformatf("s_axis_load_tready is %b at clk edge %0d after rst_n fell, expected 0 from edge 3",
+                               s_axis_load_tready, edge_number));
+            if (m_axis_pds_tvalid !== 1'b0)
+                fail($sformatf("m_axis_pds_tvalid is %b at clk edge %0d after rst_n fell, expected 0 from edge 3",
+                               m_axis_pds_tvalid, edge_number));
+        end
+        if (!rst_n && edge_number <= 4) begin
+            if (tready_low_edge == 0 && s_axis_load_tready === 1'b0)
+                tready_low_edge = edge_number - 1;
+            if (tvalid_low_edge == 0 && m_axis_pds_tvalid === 1'b0)
+                tvalid_low_edge = edge_number - 1;
+        end
+        if (edge_number >= 4 && core_cut_pending) begin
+            core_cut_pending = 0;
+            if (judge_core && (load_open || pds_open)) begin
+                block_lost = 1;
+                note($sformatf("block lost to the core reset after %0d load beats and %0d P/dS beats", load_beat, pds_beat));
+            end
+            load_open = 0;
+            pds_open = 0;
+            if (judge_core && tready_low_edge >= 0)
+                note($sformatf("load tready low from clk edge %0d after rst_n fell", tready_low_edge));
+            if (judge_core && tvalid_low_edge >= 0)
+                note($sformatf("P/dS tvalid low from clk edge %0d after rst_n fell", tvalid_low_edge));
+        end
+
         if (judge_core) begin
             // Handshake outputs
             if ($isunknown(s_axis_load_tready))
                 fail("s_axis_load_tready is unknown");
             if ($isunknown(m_axis_pds_tvalid))
                 fail("m_axis_pds_tvalid is unknown");
-            if (!rst_n && s_axis_load_tready === 1'b1)
-                fail("s_axis_load_tready is high in core reset");
-            if (!rst_n && m_axis_pds_tvalid === 1'b1)
-                fail("m_axis_pds_tvalid is high in core reset");
 
             // Load stream
             if (s_axis_load_tready === 1'b1 && !load_open)
@@ -350,14 +440,14 @@ module attn_top_tb;
             if (s_axis_load_tvalid && s_axis_load_tready === 1'b1 && load_open)
                 accept_load_beat();
 
-            // P/dS stream
-            if (rst_n && pds_stalled && !core_reset_seen) begin
+            // P/dS stream. A core reset may cut a waiting beat.
+            if (rst_n && pds_stalled) begin
                 if (m_axis_pds_tvalid !== 1'b1)
                     fail($sformatf("m_axis_pds_tvalid fell before tready on beat %0d", pds_beat));
                 else if (m_axis_pds_tdata !== pds_held_data || m_axis_pds_tlast !== pds_held_last)
                     fail($sformatf("m_axis_pds_tdata or tlast changed while stalled on beat %0d", pds_beat));
             end
-            if (m_axis_pds_tvalid === 1'b1 && rst_n) begin
+            if (m_axis_pds_tvalid === 1'b1) begin
                 if (!pds_open)
                     fail($sformatf("m_axis_pds_tvalid is high with no result due (%0d beats of the block taken)", pds_beat));
                 else if (m_axis_pds_tready)
@@ -366,23 +456,6 @@ module attn_top_tb;
             pds_stalled = m_axis_pds_tvalid === 1'b1 && !m_axis_pds_tready && rst_n;
             pds_held_data = m_axis_pds_tdata;
             pds_held_last = m_axis_pds_tlast;
-        end
-        core_reset_seen = 0;
-    end
-
-    // Handshake outputs must fall with the reset itself, not at the next edge
-    always @(negedge rst_n) begin
-        core_reset_seen = 1;
-        if (judge_core) begin
-            if (load_open || pds_open)
-                block_lost = 1;
-            load_open = 0;
-            pds_open = 0;
-            #0.001;
-            if (s_axis_load_tready !== 1'b0)
-                fail("s_axis_load_tready did not fall when rst_n fell");
-            if (m_axis_pds_tvalid !== 1'b0)
-                fail("m_axis_pds_tvalid did not fall when rst_n fell");
         end
     end
 
@@ -439,42 +512,46 @@ module attn_top_tb;
     // ------------------------------------------------------------------
     // APB-domain checks
 
-    bit presetn_prev = 0;
     bit irq_prev = 0;
 
     always begin : apb_monitor
-        @(posedge pclk);
-        if (judge_apb) begin
-            if (!presetn) begin
-                if (apb_pready !== 1'b0)
-                    fail("apb_pready is not low in APB reset");
-                if (!presetn_prev && irq_done !== 1'b0)
-                    fail("irq_done is not low in APB reset");
-            end else if (presetn_prev) begin
-                if ($isunknown(irq_done))
-                    fail("irq_done is unknown");
-                if (irq_done === 1'b1 && !irq_en_shadow)
-                    fail("irq_done is high while CTRL.IRQ_EN is 0");
-                if (irq_done === 1'b1 && !done_allowed)
-                    fail("irq_done is high with no finished block pending");
-                if (irq_prev && irq_done === 1'b0 && irq_en_shadow && done_allowed)
-                    fail("irq_done fell with no clear and IRQ_EN still set");
-            end
-        end
-        presetn_prev = presetn;
-        irq_prev = irq_done === 1'b1;
-    end
+        int edge_number;
+        int rise_number;
+        bit normal;
 
-    always @(negedge presetn) begin
-        irq_en_shadow = 0;
-        start_err_shadow = 0;
-        load_err_shadow = 0;
-        cycles_shadow = 0;
-        if (judge_apb) begin
-            #0.001;
-            if (apb_pready !== 1'b0)
-                fail("apb_pready did not fall when presetn fell");
+        @(posedge pclk);
+        edge_number = apb_fall_edges + 1;
+        rise_number = presetn ? apb_rise_edges + 1 : 0;
+
+        // apb_pready is 0 from edge 3 after presetn falls until it follows its
+        // register again from edge 3 after presetn rises
+        if (edge_number >= 4 && (!presetn || rise_number <= 3) && apb_pready !== 1'b0)
+            fail($sformatf("apb_pready is %b at pclk edge %0d after presetn fell, expected 0 from edge 3",
+                           apb_pready, edge_number));
+
+        // The registers and irq_done reset at edge 4 and run again from edge 4 after the release
+        if (edge_number >= 5 && (!presetn || rise_number <= 4) && irq_done !== 1'b0)
+            fail($sformatf("irq_done is %b at pclk edge %0d after presetn fell, expected 0 from edge 4",
+                           irq_done, edge_number));
+        if (edge_number == 5) begin
+            irq_en_shadow = 0;
+            start_err_shadow = 0;
+            load_err_shadow = 0;
+            cycles_shadow = 0;
         end
+
+        normal = presetn ? rise_number > 4 : edge_number <= 4;
+        if (judge_apb && normal) begin
+            if ($isunknown(irq_done))
+                fail("irq_done is unknown");
+            if (irq_done === 1'b1 && !irq_en_shadow)
+                fail("irq_done is high while CTRL.IRQ_EN is 0");
+            if (irq_done === 1'b1 && !done_allowed)
+                fail("irq_done is high with no finished block pending");
+            if (irq_prev && irq_done === 1'b0 && irq_en_shadow && done_allowed)
+                fail("irq_done fell with no clear and IRQ_EN still set");
+        end
+        irq_prev = irq_done === 1'b1;
     end
 
     always begin
@@ -501,23 +578,30 @@ module attn_top_tb;
 
     int start_case = 0;
 
+    // A start that the core must drop opens no load window
+    bit starts_dropped = 0;
+
     // Requests to the APB master
     bit apb_request = 0;
     bit apb_request_write = 0;
     logic [11:0] apb_request_address = '0;
     logic [31:0] apb_request_data = '0;
     logic apb_request_error = 1'b0;
+    bit apb_request_either = 0;
     logic [31:0] apb_request_expected = '0;
     logic [31:0] apb_request_mask = '0;
     string apb_request_what = "";
     logic [31:0] apb_response_data = '0;
     logic apb_response_error = 1'b0;
     event apb_sampled;
+    event apb_completed;
 
     // One access, whose outcome the master checks
     task automatic apb_checked(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                                input logic error, input logic [31:0] expected, input logic [31:0] mask,
-                               input string what);
+                               input string what, input bit either = 0);
+        wait (!apb_request);
+        apb_request_either = either;
         apb_request_write = write;
         apb_request_address = {address[11:2], 2'($urandom_range(0, 3))};
         apb_request_data = wdata;
@@ -531,11 +615,15 @@ module attn_top_tb;
 
     // Setup and access phases driven on the falling edge of pclk. The slave
     // samples the access one edge before PREADY, and a write takes effect there.
+    // An access that reaches the slave before it runs again after presetn rises
+    // is sampled at the edge at which it runs, so it takes more wait states.
     always begin : apb_master
         int waits;
+        int expected_waits;
         bit write;
         bit start;
         bit opened;
+        bit either;
         logic [11:0] address;
         logic [31:0] wdata;
 
@@ -544,6 +632,7 @@ module attn_top_tb;
         address = apb_request_address;
         wdata = apb_request_data;
         start = write && address[11:2] == CTRL[11:2] && wdata[0];
+        either = apb_request_either;
         opened = 0;
         if ($realtime != apb_free_time)
             @(negedge pclk);
@@ -556,6 +645,7 @@ module attn_top_tb;
         @(negedge pclk);
         apb_penable = 1'b1;
         waits = 0;
+        expected_waits = 0;
         forever begin
             @(posedge pclk);
             if (apb_pready === 1'b1)
@@ -567,37 +657,39 @@ module attn_top_tb;
                 fail($sformatf("no apb_pready within 8 wait states at %h", address));
                 break;
             end
-            if (waits > 1)
+            if (expected_waits > 0 || !presetn || apb_rise_edges < 3)
                 continue;
+            expected_waits = waits;
 
             // Open the load window before the core can raise tready
             -> apb_sampled;
-            if (start && !apb_request_error && !load_open && !pds_open) begin
+            if (start && (either || !apb_request_error) && !starts_dropped && !load_open && !pds_open) begin
                 block_started(start_case);
                 opened = 1;
             end
 
             // Shadows follow the registers, which change at this edge
             @(negedge pclk);
-            if (write && address[11:2] == CTRL[11:2] && !apb_request_error)
+            if (write && address[11:2] == CTRL[11:2] && !either && !apb_request_error)
                 irq_en_shadow = wdata[1];
-            if (start && apb_request_error)
+            if (start && !either && apb_request_error)
                 start_err_shadow = 1;
             if (write && address[11:2] == IRQ[11:2] && wdata[0])
                 done_allowed = 0;
             if (write && address[11:2] == IRQ[11:2] && wdata[1])
                 start_err_shadow = 0;
         end
-        if (waits != 1)
-            fail($sformatf("%s: %s at %h took %0d wait states, expected exactly one", apb_request_what,
-                           write ? "write" : "read", address, waits));
+        -> apb_completed;
+        if (waits != expected_waits)
+            fail($sformatf("%s: %s at %h took %0d wait states, expected %0d", apb_request_what,
+                           write ? "write" : "read", address, waits, expected_waits));
         apb_response_data = apb_prdata;
         apb_response_error = apb_pslverr;
         if ($isunknown(apb_response_error))
             fail($sformatf("apb_pslverr is unknown at %h", address));
         if (!write && $isunknown(apb_response_data))
             fail($sformatf("apb_prdata is unknown at %h: %h", address, apb_response_data));
-        if (apb_response_error !== apb_request_error)
+        if (!either && apb_response_error !== apb_request_error)
             fail($sformatf("%s: %s at %h gave apb_pslverr %b, expected %b", apb_request_what,
                            write ? "write" : "read", address, apb_response_error, apb_request_error));
         if (!write && (apb_response_data & apb_request_mask) !== (apb_request_expected & apb_request_mask))
@@ -609,6 +701,12 @@ module attn_top_tb;
             if (load_beat != 0)
                 fail("a refused start took load beats");
         end
+
+        // Either outcome updates the shadows as the slave answered
+        if (either && start && apb_response_error === 1'b1)
+            start_err_shadow = 1;
+        if (either && write && address[11:2] == CTRL[11:2] && apb_response_error === 1'b0)
+            irq_en_shadow = wdata[1];
 
         @(negedge pclk);
         apb_psel = 1'b0;
@@ -671,6 +769,29 @@ module attn_top_tb;
                 break;
             end
         end
+    endtask
+
+    // Poll STATUS until CORE_READY reads 0, then START must read 0
+    task automatic expect_start_dropped(input string what);
+        logic [31:0] data;
+        int polls;
+        polls = 0;
+        forever begin
+            apb_read(STATUS, data);
+            if (!data[2])
+                break;
+            polls++;
+            if (polls > 10) begin
+                fail($sformatf("%s: CORE_READY never read 0", what));
+                break;
+            end
+        end
+        expect_read(CTRL, irq_en_shadow ? IRQ_EN : 0, 32'hFFFFFFFF, {what, ": CTRL once CORE_READY reads 0"});
+    endtask
+
+    // A write that may be refused or accepted
+    task automatic apb_write_either(input logic [11:0] address, input logic [31:0] data);
+        apb_checked(1, address, data, 0, 0, 0, "write", 1);
     endtask
 
     // ------------------------------------------------------------------
@@ -912,6 +1033,44 @@ module attn_top_tb;
         note("rst_n released");
     endtask
 
+    // Release rst_n the given time before a rising pclk edge
+    task automatic core_release_before_pclk(input real lead_ns);
+        @(posedge pclk);
+        #(pclk_period - lead_ns);
+        rst_n = 1'b1;
+        note($sformatf("rst_n released %0.3f ns before a pclk edge", lead_ns));
+    endtask
+
+    // A read of ID driven by hand, so that it can span an APB reset
+    bit manual_done = 0;
+    int manual_fall_edge = 0;
+    int manual_rise_edge = 0;
+
+    task automatic manual_id_read();
+        manual_done = 0;
+        @(negedge pclk);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = ID;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        do
+            @(posedge pclk);
+        while (apb_pready !== 1'b1);
+        manual_fall_edge = apb_fall_edges + 1;
+        manual_rise_edge = presetn ? apb_rise_edges + 1 : 0;
+        if (apb_prdata !== ID_VALUE || apb_pslverr !== 1'b0)
+            fail($sformatf("read of ID across the APB reset gave %h, apb_pslverr %b", apb_prdata, apb_pslverr));
+        note($sformatf("read of ID completed at pclk edge %0d after presetn fell (edge %0d after it rose)",
+                       manual_fall_edge, manual_rise_edge));
+        @(negedge pclk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_free_time = $realtime;
+        manual_done = 1;
+    endtask
+
     // ------------------------------------------------------------------
     // Tests
 
@@ -975,8 +1134,8 @@ module attn_top_tb;
         drive_load(RANDOM0, -1, 0, 1);
         start_block(RANDOM0, 1);
 
-        // Reset in the load, with a beat offered
-        stop_beat = $urandom_range(150, 700);
+        // Reset in the K and V load, with tready high every cycle and a beat offered
+        stop_beat = $urandom_range(250, 1100);
         wait (load_beat >= stop_beat);
         core_reset_at_random_phase();
         pclk_edges(4);
@@ -992,18 +1151,23 @@ module attn_top_tb;
         expect_read(IRQ, 0, 32'hFFFFFFFF, "IRQ after clearing START_ERR");
         wait_cycles($urandom_range(10, 30));
 
-        // Release with the old beat still offered, then offer the next block
-        core_release_at_random_phase();
-        fork
-            begin
-                wait_cycles(2);
-                cancel_load();
-                drive_load(RANDOM1, -1, 0, 0);
-            end
-        join_none
-
-        // A start in the first pclk cycle after the release runs exactly one block
+        // Release with the old beat still offered, less than four clk cycles before a
+        // pclk edge. The core is then ready only after that edge, so CORE_READY still
+        // reads 0 when a start set up in the first pclk cycle is sampled, and it is refused.
+        core_release_before_pclk($urandom_range(100, 3400) * 0.001);
         first_cycle_after_release();
+        apb_write(CTRL, START, 1);
+        note("start in the first pclk cycle after the release refused");
+        expect_read(CTRL, IRQ_EN, 32'hFFFFFFFF, "CTRL after a start in the first cycle after the release");
+        wait_core_ready("after the first core reset");
+        expect_status(0, 0, "STATUS after a start in the first cycle after the release");
+        expect_read(IRQ, START_ERR_PENDING, 32'hFFFFFFFF, "IRQ after a start in the first cycle after the release");
+        apb_write(IRQ, START_ERR_PENDING, 0);
+        wait_cycles(400);
+
+        // Flush the source before the next block
+        cancel_load();
+        drive_load(RANDOM1, -1, 0, 0);
         start_block(RANDOM1, 1);
 
         // Reset in pass two with a P/dS beat offered
@@ -1014,9 +1178,9 @@ module attn_top_tb;
         wait (m_axis_pds_tvalid === 1'b1);
         core_reset_at_random_phase();
         pds_hold_low = 0;
-        drive_load(RANDOM2, -1, 0, 0);
         wait_cycles($urandom_range(20, 40));
         core_release_at_random_phase();
+        pclk_edges(3);
         wait_core_ready("after the second core reset");
         if (!block_lost)
             fail("the core reset did not find a block running");
@@ -1024,8 +1188,9 @@ module attn_top_tb;
         expect_read(IRQ, 0, 32'hFFFFFFFF, "IRQ after a block lost to core reset");
         expect_read(CYCLES, 0, 32'hFFFFFFFF, "CYCLES with no block ended");
 
-        // A start still pending when rst_n falls runs once the core is out of reset
+        // A start still pending when rst_n falls is dropped
         pds_ready_percent = 100;
+        drive_load(RANDOM2, -1, 0, 1);
         start_case = RANDOM2;
         fork
             apb_write(CTRL, START | IRQ_EN, 0);
@@ -1034,22 +1199,207 @@ module attn_top_tb;
         #(0.3 * clk_period);
         rst_n = 1'b0;
         note("rst_n asserted with the start pending");
-
-        // Reopen the block after the reset monitor has closed it
-        #0.01;
-        block_started(RANDOM2);
-        wait_cycles($urandom_range(20, 40));
+        wait_cycles(4);
+        expect_start_dropped("start pending at the core reset");
         core_release_at_random_phase();
-        wait (load_beat >= 400);
-        expect_status(1, 0, "STATUS in the block started across the reset");
-        wait_irq(30000, "block started across the reset");
-        finish_block("block started across the reset", 1);
+        pclk_edges(3);
+        wait_core_ready("after the start was dropped");
+        expect_status(0, 0, "STATUS after the start was dropped");
+        expect_read(IRQ, 0, 32'hFFFFFFFF, "IRQ after the start was dropped");
+        wait_cycles(2000);
+        note("no block ran for the dropped start");
+
+        // A new start runs exactly one block
+        cancel_load();
+        drive_load(RANDOM2, -1, 0, 0);
+        run_block(RANDOM2, "block after the dropped start");
+        wait_cycles(2000);
+    endtask
+
+    // Starts that meet a core reset
+    task automatic test_start_reset();
+        int refused;
+        int accepted;
+        string what;
+
+        apb_write(CTRL, IRQ_EN, 0);
+        drive_load(RANDOM3, -1, 0, 1);
+
+        // Reset 0 to 12 clk cycles after an accepted start, before the APB side can see the acknowledge
+        for (int delay = 0; delay <= 12; delay++) begin
+            what = $sformatf("rst_n %0d cycles after a start", delay);
+            start_case = RANDOM3;
+            fork
+                apb_write(CTRL, START | IRQ_EN, 0);
+            join_none
+            @(apb_completed);
+            wait_cycles(delay);
+            #($urandom_range(1, 999) * 0.001 * clk_period);
+            rst_n = 1'b0;
+
+            // Hold the reset until CORE_READY reads 0 on even steps, for four cycles on odd ones
+            if (delay % 2 == 0)
+                expect_start_dropped(what);
+            else
+                wait_cycles(4);
+            core_release_at_random_phase();
+            pclk_edges(3);
+            wait_core_ready(what);
+            expect_read(CTRL, IRQ_EN, 32'hFFFFFFFF, {what, ": CTRL after the release"});
+            expect_status(0, 0, {what, ": STATUS after the release"});
+            expect_read(IRQ, 0, 32'hFFFFFFFF, {what, ": IRQ after the release"});
+            note({what, ": start dropped"});
+        end
+        wait_cycles(3000);
+        note("no block ran after the dropped starts");
+
+        // Starts written after rst_n falls, before CORE_READY reads 0
+        starts_dropped = 1;
+        refused = 0;
+        accepted = 0;
+        for (int step = 0; step < 6; step++) begin
+            what = $sformatf("start %0d after rst_n fell", step);
+
+            // Let rst_n fall inside the access on even steps, just before it on odd ones
+            if (step % 2 == 0) begin
+                wait (!apb_request);
+                @(negedge pclk);
+                apb_free_time = $realtime;
+                fork
+                    apb_write_either(CTRL, START | IRQ_EN);
+                join_none
+                #($urandom_range(1, 1490) * 0.01);
+                rst_n = 1'b0;
+                note("rst_n asserted in the access phases of a start");
+                @(apb_completed);
+                wait (!apb_request);
+            end else begin
+                core_reset_at_random_phase();
+                #($urandom_range(0, 1000) * 0.01);
+                apb_write_either(CTRL, START | IRQ_EN);
+            end
+            if (apb_response_error === 1'b1)
+                refused++;
+            else
+                accepted++;
+            expect_start_dropped(what);
+            core_release_at_random_phase();
+            pclk_edges(3);
+            wait_core_ready(what);
+            expect_read(CTRL, IRQ_EN, 32'hFFFFFFFF, {what, ": CTRL after the release"});
+            expect_status(0, 0, {what, ": STATUS after the release"});
+            expect_read(IRQ, start_err_shadow ? START_ERR_PENDING : 0, 32'hFFFFFFFF, {what, ": IRQ after the release"});
+            if (start_err_shadow)
+                apb_write(IRQ, START_ERR_PENDING, 0);
+            wait_cycles(500);
+        end
+        starts_dropped = 0;
+        note($sformatf("starts in the first cycles of a core reset: %0d refused, %0d accepted and dropped", refused, accepted));
+        wait_cycles(2000);
+        if (accepted == 0 || refused == 0)
+            note("only one outcome of an early start was seen with this seed");
+
+        // With the release more than four clk cycles before a pclk edge the core
+        // is ready before that edge, so a start set up in the first pclk cycle
+        // may be taken. Either it is refused or it runs exactly one block.
+        core_reset_at_random_phase();
+        wait_cycles($urandom_range(10, 30));
+        cancel_load();
+        drive_load(RANDOM3, -1, 0, 0);
+        core_release_before_pclk($urandom_range(5200, 9800) * 0.001);
+        first_cycle_after_release();
+        start_case = RANDOM3;
+        apb_write_either(CTRL, START | IRQ_EN);
+        if (apb_response_error === 1'b1) begin
+            note("start in the first pclk cycle after the release refused");
+            wait_core_ready("after a refused start");
+            expect_status(0, 0, "STATUS after a refused start");
+            apb_write(IRQ, START_ERR_PENDING, 0);
+            wait_cycles(2000);
+            run_block(RANDOM3, "block after the dropped starts");
+        end else begin
+            note("start in the first pclk cycle after the release taken");
+            wait_irq(30000, "block started in the first pclk cycle after the release");
+            finish_block("block started in the first pclk cycle after the release", 1);
+        end
+        wait_cycles(2000);
+    endtask
+
+    // A core reset in the load with a source that keeps the rest of the block
+    task automatic test_load_realign();
+        int stop_beat;
+        int taken;
+
+        apb_write(CTRL, IRQ_EN, 0);
+        drive_load(RANDOM0, -1, 0, 0);
+        drive_load(RANDOM1, -1, 0, 0);
+        start_block(RANDOM0, 1);
+        stop_beat = $urandom_range(596, 604);
+        wait (load_beat >= stop_beat);
+        core_reset_at_random_phase();
+        wait_cycles($urandom_range(4, 20));
+        core_release_at_random_phase();
+        taken = load_beat;
+        note($sformatf("core reset after %0d load beats, the source keeps the rest", taken));
+
+        // The next block takes the old beats and ends at their tlast
+        pclk_edges(3);
+        wait_core_ready("after the core reset in the load");
+        start_block(RANDOM0, 1);
+        wait_irq(10000, "block on the rest of the cut block");
+        if (!block_aborted)
+            fail("the block on the rest of the cut block was not aborted");
+        if (load_beat != LOAD_BEATS - taken)
+            fail($sformatf("the block on the rest of the cut block ended at beat %0d, expected %0d",
+                           load_beat - 1, LOAD_BEATS - taken - 1));
+        finish_block("block on the rest of the cut block", 1);
+        note($sformatf("block aborted at its beat %0d with LOAD_ERR and no P/dS beat", load_beat - 1));
+
+        // The next block stays at the source until it is flushed
         wait_cycles(200);
+        cancel_load();
+        drive_load(RANDOM2, -1, 0, 0);
+        run_block(RANDOM2, "block after the flush");
+    endtask
+
+    // Assert presetn at a random phase of pclk for at least the given number of cycles
+    task automatic apb_reset_pulse(input int cycles, input string where);
+        @(posedge pclk);
+        #($urandom_range(1, 999) * 0.001 * pclk_period);
+        presetn = 1'b0;
+        note({"presetn asserted ", where});
+        pclk_edges(cycles + 1);
+        #($urandom_range(1, 999) * 0.001 * pclk_period);
+        presetn = 1'b1;
+        note("presetn released");
+    endtask
+
+    // Poll IRQ until the done held by the core sets DONE_PENDING
+    task automatic wait_done_pending(input string what);
+        logic [31:0] data;
+        int polls;
+        polls = 0;
+        data = 0;
+        while (!data[0] && polls < 10) begin
+            apb_read(IRQ, data);
+            polls++;
+        end
+        if (!data[0])
+            fail($sformatf("%s: DONE_PENDING not set after presetn release", what));
+    endtask
+
+    // With IRQ_EN reset, irq_done stays low until IRQ_EN is written again
+    task automatic enable_held_done(input string what);
+        expect_read(CTRL, 0, 32'hFFFFFFFF, {what, ": CTRL after APB reset"});
+        if (irq_done !== 1'b0)
+            fail($sformatf("%s: irq_done high with IRQ_EN reset", what));
+        apb_write(CTRL, IRQ_EN, 0);
+        if (irq_done !== 1'b1)
+            fail($sformatf("%s: irq_done did not rise with IRQ_EN on a pending done", what));
+        finish_block(what, 0);
     endtask
 
     task automatic test_apb_reset();
-        logic [31:0] data;
-        int polls;
         int stop_beat;
 
         apb_write(CTRL, IRQ_EN, 0);
@@ -1058,21 +1408,18 @@ module attn_top_tb;
         stop_beat = $urandom_range(100, 300);
         wait (pds_beat >= stop_beat);
 
-        // Assert presetn in the access phase of a read
-        @(negedge pclk);
-        apb_psel = 1'b1;
-        apb_penable = 1'b0;
-        apb_pwrite = 1'b0;
-        apb_paddr = STATUS;
-        @(negedge pclk);
-        apb_penable = 1'b1;
+        // Assert presetn in the access phase of a read of ID, which completes before the port clears
+        wait (!apb_request);
+        fork
+            manual_id_read();
+        join_none
+        wait (apb_penable === 1'b1);
         #($urandom_range(1, 999) * 0.001 * pclk_period);
         presetn = 1'b0;
         note("presetn asserted in an access phase");
-        pclk_edges(6);
-        @(negedge pclk);
-        apb_psel = 1'b0;
-        apb_penable = 1'b0;
+        pclk_edges(4);
+        if (!manual_done)
+            fail("the read in the access phase is still waiting at pclk edge 4 after presetn fell");
 
         // The block finishes while the APB side is in reset
         wait (done_allowed);
@@ -1084,39 +1431,65 @@ module attn_top_tb;
         note("presetn released");
 
         // Read in the first cycle after the release, before DONE_PENDING can be set
+        wait (manual_done);
         first_cycle_after_release();
         expect_read(IRQ, 0, ~DONE_PENDING, "first IRQ read after presetn release");
 
         // The done held by the core must reach DONE_PENDING
-        polls = 0;
-        data = 0;
-        while (!data[0] && polls < 10) begin
-            apb_read(IRQ, data);
-            polls++;
-        end
-        if (!data[0])
-            fail("DONE_PENDING not set after presetn release");
-        expect_read(CTRL, 0, 32'hFFFFFFFF, "CTRL after APB reset");
-        if (irq_done !== 1'b0)
-            fail("irq_done high with IRQ_EN reset");
-        apb_write(CTRL, IRQ_EN, 0);
-        if (irq_done !== 1'b1)
-            fail("irq_done did not rise with IRQ_EN on a pending done");
-        finish_block("block across APB reset", 0);
+        wait_done_pending("block finished in APB reset");
+        enable_held_done("block finished in APB reset");
+
+        // A short APB reset in pass two, released while the block runs
+        drive_load(RANDOM0, -1, 0, 0);
+        start_block(RANDOM0, 1);
+        stop_beat = $urandom_range(50, 400);
+        wait (pds_beat >= stop_beat);
+        apb_reset_pulse($urandom_range(2, 4), "in pass two");
+        first_cycle_after_release();
+        expect_read(CTRL, 0, 32'hFFFFFFFF, "first CTRL read after presetn release");
+        expect_read(CYCLES, 0, 32'hFFFFFFFF, "CYCLES after APB reset");
+        if (done_allowed)
+            fail("the block ended before presetn was released");
+        wait (done_allowed);
+        wait_done_pending("block across a short APB reset");
+        enable_held_done("block across a short APB reset");
+
+        // An aborted block across an APB reset sets LOAD_ERR and CYCLES once the reset ends
+        drive_load(RANDOM1, 300, 0, 1);
+        start_block(RANDOM1, 1);
+        stop_beat = $urandom_range(20, 180);
+        wait (load_beat >= stop_beat);
+        @(posedge pclk);
+        #($urandom_range(1, 999) * 0.001 * pclk_period);
+        presetn = 1'b0;
+        note("presetn asserted in the load of a block that ends early");
+
+        // A read set up while the slave is in reset completes once it runs again
+        pclk_edges(2);
+        fork
+            manual_id_read();
+        join_none
+        wait (done_allowed);
+        wait_cycles(400);
+        @(posedge pclk);
+        #($urandom_range(1, 999) * 0.001 * pclk_period);
+        presetn = 1'b1;
+        note("presetn released");
+        wait (manual_done);
+        if (manual_rise_edge != 5)
+            fail($sformatf("the read set up in APB reset completed at pclk edge %0d after presetn rose, expected 5",
+                           manual_rise_edge));
+        wait_done_pending("aborted block across APB reset");
+        enable_held_done("aborted block across APB reset");
+        wait_cycles(100);
+        cancel_load();
 
         // A short APB reset in the load, which the block survives
         drive_load(RANDOM3, -1, 0, 0);
         start_block(RANDOM3, 1);
         stop_beat = $urandom_range(20, 600);
         wait (load_beat >= stop_beat);
-        @(posedge pclk);
-        #($urandom_range(1, 999) * 0.001 * pclk_period);
-        presetn = 1'b0;
-        note("presetn asserted in the load");
-        pclk_edges($urandom_range(3, 8));
-        #($urandom_range(1, 999) * 0.001 * pclk_period);
-        presetn = 1'b1;
-        note("presetn released");
+        apb_reset_pulse($urandom_range(2, 7), "in the load");
         first_cycle_after_release();
         expect_read(CTRL, 0, 32'hFFFFFFFF, "first CTRL read after presetn release");
         expect_read(CYCLES, 0, 32'hFFFFFFFF, "CYCLES after APB reset");
@@ -1352,6 +1725,8 @@ module attn_top_tb;
             "special":       return 6;
             "framing":       return 7;
             "registers":     return 8;
+            "start_reset":   return 9;
+            "load_realign":  return 10;
             default:        return -1;
         endcase
     endfunction
@@ -1418,6 +1793,18 @@ module attn_top_tb;
         test_running = 0;
     end
 
+    initial begin
+        wait (test_running && test_number == 9);
+        test_start_reset();
+        test_running = 0;
+    end
+
+    initial begin
+        wait (test_running && test_number == 10);
+        test_load_realign();
+        test_running = 0;
+    end
+
     // Allow about twice the expected length of each test
     function automatic int watchdog_for(input string name);
         case (name)
@@ -1425,11 +1812,13 @@ module attn_top_tb;
             "backpressure": return 30000;
             "throttle":     return 30000;
             "core_reset":   return 30000;
-            "apb_reset":    return 35000;
+            "apb_reset":    return 50000;
             "writeback":    return 10000;
             "special":      return 32000;
             "framing":      return 30000;
             "registers":    return 20000;
+            "start_reset":  return 30000;
+            "load_realign": return 20000;
             default:        return 5000;
         endcase
     endfunction

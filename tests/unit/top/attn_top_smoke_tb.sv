@@ -171,19 +171,69 @@ module attn_top_smoke_tb;
         irq_seen = irq_done;
     end
 
-    // Check that no handshake completes while a reset is asserted
+    // Count clock edges since each reset input fell
+    integer core_fall_edges = 0;
+    integer apb_fall_edges = 0;
+
+    always @(negedge rst_n) begin
+        core_fall_edges = 0;
+    end
+
+    always @(negedge presetn) begin
+        apb_fall_edges = 0;
+    end
+
     always @(posedge clk) begin
-        if (!rst_n) begin
+        core_fall_edges <= core_fall_edges + 1;
+    end
+
+    always @(posedge pclk) begin
+        apb_fall_edges <= apb_fall_edges + 1;
+    end
+
+    // Check that no handshake completes from edge 4 after a reset falls while it is asserted
+    always @(posedge clk) begin
+        if (!rst_n && core_fall_edges >= 3) begin
             check(!(s_axis_load_tvalid && s_axis_load_tready), "load beat taken in core reset");
             check(!(m_axis_pds_tvalid && m_axis_pds_tready), "P/dS beat sent in core reset");
         end
     end
 
     always @(posedge pclk) begin
-        if (!presetn) begin
+        if (!presetn && apb_fall_edges >= 3) begin
             check(!(apb_psel && apb_penable && apb_pready), "APB access completed in APB reset");
         end
     end
+
+    // Check that the handshake outputs change only at their own clock edge
+    realtime clk_edge_time = -1.0;
+    realtime pclk_edge_time = -1.0;
+
+    always @(posedge clk) begin
+        clk_edge_time = $realtime;
+    end
+
+    always @(posedge pclk) begin
+        pclk_edge_time = $realtime;
+    end
+
+    always @(s_axis_load_tready or m_axis_pds_tvalid) begin
+        if ($realtime > 0.0) begin
+            check($realtime == clk_edge_time, "load tready or P/dS tvalid changed between clk edges");
+        end
+    end
+
+    always @(apb_pready) begin
+        if ($realtime > 0.0) begin
+            check($realtime == pclk_edge_time, "APB ready changed between pclk edges");
+        end
+    end
+
+    // Wait for edge 3 after a reset input fell, then just past the outputs' update
+    task automatic clk_edge_three();
+        repeat (3) @(posedge clk);
+        #0.1;
+    endtask
 
     // APB access with the ready sampled in mid-cycle
     task automatic apb_access(input write, input [11:0] address, input [31:0] data, output [31:0] read_data, output error);
@@ -350,12 +400,14 @@ module attn_top_smoke_tb;
     // Core reset in mid-load and mid-output, then a start in the first APB cycle
     task automatic test_core_reset();
         reg error;
+        reg [31:0] data;
+        integer waited;
         start_block(-1);
         wait (load_index == 400);
         #0.37;
         rst_n = 1'b0;
-        #0.01;
-        check(!s_axis_load_tready, "load ready high after the core reset asserted");
+        clk_edge_three();
+        check(!s_axis_load_tready, "load ready high from edge 3 after the core reset asserted");
         load_enable = 1'b0;
         repeat (10) @(posedge clk);
         #0.41;
@@ -368,12 +420,12 @@ module attn_top_smoke_tb;
         hold_low_from = 0;
         hold_low_cycles = 100000;
         start_block(-1);
-        wait (dut.u_collector.out_valid == 1'b1);
+        wait (m_axis_pds_tvalid == 1'b1);
         repeat (5) @(posedge clk);
         #0.29;
         rst_n = 1'b0;
-        #0.01;
-        check(!m_axis_pds_tvalid, "P/dS valid high after the core reset asserted");
+        clk_edge_three();
+        check(!m_axis_pds_tvalid, "P/dS valid high from edge 3 after the core reset asserted");
         load_enable = 1'b0;
         hold_low_from = -1;
         hold_low_cycles = 0;
@@ -382,27 +434,57 @@ module attn_top_smoke_tb;
         rst_n = 1'b1;
         $display("core_reset: reset in the output checked");
 
-        // Pulse the core reset for less than a cycle in pass one
+        // A pulse shorter than a cycle is outside the specification. The core
+        // resets as a whole or not at all, so the block either completes or is
+        // lost with no done and no P/dS beat.
+        repeat (3) @(posedge pclk);
         start_block(-1);
         wait (load_index == 1000);
         #0.23;
         rst_n = 1'b0;
         #0.4;
         rst_n = 1'b1;
+        waited = 0;
+        while (!irq_done && waited < 20000) begin
+            @(posedge clk);
+            waited = waited + 1;
+        end
+        if (irq_done) begin
+            check(out_count == RESULT_BEATS, "P/dS beat count of a block that survived a short core reset");
+            clear_irq();
+            $display("core_reset: block survived a short reset in pass one");
+        end else begin
+            check(out_count == 0, "P/dS beats from a block lost to a short core reset");
+            $display("core_reset: block lost to a short reset in pass one");
+        end
         load_enable = 1'b0;
-        repeat (20) @(posedge clk);
-        check(!s_axis_load_tready, "load ready high after a short core reset");
-        expect_read(ADDRESS_STATUS, 32'h07, 32'h04, "STATUS after a short core reset");
-        repeat (200) @(posedge clk);
-        check(out_count == 0, "results after a short core reset");
-        $display("core_reset: short reset in pass one checked");
 
-        // Start in the first APB cycle after the release
+        // Release less than four clk cycles before a pclk edge, so that CORE_READY
+        // still reads 0 when a start set up in the first pclk cycle is sampled
+        @(posedge pclk);
         #1.1;
         rst_n = 1'b0;
         repeat (5) @(posedge clk);
-        #0.35;
+        @(posedge pclk);
+        #8.0;
         rst_n = 1'b1;
+        out_count = 0;
+        load_index = 0;
+        early_last = -1;
+        load_enable = 1'b1;
+        apb_write(ADDRESS_CTRL, 32'd3, error);
+        check(error, "start in the first APB cycle after the release accepted");
+        expect_read(ADDRESS_IRQ, 32'h3, 32'h2, "IRQ after a refused start");
+        expect_read(ADDRESS_CTRL, 32'h1, 32'h0, "CTRL after a refused start");
+        repeat (2000) @(posedge clk);
+        check(load_index == 0 && out_count == 0 && !irq_done, "a block ran after a refused start");
+        load_enable = 1'b0;
+        apb_write(ADDRESS_IRQ, 32'h2, error);
+        $display("core_reset: start in the first APB cycle after the release refused");
+
+        // A new start runs exactly one block
+        apb_read(ADDRESS_STATUS, data);
+        check(data[2], "CORE_READY low long after the release");
         start_block(-1);
         finish_block(20000);
         check(out_count == RESULT_BEATS, "P/dS beat count after a core reset");
@@ -424,9 +506,10 @@ module attn_top_smoke_tb;
                 @(posedge apb_penable);
                 #2.2;
                 presetn = 1'b0;
-                #0.01;
-                check(!apb_pready, "APB ready high after the APB reset asserted");
-                repeat (4) @(posedge pclk);
+                repeat (3) @(posedge pclk);
+                #0.1;
+                check(!apb_pready, "APB ready high from edge 3 after the APB reset asserted");
+                @(posedge pclk);
                 #1.3;
                 presetn = 1'b1;
             end
