@@ -151,8 +151,9 @@ access at the first edge at which it sees ``apb_psel`` and ``apb_penable``
 both 1, and in the cycle after that edge it drives ``apb_pready`` to 1 with
 ``apb_prdata`` and ``apb_pslverr``. A read returns the register values as they
 stood before that sampling edge, and a write takes effect at that edge. An
-access whose setup phase fell while the slave was in reset is taken the same
-way, once the slave runs.
+access whose setup phase falls while the slave is in reset, or in the first
+cycles after ``presetn`` rises, is taken the same way once the slave runs, and
+so takes more wait states.
 
 =======  ==========  ======  ===============  ===========================================
 Offset   Name        Access  Reset            Function
@@ -293,8 +294,11 @@ specification's section on resets.
        cycles before ``CORE_READY`` falls is dropped without an error.
    * - Start whose setup phase is the first ``pclk`` cycle after ``rst_n``
        rises
-     - ``CORE_READY`` still reads 0 when the access is sampled, so the start
-       is refused with ``apb_pslverr`` and no block runs
+     - If ``rst_n`` rises less than about three ``clk`` cycles before a
+       ``pclk`` edge, ``CORE_READY`` still reads 0 when the access is
+       sampled, so the start is refused with ``apb_pslverr`` and no block
+       runs. With a longer lead it reads 1, and the start is accepted and
+       runs exactly one block.
    * - ``rst_n`` falls while a start is pending
      - The start is dropped, together with any block that the core had begun
        for it. ``START`` reads 0 once ``CORE_READY`` reads 0, and no block
@@ -311,7 +315,9 @@ specification's section on resets.
        the source until the next block takes it as its first beat.
    * - Any access whose setup phase is the first ``pclk`` cycle after
        ``presetn`` rises
-     - Completes normally with one wait state
+     - Completes normally. The registers run from the fourth ``pclk`` edge
+       after ``presetn`` rises, so the access is sampled there and takes one
+       wait state more.
    * - Access while ``presetn`` is low
      - ``apb_pready`` is 0 from the third ``pclk`` edge after ``presetn``
        falls, and the access does not complete until the slave runs again

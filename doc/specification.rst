@@ -700,7 +700,9 @@ pending when ``rst_n`` falls, or that is accepted before ``CORE_READY``
 reads 0, together with any block that the core had already begun for it. No
 block runs for a dropped start, and the core cannot see a start that was
 written before its reset as a new one. Write the start again once
-``CORE_READY`` reads 1.
+``CORE_READY`` reads 1. With no start pending, ``core_ready`` is low only
+while the core is in reset, so a short core reset may never show as 0 in
+``CORE_READY``.
 
 APB reset alone
 ---------------
@@ -720,7 +722,11 @@ it started with, because the core reads no setting from the APB side. The
 start request is the only control that crosses into the core, and
 ``CTRL.IRQ_EN`` acts only on the ``pclk`` side. The core holds its done until
 the APB side has seen it, so after ``presetn`` rises ``DONE_PENDING`` is set
-and ``CYCLES`` and ``LOAD_ERR`` take the block's values. ``IRQ_EN`` is then 0,
+and ``CYCLES`` and ``LOAD_ERR`` take the block's values. The APB side
+acknowledges a done only at the fourth ``pclk`` edge after it sets
+``DONE_PENDING``, one edge after an APB reset that falls in between would
+clear the registers. A done that arrives just after ``presetn`` falls thus
+stays with the core and is seen again once the registers run. ``IRQ_EN`` is then 0,
 so ``irq_done`` stays low until you set ``IRQ_EN`` again. A start that the
 core has not yet taken when ``presetn`` falls may be lost or may run, and the
 order is free.

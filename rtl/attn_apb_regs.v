@@ -39,6 +39,8 @@ module attn_apb_regs (
     reg         ready_q;
     reg         irq_enable;
     reg         done_pending;
+    reg         done_seen;
+    reg  [2:0]  done_hold;
     reg         start_error;
     reg         block_error;
     reg  [31:0] block_cycles;
@@ -82,7 +84,7 @@ module attn_apb_regs (
     wire busy_view = busy_sync && core_ready_sync;
     wire start_blocked = !core_ready_sync || busy_view || start_request || start_ack_sync;
     wire start_refused = write_ctrl && apb_pwdata[0] && start_blocked;
-    wire done_event = done_sync && !done_ack;
+    wire done_event = done_sync && !done_seen;
 
     wire irq_enable_next = (write_ctrl && !start_refused) ? apb_pwdata[1] : irq_enable;
     wire done_pending_next = done_event || (done_pending && !(write_irq && apb_pwdata[0]));
@@ -148,11 +150,20 @@ module attn_apb_regs (
     // Take the core's held figures when its done flag arrives
     always @(posedge pclk) begin
         if (!reset_n) begin
+            done_seen <= 1'b0;
+            done_hold <= 3'd0;
             done_ack <= 1'b0;
             block_error <= 1'b0;
             block_cycles <= 32'd0;
         end else begin
-            done_ack <= done_sync;
+            done_seen <= done_sync;
+
+            // Acknowledge only a done that has stood for four edges, longer
+            // than an APB reset takes to arrive, so that a done which meets
+            // one stays with the core and is seen again afterwards
+            done_hold <= {done_hold[1:0], done_seen && done_sync};
+            done_ack <= done_hold[2] && done_sync;
+
             if (done_event) begin
                 block_error <= load_error;
                 block_cycles <= cycle_count;
