@@ -5,6 +5,8 @@ SHELL := /bin/bash
 TOOLS_DIR = tools
 FLOW_COMMON = flow/common
 SIGNOFF_JOBS ?= 8
+# Add --record after a change that moves the main figures, then commit runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 include $(TOOLS_DIR)/flow.mk
 include $(FLOW_COMMON)/platform.mk
@@ -87,7 +89,7 @@ signoff-tile-layout:
 
 signoff-tile: signoff-tile-layout
 	@scripts/run_steps.sh \
-	    "attn_tile-signoff=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS)" \
+	    "attn_tile-signoff=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	    | tee build/steps/signoff.2-tile.status
 
 signoff-top-layout: signoff-tile-layout
@@ -97,7 +99,7 @@ signoff-top-layout: signoff-tile-layout
 
 signoff-top: signoff-top-layout
 	@scripts/run_steps.sh \
-	    "attn_top-signoff=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS)" \
+	    "attn_top-signoff=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	    | tee build/steps/signoff.4-top.status
 
 signoff-checks: signoff-top-layout
