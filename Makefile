@@ -74,11 +74,14 @@ test ci:
 # Both levels from the sources to GDS and views, the sign-off command at both
 # levels, and the project's own checks. Once the tile's views exist, its
 # sign-off runs beside the top's layout, and the own checks beside the top's
-# sign-off, so make runs three branches at once.
+# sign-off. The top's run waits for the tile's, whose verdict its levels
+# check reads, but runs whatever that verdict is.
 .PHONY: signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-checks
 signoff:
-	@$(MAKE) --no-print-directory -k -j 3 signoff-tile signoff-top signoff-checks; \
+	@rm -f build/steps/signoff.*.status
+	@$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-checks; \
 	status=$$?; grep -h -E '^=== .* (passed|FAILED)' build/steps/signoff.*.status 2>/dev/null; \
+	if grep -q -E '^=== .* FAILED' build/steps/signoff.*.status; then status=1; fi; \
 	exit $$status
 
 signoff-tile-layout:
@@ -90,14 +93,14 @@ signoff-tile-layout:
 signoff-tile: signoff-tile-layout
 	@scripts/run_steps.sh \
 	    "attn_tile-signoff=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	    | tee build/steps/signoff.2-tile.status
+	    | tee build/steps/signoff.2-tile.status || true
 
 signoff-top-layout: signoff-tile-layout
 	@scripts/run_steps.sh \
 	    "attn_top-layout=$(MAKE) --no-print-directory -j 1 attn_top-final attn_top-gds attn_top-views attn_top-picture" \
 	    | tee build/steps/signoff.3-top-layout.status
 
-signoff-top: signoff-top-layout
+signoff-top: signoff-top-layout signoff-tile
 	@scripts/run_steps.sh \
 	    "attn_top-signoff=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	    | tee build/steps/signoff.4-top.status
