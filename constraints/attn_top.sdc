@@ -104,13 +104,6 @@ set_output_delay {*}$core_outside -min 0 $pds_outputs
 set_input_delay {*}$core_outside -max 440 [get_ports m_axis_pds_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports m_axis_pds_tready]
 
-# Tile results
-# P is a probability, so bit 15 of every tile's res_data, the sign of P in
-# BF16, is a constant 0 that the tile drives from a tie cell, and its view has
-# no arc there. The case analysis states that constant, so the collector's
-# registers that take it count as constant rather than as unconstrained.
-set_case_analysis 0 [get_pins {u_tile_*/res_data[15]}]
-
 # Writeback pass-through
 set writeback_inputs [get_ports {wb_s_data[*] wb_s_valid}]
 set writeback_outputs [get_ports {wb_n_data[*] wb_n_valid}]

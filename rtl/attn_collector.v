@@ -64,8 +64,11 @@ module attn_collector (
         end
     end
 
+    // Take bit 15 of each result as 0, the sign of P
+    // A tile drives that bit from a tie cell with no timing arc, so its long
+    // wire to the collector got no repair and broke the slew limit.
     always @(posedge clk) begin
-        capture_data <= res_data;
+        capture_data <= res_data & {16{32'hffff7fff}};
     end
 
     // Store each key's results in one entry

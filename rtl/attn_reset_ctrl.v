@@ -41,8 +41,17 @@ module attn_reset_ctrl (
         apb_reset_q <= apb_port_reset_n;
     end
 
-    assign core_reset_n = scan_mode ? rst_n : core_reset_q;
-    assign apb_reset_n = scan_mode ? presetn : apb_reset_q;
+    // Bypass the registers in scan mode
+    // Each side of the select is kept as its own gate, because a merged
+    // multiplexer cell can keep a redundant term that joins the raw reset
+    // to the logic even with scan_mode at 0.
+    (* keep *) wire core_bypass_n = scan_mode & rst_n;
+    (* keep *) wire core_held_n = !scan_mode & core_reset_q;
+    (* keep *) wire apb_bypass_n = scan_mode & presetn;
+    (* keep *) wire apb_held_n = !scan_mode & apb_reset_q;
+
+    assign core_reset_n = core_bypass_n | core_held_n;
+    assign apb_reset_n = apb_bypass_n | apb_held_n;
 
     // Registered tree to the tiles, west and east roots then one register per tile pair
     (* keep *) reg tree_west;

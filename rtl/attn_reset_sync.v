@@ -18,6 +18,11 @@ module attn_reset_sync (
     end
 
     // Let the tester drive the reset directly in scan mode
-    assign rst_out_n = scan_mode ? rst_in_n : stage2;
+    // Each side of the select is kept as its own gate, so that with scan_mode
+    // at 0 no redundant term joins the raw reset to the output.
+    (* keep *) wire bypass_n = scan_mode & rst_in_n;
+    (* keep *) wire held_n = !scan_mode & stage2;
+
+    assign rst_out_n = bypass_n | held_n;
 
 endmodule

@@ -80,9 +80,11 @@ module attn_top_fourstate_tb;
     always @(negedge pclk) look("pclk");
 
     // Assert both resets, let them act, release them and keep watching
+    // The APB registers enter reset at the fourth pclk edge, the last of all.
     initial begin
         $display("fourstate: both resets asserted");
-        repeat (3) @(posedge pclk);
+        repeat (4) @(posedge pclk);
+        #0.1;
         watching = 1'b1;
         $display("fourstate: both resets have acted at %0.1f ns, watching the control outputs", $realtime);
         repeat (2) @(posedge pclk);
