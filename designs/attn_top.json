@@ -83,7 +83,8 @@
       "+test=framing +seed=7",
       "+test=registers",
       "+test=start_reset +seed=8",
-      "+test=load_realign +seed=9"
+      "+test=load_realign +seed=9",
+      "+test=apb_reset_done +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -724,9 +724,13 @@ start request is the only control that crosses into the core, and
 the APB side has seen it, so after ``presetn`` rises ``DONE_PENDING`` is set
 and ``CYCLES`` and ``LOAD_ERR`` take the block's values. The APB side
 acknowledges a done only at the fourth ``pclk`` edge after it sets
-``DONE_PENDING``, one edge after an APB reset that falls in between would
-clear the registers. A done that arrives just after ``presetn`` falls thus
-stays with the core and is seen again once the registers run. ``IRQ_EN`` is then 0,
+``DONE_PENDING``, and the core holds it until then. A done whose
+``DONE_PENDING`` is set at edge 0 or later, counted from ``presetn`` falling,
+is therefore still held when the registers enter reset at edge 4, and
+``DONE_PENDING`` is set again once they run. If ``IRQ_EN`` was 1, software
+can see such a done both before and after the reset. A done set at edge -1
+or earlier has been acknowledged, and the reset clears it with the other
+registers. ``IRQ_EN`` is then 0,
 so ``irq_done`` stays low until you set ``IRQ_EN`` again. A start that the
 core has not yet taken when ``presetn`` falls may be lost or may run, and the
 order is free.

@@ -1499,6 +1499,184 @@ module attn_top_tb;
         finish_block("block with APB reset in the load", 1);
     endtask
 
+    // ------------------------------------------------------------------
+    // A done that meets presetn falling
+
+    // The stalled last beat or the aborting beat is let go this many clk
+    // edges after the reference edge, late enough for every offset to put
+    // presetn's fall after that edge.
+    localparam integer RELEASE_LEAD = 32;
+
+    // The first IRQ read after the release is sampled at pclk edge 4, and the
+    // next one, which completes at edge 8, must see the held done.
+    localparam integer DONE_PENDING_EDGE = 8;
+
+    int abort_done_cycles = 0;
+    int arrival_count [int];
+
+    // Run one block whose done rises offset_ns after presetn falls, or before
+    // it for a negative offset. The done reaches the APB side at the second
+    // pclk edge after the core raises it.
+    task automatic done_across_apb_reset(input bit aborted, input int case_index, input real offset_ns);
+        string what;
+        realtime reference;
+        realtime done_delay;
+        realtime done_time;
+        realtime fall_time;
+        realtime edge_zero;
+        realtime phase;
+        int arrival;
+        int irq_edge;
+        bit irq_rose;
+        int hold;
+        longint fall_edges;
+        int pending_edge;
+        bit pending;
+        logic [31:0] data;
+        logic [31:0] expected_cycles;
+
+        what = $sformatf("%s block with its done %0.2f ns after presetn falls", aborted ? "aborted" : "full",
+                         offset_ns);
+
+        // Start the block, which must be taken after the last held done
+        pds_ready_percent = 100;
+        if (!aborted)
+            drive_load(case_index, -1, 0, 0);
+        start_block(case_index, 1);
+        expect_start_taken(what);
+
+        // Stall the last P/dS beat, or keep the aborting beat back
+        if (!aborted) begin
+            wait (pds_beat >= PDS_BEATS - 1);
+            pds_hold_low = 1;
+            wait (m_axis_pds_tvalid === 1'b1);
+        end
+        done_delay = aborted ? abort_done_cycles * clk_period : 2.0 * clk_period;
+        @(posedge clk);
+        reference = $realtime;
+        fall_time = reference + RELEASE_LEAD * clk_period + done_delay - offset_ns;
+
+        // Keep the fall off the pclk edges, where its order would be a race
+        phase = fall_time - pclk_rise_time;
+        phase = phase - pclk_period * $floor(phase / pclk_period);
+        if (phase < 0.05 || phase > pclk_period - 0.05)
+            fall_time += 0.1;
+
+        // Let the beat go and drop presetn, in whichever order the offset gives
+        fork
+            begin
+                repeat (RELEASE_LEAD - 1)
+                    @(posedge clk);
+                if (aborted)
+                    drive_load(case_index, 0, 0, 0);
+                else
+                    pds_hold_low = 0;
+                wait (done_allowed);
+            end
+            begin
+                #(fall_time - $realtime);
+                presetn = 1'b0;
+                edge_zero = pclk_rise_time;
+                fall_edges = pclk_cycle;
+            end
+        join
+
+        // Number the done's pclk edges from presetn's fall
+        done_time = block_end_time + done_delay;
+        arrival = int'($floor((done_time - edge_zero) / pclk_period)) + 2;
+        if (!aborted)
+            arrival_count[arrival] = arrival_count.exists(arrival) ? arrival_count[arrival] + 1 : 1;
+
+        // Hold presetn for at least two cycles and until the done has crossed
+        hold = $urandom_range(3, 6);
+        if (hold < arrival + 1)
+            hold = arrival + 1;
+        wait (pclk_cycle >= fall_edges + hold);
+        #($urandom_range(1, 999) * 0.001 * pclk_period);
+        presetn = 1'b1;
+
+        // The held done must set DONE_PENDING once the registers run
+        first_cycle_after_release();
+        pending = 0;
+        pending_edge = 0;
+        do begin
+            apb_read(IRQ, data);
+            pending = data[0];
+            pending_edge = apb_rise_edges;
+        end while (!pending && apb_rise_edges < DONE_PENDING_EDGE);
+        if (!pending)
+            fail($sformatf("%s: DONE_PENDING still 0 at pclk edge %0d after presetn rose, the done that reached the APB side at edge %0d after presetn fell is lost",
+                           what, apb_rise_edges, arrival));
+
+        // See whether irq_done showed the done before the registers reset
+        irq_rose = irq_rise_time > reference;
+        irq_edge = int'($floor((irq_rise_time - edge_zero) / pclk_period + 0.5));
+
+        // CYCLES and LOAD_ERR take the held block's values
+        expected_cycles = aborted ? abort_done_cycles : block_end_cycle - first_beat_cycle + 2;
+        expect_read(CYCLES, expected_cycles, 32'hFFFFFFFF, {what, ": CYCLES after presetn rose"});
+        expect_read(STATUS, aborted ? LOAD_ERR : 0, LOAD_ERR, {what, ": LOAD_ERR after presetn rose"});
+        note($sformatf("%s: presetn fell %0.3f ns after pclk edge 0, done at edge %0d, irq_done %s, DONE_PENDING read 1 %s",
+                       what, fall_time - edge_zero, arrival,
+                       irq_rose ? $sformatf("rose at edge %0d", irq_edge) : "stayed low",
+                       pending ? $sformatf("at edge %0d after presetn rose", pending_edge) : "never"));
+
+        // Clear the done, or give the block up when it was lost
+        if (pending)
+            enable_held_done(what);
+        else
+            done_allowed = 0;
+    endtask
+
+    // A start must open the load within a few hundred cycles
+    task automatic expect_start_taken(input string what);
+        longint limit;
+        limit = cycle + 400;
+        while (load_beat == 0 && s_axis_load_tready !== 1'b1 && cycle < limit)
+            @(posedge clk);
+        if (load_beat == 0 && s_axis_load_tready !== 1'b1)
+            fail($sformatf("%s: the start was not taken within 400 cycles", what));
+    endtask
+
+    task automatic test_apb_reset_done();
+        real offset;
+
+        // Measure an aborted block from its only beat to done, without a reset
+        apb_write(CTRL, IRQ_EN, 0);
+        drive_load(RANDOM0, 0, 0, 0);
+        start_block(RANDOM0, 1);
+        wait_irq(2000, "aborted block without reset");
+        finish_block("aborted block without reset", 1);
+        abort_done_cycles = cycles_shadow;
+        note($sformatf("an aborted block raises done %0d cycles after its only beat", abort_done_cycles));
+
+        // Sweep aborted blocks, whose LOAD_ERR differs from the reset value
+        for (int step = 0; step < 7; step++) begin
+            offset = 26.25 - 8.75 * step - $urandom_range(0, 500) * 0.001;
+            done_across_apb_reset(1, step % 4, offset);
+        end
+
+        // Sweep full blocks in steps of 3.75 ns across more than five pclk cycles
+        for (int step = 0; step < 15; step++) begin
+            offset = 25.5 - 3.75 * step - $urandom_range(0, 500) * 0.001;
+            done_across_apb_reset(0, step % 4, offset);
+        end
+
+        // The sweep must have put the done at each of pclk edges 0 to 3
+        for (int edge_number = -1; edge_number <= 5; edge_number++)
+            if (arrival_count.exists(edge_number))
+                note($sformatf("full blocks with the done at pclk edge %0d after presetn fell: %0d",
+                               edge_number, arrival_count[edge_number]));
+        for (int edge_number = 0; edge_number <= 3; edge_number++)
+            if (!arrival_count.exists(edge_number))
+                fail($sformatf("no full block had its done reach the APB side at pclk edge %0d after presetn fell",
+                               edge_number));
+
+        // One more block with no reset
+        drive_load(RANDOM1, -1, 0, 0);
+        run_block(RANDOM1, "block after the sweep");
+    endtask
+
     task automatic test_writeback();
         wb_percent = 97;
         drive_load(RANDOM3, -1, 0, 0);
@@ -1727,6 +1905,7 @@ module attn_top_tb;
             "registers":     return 8;
             "start_reset":   return 9;
             "load_realign":  return 10;
+            "apb_reset_done": return 11;
             default:        return -1;
         endcase
     endfunction
@@ -1805,6 +1984,12 @@ module attn_top_tb;
         test_running = 0;
     end
 
+    initial begin
+        wait (test_running && test_number == 11);
+        test_apb_reset_done();
+        test_running = 0;
+    end
+
     // Allow about twice the expected length of each test
     function automatic int watchdog_for(input string name);
         case (name)
@@ -1819,6 +2004,7 @@ module attn_top_tb;
             "registers":    return 20000;
             "start_reset":  return 30000;
             "load_realign": return 20000;
+            "apb_reset_done": return 260000;
             default:        return 5000;
         endcase
     endfunction
