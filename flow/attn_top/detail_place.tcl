@@ -7,14 +7,10 @@ set_dont_use *_ASAP7_75t_SL
 
 # Buffer the ports and repair slew and load
 # A fifth of each limit is kept in hand, because no slew repair follows on
-# the routes. Repair passes over nets that case analysis holds constant, and
-# the nets behind scan_mode reach the reset bypasses across the block, so
-# its case analysis is lifted while repair runs.
+# the routes.
 estimate_parasitics -placement
 buffer_ports
-unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -case_ports
-set_case_analysis 0 [get_ports scan_mode]
 
 set stage 3_3_repair
 estimate_parasitics -placement

@@ -202,6 +202,17 @@ proc hold_in_spine {name x_from x_to include exclude} {
 # both paths missed their budgets.
 hold_in_spine reset_synchronizers 0 $::env(RESET_REGION_WIDTH) $::env(RESET_SYNC_INSTANCES) {}
 
+# Hold the reset bypasses with them
+# Repair left the scan_mode net without a buffer, and the gates that read it
+# sat up to 300 um from its pin with 0.47 ns edges at SS. They join the
+# synchronizers near the pin.
+set bypass_gates 0
+foreach iterm [[$block findNet scan_mode] getITerms] {
+    [$block findRegion reset_synchronizers] addInst [$iterm getInst]
+    incr bypass_gates
+}
+puts "outline: region reset_synchronizers also holds $bypass_gates gates that read scan_mode"
+
 # Hold the load stream's control beside the reset synchronizers
 # s_axis_load_tvalid steps the beat counters in the cycle that it arrives,
 # after 560 ps outside the block. Left to the placer, the counters sat in the

@@ -106,6 +106,12 @@ set ::env(HOLD_MARGIN) 10
 set ::env(HOLD_DELAY_CELLS) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set ::env(HOLD_BUFFER_PERCENT) 40
 
+# Slew mend after hold repair
+# Times in ps, against the kit's limit of 320 ps.
+set ::env(SLEW_BUFFER) BUFx4_ASAP7_75t_R
+set ::env(SLEW_LIMIT) 320
+set ::env(SLEW_MEND_LIMIT) 256
+
 # Global route
 # Every signal layer keeps 30% of its capacity back for the detailed router.
 set ::env(GRT_ADJUSTMENT) 0.3
