@@ -81,12 +81,15 @@ set ::env(CTS_BUFFERS) {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set ::env(CTS_MAX_SKEW) 25
 
 # Timing repair
-# Times in ps. The hold margin covers the 4 to 6 ps that hold inside a tile
-# loses in flat timing at the top. Hold on global routes reads 1.5 to 2.5 ps
-# better than on the extracted tile, so the repair there aims 4 ps higher.
+# Times in ps. The hold margin covers what hold inside a tile loses in flat
+# timing at the top, which was 7 ps on the scan paths of the row registers
+# (+7.4 ps alone, +0.4 ps flat, with margins of 10 and 14 ps). Hold on global
+# routes reads 1.5 to 2.5 ps better than on the extracted tile, so the repair
+# there aims 4 ps higher. Margins of 16 and 20 ps took the tile to 60.1%,
+# over its utilization bar, and 13 and 17 ps gave +11.8 ps at 58.7%.
 set ::env(SETUP_MARGIN) 10
-set ::env(HOLD_MARGIN) 10
-set ::env(ROUTE_HOLD_MARGIN) 14
+set ::env(HOLD_MARGIN) 13
+set ::env(ROUTE_HOLD_MARGIN) 17
 
 # Global routing
 set ::env(GRT_LAYER_ADJUSTMENT) 0.1
