@@ -42,11 +42,41 @@ CHECK_TOP_CHAINS ?= build/attn_top/scan_chains.txt
 CHECK_TOP_SPEF_SS ?= build/attn_top/6_final.spef
 CHECK_TOP_SPEF_FF ?= build/attn_top/6_final.spef
 
-.PHONY: check-all check-scan check-scan-fault check-fourstate check-fourstate-fault check-vt check-vt-fault \
+.PHONY: check-all check-floorplan check-floorplan-fault check-scan check-scan-fault check-fourstate check-fourstate-fault check-vt check-vt-fault \
 	check-clocks check-clocks-fault check-depth check-depth-fault check-flat check-flat-fault
 
+# Floorplan targets of both levels
+# The tile's utilization, outline and pins on its routed database, and the
+# top's outline, region utilization, tile array and channels on its placed
+# and routed databases.
+CHECK_FLOORPLAN_TOP = $(LAYOUT) -log $(2) scripts/check_floorplan_top.tcl > /dev/null 2>&1; \
+	status=$$?; grep '^check:' $(2); [ $$status -eq 0 ]
+check-floorplan:
+	@mkdir -p $(CHECKS_LOGS)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) attn_tile-check-floorplan ATTN_TILE_CHECK_STAGE=6_final
+	@echo "floorplan: the top at detailed placement"
+	@$(ATTN_TOP_ENV) CHECK_STAGE=3_4_detail $(call CHECK_FLOORPLAN_TOP,,$(CHECKS_LOGS)/floorplan_top_placed.log)
+	@echo "floorplan: the routed top"
+	@$(ATTN_TOP_ENV) CHECK_STAGE=6_final $(call CHECK_FLOORPLAN_TOP,,$(CHECKS_LOGS)/floorplan_top_routed.log)
+
+# The check must refuse a top whose tile 3 stands 20 um off tile 2
+CHECK_FLOORPLAN_FAULT = $(CHECKS_BUILD)/floorplan_fault
+check-floorplan-fault:
+	@rm -rf $(CHECK_FLOORPLAN_FAULT)
+	@mkdir -p $(CHECK_FLOORPLAN_FAULT)
+	@$(ATTN_TOP_ENV) RESULTS_DIR=$(CHECK_FLOORPLAN_FAULT) CHECK_STAGE=3_4_detail \
+	    SOURCE_DB=$(ATTN_TOP_BUILD)/3_4_detail.odb $(LAYOUT) -log $(CHECK_FLOORPLAN_FAULT)/fault.log \
+	    tests/faults/own_floorplan_wide_channel.tcl > /dev/null 2>&1 || { tail -n 20 $(CHECK_FLOORPLAN_FAULT)/fault.log; exit 1; }
+	@$(ATTN_TOP_ENV) RESULTS_DIR=$(CHECK_FLOORPLAN_FAULT) CHECK_STAGE=3_4_detail \
+	    $(call CHECK_FLOORPLAN_TOP,,$(CHECK_FLOORPLAN_FAULT)/check.log); \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "FAIL channels" $(CHECK_FLOORPLAN_FAULT)/check.log; then \
+	    echo "FAILED: the floorplan check passed a 20 um channel"; exit 1; \
+	fi; \
+	echo "the floorplan check refused the 20 um channel, as it must"
+
 # Every check and every fault, each to the end
-CHECK_TARGETS = check-scan check-fourstate check-vt check-clocks check-depth check-flat
+CHECK_TARGETS = check-floorplan check-scan check-fourstate check-vt check-clocks check-depth check-flat
 check-all:
 	@mkdir -p $(CHECKS_LOGS)
 	@passed=0; failed=0; \
