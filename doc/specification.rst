@@ -845,6 +845,23 @@ Top's region           158,443 - 16 x 8,083 = 29,120 um\ :sup:`2`, holding
 The die areas, 8,083 um\ :sup:`2` for the tile and 161,660 um\ :sup:`2` for the
 top, are the figures for a goal on ``die_area_um2`` at each level.
 
+The RTL changed after the freeze only in the top, for the reasons that each
+commit names, and neither outline moved:
+
+============  ===============================================================
+Commit        Change and reason
+============  ===============================================================
+``d3a36cc``   Reset synchronizers that take assertion to the clock, port
+              registers without gates after them, and the ``core_ready``
+              flag (design review R9 and R11)
+``5c9efa7``   The APB side's done acknowledge at the fourth edge, so that a
+              done that meets an APB reset is not lost (found by reasoning
+              on R9's change, then tested)
+``6827f83``   Reset bypasses as two kept gates each, and the collector's P
+              sign bit taken as 0 (sign-off crossings and electrical reports
+              of top run 07)
+============  ===============================================================
+
 Layers and power
 ----------------
 
