@@ -16,12 +16,16 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 `attn_tile_02_layout_signoff.rst`_     tile     sign-off         +43.2      0      +11.5      0         0      4,580
 `attn_tile_03_outline.rst`_            tile     GDS (flow)       +37.1      0      +7.4       0         0      4,613
 `attn_tile_04_frozen_signoff.rst`_     tile     sign-off PASS    +45.2      0      +7.1       0         0      4,613
+`attn_tile_05_clean_checkout.rst`_     tile     sign-off PASS    +45.2      0      +7.1       0         0      4,613
+`attn_tile_06_hold_margin.rst`_        tile     sign-off PASS    +44.9      0      +11.5      0         0      4,633
 `attn_top_01_placement.rst`_           top      placement        +117.2     0      --         0         --     3,448
 `attn_top_02_clock_tree.rst`_          top      clock tree       --         --     --         --        --     --
 `attn_top_03_routing.rst`_             top      GDS (flow)       +89.1      0      +11.3      0         0      3,934
 `attn_top_04_signoff.rst`_             top      sign-off         +83.5      0      +9.2       0         0      4,065
 `attn_top_05_frozen_signoff.rst`_      top      sign-off         +70.7      0      +10.9      0         0      4,109
 `attn_top_06_flat_margin.rst`_         top      GDS (flow)       +134.7     0      +4.2       0         0      --
+`attn_top_07_reset_trial.rst`_         top      sign-off         +106.8     0      +11.0      0         0      4,218
+`attn_top_08_release.rst`_             top      sign-off PASS    +91.2      0      +10.7      0         0      4,127
 =====================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
@@ -29,12 +33,16 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 .. _attn_tile_02_layout_signoff.rst: attn_tile_02_layout_signoff.rst
 .. _attn_tile_03_outline.rst: attn_tile_03_outline.rst
 .. _attn_tile_04_frozen_signoff.rst: attn_tile_04_frozen_signoff.rst
+.. _attn_tile_05_clean_checkout.rst: attn_tile_05_clean_checkout.rst
+.. _attn_tile_06_hold_margin.rst: attn_tile_06_hold_margin.rst
 .. _attn_top_01_placement.rst: attn_top_01_placement.rst
 .. _attn_top_02_clock_tree.rst: attn_top_02_clock_tree.rst
 .. _attn_top_03_routing.rst: attn_top_03_routing.rst
 .. _attn_top_04_signoff.rst: attn_top_04_signoff.rst
 .. _attn_top_05_frozen_signoff.rst: attn_top_05_frozen_signoff.rst
 .. _attn_top_06_flat_margin.rst: attn_top_06_flat_margin.rst
+.. _attn_top_07_reset_trial.rst: attn_top_07_reset_trial.rst
+.. _attn_top_08_release.rst: attn_top_08_release.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
@@ -46,3 +54,7 @@ Run 05 is the top on the frozen outline. Its hold figure is the sign-off
 command's; flat timing across both levels reads -13.8 ps at FF on the
 tile-to-collector paths, and run 06, with a larger margin in the layout
 flow, -10.6 ps in func mode and -2.2 ps in shift mode; that miss stays open.
+Run 07 is the first ``make signoff`` from a clean checkout, on the new
+resets; flat timing passed there for the first time, and its sign-off run
+failed on crossings and slew, which run 08 mends. Run 08 and tile run 06
+are the release runs, made with ``--record`` on a clean checkout.

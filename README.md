@@ -14,38 +14,37 @@ pass-through.
 
 ## Targets and results
 
-Figures name the run that made them; the records are in [runs/](runs/README.rst). Run figures come from the frozen RTL (commit `84718e8`) and the flow of commit `7cb92b2`; bench figures from the same RTL.
+Figures name the run that made them; the records are in [runs/](runs/README.rst). The sign-off figures come from tile run 06 and top run 08, both made by `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit `3d772cf`; bench figures from the same commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 800 MHz | tile +45.2 ps (sign-off), top +70.7 ps (sign-off) | tile 04, top 05 |
-| Hold at FF, 10 ps uncertainty | met | tile +7.1 ps (sign-off), top +10.9 ps (sign-off) | tile 04, top 05 |
-| Flat timing across both levels, each tile at its own instance | setup and hold met in both modes | setup +60.2 ps at SS; hold -13.8 ps at FF on run 05, -10.6 ps with the larger margin of run 06 (open) | check-flat on top 05 and 06 |
-| Placed WNS at SS | within 62 ps of the period | tile +75.7 ps, top +117.2 ps | tile 00, top 01 |
+| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 800 MHz | tile +44.9 ps, top +91.2 ps (sign-off) | tile 06, top 08 |
+| Hold at FF, 10 ps uncertainty | met | tile +11.5 ps, top +10.7 ps (sign-off) | tile 06, top 08 |
+| Flat timing across both levels, each tile at its own instance | setup and hold met in both modes at SS and FF | met: setup +96.2 ps at SS, hold +0.4 ps at FF (func); shift +39.7 ps at SS, +9.9 ps at FF | check-flat on top 08 |
 | Block time, first load beat to `irq_done` | at most 7,600 cycles | 7,180 cycles | top testbench, run workload |
-| Cells per tile (planned 26,000) | limit 52,000, synthesis at most 1.5 times that | 24,363 at the first synthesis with `LANES` = 4, 25,015 now | tile 00, tile 04 |
-| Top's own cells (planned 14,000) | limit 28,000 | 13,242 synthesized | top 01 |
-| Vt mix, each level | SLVT at most 25%, RVT at least 30% | tile 79.4% RVT, 15.1% LVT, 5.5% SLVT; top 96.8%, 3.1%, 0.1% | tile 03 (flow), check-vt on top 03 |
-| TT leakage | reported | tile 19.4 uW; top's own cells 5.1 uW | tile 04, check-vt on top 03 |
-| Tile utilization | 58% | 58.5% | tile 04 |
-| Top's own region utilization | 52% | 51.1% placed, 52.7% routed | top 05 |
-| Outline | about twice as wide as tall, channels at most 12 um | 580.2 x 278.6 um (2.08), tiles abutted, spine 10.8 um | top 05 |
-| SRAM read to tile word register | exactly 4 cycles | 4 on all 16,384 paths | check-depth on top 03 |
-| SRAM input hold at FF (design review R1) | met without delay cells | +45.5 ps, no delay cell at any SRAM pin | top 05 (flow) |
-| Static IR drop | tile 1%, top 2% | tile 0.12%, top 1.23% | tile 04, top 05 |
-| Coverage, lines and branches | at least 90% | tile 99.5% and 99.3%, top 95.0% and 92.0% | sign-off function checks |
-| Mutants caught | 26 of 30, 14 of 20 in control | tile 29 and 18, top 27 and 19 | sign-off function checks |
+| Cells per tile (planned 26,000) | limit 52,000, synthesis at most 1.5 times that | 25,015 synthesized, 28,161 placed | tile 06 |
+| Top's own cells (planned 14,000) | limit 28,000 | 13,249 synthesized, 29,455 placed; 413,374 cells in both levels | top 08 |
+| Vt mix, each level | SLVT at most 25%, RVT at least 30% | tile 79.9% RVT, 14.9% LVT, 5.2% SLVT; top 97.7%, 2.2%, 0.0% | check-vt on tile 06 and top 08 |
+| TT leakage | reported | tile 18.5 uW; top's own cells 5.0 uW | check-vt on tile 06 and top 08 |
+| Tile utilization | 58% | 58.7% | tile 06, check-floorplan on top 08 |
+| Top's own region utilization | 52% | 50.9% placed, 52.9% routed | check-floorplan on top 08 |
+| Outline | about twice as wide as tall, channels at most 12 um | 580.2 x 278.6 um (2.08), tiles abutted, spine 10.8 um | top 08 |
+| SRAM read to tile word register | exactly 4 cycles | 4 on all 16,384 paths | check-depth on top 08 |
+| SRAM input hold at FF (design review R1) | met without delay cells | +33.5 ps worst of 1,104 inputs, SRAM clock 49 ps early, no delay cell on any SRAM input | check-clocks on top 08 |
+| Static IR drop | tile 1%, top 2% | tile 0.12%, top 1.87% | tile 06, top 08 |
+| Coverage, lines and branches | at least 90% | tile 99.5% and 99.3%, top 95.5% and 92.5% | tile 06, top 08 |
+| Mutants caught | 26 of 30, 14 of 20 in control | tile 29 and 18, top 27 and 19 | tile 06, top 08 |
 
 ## Status
 
-The design is not signed off: the tile passes sign-off, the top's whole run had not ended when this state was committed, and flat timing across both levels still misses hold at FF (-10.6 ps on the latest layout). What stands:
+Both levels are signed off: SIGNOFF PASS for the tile (tile run 06) and for the top (top run 08), both built by `make signoff` from a clean checkout of commit `3d772cf`, and the project's own checks pass at both levels. The top's verdict comes from its second sign-off run on that build, after the first had failed only on pending rows that nothing failed under any more.
 
-- Closed: the specification, interface and review table; the bit-exact model with its tests; the full RTL at `LANES` = 4; both testbenches, in Verilator and the four-state simulator, with coverage and mutants above their bars; constraints by mode; both levels placed within the timing target; CI.
-- Signed off: the tile, on its frozen outline (SIGNOFF PASS, tile run 04).
-- Done but not closed: scan chains, clock trees, routing, GDS and views at both levels; the top's whole run on the frozen outline, which passed every check that had reported (top run 05); the project's own checks, each seen to fail on a bad input.
-- Open: flat-timing hold at FF (-10.6 ps in func mode on top run 06, whose layout has not had a whole sign-off run), the top's levels and record checks, and `make signoff` from a clean checkout, which has not been run end to end. The open items stand in [signoff/pending](signoff/pending).
+- Closed: the specification, interface and review table, with the second reading's five cases (R9 to R13); the bit-exact model with 82 tests; the full RTL at `LANES` = 4; both testbenches, in Verilator and the four-state simulator, with coverage and mutants above their bars; scan chains, clock trees, routing, GDS and hand-off views at both levels; constraints by mode; the project's own checks at both levels, each seen to fail on a bad input; flat timing across both levels in both modes; `make signoff` from a clean checkout (top run 08); CI.
+- Signed off: the tile (SIGNOFF PASS, tile run 06) and the top (SIGNOFF PASS, top run 08).
+- Weaknesses: the top's IR drop rose from 1.23% (run 05) to 1.87% of its 2% share, for a cause not yet traced. Flat timing holds +0.4 ps at FF on scan hops inside the tiles (`u_do_row` chain 0), which the tile's own timing does not read as its worst. It read the same +0.4 ps in run 07, before the tile's hold margins rose, so the tile's hold repair does not reach it; its cause has not been traced.
+- Open: nothing; [signoff/pending](signoff/pending) is empty.
 
-RTL freeze: the RTL is frozen at commit `84718e8`. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+RTL freeze: the RTL is frozen at commit `84718e8`. Three later changes, all in the top, each name their reason in their commit and are listed in the specification's section on the outline at RTL freeze: `d3a36cc` and `5c9efa7` (reset and start behaviour, design review R9 and R11) and `6827f83` (sign-off reports of top run 07).
 
 ## Using the repository
 
@@ -59,7 +58,8 @@ on a new machine.
 |---|---|
 | `make test` | The continuous-integration run: model tests, both testbenches with coverage and mutants, the same benches in the four-state simulator, the tile's flow through global placement with its floorplan check and equivalence proof, and the early sign-off of both levels |
 | `make attn_tile-place`, `make attn_top-place` | Synthesis through detailed placement of one level |
-| `make signoff` | Both levels from a clean checkout to GDS and hand-off views, then the sign-off command and the project's own checks at both levels |
+| `make signoff` | Both levels from a clean checkout to GDS and hand-off views, then the sign-off command and the project's own checks at both levels, in about 80 minutes on 15 cores. Add `SIGNOFF_FLAGS=--record` after a change that moves the main figures, and commit `runs/signoff.csv` |
+| `make check-all` | The project's own checks on the built layouts, each with its fault: floorplan targets, scan shift, four-state reset, Vt mix and leakage, clocks and SRAM hold, broadcast depth, flat timing |
 | `make unit-test` | The unit benches of the arithmetic units, the tile and the top |
 
 Build results go to `build/`, which you can make a link to a larger disk.
