@@ -42,3 +42,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.04]
+
+# Frozen outline at RTL freeze: 61.344 x 131.760 um, sized for 58% utilization
+# of the core by the routed cells.
+[[goal]]
+figure = "die_area_um2"
+max = 8083

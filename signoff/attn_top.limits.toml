@@ -96,3 +96,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 7600
+
+# Frozen outline at RTL freeze: 580.176 x 278.640 um, two tile rows about a
+# 10.8 um spine and the SRAM hub sized for 52% utilization of the top's region.
+[[goal]]
+figure = "die_area_um2"
+max = 161661
