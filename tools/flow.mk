@@ -16,6 +16,12 @@ SYNTH = SYNTH_THREADS=$(THREADS) gatesyn $(TOOLS_DIR)/synth.tcl
 # Steps source their laypnr-only options and commands from $(TOOLS_DIR)/hooks.
 LAYOUT = HOOKS_DIR=$(TOOLS_DIR)/hooks laypnr -threads $(THREADS) -no_init -no_splash -exit
 LAYOUT_SUMMARY = ^(scan netlist|outline|pins|scan swap|scan chains|routing|abstract|extracted|utilization|timing|checks|removed|saved|FAIL)
+# Timing sessions of the own checks
+# $(LAYOUT_TIMER) N SCRIPT times with N threads. The layout tool reads a
+# SPEF at each instance of a hierarchy (read_spef -path), where the installed
+# OpenSTA attached none of the sixteen tiles' parasitics.
+LAYOUT_TIMER = laypnr -no_init -no_splash -exit -threads
+
 run_layout = start=$$(date +%s); \
 	if ! $(3) $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1; then \
 	    tail -n 30 $(2); echo "FAILED: $(notdir $(1)), log in $(2)"; exit 1; \
