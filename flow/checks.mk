@@ -31,6 +31,7 @@ CHECK_TILE_NETLIST ?= build/attn_tile/6_final.v
 CHECK_TILE_DEF ?= build/attn_tile/6_final.def
 CHECK_TILE_CHAINS ?= build/attn_tile/scan_chains.tsv
 CHECK_TILE_SPEF_SS ?= build/attn_tile/attn_tile_SS.spef
+CHECK_TILE_SPEF_TT ?= build/attn_tile/attn_tile_TT.spef
 CHECK_TILE_SPEF_FF ?= build/attn_tile/attn_tile_FF.spef
 CHECK_TILE_LEF ?= build/attn_tile/attn_tile.lef
 CHECK_TILE_LIB_SS ?= build/attn_tile/attn_tile_SS.lib
@@ -40,10 +41,12 @@ CHECK_TOP_NETLIST ?= build/attn_top/6_final.v
 CHECK_TOP_DEF ?= build/attn_top/6_final.def
 CHECK_TOP_CHAINS ?= build/attn_top/scan_chains.txt
 CHECK_TOP_SPEF_SS ?= build/attn_top/6_final.spef
+CHECK_TOP_SPEF_TT ?= build/attn_top/6_final.spef
 CHECK_TOP_SPEF_FF ?= build/attn_top/6_final.spef
 
 .PHONY: check-all check-floorplan check-floorplan-fault check-scan check-scan-fault check-fourstate check-fourstate-fault check-vt check-vt-fault \
-	check-clocks check-clocks-fault check-depth check-depth-fault check-flat check-flat-fault
+	check-clocks check-clocks-fault check-depth check-depth-fault check-flat check-flat-fault \
+	check-tile-views check-tile-views-fault
 
 # Floorplan targets of both levels
 # The tile's utilization, outline and pins on its routed database, and the
@@ -76,7 +79,7 @@ check-floorplan-fault:
 	echo "the floorplan check refused the 20 um channel, as it must"
 
 # Every check and every fault, each to the end
-CHECK_TARGETS = check-floorplan check-scan check-fourstate check-vt check-clocks check-depth check-flat
+CHECK_TARGETS = check-floorplan check-scan check-fourstate check-vt check-clocks check-depth check-flat check-tile-views
 check-all:
 	@mkdir -p $(CHECKS_LOGS)
 	@passed=0; failed=0; \
@@ -226,38 +229,106 @@ check-depth-fault:
 	echo "the depth check caught the extra stage, as it must"
 
 # Flat timing of the top with sixteen tile netlists, in both modes at SS and FF
-# Give CHECK_FLAT_PARASITICS=none to time placed netlists without parasitics.
+# Each mode and corner is timed in a session of its own, all four side by
+# side. Give CHECK_FLAT_PARASITICS=none to time placed netlists without
+# parasitics.
 CHECK_FLAT_PARASITICS ?= spef
 CHECK_FLAT_SDC ?= constraints/attn_top.sdc
-CHECK_FLAT_ENV = FLAT_LIBS_SS="$(CHECK_LIBS_SS)" FLAT_LIBS_FF="$(CHECK_LIBS_FF)" \
-	FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
-	FLAT_TOP_SPEF_SS=$(CHECK_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(CHECK_TOP_SPEF_FF) \
-	FLAT_TILE_SPEF_SS=$(CHECK_TILE_SPEF_SS) FLAT_TILE_SPEF_FF=$(CHECK_TILE_SPEF_FF) \
+CHECK_FLAT_THREADS ?= 3
+CHECK_FLAT_ENV = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	FLAT_PARASITICS=$(CHECK_FLAT_PARASITICS)
-check_flat = $(CHECK_FLAT_ENV) $(4) FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_REPORT=$(3).paths.rpt \
-	$(CHECK_STA) -threads 2 scripts/check_flat.tcl > $(3).log 2>&1
+# $(call check_flat,MODE,CORNER,SDC,LOG_STEM,EXTRA_ENVIRONMENT)
+check_flat = $(CHECK_FLAT_ENV) FLAT_LIBS="$(CHECK_LIBS_$(2))" \
+	FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(2)) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF_$(2)) $(5) \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4).paths.rpt \
+	$(LAYOUT_TIMER) $(CHECK_FLAT_THREADS) scripts/check_flat.tcl > $(4).log 2>&1
+CHECK_FLAT_RUNS = func_SS func_FF shift_SS shift_FF
 check-flat:
 	@mkdir -p $(CHECKS_LOGS)
-	@echo "flat: timing both modes side by side, logs in $(CHECKS_LOGS)/flat_*.log"
-	@( $(call check_flat,func,$(CHECK_FLAT_SDC),$(CHECKS_LOGS)/flat_func) ) & func=$$!; \
-	( $(call check_flat,shift,$(CHECK_FLAT_SDC),$(CHECKS_LOGS)/flat_shift) ) & shift=$$!; \
-	wait $$func; func_status=$$?; wait $$shift; shift_status=$$?; \
-	grep -h '^flat:' $(CHECKS_LOGS)/flat_func.log $(CHECKS_LOGS)/flat_shift.log; \
-	[ $$func_status -eq 0 ] && [ $$shift_status -eq 0 ] && \
-	    grep -q "meets setup and hold" $(CHECKS_LOGS)/flat_func.log && grep -q "meets setup and hold" $(CHECKS_LOGS)/flat_shift.log
+	@echo "flat: timing both modes at SS and FF side by side, logs in $(CHECKS_LOGS)/flat_*.log"
+	@pids=""; \
+	for run in $(CHECK_FLAT_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; \
+	    if [ $$corner = SS ]; then \
+	        ( $(call check_flat,$$mode,SS,$(CHECK_FLAT_SDC),$(CHECKS_LOGS)/flat_$$run) ) & \
+	    else \
+	        ( $(call check_flat,$$mode,FF,$(CHECK_FLAT_SDC),$(CHECKS_LOGS)/flat_$$run) ) & \
+	    fi; \
+	    pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for run in $(CHECK_FLAT_RUNS); do grep -h '^flat:' $(CHECKS_LOGS)/flat_$$run.log; done; \
+	for run in $(CHECK_FLAT_RUNS); do \
+	    grep -q "meets setup and hold" $(CHECKS_LOGS)/flat_$$run.log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
 
-# The check must refuse a 700 ps core clock and a missing top SPEF
+# The check must refuse a 700 ps core clock, a missing top SPEF, and a tile
+# SPEF without a tenth of its nets
 check-flat-fault:
 	@mkdir -p $(CHECKS_BUILD)/flat_fault
-	@$(call check_flat,func,tests/faults/own_flat_tight.sdc,$(CHECKS_BUILD)/flat_fault/tight); \
+	@$(call check_flat,func,SS,tests/faults/own_flat_tight.sdc,$(CHECKS_BUILD)/flat_fault/tight); \
 	status=$$?; grep '^flat: func' $(CHECKS_BUILD)/flat_fault/tight.log | head -n 2; \
 	if [ $$status -eq 0 ] || ! grep -q "FAILED: negative slack" $(CHECKS_BUILD)/flat_fault/tight.log; then \
 	    echo "FAILED: flat timing passed a 700 ps core clock"; exit 1; \
 	fi
-	@$(call check_flat,func,$(CHECK_FLAT_SDC),$(CHECKS_BUILD)/flat_fault/missing,\
-	    FLAT_PARASITICS=spef FLAT_TOP_SPEF_SS=$(CHECKS_BUILD)/flat_fault/absent.spef); \
+	@$(call check_flat,func,SS,$(CHECK_FLAT_SDC),$(CHECKS_BUILD)/flat_fault/missing,\
+	    FLAT_PARASITICS=spef FLAT_TOP_SPEF=$(CHECKS_BUILD)/flat_fault/absent.spef); \
 	status=$$?; grep '^flat:' $(CHECKS_BUILD)/flat_fault/missing.log; \
 	if [ $$status -eq 0 ] || ! grep -q "missing file" $(CHECKS_BUILD)/flat_fault/missing.log; then \
 	    echo "FAILED: flat timing ran without the top's SPEF"; exit 1; \
 	fi
-	@echo "flat timing refused the fast clock and the missing SPEF, as it must"
+	@python3 tests/faults/own_spef_cut.py --spef $(CHECK_TILE_SPEF_FF) --output $(CHECKS_BUILD)/flat_fault/attn_tile_cut.spef
+	@$(call check_flat,func,FF,$(CHECK_FLAT_SDC),$(CHECKS_BUILD)/flat_fault/cut,\
+	    FLAT_TILE_SPEF=$(CHECKS_BUILD)/flat_fault/attn_tile_cut.spef); \
+	status=$$?; grep '^flat:' $(CHECKS_BUILD)/flat_fault/cut.log | grep -E 'u_tile_00 |FAILED'; \
+	if [ $$status -eq 0 ] || ! grep -q "drivers with loads have no parasitics" $(CHECKS_BUILD)/flat_fault/cut.log; then \
+	    echo "FAILED: flat timing ran with a tenth of the tile's nets unannotated"; exit 1; \
+	fi
+	@echo "flat timing refused the fast clock, the missing SPEF and the cut tile SPEF, as it must"
+
+# Tile timing views against flat timing at the tile ports, at SS, TT and FF
+# Each corner's view and the tile's netlist with that corner's SPEF are timed
+# at all sixteen instances in sessions of their own, and every slack through
+# a tile pin is compared. The view may err pessimistic, and optimistic by at
+# most CHECK_VIEW_TOLERANCE ps.
+CHECK_VIEW_TOLERANCE ?= 3
+CHECK_VIEWS = $(CHECKS_BUILD)/tile_views
+# $(call tile_ports,ANALYSIS,CORNER,OUTPUT_STEM,VIEW_CORNER)
+tile_ports = PORT_ANALYSIS=$(1) PORT_CORNER=$(2) PORT_LIBS="$(CHECK_LIBS_$(2))" \
+	PORT_TOP_NETLIST=$(CHECK_TOP_NETLIST) PORT_TOP_SPEF=$(CHECK_TOP_SPEF_$(2)) PORT_SDC=$(CHECK_FLAT_SDC) \
+	PORT_TILE_LIB=$(CHECK_TILE_LIB_$(4)) PORT_TILE_NETLIST=$(CHECK_TILE_NETLIST) PORT_TILE_SPEF=$(CHECK_TILE_SPEF_$(2)) \
+	PORT_OUTPUT=$(3).tsv $(LAYOUT_TIMER) 2 scripts/tile_port_slack.tcl > $(3).log 2>&1
+compare_views = python3 scripts/compare_tile_views.py --corner $(1) --view $(2)_view.tsv --flat $(2)_flat.tsv \
+	--tolerance $(CHECK_VIEW_TOLERANCE)
+check-tile-views:
+	@rm -rf $(CHECK_VIEWS)
+	@mkdir -p $(CHECK_VIEWS)
+	@echo "views: timing the tile views and the tile netlists at SS, TT and FF side by side"
+	@failed=0; \
+	( $(call tile_ports,view,SS,$(CHECK_VIEWS)/SS_view,SS) ) & ss_view=$$!; \
+	( $(call tile_ports,flat,SS,$(CHECK_VIEWS)/SS_flat,SS) ) & ss_flat=$$!; \
+	( $(call tile_ports,view,TT,$(CHECK_VIEWS)/TT_view,TT) ) & tt_view=$$!; \
+	( $(call tile_ports,flat,TT,$(CHECK_VIEWS)/TT_flat,TT) ) & tt_flat=$$!; \
+	( $(call tile_ports,view,FF,$(CHECK_VIEWS)/FF_view,FF) ) & ff_view=$$!; \
+	( $(call tile_ports,flat,FF,$(CHECK_VIEWS)/FF_flat,FF) ) & ff_flat=$$!; \
+	for pid in $$ss_view $$ss_flat $$tt_view $$tt_flat $$ff_view $$ff_flat; do wait $$pid || failed=1; done; \
+	grep -h '^ports:' $(CHECK_VIEWS)/*.log; \
+	for corner in SS TT FF; do \
+	    $(call compare_views,$${corner},$(CHECK_VIEWS)/$${corner}) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The check must refuse the slow view timed at the fast corner
+check-tile-views-fault:
+	@rm -rf $(CHECK_VIEWS)_fault
+	@mkdir -p $(CHECK_VIEWS)_fault
+	@( $(call tile_ports,view,FF,$(CHECK_VIEWS)_fault/FF_view,SS) ) & view=$$!; \
+	( $(call tile_ports,flat,FF,$(CHECK_VIEWS)_fault/FF_flat,FF) ) & flat=$$!; \
+	wait $$view && wait $$flat || { echo "FAILED: the port timing did not run"; exit 1; }
+	@$(call compare_views,FF,$(CHECK_VIEWS)_fault/FF) > $(CHECK_VIEWS)_fault/compare.log; \
+	status=$$?; grep -E 'at most|FAILED' $(CHECK_VIEWS)_fault/compare.log; \
+	if [ $$status -eq 0 ] || ! grep -q "ps optimistic at" $(CHECK_VIEWS)_fault/compare.log; then \
+	    echo "FAILED: the comparison passed the slow view at the fast corner"; exit 1; \
+	fi; \
+	echo "the comparison refused the slow view at the fast corner, as it must"

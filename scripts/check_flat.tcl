@@ -1,8 +1,8 @@
 # Flat timing across the hierarchy
 
 set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
 set started [clock seconds]
-set corners {SS FF}
 set parasitics $::env(FLAT_PARASITICS)
 proc fail {message} {
     puts "flat: FAILED: $message"
@@ -18,27 +18,27 @@ proc need {file} {
 if {$parasitics ni {spef none}} {
     fail "FLAT_PARASITICS must be spef or none, not '$parasitics'"
 }
-foreach corner $corners {
-    foreach lib $::env(FLAT_LIBS_$corner) {
-        need $lib
-    }
-    if {$parasitics eq "spef"} {
-        need $::env(FLAT_TILE_SPEF_$corner)
-        need $::env(FLAT_TOP_SPEF_$corner)
-    }
+if {$corner ni {SS FF}} {
+    fail "FLAT_CORNER must be SS or FF, not '$corner'"
+}
+foreach lib $::env(FLAT_LIBS) {
+    need $lib
+}
+if {$parasitics eq "spef"} {
+    need $::env(FLAT_TILE_SPEF)
+    need $::env(FLAT_TOP_SPEF)
 }
 need $::env(FLAT_TILE_NETLIST)
 need $::env(FLAT_TOP_NETLIST)
 need $::env(FLAT_SDC)
 
-# Read both corners' libraries and both levels' netlists
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib $::env(FLAT_LIBS_$corner) {
-        read_liberty -corner $corner $lib
-    }
+# Read one corner's libraries and both levels' netlists
+# Each corner is timed in a session of its own, as sign-off does, so that no
+# delay or parasitic of one corner can stand in for the other's.
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
 }
-puts "flat: reading $::env(FLAT_TILE_NETLIST) and $::env(FLAT_TOP_NETLIST)"
+puts "flat: $corner, reading $::env(FLAT_TILE_NETLIST) and $::env(FLAT_TOP_NETLIST)"
 read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design attn_top
@@ -50,17 +50,80 @@ if {[llength $tiles] != 16} {
 
 # Read each tile's parasitics at its own instance, then the top's
 if {$parasitics eq "spef"} {
-    foreach corner $corners {
-        set start [clock seconds]
-        foreach tile $tiles {
-            read_spef -corner $corner -path [get_full_name $tile] $::env(FLAT_TILE_SPEF_$corner)
-        }
-        read_spef -corner $corner $::env(FLAT_TOP_SPEF_$corner)
-        puts "flat: $corner parasitics read in [expr {[clock seconds] - $start}] s"
+    set start [clock seconds]
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
     }
+    read_spef $::env(FLAT_TOP_SPEF)
+    puts "flat: $corner parasitics read in [expr {[clock seconds] - $start}] s"
     set ::clock_tree_built 1
 } else {
     puts "flat: NOTE no parasitics and ideal clocks, because the netlists are placed and not yet routed"
+}
+
+# Count the drivers without parasitics, level by level
+# A driver whose net has no load (a full adder's unused output) carries no
+# parasitics in the extraction, and is counted apart. Any other driver
+# without them means that a SPEF did not attach, and fails the check.
+if {$parasitics eq "spef"} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set found ""
+    set unloaded [dict create]
+    set missing [dict create]
+    set examples {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+            set found $count
+            continue
+        }
+        if {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
+            continue
+        }
+        if {[dict size $missing] > 0 && [tcl::mathop::+ {*}[dict values $missing]] >= 2000} {
+            continue
+        }
+        set pin [get_pins -quiet $line]
+        if {$pin eq ""} {
+            fail "unparsed line in the parasitic annotation report: '$line'"
+        }
+        if {[regexp {^(u_tile_\d+)/} $line -> level] == 0} {
+            set level attn_top
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set loads {}
+        if {$net ne ""} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        }
+        if {[llength $loads] == 0} {
+            dict incr unloaded $level
+        } else {
+            dict incr missing $level
+            if {[llength $examples] < 5} {
+                lappend examples $line
+            }
+        }
+    }
+    if {$found eq "" || ![info exists partial]} {
+        fail "the parasitic annotation report has no totals"
+    }
+    # Past 2,000 such drivers only the report's totals are read
+    foreach level [concat attn_top [lmap tile $tiles {get_full_name $tile}]] {
+        set none [expr {[dict exists $unloaded $level] ? [dict get $unloaded $level] : 0}]
+        set absent [expr {[dict exists $missing $level] ? [dict get $missing $level] : 0}]
+        puts [format "flat: %s parasitics %-9s %6d drivers without a load and none, %6d with loads and none" \
+            $corner $level $none $absent]
+    }
+    puts "flat: $corner $found drivers unannotated, $partial partially"
+    if {[dict size $missing] > 0} {
+        fail "drivers with loads have no parasitics at $corner, such as [join $examples {, }]"
+    }
+    if {$partial > 0} {
+        fail "$partial drivers are only partly annotated"
+    }
 }
 
 # Read the constraints of the mode
@@ -78,62 +141,59 @@ set outputs [get_pins -of_objects $tiles -filter "direction == output"]
 group_path -name into_tiles -through $inputs
 group_path -name out_of_tiles -through $outputs
 
-# Report slack at each corner
-set misses 0
-foreach corner $corners {
-    set setup_wns [worst_slack -max -scene $corner]
-    set setup_tns [total_negative_slack -max -scene $corner]
-    set hold_wns [worst_slack -min -scene $corner]
-    set hold_tns [total_negative_slack -min -scene $corner]
-    puts [format "flat: %-5s %s  setup WNS %8.1f ps TNS %10.1f ps  hold WNS %8.1f ps TNS %10.1f ps" \
-        $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-    if {$setup_wns < 0 || $hold_wns < 0} {
-        incr misses
-    }
-}
+# Report slack
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+puts [format "flat: %-5s %s  setup WNS %8.1f ps TNS %10.1f ps  hold WNS %8.1f ps TNS %10.1f ps" \
+    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 puts "flat: timed in [expr {[clock seconds] - $started}] s so far"
 
 # Show the worst paths that cross a tile boundary
 set report $::env(FLAT_REPORT)
 file delete $report
-foreach corner $corners {
-    foreach {delay side} {max setup min hold} {
-        foreach {group way} {into_tiles "into a tile" out_of_tiles "out of a tile"} {
-            sta::redirect_string_begin
-            report_checks -path_group $group -path_delay $delay -scenes $corner -group_path_count 3 -format end
-            set text [sta::redirect_string_end]
-            puts "flat: $mode $corner $side, worst paths $way:"
-            foreach line [split $text "\n"] {
-                if {[regexp {\((MET|VIOLATED)\)$} $line]} {
-                    puts "flat:   $line"
-                }
-            }
-            sta::redirect_string_begin
-            report_checks -path_group $group -path_delay $delay -scenes $corner -fields {fanout} -digits 1
-            set text [sta::redirect_string_end]
-            set handle [open $report a]
-            puts $handle "# $mode $corner $side, worst path $way\n$text"
-            close $handle
-        }
-    }
-}
-# Show the worst endpoints of every path group, the top's and the tiles' own included
-foreach corner $corners {
-    foreach {delay side} {max setup min hold} {
+foreach {delay side} {max setup min hold} {
+    foreach {group way} {into_tiles "into a tile" out_of_tiles "out of a tile"} {
         sta::redirect_string_begin
-        report_checks -path_delay $delay -scenes $corner -group_path_count 4 -endpoint_path_count 1 -format end
+        report_checks -path_group $group -path_delay $delay -group_path_count 3 -format end
         set text [sta::redirect_string_end]
-        puts "flat: $mode $corner $side, worst endpoints of each group:"
+        puts "flat: $mode $corner $side, worst paths $way:"
         foreach line [split $text "\n"] {
             if {[regexp {\((MET|VIOLATED)\)$} $line]} {
                 puts "flat:   $line"
             }
         }
+        sta::redirect_string_begin
+        report_checks -path_group $group -path_delay $delay -fields {fanout} -digits 1
+        set text [sta::redirect_string_end]
+        set handle [open $report a]
+        puts $handle "# $mode $corner $side, worst path $way\n$text"
+        close $handle
     }
+}
+
+# Show the worst endpoints of every path group, the top's and the tiles' own included
+foreach {delay side} {max setup min hold} {
+    sta::redirect_string_begin
+    report_checks -path_delay $delay -group_path_count 4 -endpoint_path_count 1 -format end
+    set text [sta::redirect_string_end]
+    puts "flat: $mode $corner $side, worst endpoints of each group:"
+    foreach line [split $text "\n"] {
+        if {[regexp {\((MET|VIOLATED)\)$} $line]} {
+            puts "flat:   $line"
+        }
+    }
+    sta::redirect_string_begin
+    report_checks -path_delay $delay -fields {slew cap input_pins} -digits 1
+    set text [sta::redirect_string_end]
+    set handle [open $report a]
+    puts $handle "# $mode $corner $side, worst path of the design\n$text"
+    close $handle
 }
 puts "flat: full paths in $report, [expr {[clock seconds] - $started}] s in all"
 
-if {$misses} {
-    fail "negative slack in mode $mode"
+if {$setup_wns < 0 || $hold_wns < 0} {
+    fail "negative slack in mode $mode at $corner"
 }
-puts "flat: mode $mode meets setup and hold at SS and FF"
+puts "flat: mode $mode meets setup and hold at $corner"
