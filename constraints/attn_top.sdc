@@ -66,15 +66,6 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Tile views in the layout flow
-# Flat timing found the tile's timing view about 33 ps optimistic on hold
-# from the tiles' result registers to the collector at FF, so the layout
-# flow takes 60% off the views' early delays before it repairs hold. A
-# quarter left 13.8 ps of that miss and a half 2.2 ps.
-if {$mode eq "flow"} {
-    set_timing_derate -early -cell_delay 0.40 [get_lib_cells */attn_tile]
-}
-
 # SRAM derate
 # The SRAMs have a typical view only, so their delays take 10% in place of
 # 5%. Their setup and hold times both grow by 10%, and a hold check takes
@@ -111,17 +102,6 @@ set_input_delay {*}$core_outside -max 680 $writeback_inputs
 set_input_delay {*}$core_outside -min 0 $writeback_inputs
 set_output_delay {*}$core_outside -max 680 $writeback_outputs
 set_output_delay {*}$core_outside -min 0 $writeback_outputs
-
-# Core input hold in the layout flow
-# Flat timing counts these budgets from the mean clock arrival of every
-# register, the tiles' 103,000 included. At FF that mean was 258 ps, while
-# the top's own registers, which alone stay visible beside the tile views,
-# were clocked at about 305 ps. The writeback inputs then missed hold by up
-# to 10.6 ps, so the layout flow repairs every core input against an
-# arrival 30 ps earlier than the budget.
-if {$mode eq "flow"} {
-    set_input_delay {*}$core_outside -min -30 [concat $load_inputs [get_ports m_axis_pds_tready] $writeback_inputs]
-}
 
 # APB and interrupt
 set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
