@@ -1,0 +1,400 @@
+=========================
+Sorsogon-ATTN integration
+=========================
+
+Sorsogon-ATTN reaches you as one hardened block, ``attn_top``. It holds
+sixteen copies of the tile ``attn_tile``, the eight 256x128 SRAMs that keep K
+and V, and the top's own logic, and it runs on two asynchronous clocks,
+``clk`` at 800 MHz and ``pclk`` at 100 MHz. Every signal port is registered
+inside the block. What you see at the ports and registers is specified in the
+interface document (Sorsogon-ATTN interface), and the floorplan, clocking,
+scan and resets in the specification (Sorsogon-ATTN specification). Figures
+name the run that made them, and the run records hold the reports behind
+them.
+
+Outline
+=======
+
+The block is a rectangle of 580.176 x 278.640 um (161,660 um\ :sup:`2`),
+2.08 times as wide as it is tall, and it was frozen at RTL freeze. Its core
+stands 1.296 um inside the west and east edges and 2.160 um inside the south
+and north edges. All coordinates below are in um from the south-west corner
+of the die.
+
+===========  ============================  ==============================================
+Part         Place                         Contents
+===========  ============================  ==============================================
+South row    y 2.160 to 133.920            Tiles 0 to 7, each 61.344 x 131.760 um, with
+                                           their pin edge to the north
+Spine        y 133.920 to 144.720          Branch registers, writeback stages, reset
+                                           synchronizers and load control at the west
+                                           end, P/dS output registers at the east end
+North row    y 144.720 to 276.480          Tiles 8 to 15, mirrored (MX), with their pin
+                                           edge to the south
+Hub          x 246.672 to 333.504          The four K SRAMs at the north edge, the four V
+                                           SRAMs at the south edge, the sequencer, the
+                                           APB registers and the load path's SRAM side
+===========  ============================  ==============================================
+
+Tiles 0 to 3 and 8 to 11 stand west of the hub and the others east of it,
+and the tiles of a row abut. The top routes signals on M1 to M7 and keeps M8
+and M9 for power. The abstract blocks M1 to M9 over the whole outline, and
+no chip wire may cross the block. The layout, the gaps and the utilizations are
+derived in the specification, section Floorplan.
+
+Pins
+====
+
+The block has 1,538 signal pins: 380 on the west edge, 132 on the east, 513
+on the south and 513 on the north. The floorplan fixes the writeback pins at
+the positions that the section on the writeback pass-through gives. The pin
+placer puts the west and east pins near the logic behind them, and their
+order can change from one layout to the next. Take their positions from the
+abstract of the release that you integrate. The spans below are those of the
+release layout (top run 08).
+
+==============================================  =====  =====  =====  ==============================
+Port group                                      Pins   Edge   Layer  Span in the release layout
+==============================================  =====  =====  =====  ==============================
+``clk``                                         1      West   M6     y 118.160
+``pclk``                                        1      West   M6     y 151.184
+``rst_n``, ``presetn``                          2      West   M6     y 136.592, 136.208
+``apb_*``, bits that are read                   49     West   M6     y 132.112 to 151.056
+``apb_paddr[1:0]``, ``apb_pwdata[31:2]``        32     West   M6     y 273.552 to 277.520
+``s_axis_load_*``                               259    West   M6     y 111.120 to 188.816
+``scan_mode``, ``scan_en``                      2      West   M6     y 141.072, 141.200
+``scan_in``                                     17     West   M6     y 1.040 to 2.832 (15 pins),
+                                                                     273.296 to 273.424 (2)
+``scan_out``                                    17     West   M6     y 118.288 to 120.080 (15),
+                                                                     144.656 to 144.784 (2)
+``m_axis_pds_*``                                131    East   M6     y 130.960 to 147.728
+``irq_done``                                    1      East   M6     y 134.032
+``wb_s_data``, ``wb_s_valid``                   513    South  M7     x 145.104 to 434.192
+``wb_n_data``, ``wb_n_valid``                   513    North  M7     x 145.104 to 434.192
+``VDD``, ``VSS``                                54     Top    M9     Straps of each net, see Power
+==============================================  =====  =====  =====  ==============================
+
+The west and east pins gather about the spine, where the port registers
+stand. The APB address and write data bits that no register reads, and the
+scan inputs, which are stitched only after placement, lie at the ends of the
+west edge. A west or east pin is 0.069 x 0.032 um, and a writeback pin
+0.032 x 0.256 um.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid joins M1 and M2
+rails to M5 straps in the spine and hub rows, and M6 crosses the whole block
+and drops onto the tiles' M5 supply pins and the M5 straps over the SRAMs.
+M7, M8 and M9 form the mesh above it. The M9 straps are the supply pins.
+
+=====  ==========  ==========  ============  ==========  ===========================================
+Layer  Direction   Width (um)  Spacing (um)  Pitch (um)  Straps
+=====  ==========  ==========  ============  ==========  ===========================================
+M8     Horizontal  1.6         2.0           10.8        26 ``VDD`` and 25 ``VSS``, from x 1.496 to
+                                                         575.496
+M9     Vertical    1.6         2.0           10.8        54 of each net, from y 2.151 to 276.489
+=====  ==========  ==========  ============  ==========  ===========================================
+
+Each pitch holds one ``VDD`` and one ``VSS`` strap. The first ``VDD`` strap
+on M9 is centred at x 2.296 and the first ``VSS`` strap at x 5.896. The
+straps stop short of the outline, where a chip grid cannot join them, and the
+block is fed only from bumps above it.
+
+The sign-off of the block assumes 84 bumps, 16 um pads on a lattice of
+43.2 x 45.36 um, in 14 columns and 6 rows. The pad of column c and row r is
+centred at x = 4.096 + 43.2 c and y = 25.920 + 45.36 r. It carries ``VDD``
+where r + c is even and ``VSS`` otherwise. Each pad lies between the two
+straps of an M9 pair, covers one strap of each net and feeds the strap of
+its net at three points 5.333 um apart. The power-grid stage writes these 126
+feed points of each net, and ``signoff/attn_top_bumps.toml`` keeps the copy
+that the sign-off reads. If your bumps stand elsewhere, the drop figures below
+do not hold, and you must run the static drop again with your bump positions.
+
+The specification's static drop of 3% a rail is shared between the levels,
+because their drops add. The tile has 1% and the top 2% of the typical
+supply (the specification, section Layers and power).
+
+=====  ==========  =============================  ==============
+Level  Share       Measured static drop           Run
+=====  ==========  =============================  ==============
+Tile   1%          0.12%                          tile run 06
+Top    2%          1.87%                          top run 08
+=====  ==========  =============================  ==============
+
+The drop is computed at the typical corner and at the power of the
+testbench's workload, 187.9 mW (top run 08). That power counts each tile at
+the figure of its sign-off run and each SRAM at 5 mW, as the specification
+assumes. The power and the top's drop are therefore estimates. The feed
+points are taken as ideal sources, and the drop in the bumps, the package and
+the board comes on top of these figures.
+
+Clocks
+======
+
+=========  ==============  ==============  =============================================
+Clock      Mode ``func``   Mode ``shift``  Drives
+=========  ==============  ==============  =============================================
+``clk``    1.25 ns         10 ns           The top's core registers, the eight SRAM clock
+                                           pins and the sixteen tile clock pins
+``pclk``   10 ns           10 ns           The APB registers and the ``pclk`` side of
+                                           the crossings
+=========  ==============  ==============  =============================================
+
+Both clocks have 40 ps of setup and 10 ps of hold uncertainty, and the
+timing takes 5% on-chip variation. The two clocks are asynchronous, and all
+crossings between them lie inside the block. Declare them asynchronous at the
+chip level.
+
+The ``clk`` tree of the block starts at the pin. It is balanced with the
+insertion delay inside the tiles, and the paths between the top and the tiles
+close inside the block. Your tree must treat the ``clk`` pin as one sink with
+the following insertion delay:
+
+=====================================  ====================  ====================
+Figure (top run 08, clock check)       SS                    FF
+=====================================  ====================  ====================
+Insertion delay of ``clk``             317.6 to 502.9 ps     208.2 to 314.1 ps
+Tile clock pins                        330.9 to 343.7 ps     202.9 to 215.8 ps
+SRAM clock pins                        339.0 to 346.4 ps     221.9 to 228.3 ps
+=====================================  ====================  ====================
+
+These figures follow the layout and will change with the next release. The
+Liberty views carry the tree's delay at each corner as the clock pin's
+clock-tree path. The port budgets count from the mean clock arrival at the
+port registers, and the constraints of each mode name one register whose clock
+arrival stands for that mean (the reference pin of the port delays). Balance
+your tree so that the block's neighbours see ``clk`` when that register does.
+
+No run record gives a figure for ``pclk``. Its budgets leave half of its
+period outside the block, which makes its balance loose. Take its tree delay
+from the Liberty views.
+
+Resets
+======
+
+``rst_n`` resets the core and the tiles, and ``presetn`` the APB registers
+and ``irq_done``. Both are active low and may change at any time. Each passes
+a synchronizer of two flip-flops that takes both assertion and release to
+the clock of its domain. A reset therefore takes effect only while its clock
+runs. Hold ``rst_n``
+low for at least four ``clk`` cycles and ``presetn`` for at least two
+``pclk`` cycles.
+
+At power-up, you must:
+
+#. Run ``clk`` and ``pclk`` and hold ``scan_mode`` and ``scan_en`` at 0.
+#. Hold both resets low for at least their minimum.
+#. Drive ``wb_s_valid`` to 0 for at least two ``clk`` cycles, because the
+   writeback stages have no reset. The vector unit does this in its own
+   reset.
+#. Release both resets. The order is free, because the APB side refuses a
+   start until ``STATUS.CORE_READY`` reads 1.
+#. Wait for ``STATUS.CORE_READY`` to read 1, then write ``CTRL.START``.
+
+Either reset can also be asserted alone. The table gives what that does at
+the ports, and the specification, section Resets, gives the edge counts.
+
+========================================  ===================================  ===================================
+Ports                                     ``rst_n`` alone                      ``presetn`` alone
+========================================  ===================================  ===================================
+``s_axis_load_tready``                    Falls at a ``clk`` edge and stays 0  Unchanged
+                                          until the next block's load phases
+``m_axis_pds_*``                          ``tvalid`` falls at a ``clk`` edge,  Unchanged
+                                          and a partly sent key is cut off
+``apb_*``                                 Accesses complete, and a start is    ``apb_pready`` falls at a ``pclk``
+                                          refused with ``apb_pslverr`` while   edge, and an access waits until
+                                          ``CORE_READY`` reads 0               the slave runs again
+``irq_done``                              Unchanged. The running block is      Falls when the registers reset and
+                                          lost and no done follows.            stays 0 until you set ``IRQ_EN``.
+                                                                               A done that the core holds is set
+                                                                               again in ``DONE_PENDING``.
+``wb_n_*``                                Unchanged, and the beats pass        Unchanged
+========================================  ===================================  ===================================
+
+Note that the core does not realign the load stream after a reset. You must
+reset or flush the load source and the P/dS sink together with the core. The
+interface document, section Requests that meet, gives the outcome of a start
+or an access that meets a reset.
+
+Port budgets
+============
+
+A budget is the part of the cycle that the outside uses, counted from the
+mean clock arrival at the port registers. An input arrives at most that long
+after the clock edge, and an output must be valid that long before the next
+edge. The minimum delay of each budget is 0, and an input must not change
+before the clock edge. The data budgets are the same in both modes.
+
+=====================================================  ======  ===============  ===============
+Ports                                                  Clock   Mode ``func``    Mode ``shift``
+=====================================================  ======  ===============  ===============
+``s_axis_load_tdata``, ``_tvalid``, ``_tlast`` (in)    clk     560 ps           560 ps
+``s_axis_load_tready`` (out)                           clk     560 ps           560 ps
+``m_axis_pds_tdata``, ``_tvalid``, ``_tlast`` (out)    clk     440 ps           440 ps
+``m_axis_pds_tready`` (in)                             clk     440 ps           440 ps
+``wb_s_data``, ``wb_s_valid`` (in)                     clk     680 ps           680 ps
+``wb_n_data``, ``wb_n_valid`` (out)                    clk     680 ps           680 ps
+``apb_*`` (in and out), ``irq_done`` (out)             pclk    5,000 ps         5,000 ps
+``scan_in[15:0]``, ``scan_out[15:0]``                  clk     250 ps           2,000 ps
+``scan_in[16]``, ``scan_out[16]``                      pclk    2,000 ps         2,000 ps
+``rst_n``                                              clk     At most 1,250    At most
+                                                               ps, no hold      10,000 ps, no
+                                                                                hold
+``presetn``                                            pclk    At most          At most
+                                                               10,000 ps, no    10,000 ps, no
+                                                               hold             hold
+``scan_mode``, ``scan_en``                             none    Held at 0        Held at 1
+=====================================================  ======  ===============  ===============
+
+The scan budgets keep a fifth of the period of the shift clock outside the
+block. The resets enter only their synchronizers (in mode ``shift``, the
+bypass behind them). Their paths are bounded to one period of the clock of
+their domain and have no hold check. All inputs are timed with a
+``BUFx2_ASAP7_75t_R`` driver, and all outputs with a 4 fF load and a slew
+limit of 320 ps. The constraints
+are written in ps and fF.
+
+Writeback pass-through
+======================
+
+The vector unit's writeback bus crosses the block from south to north through
+two register stages in the spine. ``wb_n_valid`` and ``wb_n_data`` at clock
+edge n + 2 equal ``wb_s_valid`` and ``wb_s_data`` at edge n. The two valid
+registers move every cycle. Each data stage loads only when its incoming
+valid is 1. While ``wb_n_valid`` is 0 the data pins hold the last valid
+beat, which the sink must ignore. The 1,026 registers have no ready and no
+reset, and neither ``rst_n`` nor ``presetn`` touches them.
+
+The pins stand in the middle half of the south and north edges on M7, in bit
+order from west to east, with the valid bit between bits 255 and 256 at
+x 289.680. Each output stands straight above its input, and each bit
+crosses the block on one M7 track. The pins keep clear of the M7 power
+straps. Their pitch is 0.448 or 0.512 um, with gaps of about 2 um at the
+straps.
+
+Scan
+====
+
+All flip-flops of the block are on scan chains except the stages of the
+synchronizers. The chains are stitched by location after placement, and the
+order file of each layout (``build/attn_top/scan_chains.txt``) lists the
+elements of each chain in shift order.
+
+=======  ======  ===========================================  ==========================
+Chains   Clock   Contents                                     Length in the release
+                                                              layout (top run 08)
+=======  ======  ===========================================  ==========================
+0 to 3   clk     394 of the top's ``clk`` flip-flops, then    6,838 flip-flops
+                 the four chains of tile c, 1,611 each
+4 to 15  clk     393 of the top's ``clk`` flip-flops, then    6,837 flip-flops
+                 the four chains of tile c, 1,611 each
+16       pclk    The top's ``pclk`` flip-flops                78 flip-flops
+=======  ======  ===========================================  ==========================
+
+To shift, hold ``scan_mode`` and ``scan_en`` at 1 and run both clocks at
+100 MHz. With ``scan_mode`` at 1 both reset synchronizers pass ``rst_n`` and
+``presetn`` straight to the logic, and the tester controls the resets. The
+scan flip-flop of the kit has only an inverted output, and each hop inverts
+the shifted bit. Take the polarity of each chain from the netlist. The port
+registers are on the chains too, and the stream handshakes and
+``wb_n_valid`` toggle while the chains shift. Keep the neighbouring blocks
+from taking them as transfers in test mode.
+
+Views
+=====
+
+``make handoff`` builds the views of both levels, under
+``build/handoff/attn_top/`` and ``build/handoff/attn_tile/``. NAME below
+stands for ``attn_top`` or ``attn_tile``. You integrate the views of the top.
+Those of the tile serve flat timing and work inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - The merged layout, with the kit's cells and, in the top, the tiles
+   * - ``NAME.lef``
+     - The abstract, with the pins and the obstructions
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+   * - ``NAME.v``
+     - The netlist of the routed layout, with the scan chains
+   * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - Parasitics extracted from the routed layout
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - The constraints of each mode as the layout applies them, with the
+       clock tree built and each port delay written against its reference pin
+   * - ``NAME_vt.rpt``
+     - The Vt mix and the typical leakage
+
+The kit has no layout of the SRAMs. They stay empty cells
+(``fakeram_256x128``) in the GDS of the top, and you must merge in the layout
+of the memory. Their timing view is typical only, and the flow derates it by
+10% at each corner. Figures in the Liberty views that rest on it are
+estimates. The kit has one set of extraction rules, and the three SPEF files
+carry the same parasitics. The comparison of each Liberty view with the
+detailed timing at the ports is recorded in the run record of the release.
+
+=================  =======  ======  =======  ==========  ============
+Level              RVT      LVT     SLVT     TT leakage  Run
+=================  =======  ======  =======  ==========  ============
+Tile               79.9%    14.9%   5.2%     18.5 uW     tile run 06
+Top's own cells    97.7%    2.2%    0.0%     5.0 uW      top run 08
+=================  =======  ======  =======  ==========  ============
+
+The specification limits SLVT to 25% and asks for at least 30% RVT at each
+level. The eight SRAMs add 1,031 uW of leakage in their typical view, which
+is an estimate.
+
+What was checked
+================
+
+Both levels pass sign-off. Tile run 06 and top run 08 each gave SIGNOFF PASS,
+built by ``make signoff`` from a clean checkout. At each level the sign-off
+command ran the testbench on the RTL and the netlists with coverage and
+mutants, equivalence, clock-domain crossings, setup and hold in both modes at
+SS and FF on extracted parasitics with 5% on-chip variation, the port budgets
+and the clock arrival at the port registers, slew, capacitance and fanout,
+placement, routing, the power grid and its static drop, DRC and LVS. The kit
+has no antenna rules, so the antenna check did not apply.
+
+The project's own checks (``make check-all``) passed on the build of top run
+08, and each was seen to fail on a bad input:
+
+=================  ===================================================================
+Check              What it holds
+=================  ===================================================================
+Floorplan          Outline, aspect ratio, tile array, channels and the utilization
+                   of the tile and of the top's region
+Scan               A shift simulation through every chain of both levels
+Four-state         No control output of the top's RTL is unknown after reset
+Vt                 The Vt mix and the typical leakage of each level
+Clocks             Insertion delay and skew of each level, and hold at the SRAM inputs
+                   without delay cells
+Depth              Each SRAM read reaches all sixteen tiles through three registers
+Flat timing        Setup and hold across both levels, with the netlist and
+                   parasitics of each tile in its place, in both modes at SS and FF
+=================  ===================================================================
+
+Neither covers the following, which you must take into account:
+
+* The SRAMs. Their layout is not in the GDS, and DRC and LVS stop at their
+  boundary. Their timing, power and leakage rest on a typical view.
+* Timing at TT. The sign-off and flat timing ran at SS and FF only.
+* Scan capture and test patterns. Only shifting was simulated, no capture
+  mode is constrained, and no patterns or fault coverage exist.
+* Current density, dynamic drop and crosstalk, which were not analysed.
+  Metal fill was not inserted.
+* Everything outside the block: the neighbours' side of the budgets, the
+  chip's clock tree, the bumps and the package.
+
+Two figures are thin. Flat timing holds +0.4 ps at FF in mode ``func`` on
+scan hops of the row registers inside the tiles (top run 08), and the cause
+has not been traced. The top's static drop rose from 1.23% in top run 05 to
+1.87% in top run 08, within its 2% share, and that cause has not been traced
+either.
