@@ -68,5 +68,6 @@ Build results go to `build/`, which you can make a link to a larger disk.
 
 - [Specification](doc/specification.rst): numerics, tile bus, schedule, memory map, floorplan, clocking, scan and resets
 - [Interface](doc/interface.rst): ports, stream formats, registers, and the outcome of colliding requests
+- [Integration](doc/integration.rst): outline, pins, power and bumps, clocks, resets, port budgets, scan and the hand-off views
 - [Design review](doc/design_review.rst): the review's findings and the test or run that covers each
 - [Run records](runs/README.rst): every run that decided something, with the table of runs
