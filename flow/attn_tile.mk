@@ -191,7 +191,7 @@ ATTN_TILE_CORNER_LIBS_TT = $(TYPICAL_LIB_FILES)
 ATTN_TILE_CORNER_LIBS_FF = $(FAST_LIB_FILES)
 ATTN_TILE_VIEWS = $(ATTN_TILE_BUILD)/attn_tile.lef \
 	$(foreach corner,SS TT FF,$(ATTN_TILE_BUILD)/attn_tile_$(corner).lib $(ATTN_TILE_BUILD)/attn_tile_$(corner).spef) \
-	$(ATTN_TILE_BUILD)/attn_tile.v $(ATTN_TILE_BUILD)/attn_tile.sdc
+	$(ATTN_TILE_BUILD)/attn_tile.v $(ATTN_TILE_BUILD)/attn_tile_func.sdc $(ATTN_TILE_BUILD)/attn_tile_shift.sdc
 
 .PHONY: attn_tile-abstract attn_tile-views
 attn_tile-abstract: $(ATTN_TILE_BUILD)/attn_tile.lef $(ATTN_TILE_BUILD)/attn_tile_SS.lib
@@ -228,10 +228,15 @@ $(ATTN_TILE_BUILD)/attn_tile.v: $(ATTN_TILE_BUILD)/6_final.v
 	@cp $< $@
 	@echo "netlist $@"
 
-# Hand-off constraints of the functional mode, resolved on the final tree
-$(ATTN_TILE_BUILD)/attn_tile.sdc: $(ATTN_TILE_BUILD)/6_final.odb $(ATTN_TILE_SDC) $(ATTN_TILE_FLOW)/handoff_sdc.tcl
-	@$(call run_layout,$(ATTN_TILE_FLOW)/handoff_sdc.tcl,$(ATTN_TILE_LOGS)/view_sdc.log,\
-		$(ATTN_TILE_ENV) SIGNOFF_MODE=func VIEW_STAGE=6_final VIEW_SDC=$@)
+# Hand-off constraints of each mode, resolved on the final tree
+# A second session reads the written file back and holds it to the source.
+ATTN_TILE_HANDOFF_SDC_ENV = $(ATTN_TILE_ENV) VIEW_STAGE=6_final VIEW_SPEF=$(ATTN_TILE_BUILD)/attn_tile_SS.spef
+$(ATTN_TILE_BUILD)/attn_tile_func.sdc $(ATTN_TILE_BUILD)/attn_tile_shift.sdc: $(ATTN_TILE_BUILD)/attn_tile_%.sdc: \
+		$(ATTN_TILE_BUILD)/6_final.odb $(ATTN_TILE_BUILD)/attn_tile_SS.spef $(ATTN_TILE_COMMON) $(FLOW_COMMON)/handoff_sdc.tcl
+	@$(call run_layout,$(FLOW_COMMON)/handoff_sdc.tcl,$(ATTN_TILE_LOGS)/view_sdc_$*.log,\
+		$(ATTN_TILE_HANDOFF_SDC_ENV) SIGNOFF_MODE=$* VIEW_SDC=$@)
+	@$(call run_layout,$(FLOW_COMMON)/handoff_sdc.tcl,$(ATTN_TILE_LOGS)/view_sdc_$*_check.log,\
+		$(ATTN_TILE_HANDOFF_SDC_ENV) SIGNOFF_MODE=$* VIEW_SDC=$@ VIEW_SDC_CHECK=1)
 
 # Picture of the routed tile
 # OpenROAD leaves out shapes under a pixel, so the tile is drawn large, then

@@ -76,7 +76,7 @@ attn_top-grt: $(ATTN_TOP_BUILD)/5_1_grt.odb
 attn_top-route: $(ATTN_TOP_BUILD)/5_2_route.odb
 attn_top-final: $(ATTN_TOP_BUILD)/6_final.odb
 attn_top-gds: $(ATTN_TOP_BUILD)/6_final.gds
-attn_top-views: $(foreach view,attn_top.lef attn_top.v attn_top.spef attn_top.sdc \
+attn_top-views: $(foreach view,attn_top.lef attn_top.v attn_top.spef attn_top_func.sdc attn_top_shift.sdc \
 	attn_top_SS.lib attn_top_TT.lib attn_top_FF.lib,$(ATTN_TOP_BUILD)/$(view))
 attn_top-picture: doc/figures/attn_top_placed.png doc/figures/attn_top_final.png
 attn_top-check-floorplan: $(ATTN_TOP_LOGS)/3_5_check_floorplan.log
@@ -154,10 +154,11 @@ $(ATTN_TOP_BUILD)/6_final.gds: $(ATTN_TOP_BUILD)/6_final.odb $(ATTN_TOP_FLOW)/me
 	echo "merge_gds.py took $$(( $$(date +%s) - start )) s"
 
 # Hand-off views
-# The abstract, netlist, parasitics and constraints come from one session,
-# and each corner's Liberty from a session of its own with only that
-# corner's libraries, so that no view takes another corner's delays.
-$(ATTN_TOP_BUILD)/attn_top.lef $(ATTN_TOP_BUILD)/attn_top.v $(ATTN_TOP_BUILD)/attn_top.spef $(ATTN_TOP_BUILD)/attn_top.sdc &: \
+# The abstract, netlist and parasitics come from one session, each mode's
+# constraints from a session of their own, and each corner's Liberty from a
+# session with only that corner's libraries, so that no view takes another
+# corner's delays.
+$(ATTN_TOP_BUILD)/attn_top.lef $(ATTN_TOP_BUILD)/attn_top.v $(ATTN_TOP_BUILD)/attn_top.spef &: \
 		$(ATTN_TOP_BUILD)/6_final.odb $(ATTN_TOP_FLOW)/views.tcl $(ATTN_TOP_SDC)
 	@$(call run_layout,$(ATTN_TOP_FLOW)/views.tcl,$(ATTN_TOP_LOGS)/views.log,$(ATTN_TOP_ENV))
 $(ATTN_TOP_BUILD)/attn_top_SS.lib: VIEW_LIBS = $(SLOW_LIB_FILES) $(SRAM_LIB) $(TILE_LIB_SS)
@@ -166,6 +167,16 @@ $(ATTN_TOP_BUILD)/attn_top_FF.lib: VIEW_LIBS = $(FAST_LIB_FILES) $(SRAM_LIB) $(T
 $(ATTN_TOP_BUILD)/attn_top_%.lib: $(ATTN_TOP_BUILD)/attn_top.spef $(ATTN_TOP_FLOW)/timing_view.tcl $(ATTN_TOP_SDC)
 	@$(call run_layout,$(ATTN_TOP_FLOW)/timing_view.tcl,$(ATTN_TOP_LOGS)/view_$*.log,\
 	    $(ATTN_TOP_ENV) VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS)")
+
+# Hand-off constraints of each mode, resolved on the final tree
+# A second session reads the written file back and holds it to the source.
+ATTN_TOP_HANDOFF_SDC_ENV = $(ATTN_TOP_ENV) VIEW_STAGE=6_final VIEW_SPEF=$(ATTN_TOP_BUILD)/attn_top.spef
+$(ATTN_TOP_BUILD)/attn_top_func.sdc $(ATTN_TOP_BUILD)/attn_top_shift.sdc: $(ATTN_TOP_BUILD)/attn_top_%.sdc: \
+		$(ATTN_TOP_BUILD)/attn_top.spef $(ATTN_TOP_COMMON) $(FLOW_COMMON)/handoff_sdc.tcl
+	@$(call run_layout,$(FLOW_COMMON)/handoff_sdc.tcl,$(ATTN_TOP_LOGS)/view_sdc_$*.log,\
+		$(ATTN_TOP_HANDOFF_SDC_ENV) SIGNOFF_MODE=$* VIEW_SDC=$@)
+	@$(call run_layout,$(FLOW_COMMON)/handoff_sdc.tcl,$(ATTN_TOP_LOGS)/view_sdc_$*_check.log,\
+		$(ATTN_TOP_HANDOFF_SDC_ENV) SIGNOFF_MODE=$* VIEW_SDC=$@ VIEW_SDC_CHECK=1)
 
 # Sign-off of the top
 # It needs the tile's final views and the tile's own sign-off run.

@@ -20,8 +20,4 @@ write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $v
 
 # Hand on the final stage's extraction
 file copy -force $::env(RESULTS_DIR)/6_final.spef $views/attn_top.spef
-read_spef $views/attn_top.spef
-
-# Write the constraints as the layout applies them
-write_sdc $views/attn_top.sdc
-puts "views: wrote attn_top.lef, attn_top.v, attn_top.spef and attn_top.sdc in $views"
+puts "views: wrote attn_top.lef, attn_top.v and attn_top.spef in $views"
