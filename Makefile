@@ -13,6 +13,7 @@ include $(FLOW_COMMON)/platform.mk
 include flow/attn_tile.mk
 include flow/attn_top.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 .PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-sim early signoff clean
 
