@@ -19,5 +19,8 @@ write_abstract_lef -bloat_occupied_layers $views/attn_top.lef
 write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $views/attn_top.v
 
 # Hand on the final stage's extraction
+# The copy keeps the source's time, so it is dated anew, or make would find
+# it older than this script and run the session again at every call.
 file copy -force $::env(RESULTS_DIR)/6_final.spef $views/attn_top.spef
+file mtime $views/attn_top.spef [clock seconds]
 puts "views: wrote attn_top.lef, attn_top.v and attn_top.spef in $views"
