@@ -47,18 +47,20 @@ Port                           Dir  Width  Clock   Edge   Budget
 ``wb_s_valid``                 in   1      clk     South  680 ps
 ``wb_n_data``                  out  512    clk     North  680 ps
 ``wb_n_valid``                 out  1      clk     North  680 ps
-``scan_en``                    in   1      both    West   5 ns, shift
+``scan_en``                    in   1      static  West
 ``scan_mode``                  in   1      static  West
-``scan_in``                    in   17     both    West   5 ns, shift
-``scan_out``                   out  17     both    West   5 ns, shift
+``scan_in``                    in   17     both    West   2 ns, shift
+``scan_out``                   out  17     both    West   2 ns, shift
 =============================  ===  =====  ======  =====  ===========
 
 ``rst_n`` and ``presetn`` may change at any time. Synchronizers inside the
 block take both their assertion and their release to the clock, so every
 output changes only at a clock edge. ``scan_mode`` is a constant in each mode. The
-scan budgets apply in mode ``shift`` against the chain's own clock, which is
-``clk`` for chains 0 to 15 and ``pclk`` for chain 16. In mode ``func`` you
-must hold ``scan_en`` and ``scan_mode`` at 0.
+scan budgets of ``scan_in`` and ``scan_out`` are a fifth of the shift period
+and apply in mode ``shift`` against the chain's own clock, which is ``clk``
+for chains 0 to 15 and ``pclk`` for chain 16. In mode ``func`` chains 0 to 15
+keep a fifth of the core period (250 ps). ``scan_en`` is a constant in each
+mode, like ``scan_mode``: in mode ``func`` you must hold both at 0.
 
 Load stream
 ===========
