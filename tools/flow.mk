@@ -15,7 +15,7 @@ SYNTH = SYNTH_THREADS=$(THREADS) gatesyn $(TOOLS_DIR)/synth.tcl
 # commands, then prints the script's own summary lines and its time.
 # Steps source their laypnr-only options and commands from $(TOOLS_DIR)/hooks.
 LAYOUT = HOOKS_DIR=$(TOOLS_DIR)/hooks laypnr -threads $(THREADS) -no_init -no_splash -exit
-LAYOUT_SUMMARY = ^(scan netlist|outline|pins|scan swap|scan chains|routing|abstract|extracted|utilization|timing|checks|removed|saved|FAIL)
+LAYOUT_SUMMARY = ^(scan netlist|outline|pins|scan swap|scan chains|routing|abstract|extracted|utilization|timing|leakage|checks|removed|saved|FAIL)
 run_layout = start=$$(date +%s); \
 	if ! $(3) $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1; then \
 	    tail -n 30 $(2); echo "FAILED: $(notdir $(1)), log in $(2)"; exit 1; \
