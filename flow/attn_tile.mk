@@ -28,7 +28,7 @@ ATTN_TILE_ENV = FLOW_DIR=$(ATTN_TILE_FLOW) FLOW_COMMON=$(FLOW_COMMON) SDC_FILE=$
 .DELETE_ON_ERROR:
 
 .PHONY: attn_tile-synth attn_tile-floorplan attn_tile-pdn attn_tile-scan attn_tile-gpl attn_tile-chains \
-	attn_tile-place attn_tile-cts attn_tile-grt attn_tile-route attn_tile-fill attn_tile-final \
+	attn_tile-place attn_tile-cts attn_tile-grt attn_tile-route attn_tile-leakage attn_tile-fill attn_tile-final \
 	attn_tile-ci attn_tile-equivalence attn_tile-pictures attn_tile-check-floorplan \
 	attn_tile-check-floorplan-fault attn_tile-clean
 
@@ -42,7 +42,8 @@ attn_tile-place: $(ATTN_TILE_BUILD)/3_3_detail.odb
 attn_tile-cts: $(ATTN_TILE_BUILD)/4_1_cts.odb
 attn_tile-grt: $(ATTN_TILE_BUILD)/5_1_grt.odb
 attn_tile-route: $(ATTN_TILE_BUILD)/5_2_route.odb
-attn_tile-fill: $(ATTN_TILE_BUILD)/5_3_fill.odb
+attn_tile-leakage: $(ATTN_TILE_BUILD)/5_3_leakage.odb
+attn_tile-fill: $(ATTN_TILE_BUILD)/5_4_fill.odb
 attn_tile-final: $(ATTN_TILE_BUILD)/6_final.odb $(ATTN_TILE_BUILD)/6_final.gds
 
 # Synthesis
@@ -101,12 +102,19 @@ $(ATTN_TILE_BUILD)/5_2_route.odb: $(ATTN_TILE_BUILD)/5_1_grt.odb $(ATTN_TILE_COM
 		$(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/report_timing.tcl $(FLOW_COMMON)/report_cells.tcl
 	@$(call run_layout,$(ATTN_TILE_FLOW)/detail_route.tcl,$(ATTN_TILE_LOGS)/5_2_route.log,$(ATTN_TILE_ENV))
 
+# Leakage recovery on the routed tile
+# It comes ahead of fill, because the fill cells take the implant of the
+# cells beside them.
+$(ATTN_TILE_BUILD)/5_3_leakage.odb: $(ATTN_TILE_BUILD)/5_2_route.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/leakage.tcl \
+		$(FLOW_COMMON)/leakage.tcl $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/report_timing.tcl $(FLOW_COMMON)/report_cells.tcl
+	@$(call run_layout,$(ATTN_TILE_FLOW)/leakage.tcl,$(ATTN_TILE_LOGS)/5_3_leakage.log,$(ATTN_TILE_ENV))
+
 # Fill
-$(ATTN_TILE_BUILD)/5_3_fill.odb: $(ATTN_TILE_BUILD)/5_2_route.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/fill.tcl
-	@$(call run_layout,$(ATTN_TILE_FLOW)/fill.tcl,$(ATTN_TILE_LOGS)/5_3_fill.log,$(ATTN_TILE_ENV))
+$(ATTN_TILE_BUILD)/5_4_fill.odb: $(ATTN_TILE_BUILD)/5_3_leakage.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/fill.tcl
+	@$(call run_layout,$(ATTN_TILE_FLOW)/fill.tcl,$(ATTN_TILE_LOGS)/5_4_fill.log,$(ATTN_TILE_ENV))
 
 # Final database, DEF and netlist, timed on extracted wires
-$(ATTN_TILE_BUILD)/6_final.odb: $(ATTN_TILE_BUILD)/5_3_fill.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/final.tcl \
+$(ATTN_TILE_BUILD)/6_final.odb: $(ATTN_TILE_BUILD)/5_4_fill.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/final.tcl \
 		$(ATTN_TILE_FLOW)/trace_chains.tcl $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/report_timing.tcl \
 		$(FLOW_COMMON)/report_cells.tcl $(FLOW_COMMON)/checks.tcl
 	@$(call run_layout,$(ATTN_TILE_FLOW)/final.tcl,$(ATTN_TILE_LOGS)/6_final.log,\

@@ -61,7 +61,7 @@ ATTN_TOP_LATE = $(ATTN_TOP_COMMON) $(ATTN_TOP_FLOW)/sram_clock.tcl
 .DELETE_ON_ERROR:
 
 .PHONY: attn_top-synth attn_top-floorplan attn_top-pdn attn_top-scan attn_top-gpl attn_top-chains attn_top-place \
-	attn_top-cts attn_top-grt attn_top-route attn_top-final attn_top-gds attn_top-views attn_top-signoff \
+	attn_top-cts attn_top-grt attn_top-route attn_top-leakage attn_top-final attn_top-gds attn_top-views attn_top-signoff \
 	attn_top-ci attn_top-picture attn_top-check-floorplan attn_top-clean
 
 attn_top-synth: $(ATTN_TOP_BUILD)/1_synth.v
@@ -74,6 +74,7 @@ attn_top-place: $(ATTN_TOP_BUILD)/3_4_detail.odb
 attn_top-cts: $(ATTN_TOP_BUILD)/4_1_cts.odb
 attn_top-grt: $(ATTN_TOP_BUILD)/5_1_grt.odb
 attn_top-route: $(ATTN_TOP_BUILD)/5_2_route.odb
+attn_top-leakage: $(ATTN_TOP_BUILD)/5_3_leakage.odb
 attn_top-final: $(ATTN_TOP_BUILD)/6_final.odb
 attn_top-gds: $(ATTN_TOP_BUILD)/6_final.gds
 attn_top-views: $(foreach view,attn_top.lef attn_top.v attn_top.spef attn_top.sdc \
@@ -135,8 +136,13 @@ $(ATTN_TOP_BUILD)/5_1_grt.odb: $(ATTN_TOP_BUILD)/4_1_cts.odb $(ATTN_TOP_LATE) $(
 $(ATTN_TOP_BUILD)/5_2_route.odb: $(ATTN_TOP_BUILD)/5_1_grt.odb $(ATTN_TOP_LATE) $(ATTN_TOP_FLOW)/detail_route.tcl
 	@$(call run_layout,$(ATTN_TOP_FLOW)/detail_route.tcl,$(ATTN_TOP_LOGS)/5_2_route.log,$(ATTN_TOP_ENV))
 
+# Leakage recovery on the routed top, ahead of fill
+$(ATTN_TOP_BUILD)/5_3_leakage.odb: $(ATTN_TOP_BUILD)/5_2_route.odb $(ATTN_TOP_COMMON) $(ATTN_TOP_FLOW)/leakage.tcl \
+		$(FLOW_COMMON)/leakage.tcl $(FLOW_COMMON)/extract.tcl
+	@$(call run_layout,$(ATTN_TOP_FLOW)/leakage.tcl,$(ATTN_TOP_LOGS)/5_3_leakage.log,$(ATTN_TOP_ENV))
+
 # Fill, final database and timing on extracted wires
-$(ATTN_TOP_BUILD)/6_final.odb: $(ATTN_TOP_BUILD)/5_2_route.odb $(ATTN_TOP_LATE) $(ATTN_TOP_FLOW)/finish.tcl
+$(ATTN_TOP_BUILD)/6_final.odb: $(ATTN_TOP_BUILD)/5_3_leakage.odb $(ATTN_TOP_LATE) $(ATTN_TOP_FLOW)/finish.tcl
 	@$(call run_layout,$(ATTN_TOP_FLOW)/finish.tcl,$(ATTN_TOP_LOGS)/6_final.log,$(ATTN_TOP_ENV))
 
 # GDS of the kit's cells, the tile and the top's wires

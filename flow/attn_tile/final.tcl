@@ -2,7 +2,7 @@
 
 set corners {ss ff}
 set ::clock_tree_built 1
-set input_stage 5_3_fill
+set input_stage 5_4_fill
 source $::env(FLOW_COMMON)/open_stage.tcl
 set_propagated_clock [all_clocks]
 

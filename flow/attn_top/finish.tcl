@@ -1,6 +1,6 @@
 # Top fill and final database
 
-set input_stage 5_2_route
+set input_stage 5_3_leakage
 set clock_tree_built 1
 source $::env(FLOW_DIR)/open_stage.tcl
 source $::env(FLOW_DIR)/sram_clock.tcl

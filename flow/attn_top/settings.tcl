@@ -116,6 +116,11 @@ set ::env(SLEW_MEND_LIMIT) 256
 # Every signal layer keeps 30% of its capacity back for the detailed router.
 set ::env(GRT_ADJUSTMENT) 0.3
 
+# Leakage recovery
+# Times in ps. Cells move to a higher threshold voltage while the routed top
+# keeps this much setup slack at SS. Hold keeps HOLD_MARGIN above.
+set ::env(LEAKAGE_SETUP_MARGIN) 12
+
 # Fill
 # Every threshold voltage needs fill of its own, because the fill cells
 # carry the implant of the cells beside them.
