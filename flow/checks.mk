@@ -177,6 +177,21 @@ check-vt-fault:
 	fi
 	@echo "the Vt check refused the SLVT-heavy tile and the relaxed limit, as it must"
 
+# Vt reports of both levels
+# Each gives the final layout's mix by count and area, its typical leakage
+# and the rule it meets. The top's report adds the block total.
+VT_TILE_REPORT = build/attn_tile/attn_tile_vt.rpt
+VT_TOP_REPORT = build/attn_top/attn_top_vt.rpt
+.PHONY: attn_tile-vt-report attn_top-vt-report
+attn_tile-vt-report: $(VT_TILE_REPORT)
+attn_top-vt-report: $(VT_TOP_REPORT)
+$(VT_TILE_REPORT): build/attn_tile/6_final.odb scripts/check_vt.tcl
+	@mkdir -p build/attn_tile/logs
+	@$(call check_vt,$(CHECK_VT_TILE_ENV) CHECK_REPORT=$@,build/attn_tile/6_final.def,build/attn_tile/logs/vt_report.log)
+$(VT_TOP_REPORT): build/attn_top/6_final.odb $(VT_TILE_REPORT) $(CHECK_TILE_LEF) $(CHECK_TILE_LIB_TT) scripts/check_vt.tcl
+	@mkdir -p build/attn_top/logs
+	@$(call check_vt,$(CHECK_VT_TOP_ENV) CHECK_REPORT=$@ CHECK_TILE_REPORT=$(VT_TILE_REPORT),build/attn_top/6_final.def,build/attn_top/logs/vt_report.log)
+
 # Clock insertion delay and skew of each level, and the SRAM side of the top
 CHECK_HOLD_CELL_LIMIT ?= 0
 CHECK_CLOCKS_TOP_SDC ?= constraints/attn_top.sdc
