@@ -944,6 +944,53 @@ repair. Once timing closes at both corners, recovery moves cells back to a
 higher threshold voltage wherever setup and hold still pass. At each level
 SLVT stays at most 25% of the cells and RVT at least 30%.
 
+Recovery is a stage of each level's flow on the routed database, ahead of
+fill, because the fill cells take the implant of the cells beside them. It
+moves SLVT cells to LVT and then LVT cells to RVT. The flavours of a cell
+share its footprint and pins, so the routes stand and only the GDS changes.
+Cells on the clock network, registers, cells between a port and its first
+register, and cells marked dont_touch keep their flavour. Cells go in order
+of their setup slack, in batches, and a batch that takes the level's timing
+below a floor at SS or FF is undone and split. The stage times the layout
+flow's own constraints, which leave ``scan_en`` free and so cover the
+functional and scan paths at the core period. At the top they hold
+``scan_mode`` low, so the reset bypasses, which have a whole shift period in
+shift mode, are timed only by the final stage and sign-off.
+
+The setup floor is 12 ps of the flow's own slack at both levels. It follows
+from what the other timers read on the release build:
+
+=============================  ==============  ==============  ==============
+Worst setup path at SS         Layout flow     Sign-off        Flat timing
+=============================  ==============  ==============  ==============
+Tile (``u_scalar`` running     +33.2 ps        +44.9 ps        +33.2 ps
+sum to multiplier register)
+Top                            +96.5 ps        +91.2 ps        --
+=============================  ==============  ==============  ==============
+
+Flat timing reads the tile's worst path 11.7 ps below the tile's own
+sign-off, and the top's sign-off reads 5.3 ps below the top's flow. The floor
+takes the larger difference, rounded up. A path that the flow leaves at the
+floor can then lose either difference and still meet setup. Flat timing
+counts the port budgets from the mean clock arrival over both levels'
+registers, which differs from a level's own, so the port paths are left out
+rather than given a margin.
+
+The hold floor is the level's hold repair margin, 13 ps in the tile and
+10 ps in the top, or the hold that the routed level had if that is less. A
+higher threshold voltage only slows a cell, so hold moves only through the
+lighter input load that the new cell puts on its driver. The tile's worst
+hold path at FF is a scan hop of the ``u_do_row`` registers, which flat
+timing reads as the thinnest hold in the block. While it is the tile's worst,
+the hold floor keeps it from losing any slack.
+
+The stage reports the mix and the leakage at SS before and after. The Vt
+report of each level (``make attn_tile-vt-report`` and ``make
+attn_top-vt-report``) gives the final layout's mix by count and area, its
+leakage at TT and the rule above. The top's report adds the block total,
+sixteen tiles, the top's own cells and the SRAMs, whose part is an estimate
+because they have a typical timing view only.
+
 Tile port budgets
 =================
 
