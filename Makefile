@@ -109,6 +109,7 @@ signoff-top: signoff-top-layout signoff-tile
 signoff-checks: signoff-top-layout
 	@scripts/run_steps.sh \
 	    "own-checks=$(MAKE) --no-print-directory -j 1 check-all" \
+	    "handoff=$(MAKE) --no-print-directory -j 1 handoff" \
 	    | tee build/steps/signoff.5-checks.status
 
 clean: attn_tile-clean attn_top-clean

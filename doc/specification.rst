@@ -957,31 +957,29 @@ functional and scan paths at the core period. At the top they hold
 ``scan_mode`` low, so the reset bypasses, which have a whole shift period in
 shift mode, are timed only by the final stage and sign-off.
 
-The setup floor is 12 ps of the flow's own slack at both levels. It follows
-from what the other timers read on the release build:
+The setup floor is 8 ps of the flow's own slack at both levels. The flow,
+the tile views and flat timing all time the router's own extraction, so flat
+timing reads a tile path as the tile's flow does, within 0.1 ps (top run 09).
+Two measured differences remain between the flow and what signs off:
 
-=============================  ==============  ==============  ==============
-Worst setup path at SS         Layout flow     Sign-off        Flat timing
-=============================  ==============  ==============  ==============
-Tile (``u_scalar`` running     +33.2 ps        +44.9 ps        +33.2 ps
-sum to multiplier register)
-Top                            +96.5 ps        +91.2 ps        --
-=============================  ==============  ==============  ==============
+* The top's sign-off read its worst setup path 5.3 ps below the top's flow
+  (+91.2 against +96.5 ps, top run 08).
+* The tile views are up to 2.2 ps optimistic at SS at the tile ports, against
+  the tile's netlist timed at its instance (check-tile-views, top run 09).
 
-Flat timing reads the tile's worst path 11.7 ps below the tile's own
-sign-off, and the top's sign-off reads 5.3 ps below the top's flow. The floor
-takes the larger difference, rounded up. A path that the flow leaves at the
-floor can then lose either difference and still meet setup. Flat timing
-counts the port budgets from the mean clock arrival over both levels'
-registers, which differs from a level's own, so the port paths are left out
-rather than given a margin.
+The floor takes their sum, 7.5 ps, rounded up. The tile's own sign-off reads
+its paths better than its flow, never worse, because its extraction carries
+10% less wire capacitance (+44.9 against +33.2 ps on the release build), so
+that difference needs no margin. Flat timing counts the port budgets from
+the mean clock arrival over both levels' registers, which differs from a
+level's own by up to 31 ps, so the port paths are left out rather than given
+a margin.
 
 The hold floor is the level's hold repair margin, 13 ps in the tile and
 10 ps in the top, or the hold that the routed level had if that is less. A
 higher threshold voltage only slows a cell, so hold moves only through the
 lighter input load that the new cell puts on its driver. The tile's worst
-hold path at FF is a scan hop of the ``u_do_row`` registers, which flat
-timing reads as the thinnest hold in the block. While it is the tile's worst,
+hold path at FF is a scan hop of the ``u_do_row`` registers (+11.8 ps), and
 the hold floor keeps it from losing any slack.
 
 The stage reports the mix and the leakage at SS before and after. The Vt
