@@ -124,7 +124,8 @@ $(ATTN_TOP_BUILD)/3_4_detail.odb: $(ATTN_TOP_BUILD)/3_2_chains.odb $(ATTN_TOP_CO
 	@$(call run_layout,$(ATTN_TOP_FLOW)/detail_place.tcl,$(ATTN_TOP_LOGS)/3_4_detail.log,$(ATTN_TOP_ENV))
 
 # Clock tree, with the SRAM branch and repair at SS and FF
-$(ATTN_TOP_BUILD)/4_1_cts.odb: $(ATTN_TOP_BUILD)/3_4_detail.odb $(ATTN_TOP_LATE) $(ATTN_TOP_FLOW)/cts.tcl
+$(ATTN_TOP_BUILD)/4_1_cts.odb: $(ATTN_TOP_BUILD)/3_4_detail.odb $(ATTN_TOP_LATE) $(ATTN_TOP_FLOW)/cts.tcl \
+		$(wildcard $(TOOLS_DIR)/hooks/clock_tree*.tcl)
 	@$(call run_layout,$(ATTN_TOP_FLOW)/cts.tcl,$(ATTN_TOP_LOGS)/4_1_cts.log,$(ATTN_TOP_ENV))
 
 # Global route, which fails on any overflow, and repair on its wires

@@ -9,20 +9,13 @@ set dbu [$block getDbUnitsPerMicron]
 source $::env(FLOW_DIR)/sram_clock.tcl
 
 # Take the SRAM clock pins off the clock
-# The tree builder would balance them with the registers on a macro tree of
-# its own. They join the finished tree on an earlier branch instead.
+# They join the finished tree on an earlier branch.
 foreach pin $sram_clock_pins {
     [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm $::env(SRAM_CLOCK_PIN)] disconnect
 }
 
-# Build the tree
-# The tiles' clock pins are balanced with their insertion delay, which the
-# tile's timing view gives as its clock tree path.
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -max_skew $::env(CTS_MAX_SKEW)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# Build the trunk, the taps and the trees below them
+source $::env(FLOW_DIR)/clock_trunk.tcl
 
 # Aim the SRAM clock at FF
 # Hold at the SRAM inputs binds at FF. The SRAM branch is mostly wire, which

@@ -72,14 +72,39 @@ set ::env(SCAN_ENABLE_PORT) scan_en
 set ::env(SCAN_EXEMPT_INSTANCES) {u_apb_regs.u_sync_*.* u_sequencer.u_sync_*.* u_reset_ctrl.u_*_sync.*}
 
 # Clock tree
-# LVT buffers build the tree. Skew stays under 30 ps, the limit on port
-# registers, and tree buffers stand at most 80 um apart, because longer
-# trunks read up to 225 ps of slew on the global routes. The SRAM clock pins
-# hang on a branch 60 ps ahead, at FF, of the hub registers that drive their
-# inputs. A root buffer in the hub drives one buffer at the mouth of each pin
-# channel, and takes its clock from the ungated tree net within 60 um that
-# comes nearest to that lead. The branch delay of 150 ps is the first guess,
-# which each try replaces by the measured one.
+# A trunk of LVT buffers at most 110 um apart runs from the clk port along
+# the spine to the middle of the hub. From there an H-tree reaches the
+# middle of each half and then of each quarter, and each quarter point
+# drives the clock pins of its two tile pairs. Every column and the hub has
+# a line of delay buffers (22 ps at SS, 13 ps at FF each), on which the
+# column's registers and clock gates hang, and the tree builder fills each
+# tap below that. A clock gate whose registers spread over several columns
+# gets a copy in each. The taps move along their lines until their
+# registers come 10 ps (at FF) before the tiles' registers, which are
+# clocked at the pin arrival plus the insertion delay of the tile's view.
+# Taps that clock registers behind data or scan inputs come one delay buffer
+# earlier still. A tap that needs less delay than its column may move up to
+# two levels up the H-tree. Below the taps the tree builder keeps the skew under 30 ps,
+# the limit on port registers, with buffers at most 80 um apart, because
+# longer trunks of its own read up to 225 ps of slew on the global routes.
+# The SRAM clock pins hang on a branch 60 ps ahead, at FF, of the hub
+# registers that drive their inputs. A root buffer in the hub drives one
+# buffer at the mouth of each pin channel, and takes its clock from the
+# ungated tree net within 110 um (one trunk step) that comes nearest to that
+# lead. The branch delay of 150 ps is the first guess, which each try
+# replaces by the measured one.
+set ::env(CLOCK_TRUNK_BUFFER) BUFx16f_ASAP7_75t_L
+set ::env(CLOCK_TRUNK_DISTANCE) 110
+set ::env(CLOCK_DELAY_BUFFER) BUFx4_ASAP7_75t_L
+set ::env(CLOCK_DELAY_STEP) {22 13}
+set ::env(CLOCK_TILE_LAG) 10
+set ::env(CLOCK_INPUT_LEAD) 13
+set ::env(CLOCK_DATA_PINS) {D SI}
+set ::env(CLOCK_BALANCE_ROUNDS) 4
+set ::env(CLOCK_UPSTREAM_STEPS) 2
+set ::env(CLOCK_GATE_MASTERS) ICG*
+set ::env(CLOCK_GATE_INPUT) CLK
+set ::env(CLOCK_GATE_OUTPUT) GCLK
 set ::env(CTS_ROOT_BUFFER) BUFx16f_ASAP7_75t_L
 set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set ::env(CTS_CLUSTER_SIZE) 24
@@ -92,17 +117,20 @@ set ::env(SRAM_CLOCK_LEAD) 60
 set ::env(SRAM_CLOCK_ROOT) BUFx12f_ASAP7_75t_L
 set ::env(SRAM_CLOCK_BUFFER) BUFx8_ASAP7_75t_L
 set ::env(SRAM_CLOCK_BRANCH_DELAY) 150
-set ::env(SRAM_CLOCK_REACH) 60
+set ::env(SRAM_CLOCK_REACH) 110
 set ::env(SRAM_CLOCK_TRIES) 8
 
 # Timing repair
-# Hold repair on the global routes aims 10 ps past zero. With 5 ps it left
-# 2 ps missing at FF on the extracted wires. The input ports need the most
-# hold delay: their minimum delay of 0 counts from the mean arrival of a tree
-# of about 500 ps at SS, which the 5% derates widen on both sides. The kit's
+# Hold repair on the global routes aims 15 ps past zero. With 5 ps it left
+# 2 ps missing at FF on the extracted wires. With 10 ps and the trunk, the
+# sign-off timing read the trunk's long wires up to 5 ps a stage later than
+# the flow's extraction did, and a scan input into the load path missed hold
+# by 3 ps at FF. The input ports need the most hold delay: their minimum
+# delay of 0 counts from the mean arrival of a tree of about 500 ps at SS,
+# which the 5% derates widen on both sides. The kit's
 # delay cells, which the platform bars, are freed for hold repair alone, and
 # its cells may reach 40% of the design's.
-set ::env(HOLD_MARGIN) 10
+set ::env(HOLD_MARGIN) 15
 set ::env(HOLD_DELAY_CELLS) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set ::env(HOLD_BUFFER_PERCENT) 40
 
