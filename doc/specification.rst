@@ -890,14 +890,71 @@ Clocking
 ========
 
 The ``clk`` tree of the top drives the top's registers, the eight SRAM clock
-pins and the sixteen tile clock pins. It is balanced against the tiles' own
-insertion delay, so that the branch registers and the tile word registers,
-and the tile result registers and the collector's first registers, meet
-within the skew budget at every corner. Flat timing across both levels checks
-this in every mode and corner.
+pins and the sixteen tile clock pins. It follows the floorplan. The clock
+port sits at the west end of the spine, the tiles turn their clock pins to the
+spine in eight columns, and nearly all of the top's registers lie in the
+spine and the hub. The flow builds the upper levels itself and leaves only
+the register trees below its taps to the tree builder:
+
+==============  ==========================================================
+Level           Structure
+==============  ==========================================================
+Trunk           Buffers at most 110 um apart along the spine, from the port
+                to the middle of the hub (311 um, four buffers)
+H-tree          From the hub to the middle of each half (about 166 um, one
+                repeater), then to the middle of each quarter (61 um)
+Tile pins       Each quarter point drives the clock pins of its two pairs,
+                31 um to each side, so all sixteen pins lie at the same
+                depth and wire length
+Delay lines     One line of delay buffers in each column and in the hub,
+                fed by the quarter point or the trunk's end
+Taps            One buffer for each column and the hub, hung on its line,
+                with the tree builder's register tree below it
+Clock gates     A copy of each gate in every column that holds its
+                registers, hung on that column's line
+==============  ==========================================================
+
+The tiles set the target. A tile's registers are clocked at its pin arrival
+plus the insertion delay that its timing view gives, taken as the midpoint of
+its shortest and longest clock tree path at the pin's slew (about 152 ps at SS
+and 89 ps at FF). Each tap and each gate moves along its line, one delay
+buffer (22 ps at SS, 13 ps at FF) at a time, until its registers come 10 ps
+at FF before the tiles' registers. A tap or gate that clocks any register
+behind a data or scan input comes one more delay buffer earlier, because the
+hold of those inputs counts from the mean arrival of all registers. A tap
+that needs less delay than its column gives moves up the H-tree instead. The
+tiles come last because hold from the tile result registers to the
+collector's first registers binds harder than hold into the tiles, whose
+inputs lie at the end of up to 130 um of branch wire. Flat timing across both
+levels checks this balance in every mode and corner.
+
+The clock gates are copied because their registers spread along the spine.
+Each of the collector's four output buffer entries holds 512 registers over
+236 um behind one gate, and the scan chains join registers of different
+entries that stand side by side. Behind one gate per entry, each such scan
+hop saw the 5% derates on two separate trees of about 100 ps at FF. With a
+copy in each column, the registers of one column share their clock path down
+to the line. Each copy is the kit's clock gate with the gate's own enable and
+test inputs, named after the gate with the column added.
+
+The table gives the arrivals on the extracted wires of the final layout, as
+the midpoint of early and late arrival.
+
+==========================================  =============  =============
+Sinks                                       SS             FF
+==========================================  =============  =============
+Tile clock pins                             338 to 349 ps  213 to 223 ps
+Tile registers (pin plus insertion)         about 495 ps   about 307 ps
+Top registers, all                          443 to 513 ps  264 to 311 ps
+Load path and first writeback stage, mean   457 ps         273 ps
+Hub registers that drive the SRAMs, mean    494 ps         289 ps
+SRAM clock pins                             350 to 358 ps  227 to 232 ps
+Clock gates and their copies                300 to 409 ps  186 to 254 ps
+==========================================  =============  =============
 
 The SRAM clock pins hang on a branch about 60 ps earlier than the hub
-registers that drive their inputs. The macros have a typical timing view only,
+registers that drive their inputs. The branch takes its clock from the trunk
+net within 110 um of the hub that comes nearest to that lead. The macros have a typical timing view only,
 so their 50 ps of input hold is derated by 10% to 55 ps. At FF a hub register
 launches about 38 ps after its clock. With the SRAM clock 60 ps early an input
 must hold only until -60 + 55 + 10 = 5 ps, so all 1,104 inputs meet hold
