@@ -879,12 +879,18 @@ The SRAMs block M1 to M4 only, and their pins are on M4 along one long edge.
 
 The static drop of 3% a rail is shared between the levels because their drops
 add. The tile's share is 1% and the top's 2% of the typical supply, and every
-SRAM counts 5 mW. The top's mesh is fed at bump sites on M9, not over every
-strap. The bumps are 16 um pads on a lattice of 43.2 x 45.36 um centred on
-the die, with VDD and VSS alternating in both directions. Each pad lies
-between the two straps of an M9 pair, so it covers one strap of each net, and
-feeds its own net's strap at three points along the pad. The power-grid
-stage writes these feed points, and the sign-off configuration reads them.
+SRAM counts 5 mW. Each tile counts with the power of its own sign-off run,
+which the top's run takes from a whole tile run in the same build. After a
+tile run of some checks alone, the tiles count as drawing nothing and the
+top's drop reads low. Run the tile's whole sign-off before you check the
+top's power and IR drop, as ``make signoff`` does.
+
+The top's mesh is fed at bump sites on M9, not over every strap. The bumps are
+16 um pads on a lattice of 43.2 x 45.36 um centred on the die, with VDD and
+VSS alternating in both directions. Each pad lies between the two straps of an
+M9 pair, so it covers one strap of each net, and feeds its own net's strap at
+three points along the pad. The power-grid stage writes these feed points, and
+the sign-off configuration reads them.
 
 Clocking
 ========
