@@ -886,11 +886,12 @@ top's drop reads low. Run the tile's whole sign-off before you check the
 top's power and IR drop, as ``make signoff`` does.
 
 The top's mesh is fed at bump sites on M9, not over every strap. The bumps are
-16 um pads on a lattice of 43.2 x 45.36 um centred on the die, with VDD and
-VSS alternating in both directions. Each pad lies between the two straps of an
-M9 pair, so it covers one strap of each net, and feeds its own net's strap at
-three points along the pad. The power-grid stage writes these feed points, and
-the sign-off configuration reads them.
+16 um pads on a lattice of 43.2 x 45.36 um, with VDD and VSS alternating in
+both directions. The lattice is centred on the die and then moved 5.2 um west
+onto the nearest M9 pair. Each pad lies between the two straps of an M9 pair,
+so it covers one strap of each net, and feeds its own net's strap at three
+points along the pad. The power-grid stage writes these feed points, and the
+sign-off configuration reads them.
 
 Clocking
 ========
