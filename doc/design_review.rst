@@ -186,3 +186,76 @@ answer and the test that shows it.
        as LSE = -inf. Every other special value follows IEEE 754.
      - Model tests and tile bench, run special: rows of all +inf, all NaN,
        NaN then -inf, and -inf with one +inf
+
+Closure reading
+===============
+
+A reading of the closed layouts asked of every margin in the constraints and
+settings which measured figure justifies it. Each row gives the case that
+the margin hid or made up for, the fix at its cause, and the run that shows
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - Flat timing reads the sixteen tile SPEFs at their instances in the
+       installed OpenSTA, which attaches none of them and says nothing. The
+       check then times every net inside the tiles as a bare pin: hold
+       inside the tiles falls to +0.4 ps at FF, setup rises to +96.2 ps at
+       SS, and the tiles' result registers launch about 33 ps early. Every
+       figure that rests on it is wrong, and nothing shows it.
+     - High
+     - The check times one corner a session in the layout tool's timer,
+       reports every level's annotation, and fails on a driver with loads
+       and no parasitics. Flat timing of a tile path now equals the tile's
+       own within 0.1 ps.
+     - check-flat, with its fault of a tile SPEF missing a tenth of its
+       nets (top run 09)
+   * - R15
+     - The layout flow took 60% off the tile views' early delays, because
+       the flat check of R14 found the views 33 ps optimistic on hold at the
+       collector. The views are hand-off views, and the derate hid a fault
+       of the check while it added hold cells at every tile boundary.
+     - Medium
+     - The derate is gone. The views lie within 2.2 ps of flat timing at
+       SS, 1.6 at TT and 1.0 at FF on every register path through a tile
+       pin, and err pessimistic elsewhere.
+     - check-tile-views at SS, TT and FF, with its fault of the SS view
+       timed at FF (top run 09)
+   * - R16
+     - The layout flow repaired every core input's hold against an arrival
+       30 ps before its budget, because the flat check of R14 counted the
+       budgets from a mean clock arrival that the bare tile trees pulled
+       early.
+     - Low
+     - The shift is gone. With the tiles annotated, flat timing gives the
+       core inputs 16 ps more hold slack than timing with the views.
+     - check-flat and the top's sign-off (top run 09)
+   * - R17
+     - The tree builder clocked the top's sinks from 318 to 503 ps at SS,
+       with 185 ps of skew, and hold repair added 7,353 cells, a quarter of
+       the top's cells, most on scan hops and tile boundaries.
+     - Medium
+     - A trunk from the ``clk`` pin along the spine with taps for the tile
+       pairs, the hub and the spine registers, described in the
+       specification's clocking section.
+     - Top clock tree record (top run 10)
+   * - R18
+     - The top's static drop rose from 1.23% to 1.87% of its 2% share
+       between two runs with the same grid. The sign-off command counts the
+       tiles' power only after a whole tile run in the same build, and
+       earlier top runs counted the tiles at zero.
+     - Medium
+     - None needed in the grid. The specification states that the tile's
+       whole sign-off runs before the top's power and drop checks, which
+       make signoff does. Tile and top together drop 1.99% on VDD and 1.95%
+       on VSS, within the 3% a rail.
+     - Power and drop checks of both layouts with and without the tiles
+       counted (top run 09, IR trace)
