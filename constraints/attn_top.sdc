@@ -103,6 +103,17 @@ set_input_delay {*}$core_outside -min 0 $writeback_inputs
 set_output_delay {*}$core_outside -max 680 $writeback_outputs
 set_output_delay {*}$core_outside -min 0 $writeback_outputs
 
+# Core input hold in the layout flow
+# The flow times both corners in one session, and its port budgets then
+# count from another reference register than sign-off's, which times one
+# corner a session. On the trunk-clocked top sign-off read a load-stream
+# input 15.9 ps below the flow's own hold at FF (-7.3 ps, where the flow
+# kept at least +8.6), so the layout flow repairs every core input against
+# an arrival 16 ps earlier than its budget.
+if {$mode eq "flow"} {
+    set_input_delay {*}$core_outside -min -16 [concat $load_inputs [get_ports m_axis_pds_tready] $writeback_inputs]
+}
+
 # APB and interrupt
 set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq_done}]

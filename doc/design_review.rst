@@ -246,7 +246,7 @@ it.
      - A trunk from the ``clk`` pin along the spine with taps for the tile
        pairs, the hub and the spine registers, described in the
        specification's clocking section.
-     - Top clock tree record (top run 10)
+     - Top clock tree record (top run 11)
    * - R18
      - The top's static drop rose from 1.23% to 1.87% of its 2% share
        between two runs with the same grid. The sign-off command counts the
@@ -258,4 +258,4 @@ it.
        make signoff does. Tile and top together drop 1.99% on VDD and 1.95%
        on VSS, within the 3% a rail.
      - Power and drop checks of both layouts with and without the tiles
-       counted (top run 09, IR trace)
+       counted (top run 10)

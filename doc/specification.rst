@@ -1021,23 +1021,29 @@ functional and scan paths at the core period. At the top they hold
 ``scan_mode`` low, so the reset bypasses, which have a whole shift period in
 shift mode, are timed only by the final stage and sign-off.
 
-The setup floor is 8 ps of the flow's own slack at both levels. The flow,
-the tile views and flat timing all time the router's own extraction, so flat
-timing reads a tile path as the tile's flow does, within 0.1 ps (top run 09).
-Two measured differences remain between the flow and what signs off:
+The setup floor is 15 ps of the flow's own slack at both levels. The flow,
+the tile views and flat timing all time the router's own extraction, so the
+floor covers the differences that remain between the flow and what signs
+off, each measured:
 
+* Flat timing reads a tile path up to 7.1 ps below the tile's own flow
+  (+0.9 against +8.0 ps, ``u_dot`` lane 3 adder register in ``u_tile_06``,
+  top run 11). There the tile's clock comes through the top's tree, with
+  its slew and on-chip variation, which moves the tile's own clock arrivals
+  by a few ps and changes the register that sets the worst path.
 * The top's sign-off read its worst setup path 5.3 ps below the top's flow
   (+91.2 against +96.5 ps, top run 08).
-* The tile views are up to 2.2 ps optimistic at SS at the tile ports, against
-  the tile's netlist timed at its instance (check-tile-views, top run 09).
+* The tile views are up to 2.4 ps optimistic at SS at the tile ports,
+  against the tile's netlist timed at its instance (check-tile-views, top
+  run 11).
 
-The floor takes their sum, 7.5 ps, rounded up. The tile's own sign-off reads
+The floor takes their sum, 14.8 ps, rounded up. The tile's own sign-off reads
 its paths better than its flow, never worse, because its extraction carries
-10% less wire capacitance (+44.9 against +33.2 ps on the release build), so
-that difference needs no margin. Flat timing counts the port budgets from
-the mean clock arrival over both levels' registers, which differs from a
-level's own by up to 31 ps, so the port paths are left out rather than given
-a margin.
+10% less wire capacitance (+44.9 against +33.2 ps before recovery), so that
+difference needs no margin. Flat timing counts the port budgets from the
+mean clock arrival over both levels' registers, which differs from a level's
+own by up to 31 ps, so the port paths are left out rather than given a
+margin.
 
 The hold floor is the level's hold repair margin, 13 ps in the tile and
 10 ps in the top, or the hold that the routed level had if that is less. A

@@ -97,7 +97,7 @@ set ::env(GRT_LAYER_ADJUSTMENT) 0.1
 # Leakage recovery
 # Times in ps. Cells move to a higher threshold voltage while the routed
 # tile keeps this much setup slack at SS. Hold keeps HOLD_MARGIN above.
-set ::env(LEAKAGE_SETUP_MARGIN) 8
+set ::env(LEAKAGE_SETUP_MARGIN) 15
 
 # Fill
 # The fill cells carry their own Vt implant, and the filler must find one of

@@ -156,6 +156,16 @@ report_sram_clock "after the tree"
 report_clock_skew > $::env(REPORTS_DIR)/4_1_cts.skew.rpt
 report_cts -out_file $::env(REPORTS_DIR)/4_1_cts.cts.rpt
 
+# Repair slew and load on the copied gates' inputs
+# Each clock gate copy hangs its enable and test inputs on the original
+# gate's nets, which then run across the columns, and no later stage repairs
+# slew on estimated wires.
+set before [instance_names]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -case_ports
+count_new $before "slew repair"
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup
 # Hold waits for the global route. On estimated wires the tree's arrivals
 # came out up to 70 ps off those on routed wires, and hold repaired here

@@ -147,7 +147,7 @@ set ::env(GRT_ADJUSTMENT) 0.3
 # Leakage recovery
 # Times in ps. Cells move to a higher threshold voltage while the routed top
 # keeps this much setup slack at SS. Hold keeps HOLD_MARGIN above.
-set ::env(LEAKAGE_SETUP_MARGIN) 8
+set ::env(LEAKAGE_SETUP_MARGIN) 15
 
 # Fill
 # Every threshold voltage needs fill of its own, because the fill cells
