@@ -207,6 +207,15 @@ def fln(x):
     if x == POS_INF:
         return POS_INF
 
+    # Sum and round
+    s = ln_sum(x)
+    if s == 0:
+        return 0
+    return round_pack(1 if s < 0 else 0, abs(s), -30)
+
+
+def ln_sum(x):
+    """The sum S of the logarithm at 2^-30, for a finite positive normal x."""
     # Split into 2^e (1 + j/64) (1 + delta)
     e = ((x >> 23) & 0xFF) - 127
     fraction = x & 0x7FFFFF
@@ -220,11 +229,7 @@ def fln(x):
     d4 = (d2 * d2) >> 30
     poly = d - (d2 >> 1) + ((tables.K3 * d3) >> 20) - (d4 >> 2)
 
-    # Sum and round
-    s = e * tables.LN2 + tables.T[j] + poly
-    if s == 0:
-        return 0
-    return round_pack(1 if s < 0 else 0, abs(s), -30)
+    return e * tables.LN2 + tables.T[j] + poly
 
 
 def dot(a, b, lanes=4):
