@@ -182,6 +182,99 @@ def corner_block(seed):
     return [tuple(row) for row in rows], keys, values
 
 
+def lse_block(seed, above):
+    """Rows whose logarithm sum lies just below (or above) a rounding midpoint, and most P beside a
+    BF16 midpoint. Row r uses table entry 4r + 3 and its own four elements of q and K, as in the
+    corner block."""
+    rng = random.Random(seed)
+    rows = [[[0] * DIM, normal_vector(rng, 1.0), normal_vector(rng, 1.0)] for _ in range(ROWS)]
+    keys = [normal_vector(rng, 1.0) for _ in range(KEYS)]
+    values = [normal_vector(rng, 1.0) for _ in range(KEYS)]
+    for r, row in enumerate(rows):
+        scores = lse_scores(rng, 4 * r + 3, above)
+        row[0][4 * r:4 * r + 3] = [BF16_ONE] * 3
+        for key, score in zip(keys, scores):
+            key[4 * r:4 * r + 3] = split_fp32(score + (3 << 23)) if score else [0] * 3
+    return [tuple(row) for row in rows], keys, values
+
+
+def lse_scores(rng, entry, above):
+    """Scores of one row: 0 on key 0, probes on keys 1 to 126, and a last key that places l.
+
+    l lies in the upper half of table interval entry between 32 and 64, so that every term of
+    the logarithm counts, and its sum S lies 1 to 7 units of 2^-30 below (or above) a rounding
+    midpoint, so that an error of 8 units or less upwards (or downwards) changes the LSE. Each
+    probe's P lies just beside a BF16 midpoint, on odd keys so that the LSE one unit higher
+    changes P16 and on even keys so that one unit lower does."""
+    low = 32.0 + entry / 2.0 + 0.25
+    high = 32.0 + (entry + 1) / 2.0
+    nominal = math.log((low - 1.6) / (KEYS - 2))
+    probes = [fp32_of(nominal + rng.uniform(-0.025, 0.025)) for _ in range(KEYS - 2)]
+    lse = model.fln(fp32_of((low + high) / 2.0))
+    for _ in range(20):
+        placed = [place_probe(score, lse, key % 2 == 1) for key, score in enumerate(probes, 1)]
+        partial = pass_one([0] + placed)
+        target = place_sum(partial, low, high, above)
+        last = score_for_sum(partial, target)
+        new_lse = model.fln(target)
+        if new_lse == lse and placed == probes:
+            return [0] + placed + [last]
+        lse = new_lse
+        probes = placed
+    raise ValueError(f"no stable scores for table entry {entry}")
+
+
+def pass_one(scores):
+    """l after pass one over scores of which the first is the largest and 0."""
+    total = model.ONE
+    for score in scores[1:]:
+        total = model.fadd(total, model.fexp(score))
+    return total
+
+
+def place_sum(partial, low, high, above):
+    """The l in [low, high) above partial + 0.2 whose logarithm sum lies closest below (or above)
+    a rounding midpoint."""
+    best = None
+    l = fp32_of(max(low, value_of(partial) + 0.2))
+    while value_of(l) < high and value_of(l) < value_of(partial) + 0.9:
+        total = model.ln_sum(l)
+        unit = 1 << (total.bit_length() - 24)
+        distance = total % unit - unit // 2 if above else unit // 2 - total % unit
+        if 1 <= distance <= 7 and (best is None or distance < best[0]):
+            best = (distance, l)
+        l += 1
+    if best is None:
+        raise ValueError("no l in the interval has its sum just beside a midpoint")
+    return best[1]
+
+
+def score_for_sum(partial, target):
+    """Score of the last key that brings l from partial to exactly target."""
+    guess = fp32_of(math.log(value_of(target) - value_of(partial)))
+    for step in range(4096):
+        for score in (guess - step, guess + step):
+            if model.fadd(partial, model.fexp(score)) == target:
+                return score
+    raise ValueError("no score of the last key gives the chosen l")
+
+
+def place_probe(score, lse, upwards):
+    """The score near score whose P lies just beside a BF16 midpoint, so that the LSE one
+    unit higher (upwards) or lower changes P16."""
+    other = lse + 1 if upwards else lse - 1
+    probability = model.fexp(model.fsub(score, lse))
+    midpoint = (probability & 0xFFFF0000) | 0x8000
+    for offset in (0, 0x10000, -0x10000, 0x20000, -0x20000):
+        guess = fp32_of(math.log(value_of(midpoint + offset)) + value_of(lse))
+        for step in range(256):
+            for candidate in (guess - step, guess + step):
+                p = model.fexp(model.fsub(candidate, lse))
+                if model.bf16(p) != model.bf16(model.fexp(model.fsub(candidate, other))):
+                    return candidate
+    raise ValueError(f"no score near {score:08x} places P beside a midpoint")
+
+
 # Full rows without a finite score, built alone rather than taken from a block
 
 # BF16 NaN patterns of both signs, canonical and not
@@ -714,6 +807,8 @@ BLOCKS = (
     ("block_random3", lambda: random_block(104, 4.0)),
     ("block_special", lambda: special_block(105)),
     ("block_corners", lambda: corner_block(106)),
+    ("block_lse_below", lambda: lse_block(107, False)),
+    ("block_lse_above", lambda: lse_block(108, True)),
 )
 
 TILE_ROWS = (

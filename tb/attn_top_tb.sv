@@ -11,7 +11,7 @@ module attn_top_tb;
     localparam integer ROW_BEATS = 192;
     localparam integer LOAD_BEATS = 1216;
     localparam integer PDS_BEATS = 512;
-    localparam integer CASES = 6;
+    localparam integer CASES = 8;
 
     // Register map
     localparam logic [11:0] CTRL = 12'h000;
@@ -39,8 +39,10 @@ module attn_top_tb;
     localparam integer RANDOM3 = 3;
     localparam integer SPECIAL = 4;
     localparam integer CORNERS = 5;
+    localparam integer LSE_BELOW = 6;
+    localparam integer LSE_ABOVE = 7;
     string case_names [CASES] = '{"block_random0", "block_random1", "block_random2", "block_random3", "block_special",
-                                  "block_corners"};
+                                  "block_corners", "block_lse_below", "block_lse_above"};
 
     // Clocks
     real clk_period = 1.25;
@@ -1753,6 +1755,12 @@ module attn_top_tb;
         // Rows whose last key sets a new maximum, NaN and infinite V, and dP near the smallest normal
         drive_load(CORNERS, -1, 0, 0);
         run_block(CORNERS, "corners");
+
+        // Rows whose LSE moves with an error of a few units in the logarithm of any tile, upwards then downwards
+        drive_load(LSE_BELOW, -1, 0, 0);
+        run_block(LSE_BELOW, "lse below");
+        drive_load(LSE_ABOVE, -1, 0, 0);
+        run_block(LSE_ABOVE, "lse above");
     endtask
 
     task automatic run_aborted_block(input int case_index, input int early_tlast, input bit drop_tlast, input string what);
@@ -1999,7 +2007,7 @@ module attn_top_tb;
             "core_reset":   return 30000;
             "apb_reset":    return 50000;
             "writeback":    return 10000;
-            "special":      return 32000;
+            "special":      return 64000;
             "framing":      return 30000;
             "registers":    return 20000;
             "start_reset":  return 30000;

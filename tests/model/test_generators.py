@@ -123,7 +123,7 @@ class Cases(unittest.TestCase):
     def test_size(self):
         total = sum(os.path.getsize(os.path.join(CASES, name)) for name in os.listdir(CASES))
         print(f"  tests/cases holds {total} bytes")
-        self.assertLess(total, 2 * 1024 * 1024)
+        self.assertLess(total, 2304 * 1024)
 
     def test_formats(self):
         for name, _ in gen_cases.BLOCKS:
@@ -215,6 +215,33 @@ class Cases(unittest.TestCase):
 
         # NaN V on key 3 gives NaN dS in every row
         self.assertTrue(all(result.ds16[3] == 0x7FC0 for result in results))
+
+    def test_lse_blocks(self):
+        for name, above in (("block_lse_below", False), ("block_lse_above", True)):
+            _, lines = read_hex(os.path.join(CASES, name + ".load.hex"))
+            rows, keys, values = decode_load(lines)
+            results = model.block(rows, keys, values)
+            _, expected = read_hex(os.path.join(CASES, name + ".pds.hex"))
+            self.assertEqual([f"{beat:032x}" for beat in gen_cases.pds_beats(results)], expected, name)
+            step = -1 if above else 1
+            for r, ((q, d_out, _), result) in enumerate(zip(rows, results)):
+                what = f"{name} row {r}"
+
+                # l in the upper half of table interval 4r + 3, its sum 1 to 7 units from a midpoint
+                self.assertEqual(result.m & 0x7FFFFFFF, 0, what)
+                self.assertEqual((result.l >> 17) & 63, 4 * r + 3, what)
+                self.assertGreaterEqual(result.l & 0x1FFFF, 1 << 16, what)
+                total = model.ln_sum(result.l)
+                unit = 1 << (total.bit_length() - 24)
+                distance = (total % unit - unit // 2) * -step
+                self.assertTrue(1 <= distance <= 7, f"{what}: sum {distance} units from its midpoint")
+
+                # An error of 8 units towards the midpoint moves the LSE, and one LSE unit moves P16
+                self.assertNotEqual(model.round_pack(0, total + 8 * step, -30), result.lse, what)
+                moved = [model.bf16(model.fexp(model.fsub(s, result.lse + step))) for s in result.scores]
+                changed = sum(a != b for a, b in zip(moved, result.p16))
+                self.assertGreaterEqual(changed, 32, what)
+            print(f"  {name}: every row's LSE moves with 8 units of its sum, P16 with one LSE unit")
 
     def test_tile_rows_match_their_blocks(self):
         for name, source, index in gen_cases.TILE_ROWS:
