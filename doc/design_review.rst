@@ -259,3 +259,89 @@ it.
        on VSS, within the 3% a rail.
      - Power and drop checks of both layouts with and without the tiles
        counted (top run 10)
+
+Clock tree reading
+==================
+
+The clock tree of R17 changed the clocking plan, so the specification's
+clocking section was read again apart from its writing, with the statement
+of work and the specification as the only inputs. The reading recomputed
+the hold budgets at FF from the plan's mean arrivals and found seven cases.
+Where a layout figure answers a case, the table gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - A branch register is clocked at about 290 ps at FF and the tile's
+       word registers at about 307 ps. Over the shortest wire, about 10 um,
+       hold into the word register has 1.7 ps less the register's hold
+       time on mean arrivals, and the tile's own repair sees a 300 ps input
+       delay and adds nothing.
+     - Medium
+     - None needed in the plan. Hold repair at the top times the tile views'
+       hold arcs, which carry the tile's own input path. Flat timing reads
+       hold into every tile at +47.7 ps or more at FF.
+     - check-flat, func and shift at FF (top run 12)
+   * - R20
+     - The first writeback stage sits one delay buffer early (mean 273 ps
+       at FF) and the second on a normal tap (about 290 ps), with no logic
+       between them. Hold has 4.9 ps less the hold time on means, and the
+       513 paths need hold cells that the plan does not count.
+     - Medium
+     - None in the plan. Hold repair on the routes fixes these paths and
+       counts its cells with the others (3,267 in all).
+     - Top sign-off, hold at FF (top run 12)
+   * - R21
+     - The SRAM input hold of R1 is worked on mean arrivals without the 5%
+       derates. With them, a hub register 15 ps early has no slack, and
+       the top's earliest register at FF would miss by 8.7 ps.
+     - Medium
+     - The specification now gives both: the mean-arrival derivation and
+       the clock check, which times every SRAM input with the derates on
+       its own driving register.
+     - check-clocks: worst of 1,104 inputs +49.9 ps at FF, no delay cell
+       (top run 12)
+   * - R22
+     - The SRAM lead is about 140 ps at SS, not 60 ps, so the inputs give up
+       140 ps of setup at SS and the read path's hold changes by as much.
+     - Low
+     - The specification states the lead at each corner (58.4 ps at FF,
+       139.4 ps at SS) and that it is set at FF.
+     - check-clocks (top run 12); the read path's hold is in the top's
+       sign-off, an estimate on the SRAMs' typical view
+   * - R23
+     - The clock gate copies are raw kit cells that the RTL does not hold,
+       which contradicts the rule that every clock gate is an
+       ``attn_clock_gate``, and the equivalence proof in CI runs before
+       the tree stage that adds them.
+     - Medium
+     - The specification states that the copies exist only in the layout,
+       on the same enable and test nets. The sign-off command's equivalence
+       and RTL checks prove every register's clock in the final netlist
+       equal to the RTL's.
+     - Top sign-off, checks equiv and rtl (top run 12)
+   * - R24
+     - The floorplan places the output buffer in the hub, while the
+       clocking section spreads each entry over 236 um of spine.
+     - Low
+     - The clocking section now says that placement spreads each entry's
+       registers from the hub along the spine.
+     - Specification, clocking
+   * - R25
+     - The table of arrivals reaches 311 ps at FF among the top's
+       registers, later than the tiles' 307 ps, against the rule of 10 ps
+       before the tiles. For a collector first register that late, hold
+       from the tile results would fall from +10 to -4 ps.
+     - Low
+     - None in the plan. The later registers sit behind the input lead's
+       neighbours and the delay lines' 13 ps steps, and hold repair covers
+       the paths that need it.
+     - Top sign-off and check-flat, hold at FF (top run 12); check-clocks
+       reports the worst hold skew, tile 6 to the collector, -42.8 ps at FF

@@ -936,8 +936,9 @@ inputs lie at the end of up to 130 um of branch wire. Flat timing across both
 levels checks this balance in every mode and corner.
 
 The clock gates are copied because their registers spread along the spine.
-Each of the collector's four output buffer entries holds 512 registers over
-236 um behind one gate, and the scan chains join registers of different
+Each of the collector's four output buffer entries holds 512 registers
+behind one gate, which placement spreads from the hub along the spine over
+up to 236 um, and the scan chains join registers of different
 entries that stand side by side. Behind one gate per entry, each such scan
 hop saw the 5% derates on two separate trees of about 100 ps at FF. With a
 copy in each column, the registers of one column share their clock path down
@@ -959,15 +960,20 @@ SRAM clock pins                             350 to 358 ps  227 to 232 ps
 Clock gates and their copies                300 to 409 ps  186 to 254 ps
 ==========================================  =============  =============
 
-The SRAM clock pins hang on a branch about 60 ps earlier than the hub
-registers that drive their inputs. The branch takes its clock from the trunk
-net within 110 um of the hub that comes nearest to that lead. The macros have a typical timing view only,
-so their 50 ps of input hold is derated by 10% to 55 ps. At FF a hub register
-launches about 38 ps after its clock. With the SRAM clock 60 ps early an input
-must hold only until -60 + 55 + 10 = 5 ps, so all 1,104 inputs meet hold
-without delay cells. A late SRAM clock would have needed 125 ps. The inputs
-give up 60 ps of about 1 ns of setup slack, and the read path from the SRAMs
-to the hub read register gains them.
+The SRAM clock pins hang on a branch that leads the hub registers driving
+their inputs by about 60 ps at FF. The branch takes its clock from the trunk
+net within 110 um of the hub that comes nearest to that lead at FF. Its wire
+slows less than the tree's cells at SS, so the lead grows to about 140 ps
+there (58.4 and 139.4 ps on the release layout, top run 12). The macros have
+a typical timing view only, so their 50 ps of input hold is derated by 10% to
+55 ps. At FF a hub register launches about 38 ps after its clock. With the
+SRAM clock 60 ps early an input must hold only until -60 + 55 + 10 = 5 ps on
+mean arrivals, so the 1,104 inputs meet hold without delay cells, where a
+late SRAM clock would have needed 125 ps. The project's clock check times
+each input with the 5% derates on its own driving register and reads the
+worst at +49.9 ps at FF, with no delay cell on any input (top run 12). The
+inputs give up the lead from their setup slack of about 1 ns, and the read
+path from the SRAMs to the hub read register gains it.
 
 The ``pclk`` tree drives the APB registers and the ``pclk`` side of the
 crossings. Every crossing between the domains goes through ``attn_sync`` or
@@ -976,9 +982,13 @@ the other side acknowledges them. The busy, done and ``core_ready`` flags
 cross back the same way. No other setting crosses, because the core reads
 none from the APB side.
 
-Every clock gate is an ``attn_clock_gate``, which wraps the kit's integrated
-clock gate and takes ``scan_en`` on its test input. The tiles gate their row
-registers, and the top gates the writeback data stages with their valid.
+Every clock gate of the RTL is an ``attn_clock_gate``, which wraps the kit's
+integrated clock gate and takes ``scan_en`` on its test input. The tiles gate
+their row registers, and the top gates the writeback data stages with their
+valid. The copies that the clock tree stage adds are the same kit cell on
+the same enable and test nets. They exist only in the layout, and the
+sign-off command's equivalence check proves every register's clock in the
+final netlist equal to the RTL's.
 
 Scan
 ====
@@ -1028,16 +1038,20 @@ off, each measured:
 
 * Flat timing reads a tile path up to 7.1 ps below the tile's own flow
   (+0.9 against +8.0 ps, ``u_dot`` lane 3 adder register in ``u_tile_06``,
-  top run 11). There the tile's clock comes through the top's tree, with
-  its slew and on-chip variation, which moves the tile's own clock arrivals
-  by a few ps and changes the register that sets the worst path.
+  on a trial layout of top run 11). There the tile's clock comes through the
+  top's tree, with its slew and on-chip variation, which moves the tile's
+  own clock arrivals by a few ps and changes the register that sets the
+  worst path.
 * The top's sign-off read its worst setup path 5.3 ps below the top's flow
   (+91.2 against +96.5 ps, top run 08).
 * The tile views are up to 2.4 ps optimistic at SS at the tile ports,
   against the tile's netlist timed at its instance (check-tile-views, top
   run 11).
 
-The floor takes their sum, 14.8 ps, rounded up. The tile's own sign-off reads
+The floor takes their sum, 14.8 ps, rounded up. On the release layout (top
+run 12) flat timing reads the tile's worst path 9.1 ps below the tile's own
+flow (+5.9 against +15.0 ps), so the sum there is 16.8 ps and the floor
+falls 1.8 ps short of it. Flat timing and sign-off still meet setup. The tile's own sign-off reads
 its paths better than its flow, never worse, because its extraction carries
 10% less wire capacitance (+44.9 against +33.2 ps before recovery), so that
 difference needs no margin. Flat timing counts the port budgets from the
