@@ -340,8 +340,8 @@ Where a layout figure answers a case, the table gives it.
        before the tiles. For a collector first register that late, hold
        from the tile results would fall from +10 to -4 ps.
      - Low
-     - None in the plan. The later registers sit behind the input lead's
-       neighbours and the delay lines' 13 ps steps, and hold repair covers
-       the paths that need it.
+     - None in the plan. The balance rule sets the taps' mean, and single
+       registers below a tap spread around it. Hold repair on the routes
+       covers the paths that need it.
      - Top sign-off and check-flat, hold at FF (top run 12); check-clocks
        reports the worst hold skew, tile 6 to the collector, -42.8 ps at FF
