@@ -14,7 +14,7 @@ include flow/attn_tile.mk
 include flow/attn_top.mk
 include flow/checks.mk
 
-.PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-sim early signoff clean
+.PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-sim mutant-proofs early signoff clean
 
 all: attn_tile-views attn_top-views
 
@@ -54,6 +54,10 @@ bench-sim:
 	    "attn_tile-sim=$(TOOLS_DIR)/bench_sim.sh designs/attn_tile.json build/bench_sim/attn_tile" \
 	    "attn_top-sim=$(TOOLS_DIR)/bench_sim.sh designs/attn_top.json build/bench_sim/attn_top"
 
+# Proofs of the mutants that no bench run can reach
+mutant-proofs:
+	@scripts/run_steps.sh "mutant-proofs=python3 tests/mutants/run.py build/mutants"
+
 # Constraints and taps of both levels before routing
 # The top's early run reads the tile's timing view at every corner.
 early: attn_tile-gpl attn_tile-views attn_top-synth
@@ -67,6 +71,7 @@ test ci:
 	    "model=$(MAKE) --no-print-directory model-test" \
 	    "bench=$(MAKE) --no-print-directory bench" \
 	    "bench-sim=$(MAKE) --no-print-directory bench-sim" \
+	    "mutant-proofs=$(MAKE) --no-print-directory mutant-proofs" \
 	    "attn_tile-flow=$(MAKE) --no-print-directory attn_tile-gpl attn_tile-check-floorplan attn_tile-check-floorplan-fault ATTN_TILE_CHECK_STAGE=3_1_gpl" \
 	    "attn_tile-equivalence=$(MAKE) --no-print-directory attn_tile-equivalence ATTN_TILE_EQUIV_STAGE=3_1_gpl" \
 	    "early=$(MAKE) --no-print-directory early"

@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+"""Proofs of the mutants that no bench run can reach."""
+
+import os
+import shutil
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+
+# Each proof names the sign-off mutant and the one line of the RTL that it changes
+PROOFS = (
+    {
+        "name": "bf16_round_nan",
+        "mutant": "attn_tile 10, u_scalar.u_grad.u_round_probability",
+        "file": "rtl/attn_bf16_round.v",
+        "line": 13,
+        "before": "assign y = is_nan ?",
+        "after": "assign y = 1'b0 ?",
+        "module": "attn_bf16_round",
+    },
+    {
+        "name": "o_row_turn",
+        "mutant": "attn_top 104, u_tile_13.u_o_row.g_chain[0]",
+        "file": "rtl/attn_row_register.v",
+        "line": 39,
+        "before": "(select == k)",
+        "after": "((select == k) ^ (k == 0))",
+        "module": "attn_row_register",
+    },
+)
+
+
+def mutate(proof, folder):
+    """Write the changed module as NAME_mutant, or fail if the line no longer reads as expected."""
+    with open(os.path.join(ROOT, proof["file"])) as handle:
+        lines = handle.read().split("\n")
+    index = proof["line"] - 1
+    if lines[index].count(proof["before"]) != 1:
+        raise ValueError(f"{proof['file']}:{proof['line']} no longer holds '{proof['before']}'")
+    lines[index] = lines[index].replace(proof["before"], proof["after"])
+    header = f"module {proof['module']} ("
+    if lines.count(header) != 1:
+        raise ValueError(f"{proof['file']} has no line '{header}'")
+    lines[lines.index(header)] = f"module {proof['module']}_mutant ("
+    with open(os.path.join(folder, "mutant.v"), "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def run(proof, build):
+    folder = os.path.join(build, proof["name"])
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    mutate(proof, folder)
+
+    # Fill in the folders of the job file
+    with open(os.path.join(HERE, proof["name"] + ".sby")) as handle:
+        job = handle.read()
+    job = job.replace("@HERE@", HERE).replace("@ROOT@", ROOT).replace("@BUILD@", folder)
+    with open(os.path.join(folder, proof["name"] + ".sby"), "w") as handle:
+        handle.write(job)
+
+    # The proof task must pass and the fault task must fail
+    log = os.path.join(folder, "sby.log")
+    with open(log, "w") as handle:
+        result = subprocess.run(["sby", "-f", "-j", "1", proof["name"] + ".sby"], cwd=folder,
+                                stdout=handle, stderr=subprocess.STDOUT)
+    with open(log) as handle:
+        done = [line.split("] ", 1)[-1].strip() for line in handle if "DONE" in line]
+    for line in done:
+        print(f"  {line}")
+    return result.returncode == 0 and len(done) == 2
+
+
+def main():
+    build = os.path.abspath(sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "mutants"))
+    names = sys.argv[2:]
+    os.makedirs(build, exist_ok=True)
+    failed = []
+    chosen = [proof for proof in PROOFS if not names or proof["name"] in names]
+    if not chosen:
+        print(f"no proof is named {' '.join(names)}")
+        return 1
+    for proof in chosen:
+        print(f"proof {proof['name']}: mutant {proof['mutant']}, {proof['file']}:{proof['line']}", flush=True)
+        start = time.monotonic()
+        try:
+            passed = run(proof, build)
+        except (OSError, ValueError) as error:
+            print(f"  {error}")
+            passed = False
+        verdict = "passed" if passed else "FAILED"
+        print(f"proof {proof['name']} {verdict} in {time.monotonic() - start:.0f} s", flush=True)
+        if not passed:
+            failed.append(proof["name"])
+    print(f"{len(chosen) - len(failed)} of {len(chosen)} proofs passed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
