@@ -345,3 +345,50 @@ Where a layout figure answers a case, the table gives it.
        covers the paths that need it.
      - Top sign-off and check-flat, hold at FF (top run 12); check-clocks
        reports the worst hold skew, tile 6 to the collector, -42.8 ps at FF
+
+Surviving mutants
+=================
+
+The sign-off mutants check draws the same mutants on every run, so each
+survivor of the closure's runs was worked through by hand. Two are now
+caught, two are proved equal to the design under the bus rules, and three
+stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - Top mutants 8 (the logarithm's cubic-term operand in tile 10) and 27
+       (a bit of the logarithm table in tile 5) move a row's LSE by 8 to 40
+       units of 2\ :sup:`-30`, which no random block carried into a BF16 P.
+     - Medium
+     - Two generated blocks place every tile's logarithm sum 1 to 7 units
+       below or above a rounding midpoint.
+     - Top bench, run special (blocks ``block_lse_below`` and
+       ``block_lse_above``), which fails on either mutant
+   * - R27
+     - Tile mutant 10 (the NaN test of P's rounding held at 0) and top
+       mutant 104 (chain 0 of tile 13's O row turning with chain 1's
+       select) show only under inputs that the tile bus rules exclude.
+     - Low
+     - None in the design. Each is proved equal to the RTL in a harness
+       that keeps the bus rules, and each proof has a task without one rule
+       that must fail.
+     - ``make mutant-proofs`` (``bf16_round_nan``, ``o_row_turn``)
+   * - R28
+     - Tile mutants 98 (the logarithm's sign step held true) and 110 (the
+       NaN test of a score held at 0), and top mutant 20 (the clock of
+       SRAM v3 inverted), survive. The first two matter only for inputs
+       that the pass order excludes, and the SRAM is never accessed in two
+       cycles running, so its early read still reaches the hub.
+     - Low
+     - Open. No test reaches them, and no proof was attempted for 98 and
+       110. A proof for 20 over both macros' memories left an induction
+       counterexample and was dropped.
+     - None; listed as open in the README
