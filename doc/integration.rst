@@ -51,7 +51,7 @@ the positions that the section on the writeback pass-through gives. The pin
 placer puts the west and east pins near the logic behind them, and their
 order can change from one layout to the next. Take their positions from the
 abstract of the release that you integrate. The spans below are those of the
-release layout (top run 08).
+release layout (top run 12).
 
 ==============================================  =====  =====  =====  ==============================
 Port group                                      Pins   Edge   Layer  Span in the release layout
@@ -115,19 +115,22 @@ The specification's static drop of 3% a rail is shared between the levels,
 because their drops add. The tile has 1% and the top 2% of the typical
 supply (the specification, section Layers and power).
 
-=====  ==========  =============================  ==============
-Level  Share       Measured static drop           Run
-=====  ==========  =============================  ==============
-Tile   1%          0.12%                          tile run 06
-Top    2%          1.87%                          top run 08
-=====  ==========  =============================  ==============
+=====  ==========  ==================  ==================  ==============
+Level  Share       Drop on ``VDD``     Drop on ``VSS``     Run
+=====  ==========  ==================  ==================  ==============
+Tile   1%          0.119%              0.124%              tile run 07
+Top    2%          Not yet entered     Not yet entered     top run 12
+=====  ==========  ==================  ==================  ==============
 
-The drop is computed at the typical corner and at the power of the
-testbench's workload, 187.9 mW (top run 08). That power counts each tile at
-the figure of its sign-off run and each SRAM at 5 mW, as the specification
-assumes. The power and the top's drop are therefore estimates. The feed
-points are taken as ideal sources, and the drop in the bumps, the package and
-the board comes on top of these figures.
+The top's sign-off in the release build (top run 12) had not finished when
+these figures were entered, and its drop, its power and the sum of both levels
+against the specification's 3% a rail are still to be added. The drop is
+computed at the typical corner and at the power of the testbench's workload.
+That power counts each tile at the 7.34 mW of its own sign-off run (tile run
+07) and each SRAM at 5 mW, as the specification assumes. The power and the
+top's drop are therefore estimates. The feed points are taken as ideal
+sources, and the drop in the bumps, the package and the board comes on top of
+these figures.
 
 Clocks
 ======
@@ -146,29 +149,35 @@ timing takes 5% on-chip variation. The two clocks are asynchronous, and all
 crossings between them lie inside the block. Declare them asynchronous at the
 chip level.
 
-The ``clk`` tree of the block starts at the pin. It is balanced with the
-insertion delay inside the tiles, and the paths between the top and the tiles
+The ``clk`` tree of the block starts at the pin. A trunk of repeaters runs
+from the pin along the spine to the hub, and an H-tree from there drives the
+sixteen tile clock pins at one depth. The top's registers hang on taps along
+lines of delay buffers, one line in each column of tiles and one in the hub,
+and the taps are balanced against the registers inside the tiles (the
+specification, section Clocking). The paths between the top and the tiles
 close inside the block. Your tree must treat the ``clk`` pin as one sink with
 the following insertion delay:
 
-=====================================  ====================  ====================
-Figure (top run 08, clock check)       SS                    FF
-=====================================  ====================  ====================
-Insertion delay of ``clk``             317.6 to 502.9 ps     208.2 to 314.1 ps
-Tile clock pins                        330.9 to 343.7 ps     202.9 to 215.8 ps
-SRAM clock pins                        339.0 to 346.4 ps     221.9 to 228.3 ps
-=====================================  ====================  ====================
+=======================================  ====================  ====================
+Figure (top run 12)                      SS                    FF
+=======================================  ====================  ====================
+Insertion delay of ``clk``               329.2 to 553.6 ps     214.6 to 313.2 ps
+Tile clock pins                          335.7 to 344.2 ps     211.5 to 220.1 ps
+SRAM clock pins                          350.5 to 356.2 ps     228.3 to 233.4 ps
+Clock-tree path of ``pclk``              152.3 to 172.3 ps     99.1 to 112.8 ps
+=======================================  ====================  ====================
 
-These figures follow the layout and will change with the next release. The
-Liberty views carry the tree's delay at each corner as the clock pin's
-clock-tree path. The port budgets count from the mean clock arrival at the
-port registers, and the constraints of each mode name one register whose clock
+The ``clk`` figures come from the project's clock check, which gives none for
+``pclk``. The ``pclk`` row gives the shortest and longest clock-tree path of
+the Liberty views with an ideal edge at the pin. These figures follow the
+layout and will change with the next release. The Liberty views carry the
+tree's delay at each corner as the clock pin's clock-tree path. The port
+budgets count from the mean clock arrival at the port registers, and the constraints of each mode name one register whose clock
 arrival stands for that mean (the reference pin of the port delays). Balance
 your tree so that the block's neighbours see ``clk`` when that register does.
 
-No run record gives a figure for ``pclk``. Its budgets leave half of its
-period outside the block, which makes its balance loose. Take its tree delay
-from the Liberty views.
+The budgets of ``pclk`` leave half of its period outside the block, which
+makes its balance loose.
 
 Resets
 ======
@@ -283,7 +292,7 @@ elements of each chain in shift order.
 
 =======  ======  ===========================================  ==========================
 Chains   Clock   Contents                                     Length in the release
-                                                              layout (top run 08)
+                                                              layout (top run 12)
 =======  ======  ===========================================  ==========================
 0 to 3   clk     394 of the top's ``clk`` flip-flops, then    6,838 flip-flops
                  the four chains of tile c, 1,611 each
@@ -337,34 +346,72 @@ The kit has no layout of the SRAMs. They stay empty cells
 of the memory. Their timing view is typical only, and the flow derates it by
 10% at each corner. Figures in the Liberty views that rest on it are
 estimates. The kit has one set of extraction rules, and the three SPEF files
-carry the same parasitics. The comparison of each Liberty view with the
-detailed timing at the ports is recorded in the run record of the release.
+carry the same parasitics.
+
+The Liberty views are written in mode ``func`` (``scan_mode`` and ``scan_en``
+at 0), one corner a session, without the port drivers and loads of the
+constraints. They carry no derate, so you must apply your own 5% on-chip
+variation to them. The release build (tile run 07 and top run 12) compares
+each view with the detailed timing of its netlist and SPEF at every port, at SS, TT and FF, with the port
+budgets counted from the clock port on both sides. The comparison covers mode
+``func`` only.
+
+==================================  =========  =========  =========
+Largest difference                  SS         TT         FF
+==================================  =========  =========  =========
+Tile, every port                    1.3 ps     1.0 ps     1.1 ps
+Top, outputs                        2.0 ps     2.2 ps     1.8 ps
+Top, data inputs                    11.4 ps    12.4 ps    11.5 ps
+``rst_n``, view optimistic          394.1 ps   304.8 ps   253.0 ps
+``presetn``, view optimistic        158.6 ps   121.3 ps   100.1 ps
+==================================  =========  =========  =========
+
+The top's data inputs differ in both directions because the detailed timing
+drives each input through the constraints' ``BUFx2_ASAP7_75t_R`` into the real
+wire, while the view sees that driver meet one lumped pin capacitance. With
+the drivers taken off both sides, the inputs agree within 0.01 ps at SS. On
+setup the view is at most 12.4 ps optimistic (``s_axis_load_tdata`` at TT),
+and you must keep that margin on the data inputs.
+
+The view is optimistic on both resets. The constraints bound each reset with
+``set_max_delay -ignore_clock_latency`` and no hold check, and the view turns
+that bound into a setup arc that counts the clock latency of the
+synchronizer. For ``rst_n`` and ``presetn`` you must keep the bounds of
+``attn_top_func.sdc`` (1,250 ps and 10,000 ps) and not the view's arcs. No
+worst path of a port figure passes an SRAM, so none of these differences
+rests on the SRAMs' typical view.
 
 =================  =======  ======  =======  ==========  ============
 Level              RVT      LVT     SLVT     TT leakage  Run
 =================  =======  ======  =======  ==========  ============
-Tile               79.9%    14.9%   5.2%     18.5 uW     tile run 06
-Top's own cells    97.7%    2.2%    0.0%     5.0 uW      top run 08
+Tile               91.4%    8.1%    0.5%     7.03 uW     tile run 07
+Top's own cells    97.6%    2.3%    0.0%     4.97 uW     top run 12
+SRAMs (estimate)                             1,031.2 uW  top run 12
+Block                                        1,148.7 uW
 =================  =======  ======  =======  ==========  ============
 
-The specification limits SLVT to 25% and asks for at least 30% RVT at each
-level. The eight SRAMs add 1,031 uW of leakage in their typical view, which
-is an estimate.
+The shares count cells. The specification limits SLVT to 25% and asks for
+at least 30% RVT at each level. The block's leakage counts sixteen tiles, the
+top's own cells and the eight SRAMs, whose figure comes from their typical
+view and is an estimate, so the block's total is an estimate too.
 
 What was checked
 ================
 
-Both levels pass sign-off. Tile run 06 and top run 08 each gave SIGNOFF PASS,
-built by ``make signoff`` from a clean checkout. At each level the sign-off
-command ran the testbench on the RTL and the netlists with coverage and
-mutants, equivalence, clock-domain crossings, setup and hold in both modes at
-SS and FF on extracted parasitics with 5% on-chip variation, the port budgets
-and the clock arrival at the port registers, slew, capacitance and fanout,
-placement, routing, the power grid and its static drop, DRC and LVS. The kit
-has no antenna rules, so the antenna check did not apply.
+The release was built by one ``make signoff`` run from a clean checkout of
+commit ``64bff2c``. In that run the tile gave SIGNOFF PASS (tile run 07). The
+top's sign-off in the same run (top run 12) had not given its verdict when
+these notes were updated, so the top is not yet shown to pass. At each level
+the sign-off command runs the testbench on the RTL and the netlists with
+coverage and mutants, equivalence, clock-domain crossings, setup and hold in
+both modes at SS, TT and FF on extracted parasitics with 5% on-chip variation,
+the port budgets and the clock arrival at the port registers, slew,
+capacitance and fanout, placement, routing, the power grid and its static
+drop, DRC and LVS. The kit has no antenna rules, so the antenna check does not
+apply.
 
-The project's own checks (``make check-all``) passed on the build of top run
-08, and each was seen to fail on a bad input:
+The project's own checks (``make check-all``) passed on the release build,
+and each was seen to fail on a bad input:
 
 =================  ===================================================================
 Check              What it holds
@@ -378,14 +425,19 @@ Clocks             Insertion delay and skew of each level, and hold at the SRAM 
                    without delay cells
 Depth              Each SRAM read reaches all sixteen tiles through three registers
 Flat timing        Setup and hold across both levels, with the netlist and
-                   parasitics of each tile in its place, in both modes at SS and FF
+                   parasitics of each tile in its place, in both modes at SS and FF.
+                   It times one corner a session and counts the parasitic
+                   annotation of every level first, and a loaded driver without
+                   parasitics fails it.
+Tile views         The tile's timing views against flat timing at every tile pin of
+                   all sixteen instances, at SS, TT and FF. On register paths the
+                   views are at most 2.2 ps optimistic.
 =================  ===================================================================
 
 Neither covers the following, which you must take into account:
 
 * The SRAMs. Their layout is not in the GDS, and DRC and LVS stop at their
   boundary. Their timing, power and leakage rest on a typical view.
-* Timing at TT. The sign-off and flat timing ran at SS and FF only.
 * Scan capture and test patterns. Only shifting was simulated, no capture
   mode is constrained, and no patterns or fault coverage exist.
 * Current density, dynamic drop and crosstalk, which were not analysed.
@@ -393,8 +445,18 @@ Neither covers the following, which you must take into account:
 * Everything outside the block: the neighbours' side of the budgets, the
   chip's clock tree, the bumps and the package.
 
-Two figures are thin. Flat timing holds +0.4 ps at FF in mode ``func`` on
-scan hops of the row registers inside the tiles (top run 08), and the cause
-has not been traced. The top's static drop rose from 1.23% in top run 05 to
-1.87% in top run 08, within its 2% share, and that cause has not been traced
-either.
+Two earlier concerns are settled. Flat timing now reads a hold slack of 11.7
+ps at FF in mode ``func``. The 0.4 ps of earlier releases came from a flat
+check that read none of the tiles' parasitics (top run 09). The rise in the
+top's static drop was traced to the tiles' power (top run 10). Runs before top
+run 08 counted the tiles as drawing nothing.
+
+Three points are still thin:
+
+* The top's static drop kept 0.125 points of its 2% share on the layout of
+  top run 08 (top run 10). The figure of the release layout is still to be
+  added.
+* Flat setup inside the tiles reads +5.9 ps at SS on the release layout,
+  where the tile's own sign-off reads +20.3 ps.
+* Timing across both levels at TT rests on the comparisons of the views
+  alone, because flat timing ran at SS and FF only.
