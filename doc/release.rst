@@ -13,7 +13,7 @@ the hand-off sets:
 Level       Run             Verdict
 ==========  ==============  =====================================================
 Tile        tile run 07     SIGNOFF PASS, 27 checks
-Top         top run 12      @TOP_VERDICT@
+Top         top run 12      SIGNOFF PASS, 30 checks, with the die-area goals
 Own checks  top run 12      16 of 16 passed, each check and its fault
 Hand-off    top run 12      ``make handoff``: both levels' sets and the comparison
                             of each Liberty view with detailed timing

@@ -18,6 +18,7 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 `attn_tile_04_frozen_signoff.rst`_     tile     sign-off PASS    +45.2      0      +7.1       0         0      4,613
 `attn_tile_05_clean_checkout.rst`_     tile     sign-off PASS    +45.2      0      +7.1       0         0      4,613
 `attn_tile_06_hold_margin.rst`_        tile     sign-off PASS    +44.9      0      +11.5      0         0      4,633
+`attn_tile_07_leakage.rst`_            tile     sign-off PASS    +20.3      0      +11.5      0         0      4,633
 `attn_top_01_placement.rst`_           top      placement        +117.2     0      --         0         --     3,448
 `attn_top_02_clock_tree.rst`_          top      clock tree       --         --     --         --        --     --
 `attn_top_03_routing.rst`_             top      GDS (flow)       +89.1      0      +11.3      0         0      3,934
@@ -26,6 +27,10 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 `attn_top_06_flat_margin.rst`_         top      GDS (flow)       +134.7     0      +4.2       0         0      --
 `attn_top_07_reset_trial.rst`_         top      sign-off         +106.8     0      +11.0      0         0      4,218
 `attn_top_08_release.rst`_             top      sign-off PASS    +91.2      0      +10.7      0         0      4,127
+`attn_top_09_flat_parasitics.rst`_     top      GDS (flow)       +128.4     0      +10.8      0         0      --
+`attn_top_10_ir_trace.rst`_            top      power and drop   --         --     --         --        --     --
+`attn_top_11_clock_trunk.rst`_         top      sign-off slack   +32.7      0      +12.3      0         --     --
+`attn_top_12_release.rst`_             top      sign-off PASS    +32.7      0      +12.3      0         0      3,877
 =====================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
@@ -35,6 +40,7 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 .. _attn_tile_04_frozen_signoff.rst: attn_tile_04_frozen_signoff.rst
 .. _attn_tile_05_clean_checkout.rst: attn_tile_05_clean_checkout.rst
 .. _attn_tile_06_hold_margin.rst: attn_tile_06_hold_margin.rst
+.. _attn_tile_07_leakage.rst: attn_tile_07_leakage.rst
 .. _attn_top_01_placement.rst: attn_top_01_placement.rst
 .. _attn_top_02_clock_tree.rst: attn_top_02_clock_tree.rst
 .. _attn_top_03_routing.rst: attn_top_03_routing.rst
@@ -43,6 +49,10 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 .. _attn_top_06_flat_margin.rst: attn_top_06_flat_margin.rst
 .. _attn_top_07_reset_trial.rst: attn_top_07_reset_trial.rst
 .. _attn_top_08_release.rst: attn_top_08_release.rst
+.. _attn_top_09_flat_parasitics.rst: attn_top_09_flat_parasitics.rst
+.. _attn_top_10_ir_trace.rst: attn_top_10_ir_trace.rst
+.. _attn_top_11_clock_trunk.rst: attn_top_11_clock_trunk.rst
+.. _attn_top_12_release.rst: attn_top_12_release.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
@@ -58,3 +68,9 @@ Run 07 is the first ``make signoff`` from a clean checkout, on the new
 resets; flat timing passed there for the first time, and its sign-off run
 failed on crossings and slew, which run 08 mends. Run 08 and tile run 06
 are the release runs, made with ``--record`` on a clean checkout.
+Run 09 is the top on the first flat check that read the tiles' parasitics,
+with the layout flow's tile-view derate and input hold shift taken out; it
+was not signed off. Run 10 measured only the power and drop of two layouts.
+Run 11 is the clock trunk; its figures are sign-off's slack check on the
+last trial. Run 12 and tile run 07 are release 1.0, made with ``--record``
+on a clean checkout of ``64bff2c``.

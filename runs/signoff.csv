@@ -6,22 +6,22 @@ attn_tile,excepted_endpoints,0
 attn_tile,exceptions,2
 attn_tile,hold_slack_ns,0.011469
 attn_tile,period_ns,1.25
-attn_tile,power_mw,7.40597
-attn_tile,setup_slack_ns,0.04488
+attn_tile,power_mw,7.34361
+attn_tile,setup_slack_ns,0.020322
 attn_tile,synth_cells,25015
 attn_tile,timed_endpoints,25868
 attn_tile,wire_length_um,115582
 attn_top,bench_block_cycles,7180
-attn_top,cell_area_um2,4126.69
+attn_top,cell_area_um2,3877.36
 attn_top,core_area_um2,60819.6
 attn_top,die_area_um2,161660
 attn_top,excepted_endpoints,670
 attn_top,exceptions,10
-attn_top,hold_slack_ns,0.01065
+attn_top,hold_slack_ns,0.01232
 attn_top,max_delays_ns,11.25
 attn_top,period_ns,1.25
-attn_top,power_mw,187.893
-attn_top,setup_slack_ns,0.091179
+attn_top,power_mw,186.806
+attn_top,setup_slack_ns,0.032701
 attn_top,synth_cells,13249
-attn_top,timed_endpoints,33698
-attn_top,wire_length_um,809803
+attn_top,timed_endpoints,33754
+attn_top,wire_length_um,806786

@@ -14,35 +14,39 @@ pass-through.
 
 ## Targets and results
 
-Figures name the run that made them; the records are in [runs/](runs/README.rst). The sign-off figures come from tile run 06 and top run 08, both made by `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit `3d772cf`; bench figures from the same commit.
+Release 1.0 is signed off by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit `64bff2c`, which built both levels and ran the sign-off command and the project's own checks in 80 minutes: tile run 07 and top run 12. Every figure below comes from that run unless its row names another. The records are in [runs/](runs/README.rst), and the [release note](doc/release.rst) lists what the release holds.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 800 MHz | tile +44.9 ps, top +91.2 ps (sign-off) | tile 06, top 08 |
-| Hold at FF, 10 ps uncertainty | met | tile +11.5 ps, top +10.7 ps (sign-off) | tile 06, top 08 |
-| Flat timing across both levels, each tile at its own instance | setup and hold met in both modes at SS and FF | met: setup +96.2 ps at SS, hold +0.4 ps at FF (func); shift +39.7 ps at SS, +9.9 ps at FF | check-flat on top 08 |
+| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 800 MHz | tile +20.3 ps, top +32.7 ps (sign-off) | tile 07, top 12 |
+| Hold at FF, 10 ps uncertainty | met | tile +11.5 ps, top +12.3 ps (sign-off) | tile 07, top 12 |
+| Flat timing across both levels, each tile at its own instance with its parasitics | setup and hold met in both modes at SS and FF | func: setup +5.9 ps at SS, hold +11.7 ps at FF; shift: +755.2 ps at SS, +11.7 ps at FF | check-flat, top 12 |
+| Tile timing views against flat timing at the tile pins | within a few ps, or pessimistic | at most 2.2 ps optimistic at SS, 1.4 at TT, 0.7 at FF on register paths | check-tile-views, top 12 |
 | Block time, first load beat to `irq_done` | at most 7,600 cycles | 7,180 cycles | top testbench, run workload |
-| Cells per tile (planned 26,000) | limit 52,000, synthesis at most 1.5 times that | 25,015 synthesized, 28,161 placed | tile 06 |
-| Top's own cells (planned 14,000) | limit 28,000 | 13,249 synthesized, 29,455 placed; 413,374 cells in both levels | top 08 |
-| Vt mix, each level | SLVT at most 25%, RVT at least 30% | tile 79.9% RVT, 14.9% LVT, 5.2% SLVT; top 97.7%, 2.2%, 0.0% | check-vt on tile 06 and top 08 |
-| TT leakage | reported | tile 18.5 uW; top's own cells 5.0 uW | check-vt on tile 06 and top 08 |
-| Tile utilization | 58% | 58.7% | tile 06, check-floorplan on top 08 |
-| Top's own region utilization | 52% | 50.9% placed, 52.9% routed | check-floorplan on top 08 |
-| Outline | about twice as wide as tall, channels at most 12 um | 580.2 x 278.6 um (2.08), tiles abutted, spine 10.8 um | top 08 |
-| SRAM read to tile word register | exactly 4 cycles | 4 on all 16,384 paths | check-depth on top 08 |
-| SRAM input hold at FF (design review R1) | met without delay cells | +33.5 ps worst of 1,104 inputs, SRAM clock 49 ps early, no delay cell on any SRAM input | check-clocks on top 08 |
-| Static IR drop | tile 1%, top 2% | tile 0.12%, top 1.87% | tile 06, top 08 |
-| Coverage, lines and branches | at least 90% | tile 99.5% and 99.3%, top 95.5% and 92.5% | tile 06, top 08 |
-| Mutants caught | 26 of 30, 14 of 20 in control | tile 29 and 18, top 27 and 19 | tile 06, top 08 |
+| Cells per tile (planned 26,000) | limit 52,000, synthesis at most 1.5 times that | 25,015 synthesized, 28,161 placed | tile 07 |
+| Top's own cells (planned 14,000) | limit 28,000 | 13,249 synthesized, 25,361 placed | top 12 |
+| Hold repair cells in the top | far fewer than top run 08 | 3,267 (7,353 in top run 08) | top 12 |
+| Vt mix, each level | SLVT at most 25%, RVT at least 30% | tile 91.4% RVT, 8.1% LVT, 0.5% SLVT; top 97.6%, 2.3%, 0.0% | check-vt, top 12 |
+| TT leakage, after recovery | reported | tile 7.03 uW (18.5 uW before); top's own cells 4.97 uW; block about 1,149 uW with the SRAMs' 1,031 uW, an estimate | check-vt, tile 07 |
+| Tile utilization | 58% | 58.7% | tile 07 |
+| Top's own region utilization | 52% | 50.9% placed | check-floorplan, top 12 |
+| Outline | about twice as wide as tall, channels at most 12 um, die area within the frozen outline | tile 8,082.7 um2 (goal 8,083), top 580.2 x 278.6 um, 161,660 um2 (goal 161,661), aspect 2.08, spine 10.8 um | tile 07, top 12 |
+| SRAM read to tile word register | exactly 4 cycles | 4 on all 16,384 paths | check-depth, top 12 |
+| SRAM input hold at FF (design review R1) | met without delay cells | +49.9 ps worst of 1,104 inputs, SRAM clock 58.4 ps early at FF, no delay cell | check-clocks, top 12 |
+| Top clock tree skew | about half of top run 08's | 224 ps at SS and 99 ps at FF counting the SRAM and tile pins' intended leads (185 and 106 ps in run 08); hold cells down by 56% | check-clocks, top 12 |
+| Static IR drop | 3% a rail: tile 1%, top 2% | tile 0.12%; top 1.86% on VDD and 1.81% on VSS; tile and top together 1.98% on VDD and 1.94% on VSS | tile 07, top 12 |
+| Coverage, lines and branches | at least 90% | tile 99.5% and 99.3%, top 96.3% and 93.8% | tile 07, top 12 |
+| Mutants caught | 26 of 30, 14 of 20 in control | tile 29 and 18, top 29 and 19 | tile 07, top 12 |
 
 ## Status
 
-Both levels are signed off: SIGNOFF PASS for the tile (tile run 06) and for the top (top run 08), both built by `make signoff` from a clean checkout of commit `3d772cf`, and the project's own checks pass at both levels. The top's verdict comes from its second sign-off run on that build, after the first had failed only on pending rows that nothing failed under any more.
+Both levels are signed off: SIGNOFF PASS for the tile (tile run 07, 27 checks) and for the top (top run 12, 30 checks, the die-area goals and the tile's verdict among them), in the same run. The project's own checks, sixteen with their faults, pass on the same build, and `make handoff` built both levels' hand-off sets in it.
 
-- Closed: the specification, interface and review table, with the second reading's five cases (R9 to R13); the bit-exact model with 82 tests; the full RTL at `LANES` = 4; both testbenches, in Verilator and the four-state simulator, with coverage and mutants above their bars; scan chains, clock trees, routing, GDS and hand-off views at both levels; constraints by mode; the project's own checks at both levels, each seen to fail on a bad input; flat timing across both levels in both modes; `make signoff` from a clean checkout (top run 08); CI.
-- Signed off: the tile (SIGNOFF PASS, tile run 06) and the top (SIGNOFF PASS, top run 08).
-- Weaknesses: the top's IR drop rose from 1.23% (run 05) to 1.87% of its 2% share, for a cause not yet traced. Flat timing holds +0.4 ps at FF on scan hops inside the tiles (`u_do_row` chain 0), which the tile's own timing does not read as its worst. It read the same +0.4 ps in run 07, before the tile's hold margins rose, so the tile's hold repair does not reach it; its cause has not been traced.
-- Open: nothing; [signoff/pending](signoff/pending) is empty.
+- Closed: the specification, interface and review table, with the closure reading (R14 to R18) and the clock tree reading (R19 to R25); the bit-exact model; the full RTL at `LANES` = 4; both testbenches in Verilator and the four-state simulator, with coverage and mutants above their bars; scan chains, the top's clock trunk, routing, GDS and hand-off views at both levels; leakage recovery on both routed levels; Vt reports; constraints by mode; the project's own checks, each seen to fail on a bad input; flat timing with every level's parasitics; `make signoff` and `make handoff` from a clean checkout; the integration notes; CI.
+- Traced and fixed at the cause: the flat check had read no tile parasitics (top run 09), which had led to a 0.40 derate on the tile views and a 30 ps shift of the core inputs' hold in the layout flow, both gone; the top's IR rise came from the tiles' power being counted from run 08 on (top run 10); most hold cells came from scan hops between the collector's entries, which the clock trunk's gate copies removed (top run 11).
+- Margins that stay, each with its measured reason in the constraints or the specification: a 16 ps early arrival for core input hold in the layout flow (sign-off read 15.9 ps below the flow's own hold there, top run 11), the top's 15 ps hold repair margin (sign-off reads the trunk's wires up to 5 ps a stage later), and the 15 ps setup floor of leakage recovery.
+- Weaknesses: the clock check's skew did not halve, because the SRAM lead of R1 (139 ps at SS) and the tiles' insertion delay sit inside it, and the spread among registers grew (top run 11). Flat timing reads the tile's worst setup path 9.1 ps below the tile's own flow on the release layout, 1.8 ps more than the leakage floor allows for, and flat setup keeps +5.9 ps. The top keeps 0.14 points of its 2% drop share, and the north row of tiles reads 2.5 to 3 mV above the south row, untraced. At the top, recovery spent 31 ps of setup for 0.1 uW at SS, because the stage weighs no saving against slack. The top's Liberty view is optimistic on `rst_n` by 394 ps and on `presetn` by 177 ps at SS, since it turns the constraints' bound into a setup arc, and its data inputs differ by up to 12 ps from detailed timing; the integration notes tell you to keep the constraints' bound. The views comparison covers the functional mode only.
+- Open: three surviving mutants, tile 98 and 110 and top 20, which no test reaches and no proof settles (design review R28); tile 10 and top 104 are proved equal to the design under the bus rules (`make mutant-proofs`), and the sign-off check still counts them as survivors. [signoff/pending](signoff/pending) is empty.
 
 RTL freeze: the RTL is frozen at commit `84718e8`. Three later changes, all in the top, each name their reason in their commit and are listed in the specification's section on the outline at RTL freeze: `d3a36cc` and `5c9efa7` (reset and start behaviour, design review R9 and R11) and `6827f83` (sign-off reports of top run 07).
 
@@ -56,10 +60,12 @@ on a new machine.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration run: model tests, both testbenches with coverage and mutants, the same benches in the four-state simulator, the tile's flow through global placement with its floorplan check and equivalence proof, and the early sign-off of both levels |
+| `make test` | The continuous-integration run: model tests, both testbenches with coverage and mutants, the proofs of the mutants that are equal to the design, the same benches in the four-state simulator, the tile's flow through global placement with its floorplan check and equivalence proof, and the early sign-off of both levels |
 | `make attn_tile-place`, `make attn_top-place` | Synthesis through detailed placement of one level |
-| `make signoff` | Both levels from a clean checkout to GDS and hand-off views, then the sign-off command and the project's own checks at both levels, in about 80 minutes on 15 cores. Add `SIGNOFF_FLAGS=--record` after a change that moves the main figures, and commit `runs/signoff.csv` |
-| `make check-all` | The project's own checks on the built layouts, each with its fault: floorplan targets, scan shift, four-state reset, Vt mix and leakage, clocks and SRAM hold, broadcast depth, flat timing |
+| `make signoff` | Both levels from a clean checkout to GDS and hand-off views, then the sign-off command, the project's own checks and the hand-off sets at both levels, in about 80 minutes on 15 cores. Add `SIGNOFF_FLAGS=--record` after a change that moves the main figures, and commit `runs/signoff.csv` |
+| `make handoff` | Each level's hand-off set in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the constraints of both modes and the Vt report, with each Liberty view compared with detailed timing at its ports |
+| `make check-all` | The project's own checks on the built layouts, each with its fault: floorplan targets, scan shift, four-state reset, Vt mix and leakage, clocks and SRAM hold, broadcast depth, flat timing, tile views against flat timing |
+| `make attn_tile-vt-report`, `make attn_top-vt-report` | The Vt report of one level: the mix by count and area, the TT leakage and the rule it meets; the top's adds the block total |
 | `make unit-test` | The unit benches of the arithmetic units, the tile and the top |
 
 Build results go to `build/`, which you can make a link to a larger disk.
@@ -71,3 +77,4 @@ Build results go to `build/`, which you can make a link to a larger disk.
 - [Integration](doc/integration.rst): outline, pins, power and bumps, clocks, resets, port budgets, scan and the hand-off views
 - [Design review](doc/design_review.rst): the review's findings and the test or run that covers each
 - [Run records](runs/README.rst): every run that decided something, with the table of runs
+- [Release note](doc/release.rst): release 1.0, its commit and the runs that sign it off
