@@ -119,18 +119,17 @@ supply (the specification, section Layers and power).
 Level  Share       Drop on ``VDD``     Drop on ``VSS``     Run
 =====  ==========  ==================  ==================  ==============
 Tile   1%          0.119%              0.124%              tile run 07
-Top    2%          Not yet entered     Not yet entered     top run 12
+Top    2%          1.861%              1.814%              top run 12
+Sum    3%          1.980%              1.938%
 =====  ==========  ==================  ==================  ==============
 
-The top's sign-off in the release build (top run 12) had not finished when
-these figures were entered, and its drop, its power and the sum of both levels
-against the specification's 3% a rail are still to be added. The drop is
-computed at the typical corner and at the power of the testbench's workload.
-That power counts each tile at the 7.34 mW of its own sign-off run (tile run
-07) and each SRAM at 5 mW, as the specification assumes. The power and the
-top's drop are therefore estimates. The feed points are taken as ideal
-sources, and the drop in the bumps, the package and the board comes on top of
-these figures.
+The sum adds each level's worst point, which lie in different places, so it
+errs high. The drop is computed at the typical corner and at the power of the
+testbench's workload, 186.8 mW (top run 12). That power counts each tile at
+the 7.34 mW of its own sign-off run (tile run 07) and each SRAM at 5 mW, as
+the specification assumes. The power and the top's drop are therefore
+estimates. The feed points are taken as ideal sources, and the drop in the
+bumps, the package and the board comes on top of these figures.
 
 Clocks
 ======
@@ -399,9 +398,9 @@ What was checked
 ================
 
 The release was built by one ``make signoff`` run from a clean checkout of
-commit ``64bff2c``. In that run the tile gave SIGNOFF PASS (tile run 07). The
-top's sign-off in the same run (top run 12) had not given its verdict when
-these notes were updated, so the top is not yet shown to pass. At each level
+commit ``64bff2c``. In that run both levels gave SIGNOFF PASS, the tile in
+tile run 07 and the top in top run 12, and the project's own checks passed.
+At each level
 the sign-off command runs the testbench on the RTL and the netlists with
 coverage and mutants, equivalence, clock-domain crossings, setup and hold in
 both modes at SS, TT and FF on extracted parasitics with 5% on-chip variation,
@@ -453,9 +452,8 @@ run 08 counted the tiles as drawing nothing.
 
 Three points are still thin:
 
-* The top's static drop kept 0.125 points of its 2% share on the layout of
-  top run 08 (top run 10). The figure of the release layout is still to be
-  added.
+* The top's static drop keeps 0.14 points of its 2% share (1.86% on
+  ``VDD``, top run 12).
 * Flat setup inside the tiles reads +5.9 ps at SS on the release layout,
   where the tile's own sign-off reads +20.3 ps.
 * Timing across both levels at TT rests on the comparisons of the views
