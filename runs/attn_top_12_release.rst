@@ -87,6 +87,12 @@ that counts the synchronizer's clock latency. The integration notes tell
 the integrator to keep the constraints' bound. No port's worst path passes
 an SRAM. The comparison covers the functional mode only.
 
+At the top, recovery moved 8 of 13 movable cells, by the stage's own count
+without tie cells: RVT from 24,750 to 24,757, LVT from 516 to 510 and SLVT
+from 10 to 9, with the top's leakage at TT at 4.97 uW before and after to
+the reports' precision. The top's Vt report gives 97.6% RVT, 2.3% LVT and
+0.0% SLVT by cells, and 97.1%, 2.8% and 0.0% by area.
+
 The Vt reports (``excerpts/attn_top_12_vt.txt``) give the block's leakage at
 TT as 1,148.7 uW: sixteen tiles at 7.03 uW, the top's own cells at 4.97 uW
 and the SRAMs' 1,031.2 uW, an estimate from their typical view.
