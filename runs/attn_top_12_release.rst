@@ -89,8 +89,9 @@ an SRAM. The comparison covers the functional mode only.
 
 At the top, recovery moved 8 of 13 movable cells, by the stage's own count
 without tie cells: RVT from 24,750 to 24,757, LVT from 516 to 510 and SLVT
-from 10 to 9, with the top's leakage at TT at 4.97 uW before and after to
-the reports' precision. The top's Vt report gives 97.6% RVT, 2.3% LVT and
+from 10 to 9, and the level's leakage at SS, SRAMs included, fell by
+0.10 uW (1,094.25 to 1,094.15 uW). The top's leakage at TT after recovery is
+4.97 uW in its own cells; top run 08 read 5.0 uW. The top's Vt report gives 97.6% RVT, 2.3% LVT and
 0.0% SLVT by cells, and 97.1%, 2.8% and 0.0% by area.
 
 The Vt reports (``excerpts/attn_top_12_vt.txt``) give the block's leakage at
