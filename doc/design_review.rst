@@ -384,11 +384,15 @@ stay open.
    * - R28
      - Tile mutants 98 (the logarithm's sign step held true) and 110 (the
        NaN test of a score held at 0), and top mutant 20 (the clock of
-       SRAM v3 inverted), survive. The first two matter only for inputs
-       that the pass order excludes, and the SRAM is never accessed in two
-       cycles running, so its early read still reaches the hub.
+       SRAM v3 inverted), survive. Mutant 98 drops the sign of a logarithm
+       below 0, which needs l below 1, while the specification's numerics
+       give l as +0, NaN or at least 1. Mutant 110 misses a NaN score, which
+       makes l NaN on either branch. The memory map never accesses a macro
+       in two cycles running, so an SRAM clocked on the other edge still
+       hands the hub the same word.
      - Low
-     - Open. No test reaches them, and no proof was attempted for 98 and
-       110. A proof for 20 over both macros' memories left an induction
-       counterexample and was dropped.
+     - Open. No test written from the specification reaches them. No proof
+       was attempted for 98 and 110. Two proofs for 20, one over both
+       macros' memories and one over a single watched word, did not close
+       and were dropped.
      - None; listed as open in the README
