@@ -30,6 +30,16 @@ PROOFS = (
         "after": "((select == k) ^ (k == 0))",
         "module": "attn_row_register",
     },
+    {
+        "name": "sram_clock",
+        "mutant": "attn_top 20, u_sram_v3.u_macro",
+        "file": "rtl/attn_sram.v",
+        "line": 17,
+        "before": ".clk     (clk)",
+        "after": ".clk     (~clk)",
+        "module": "attn_sram",
+        "jobs": ("sram_clock_spacing", "sram_clock"),
+    },
 )
 
 
@@ -55,22 +65,27 @@ def run(proof, build):
     os.makedirs(folder)
     mutate(proof, folder)
 
+    # A mutant may need several jobs, each with its own proof and fault tasks
+    return all([run_job(name, folder) for name in proof.get("jobs", (proof["name"],))])
+
+
+def run_job(name, folder):
     # Fill in the folders of the job file
-    with open(os.path.join(HERE, proof["name"] + ".sby")) as handle:
+    with open(os.path.join(HERE, name + ".sby")) as handle:
         job = handle.read()
     job = job.replace("@HERE@", HERE).replace("@ROOT@", ROOT).replace("@BUILD@", folder)
-    with open(os.path.join(folder, proof["name"] + ".sby"), "w") as handle:
+    with open(os.path.join(folder, name + ".sby"), "w") as handle:
         handle.write(job)
 
     # The proof task must pass and the fault task must fail
-    log = os.path.join(folder, "sby.log")
+    log = os.path.join(folder, name + ".log")
     with open(log, "w") as handle:
-        result = subprocess.run(["sby", "-f", "-j", "1", proof["name"] + ".sby"], cwd=folder,
+        result = subprocess.run(["sby", "-f", "-j", "1", name + ".sby"], cwd=folder,
                                 stdout=handle, stderr=subprocess.STDOUT)
     with open(log) as handle:
         done = [line.split("] ", 1)[-1].strip() for line in handle if "DONE" in line]
     for line in done:
-        print(f"  {line}")
+        print(f"  {name}: {line}")
     return result.returncode == 0 and len(done) == 2
 
 
