@@ -30,6 +30,10 @@ PROOFS = (
         "after": "((select == k) ^ (k == 0))",
         "module": "attn_row_register",
     },
+    {
+        "name": "tile_schedule",
+        "subject": "attn_tile, inputs of u_scalar under the tile bus rules",
+    },
 )
 
 
@@ -53,7 +57,8 @@ def run(proof, build):
     folder = os.path.join(build, proof["name"])
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
-    mutate(proof, folder)
+    if "file" in proof:
+        mutate(proof, folder)
 
     # Fill in the folders of the job file
     with open(os.path.join(HERE, proof["name"] + ".sby")) as handle:
@@ -84,7 +89,11 @@ def main():
         print(f"no proof is named {' '.join(names)}")
         return 1
     for proof in chosen:
-        print(f"proof {proof['name']}: mutant {proof['mutant']}, {proof['file']}:{proof['line']}", flush=True)
+        if "file" in proof:
+            subject = f"mutant {proof['mutant']}, {proof['file']}:{proof['line']}"
+        else:
+            subject = proof["subject"]
+        print(f"proof {proof['name']}: {subject}", flush=True)
         start = time.monotonic()
         try:
             passed = run(proof, build)
