@@ -40,6 +40,10 @@ PROOFS = (
         "module": "attn_sram",
         "jobs": ("sram_clock_spacing", "sram_clock"),
     },
+    {
+        "name": "tile_schedule",
+        "subject": "attn_tile, inputs of u_scalar under the tile bus rules",
+    },
 )
 
 
@@ -63,7 +67,8 @@ def run(proof, build):
     folder = os.path.join(build, proof["name"])
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
-    mutate(proof, folder)
+    if "file" in proof:
+        mutate(proof, folder)
 
     # A mutant may need several jobs, each with its own proof and fault tasks
     return all([run_job(name, folder) for name in proof.get("jobs", (proof["name"],))])
@@ -99,7 +104,11 @@ def main():
         print(f"no proof is named {' '.join(names)}")
         return 1
     for proof in chosen:
-        print(f"proof {proof['name']}: mutant {proof['mutant']}, {proof['file']}:{proof['line']}", flush=True)
+        if "file" in proof:
+            subject = f"mutant {proof['mutant']}, {proof['file']}:{proof['line']}"
+        else:
+            subject = proof["subject"]
+        print(f"proof {proof['name']}: {subject}", flush=True)
         start = time.monotonic()
         try:
             passed = run(proof, build)
