@@ -30,7 +30,25 @@ PROOFS = (
         "after": "((select == k) ^ (k == 0))",
         "module": "attn_row_register",
     },
+    {
+        "name": "stats_nan",
+        "mutant": "attn_tile 110, u_scalar.u_stats",
+        "file": "rtl/attn_stats.v",
+        "line": 37,
+        "before": "(score[30:23] == 8'hFF)",
+        "after": "(1'b0)",
+        "module": "attn_stats",
+        "parent": ("rtl/attn_scalar.v", "attn_scalar", "attn_stats u_stats ("),
+    },
 )
+
+
+def rename(lines, path, module):
+    """Rename a module to NAME_mutant, or fail if its header is not found once."""
+    header = f"module {module} ("
+    if lines.count(header) != 1:
+        raise ValueError(f"{path} has no line '{header}'")
+    lines[lines.index(header)] = f"module {module}_mutant ("
 
 
 def mutate(proof, folder):
@@ -41,12 +59,22 @@ def mutate(proof, folder):
     if lines[index].count(proof["before"]) != 1:
         raise ValueError(f"{proof['file']}:{proof['line']} no longer holds '{proof['before']}'")
     lines[index] = lines[index].replace(proof["before"], proof["after"])
-    header = f"module {proof['module']} ("
-    if lines.count(header) != 1:
-        raise ValueError(f"{proof['file']} has no line '{header}'")
-    lines[lines.index(header)] = f"module {proof['module']}_mutant ("
+    rename(lines, proof["file"], proof["module"])
     with open(os.path.join(folder, "mutant.v"), "w") as handle:
         handle.write("\n".join(lines))
+
+    # Copy the parent as NAME_mutant too, with the one instance turned to the changed module
+    if "parent" in proof:
+        path, module, instance = proof["parent"]
+        with open(os.path.join(ROOT, path)) as handle:
+            lines = handle.read().split("\n")
+        found = [number for number, line in enumerate(lines) if line.strip() == instance]
+        if len(found) != 1:
+            raise ValueError(f"{path} has no line '{instance}'")
+        lines[found[0]] = lines[found[0]].replace(f"{proof['module']} ", f"{proof['module']}_mutant ", 1)
+        rename(lines, path, module)
+        with open(os.path.join(folder, "parent.v"), "w") as handle:
+            handle.write("\n".join(lines))
 
 
 def run(proof, build):
