@@ -10,6 +10,11 @@ space := $(empty) $(empty)
 # DONT_USE_CELLS, SDC_FILE, RESULTS_DIR and REPORTS_DIR from the environment.
 SYNTH = SYNTH_THREADS=$(THREADS) gatesyn $(TOOLS_DIR)/synth.tcl
 
+# Simulation harnesses
+# $(HARNESS_BUILD) FOLDER TOP FILES builds a C++ harness around RTL and prints
+# the program's path. The proofs of equal mutants run one over every argument.
+HARNESS_BUILD = $(TOOLS_DIR)/build_harness.sh
+
 # Layout
 # $(call run_layout,SCRIPT,LOG,ENVIRONMENT) runs one script of OpenROAD
 # commands, then prints the script's own summary lines and its time.
