@@ -57,7 +57,7 @@ bench-sim:
 
 # Proofs of the mutants that no bench run can reach
 mutant-proofs:
-	@scripts/run_steps.sh "mutant-proofs=python3 tests/mutants/run.py build/mutants"
+	@scripts/run_steps.sh "mutant-proofs=HARNESS_BUILD='$(HARNESS_BUILD)' python3 tests/mutants/run.py build/mutants"
 
 # Constraints and taps of both levels before routing
 # The top's early run reads the tile's timing view at every corner.

@@ -30,6 +30,25 @@ PROOFS = (
         "after": "((select == k) ^ (k == 0))",
         "module": "attn_row_register",
     },
+    {
+        "name": "ln_sign",
+        "mutant": "attn_tile 98, u_scalar.u_stats.u_ln",
+        "file": "rtl/attn_ln.v",
+        "line": 198,
+        "before": "step == 5'd13",
+        "after": "1'b1",
+        "module": "attn_ln",
+        "jobs": ("ln_sign_unit", "ln_sign_contracts", "ln_sign_schedule"),
+        "simulation": {
+            "top": "ln_sign_sweep",
+            "sources": ("@HERE@/ln_sign_sweep.sv", "@BUILD@/mutant.v", "@ROOT@/rtl/attn_ln.v",
+                        "@ROOT@/rtl/attn_exp.v", "@ROOT@/rtl/generated/attn_exp_table.v",
+                        "@ROOT@/rtl/generated/attn_ln_table.v", "@ROOT@/rtl/generated/attn_ln_recip_table.v",
+                        "@HERE@/ln_sign_sweep.cpp"),
+            # Exponent field 127 must pass and 126 must fail
+            "runs": ((("127", "4"), True), (("126", "4"), False)),
+        },
+    },
 )
 
 
@@ -49,29 +68,67 @@ def mutate(proof, folder):
         handle.write("\n".join(lines))
 
 
+def fill(text, folder):
+    return text.replace("@HERE@", HERE).replace("@ROOT@", ROOT).replace("@BUILD@", folder)
+
+
+def prove(name, folder):
+    """Run one job file; every proof task must pass and every fault task must fail."""
+    with open(os.path.join(HERE, name + ".sby")) as handle:
+        job = fill(handle.read(), folder)
+    with open(os.path.join(folder, name + ".sby"), "w") as handle:
+        handle.write(job)
+    tasks = [line for line in job.split("[tasks]", 1)[1].split("\n[", 1)[0].split("\n") if line.strip()]
+
+    log = os.path.join(folder, name + ".log")
+    with open(log, "w") as handle:
+        result = subprocess.run(["sby", "-f", "-j", "1", name + ".sby"], cwd=folder,
+                                stdout=handle, stderr=subprocess.STDOUT)
+    with open(log) as handle:
+        done = [line.split(" [", 1)[-1].replace("]", "", 1).strip() for line in handle if "DONE" in line]
+    for line in done:
+        print(f"  {line}", flush=True)
+    return result.returncode == 0 and len(done) == len(tasks)
+
+
+def simulate(simulation, folder):
+    """Build the simulation harness, then run it; each run must pass or fail as listed."""
+    build = os.environ.get("HARNESS_BUILD")
+    if not build:
+        print("  HARNESS_BUILD is not set; make mutant-proofs sets it from the tools folder")
+        return False
+    sources = [fill(source, folder) for source in simulation["sources"]]
+    result = subprocess.run(build.split() + [os.path.join(folder, "harness"), simulation["top"]] + sources,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        print("  the harness did not build")
+        return False
+    program = result.stdout.split()[-1]
+    passed = True
+    for arguments, expected in simulation["runs"]:
+        result = subprocess.run([program] + list(arguments), capture_output=True, text=True)
+        for line in result.stdout.splitlines():
+            print(f"  {simulation['top']}: {line}", flush=True)
+        verdict = "passed" if result.returncode == 0 else "failed"
+        if (result.returncode == 0) != expected or result.returncode not in (0, 1):
+            print(f"  {simulation['top']} {' '.join(arguments)} {verdict}, which was not expected")
+            passed = False
+    return passed
+
+
 def run(proof, build):
     folder = os.path.join(build, proof["name"])
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     mutate(proof, folder)
 
-    # Fill in the folders of the job file
-    with open(os.path.join(HERE, proof["name"] + ".sby")) as handle:
-        job = handle.read()
-    job = job.replace("@HERE@", HERE).replace("@ROOT@", ROOT).replace("@BUILD@", folder)
-    with open(os.path.join(folder, proof["name"] + ".sby"), "w") as handle:
-        handle.write(job)
-
-    # The proof task must pass and the fault task must fail
-    log = os.path.join(folder, "sby.log")
-    with open(log, "w") as handle:
-        result = subprocess.run(["sby", "-f", "-j", "1", proof["name"] + ".sby"], cwd=folder,
-                                stdout=handle, stderr=subprocess.STDOUT)
-    with open(log) as handle:
-        done = [line.split("] ", 1)[-1].strip() for line in handle if "DONE" in line]
-    for line in done:
-        print(f"  {line}")
-    return result.returncode == 0 and len(done) == 2
+    passed = True
+    if "simulation" in proof:
+        passed = simulate(proof["simulation"], folder)
+    for name in proof.get("jobs", (proof["name"],)):
+        passed = prove(name, folder) and passed
+    return passed
 
 
 def main():
