@@ -30,11 +30,14 @@ module ln_sign_schedule (
         .dot_kind  (dot_kind)
     );
 
-    // Keep the first score of a block away from the previous block's logarithm.
-    // BEGIN1 follows the row words on the bus, and a tile's first K1 word comes
-    // at least 18 cycles after its own ROW_O w7, so its score reaches the scalar
-    // unit at least 32 cycles after BEGIN1 does.
-    localparam integer FIRST_WAIT = 32;
+    // Keep the first score of a block away from the previous block's logarithm,
+    // with two bus rules that the schedule leaves out. END1 takes the word slot
+    // after the last K1 word, so it reaches the scalar unit one cycle after the
+    // last score. BEGIN1 comes before the first K1 group, whose w7 follows it by
+    // at least 15 cycles, and BEGIN1 takes 25 cycles to the scalar unit against
+    // 26 for a score after its w7, so a block's first score arrives at least
+    // 16 cycles after BEGIN1.
+    localparam integer FIRST_WAIT = 16;
 
     reg [7:0] since_begin1 = 8'd0;
 
@@ -45,8 +48,12 @@ module ln_sign_schedule (
             since_begin1 <= since_begin1 + 8'd1;
 
     always @*
-        if (u_schedule.started & rst_n & dot_valid & (dot_kind == 2'd0))
-            assume (since_begin1 >= 8'(FIRST_WAIT));
+        if (u_schedule.started & rst_n) begin
+            if (dot_valid & (dot_kind == 2'd0))
+                assume (since_begin1 >= 8'(FIRST_WAIT));
+            if (end1)
+                assume (u_schedule.since_score == 8'd1);
+        end
 
     wire        res_valid;
     wire [31:0] res_data;
@@ -167,13 +174,17 @@ module ln_sign_schedule (
             if (phase == PASS_TWO & pass_one_busy)
                 assert (since_end1 <= 8'd21);
             if (u_scalar.u_stats.end1_pending)
-                assert (phase == PASS_TWO && since_end1 <= 8'd22 && clean);
+                assert (phase == PASS_TWO && since_end1 <= 8'd21 && clean);
             if (phase == PASS_ONE)
                 assert (clean);
             assert (ln_busy ? (ln_step <= 5'd15) : (ln_step == 5'd0 || ln_step == 5'd16));
             assert (!ln_done || !ln_busy || ln_step == 5'd0);
-            if ((ln_busy | ln_done) & (phase == PASS_ONE))
-                assert (since_begin1 <= 8'(ln_step) + 8'd2);
+            if (ln_busy & (phase == PASS_ONE))
+                assert (since_begin1 < 8'(ln_step));
+            if (ln_done & (phase == PASS_ONE))
+                assert (!ln_busy && since_begin1 <= 8'd15);
+            if (phase == PASS_TWO)
+                assert (since_score <= since_end1 + 8'd1 || since_end1 == 8'hFF);
             if (score_in)
                 assert (since_begin1 > 8'(FIRST_WAIT));
             if (phase != PASS_ONE)
