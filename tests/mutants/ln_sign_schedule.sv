@@ -30,31 +30,6 @@ module ln_sign_schedule (
         .dot_kind  (dot_kind)
     );
 
-    // Keep the first score of a block away from the previous block's logarithm,
-    // with two bus rules that the schedule leaves out. END1 takes the word slot
-    // after the last K1 word, so it reaches the scalar unit one cycle after the
-    // last score. BEGIN1 comes before the first K1 group, whose w7 follows it by
-    // at least 15 cycles, and BEGIN1 takes 25 cycles to the scalar unit against
-    // 26 for a score after its w7, so a block's first score arrives at least
-    // 16 cycles after BEGIN1.
-    localparam integer FIRST_WAIT = 16;
-
-    reg [7:0] since_begin1 = 8'd0;
-
-    always @(posedge clk)
-        if (begin1)
-            since_begin1 <= 8'd1;
-        else if (since_begin1 != 8'hFF)
-            since_begin1 <= since_begin1 + 8'd1;
-
-    always @*
-        if (u_schedule.started & rst_n) begin
-            if (dot_valid & (dot_kind == 2'd0))
-                assume (since_begin1 >= 8'(FIRST_WAIT));
-            if (end1)
-                assume (u_schedule.since_score == 8'd1);
-        end
-
     wire        res_valid;
     wire [31:0] res_data;
 
@@ -108,6 +83,8 @@ module ln_sign_schedule (
     wire [7:0]  since_dot = u_schedule.since_dot;
     wire [7:0]  since_score = u_schedule.since_score;
     wire [7:0]  since_end1 = u_schedule.since_end1;
+    wire [7:0]  since_begin1 = u_schedule.since_begin1;
+    localparam integer FIRST_WAIT = 16;
     wire [31:0] maximum = u_scalar.u_stats.maximum_q;
     wire [31:0] exp_hold = u_scalar.exp_hold;
     wire [15:1] arg1 = u_scalar.arg1_stage;

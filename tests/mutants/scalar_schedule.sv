@@ -10,6 +10,7 @@ module scalar_schedule #(
     parameter integer LSE_WAIT = 64,
     parameter integer BEGIN_WAIT = 24,
     parameter integer SCORE1_WAIT = 48,
+    parameter integer FIRST_WAIT = 16,
     parameter integer ORDERED = 1
 ) (
     input wire       clk,
@@ -29,6 +30,7 @@ module scalar_schedule #(
 
     // Phase of the block, and cycles since the last events
     reg [1:0] phase = IDLE;
+    reg [7:0] since_begin1 = 8'hFF;
     reg [7:0] since_end1 = 8'hFF;
     reg [7:0] since_dot = 8'hFF;
     reg [7:0] since_score = 8'hFF;
@@ -44,6 +46,7 @@ module scalar_schedule #(
     always @(posedge clk) begin
         if (!rst_n) begin
             phase <= IDLE;
+            since_begin1 <= 8'hFF;
             since_end1 <= 8'hFF;
             since_dot <= 8'hFF;
             since_score <= 8'hFF;
@@ -54,6 +57,7 @@ module scalar_schedule #(
                 phase <= PASS_ONE;
             else if (end1)
                 phase <= PASS_TWO;
+            since_begin1 <= begin1 ? 8'd1 : (since_begin1 == 8'hFF ? 8'hFF : since_begin1 + 8'd1);
             since_end1 <= end1 ? 8'd1 : (since_end1 == 8'hFF ? 8'hFF : since_end1 + 8'd1);
             since_dot <= dot_valid ? 8'd1 : (since_dot == 8'hFF ? 8'hFF : since_dot + 8'd1);
             since_score <= scored ? 8'd1 : (since_score == 8'hFF ? 8'hFF : since_score + 8'd1);
@@ -67,15 +71,17 @@ module scalar_schedule #(
     // Rules, from the first reset on
     wire rule_markers = !(begin1 & end1) && !(end1 & dot_valid) && !(begin1 & scored);
     wire rule_score1 = !score1 || (phase == PASS_ONE && !begin1 && !end1);
-    wire rule_end1 = !end1 || (phase == PASS_ONE && since_score >= 8'd1);
+    wire rule_end1 = !end1 || (phase == PASS_ONE && since_score == 8'd1);
     wire rule_pass_two = !pass_two_word || (phase == PASS_TWO && since_end1 >= 8'(LSE_WAIT));
     wire rule_spacing = !dot_valid || since_dot >= 8'(GROUP);
     wire rule_begin1 = !begin1 || since_score >= 8'(BEGIN_WAIT);
 
     // A SCORE1 result waits until the logarithm of the last END1 has read m and
-    // released the exponential's multiplier. A DP result reads P of its key's SCORE2,
-    // and ORDERED = 0 drops that rule for a fault run.
+    // released the exponential's multiplier, and keeps clear of its block's BEGIN1.
+    // A DP result reads P of its key's SCORE2, and ORDERED = 0 drops that rule for
+    // a fault run.
     wire rule_score1_wait = !score1 || since_end1 >= 8'(SCORE1_WAIT);
+    wire rule_first = !score1 || since_begin1 >= 8'(FIRST_WAIT);
     wire rule_dp = !dp || scored_two || (ORDERED == 0);
 
     generate
@@ -89,6 +95,7 @@ module scalar_schedule #(
                     assert (rule_spacing);
                     assert (rule_begin1);
                     assert (rule_score1_wait);
+                    assert (rule_first);
                     assert (rule_dp);
                 end
         end else begin : g_assume
@@ -101,6 +108,7 @@ module scalar_schedule #(
                     assume (rule_spacing);
                     assume (rule_begin1);
                     assume (rule_score1_wait);
+                    assume (rule_first);
                     assume (rule_dp);
                 end
         end

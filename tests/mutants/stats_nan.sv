@@ -74,10 +74,10 @@ module stats_nan (
     always @* begin
         assume (rst_n == (cycle != 8'd0));
         assume (begin1 == (cycle == 8'd1));
-        assume (end1 == (cycle == 8'd19));
-        assume (dot_valid == ((cycle == 8'd2) || (cycle == 8'd18) || (cycle == 8'd35)));
-        assume (dot_kind == ((cycle == 8'd35) ? KIND_DP : KIND_SCORE1));
-        assume (dot_value == ((cycle == 8'd2) ? NAN : 32'h3F800000));
+        assume (end1 == (cycle == 8'd34));
+        assume (dot_valid == ((cycle == 8'd17) || (cycle == 8'd33) || (cycle == 8'd50)));
+        assume (dot_kind == ((cycle == 8'd50) ? KIND_DP : KIND_SCORE1));
+        assume (dot_value == ((cycle == 8'd17) ? NAN : 32'h3F800000));
     end
 
 `endif
