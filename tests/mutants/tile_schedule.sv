@@ -12,6 +12,8 @@ module tile_schedule (
     localparam [1:0] PASS_TWO = 2'd2;
 
     localparam [1:0] KIND_SCORE1 = 2'd0;
+    localparam [1:0] KIND_SCORE2 = 2'd1;
+    localparam [1:0] KIND_DP = 2'd2;
     localparam [1:0] KIND_DVAL = 2'd3;
 
     localparam [2:0] OP_K1 = 3'd4;
@@ -73,6 +75,7 @@ module tile_schedule (
     wire [7:0]  checked_since_dot = u_tile.u_scalar.u_schedule.since_dot;
     wire [7:0]  checked_since_score = u_tile.u_scalar.u_schedule.since_score;
     wire        checked_started = u_tile.u_scalar.u_schedule.started;
+    wire        checked_scored_two = u_tile.u_scalar.u_schedule.scored_two;
 
     // Keep the kind of every dot product in flight beside the unit's start pipeline
     reg [78:1] kind_pipe;
@@ -250,6 +253,52 @@ module tile_schedule (
                 spacing_hold = 1'b0;
     end
 
+    // Waits after END1 and the order of DP after SCORE2
+    reg score1_wait_hold;
+    reg end1_place_hold;
+    reg dp_hold;
+    reg score2_ahead;
+
+    // Hold the check's count since END1 for every SCORE1 in flight. A row and the D wait come
+    // between END1 and the next K1 w0 on the bus, which is 41 cycles at the least, so a SCORE1
+    // at position p meets a count of 17 + p or more and no END1 reaches the check before it.
+    always @* begin
+        score1_wait_hold = 1'b1;
+        for (position = 0; position <= 39; position = position + 1)
+            if (starts[position] && kind[position] == KIND_SCORE1) begin
+                if (checked_since_end1 < position + 17)
+                    score1_wait_hold = 1'b0;
+                for (stage = 0; stage <= 24; stage = stage + 1)
+                    if (end_at[stage] && stage + 15 >= position)
+                        score1_wait_hold = 1'b0;
+            end
+    end
+
+    // Tie each END1 in flight to the bus count
+    always @* begin
+        end1_place_hold = 1'b1;
+        for (stage = 0; stage <= 24; stage = stage + 1)
+            if (end_at[stage] && u_bus.since_end1 != stage + 1)
+                end1_place_hold = 1'b0;
+    end
+
+    // Keep a SCORE2 ahead of every DP in flight and of the next V2 group, or at the check already
+    always @* begin
+        dp_hold = 1'b1;
+        score2_ahead = checked_scored_two;
+        for (position = 39; position >= 0; position = position - 1) begin
+            if (starts[position] && kind[position] == KIND_DP && !score2_ahead)
+                dp_hold = 1'b0;
+            if (starts[position] && kind[position] == KIND_SCORE2)
+                score2_ahead = 1'b1;
+        end
+        if (u_bus.expect_v2 && !score2_ahead)
+            dp_hold = 1'b0;
+    end
+
+    // Bound the bus count since END1 by the row that follows it
+    wire [6:0] row_end_wait = {2'b00, u_bus.since_row_end} + 7'd23;
+
     always @* begin
         if (!first) begin
             assert (u_tile.tile_id_q == tile_id);
@@ -280,8 +329,15 @@ module tile_schedule (
                 assert (u_bus.phase == PASS_TWO && u_bus.since_end1 > 7'd64);
             if (u_bus.in_group && u_bus.group_op == OP_K1)
                 assert (u_bus.phase == PASS_ONE);
-            if (u_bus.phase == PASS_TWO && u_bus.since_end1 >= 7'd26)
+            if (u_bus.since_end1 >= 7'd26)
                 assert ({1'b0, checked_since_end1} + 9'd25 >= {2'b00, u_bus.since_end1});
+            assert (score1_wait_hold);
+            assert (end1_place_hold);
+            assert (dp_hold);
+            if (u_bus.phase == PASS_TWO && u_bus.row_fresh && !u_bus.row_ready)
+                assert (u_bus.since_end1 >= {2'b00, u_bus.row_next});
+            if (u_bus.phase != PASS_TWO || u_bus.row_ready)
+                assert (u_bus.since_end1 >= row_end_wait);
         end
     end
 `endif
