@@ -72,6 +72,7 @@ module tile_schedule (
     wire [47:0] marker_pipe = u_tile.u_dot.marker_pipe;
     wire [1:0]  checked_phase = u_tile.u_scalar.u_schedule.phase;
     wire [7:0]  checked_since_end1 = u_tile.u_scalar.u_schedule.since_end1;
+    wire [7:0]  checked_since_begin1 = u_tile.u_scalar.u_schedule.since_begin1;
     wire [7:0]  checked_since_dot = u_tile.u_scalar.u_schedule.since_dot;
     wire [7:0]  checked_since_score = u_tile.u_scalar.u_schedule.since_score;
     wire        checked_started = u_tile.u_scalar.u_schedule.started;
@@ -274,6 +275,42 @@ module tile_schedule (
             end
     end
 
+    // Hold the check's count since BEGIN1 for every SCORE1 in flight. K1 w0 comes at least one
+    // cycle after BEGIN1 on the bus, so the SCORE1 reaches the check at least 16 cycles after
+    // its BEGIN1. A BEGIN1 in flight that reaches the check before the score is at least one
+    // stage ahead of it, and one that comes later belongs to the next block.
+    reg first_wait_hold;
+    reg begin_ahead;
+
+    always @* begin
+        first_wait_hold = 1'b1;
+        for (position = 0; position <= 39; position = position + 1)
+            if (starts[position] && kind[position] == KIND_SCORE1) begin
+                begin_ahead = 1'b0;
+                for (stage = 0; stage <= 24; stage = stage + 1)
+                    if (begin_at[stage] && stage + 15 > position) begin
+                        begin_ahead = 1'b1;
+                        if (stage < position + 1)
+                            first_wait_hold = 1'b0;
+                    end
+                if (!begin_ahead && {1'b0, checked_since_begin1} + 9'd23 < position)
+                    first_wait_hold = 1'b0;
+            end
+    end
+
+    // Keep the last SCORE1 exactly one cycle ahead of each END1 in flight. END1 takes the
+    // word slot after the last K1 w7, so that group's score is 16 positions ahead of it.
+    reg end1_score_hold;
+
+    always @* begin
+        end1_score_hold = 1'b1;
+        for (stage = 0; stage <= 23; stage = stage + 1)
+            if (end_at[stage] && !(starts[stage+16] && kind[stage+16] == KIND_SCORE1))
+                end1_score_hold = 1'b0;
+        if (end_at[24] && checked_since_score != 8'd1)
+            end1_score_hold = 1'b0;
+    end
+
     // Tie each END1 in flight to the bus count
     always @* begin
         end1_place_hold = 1'b1;
@@ -319,6 +356,8 @@ module tile_schedule (
             assert (row_hold);
             assert (rows_hold);
             assert (score1_hold);
+            assert (first_wait_hold);
+            assert (end1_score_hold);
             assert (pass_two_hold);
             assert (end1_hold);
             assert (begin1_hold);
