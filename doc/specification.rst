@@ -475,9 +475,9 @@ that keeps to them.
 * Row words of one vector arrive in order w0 to w7, and a row arrives as q,
   then dO, then O. Row words may arrive one a cycle or with any gap.
 * The K or V words of one key form a group, w0 to w7, with exactly one word
-  every 8/``LANES`` cycles (every 2 cycles at ``LANES`` = 4) and no gap inside
-  the group. Groups may follow each other directly or after any gap. A dot
-  product starts with a group's w0.
+  every 8/``LANES`` cycles (every 2 cycles at ``LANES`` = 4) and no gap or
+  other word inside the group. Groups may follow each other directly or after
+  any gap. A dot product starts with a group's w0.
 * The first K or V word after a tile's own ROW_O w7 reaches the tile at
   least (8 + 64)/``LANES`` cycles (18 at ``LANES`` = 4) after that word,
   because D occupies the dot-product unit until then. The K load of 512
@@ -488,9 +488,13 @@ that keeps to them.
 * In pass two every K2 group is followed by its key's V2 group before the next
   K2 group. The top sends the V2 group directly after its K2 group and puts
   any gap only before a K2 group.
-* A block may end after any whole group when the top aborts it. The next
-  block's row words may then follow, and BEGIN1 and the new row words replace
-  all the state that a block uses.
+* Every block begins with the tile's own row, all 24 words of it, before its
+  BEGIN1. A block may end after any whole group when the top aborts it. The
+  next block's row words may then follow at once, and BEGIN1 and the new row
+  words replace all the state that a block uses.
+* The tile drops a word that arrives in the cycle in which its ``rst_n``
+  rises, because its port register still holds the reset. The top sends no
+  word then.
 
 The tile guarantees the following in return, and its own testbench checks
 them.
