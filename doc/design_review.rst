@@ -351,8 +351,7 @@ Surviving mutants
 
 The sign-off mutants check draws the same mutants on every run, so each
 survivor of the closure's runs was worked through by hand. Two are now
-caught, two are proved equal to the design under the bus rules, and three
-stay open.
+caught, and five are proved equal to the design under the bus rules.
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +390,28 @@ stay open.
        in two cycles running, so an SRAM clocked on the other edge still
        hands the hub the same word.
      - Low
-     - Open. No test written from the specification reaches them. No proof
-       was attempted for 98 and 110. Two proofs for 20, one over both
-       macros' memories and one over a single watched word, did not close
-       and were dropped.
-     - None; listed as open in the README
+     - None in the design. No legal input sequence shows them, so each is
+       proved equal to the RTL. For 20, the top never accesses V3 in the
+       cycle after one of its reads, whatever its inputs, and a macro
+       clocked on the falling edge then hands the hub the same word. For 110
+       and 98, the scalar unit is proved under a schedule of its inputs,
+       which a third proof derives on the tile from the tile bus rules. For
+       98, a sweep of the logarithm over every argument in [1, 2), a proof
+       of how the exponent enters its sum, and proofs of the sign and NaN
+       properties of the adder, multiplier and exponential complete it.
+     - ``make mutant-proofs`` (``sram_clock``, ``stats_nan``, ``ln_sign``,
+       ``tile_schedule``), each with a fault task that must fail
+   * - R29
+     - The tile bus rules left open whether a block may begin without the
+       tile's own row, whether another word may come inside a group, and
+       what becomes of a word in the cycle in which the tile's ``rst_n``
+       rises. Without a row between them, a BEGIN1 in the slot after a K1
+       group reaches the scalar unit in the same cycle as that group's
+       score, so the scalar unit's schedule does not hold.
+     - Low
+     - The specification's tile bus rules now state each point: every block
+       begins with the tile's own row before its BEGIN1, a group holds no
+       other word, and the tile drops a word in its reset's release cycle,
+       which the top never sends. The top already sent blocks so.
+     - ``tile_schedule`` in ``make mutant-proofs``, whose fault task drops
+       the row rule and fails

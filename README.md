@@ -40,13 +40,14 @@ Release 1.0 is signed off by one `make signoff SIGNOFF_FLAGS=--record` on a clea
 
 ## Status
 
-Both levels are signed off: SIGNOFF PASS for the tile (tile run 07, 27 checks) and for the top (top run 12, 30 checks, the die-area goals and the tile's verdict among them), in the same run. The project's own checks, sixteen with their faults, pass on the same build, and `make handoff` built both levels' hand-off sets in it. Commits after `64bff2c` add documents, records and the proofs of two mutants (`make mutant-proofs`, run in CI), none of which the layout or the sign-off command reads.
+Both levels are signed off: SIGNOFF PASS for the tile (tile run 07, 27 checks) and for the top (top run 12, 30 checks, the die-area goals and the tile's verdict among them), in the same run. The project's own checks, sixteen with their faults, pass on the same build, and `make handoff` built both levels' hand-off sets in it. Commits after `64bff2c` add documents, records, clarifications of the tile bus rules and the proofs of the mutants that are equal to the design (`make mutant-proofs`, run in CI); neither the layout nor the sign-off command reads any of them.
 
-- Closed: the specification, interface and review table, with the closure reading (R14 to R18), the clock tree reading (R19 to R25) and the surviving mutants (R26 to R28); the bit-exact model; the full RTL at `LANES` = 4; both testbenches in Verilator and the four-state simulator, with coverage and mutants above their bars; scan chains, the top's clock trunk, routing, GDS and hand-off views at both levels; leakage recovery on both routed levels; Vt reports; constraints by mode; the project's own checks, each seen to fail on a bad input; flat timing with every level's parasitics; `make signoff` and `make handoff` from a clean checkout; the integration notes; CI.
+- Closed: the specification, interface and review table, with the closure reading (R14 to R18), the clock tree reading (R19 to R25) and the surviving mutants (R26 to R29), each caught by a test or proved equal to the design; the bit-exact model; the full RTL at `LANES` = 4; both testbenches in Verilator and the four-state simulator, with coverage and mutants above their bars; scan chains, the top's clock trunk, routing, GDS and hand-off views at both levels; leakage recovery on both routed levels; Vt reports; constraints by mode; the project's own checks, each seen to fail on a bad input; flat timing with every level's parasitics; `make signoff` and `make handoff` from a clean checkout; the integration notes; CI.
 - Traced and fixed at the cause: the flat check had read no tile parasitics (top run 09), which had led to a 0.40 derate on the tile views and a 30 ps shift of the core inputs' hold in the layout flow, both gone; the top's IR rise came from the tiles' power being counted from run 08 on (top run 10); most hold cells came from scan hops between the collector's entries, which the clock trunk's gate copies removed (top run 11).
 - Margins that stay, each with its measured reason in the constraints or the specification: a 16 ps early arrival for core input hold in the layout flow (sign-off read 15.9 ps below the flow's own hold there, top run 11), the top's 15 ps hold repair margin (sign-off reads the trunk's wires up to 5 ps a stage later), and the 15 ps setup floor of leakage recovery.
 - Weaknesses: the clock check's skew did not halve, because the SRAM lead of R1 (139 ps at SS) and the tiles' insertion delay sit inside it, and the spread among registers grew (top run 11). Flat timing reads the tile's worst setup path 9.1 ps below the tile's own flow on the release layout, 1.8 ps more than the leakage floor allows for, and flat setup keeps +5.9 ps. The top keeps 0.14 points of its 2% drop share, and the north row of tiles reads 2.5 to 3 mV above the south row, untraced. At the top, recovery spent 31 ps of setup for 0.1 uW at SS, because the stage weighs no saving against slack. The top's Liberty view is optimistic on `rst_n` by 394 ps and on `presetn` by 159 ps at SS, since it turns the constraints' bound into a setup arc, and its data inputs differ by up to 12 ps from detailed timing; the integration notes tell you to keep the constraints' bound. The views comparison covers the functional mode only.
-- Open: three surviving mutants, tile 98 and 110 and top 20, which no test reaches and no proof settles (design review R28); tile 10 and top 104 are proved equal to the design under the bus rules (`make mutant-proofs`), and the sign-off check still counts them as survivors. [signoff/pending](signoff/pending) is empty.
+- Mutants: every survivor of the sign-off check is now either caught by a test or proved equal to the design. Tile 10 and 98 and 110 and top 20 and 104 are proved equal under the bus rules by `make mutant-proofs` ([tests/mutants](tests/mutants/README.rst), design review R27 and R28), and the sign-off check still counts them as survivors, because it does not read the proofs. The proofs of tile 98 and 110 assume a schedule of the scalar unit's inputs, which a further proof derives on the tile from the tile bus rules; those rules now state three points that the proof needed and the top already kept (design review R29). The step of the proof of 98 that joins its simulation sweep and its unit proofs is an argument written in the proofs' notes, not a machine check, and each two-copy proof starts both copies from the same state.
+- Open: nothing. [signoff/pending](signoff/pending) is empty.
 
 RTL freeze: the RTL is frozen at commit `84718e8`. Three later changes, all in the top, each name their reason in their commit and are listed in the specification's section on the outline at RTL freeze: `d3a36cc` and `5c9efa7` (reset and start behaviour, design review R9 and R11) and `6827f83` (sign-off reports of top run 07).
 
