@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Proofs of the mutants that no bench run can reach."""
 
+import concurrent.futures
 import os
 import shutil
 import subprocess
@@ -114,7 +115,7 @@ def fill(text, folder):
     return text.replace("@HERE@", HERE).replace("@ROOT@", ROOT).replace("@BUILD@", folder)
 
 
-def prove(name, folder):
+def prove(name, folder, say):
     """Run one job file; every proof task must pass and every fault task must fail."""
     with open(os.path.join(HERE, name + ".sby")) as handle:
         job = fill(handle.read(), folder)
@@ -129,37 +130,37 @@ def prove(name, folder):
     with open(log) as handle:
         done = [line.split(" [", 1)[-1].replace("]", "", 1).strip() for line in handle if "DONE" in line]
     for line in done:
-        print(f"  {line}", flush=True)
+        say(f"  {line}")
     return result.returncode == 0 and len(done) == len(tasks)
 
 
-def simulate(simulation, folder):
+def simulate(simulation, folder, say):
     """Build the simulation harness, then run it; each run must pass or fail as listed."""
     build = os.environ.get("HARNESS_BUILD")
     if not build:
-        print("  HARNESS_BUILD is not set; make mutant-proofs sets it from the tools folder")
+        say("  HARNESS_BUILD is not set; make mutant-proofs sets it from the tools folder")
         return False
     sources = [fill(source, folder) for source in simulation["sources"]]
     result = subprocess.run(build.split() + [os.path.join(folder, "harness"), simulation["top"]] + sources,
                             capture_output=True, text=True)
     if result.returncode != 0:
-        print(result.stdout + result.stderr)
-        print("  the harness did not build")
+        say(result.stdout + result.stderr)
+        say("  the harness did not build")
         return False
     program = result.stdout.split()[-1]
     passed = True
     for arguments, expected in simulation["runs"]:
         result = subprocess.run([program] + list(arguments), capture_output=True, text=True)
         for line in result.stdout.splitlines():
-            print(f"  {simulation['top']}: {line}", flush=True)
+            say(f"  {simulation['top']}: {line}")
         verdict = "passed" if result.returncode == 0 else "failed"
         if (result.returncode == 0) != expected or result.returncode not in (0, 1):
-            print(f"  {simulation['top']} {' '.join(arguments)} {verdict}, which was not expected")
+            say(f"  {simulation['top']} {' '.join(arguments)} {verdict}, which was not expected")
             passed = False
     return passed
 
 
-def run(proof, build):
+def run(proof, build, say):
     folder = os.path.join(build, proof["name"])
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
@@ -168,10 +169,24 @@ def run(proof, build):
 
     passed = True
     if "simulation" in proof:
-        passed = simulate(proof["simulation"], folder)
+        passed = simulate(proof["simulation"], folder, say)
     for name in proof.get("jobs", (proof["name"],)):
-        passed = prove(name, folder) and passed
+        passed = prove(name, folder, say) and passed
     return passed
+
+
+def settle(proof, build):
+    """Run one proof and return its verdict with the lines that it reported."""
+    lines = []
+    start = time.monotonic()
+    try:
+        passed = run(proof, build, lines.append)
+    except (OSError, ValueError) as error:
+        lines.append(f"  {error}")
+        passed = False
+    verdict = "passed" if passed else "FAILED"
+    lines.append(f"proof {proof['name']} {verdict} in {time.monotonic() - start:.0f} s")
+    return passed, lines
 
 
 def main():
@@ -183,22 +198,22 @@ def main():
     if not chosen:
         print(f"no proof is named {' '.join(names)}")
         return 1
-    for proof in chosen:
-        if "file" in proof:
-            subject = f"mutant {proof['mutant']}, {proof['file']}:{proof['line']}"
-        else:
-            subject = proof["subject"]
-        print(f"proof {proof['name']}: {subject}", flush=True)
-        start = time.monotonic()
-        try:
-            passed = run(proof, build)
-        except (OSError, ValueError) as error:
-            print(f"  {error}")
-            passed = False
-        verdict = "passed" if passed else "FAILED"
-        print(f"proof {proof['name']} {verdict} in {time.monotonic() - start:.0f} s", flush=True)
-        if not passed:
-            failed.append(proof["name"])
+    # Run the proofs side by side, each job on one thread, and report each as it ends
+    jobs = int(os.environ.get("PROOF_JOBS", "4"))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        running = {}
+        for proof in chosen:
+            if "file" in proof:
+                subject = f"mutant {proof['mutant']}, {proof['file']}:{proof['line']}"
+            else:
+                subject = proof["subject"]
+            print(f"proof {proof['name']} started: {subject}", flush=True)
+            running[pool.submit(settle, proof, build)] = proof
+        for future in concurrent.futures.as_completed(running):
+            passed, lines = future.result()
+            print("\n".join(lines), flush=True)
+            if not passed:
+                failed.append(running[future]["name"])
     print(f"{len(chosen) - len(failed)} of {len(chosen)} proofs passed")
     return 1 if failed else 0
 
