@@ -40,7 +40,7 @@ Release 1.0 is signed off by one `make signoff SIGNOFF_FLAGS=--record` on a clea
 
 ## Status
 
-Both levels are signed off: SIGNOFF PASS for the tile (tile run 07, 27 checks) and for the top (top run 12, 30 checks, the die-area goals and the tile's verdict among them), in the same run. The project's own checks, sixteen with their faults, pass on the same build, and `make handoff` built both levels' hand-off sets in it. Commits after `64bff2c` add documents, records, clarifications of the tile bus rules and the proofs of the mutants that are equal to the design (`make mutant-proofs`, run in CI); neither the layout nor the sign-off command reads any of them.
+Both levels are signed off: SIGNOFF PASS for the tile (tile run 07, 27 checks) and for the top (top run 12, 30 checks, the die-area goals and the tile's verdict among them), in the same run. The project's own checks, sixteen with their faults, pass on the same build, and `make handoff` built both levels' hand-off sets in it. Commits after `64bff2c` add documents, records, clarifications of the tile bus rules and the proofs of the mutants that are equal to the design (`make mutant-proofs`, run in CI). The layout reads none of them, and CI's sign-off runs of the source checks (lock, design, bench, coverage and mutants) pass on them.
 
 - Closed: the specification, interface and review table, with the closure reading (R14 to R18), the clock tree reading (R19 to R25) and the surviving mutants (R26 to R29), each caught by a test or proved equal to the design; the bit-exact model; the full RTL at `LANES` = 4; both testbenches in Verilator and the four-state simulator, with coverage and mutants above their bars; scan chains, the top's clock trunk, routing, GDS and hand-off views at both levels; leakage recovery on both routed levels; Vt reports; constraints by mode; the project's own checks, each seen to fail on a bad input; flat timing with every level's parasitics; `make signoff` and `make handoff` from a clean checkout; the integration notes; CI.
 - Traced and fixed at the cause: the flat check had read no tile parasitics (top run 09), which had led to a 0.40 derate on the tile views and a 30 ps shift of the core inputs' hold in the layout flow, both gone; the top's IR rise came from the tiles' power being counted from run 08 on (top run 10); most hold cells came from scan hops between the collector's entries, which the clock trunk's gate copies removed (top run 11).
