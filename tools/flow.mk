@@ -49,15 +49,19 @@ write_reference = gatesyn ref --threads $(THREADS) --top $(1) \
 	$(foreach folder,$(5),-I $(folder)) -o $(2) $(4)
 
 # Equivalence job
-# $(call fill_job,JOB,TOP,CONSTANTS) fills the job template for a block with
-# one clock, with CONSTANTS as NAME=VALUE words. eqcheck refuses a path through
+# $(call fill_job,JOB,TOP,CONSTANTS[,TEMPLATE]) fills a job template, by
+# default the one for a block with one clock, with CONSTANTS as NAME=VALUE
+# words. eqcheck refuses a path through
 # a symbolic link and inputs in its own folder, so the job runs in the real
 # build folder with its inputs one folder below.
 EQUIV_JOB_TEMPLATE = $(TOOLS_DIR)/eqcheck/block.yaml.in
+# The top's job counts both clocks, so pulses and crossings go unjudged
+# there (control_rule off); the sign-off crossing check covers them.
+EQUIV_TOP_JOB_TEMPLATE = $(TOOLS_DIR)/eqcheck/top.yaml.in
 EQUIV_BUDGET_S ?= 900
 fill_job = sed -e 's|@TOP@|$(2)|g' \
 	-e "s|@LIBERTY_FILES@|$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIB_FILES),'$(lib)'))|" \
 	-e 's|@CONSTANTS@|$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(3))))|' \
 	-e 's|@THREADS@|$(THREADS)|' \
-	-e 's|@BUDGET_S@|$(EQUIV_BUDGET_S)|' $(EQUIV_JOB_TEMPLATE) > $(1)
+	-e 's|@BUDGET_S@|$(EQUIV_BUDGET_S)|' $(or $(4),$(EQUIV_JOB_TEMPLATE)) > $(1)
 EQUIV = eqcheck --config
