@@ -34,9 +34,11 @@ $(ATTN_TOP_ECO_BUILD)/1_synth.v: $(ATTN_TOP_ECO_SOURCES_STAMP) $(ATTN_TOP_SDC) $
 # The start database's netlist and the synthesized one are simulated side by
 # side, and every register whose next state differs gets the smallest patch
 # over existing nets. The scan inputs and outputs are left out, since the
-# synthesized netlist has no chains.
+# synthesized netlist has no chains. scan_mode stays free, so that a net
+# equal to the wanted one only in functional mode is never reused.
 ATTN_TOP_ECO_PATCH = $(ATTN_TOP_ECO_BUILD)/eco_patch.json
-ATTN_TOP_ECO_DERIVE = --constant scan_en=0 --constant scan_mode=0 \
+ATTN_TOP_ECO_PATCH_TCL = $(ATTN_TOP_ECO_BUILD)/eco_patch.tcl
+ATTN_TOP_ECO_DERIVE = --constant scan_en=0 \
 	--skip-pin '/scan_in\[' --skip-pin '/scan_out\[' --skip-pin 'port:scan_out' \
 	--scan-cell SDFHx1_ASAP7_75t_R --port-buffer BUFx2_ASAP7_75t_R --prefix eco_11_
 .PHONY: attn_top_eco-derive
@@ -44,6 +46,74 @@ attn_top_eco-derive: $(ATTN_TOP_ECO_PATCH)
 $(ATTN_TOP_ECO_PATCH): $(ATTN_TOP_BUILD)/6_final.v $(ATTN_TOP_ECO_BUILD)/1_synth.v scripts/eco_derive.py
 	@mkdir -p $(ATTN_TOP_ECO_LOGS)
 	@python3 scripts/eco_derive.py --old $(ATTN_TOP_BUILD)/6_final.v --new $(ATTN_TOP_ECO_BUILD)/1_synth.v \
-	    $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) $(ATTN_TOP_ECO_DERIVE) --output $@ \
+	    $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) $(ATTN_TOP_ECO_DERIVE) --output $@ --tcl $(ATTN_TOP_ECO_PATCH_TCL) \
 	    > $(ATTN_TOP_ECO_LOGS)/derive.log 2>&1 || { tail -n 20 $(ATTN_TOP_ECO_LOGS)/derive.log; rm -f $@; exit 1; }
 	@grep -E '^eco: (new|changed|u_|the patched|[0-9])' $(ATTN_TOP_ECO_LOGS)/derive.log
+
+# Layout change on the release 1.0 top
+# The start database must be the release's, so its DEF is held to the
+# recorded digest before anything is changed.
+ATTN_TOP_ECO_START = $(ATTN_TOP_BUILD)/6_final
+ATTN_TOP_ECO_PADDING ?= 2
+ATTN_TOP_ECO_ENV = $(ATTN_TOP_ENV) RESULTS_DIR=$(ATTN_TOP_ECO_BUILD) REPORTS_DIR=$(ATTN_TOP_ECO_REPORTS) \
+	ECO_START_DB=$(ATTN_TOP_ECO_START).odb ECO_START_CHAINS=$(ATTN_TOP_BUILD)/scan_chains.txt \
+	ECO_CHAINS=$(ATTN_TOP_ECO_BUILD)/scan_chains.txt ECO_PATCH=$(ATTN_TOP_ECO_PATCH_TCL) \
+	ECO_CHANGED_NETS=$(ATTN_TOP_ECO_BUILD)/changed_nets.txt ECO_SCAN_AFTER='u_apb_regs.irq_enable$$_DFF_P_' \
+	ECO_PADDING_SITES=$(ATTN_TOP_ECO_PADDING)
+.PHONY: attn_top_eco-layout
+attn_top_eco-layout: $(ATTN_TOP_ECO_BUILD)/7_1_eco.odb
+$(ATTN_TOP_ECO_BUILD)/7_1_eco.odb: $(ATTN_TOP_ECO_START).odb $(ATTN_TOP_ECO_PATCH) $(ATTN_TOP_COMMON) \
+		$(ATTN_TOP_ECO_FLOW)/eco.tcl eco/release_1.0.sha256
+	@mkdir -p $(ATTN_TOP_ECO_REPORTS) $(ATTN_TOP_ECO_LOGS)
+	@sha256sum --check --quiet eco/release_1.0.sha256 || { echo "FAILED: the start database is not release 1.0's"; exit 1; }
+	@$(call run_layout,$(ATTN_TOP_ECO_FLOW)/eco.tcl,$(ATTN_TOP_ECO_LOGS)/7_1_eco.log,$(ATTN_TOP_ECO_ENV))
+
+# Final database and timing on extracted wires
+$(ATTN_TOP_ECO_BUILD)/7_final.odb $(ATTN_TOP_ECO_BUILD)/7_final.def $(ATTN_TOP_ECO_BUILD)/7_final.spef &: \
+		$(ATTN_TOP_ECO_BUILD)/7_1_eco.odb $(ATTN_TOP_LATE) $(ATTN_TOP_ECO_FLOW)/finish.tcl
+	@$(call run_layout,$(ATTN_TOP_ECO_FLOW)/finish.tcl,$(ATTN_TOP_ECO_LOGS)/7_final.log,$(ATTN_TOP_ECO_ENV))
+
+# GDS of the kit's cells, the tile and the ECO top's wires
+# The merge reads the LEF views by absolute path, so no via is lost to a
+# DEF that stands in another folder than the 1.0 top's.
+$(ATTN_TOP_ECO_BUILD)/7_final.gds: $(ATTN_TOP_ECO_BUILD)/7_final.def $(ATTN_TOP_FLOW)/merge_gds.py $(TILE_GDS)
+	@echo "GDS merge of the ECO top"
+	@start=$$(date +%s); \
+	klayout -zz -r $(ATTN_TOP_FLOW)/merge_gds.py -rd def_file=$(ATTN_TOP_ECO_BUILD)/7_final.def -rd out_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(TECH_LEF) $(SC_LEF_FILES) $(SRAM_LEF) $(TILE_LEF)" \
+	    -rd gds_files="$(ATTN_TOP_GDS_FILES)" -rd black_boxes="fakeram_256x128" \
+	    > $(ATTN_TOP_ECO_LOGS)/7_final_gds.log 2>&1 || { tail -n 20 $(ATTN_TOP_ECO_LOGS)/7_final_gds.log; rm -f $@; exit 1; }; \
+	grep '^merge: \(wrote\|[0-9]\)' $(ATTN_TOP_ECO_LOGS)/7_final_gds.log; \
+	echo "merge_gds.py took $$(( $$(date +%s) - start )) s"
+
+# Equivalence of the ECO netlist with the patched RTL
+# scan_en is held low and scan_out is left out. scan_mode stays free, so the
+# reset paths that scan mode bypasses are compared in both modes. The tiles
+# and SRAMs are black boxes compared at their pins.
+ATTN_TOP_ECO_EQUIV = $(realpath build)/attn_top_eco/equivalence
+ATTN_TOP_ECO_EQUIV_NETLIST ?=
+ATTN_TOP_ECO_EQUIV_LIBS = $(EQUIV_LIB_FILES) $(SRAM_LIB) $(realpath $(TILE_LIB_SS))
+.PHONY: attn_top_eco-equivalence attn_top_eco-equivalence-fault
+attn_top_eco-equivalence: $(ATTN_TOP_ECO_BUILD)/7_final.odb $(ATTN_TOP_ECO_SOURCES_STAMP) \
+		$(ATTN_TOP_ECO_FLOW)/equivalence_netlist.tcl $(EQUIV_TOP_JOB_TEMPLATE)
+	@rm -rf $(ATTN_TOP_ECO_EQUIV)
+	@mkdir -p $(ATTN_TOP_ECO_EQUIV)/in $(ATTN_TOP_ECO_LOGS)
+	@echo "equivalence of the ECO top with the patched RTL"
+	@$(call write_reference,attn_top,$(ATTN_TOP_ECO_EQUIV)/in/ref.v,scan_out,$(ATTN_TOP_ECO_RTL),$(ATTN_TOP_ECO_SRC)/rtl) \
+	    $(foreach lib,$(SRAM_LIB) $(TILE_LIB_SS),--lib $(lib)) \
+	    > $(ATTN_TOP_ECO_LOGS)/equivalence_reference.log 2>&1 || { tail -n 20 $(ATTN_TOP_ECO_LOGS)/equivalence_reference.log; exit 1; }
+	@$(call run_layout,$(ATTN_TOP_ECO_FLOW)/equivalence_netlist.tcl,$(ATTN_TOP_ECO_LOGS)/equivalence_netlist.log,\
+	    $(ATTN_TOP_ECO_ENV) SLOW_LIB_FILES="$(ATTN_TOP_ECO_EQUIV_LIBS)" EQUIV_STAGE=7_final \
+	    EQUIV_NETLIST=$(ATTN_TOP_ECO_EQUIV)/in/net.v)
+	@if [ -n "$(ATTN_TOP_ECO_EQUIV_NETLIST)" ]; then cp $(ATTN_TOP_ECO_EQUIV_NETLIST) $(ATTN_TOP_ECO_EQUIV)/in/net.v; fi
+	@cp -r $(ATTN_TOP_BUILD)/stages $(ATTN_TOP_ECO_EQUIV)/in/stages
+	@$(call fill_job,$(ATTN_TOP_ECO_EQUIV)/job.yaml,attn_top,scan_en=0,$(EQUIV_TOP_JOB_TEMPLATE))
+	@sed -i "s|^liberty_files: .*|liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(ATTN_TOP_ECO_EQUIV_LIBS),'$(lib)'))]|" \
+	    $(ATTN_TOP_ECO_EQUIV)/job.yaml
+	@start=$$(date +%s); \
+	if cd $(ATTN_TOP_ECO_EQUIV) && $(EQUIV) job.yaml > run.log 2>&1; then \
+	    tail -n 3 run.log; echo "equivalence took $$(( $$(date +%s) - start )) s"; \
+	else \
+	    status=$$?; tail -n 30 run.log; echo "FAILED: equivalence ended with $$status"; exit 1; \
+	fi

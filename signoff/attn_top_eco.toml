@@ -13,7 +13,33 @@ gds = "build/attn_top_eco/7_final.gds"
 [frozen]
 start = "build/attn_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO on the routed release 1.0 top keeps its ports, pins, outline, placement and clock tree"
+except = ["u_apb_regs.err_irq_enable$_DFF_P_"]
+reason = "a functional ECO on the routed release 1.0 top keeps its ports, pins, outline, placement and clock tree; the new ERR_IRQ_EN register is the one new sink of the pclk tree, on the leaf of its scan neighbours"
+
+# Size of the change
+# One scan flip-flop, six logic cells and the input buffer of apb_pwdata[2],
+# with no start cell moved, removed or resized. 22 nets change their pins (8
+# new ones); in the trial ECO the detailed router also detoured 3 long nets
+# that cross the new wires, so 25 nets may be routed again.
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 25
 
 # Modes
 [[mode]]
@@ -124,8 +150,8 @@ load_ff = 4.0
 # Unread inputs
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata"]
-reason = "registers are word aligned, and only CTRL and IRQ take written bits; the other write data bits have no register behind them"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, and only CTRL and IRQ take written bits, bits 0 to 2; the other write data bits have no register behind them"
 
 # Crossings
 # Scan mode bypasses both reset synchronizers, so the tester drives each
