@@ -117,3 +117,19 @@ attn_top_eco-equivalence: $(ATTN_TOP_ECO_BUILD)/7_final.odb $(ATTN_TOP_ECO_SOURC
 	else \
 	    status=$$?; tail -n 30 run.log; echo "FAILED: equivalence ended with $$status"; exit 1; \
 	fi
+
+# Picture of the change
+# The new cells and the changed nets, around the APB registers. Highlighting
+# needs the viewer's window system, here drawn off screen.
+ATTN_TOP_ECO_VIEWER = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(THREADS) -no_init -no_splash -exit
+.PHONY: attn_top_eco-picture
+attn_top_eco-picture: doc/figures/attn_top_eco.png
+doc/figures/attn_top_eco.png: $(ATTN_TOP_ECO_BUILD)/7_final.def $(ATTN_TOP_ECO_FLOW)/image.tcl
+	@mkdir -p doc/figures
+	@$(ATTN_TOP_ENV) IMAGE_DEF=$(ATTN_TOP_ECO_BUILD)/7_final.def IMAGE_NETS=$(ATTN_TOP_ECO_BUILD)/changed_nets.txt \
+	    IMAGE_FILE=$(ATTN_TOP_ECO_REPORTS)/7_final_eco.png IMAGE_WIDTH=1600 IMAGE_AREA="30 128 62 148" \
+	    $(ATTN_TOP_ECO_VIEWER) $(ATTN_TOP_ECO_FLOW)/image.tcl > $(ATTN_TOP_ECO_LOGS)/7_final_image.log 2>&1 \
+	    || { tail -n 20 $(ATTN_TOP_ECO_LOGS)/7_final_image.log; exit 1; }
+	@convert $(ATTN_TOP_ECO_REPORTS)/7_final_eco.png -resize 900x -strip -colors 64 PNG8:$@
+	@size=$$(stat -c %s $@); echo "wrote $@ ($$size bytes)"; \
+	    if [ $$size -ge 300000 ]; then echo "FAILED: $@ is over 300 kB"; exit 1; fi
