@@ -200,7 +200,47 @@ set handle [open $constraints w]
 puts -nonewline $handle $text
 close $handle
 set ::env(SDC_FILE) $constraints
-source $::env(FLOW_COMMON)/read_constraints.tcl
+
+# Record the budget of every input as the constraints set it
+# Input figures count from the budget, at the input of the outside driver,
+# because the driver's own delay differs between the two sides. Into the
+# detailed wire it sees an effective capacitance, into the view the lumped
+# pin capacitance.
+set budgets {}
+rename ::set_input_delay ::compare_set_input_delay
+proc ::set_input_delay {args} {
+    set words {}
+    set limits {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word in {-clock -reference_pin}} {
+            incr index
+        } elseif {$word in {-max -min}} {
+            lappend limits [string range $word 1 end]
+        } elseif {![string match -* $word]} {
+            lappend words $word
+        }
+    }
+    if {![llength $limits]} {
+        set limits {max min}
+    }
+    lassign $words delay ports
+    if {[llength $words] != 2 || ![string is double -strict $delay]} {
+        error "set_input_delay $args: no delay and port list found"
+    }
+    foreach port [concat {*}$ports] {
+        foreach limit $limits {
+            dict set ::budgets [get_full_name $port] $limit $delay
+        }
+    }
+    ::compare_set_input_delay {*}$args
+}
+set failed [catch {source $::env(FLOW_COMMON)/read_constraints.tcl} message]
+rename ::set_input_delay {}
+rename ::compare_set_input_delay ::set_input_delay
+if {$failed} {
+    fail $message
+}
 set_propagated_clock [all_clocks]
 puts "compare: $level $corner $side, $references reference pins taken off $::env(COMPARE_SDC)"
 
@@ -233,7 +273,7 @@ proc path_marks {end} {
 # launching edge at the clock port. An input gives its setup requirement, the
 # time before the capturing edge by which its data must arrive, and its hold
 # requirement, the time after the launching edge before which its data must
-# not change.
+# not change, both at the input of the outside driver.
 proc port_figures {port direction} {
     set rows {}
     if {$direction eq "output"} {
@@ -255,7 +295,11 @@ proc port_figures {port direction} {
                 continue
             }
             set end [lindex $ends 0]
-            set arrival [get_property [lindex [get_property $end points] 0] arrival]
+            set name [get_full_name $port]
+            if {![dict exists $::budgets $name $delay]} {
+                fail "$name is timed but has no $delay input delay"
+            }
+            set arrival [dict get $::budgets $name $delay]
             set slack [get_property $end slack]
             if {$figure eq "setup"} {
                 set period [get_property [get_property $end endpoint_clock] period]
