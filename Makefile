@@ -12,6 +12,7 @@ include $(TOOLS_DIR)/flow.mk
 include $(FLOW_COMMON)/platform.mk
 include flow/attn_tile.mk
 include flow/attn_top.mk
+include flow/attn_top_eco_views.mk
 include flow/checks.mk
 include flow/handoff.mk
 

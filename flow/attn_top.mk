@@ -171,7 +171,8 @@ $(ATTN_TOP_BUILD)/attn_top.lef $(ATTN_TOP_BUILD)/attn_top.v $(ATTN_TOP_BUILD)/at
 $(ATTN_TOP_BUILD)/attn_top_SS.lib: VIEW_LIBS = $(SLOW_LIB_FILES) $(SRAM_LIB) $(TILE_LIB_SS)
 $(ATTN_TOP_BUILD)/attn_top_TT.lib: VIEW_LIBS = $(TT_LIB_FILES) $(SRAM_LIB) $(TILE_LIB_TT)
 $(ATTN_TOP_BUILD)/attn_top_FF.lib: VIEW_LIBS = $(FAST_LIB_FILES) $(SRAM_LIB) $(TILE_LIB_FF)
-$(ATTN_TOP_BUILD)/attn_top_%.lib: $(ATTN_TOP_BUILD)/attn_top.spef $(ATTN_TOP_FLOW)/timing_view.tcl $(ATTN_TOP_SDC)
+$(foreach corner,SS TT FF,$(ATTN_TOP_BUILD)/attn_top_$(corner).lib): $(ATTN_TOP_BUILD)/attn_top_%.lib: \
+		$(ATTN_TOP_BUILD)/attn_top.spef $(ATTN_TOP_FLOW)/timing_view.tcl $(ATTN_TOP_SDC)
 	@$(call run_layout,$(ATTN_TOP_FLOW)/timing_view.tcl,$(ATTN_TOP_LOGS)/view_$*.log,\
 	    $(ATTN_TOP_ENV) VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS)")
 
