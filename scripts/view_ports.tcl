@@ -1,6 +1,7 @@
-# Port timing of one level at one corner
+# Port timing of one level in one mode at one corner
 
 set level $::env(COMPARE_LEVEL)
+set mode $::env(COMPARE_MODE)
 set corner $::env(COMPARE_CORNER)
 set side $::env(COMPARE_SIDE)
 set table $::env(COMPARE_TABLE)
@@ -17,6 +18,9 @@ if {$corner ni {SS TT FF}} {
 }
 if {$side ni {detail view}} {
     fail "COMPARE_SIDE must be detail or view, not '$side'"
+}
+if {$mode ni {func shift}} {
+    fail "unknown mode '$mode'"
 }
 
 # Refuse missing inputs before the long reads
@@ -86,11 +90,24 @@ foreach file $checked {
 }
 if {$side eq "view"} {
     set name [lindex [operating_point $::env(COMPARE_VIEW)] 0]
-    if {$name ne "${level}_$corner"} {
-        fail "corner $corner was not read: the view $::env(COMPARE_VIEW) is library '$name'"
+    set expected ${level}_$corner
+    if {[info exists ::env(COMPARE_VIEW_LIBRARY)] && $::env(COMPARE_VIEW_LIBRARY) ne ""} {
+        set expected $::env(COMPARE_VIEW_LIBRARY)
+    }
+    if {$name ne $expected} {
+        fail "corner $corner was not read: the view $::env(COMPARE_VIEW) is library '$name', not '$expected'"
     }
 }
-puts "compare: $level $corner $side, libraries at $point"
+
+# Refuse the constraints of another mode
+# The hand-off constraints name their mode in their first line.
+set handle [open $::env(COMPARE_SDC)]
+set head [gets $handle]
+close $handle
+if {![regexp {constraints, mode (\w+)$} $head -> sdc_mode] || $sdc_mode ne $mode} {
+    fail "mode $mode was not read: $::env(COMPARE_SDC) begins '$head'"
+}
+puts "compare: $level $mode $corner $side, libraries at $point"
 
 # Ports of the level, from its netlist
 # write_verilog declares each port on a line of its own before the first wire.
@@ -130,7 +147,7 @@ if {$side eq "detail"} {
     read_liberty $::env(COMPARE_VIEW)
 
     # Every pin of the view must meet a port of the level
-    set view_cell [get_lib_cells ${level}_$corner/$level]
+    set view_cell [get_lib_cells $expected/$level]
     set iterator [$view_cell liberty_port_iterator]
     set view_pins {}
     while {[$iterator has_next]} {
@@ -184,7 +201,7 @@ if {$side eq "detail"} {
     read_verilog $wrapper
     link_design ${level}_view
 }
-puts "compare: $level $corner $side linked in [expr {[clock seconds] - $started}] s"
+puts "compare: $level $mode $corner $side linked in [expr {[clock seconds] - $started}] s"
 
 # Read the constraints of the mode
 # The port budgets are counted from the clock port here, on both sides, because
@@ -242,7 +259,7 @@ if {$failed} {
     fail $message
 }
 set_propagated_clock [all_clocks]
-puts "compare: $level $corner $side, $references reference pins taken off $::env(COMPARE_SDC)"
+puts "compare: $level $mode $corner $side, $references reference pins taken off $::env(COMPARE_SDC)"
 
 # Name the macros that a path passes
 proc path_marks {end} {
@@ -316,6 +333,7 @@ proc port_figures {port direction} {
 # Measure every port bit
 set handle [open $table.part w]
 puts $handle "# level $level"
+puts $handle "# mode $mode"
 puts $handle "# corner $corner"
 puts $handle "# side $side"
 set clock_ports {}
@@ -340,4 +358,4 @@ foreach port [get_ports *] {
 }
 close $handle
 file rename -force $table.part $table
-puts "compare: $level $corner $side, $count ports measured in [expr {[clock seconds] - $started}] s, table $table"
+puts "compare: $level $mode $corner $side, $count ports measured in [expr {[clock seconds] - $started}] s, table $table"
