@@ -315,7 +315,10 @@ Views
 ``make handoff`` builds the views of both levels, under
 ``build/handoff/attn_top/`` and ``build/handoff/attn_tile/``. NAME below
 stands for ``attn_top`` or ``attn_tile``. You integrate the views of the top.
-Those of the tile serve flat timing and work inside the block.
+Those of the tile serve flat timing and work inside the block. Release 1.1
+hands off the ECO top beside the tile of release 1.0, whose views are
+unchanged. Its set is built from the ECO's own build folder
+(``HANDOFF_TOP_BUILD=build/attn_top_eco``).
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +332,11 @@ Those of the tile serve flat timing and work inside the block.
      - The abstract, with the pins and the obstructions
    * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
      - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C)
+       (0.77 V, 0 C), for the top in mode ``func`` and for the tile in both
+       modes
+   * - ``attn_top_shift_SS.lib``, ``attn_top_shift_TT.lib``,
+       ``attn_top_shift_FF.lib``
+     - Timing models of the top in mode ``shift``
    * - ``NAME.v``
      - The netlist of the routed layout, with the scan chains
    * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
@@ -347,38 +354,85 @@ of the memory. Their timing view is typical only, and the flow derates it by
 estimates. The kit has one set of extraction rules, and the three SPEF files
 carry the same parasitics.
 
-The Liberty views are written in mode ``func`` (``scan_mode`` and ``scan_en``
-at 0), one corner a session, without the port drivers and loads of the
-constraints. They carry no derate, so you must apply your own 5% on-chip
-variation to them. The release build (tile run 07 and top run 12) compares
-each view with the detailed timing of its netlist and SPEF at every port, at SS, TT and FF, with the port
-budgets counted from the clock port on both sides. The comparison covers mode
-``func`` only.
+Each timing view of the top is written for one mode at one corner, in a
+session with only that corner's libraries and without the port drivers and
+loads of the constraints. The views of mode ``func`` hold ``scan_mode`` and
+``scan_en`` at 0, and those of mode ``shift`` hold both at 1 with the clocks
+at 100 MHz. The tile's views leave ``scan_en`` free, so that one view holds
+the paths of both modes. The clock-to-output arcs carry no derate, and you
+must apply your own 5% on-chip variation to them. The setup and hold arcs
+already hold the block's own 5% and the SRAM derate, so you must not derate
+them again.
 
-==================================  =========  =========  =========
-Largest difference                  SS         TT         FF
-==================================  =========  =========  =========
-Tile, every port                    1.3 ps     1.0 ps     1.1 ps
-Top, outputs                        2.0 ps     2.2 ps     1.8 ps
-Top, data inputs                    11.4 ps    12.4 ps    11.5 ps
-``rst_n``, view optimistic          394.1 ps   304.8 ps   253.0 ps
-``presetn``, view optimistic        158.6 ps   121.3 ps   100.1 ps
-==================================  =========  =========  =========
+Resets
+------
 
-The top's data inputs differ in both directions because the detailed timing
-drives each input through the constraints' ``BUFx2_ASAP7_75t_R`` into the real
-wire, while the view sees that driver meet one lumped pin capacitance. With
-the drivers taken off both sides, the inputs agree within 0.01 ps at SS. On
-setup the view is at most 12.4 ps optimistic (``s_axis_load_tdata`` at TT),
-and you must keep that margin on the data inputs.
+The constraints bound each reset with ``set_max_delay
+-ignore_clock_latency`` and check no hold, because a reset changes at any
+time. In mode ``func`` it enters only its synchronizer, and in mode ``shift``
+it passes the bypass to the whole domain. A Liberty arc counts from the
+clock pin and cannot state such a bound. The top's views therefore give
+``rst_n`` and ``presetn`` a setup arc that holds the data path and the
+register's setup time but not the register's clock latency. Under the bound
+of the constraints the arc is exact, and under an ordinary setup check it is
+pessimistic by that latency. The release 1.0 views credited the latency and
+were optimistic on both resets.
 
-The view is optimistic on both resets. The constraints bound each reset with
-``set_max_delay -ignore_clock_latency`` and no hold check, and the view turns
-that bound into a setup arc that counts the clock latency of the
-synchronizer. For ``rst_n`` and ``presetn`` you must keep the bounds of
-``attn_top_func.sdc`` (1,250 ps and 10,000 ps) and not the view's arcs. No
-worst path of a port figure passes an SRAM, so none of these differences
-rests on the SRAMs' typical view.
+The bound itself stands only in the constraints, and you must keep it:
+
+===========  =============  ==============
+Reset        Mode ``func``  Mode ``shift``
+===========  =============  ==============
+``rst_n``    1,250 ps       10,000 ps
+``presetn``  10,000 ps      10,000 ps
+===========  =============  ==============
+
+The bound counts from the pin to the synchronizer, or in mode ``shift`` to
+every register of the domain, without clock latency on either side. Your
+path to the pin and the view's arc together must fit within it.
+
+Input wires
+-----------
+
+A Liberty pin carries one lumped capacitance. Several of the top's inputs
+reach their first cell over long wires, whose resistance shields part of
+that capacitance from the driver. Your timing therefore takes your driver
+slower into the view than it is on the real wire. That is pessimistic for
+setup at those inputs and optimistic for hold, most on
+``s_axis_load_tdata``, ``wb_s_data`` and ``scan_in``. A view cannot express
+the shielding. The fix would be a buffer at each of those pins, which the
+frozen layout does not have. When you time the
+top's inputs against its views, keep 25 ps of hold margin on them, or time
+the nets from your drivers to the first cells with the set's netlist and
+SPEF. The same effect on the ``clk`` pin makes the early clock to output and
+the setup of the inputs slightly optimistic, within the 1 ps that the
+comparison below allows.
+
+Comparison with detailed timing
+-------------------------------
+
+``make handoff`` compares each view with the detailed timing of its netlist
+and SPEF at every port, in both modes at SS, TT and FF, under the set's
+constraints of that mode. Output figures count from the clock port. Input
+figures count from the input of the constraints' port driver, where the
+budget stands, because the driver's own delay differs between the two
+sides. The comparison refuses a view that is more optimistic than the
+following limits on any figure:
+
+=============================================  ==========
+Figure                                         Largest
+                                               optimism
+=============================================  ==========
+Hold at the top's inputs                       25 ps
+Every other figure, both levels and modes      1 ps
+=============================================  ==========
+
+The release 1.1 run gives the largest difference of each figure, in each
+mode at each corner, and the port where it stands. Its report marks as
+estimates the figures whose worst detailed path passes an SRAM.
+
+Vt mix and leakage
+------------------
 
 =================  =======  ======  =======  ==========  ============
 Level              RVT      LVT     SLVT     TT leakage  Run
