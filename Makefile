@@ -13,6 +13,7 @@ include $(FLOW_COMMON)/platform.mk
 include flow/attn_tile.mk
 include flow/attn_top.mk
 include flow/attn_top_eco.mk
+include flow/attn_top_eco_views.mk
 include flow/checks.mk
 include flow/handoff.mk
 

@@ -1,6 +1,7 @@
-# Port timing of one level at one corner
+# Port timing of one level in one mode at one corner
 
 set level $::env(COMPARE_LEVEL)
+set mode $::env(COMPARE_MODE)
 set corner $::env(COMPARE_CORNER)
 set side $::env(COMPARE_SIDE)
 set table $::env(COMPARE_TABLE)
@@ -17,6 +18,9 @@ if {$corner ni {SS TT FF}} {
 }
 if {$side ni {detail view}} {
     fail "COMPARE_SIDE must be detail or view, not '$side'"
+}
+if {$mode ni {func shift}} {
+    fail "unknown mode '$mode'"
 }
 
 # Refuse missing inputs before the long reads
@@ -86,11 +90,24 @@ foreach file $checked {
 }
 if {$side eq "view"} {
     set name [lindex [operating_point $::env(COMPARE_VIEW)] 0]
-    if {$name ne "${level}_$corner"} {
-        fail "corner $corner was not read: the view $::env(COMPARE_VIEW) is library '$name'"
+    set expected ${level}_$corner
+    if {[info exists ::env(COMPARE_VIEW_LIBRARY)] && $::env(COMPARE_VIEW_LIBRARY) ne ""} {
+        set expected $::env(COMPARE_VIEW_LIBRARY)
+    }
+    if {$name ne $expected} {
+        fail "corner $corner was not read: the view $::env(COMPARE_VIEW) is library '$name', not '$expected'"
     }
 }
-puts "compare: $level $corner $side, libraries at $point"
+
+# Refuse the constraints of another mode
+# The hand-off constraints name their mode in their first line.
+set handle [open $::env(COMPARE_SDC)]
+set head [gets $handle]
+close $handle
+if {![regexp {constraints, mode (\w+)$} $head -> sdc_mode] || $sdc_mode ne $mode} {
+    fail "mode $mode was not read: $::env(COMPARE_SDC) begins '$head'"
+}
+puts "compare: $level $mode $corner $side, libraries at $point"
 
 # Ports of the level, from its netlist
 # write_verilog declares each port on a line of its own before the first wire.
@@ -130,7 +147,7 @@ if {$side eq "detail"} {
     read_liberty $::env(COMPARE_VIEW)
 
     # Every pin of the view must meet a port of the level
-    set view_cell [get_lib_cells ${level}_$corner/$level]
+    set view_cell [get_lib_cells $expected/$level]
     set iterator [$view_cell liberty_port_iterator]
     set view_pins {}
     while {[$iterator has_next]} {
@@ -184,7 +201,7 @@ if {$side eq "detail"} {
     read_verilog $wrapper
     link_design ${level}_view
 }
-puts "compare: $level $corner $side linked in [expr {[clock seconds] - $started}] s"
+puts "compare: $level $mode $corner $side linked in [expr {[clock seconds] - $started}] s"
 
 # Read the constraints of the mode
 # The port budgets are counted from the clock port here, on both sides, because
@@ -200,9 +217,49 @@ set handle [open $constraints w]
 puts -nonewline $handle $text
 close $handle
 set ::env(SDC_FILE) $constraints
-source $::env(FLOW_COMMON)/read_constraints.tcl
+
+# Record the budget of every input as the constraints set it
+# Input figures count from the budget, at the input of the outside driver,
+# because the driver's own delay differs between the two sides. Into the
+# detailed wire it sees an effective capacitance, into the view the lumped
+# pin capacitance.
+set budgets {}
+rename ::set_input_delay ::compare_set_input_delay
+proc ::set_input_delay {args} {
+    set words {}
+    set limits {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word in {-clock -reference_pin}} {
+            incr index
+        } elseif {$word in {-max -min}} {
+            lappend limits [string range $word 1 end]
+        } elseif {![string match -* $word]} {
+            lappend words $word
+        }
+    }
+    if {![llength $limits]} {
+        set limits {max min}
+    }
+    lassign $words delay ports
+    if {[llength $words] != 2 || ![string is double -strict $delay]} {
+        error "set_input_delay $args: no delay and port list found"
+    }
+    foreach port [concat {*}$ports] {
+        foreach limit $limits {
+            dict set ::budgets [get_full_name $port] $limit $delay
+        }
+    }
+    ::compare_set_input_delay {*}$args
+}
+set failed [catch {source $::env(FLOW_COMMON)/read_constraints.tcl} message]
+rename ::set_input_delay {}
+rename ::compare_set_input_delay ::set_input_delay
+if {$failed} {
+    fail $message
+}
 set_propagated_clock [all_clocks]
-puts "compare: $level $corner $side, $references reference pins taken off $::env(COMPARE_SDC)"
+puts "compare: $level $mode $corner $side, $references reference pins taken off $::env(COMPARE_SDC)"
 
 # Name the macros that a path passes
 proc path_marks {end} {
@@ -233,7 +290,7 @@ proc path_marks {end} {
 # launching edge at the clock port. An input gives its setup requirement, the
 # time before the capturing edge by which its data must arrive, and its hold
 # requirement, the time after the launching edge before which its data must
-# not change.
+# not change, both at the input of the outside driver.
 proc port_figures {port direction} {
     set rows {}
     if {$direction eq "output"} {
@@ -255,7 +312,11 @@ proc port_figures {port direction} {
                 continue
             }
             set end [lindex $ends 0]
-            set arrival [get_property [lindex [get_property $end points] 0] arrival]
+            set name [get_full_name $port]
+            if {![dict exists $::budgets $name $delay]} {
+                fail "$name is timed but has no $delay input delay"
+            }
+            set arrival [dict get $::budgets $name $delay]
             set slack [get_property $end slack]
             if {$figure eq "setup"} {
                 set period [get_property [get_property $end endpoint_clock] period]
@@ -272,6 +333,7 @@ proc port_figures {port direction} {
 # Measure every port bit
 set handle [open $table.part w]
 puts $handle "# level $level"
+puts $handle "# mode $mode"
 puts $handle "# corner $corner"
 puts $handle "# side $side"
 set clock_ports {}
@@ -296,4 +358,4 @@ foreach port [get_ports *] {
 }
 close $handle
 file rename -force $table.part $table
-puts "compare: $level $corner $side, $count ports measured in [expr {[clock seconds] - $started}] s, table $table"
+puts "compare: $level $mode $corner $side, $count ports measured in [expr {[clock seconds] - $started}] s, table $table"
