@@ -5,6 +5,8 @@ SHELL := /bin/bash
 TOOLS_DIR = tools
 FLOW_COMMON = flow/common
 SIGNOFF_JOBS ?= 8
+# The top's and the ECO top's sign-off runs share the cores
+SIGNOFF_SHARED_JOBS ?= 6
 # Add --record after a change that moves the main figures, then commit runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -12,9 +14,9 @@ include $(TOOLS_DIR)/flow.mk
 include $(FLOW_COMMON)/platform.mk
 include flow/attn_tile.mk
 include flow/attn_top.mk
+include flow/checks.mk
 include flow/attn_top_eco.mk
 include flow/attn_top_eco_views.mk
-include flow/checks.mk
 include flow/handoff.mk
 
 .PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-sim mutant-proofs early signoff clean
@@ -79,15 +81,17 @@ test ci:
 	    "attn_tile-equivalence=$(MAKE) --no-print-directory attn_tile-equivalence ATTN_TILE_EQUIV_STAGE=3_1_gpl" \
 	    "early=$(MAKE) --no-print-directory early"
 
-# Both levels from the sources to GDS and views, the sign-off command at both
-# levels, and the project's own checks. Once the tile's views exist, its
-# sign-off runs beside the top's layout, and the own checks beside the top's
-# sign-off. The top's run waits for the tile's, whose verdict its levels
-# check reads, but runs whatever that verdict is.
-.PHONY: signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-checks
+# Both levels from the sources to GDS and views, the ECO of release 1.1 on
+# the routed top, the sign-off command at both levels and on the ECO top,
+# and the project's own checks. Once the tile's views exist, its sign-off
+# runs beside the top's layout. The top's and the ECO top's sign-off runs go
+# side by side, each with its share of the cores, and the own checks beside
+# them. Both wait for the tile's run, whose verdict their levels checks
+# read, but run whatever that verdict is.
+.PHONY: signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-eco-layout signoff-eco signoff-checks
 signoff:
 	@rm -f build/steps/signoff.*.status
-	@$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-checks; \
+	@$(MAKE) --no-print-directory -k -j 4 signoff-top signoff-eco signoff-checks; \
 	status=$$?; grep -h -E '^=== .* (passed|FAILED)' build/steps/signoff.*.status 2>/dev/null; \
 	if grep -q -E '^=== .* FAILED' build/steps/signoff.*.status; then status=1; fi; \
 	exit $$status
@@ -110,14 +114,25 @@ signoff-top-layout: signoff-tile-layout
 
 signoff-top: signoff-top-layout signoff-tile
 	@scripts/run_steps.sh \
-	    "attn_top-signoff=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	    "attn_top-signoff=signoff run signoff/attn_top.toml -j $(SIGNOFF_SHARED_JOBS) $(SIGNOFF_FLAGS)" \
 	    | tee build/steps/signoff.4-top.status
 
-signoff-checks: signoff-top-layout
+signoff-eco-layout: signoff-top-layout
+	@scripts/run_steps.sh \
+	    "attn_top_eco-layout=$(MAKE) --no-print-directory -j 1 attn_top_eco-all" \
+	    | tee build/steps/signoff.5-eco-layout.status
+
+signoff-eco: signoff-eco-layout signoff-tile
+	@scripts/run_steps.sh \
+	    "attn_top_eco-signoff=signoff run signoff/attn_top_eco.toml -j $(SIGNOFF_SHARED_JOBS) $(SIGNOFF_FLAGS)" \
+	    | tee build/steps/signoff.6-eco.status
+
+signoff-checks: signoff-top-layout signoff-eco-layout
 	@scripts/run_steps.sh \
 	    "own-checks=$(MAKE) --no-print-directory -j 1 check-all" \
+	    "eco-checks=$(MAKE) --no-print-directory -j 1 check-eco" \
 	    "handoff=$(MAKE) --no-print-directory -j 1 handoff" \
-	    | tee build/steps/signoff.5-checks.status
+	    | tee build/steps/signoff.7-checks.status
 
 clean: attn_tile-clean attn_top-clean
 	rm -rf build/signoff build/steps build/unit

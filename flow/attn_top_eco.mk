@@ -62,11 +62,19 @@ ATTN_TOP_ECO_ENV = $(ATTN_TOP_ENV) RESULTS_DIR=$(ATTN_TOP_ECO_BUILD) REPORTS_DIR
 	ECO_PADDING_SITES=$(ATTN_TOP_ECO_PADDING)
 .PHONY: attn_top_eco-layout
 attn_top_eco-layout: $(ATTN_TOP_ECO_BUILD)/7_1_eco.odb
-$(ATTN_TOP_ECO_BUILD)/7_1_eco.odb: $(ATTN_TOP_ECO_START).odb $(ATTN_TOP_ECO_PATCH) $(ATTN_TOP_COMMON) \
+$(ATTN_TOP_ECO_BUILD)/7_0_edit.odb: $(ATTN_TOP_ECO_START).odb $(ATTN_TOP_ECO_PATCH) $(ATTN_TOP_COMMON) \
 		$(ATTN_TOP_ECO_FLOW)/eco.tcl eco/release_1.0.sha256
 	@mkdir -p $(ATTN_TOP_ECO_REPORTS) $(ATTN_TOP_ECO_LOGS)
 	@sha256sum --check --quiet eco/release_1.0.sha256 || { echo "FAILED: the start database is not release 1.0's"; exit 1; }
-	@$(call run_layout,$(ATTN_TOP_ECO_FLOW)/eco.tcl,$(ATTN_TOP_ECO_LOGS)/7_1_eco.log,$(ATTN_TOP_ECO_ENV))
+	@$(call run_layout,$(ATTN_TOP_ECO_FLOW)/eco.tcl,$(ATTN_TOP_ECO_LOGS)/7_0_edit.log,$(ATTN_TOP_ECO_ENV))
+
+# Route of the changed nets
+# Every other net's wires within ATTN_TOP_ECO_HOLD_MARGIN um of the change
+# are held fixed, so the router moves none of them.
+ATTN_TOP_ECO_HOLD_MARGIN ?= 10
+$(ATTN_TOP_ECO_BUILD)/7_1_eco.odb: $(ATTN_TOP_ECO_BUILD)/7_0_edit.odb $(ATTN_TOP_ECO_FLOW)/route.tcl
+	@$(call run_layout,$(ATTN_TOP_ECO_FLOW)/route.tcl,$(ATTN_TOP_ECO_LOGS)/7_1_eco.log,\
+	    $(ATTN_TOP_ECO_ENV) ECO_HOLD_MARGIN=$(ATTN_TOP_ECO_HOLD_MARGIN))
 
 # Final database and timing on extracted wires
 $(ATTN_TOP_ECO_BUILD)/7_final.odb $(ATTN_TOP_ECO_BUILD)/7_final.def $(ATTN_TOP_ECO_BUILD)/7_final.spef &: \
@@ -133,3 +141,43 @@ doc/figures/attn_top_eco.png: $(ATTN_TOP_ECO_BUILD)/7_final.def $(ATTN_TOP_ECO_F
 	@convert $(ATTN_TOP_ECO_REPORTS)/7_final_eco.png -resize 900x -strip -colors 64 PNG8:$@
 	@size=$$(stat -c %s $@); echo "wrote $@ ($$size bytes)"; \
 	    if [ $$size -ge 300000 ]; then echo "FAILED: $@ is over 300 kB"; exit 1; fi
+
+# Vt report of the ECO top
+.PHONY: attn_top_eco-vt-report
+attn_top_eco-vt-report: $(ATTN_TOP_ECO_BUILD)/attn_top_vt.rpt
+$(ATTN_TOP_ECO_BUILD)/attn_top_vt.rpt: $(ATTN_TOP_ECO_BUILD)/7_final.def $(VT_TILE_REPORT) $(CHECK_TILE_LEF) \
+		$(CHECK_TILE_LIB_TT) scripts/check_vt.tcl
+	@mkdir -p $(ATTN_TOP_ECO_LOGS)
+	@$(call check_vt,$(CHECK_VT_TOP_ENV) CHECK_REPORT=$@ CHECK_TILE_REPORT=$(VT_TILE_REPORT),$<,$(ATTN_TOP_ECO_LOGS)/vt_report.log)
+
+# Own checks on the ECO top
+# The same checks as the release 1.0 top's, each run on the ECO's netlist,
+# layout, extraction and chain order, and the four-state simulation on the
+# patched RTL. Logs go to their own folder.
+ATTN_TOP_ECO_CHECKS = build/checks_eco
+ATTN_TOP_ECO_CHECK_VARIABLES = CHECKS_BUILD=$(ATTN_TOP_ECO_CHECKS) \
+	CHECK_TOP_NETLIST=$(ATTN_TOP_ECO_BUILD)/7_final.v CHECK_TOP_DEF=$(ATTN_TOP_ECO_BUILD)/7_final.def \
+	CHECK_TOP_CHAINS=$(ATTN_TOP_ECO_BUILD)/scan_chains.txt CHECK_VT_TOP_DEF=$(ATTN_TOP_ECO_BUILD)/7_final.def \
+	$(foreach corner,SS TT FF,CHECK_TOP_SPEF_$(corner)=$(ATTN_TOP_ECO_BUILD)/7_final.spef)
+ATTN_TOP_ECO_CHECK_TARGETS = check-scan attn_top_eco-fourstate check-flat check-clocks check-vt
+.PHONY: check-eco
+check-eco:
+	@mkdir -p $(ATTN_TOP_ECO_CHECKS)/logs
+	@passed=0; failed=0; \
+	for target in $(ATTN_TOP_ECO_CHECK_TARGETS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target $(ATTN_TOP_ECO_CHECK_VARIABLES) \
+	            > $(ATTN_TOP_ECO_CHECKS)/logs/$$target.log 2>&1; then \
+	        passed=$$((passed + 1)); result=passed; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; \
+	    fi; \
+	    echo "$$target on the ECO top $$result in $$(( $$(date +%s) - start )) s (log in $(ATTN_TOP_ECO_CHECKS)/logs/$$target.log)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Every stage of the ECO, from the patched sources to the views
+.PHONY: attn_top_eco-all
+attn_top_eco-all: $(ATTN_TOP_ECO_BUILD)/7_final.gds attn_top_eco-equivalence attn_top_eco-picture attn_top_eco-views \
+	attn_top_eco-vt-report

@@ -8,8 +8,8 @@ HANDOFF_CORNERS = SS TT FF
 # Build folders of the sets
 # HANDOFF_TOP_BUILD can name another top's build, such as the ECO top's, which
 # must hold the same files. HANDOFF_TOP_GDS names its merged layout.
-HANDOFF_TOP_BUILD ?= $(ATTN_TOP_BUILD)
-HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_BUILD)/6_final.gds
+HANDOFF_TOP_BUILD ?= $(ATTN_TOP_ECO_BUILD)
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_BUILD)/7_final.gds
 HANDOFF_BUILD_attn_tile = $(ATTN_TILE_BUILD)
 HANDOFF_BUILD_attn_top = $(HANDOFF_TOP_BUILD)
 

@@ -278,6 +278,7 @@ def main():
     parser.add_argument("--words", type=int, default=1024)
     parser.add_argument("--seed", type=int, default=11)
     parser.add_argument("--output", required=True, help="patch description (JSON)")
+    parser.add_argument("--tcl", help="the same description as a Tcl dictionary, for the layout tool")
     arguments = parser.parse_args()
 
     constants = {}
@@ -636,6 +637,10 @@ def main():
     with open(arguments.output, "w") as handle:
         json.dump(result, handle, indent=2)
         handle.write("\n")
+    if arguments.tcl:
+        with open(arguments.tcl, "w") as handle:
+            handle.write("# Written by scripts/eco_derive.py from the two netlists\n")
+            handle.write("set patch " + tcl_value(result) + "\n")
     print(f"eco: {len(result['registers'])} registers, {len(result['cells'])} logic cells, "
           f"{len(result['port_buffers'])} port buffers, {len(result['rewires'])} register inputs moved; "
           f"wrote {arguments.output}")
@@ -662,6 +667,15 @@ COVER_MASTERS = [
     ("AO332x1_ASAP7_75t_R", [["A1", "A2", "A3"], ["B1", "B2", "B3"], ["C1", "C2"]]),
     ("AO333x1_ASAP7_75t_R", [["A1", "A2", "A3"], ["B1", "B2", "B3"], ["C1", "C2", "C3"]]),
 ]
+
+
+def tcl_value(value):
+    """A JSON-like value as a Tcl dictionary or list."""
+    if isinstance(value, dict):
+        return "{" + " ".join(f"{{{key}}} {tcl_value(item)}" for key, item in value.items()) + "}"
+    if isinstance(value, list):
+        return "{" + " ".join(tcl_value(item) for item in value) + "}"
+    return "{" + str(value) + "}"
 
 
 class Patch:

@@ -18,9 +18,8 @@ reason = "a functional ECO on the routed release 1.0 top keeps its ports, pins, 
 
 # Size of the change
 # One scan flip-flop, six logic cells and the input buffer of apb_pwdata[2],
-# with no start cell moved, removed or resized. 22 nets change their pins (8
-# new ones); in the trial ECO the detailed router also detoured 3 long nets
-# that cross the new wires, so 25 nets may be routed again.
+# with no start cell moved, removed or resized. 22 nets change their pins,
+# 8 of them new, and only they are routed again.
 [[goal]]
 figure = "cells_added"
 max = 8
@@ -39,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 22
 
 # Modes
 [[mode]]

@@ -64,9 +64,6 @@ proc patch_net {name} {
     return $net
 }
 
-# Start incremental routing before the first edit
-global_route -start_incremental
-
 # Create the cells
 # Every pin of a new cell is connected now; where it goes comes later.
 set changed_nets {}
@@ -206,6 +203,45 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Count the low wires as busy
+# A new cell must not stand under a wire of another net on the pin layer,
+# its cuts or the layer above, or that net would have to move.
+set busy_layers {M1 V1 M2}
+set shape [odb::dbShape]
+set shape_iterator [odb::dbWireShapeItr]
+set wire_spans 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set boxes {}
+            foreach via_box [$via getBoxes] {
+                lappend boxes [list [[$via_box getTechLayer] getName] [expr {$x + [$via_box xMin]}] \
+                    [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+            }
+        } else {
+            set boxes [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        }
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            if {$layer ni $busy_layers} continue
+            for {set index [expr {($y0 - $row_bottom) / $row_height}]} \
+                    {$index * $row_height + $row_bottom < $y1} {incr index} {
+                lappend spans($index) [list $x0 $x1 0 wire]
+                incr wire_spans
+            }
+        }
+    }
+}
+puts "placed: $wire_spans wire shapes on [join $busy_layers {, }] count as busy"
+
 # Find the nearest free sites for a cell
 # Rows are searched outward from the target, and a position counts only if
 # every cell under it is fill.
@@ -234,10 +270,12 @@ proc free_place {width x y} {
             foreach gap [concat $busy [list [list [$box xMax] [$box xMax]]]] {
                 lassign $gap low high
                 set padding [expr {$::env(ECO_PADDING_SITES) * $site_width}]
-                if {$low - $start >= $width + 2 * $padding} {
-                    set position [expr {$start + (($x - $start) / $site_width) * $site_width}]
-                    set position [expr {max($start + $padding, min($position, $low - $width - $padding))}]
-                    set position [expr {$start + (($position - $start) / $site_width) * $site_width}]
+                set origin [$box xMin]
+                set lowest [expr {$origin + (($start + $padding - $origin + $site_width - 1) / $site_width) * $site_width}]
+                set highest [expr {$origin + (($low - $width - $padding - $origin) / $site_width) * $site_width}]
+                if {$highest >= $lowest} {
+                    set position [expr {$origin + (($x - $width / 2 - $origin) / $site_width) * $site_width}]
+                    set position [expr {max($lowest, min($position, $highest))}]
                     set cost [expr {abs($position + $width / 2 - $x) + abs($row_y - $y)}]
                     if {$cost < $best_cost} {
                         set best_cost $cost
@@ -312,9 +350,9 @@ foreach inst $added {
 puts "placed: [llength $added] cells on free sites, $removed_fill fill cells taken out"
 global_connect
 
-# Route only the changed nets
-# Their wires go, the global router gives them new guides, and the detailed
-# router fills them in around the wires of every other net.
+# Take out the wires of the changed nets
+# Every other net keeps its wires. The changed nets are routed in a scratch
+# session of their own, around the wires of the rest held as obstructions.
 set changed_nets [lsort -unique $changed_nets]
 set destroyed 0
 foreach name $changed_nets {
@@ -328,31 +366,6 @@ puts "routing: [llength $changed_nets] changed nets, [llength $new_nets] of them
 set file [open $::env(ECO_CHANGED_NETS) w]
 puts $file [join $changed_nets \n]
 close $file
-global_route -end_incremental
 
-set drc_report $::env(REPORTS_DIR)/7_1_eco_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    foreach line [split [read $file] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
-        }
-    }
-    close $file
-}
-puts "routing: $violations violations left"
-
-# Fill the sites left free again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set stage 7_1_eco
+set stage 7_0_edit
 source $::env(FLOW_COMMON)/save_stage.tcl
-write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/$stage.v
-if {$violations != 0} {
-    error "the detailed route left $violations violations (see $drc_report)"
-}
