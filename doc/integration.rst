@@ -12,6 +12,38 @@ scan and resets in the specification (Sorsogon-ATTN specification). Figures
 name the run that made them, and the run records hold the reports behind
 them.
 
+Release 1.1
+===========
+
+Release 1.1 adds an error interrupt to release 1.0. ``CTRL`` bit 2 is
+``ERR_IRQ_EN``, and ``irq_done`` is also raised by a refused start while
+that bit is set. The change was made as an ECO on the routed top of release
+1.0, so the tile, the outline, the pins, the port budgets, the clocks and
+the place of every 1.0 cell are unchanged. Read these parts again:
+
+* The interface document's ``CTRL``, ``IRQ`` and interrupt sections and its
+  table of requests that meet. The ``ID`` register reads as in 1.0, so
+  software finds 1.1 by writing ``ERR_IRQ_EN`` and reading it back, which
+  reads 0 on 1.0.
+* ``apb_pwdata[2]`` is read now. Its pin stays where 1.0 put it, at the
+  north end of the west edge (y 274.7), about 137 um from the APB registers,
+  and its budget is that of every ``apb_*`` input.
+* ``irq_done`` under each reset alone, in the table of the section on
+  resets below.
+* Scan chain 16 holds 79 flip-flops, one more than in 1.0, so its polarity
+  flips and the tester's patterns for it change.
+* The views. The top's Liberty views give ``rst_n`` and ``presetn`` arcs
+  without the synchronizers' clock latency, and shift-mode views stand
+  beside the functional ones (section Views).
+
+1.0 has no spare cells, so the eight new cells of the ECO need their own
+diffusion, poly, contacts and first metal. This is an all-layer ECO: the
+front-end masks are made again, and so is every metal and via mask that the
+22 rerouted nets cross. No 1.0 cell moved, and no other wire changed, so
+those masks differ from 1.0's only near the APB registers and along the
+route of ``apb_pwdata[2]``. The specification's section on the release 1.1
+change lists the cells and nets.
+
 Outline
 =======
 
@@ -59,8 +91,9 @@ Port group                                      Pins   Edge   Layer  Span in the
 ``clk``                                         1      West   M6     y 118.160
 ``pclk``                                        1      West   M6     y 151.184
 ``rst_n``, ``presetn``                          2      West   M6     y 136.592, 136.208
-``apb_*``, bits that are read                   49     West   M6     y 132.112 to 151.056
-``apb_paddr[1:0]``, ``apb_pwdata[31:2]``        32     West   M6     y 273.552 to 277.520
+``apb_*``, bits that 1.0 reads                  49     West   M6     y 132.112 to 151.056
+``apb_pwdata[2]``, read from release 1.1        1      West   M6     y 274.704
+``apb_paddr[1:0]``, ``apb_pwdata[31:3]``        31     West   M6     y 273.552 to 277.520
 ``s_axis_load_*``                               259    West   M6     y 111.120 to 188.816
 ``scan_mode``, ``scan_en``                      2      West   M6     y 141.072, 141.200
 ``scan_in``                                     17     West   M6     y 1.040 to 2.832 (15 pins),
@@ -214,11 +247,18 @@ Ports                                     ``rst_n`` alone                      `
                                           refused with ``apb_pslverr`` while   edge, and an access waits until
                                           ``CORE_READY`` reads 0               the slave runs again
 ``irq_done``                              Unchanged. The running block is      Falls when the registers reset and
-                                          lost and no done follows.            stays 0 until you set ``IRQ_EN``.
-                                                                               A done that the core holds is set
-                                                                               again in ``DONE_PENDING``.
+                                          lost and no done follows. From       stays 0 until you set ``IRQ_EN``,
+                                          release 1.1, a start refused while   or from release 1.1
+                                          ``CORE_READY`` reads 0 raises it if  ``ERR_IRQ_EN``. A done that the
+                                          ``ERR_IRQ_EN`` is 1.                 core holds is set again in
+                                                                               ``DONE_PENDING``.
 ``wb_n_*``                                Unchanged, and the beats pass        Unchanged
 ========================================  ===================================  ===================================
+
+A start that the core drops in its reset, or a block that ``rst_n`` cuts
+off, sets neither ``DONE_PENDING`` nor ``START_ERR``, so it raises no
+interrupt even with both enables set. Software that waits on ``irq_done``
+must also time out and read ``STATUS.CORE_READY``.
 
 Note that the core does not realign the load stream after a reset. You must
 reset or flush the load source and the P/dS sink together with the core. The
@@ -297,7 +337,8 @@ Chains   Clock   Contents                                     Length in the rele
                  the four chains of tile c, 1,611 each
 4 to 15  clk     393 of the top's ``clk`` flip-flops, then    6,837 flip-flops
                  the four chains of tile c, 1,611 each
-16       pclk    The top's ``pclk`` flip-flops                78 flip-flops
+16       pclk    The top's ``pclk`` flip-flops                78 flip-flops, 79 from
+                                                              release 1.1
 =======  ======  ===========================================  ==========================
 
 To shift, hold ``scan_mode`` and ``scan_en`` at 1 and run both clocks at

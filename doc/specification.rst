@@ -1096,3 +1096,87 @@ first registers in the spine takes 300 ps outside. The tile's constraints use
 these planned values, input 300 ps and output 300 ps of the 1,250 ps cycle, so
 that one netlist times in all sixteen placements. Flat timing checks the real
 sum in each placement.
+
+Release 1.1 change
+==================
+
+Release 1.1 adds an error interrupt. ``CTRL`` bit 2 is ``ERR_IRQ_EN``, and
+``irq_done`` is (``DONE_PENDING`` and ``IRQ_EN``) or (``START_ERR`` and
+``ERR_IRQ_EN``), so that a refused start raises the interrupt. The
+interface gives the register fields and the outcome of colliding requests.
+In the RTL this is one register, ``u_apb_regs.err_irq_enable``, reset with
+the APB registers and loaded by an accepted ``CTRL`` write like ``IRQ_EN``,
+bit 2 of the ``CTRL`` read value, and the ``irq_done`` register's next state.
+
+The change was made after sign-off, as an ECO on the routed top of release
+1.0. The tiles, the core domain, the ports, the pin shapes and order, the
+outline, the place of every cell and the clock tree stay as in 1.0, apart
+from the new register's clock pin. The RTL, constraints and flow scripts of
+1.0 are unchanged, so ``make`` still builds the 1.0 databases, and the
+change stands as patches of the sources in ``eco/``.
+
+How the change is made
+----------------------
+
+``make attn_top_eco-all`` runs these stages, each into
+``build/attn_top_eco``:
+
+#. The patches in ``eco/`` are applied to a copy of the sources.
+#. The patched top is synthesized with the settings of release 1.0. This
+   netlist is the reference of the equivalence checks.
+#. The 1.0 final netlist and the new one are simulated side by side on
+   65,536 random vectors, with ``scan_en`` low, ``scan_mode`` free and the
+   registers paired by name. Registers that are new or whose next state
+   differs are the change: ``err_irq_enable`` is new, and ``irq_done`` and
+   ``apb_prdata[2]`` differ. Each gets the patch of fewest cells: an
+   existing net, one AND-OR cell over existing nets (for a next state that
+   only gains ones, the old one ORed with a product of existing nets), or a
+   copy of the synthesized fan-in cut wherever a net equals an existing one.
+   The patched netlist is compared again on the same vectors.
+#. The stage refuses to start unless the 1.0 top's DEF and netlist and the
+   tile's DEF have the digests recorded in ``eco/release_1.0.sha256``.
+#. Each new cell is placed on the free sites nearest the cells that it
+   connects to. A free site holds only fill. No site under a wire of another
+   net on M1, V1 or M2 is taken, so that no wire has to move, and each cell
+   keeps two free sites on either side for pin access. Only the fill under
+   the new cells is removed, and the gaps are filled again after routing.
+#. The new register joins scan chain 16 behind ``irq_enable``, on the same
+   ``pclk`` leaf and scan enable net as its neighbours.
+#. The changed nets lose their wires. Every other net within 10 um of the
+   change is held fixed, and only the changed nets are routed.
+#. Extraction, timing at SS and FF, GDS, the picture, the views and the Vt
+   report follow as stages of their own.
+
+The equivalence check of the sign-off command proves the ECO netlist equal
+to the resynthesized one with ``scan_mode`` free, and its RTL check proves
+it equal to the patched RTL.
+
+Cells and nets
+--------------
+
+==================================  ===============  ==============================================
+Instance                            Cell             Function
+==================================  ===============  ==============================================
+``u_apb_regs.err_irq_enable``       SDFHx1           ``ERR_IRQ_EN``, scan flip-flop of chain 16
+``eco_11_input_2``                  BUFx2            Input buffer of ``apb_pwdata[2]``, unread in 1.0
+``eco_11_cell_4``                   INVx1            ``ERR_IRQ_EN`` from the register's inverted output
+``eco_11_cell_6``                   AO322x2          Next ``ERR_IRQ_EN`` before the reset
+``eco_11_cell_8``                   AND2x2           Next ``ERR_IRQ_EN`` with the APB reset
+``eco_11_cell_10``                  AND2x2           ``CTRL`` decode and ``ERR_IRQ_EN`` for the read
+``eco_11_cell_12``                  AO31x2           Next ``apb_prdata[2]``: the old one or ``ERR_IRQ_EN``
+                                                     read from ``CTRL``
+``eco_11_cell_14``                  AO21x1           Next ``irq_done``: the old one or the next
+                                                     ``START_ERR`` and ``ERR_IRQ_EN``
+==================================  ===============  ==============================================
+
+22 nets change their pins, and only they are routed again. Eight are new.
+The other fourteen are the old next states of ``irq_done`` and
+``apb_prdata[2]``, which now feed the new cells, the existing nets that the
+new cells read (the ``CTRL`` write and read decodes, the refusal and its
+complement, the next ``START_ERR``, the APB registers' reset qualifier and
+the read strobe), ``apb_pwdata[2]``, the ``pclk`` leaf and the scan enable
+net that gain the new register, and the scan net from ``irq_enable``, which
+now ends at the new register. No cell of release 1.0 moves, and none is
+removed or resized. Release 1.0 has no spare cells, so the new cells bring
+new base layers, and the change is an all-layer ECO. The integration notes
+give what that means for the masks.

@@ -115,7 +115,7 @@ attn_top_eco-equivalence: $(ATTN_TOP_ECO_BUILD)/7_final.odb $(ATTN_TOP_ECO_SOURC
 	    $(ATTN_TOP_ECO_ENV) SLOW_LIB_FILES="$(ATTN_TOP_ECO_EQUIV_LIBS)" EQUIV_STAGE=7_final \
 	    EQUIV_NETLIST=$(ATTN_TOP_ECO_EQUIV)/in/net.v)
 	@if [ -n "$(ATTN_TOP_ECO_EQUIV_NETLIST)" ]; then cp $(ATTN_TOP_ECO_EQUIV_NETLIST) $(ATTN_TOP_ECO_EQUIV)/in/net.v; fi
-	@cp -r $(ATTN_TOP_BUILD)/stages $(ATTN_TOP_ECO_EQUIV)/in/stages
+	@cp -r $(ATTN_TOP_ECO_BUILD)/stages $(ATTN_TOP_ECO_EQUIV)/in/stages
 	@$(call fill_job,$(ATTN_TOP_ECO_EQUIV)/job.yaml,attn_top,scan_en=0,$(EQUIV_TOP_JOB_TEMPLATE))
 	@sed -i "s|^liberty_files: .*|liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(ATTN_TOP_ECO_EQUIV_LIBS),'$(lib)'))]|" \
 	    $(ATTN_TOP_ECO_EQUIV)/job.yaml
@@ -180,4 +180,15 @@ check-eco:
 # Every stage of the ECO, from the patched sources to the views
 .PHONY: attn_top_eco-all
 attn_top_eco-all: $(ATTN_TOP_ECO_BUILD)/7_final.gds attn_top_eco-equivalence attn_top_eco-picture attn_top_eco-views \
+	attn_top_eco-layers \
 	attn_top_eco-vt-report
+
+# Layers that the ECO changes
+# The release 1.0 top's GDS against the ECO's, by the top cell's own shapes
+# and the cells that it places. This is the list of masks to make again.
+.PHONY: attn_top_eco-layers
+attn_top_eco-layers: $(ATTN_TOP_ECO_REPORTS)/7_final_layers.txt
+$(ATTN_TOP_ECO_REPORTS)/7_final_layers.txt: $(ATTN_TOP_BUILD)/6_final.gds $(ATTN_TOP_ECO_BUILD)/7_final.gds \
+		scripts/gds_layer_diff.py
+	@python3 scripts/gds_layer_diff.py --before $(ATTN_TOP_BUILD)/6_final.gds \
+	    --after $(ATTN_TOP_ECO_BUILD)/7_final.gds --top attn_top --report $@

@@ -67,8 +67,11 @@ committed = "signoff/attn_top_bumps.toml"
 built = "build/attn_top/2_2_pdn_bumps.toml"
 
 # Scan
+# scan_mode stays free, so that the equivalence and RTL checks also compare
+# the reset paths that scan mode bypasses, where the ECO reads the APB
+# registers' reset qualifier.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0, "u_tile_*/scan_in*" = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
@@ -185,3 +188,11 @@ scheme = "qualified"
 from = ["u_sequencer.load_error", "u_sequencer.cycle_count"]
 to = ["u_apb_regs.block_error", "u_apb_regs.block_cycles"]
 reason = "the block's error flag and cycle count hold still from done until the next start, and the APB side captures them when the synchronized done flag rises"
+
+# Faults
+# A reset of ERR_IRQ_EN taken from a net that equals the APB registers'
+# reset qualifier only while scan_mode is low must fail equivalence.
+[[fault]]
+name = "eco_reset_qualifier"
+build = "python3 tests/faults/eco_reset_qualifier.py --def build/attn_top_eco/7_final.def"
+fails = "equiv"
