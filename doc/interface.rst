@@ -160,7 +160,7 @@ so takes more wait states.
 =======  ==========  ======  ===============  ===========================================
 Offset   Name        Access  Reset            Function
 =======  ==========  ======  ===============  ===========================================
-0x000    ``CTRL``    RW      0x0000_0000      Start and interrupt enable
+0x000    ``CTRL``    RW      0x0000_0000      Start and interrupt enables
 0x004    ``STATUS``  RO      0x0000_0004      State of the engine, with the core running
 0x008    ``IRQ``     W1C     0x0000_0000      Pending events
 0x00C    ``CYCLES``  RO      0x0000_0000      Length of the last ended block
@@ -173,22 +173,27 @@ Offsets 0x014 to 0xFFC read 0 and ignore writes. Writes to ``STATUS``,
 
 ``CTRL``
 
-=====  ==========  ======  ===========================================================
-Bit    Field       Access  Function
-=====  ==========  ======  ===========================================================
-0      ``START``   W1      Writing 1 requests a block. Reads 1 until the core takes
-                           the block. Writing 0 has no effect.
-1      ``IRQ_EN``  RW      Enables ``irq_done``
-=====  ==========  ======  ===========================================================
+=====  ==============  ======  =======================================================
+Bit    Field           Access  Function
+=====  ==============  ======  =======================================================
+0      ``START``       W1      Writing 1 requests a block. Reads 1 until the core
+                               takes the block. Writing 0 has no effect.
+1      ``IRQ_EN``      RW      Enables ``irq_done`` on ``IRQ.DONE_PENDING``
+2      ``ERR_IRQ_EN``  RW      Enables ``irq_done`` on ``IRQ.START_ERR``. Added in
+                               release 1.1, where release 1.0 read 0 and ignored
+                               the bit.
+=====  ==============  ======  =======================================================
 
 A write with ``START`` = 1 is refused when ``CORE_READY`` reads 0, when
 ``BUSY`` reads 1, when ``START`` already reads 1, or while the handshake of
 the previous start is still completing, which takes a few ``pclk`` cycles
 after ``START`` falls. A refused write ends with
-``apb_pslverr`` = 1, changes nothing in ``CTRL`` (``IRQ_EN`` included) and
-sets ``IRQ.START_ERR``. To change ``IRQ_EN`` while a block runs, write
-``START`` = 0. Every accepted start runs exactly one block. The core takes a
-new start only after the APB side has seen the previous block's done.
+``apb_pslverr`` = 1, changes nothing in ``CTRL`` (``IRQ_EN`` and
+``ERR_IRQ_EN`` included) and sets ``IRQ.START_ERR``. Every accepted write to
+``CTRL`` loads both enables, so write the value that you want to keep in each.
+To change an enable while a block runs, write ``START`` = 0. Every accepted
+start runs exactly one block. The core takes a new start only after the APB
+side has seen the previous block's done.
 
 ``STATUS``
 
@@ -220,7 +225,8 @@ Bit    Field               Access  Function
 =====  ==================  ======  ============================================================
 0      ``DONE_PENDING``    W1C     Set when the APB side sees a block's done, aborted blocks
                                    included
-1      ``START_ERR``       W1C     Set when a start is refused
+1      ``START_ERR``       W1C     Set when a start is refused. Raises ``irq_done``
+                                   while ``CTRL.ERR_IRQ_EN`` is 1 (release 1.1).
 =====  ==================  ======  ============================================================
 
 ``CYCLES`` holds the number of ``clk`` cycles from the edge that accepted the
@@ -233,9 +239,19 @@ aborted block as the load stream section states.
 Interrupt
 =========
 
-``irq_done`` is a ``pclk`` register output equal to ``DONE_PENDING`` AND
-``IRQ_EN``. It changes at the same edge as those bits. It is a level, so you
-clear it by writing 1 to ``IRQ.DONE_PENDING`` or 0 to ``CTRL.IRQ_EN``.
+``irq_done`` is a ``pclk`` register output equal to (``DONE_PENDING`` AND
+``IRQ_EN``) OR (``START_ERR`` AND ``ERR_IRQ_EN``). It changes at the same
+edge as those bits, so a refused start with ``ERR_IRQ_EN`` = 1 raises it at
+the edge that samples the write, and it reads 1 in the cycle in which
+``apb_pready`` and ``apb_pslverr`` answer that write. Release 1.0 had the
+first term alone.
+
+``irq_done`` is a level. You clear the done term by writing 1 to
+``IRQ.DONE_PENDING`` or 0 to ``CTRL.IRQ_EN``, and the error term by writing 1
+to ``IRQ.START_ERR`` or 0 to ``CTRL.ERR_IRQ_EN``. While both terms are true,
+clearing one leaves ``irq_done`` at 1, held by the other. Read ``IRQ`` to
+see which event raised it. A pending bit whose enable is 0 stays pending, and
+it raises ``irq_done`` as soon as you set its enable.
 
 Scan ports
 ==========
@@ -292,7 +308,8 @@ specification's section on resets.
        unaffected
    * - Start written while the core is in reset
      - ``CORE_READY`` reads 0, so the start is refused with ``apb_pslverr``,
-       ``START_ERR`` is set and no block runs. A start accepted in the few
+       ``START_ERR`` is set and no block runs. With ``ERR_IRQ_EN`` = 1
+       ``irq_done`` rises with it (release 1.1). A start accepted in the few
        cycles before ``CORE_READY`` falls is dropped without an error.
    * - Start whose setup phase is the first ``pclk`` cycle after ``rst_n``
        rises
@@ -332,8 +349,29 @@ specification's section on resets.
    * - Write of 1 to ``IRQ.DONE_PENDING`` at the edge at which a new done is
        seen
      - The new done wins, and ``DONE_PENDING`` stays set
-   * - Refused start and write to ``IRQ``
-     - They are separate transfers and never meet
+   * - Refused start written with ``ERR_IRQ_EN`` = 1 (release 1.1)
+     - The bit is not taken, because a refused write changes nothing in
+       ``CTRL``. ``START_ERR`` is set, and ``irq_done`` rises only if
+       ``ERR_IRQ_EN`` was already 1. In the same way a refused start written
+       with ``ERR_IRQ_EN`` = 0 leaves an enable of 1 in place, and
+       ``irq_done`` rises.
+   * - Write of 1 to ``IRQ.START_ERR`` at the edge at which a new refusal
+       sets it (release 1.1)
+     - They are separate APB transfers, so they never meet at one edge, and
+       the later one wins. A clear right after a refusal leaves
+       ``START_ERR`` and the error term at 0. A refusal right after a clear
+       leaves ``START_ERR`` at 1, and ``irq_done`` at 1 with ``ERR_IRQ_EN``
+       = 1.
+   * - Done and refused start pending with both enables at 1 (release 1.1)
+     - ``irq_done`` is 1 while either term is true. Clearing one term, by
+       its ``IRQ`` bit or its enable, leaves ``irq_done`` at 1 until the
+       other is cleared too.
+   * - ``presetn`` alone with ``ERR_IRQ_EN`` set (release 1.1)
+     - ``ERR_IRQ_EN``, ``START_ERR`` and ``irq_done`` are 0 from the fourth
+       ``pclk`` edge after ``presetn`` falls, like the other APB registers,
+       and stay 0 after the release. A start refused before the reset is not
+       reported again, and a start refused after it sets ``START_ERR``
+       without raising ``irq_done`` until you set ``ERR_IRQ_EN`` again.
    * - Read of ``CYCLES`` while a block runs
      - The value of the last block that ended
    * - Read of any register at the edge at which it changes
