@@ -120,13 +120,14 @@ check-scan-fault:
 	echo "the scan check caught the skipped flip-flop, as it must"
 
 # Four-state simulation of the top's RTL from reset
-CHECK_FOURSTATE_RTL ?= $(wildcard rtl/*.v) $(wildcard rtl/generated/*.v)
-CHECK_FOURSTATE_BENCH = tests/fourstate/attn_top_fourstate_tb.sv
+CHECK_FOURSTATE_RTL_DIR ?= rtl
+CHECK_FOURSTATE_RTL ?= $(wildcard $(CHECK_FOURSTATE_RTL_DIR)/*.v) $(wildcard $(CHECK_FOURSTATE_RTL_DIR)/generated/*.v)
+CHECK_FOURSTATE_BENCH ?= tests/fourstate/attn_top_fourstate_tb.sv
 write_file_list = { echo "-I$(1)"; echo "-I$(1)/generated"; for file in $(2); do echo "$$file"; done; \
 	echo "$(CHECK_ICG_MODEL)"; echo "$(CHECK_SRAM_MODEL)"; echo "$(CHECK_FOURSTATE_BENCH)"; } > $(3)
 check-fourstate:
 	@mkdir -p $(CHECKS_BUILD)/fourstate
-	@$(call write_file_list,rtl,$(CHECK_FOURSTATE_RTL),$(CHECKS_BUILD)/fourstate/files.f)
+	@$(call write_file_list,$(CHECK_FOURSTATE_RTL_DIR),$(CHECK_FOURSTATE_RTL),$(CHECKS_BUILD)/fourstate/files.f)
 	@$(TOOLS_DIR)/checks_fourstate.sh $(CHECKS_BUILD)/fourstate/files.f attn_top_fourstate_tb $(CHECK_SEED) \
 	    $(CHECKS_BUILD)/fourstate/run.log
 
@@ -135,9 +136,9 @@ CHECK_FOURSTATE_FAULT = $(CHECKS_BUILD)/fourstate_fault
 check-fourstate-fault:
 	@rm -rf $(CHECK_FOURSTATE_FAULT)
 	@mkdir -p $(CHECK_FOURSTATE_FAULT)
-	@cp -r rtl $(CHECK_FOURSTATE_FAULT)/rtl
+	@cp -r $(CHECK_FOURSTATE_RTL_DIR) $(CHECK_FOURSTATE_FAULT)/rtl
 	@patch -s -p1 -d $(CHECK_FOURSTATE_FAULT) < tests/faults/own_fourstate_no_reset.patch
-	@$(call write_file_list,$(CHECK_FOURSTATE_FAULT)/rtl,$(addprefix $(CHECK_FOURSTATE_FAULT)/,$(CHECK_FOURSTATE_RTL)),\
+	@$(call write_file_list,$(CHECK_FOURSTATE_FAULT)/rtl,$(patsubst $(CHECK_FOURSTATE_RTL_DIR)/%,$(CHECK_FOURSTATE_FAULT)/rtl/%,$(CHECK_FOURSTATE_RTL)),\
 	    $(CHECK_FOURSTATE_FAULT)/files.f)
 	@$(TOOLS_DIR)/checks_fourstate.sh $(CHECK_FOURSTATE_FAULT)/files.f attn_top_fourstate_tb $(CHECK_SEED) \
 	    $(CHECK_FOURSTATE_FAULT)/run.log > $(CHECK_FOURSTATE_FAULT)/check.log 2>&1; \
