@@ -14,6 +14,7 @@ include flow/attn_tile.mk
 include flow/attn_top.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco_sources.mk
 
 .PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-sim mutant-proofs early signoff clean
 
