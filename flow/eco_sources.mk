@@ -9,7 +9,7 @@ ECO_TOP_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TOP_LIST = $(ECO_TOP_SRC)/.sources
 ECO_TOP_STAMP = $(ECO_TOP_SRC)/.patched
 
-.PHONY: attn_top_eco-sources attn_top_eco-bench attn_top_eco-unit attn_top_eco-fourstate
+.PHONY: attn_top_eco-sources attn_top_eco-bench attn_top_eco-sim attn_top_eco-unit attn_top_eco-fourstate
 
 attn_top_eco-sources: $(ECO_TOP_STAMP)
 
@@ -38,6 +38,11 @@ $(ECO_TOP_STAMP): $(ECO_TOP_FILES) $(ECO_TOP_PATCHES) $(ECO_TOP_LIST) flow/eco_s
 attn_top_eco-bench: attn_top_eco-sources
 	@scripts/run_steps.sh \
 	    "attn_top_eco-function=signoff run signoff/attn_top_eco.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/attn_top_eco.function"
+
+# The same testbench in the four-state simulator
+attn_top_eco-sim: attn_top_eco-sources
+	@scripts/run_steps.sh \
+	    "attn_top_eco-sim=$(TOOLS_DIR)/bench_sim.sh designs/attn_top_eco.json build/bench_sim/attn_top_eco"
 
 # Unit bench of the patched top
 attn_top_eco-unit: attn_top_eco-sources
