@@ -18,6 +18,7 @@ include flow/checks.mk
 include flow/attn_top_eco.mk
 include flow/attn_top_eco_views.mk
 include flow/handoff.mk
+include flow/eco_sources.mk
 
 .PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-sim mutant-proofs early signoff clean
 
