@@ -5,8 +5,6 @@ SHELL := /bin/bash
 TOOLS_DIR = tools
 FLOW_COMMON = flow/common
 SIGNOFF_JOBS ?= 8
-# The top's and the ECO top's sign-off runs share the cores
-SIGNOFF_SHARED_JOBS ?= 6
 # Add --record after a change that moves the main figures, then commit runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -20,7 +18,7 @@ include flow/attn_top_eco_views.mk
 include flow/handoff.mk
 include flow/eco_sources.mk
 
-.PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-sim mutant-proofs early signoff clean
+.PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-eco bench-sim mutant-proofs early signoff clean
 
 all: attn_tile-views attn_top-views
 
@@ -44,7 +42,7 @@ unit-test:
 # Testbenches, coverage and mutants of both levels, on the RTL
 # The two levels run side by side, each with its own share of the cores.
 bench:
-	@$(MAKE) --no-print-directory -j 2 --output-sync=target bench-tile bench-top
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target bench-tile bench-top bench-eco
 
 bench-tile:
 	@scripts/run_steps.sh \
@@ -54,11 +52,18 @@ bench-top:
 	@scripts/run_steps.sh \
 	    "attn_top-function=signoff run signoff/attn_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/attn_top.function"
 
+# The ECO top's lock, design and bench on the patched sources. Its coverage
+# and mutants run in make signoff, where they keep CI near its time.
+bench-eco: attn_top_eco-sources
+	@scripts/run_steps.sh \
+	    "attn_top_eco-function=signoff run signoff/attn_top_eco.toml -j 2 --only lock,design,bench --out build/signoff/attn_top_eco.ci"
+
 # The same testbench runs in the four-state simulator
 bench-sim:
 	@scripts/run_steps.sh \
 	    "attn_tile-sim=$(TOOLS_DIR)/bench_sim.sh designs/attn_tile.json build/bench_sim/attn_tile" \
-	    "attn_top-sim=$(TOOLS_DIR)/bench_sim.sh designs/attn_top.json build/bench_sim/attn_top"
+	    "attn_top-sim=$(TOOLS_DIR)/bench_sim.sh designs/attn_top.json build/bench_sim/attn_top" \
+	    "attn_top_eco-sim=$(MAKE) --no-print-directory attn_top_eco-sim"
 
 # Proofs of the mutants that no bench run can reach
 mutant-proofs:
@@ -85,10 +90,10 @@ test ci:
 # Both levels from the sources to GDS and views, the ECO of release 1.1 on
 # the routed top, the sign-off command at both levels and on the ECO top,
 # and the project's own checks. Once the tile's views exist, its sign-off
-# runs beside the top's layout. The top's and the ECO top's sign-off runs go
-# side by side, each with its share of the cores, and the own checks beside
-# them. Both wait for the tile's run, whose verdict their levels checks
-# read, but run whatever that verdict is.
+# runs beside the top's layout, and the own checks beside the top's and the
+# ECO top's sign-off. Those two run one after the other, since one sign-off
+# run of a top can take most of the memory. Both wait for the tile's run,
+# whose verdict their levels checks read, but run whatever that verdict is.
 .PHONY: signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-eco-layout signoff-eco signoff-checks
 signoff:
 	@rm -f build/steps/signoff.*.status
@@ -115,7 +120,7 @@ signoff-top-layout: signoff-tile-layout
 
 signoff-top: signoff-top-layout signoff-tile
 	@scripts/run_steps.sh \
-	    "attn_top-signoff=signoff run signoff/attn_top.toml -j $(SIGNOFF_SHARED_JOBS) $(SIGNOFF_FLAGS)" \
+	    "attn_top-signoff=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	    | tee build/steps/signoff.4-top.status
 
 signoff-eco-layout: signoff-top-layout
@@ -123,9 +128,9 @@ signoff-eco-layout: signoff-top-layout
 	    "attn_top_eco-layout=$(MAKE) --no-print-directory -j 1 attn_top_eco-all" \
 	    | tee build/steps/signoff.5-eco-layout.status
 
-signoff-eco: signoff-eco-layout signoff-tile
+signoff-eco: signoff-eco-layout signoff-tile signoff-top
 	@scripts/run_steps.sh \
-	    "attn_top_eco-signoff=signoff run signoff/attn_top_eco.toml -j $(SIGNOFF_SHARED_JOBS) $(SIGNOFF_FLAGS)" \
+	    "attn_top_eco-signoff=signoff run signoff/attn_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	    | tee build/steps/signoff.6-eco.status
 
 signoff-checks: signoff-top-layout signoff-eco-layout

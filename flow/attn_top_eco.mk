@@ -98,7 +98,10 @@ $(ATTN_TOP_ECO_BUILD)/7_final.gds: $(ATTN_TOP_ECO_BUILD)/7_final.def $(ATTN_TOP_
 # Equivalence of the ECO netlist with the patched RTL
 # scan_en is held low and scan_out is left out. scan_mode stays free, so the
 # reset paths that scan mode bypasses are compared in both modes. The tiles
-# and SRAMs are black boxes compared at their pins.
+# and SRAMs are black boxes compared at their pins. The equivalence checker
+# gives no answer on the whole top within its budget (tools/README.rst), so
+# this job stays out of the ECO's stages, and the sign-off command's
+# equivalence and RTL checks prove the ECO netlist.
 ATTN_TOP_ECO_EQUIV = $(realpath build)/attn_top_eco/equivalence
 ATTN_TOP_ECO_EQUIV_NETLIST ?=
 ATTN_TOP_ECO_EQUIV_LIBS = $(EQUIV_LIB_FILES) $(SRAM_LIB) $(realpath $(TILE_LIB_SS))
@@ -179,7 +182,7 @@ check-eco:
 
 # Every stage of the ECO, from the patched sources to the views
 .PHONY: attn_top_eco-all
-attn_top_eco-all: $(ATTN_TOP_ECO_BUILD)/7_final.gds attn_top_eco-equivalence attn_top_eco-picture attn_top_eco-views \
+attn_top_eco-all: $(ATTN_TOP_ECO_BUILD)/7_final.gds attn_top_eco-picture attn_top_eco-views \
 	attn_top_eco-layers \
 	attn_top_eco-vt-report
 
