@@ -8,7 +8,9 @@ limits with errors and mode changes, and the budgets. The review worked
 concrete cases through the plan, recomputed its area, pin and timing budgets,
 and kept only faults that a failing case could show. The plan was then fixed,
 and the specification carries every fix. A later change to the architecture
-goes through the same review and adds rows here.
+goes through the same review and adds rows here. The release 1.1 change and
+its ECO plan were reviewed in the same way, with the statement of work,
+before the ECO's layout script was written, and gave rows R30 to R43.
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +417,139 @@ caught, and five are proved equal to the design under the bus rules.
        which the top never sends. The top already sent blocks so.
      - ``tile_schedule`` in ``make mutant-proofs``, whose fault task drops
        the row rule and fails
+   * - R30
+     - The ECO's sign-off configuration keeps the clock tree frozen with no
+       exception, so the new register, a new sink of the ``pclk`` tree,
+       fails the frozen check, and no goal bounds the size of the change.
+     - Medium
+     - ``[frozen]`` lists the new register under ``except`` with its
+       reason, and goals bound the cells added (8), moved, removed and
+       resized (0) and the nets routed again (22), set from the derived
+       patch before the sign-off run.
+     - The ECO top's sign-off run: frozen and goals checks
+   * - R31
+     - The detailed router also moves neighbours of the changed nets. A
+       trial ECO rerouted five unchanged nets, among them
+       ``s_axis_load_tdata[70]``, whose hold margin at FF is small, so
+       "only the changed nets are routed again" fails.
+     - Medium
+     - The changed nets are routed with every other net within 10 um of
+       the change held fixed, and a new cell never takes a site under
+       another net's wire on M1, V1 or M2, so no held wire has to move.
+     - The frozen check's ``nets_rerouted`` of 22, equal to the nets whose
+       pins change, and a wire comparison of the two DEFs in the ECO run
+       record; slack of the whole top in the sign-off run
+   * - R32
+     - ``apb_pwdata[2]`` is unread in 1.0, so it has no input buffer, and
+       its pin stands 137 um north of the APB registers, over a tile,
+       where the top has no rows.
+     - Medium
+     - The patch gives the port a BUFx2 beside the APB logic, as the port
+       buffering of 1.0 did for the other inputs, and the port's wire runs
+       from the pin. The unread-input exception now names bits 3 to 31
+       only.
+     - Sign-off electrical (slew, buffer at each port) and structure
+       checks of the ECO top
+   * - R33
+     - With ``scan_mode`` held at 0, the APB registers' reset qualifier
+       equals ``apb_held_n``. A patch cut there resets ``ERR_IRQ_EN``
+       wrongly in scan mode, and an equivalence check that holds
+       ``scan_mode`` at 0 passes it.
+     - Medium
+     - The derivation leaves ``scan_mode`` free, and so does the ECO
+       configuration's ``[[inserted]]`` hold, so that equivalence and the
+       RTL check compare both modes.
+     - Fault ``eco_reset_qualifier`` of the ECO configuration, which moves
+       that pin to ``apb_held_n`` and must fail equivalence
+   * - R34
+     - The top never had a job of the equivalence checker, and the job
+       template names one clock, while the change is in the ``pclk``
+       domain.
+     - Medium
+     - A two-clock job of the top (``make attn_top_eco-equivalence``). It
+       gave no answer on the whole top within 15 minutes in four runs, so
+       the sign-off command's equivalence and RTL checks prove the ECO
+       netlist (tools' notes).
+     - Sign-off equiv and rtl checks of the ECO top; the job's verdicts
+       stay in the tools' log excerpts
+   * - R35
+     - ``make signoff`` starts the ECO on a rebuild of 1.0. A rebuild that
+       differs from the released layout still passes the frozen check, and
+       the mask list is then wrong.
+     - High
+     - The ECO stage refuses to start unless the 1.0 top's DEF and netlist
+       and the tile's DEF have the recorded digests, those of the release
+       build. A comparison of the two GDS files by layer lists the masks
+       that change.
+     - ``eco/release_1.0.sha256`` in the ECO's first stage, seen to refuse
+       a changed DEF; the layer list in the ECO run record
+   * - R36
+     - Without ``global_connect`` after the edit, the new cells' and the
+       refill cells' supply pins are on no net.
+     - Medium
+     - The ECO connects supplies after placing the new cells and again
+       after the refill.
+     - Sign-off grid and LVS checks of the ECO top
+   * - R37
+     - Chain 16 grows from 78 to 79 flip-flops and its polarity flips. A
+       new register on another ``pclk`` leaf than its scan neighbours adds
+       skew to both hops.
+     - Low
+     - The new register goes behind ``irq_enable`` and takes its leaf and
+       scan enable net. The chain order file is written again, and the
+       integration notes give the new length.
+     - The project's scan check on the ECO top (chain 16 agrees with the
+       order file, 79 flip-flops); sign-off hold in mode shift
+   * - R38
+     - The project's clock check reports ``clk`` only, so it says nothing
+       of the ``pclk`` leaf that gains a sink.
+     - Low
+     - The new sink is judged by the sign-off clocks check, and the run
+       record gives the leaf's arrival.
+     - Sign-off clocks check of the ECO top
+   * - R39
+     - The 1.0 testbench fails on the 1.1 RTL: its registers run expects
+       ``CTRL`` to read 0x2 after a write of ones, and its interrupt
+       monitor refuses any error interrupt.
+     - Medium
+     - The testbench patch, written from the interface document, checks
+       ``irq_done`` at every ``pclk`` edge against the register rules and
+       expects bit 2 in ``CTRL``.
+     - The ECO configuration's bench, all twelve runs
+   * - R40
+     - Cases that a wrong patch fails: a refused start in each cause with
+       ``ERR_IRQ_EN`` set, a refused write that also sets ``ERR_IRQ_EN``,
+       ``ERR_IRQ_EN`` set while ``START_ERR`` is pending, both sources
+       pending and cleared one at a time, each reset alone, and bit 2 of
+       the read data, which ``CTRL`` and ``STATUS`` share.
+     - Medium
+     - The registers, core reset and APB reset runs of the patched bench
+       cover each case.
+     - The ECO configuration's bench; coverage and mutants at the top's
+       bars in the ECO sign-off run
+   * - R41
+     - A start that a core reset drops, or a block that it cuts off, sets
+       neither ``DONE_PENDING`` nor ``START_ERR``, so software waiting on
+       ``irq_done`` still hangs with both enables set. An APB reset clears
+       ``START_ERR``, so a refusal just before it is lost.
+     - Medium
+     - The interface and integration notes state both cases and tell
+       software to time out and read ``STATUS.CORE_READY``.
+     - Documented only
+   * - R42
+     - The hand-off views of 1.0 were optimistic on ``rst_n`` and
+       ``presetn``, and the comparison skipped arcless ports and mode
+       shift, so a 1.1 view that lacks an arc for ``apb_pwdata[2]`` or is
+       wrong in shift mode would pass.
+     - Medium
+     - The ECO's views give latency-free reset arcs and shift-mode views,
+       and the comparison runs in both modes and refuses a view beyond its
+       limit.
+     - ``make handoff`` on the ECO top, and the comparison's fault that
+       takes 400 ps off the shift view's ``rst_n`` arcs
+   * - R43
+     - A GDS merged from another folder than the flow's can lose its
+       signal vias with warnings only.
+     - Low
+     - The merge reads every LEF by absolute path.
+     - Sign-off DRC and LVS of the ECO top's GDS
