@@ -20,7 +20,7 @@ include flow/eco_sources.mk
 
 .PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-eco bench-sim mutant-proofs early signoff clean
 
-all: attn_tile-views attn_top-views
+all: attn_tile-views attn_top-views attn_top_eco-all
 
 # Packages the checks and pictures need beyond the installed tools
 deps:
