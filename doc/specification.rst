@@ -699,7 +699,8 @@ synchronizer. The register is cleared while the core is in reset, and it is
 set at the first edge after reset at which the core samples ``CTRL.START``
 as 0. The core takes a start only while ``core_ready`` is 1. While the APB
 side reads ``CORE_READY`` as 0 it clears ``CTRL.START`` and refuses every
-start with ``apb_pslverr``. A core reset therefore drops a start that is
+start with ``apb_pslverr``. From release 1.1 such a refusal raises
+``irq_done`` while ``ERR_IRQ_EN`` is 1. A core reset therefore drops a start that is
 pending when ``rst_n`` falls, or that is accepted before ``CORE_READY``
 reads 0, together with any block that the core had already begun for it. No
 block runs for a dropped start, and the core cannot see a start that was
@@ -737,7 +738,8 @@ or earlier has been acknowledged, and the reset clears it with the other
 registers. ``IRQ_EN`` is then 0,
 so ``irq_done`` stays low until you set ``IRQ_EN`` again. A start that the
 core has not yet taken when ``presetn`` falls may be lost or may run, and the
-order is free.
+order is free. From release 1.1 the reset also clears ``ERR_IRQ_EN`` and
+``START_ERR``, so a start refused before it is not reported again.
 
 Writeback pass-through
 ----------------------
