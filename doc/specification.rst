@@ -699,13 +699,14 @@ synchronizer. The register is cleared while the core is in reset, and it is
 set at the first edge after reset at which the core samples ``CTRL.START``
 as 0. The core takes a start only while ``core_ready`` is 1. While the APB
 side reads ``CORE_READY`` as 0 it clears ``CTRL.START`` and refuses every
-start with ``apb_pslverr``. From release 1.1 such a refusal raises
-``irq_done`` while ``ERR_IRQ_EN`` is 1. A core reset therefore drops a start that is
+start with ``apb_pslverr``. A core reset therefore drops a start that is
 pending when ``rst_n`` falls, or that is accepted before ``CORE_READY``
 reads 0, together with any block that the core had already begun for it. No
 block runs for a dropped start, and the core cannot see a start that was
 written before its reset as a new one. Write the start again once
-``CORE_READY`` reads 1. With no start pending, ``core_ready`` is low only
+``CORE_READY`` reads 1. From release 1.1 a start refused while
+``CORE_READY`` reads 0 raises ``irq_done`` if ``ERR_IRQ_EN`` is 1, but a
+dropped start sets no ``IRQ`` bit and raises nothing. With no start pending, ``core_ready`` is low only
 while the core is in reset, so a short core reset may never show as 0 in
 ``CORE_READY``.
 
