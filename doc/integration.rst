@@ -492,6 +492,16 @@ view and is an estimate, so the block's total is an estimate too.
 What was checked
 ================
 
+Release 1.1 was built by one ``make signoff`` run from a clean checkout of
+commit ``249f41c`` (ECO run 01). It rebuilt the tile and the top of release
+1.0 with their recorded digests and figures, made the ECO, and gave SIGNOFF
+PASS for the tile, the 1.0 top and the ECO top, whose run adds the frozen
+check against the 1.0 layout, the ECO's goals and a fault that equivalence
+must catch. The own checks below passed on the 1.0 top, and scan, four-state
+reset, flat timing, clocks and Vt passed on the ECO top. What follows
+describes the release 1.0 run, and holds for the ECO top unless a line says
+otherwise.
+
 The release was built by one ``make signoff`` run from a clean checkout of
 commit ``64bff2c``. In that run both levels gave SIGNOFF PASS, the tile in
 tile run 07 and the top in top run 12, and the project's own checks passed.

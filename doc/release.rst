@@ -1,6 +1,47 @@
 =========================
-Sorsogon-ATTN release 1.0
+Sorsogon-ATTN release 1.1
 =========================
+
+Release 1.1 is Sorsogon-ATTN at commit ``249f41c``: release 1.0 with an
+error interrupt, ``CTRL.ERR_IRQ_EN``, added to the signed-off top by a
+functional ECO. The tile, the core domain, the ports and the place of every
+1.0 cell are unchanged. One ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean checkout of that commit rebuilt both levels of 1.0, made the ECO on
+the routed top, ran the sign-off command on the tile, the top and the ECO
+top and the project's own checks, and built the hand-off sets:
+
+==============  ==============  =====================================================
+Part            Run             Verdict
+==============  ==============  =====================================================
+Tile            ECO run 01      SIGNOFF PASS, 27 checks, figures equal to tile run 07
+Top (1.0)       ECO run 01      SIGNOFF PASS, 30 checks, figures equal to top run 12
+ECO top (1.1)   ECO run 01      SIGNOFF PASS, 32 checks, with the frozen check,
+                                the ECO's goals and its fault
+Own checks      ECO run 01      16 of 16 on the 1.0 top with their faults, and 5 of
+                                5 on the ECO top
+Hand-off        ECO run 01      ``make handoff``: the ECO top's set beside the
+                                tile's, every view compared with detailed timing in
+                                both modes
+==============  ==============  =====================================================
+
+Later commits change only documents and records.
+
+What changed in 1.1
+===================
+
+* ``CTRL`` bit 2, ``ERR_IRQ_EN``, and ``irq_done`` raised by a refused
+  start while it is set (interface, sections on the registers and the
+  interrupt).
+* The change is an all-layer ECO of eight cells on the routed 1.0 top, with
+  the new register on scan chain 16, which has 79 flip-flops (specification,
+  section Release 1.1 change, and the integration notes).
+* The top's Liberty views give the reset inputs arcs without the
+  synchronizers' clock latency, so they are no longer optimistic, and
+  shift-mode views stand beside the functional ones. The comparison with
+  detailed timing runs in both modes.
+
+Release 1.0
+===========
 
 Release 1.0 is the hardened Sorsogon-ATTN at commit ``64bff2c``: the tile
 ``attn_tile`` and the top ``attn_top`` with its sixteen tiles and eight
@@ -19,11 +60,8 @@ Hand-off    top run 12      ``make handoff``: both levels' sets and the comparis
                             of each Liberty view with detailed timing
 ==========  ==============  =====================================================
 
-Later commits change only documents and records, apart from those that the
-README names.
-
-What the release holds
-======================
+What release 1.0 holds
+----------------------
 
 * The RTL, frozen at ``84718e8`` with the three later top changes that the
   specification lists, the reference model and both testbenches.
@@ -35,8 +73,8 @@ What the release holds
   pins, power, clocks, resets, port budgets, scan and views, and what was and
   was not checked.
 
-Changes since the last sign-off
-===============================
+Changes of 1.0 since the sign-off before it
+-------------------------------------------
 
 * Flat timing reads every tile's parasitics and fails on a net without them.
   The tile-view derate and the core input hold shift that rested on the old
@@ -53,5 +91,5 @@ Changes since the last sign-off
 Known limits
 ============
 
-The README's status section lists the weaknesses and open items of this
-release, each with its figure and run.
+The README's status section lists the weaknesses and open items of both
+releases, each with its figure and run.

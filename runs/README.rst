@@ -31,6 +31,7 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 `attn_top_10_ir_trace.rst`_            top      power and drop   --         --     --         --        --     --
 `attn_top_11_clock_trunk.rst`_         top      sign-off slack   +32.7      0      +12.3      0         --     --
 `attn_top_12_release.rst`_             top      sign-off PASS    +32.7      0      +12.3      0         0      3,877
+`attn_top_eco_01_release.rst`_         ECO top  sign-off PASS    +31.8      0      +12.3      0         0      3,879
 =====================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
@@ -53,6 +54,7 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 .. _attn_top_10_ir_trace.rst: attn_top_10_ir_trace.rst
 .. _attn_top_11_clock_trunk.rst: attn_top_11_clock_trunk.rst
 .. _attn_top_12_release.rst: attn_top_12_release.rst
+.. _attn_top_eco_01_release.rst: attn_top_eco_01_release.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
@@ -74,3 +76,6 @@ was not signed off. Run 10 measured only the power and drop of two layouts.
 Run 11 is the clock trunk; its figures are sign-off's slack check on the
 last trial. Run 12 and tile run 07 are release 1.0, made with ``--record``
 on a clean checkout of ``64bff2c``.
+ECO run 01 is release 1.1, made with ``--record`` on a clean checkout of
+``249f41c``: the tile and the top of release 1.0 rebuilt with their
+digests and figures, and the ECO of the error interrupt on the routed top.

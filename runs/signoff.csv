@@ -25,3 +25,17 @@ attn_top,setup_slack_ns,0.032701
 attn_top,synth_cells,13249
 attn_top,timed_endpoints,33754
 attn_top,wire_length_um,806786
+attn_top_eco,bench_block_cycles,7180
+attn_top_eco,cell_area_um2,3878.56
+attn_top_eco,core_area_um2,60819.6
+attn_top_eco,die_area_um2,161660
+attn_top_eco,excepted_endpoints,672
+attn_top_eco,exceptions,10
+attn_top_eco,hold_slack_ns,0.01232
+attn_top_eco,max_delays_ns,11.25
+attn_top_eco,period_ns,1.25
+attn_top_eco,power_mw,186.807
+attn_top_eco,setup_slack_ns,0.03183
+attn_top_eco,synth_cells,13265
+attn_top_eco,timed_endpoints,33758
+attn_top_eco,wire_length_um,807110
