@@ -56,6 +56,7 @@ Release 1.1 is signed off: SIGNOFF PASS for the tile (27 checks), the top of rel
 - Not met or not checked in 1.1: the equivalence checker gave no answer on the ECO top in four runs of up to 15 minutes, so the sign-off command's equivalence and RTL checks alone prove the ECO netlist ([tools/README.rst](tools/README.rst)). The sign-off DRC checks a fifth of the die's windows at random, so it may not have looked at the changed area, where the router reported no violation. The mutants of the sign-off check drew no line of the change; hand-made mutants of the new lines were caught once, outside any committed check. The ECO top's coverage and mutants run in `make signoff`, not in CI, to keep CI near its time. Four of the eight new cells stand in the rectangle of the load-control placement region, which holds no group in the final database.
 - Weaknesses: setup at SS fell by 0.9 ps (+32.7 to +31.8 ps) on a `clk` path beside the new wires, through coupling. The top's data inputs stay optimistic in the Liberty views on hold by up to 21.7 ps at SS, which the integration notes tell you to keep as margin. The clock check's skew did not halve (top run 11). Flat setup inside the tiles reads +5.9 ps, 9.1 ps below the tile's own flow. The top keeps 0.14 points of its 2% drop share, and the north row of tiles reads 2.5 to 3 mV above the south row, untraced. At the top, recovery spent 31 ps of setup for 0.1 uW at SS. A start that a core reset drops still raises no interrupt (design review R41).
 - Mutants: every survivor of the sign-off check is caught by a test or proved equal to the design by `make mutant-proofs` ([tests/mutants](tests/mutants/README.rst), design review R27 to R29). The ECO configuration draws the same mutants, with the same two survivors, top 20 and 104, that the proofs cover.
+- CI (`.ci/run`, which runs `make test` in seven steps) passed on a clean clone of `249f41c` with an empty HOME in 29.5 minutes, above the 20 minutes aimed at; the commits after it change documents and records only.
 - Open: nothing. [signoff/pending](signoff/pending) is empty.
 
 RTL freeze: the RTL is frozen at commit `84718e8`. Three later changes, all in the top, each name their reason in their commit and are listed in the specification's section on the outline at RTL freeze: `d3a36cc` and `5c9efa7` (reset and start behaviour, design review R9 and R11) and `6827f83` (sign-off reports of top run 07). Release 1.1 changes no file in `rtl/`; its RTL change is the patch `eco/attn_apb_regs.patch`.
