@@ -14,10 +14,17 @@ if {$mode ni {func shift flow}} {
 set_units -time ps -capacitance fF
 
 # Core clock
+# A speed grade gives its functional period in ps as CORE_PERIOD_PS. The
+# 800 MHz design leaves it unset.
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+    set func_period $::env(CORE_PERIOD_PS)
+} else {
+    set func_period 1250
+}
 if {$mode eq "shift"} {
     set period 10000
 } else {
-    set period 1250
+    set period $func_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
@@ -47,9 +54,9 @@ set_load 4 [all_outputs]
 # The branch register beside the tile pair drives the tile bus, and the result
 # registers drive the collector's first registers in the spine. At SS either
 # side spends about 90 ps of clock to output or 30 ps of setup, 120 ps in two
-# buffers and up to 40 um of wire, and 30 ps of skew, so 300 ps of the 1250 ps
-# cycle is kept outside the tile on each side. Shift mode keeps the same 24%
-# share of its own period. The early side is 0 ps, because a spine register's
+# buffers and up to 40 um of wire, and 30 ps of skew, so 24% of the cycle is
+# kept outside the tile on each side: 300 ps at 800 MHz and 266.6 ps at
+# 900 MHz. Shift mode keeps the same share of its own period. The early side is 0 ps, because a spine register's
 # clock to output at FF (about 25 ps) covers its skew to the tile.
 source /opt/signoff/sdc.tcl
 set budget [expr {0.24 * $period}]

@@ -21,10 +21,17 @@ if {$mode eq "views"} {
 set_units -time ps -capacitance fF
 
 # Core clock
+# A speed grade gives its functional period in ps as CORE_PERIOD_PS. The
+# 800 MHz design leaves it unset.
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+    set func_period $::env(CORE_PERIOD_PS)
+} else {
+    set func_period 1250
+}
 if {$mode eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 1250
+    set core_period $func_period
 }
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
@@ -155,15 +162,16 @@ if {$mode eq "flow"} {
 
 # Clock crossings
 # clk and pclk are asynchronous, so hold has no meaning between them. Each
-# crossing is still bounded to one core period, so that a static multi-bit
-# value has settled before the synchronized flag that qualifies it.
+# crossing is still bounded to one functional core period, in shift mode
+# too, so that a static multi-bit value has settled before the synchronized
+# flag that qualifies it.
 
 # Bound the crossings from clk to pclk, without hold
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Bound the crossings from pclk to clk, without hold
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets

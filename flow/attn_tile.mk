@@ -9,7 +9,7 @@ ifndef ASAP7_LIB_DIR
 include $(FLOW_COMMON)/platform.mk
 endif
 
-ATTN_TILE_BUILD = build/attn_tile
+ATTN_TILE_BUILD ?= build/attn_tile
 ATTN_TILE_REPORTS = $(ATTN_TILE_BUILD)/reports
 ATTN_TILE_LOGS = $(ATTN_TILE_BUILD)/logs
 ATTN_TILE_FLOW = flow/attn_tile
@@ -19,7 +19,7 @@ ATTN_TILE_RTL ?= rtl/attn_clock_gate.v $(wildcard rtl/generated/*.v) \
 	rtl/attn_dot.v rtl/attn_row_register.v rtl/attn_exp.v rtl/attn_ln.v rtl/attn_stats.v \
 	rtl/attn_grad.v rtl/attn_scalar.v rtl/attn_tile.v
 ATTN_TILE_INCLUDE ?= rtl
-ATTN_TILE_COMMON = $(ATTN_TILE_FLOW)/settings.tcl $(ATTN_TILE_SDC) \
+ATTN_TILE_COMMON = $(ATTN_TILE_FLOW)/settings.tcl $(wildcard $(ATTN_TILE_FLOW)/settings_$(SPEED_GRADE).tcl) $(ATTN_TILE_SDC) \
 	$(FLOW_COMMON)/open_stage.tcl $(FLOW_COMMON)/read_constraints.tcl $(FLOW_COMMON)/save_stage.tcl
 ATTN_TILE_ENV = FLOW_DIR=$(ATTN_TILE_FLOW) FLOW_COMMON=$(FLOW_COMMON) SDC_FILE=$(ATTN_TILE_SDC) \
 	RESULTS_DIR=$(ATTN_TILE_BUILD) REPORTS_DIR=$(ATTN_TILE_REPORTS)
@@ -47,7 +47,7 @@ attn_tile-fill: $(ATTN_TILE_BUILD)/5_4_fill.odb
 attn_tile-final: $(ATTN_TILE_BUILD)/6_final.odb $(ATTN_TILE_BUILD)/6_final.gds
 
 # Synthesis
-$(ATTN_TILE_BUILD)/1_synth.v: $(ATTN_TILE_RTL) rtl/attn_config.vh $(ATTN_TILE_SDC) $(TOOLS_DIR)/synth.tcl
+$(ATTN_TILE_BUILD)/1_synth.v: $(ATTN_TILE_RTL) $(ATTN_TILE_INCLUDE)/attn_config.vh $(ATTN_TILE_SDC) $(TOOLS_DIR)/synth.tcl
 	@mkdir -p $(ATTN_TILE_REPORTS) $(ATTN_TILE_LOGS)
 	@echo "synthesis of attn_tile"
 	@start=$$(date +%s); \
@@ -250,12 +250,22 @@ $(ATTN_TILE_BUILD)/attn_tile_func.sdc $(ATTN_TILE_BUILD)/attn_tile_shift.sdc: $(
 # OpenROAD leaves out shapes under a pixel, so the tile is drawn large, then
 # scaled down and reduced to 32 colours to stay under 200 kB.
 .PHONY: attn_tile-picture
-attn_tile-picture: doc/figures/attn_tile_routed.png
+ATTN_TILE_FIGURE ?= doc/figures/attn_tile_routed.png
+attn_tile-picture: $(ATTN_TILE_FIGURE)
 ATTN_TILE_PICTURE = $(ATTN_TILE_REPORTS)/6_final_layout.png
-doc/figures/attn_tile_routed.png: $(ATTN_TILE_BUILD)/6_final.def $(ATTN_TILE_FLOW)/image.tcl
+$(ATTN_TILE_FIGURE): $(ATTN_TILE_BUILD)/6_final.def $(ATTN_TILE_FLOW)/image.tcl
 	@mkdir -p doc/figures
 	@IMAGE_DEF=$(ATTN_TILE_BUILD)/6_final.def IMAGE_FILE=$(ATTN_TILE_PICTURE) IMAGE_WIDTH=1200 \
 		$(VIEWER) $(ATTN_TILE_FLOW)/image.tcl > $(ATTN_TILE_LOGS)/picture.log 2>&1 || { tail -n 20 $(ATTN_TILE_LOGS)/picture.log; exit 1; }
 	@convert $(ATTN_TILE_PICTURE) -resize 400x -colors 32 -strip $@
 	@size=$$(stat -c %s $@); echo "picture $@, $$size bytes"; \
 	    if [ $$size -ge 200000 ]; then echo "FAILED: $@ is over 200 kB"; rm -f $@; exit 1; fi
+
+# Worst setup path of each class of the tile at one stage
+ATTN_TILE_CLASS_STAGE ?= 3_3_detail
+.PHONY: attn_tile-path-classes
+attn_tile-path-classes: $(ATTN_TILE_BUILD)/$(ATTN_TILE_CLASS_STAGE).odb scripts/path_classes.tcl
+	@$(call run_layout,scripts/path_classes.tcl,$(ATTN_TILE_LOGS)/path_classes_$(ATTN_TILE_CLASS_STAGE).log,\
+		$(ATTN_TILE_ENV) CLASS_STAGE=$(ATTN_TILE_CLASS_STAGE) \
+		CLASS_REPORT=$(ATTN_TILE_REPORTS)/$(ATTN_TILE_CLASS_STAGE).classes.rpt)
+	@grep '^classes:' $(ATTN_TILE_LOGS)/path_classes_$(ATTN_TILE_CLASS_STAGE).log

@@ -9,7 +9,7 @@ ifndef ASAP7_LIB_DIR
 include $(FLOW_COMMON)/platform.mk
 endif
 
-ATTN_TOP_BUILD = build/attn_top
+ATTN_TOP_BUILD ?= build/attn_top
 SIGNOFF_JOBS ?= 8
 ATTN_TOP_REPORTS = $(ATTN_TOP_BUILD)/reports
 ATTN_TOP_LOGS = $(ATTN_TOP_BUILD)/logs
@@ -19,21 +19,22 @@ ATTN_TOP_SDC = constraints/attn_top.sdc
 # Sources
 # The tiles enter the top as their abstract, so only the top's own units are
 # read here.
-ATTN_TOP_RTL = rtl/attn_top.v rtl/attn_reset_ctrl.v rtl/attn_apb_regs.v \
+ATTN_TOP_RTL ?= rtl/attn_top.v rtl/attn_reset_ctrl.v rtl/attn_apb_regs.v \
 	rtl/attn_sequencer.v rtl/attn_load_path.v rtl/attn_sram_port.v \
 	rtl/attn_sram.v rtl/attn_broadcast.v rtl/attn_bus_stage.v \
 	rtl/attn_collector.v rtl/attn_writeback.v rtl/attn_sync.v \
 	rtl/attn_reset_sync.v rtl/attn_clock_gate.v
+ATTN_TOP_INCLUDE ?= rtl
 
 # Views of the tile and the SRAMs
 # The tile's flow writes the tile's LEF, Liberty and GDS. Before it has run,
 # give TILE_LEF and TILE_LIB_SS on the command line. The SRAMs have a typical
 # Liberty view only, which serves every corner.
-TILE_LEF ?= build/attn_tile/attn_tile.lef
-TILE_LIB_SS ?= build/attn_tile/attn_tile_SS.lib
-TILE_LIB_TT ?= build/attn_tile/attn_tile_TT.lib
-TILE_LIB_FF ?= build/attn_tile/attn_tile_FF.lib
-TILE_GDS ?= build/attn_tile/6_final.gds
+TILE_LEF ?= $(ATTN_TILE_BUILD)/attn_tile.lef
+TILE_LIB_SS ?= $(ATTN_TILE_BUILD)/attn_tile_SS.lib
+TILE_LIB_TT ?= $(ATTN_TILE_BUILD)/attn_tile_TT.lib
+TILE_LIB_FF ?= $(ATTN_TILE_BUILD)/attn_tile_FF.lib
+TILE_GDS ?= $(ATTN_TILE_BUILD)/6_final.gds
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB = $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 TT_LIB_FILES = $(call asap7_libs,RVT,TT) $(call asap7_libs,LVT,TT) $(call asap7_libs,SLVT,TT)
@@ -42,7 +43,7 @@ TT_LIB_FILES = $(call asap7_libs,RVT,TT) $(call asap7_libs,LVT,TT) $(call asap7_
 # The top's settings stand in $(ATTN_TOP_FLOW)/settings.tcl. Here are only
 # the paths, given to each command rather than as target variables, which
 # would pass on to the tile's rules behind TILE_LEF.
-ATTN_TOP_COMMON = $(ATTN_TOP_FLOW)/settings.tcl $(ATTN_TOP_SDC) $(TILE_LIB_FF) $(ATTN_TOP_HOOK) \
+ATTN_TOP_COMMON = $(ATTN_TOP_FLOW)/settings.tcl $(wildcard $(ATTN_TOP_FLOW)/settings_$(SPEED_GRADE).tcl) $(ATTN_TOP_SDC) $(TILE_LIB_FF) $(ATTN_TOP_HOOK) \
 	$(FLOW_COMMON)/open_stage.tcl $(ATTN_TOP_FLOW)/open_stage.tcl $(ATTN_TOP_FLOW)/report_timing.tcl \
 	$(FLOW_COMMON)/read_constraints.tcl $(FLOW_COMMON)/save_stage.tcl
 # The tool layer may give a hook that each stage runs after reading the
@@ -79,16 +80,17 @@ attn_top-final: $(ATTN_TOP_BUILD)/6_final.odb
 attn_top-gds: $(ATTN_TOP_BUILD)/6_final.gds
 attn_top-views: $(foreach view,attn_top.lef attn_top.v attn_top.spef attn_top_func.sdc attn_top_shift.sdc \
 	attn_top_SS.lib attn_top_TT.lib attn_top_FF.lib,$(ATTN_TOP_BUILD)/$(view))
-attn_top-picture: doc/figures/attn_top_placed.png doc/figures/attn_top_final.png
+ATTN_TOP_FIGURES ?= doc/figures/attn_top
+attn_top-picture: $(ATTN_TOP_FIGURES)_placed.png $(ATTN_TOP_FIGURES)_final.png
 attn_top-check-floorplan: $(ATTN_TOP_LOGS)/3_5_check_floorplan.log
 
 # Synthesis
 # The tile and the SRAMs are cells of their Liberty views.
-$(ATTN_TOP_BUILD)/1_synth.v: $(ATTN_TOP_RTL) rtl/attn_config.vh $(ATTN_TOP_SDC) $(TILE_LIB_SS) $(TOOLS_DIR)/synth.tcl
+$(ATTN_TOP_BUILD)/1_synth.v: $(ATTN_TOP_RTL) $(ATTN_TOP_INCLUDE)/attn_config.vh $(ATTN_TOP_SDC) $(TILE_LIB_SS) $(TOOLS_DIR)/synth.tcl
 	@mkdir -p $(ATTN_TOP_REPORTS) $(ATTN_TOP_LOGS)
 	@echo "synthesis of attn_top"
 	@start=$$(date +%s); \
-	DESIGN_NAME=attn_top VERILOG_FILES="$(ATTN_TOP_RTL)" VERILOG_INCLUDE_DIRS=rtl \
+	DESIGN_NAME=attn_top VERILOG_FILES="$(ATTN_TOP_RTL)" VERILOG_INCLUDE_DIRS=$(ATTN_TOP_INCLUDE) \
 	LIB_FILES="$(SYNTH_LIB_FILES) $(SRAM_LIB) $(TILE_LIB_SS)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
 	SDC_FILE=$(ATTN_TOP_SDC) RESET_INPUTS="rst_n presetn" RESULTS_DIR=$(ATTN_TOP_BUILD) REPORTS_DIR=$(ATTN_TOP_REPORTS) \
 	$(SYNTH) > $(ATTN_TOP_LOGS)/1_synth.log 2>&1 || { tail -n 30 $(ATTN_TOP_LOGS)/1_synth.log; exit 1; }; \
@@ -198,11 +200,11 @@ attn_top-ci: attn_top-gpl
 # OpenROAD leaves out shapes under a pixel, so the layout is drawn large and
 # then scaled down for the documents, where it must stay under 300 kB. The
 # estimated congestion stays in the reports.
-doc/figures/attn_top_placed.png: PICTURE_STAGE = 3_4_detail
-doc/figures/attn_top_final.png: PICTURE_STAGE = 6_final
-doc/figures/attn_top_placed.png: $(ATTN_TOP_BUILD)/3_4_detail.odb $(ATTN_TOP_FLOW)/image.tcl
-doc/figures/attn_top_final.png: $(ATTN_TOP_BUILD)/6_final.odb $(ATTN_TOP_FLOW)/image.tcl
-doc/figures/attn_top_placed.png doc/figures/attn_top_final.png:
+$(ATTN_TOP_FIGURES)_placed.png: PICTURE_STAGE = 3_4_detail
+$(ATTN_TOP_FIGURES)_final.png: PICTURE_STAGE = 6_final
+$(ATTN_TOP_FIGURES)_placed.png: $(ATTN_TOP_BUILD)/3_4_detail.odb $(ATTN_TOP_FLOW)/image.tcl
+$(ATTN_TOP_FIGURES)_final.png: $(ATTN_TOP_BUILD)/6_final.odb $(ATTN_TOP_FLOW)/image.tcl
+$(ATTN_TOP_FIGURES)_placed.png $(ATTN_TOP_FIGURES)_final.png:
 	@mkdir -p doc/figures
 	@$(ATTN_TOP_ENV) IMAGE_DEF=$(ATTN_TOP_BUILD)/$(PICTURE_STAGE).def \
 	    IMAGE_FILE=$(ATTN_TOP_REPORTS)/$(PICTURE_STAGE)_layout.png IMAGE_WIDTH=2400 \
@@ -221,3 +223,12 @@ $(ATTN_TOP_LOGS)/3_5_check_floorplan.log: $(ATTN_TOP_BUILD)/3_4_detail.odb scrip
 attn_top-clean:
 	rm -rf $(ATTN_TOP_BUILD)/[0-9]_* $(ATTN_TOP_BUILD)/stages $(ATTN_TOP_REPORTS) $(ATTN_TOP_LOGS) \
 	    $(ATTN_TOP_BUILD)/attn_top* $(ATTN_TOP_BUILD)/scan_chains.txt
+
+# Worst setup path of each class of the top at one stage
+ATTN_TOP_CLASS_STAGE ?= 3_4_detail
+.PHONY: attn_top-path-classes
+attn_top-path-classes: $(ATTN_TOP_BUILD)/$(ATTN_TOP_CLASS_STAGE).odb scripts/path_classes.tcl
+	@$(call run_layout,scripts/path_classes.tcl,$(ATTN_TOP_LOGS)/path_classes_$(ATTN_TOP_CLASS_STAGE).log,\
+		$(ATTN_TOP_ENV) CLASS_STAGE=$(ATTN_TOP_CLASS_STAGE) \
+		CLASS_REPORT=$(ATTN_TOP_REPORTS)/$(ATTN_TOP_CLASS_STAGE).classes.rpt)
+	@grep '^classes:' $(ATTN_TOP_LOGS)/path_classes_$(ATTN_TOP_CLASS_STAGE).log

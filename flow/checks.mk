@@ -7,7 +7,7 @@ ifndef ASAP7_LIB_DIR
 include $(FLOW_COMMON)/platform.mk
 endif
 
-CHECKS_BUILD = build/checks
+CHECKS_BUILD ?= build/checks
 CHECKS_LOGS = $(CHECKS_BUILD)/logs
 CHECK_SEED ?= 1
 CHECK_OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
@@ -27,22 +27,22 @@ CHECK_PIN_LEFS = $(foreach lef,$(SC_LEF_FILES) $(CHECK_SRAM_LEF),--lef $(lef))
 # Views of each level
 # Each defaults to the routed database. Give placed views on the command
 # line until the routed ones exist.
-CHECK_TILE_NETLIST ?= build/attn_tile/6_final.v
-CHECK_TILE_DEF ?= build/attn_tile/6_final.def
-CHECK_TILE_CHAINS ?= build/attn_tile/scan_chains.tsv
-CHECK_TILE_SPEF_SS ?= build/attn_tile/attn_tile_SS.spef
-CHECK_TILE_SPEF_TT ?= build/attn_tile/attn_tile_TT.spef
-CHECK_TILE_SPEF_FF ?= build/attn_tile/attn_tile_FF.spef
-CHECK_TILE_LEF ?= build/attn_tile/attn_tile.lef
-CHECK_TILE_LIB_SS ?= build/attn_tile/attn_tile_SS.lib
-CHECK_TILE_LIB_TT ?= build/attn_tile/attn_tile_TT.lib
-CHECK_TILE_LIB_FF ?= build/attn_tile/attn_tile_FF.lib
-CHECK_TOP_NETLIST ?= build/attn_top/6_final.v
-CHECK_TOP_DEF ?= build/attn_top/6_final.def
-CHECK_TOP_CHAINS ?= build/attn_top/scan_chains.txt
-CHECK_TOP_SPEF_SS ?= build/attn_top/6_final.spef
-CHECK_TOP_SPEF_TT ?= build/attn_top/6_final.spef
-CHECK_TOP_SPEF_FF ?= build/attn_top/6_final.spef
+CHECK_TILE_NETLIST ?= $(ATTN_TILE_BUILD)/6_final.v
+CHECK_TILE_DEF ?= $(ATTN_TILE_BUILD)/6_final.def
+CHECK_TILE_CHAINS ?= $(ATTN_TILE_BUILD)/scan_chains.tsv
+CHECK_TILE_SPEF_SS ?= $(ATTN_TILE_BUILD)/attn_tile_SS.spef
+CHECK_TILE_SPEF_TT ?= $(ATTN_TILE_BUILD)/attn_tile_TT.spef
+CHECK_TILE_SPEF_FF ?= $(ATTN_TILE_BUILD)/attn_tile_FF.spef
+CHECK_TILE_LEF ?= $(ATTN_TILE_BUILD)/attn_tile.lef
+CHECK_TILE_LIB_SS ?= $(ATTN_TILE_BUILD)/attn_tile_SS.lib
+CHECK_TILE_LIB_TT ?= $(ATTN_TILE_BUILD)/attn_tile_TT.lib
+CHECK_TILE_LIB_FF ?= $(ATTN_TILE_BUILD)/attn_tile_FF.lib
+CHECK_TOP_NETLIST ?= $(ATTN_TOP_BUILD)/6_final.v
+CHECK_TOP_DEF ?= $(ATTN_TOP_BUILD)/6_final.def
+CHECK_TOP_CHAINS ?= $(ATTN_TOP_BUILD)/scan_chains.txt
+CHECK_TOP_SPEF_SS ?= $(ATTN_TOP_BUILD)/6_final.spef
+CHECK_TOP_SPEF_TT ?= $(ATTN_TOP_BUILD)/6_final.spef
+CHECK_TOP_SPEF_FF ?= $(ATTN_TOP_BUILD)/6_final.spef
 
 .PHONY: check-all check-floorplan check-floorplan-fault check-scan check-scan-fault check-fourstate check-fourstate-fault check-vt check-vt-fault \
 	check-clocks check-clocks-fault check-depth check-depth-fault check-flat check-flat-fault \
@@ -149,8 +149,8 @@ check-fourstate-fault:
 	echo "the four-state check caught the missing reset, as it must"
 
 # Vt mix and typical leakage of each level, from its newest stage by default
-CHECK_VT_TILE_DEF ?= $(lastword $(sort $(wildcard build/attn_tile/[0-9]_*.def)))
-CHECK_VT_TOP_DEF ?= $(lastword $(sort $(wildcard build/attn_top/[0-9]_*.def)))
+CHECK_VT_TILE_DEF ?= $(lastword $(sort $(wildcard $(ATTN_TILE_BUILD)/[0-9]_*.def)))
+CHECK_VT_TOP_DEF ?= $(lastword $(sort $(wildcard $(ATTN_TOP_BUILD)/[0-9]_*.def)))
 CHECK_VT_SETTINGS ?=
 CHECK_VT_TILE_ENV = CHECK_LEVEL=attn_tile CHECK_LEF_FILES="$(TECH_LEF) $(SC_LEF_FILES)" \
 	CHECK_LIB_FILES="$(CHECK_LIBS_TT)" CHECK_SETTINGS=$(CHECK_VT_SETTINGS)
@@ -184,17 +184,17 @@ check-vt-fault:
 # Vt reports of both levels
 # Each gives the final layout's mix by count and area, its typical leakage
 # and the rule it meets. The top's report adds the block total.
-VT_TILE_REPORT = build/attn_tile/attn_tile_vt.rpt
-VT_TOP_REPORT = build/attn_top/attn_top_vt.rpt
+VT_TILE_REPORT = $(ATTN_TILE_BUILD)/attn_tile_vt.rpt
+VT_TOP_REPORT = $(ATTN_TOP_BUILD)/attn_top_vt.rpt
 .PHONY: attn_tile-vt-report attn_top-vt-report
 attn_tile-vt-report: $(VT_TILE_REPORT)
 attn_top-vt-report: $(VT_TOP_REPORT)
-$(VT_TILE_REPORT): build/attn_tile/6_final.odb scripts/check_vt.tcl
-	@mkdir -p build/attn_tile/logs
-	@$(call check_vt,$(CHECK_VT_TILE_ENV) CHECK_REPORT=$@,build/attn_tile/6_final.def,build/attn_tile/logs/vt_report.log)
-$(VT_TOP_REPORT): build/attn_top/6_final.odb $(VT_TILE_REPORT) $(CHECK_TILE_LEF) $(CHECK_TILE_LIB_TT) scripts/check_vt.tcl
-	@mkdir -p build/attn_top/logs
-	@$(call check_vt,$(CHECK_VT_TOP_ENV) CHECK_REPORT=$@ CHECK_TILE_REPORT=$(VT_TILE_REPORT),build/attn_top/6_final.def,build/attn_top/logs/vt_report.log)
+$(VT_TILE_REPORT): $(ATTN_TILE_BUILD)/6_final.odb scripts/check_vt.tcl
+	@mkdir -p $(ATTN_TILE_BUILD)/logs
+	@$(call check_vt,$(CHECK_VT_TILE_ENV) CHECK_REPORT=$@,$(ATTN_TILE_BUILD)/6_final.def,$(ATTN_TILE_BUILD)/logs/vt_report.log)
+$(VT_TOP_REPORT): $(ATTN_TOP_BUILD)/6_final.odb $(VT_TILE_REPORT) $(CHECK_TILE_LEF) $(CHECK_TILE_LIB_TT) scripts/check_vt.tcl
+	@mkdir -p $(ATTN_TOP_BUILD)/logs
+	@$(call check_vt,$(CHECK_VT_TOP_ENV) CHECK_REPORT=$@ CHECK_TILE_REPORT=$(VT_TILE_REPORT),$(ATTN_TOP_BUILD)/6_final.def,$(ATTN_TOP_BUILD)/logs/vt_report.log)
 
 # Clock insertion delay and skew of each level, and the SRAM side of the top
 CHECK_HOLD_CELL_LIMIT ?= 0

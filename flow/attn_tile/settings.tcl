@@ -107,3 +107,10 @@ set ::env(FILL_CELLS) {
     FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# Speed grade
+# A speed grade's own settings stand in settings_GRADE.tcl beside this file
+# and change the ones above.
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} {
+    source [file join $::env(FLOW_DIR) settings_$::env(SPEED_GRADE).tcl]
+}

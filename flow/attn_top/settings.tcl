@@ -158,3 +158,10 @@ foreach flavour {R L SL} {
         lappend ::env(FILL_CELLS) ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# Speed grade
+# A speed grade's own settings stand in settings_GRADE.tcl beside this file
+# and change the ones above.
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} {
+    source [file join $::env(FLOW_DIR) settings_$::env(SPEED_GRADE).tcl]
+}

@@ -1,0 +1,65 @@
+# 900 MHz speed grade
+
+# The grade builds both levels by the 800 MHz rules, scripts and constraints,
+# in build folders of its own. Make runs itself again with the grade's core
+# period, settings, sources and folders as parameters, so that no rule or
+# script is copied. The period reaches every constraint read as
+# CORE_PERIOD_PS, and SPEED_GRADE names the settings_900.tcl that each
+# level's settings source last.
+GRADE_900_PERIOD_PS = 1111
+ATTN_TILE_900_BUILD = build/attn_tile_900
+ATTN_TOP_900_BUILD = build/attn_top_900
+
+# Sources
+# The grade has the release 1.1 function, so its sources are the ECO's
+# patched copy. The grade's own RTL patches, in grade_900/, are applied on
+# top, and both levels elaborate that one copy.
+GRADE_900_SRC = build/grade_900/src
+GRADE_900_PATCHES := $(sort $(wildcard grade_900/*.patch))
+GRADE_900_LIST = $(GRADE_900_SRC)/.sources
+GRADE_900_STAMP = $(GRADE_900_SRC)/.patched
+
+.PHONY: grade_900-sources
+grade_900-sources: $(GRADE_900_STAMP)
+
+# Rewrite the list only when a patch comes or goes
+write_grade_900_list = printf '%s\n' $(GRADE_900_PATCHES)
+$(GRADE_900_LIST): FORCE
+	@mkdir -p $(@D)
+	@$(write_grade_900_list) | cmp -s - $@ || $(write_grade_900_list) > $@
+
+$(GRADE_900_STAMP): $(ECO_TOP_STAMP) $(GRADE_900_PATCHES) $(GRADE_900_LIST) flow/attn_900.mk
+	@echo "grade 900: copying $(ECO_TOP_SRC) to $(GRADE_900_SRC)"
+	@find $(GRADE_900_SRC) -mindepth 1 -maxdepth 1 ! -name $(notdir $(GRADE_900_LIST)) -exec rm -rf {} +
+	@cp -r --preserve=mode $(addprefix $(ECO_TOP_SRC)/,$(sort $(foreach tree,$(ECO_TOP_TREES),$(firstword $(subst /, ,$(tree)))))) \
+	    $(GRADE_900_SRC)/
+	@for patch in $(GRADE_900_PATCHES); do \
+	    echo "grade 900: applying $$patch"; \
+	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(GRADE_900_SRC) < $$patch \
+	        || { echo "FAILED: $$patch does not apply cleanly to the release 1.1 sources"; exit 1; }; \
+	done
+	@touch $@
+	@echo "grade 900: the sources are ready in $(GRADE_900_SRC)"
+
+# Parameters of the grade's runs of make
+GRADE_900_MAKE = CORE_PERIOD_PS=$(GRADE_900_PERIOD_PS) SPEED_GRADE=900 \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	ATTN_TILE_BUILD=$(ATTN_TILE_900_BUILD) ATTN_TOP_BUILD=$(ATTN_TOP_900_BUILD) \
+	ATTN_TILE_RTL="$(addprefix $(GRADE_900_SRC)/,$(ATTN_TILE_RTL))" ATTN_TILE_INCLUDE=$(GRADE_900_SRC)/rtl \
+	ATTN_TOP_RTL="$(addprefix $(GRADE_900_SRC)/,$(ATTN_TOP_RTL))" ATTN_TOP_INCLUDE=$(GRADE_900_SRC)/rtl \
+	ATTN_TILE_FIGURE=doc/figures/attn_tile_900_routed.png ATTN_TOP_FIGURES=doc/figures/attn_top_900 \
+	CHECKS_BUILD=$(ATTN_TOP_900_BUILD)/checks CHECK_FOURSTATE_RTL_DIR=$(GRADE_900_SRC)/rtl \
+	CHECK_FOURSTATE_BENCH=$(GRADE_900_SRC)/tests/fourstate/attn_top_fourstate_tb.sv
+
+# Any target of the tile's or the top's flow, for the grade
+# For example, make attn_tile_900-place or make attn_top_900-final.
+attn_tile_900-%: grade_900-sources
+	@$(GRADE_900_MAKE) attn_tile-$*
+
+attn_top_900-%: grade_900-sources
+	@$(GRADE_900_MAKE) attn_top-$*
+
+# Own checks of the grade, each with its fault
+.PHONY: check-900
+check-900: grade_900-sources
+	@$(GRADE_900_MAKE) check-all

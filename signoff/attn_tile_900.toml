@@ -1,0 +1,54 @@
+# Sign-off configuration of the 900 MHz tile
+
+include = "signoff/attn_tile_900.limits.toml"
+design = "designs/attn_tile_900.json"
+
+[files]
+synth = "build/attn_tile_900/1_synth.v"
+def = "build/attn_tile_900/6_final.def"
+gds = "build/attn_tile_900/6_final.gds"
+
+# Modes
+# The constraints take the grade's core period in ps from CORE_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc = ["constraints/attn_tile.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attn_tile.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+# Tile bus and results
+# The branch register beside the tile pair launches the bus and the collector's
+# first registers capture the results, so 24% of the 1,111 ps cycle stays
+# outside, as at 800 MHz.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.26664]
+output_ns = [0.0, 0.26664]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["res_data[15]"]
+reason = "the sign bit of P, which is never negative, so the tile drives it low"
