@@ -35,6 +35,14 @@ if {$mode eq "shift"} {
 }
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
+
+# Synthesis margin on the core clock
+# Synthesis sizes counters and other long chains to meet its own estimate
+# exactly, which leaves layout nothing for wires and clock skew. A speed
+# grade can give synthesis alone a tighter setup, as SYNTH_SETUP_MARGIN_PS.
+if {[info exists ::env(SYNTH_SETUP_MARGIN_PS)] && $::env(SYNTH_SETUP_MARGIN_PS) ne ""} {
+    set_clock_uncertainty -setup [expr {40 + $::env(SYNTH_SETUP_MARGIN_PS)}] [get_clocks clk]
+}
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # APB clock

@@ -10,6 +10,13 @@ GRADE_900_PERIOD_PS = 1111
 ATTN_TILE_900_BUILD = build/attn_tile_900
 ATTN_TOP_900_BUILD = build/attn_top_900
 
+# Synthesis margin of the top
+# The top's synthesis built the 32-bit cycle counter as a chain of 20 gates
+# that met its own estimate at 1,111 ps less 88 ps, and layout left it 54 ps
+# short. With 100 ps more setup for synthesis alone the chain arrives 105 ps
+# earlier.
+GRADE_900_TOP_SYNTH_MARGIN = 100
+
 # Sources
 # The grade has the release 1.1 function, so its sources are the ECO's
 # patched copy. The grade's own RTL patches, in grade_900/, are applied on
@@ -28,7 +35,7 @@ $(GRADE_900_LIST): FORCE
 	@mkdir -p $(@D)
 	@$(write_grade_900_list) | cmp -s - $@ || $(write_grade_900_list) > $@
 
-$(GRADE_900_STAMP): $(ECO_TOP_STAMP) $(GRADE_900_PATCHES) $(GRADE_900_LIST) flow/attn_900.mk
+$(GRADE_900_STAMP): $(ECO_TOP_STAMP) $(GRADE_900_PATCHES) $(GRADE_900_LIST)
 	@echo "grade 900: copying $(ECO_TOP_SRC) to $(GRADE_900_SRC)"
 	@find $(GRADE_900_SRC) -mindepth 1 -maxdepth 1 ! -name $(notdir $(GRADE_900_LIST)) -exec rm -rf {} +
 	@cp -r --preserve=mode $(addprefix $(ECO_TOP_SRC)/,$(sort $(foreach tree,$(ECO_TOP_TREES),$(firstword $(subst /, ,$(tree)))))) \
@@ -47,6 +54,7 @@ GRADE_900_MAKE = CORE_PERIOD_PS=$(GRADE_900_PERIOD_PS) SPEED_GRADE=900 \
 	ATTN_TILE_BUILD=$(ATTN_TILE_900_BUILD) ATTN_TOP_BUILD=$(ATTN_TOP_900_BUILD) \
 	ATTN_TILE_RTL="$(addprefix $(GRADE_900_SRC)/,$(ATTN_TILE_RTL))" ATTN_TILE_INCLUDE=$(GRADE_900_SRC)/rtl \
 	ATTN_TOP_RTL="$(addprefix $(GRADE_900_SRC)/,$(ATTN_TOP_RTL))" ATTN_TOP_INCLUDE=$(GRADE_900_SRC)/rtl \
+	ATTN_TOP_SYNTH_MARGIN=$(GRADE_900_TOP_SYNTH_MARGIN) \
 	ATTN_TILE_FIGURE=doc/figures/attn_tile_900_routed.png ATTN_TOP_FIGURES=doc/figures/attn_top_900 \
 	CHECKS_BUILD=$(ATTN_TOP_900_BUILD)/checks CHECK_FOURSTATE_RTL_DIR=$(GRADE_900_SRC)/rtl \
 	CHECK_FOURSTATE_BENCH=$(GRADE_900_SRC)/tests/fourstate/attn_top_fourstate_tb.sv

@@ -25,6 +25,8 @@ ATTN_TOP_RTL ?= rtl/attn_top.v rtl/attn_reset_ctrl.v rtl/attn_apb_regs.v \
 	rtl/attn_collector.v rtl/attn_writeback.v rtl/attn_sync.v \
 	rtl/attn_reset_sync.v rtl/attn_clock_gate.v
 ATTN_TOP_INCLUDE ?= rtl
+# Extra setup margin in ps on the core clock for synthesis alone, empty for none
+ATTN_TOP_SYNTH_MARGIN ?=
 
 # Views of the tile and the SRAMs
 # The tile's flow writes the tile's LEF, Liberty and GDS. Before it has run,
@@ -90,6 +92,7 @@ $(ATTN_TOP_BUILD)/1_synth.v: $(ATTN_TOP_RTL) $(ATTN_TOP_INCLUDE)/attn_config.vh 
 	@mkdir -p $(ATTN_TOP_REPORTS) $(ATTN_TOP_LOGS)
 	@echo "synthesis of attn_top"
 	@start=$$(date +%s); \
+	SYNTH_SETUP_MARGIN_PS=$(ATTN_TOP_SYNTH_MARGIN) \
 	DESIGN_NAME=attn_top VERILOG_FILES="$(ATTN_TOP_RTL)" VERILOG_INCLUDE_DIRS=$(ATTN_TOP_INCLUDE) \
 	LIB_FILES="$(SYNTH_LIB_FILES) $(SRAM_LIB) $(TILE_LIB_SS)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
 	SDC_FILE=$(ATTN_TOP_SDC) RESET_INPUTS="rst_n presetn" RESULTS_DIR=$(ATTN_TOP_BUILD) REPORTS_DIR=$(ATTN_TOP_REPORTS) \

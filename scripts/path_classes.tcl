@@ -142,12 +142,19 @@ foreach class $classes($level) {
         puts "classes: $name matches nothing at this level"
         continue
     }
+    # One path comes back for each path group, so keep the worst of them
     set ends [find_timing_paths -path_delay max {*}$options -group_path_count 1]
     if {[llength $ends] == 0} {
         puts "classes: $name has no constrained path"
         continue
     }
-    lassign [describe [lindex $ends 0]] slack depth buffers flavours start end
+    set worst [lindex $ends 0]
+    foreach path_end $ends {
+        if {[get_property $path_end slack] < [get_property $worst slack]} {
+            set worst $path_end
+        }
+    }
+    lassign [describe $worst] slack depth buffers flavours start end
     set line [format "%-18s %9.1f %6d %8d %5d %5d %5d  %s -> %s" $name $slack $depth $buffers \
         [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] $start $end]
     puts $handle $line

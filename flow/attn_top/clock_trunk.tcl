@@ -184,6 +184,24 @@ proc node_x {node} {
     }
     dict get [lindex $column_list $node] x
 }
+# Gates with a late enable
+# A gate whose enable comes late, such as one behind a top input, takes
+# CLOCK_GATE_LATE_MASTER, a cell with a shorter enable setup, before it is
+# copied.
+proc swap_late_gate {gate} {
+    if {![info exists ::env(CLOCK_GATE_LATE_INSTANCES)]} return
+    foreach pattern $::env(CLOCK_GATE_LATE_INSTANCES) {
+        if {[string match $pattern [$gate getName]]} {
+            set master [[ord::get_db] findMaster $::env(CLOCK_GATE_LATE_MASTER)]
+            if {$master eq "NULL"} {
+                error "clock_trunk.tcl: no master $::env(CLOCK_GATE_LATE_MASTER)"
+            }
+            $gate swapMaster $master
+            return
+        }
+    }
+}
+
 set tap_registers [dict create]
 foreach iterm $register_pins {
     dict lappend tap_registers [tap_of $iterm] $iterm
@@ -199,6 +217,7 @@ set copies 0
 set split_gates {}
 foreach iterm $gate_pins {
     set gate [$iterm getInst]
+    swap_late_gate $gate
     set gated [[$gate findITerm $::env(CLOCK_GATE_OUTPUT)] getNet]
     set by_node [dict create]
     foreach sink [$gated getITerms] {

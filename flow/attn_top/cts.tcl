@@ -171,7 +171,7 @@ estimate_parasitics -placement
 # came out up to 70 ps off those on routed wires, and hold repaired here
 # went largely to the wrong ends.
 set before [instance_names]
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal {*}[setup_margin_option]
 count_new $before "setup repair"
 detailed_placement
 check_placement -verbose

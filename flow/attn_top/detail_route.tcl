@@ -23,6 +23,61 @@ if {[file exists $drc_report]} {
 }
 puts "route: $violations violations left"
 
+# Repair the last hold misses on the routed wires
+# Where the settings give ROUTE_ECO_HOLD_MARGIN, in ps, hold is repaired
+# again on the extracted wires. Every placed cell is locked, so only the new
+# delay cells move, and only the nets whose pins changed are routed again.
+if {$violations == 0 && [info exists ::env(ROUTE_ECO_HOLD_MARGIN)]} {
+    source $::env(FLOW_DIR)/sram_clock.tcl
+    set spef_file $::env(REPORTS_DIR)/5_2_route_eco.spef
+    source $::env(FLOW_COMMON)/extract.tcl
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set nets_before [dict create]
+    foreach net [$block getNets] {
+        dict set nets_before [$net getName] [llength [$net getITerms]]
+    }
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
+    global_route -start_incremental
+    set before [instance_names]
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+    repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    count_new $before "route hold repair"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $nets_before $name] && [dict get $nets_before $name] == [llength [$net getITerms]]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    global_route -end_incremental
+    puts "route: $rerouted nets with new pins routed again"
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations 0
+    if {[file exists $drc_report]} {
+        set file [open $drc_report]
+        foreach line [split [read $file] \n] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr violations
+            }
+        }
+        close $file
+    }
+    puts "route: $violations violations left after the hold repair"
+}
+
 set stage 5_2_route
 source $::env(FLOW_COMMON)/save_stage.tcl
 if {$violations != 0} {

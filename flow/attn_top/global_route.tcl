@@ -22,7 +22,7 @@ source $::env(FLOW_DIR)/report_timing.tcl
 # than the tile's view.
 global_route -start_incremental
 set before [instance_names]
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal {*}[setup_margin_option]
 count_new $before "setup repair"
 set before [instance_names]
 unset_dont_use $::env(HOLD_DELAY_CELLS)

@@ -28,3 +28,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers \
     -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Setup margin of the repairs after the tree
+# SETUP_MARGIN, in ps, where a grade's settings give one
+proc setup_margin_option {} {
+    if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} {
+        return [list -setup_margin $::env(SETUP_MARGIN)]
+    }
+    return {}
+}
