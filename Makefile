@@ -19,7 +19,7 @@ include flow/handoff.mk
 include flow/eco_sources.mk
 include flow/attn_900.mk
 
-.PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-eco bench-sim mutant-proofs early signoff clean
+.PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-eco bench-900 bench-sim mutant-proofs early signoff clean
 
 all: attn_tile-views attn_top-views attn_top_eco-all
 
@@ -43,7 +43,7 @@ unit-test:
 # Testbenches, coverage and mutants of both levels, on the RTL
 # The two levels run side by side, each with its own share of the cores.
 bench:
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target bench-tile bench-top bench-eco
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target bench-tile bench-top bench-eco bench-900
 
 bench-tile:
 	@scripts/run_steps.sh \
@@ -59,6 +59,12 @@ bench-eco: attn_top_eco-sources
 	@scripts/run_steps.sh \
 	    "attn_top_eco-function=signoff run signoff/attn_top_eco.toml -j 2 --only lock,design,bench --out build/signoff/attn_top_eco.ci"
 
+# The 900 MHz grade's lock, design and bench on its sources
+bench-900: grade_900-sources
+	@scripts/run_steps.sh \
+	    "attn_tile_900-function=signoff run signoff/attn_tile_900.toml -j 2 --only lock,design,bench --out build/signoff/attn_tile_900.ci" \
+	    "attn_top_900-function=signoff run signoff/attn_top_900.toml -j 2 --only lock,design,bench --out build/signoff/attn_top_900.ci"
+
 # The same testbench runs in the four-state simulator
 bench-sim:
 	@scripts/run_steps.sh \
@@ -72,10 +78,12 @@ mutant-proofs:
 
 # Constraints and taps of both levels before routing
 # The top's early run reads the tile's timing view at every corner.
-early: attn_tile-gpl attn_tile-views attn_top-synth
+early: attn_tile-gpl attn_tile-views attn_top-synth attn_tile_900-gpl attn_tile_900-views attn_top_900-synth
 	@scripts/run_steps.sh \
 	    "attn_tile-early=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) --early build/attn_tile/3_1_gpl.def" \
-	    "attn_top-early=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) --early build/attn_top/1_synth.v"
+	    "attn_top-early=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) --early build/attn_top/1_synth.v" \
+	    "attn_tile_900-early=signoff run signoff/attn_tile_900.toml -j $(SIGNOFF_JOBS) --early build/attn_tile_900/3_1_gpl.def" \
+	    "attn_top_900-early=signoff run signoff/attn_top_900.toml -j $(SIGNOFF_JOBS) --early build/attn_top_900/1_synth.v"
 
 # Everything that continuous integration runs
 test ci:
