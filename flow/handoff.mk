@@ -7,9 +7,12 @@ HANDOFF_CORNERS = SS TT FF
 
 # Build folders of the sets
 # HANDOFF_TOP_BUILD can name another top's build, such as the ECO top's, which
-# must hold the same files. HANDOFF_TOP_GDS names its merged layout.
+# must hold the same files. HANDOFF_TOP_GDS names its merged layout and
+# HANDOFF_TOP_VT_REPORT its Vt report, where those stand elsewhere.
 HANDOFF_TOP_BUILD ?= $(ATTN_TOP_ECO_BUILD)
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_BUILD)/7_final.gds
+HANDOFF_TOP_VT_REPORT ?= $(HANDOFF_TOP_BUILD)/attn_top_vt.rpt
+HANDOFF_README_DIR ?= flow/handoff
 HANDOFF_BUILD_attn_tile = $(ATTN_TILE_BUILD)
 HANDOFF_BUILD_attn_top = $(HANDOFF_TOP_BUILD)
 
@@ -34,7 +37,7 @@ HANDOFF_COMPARE_REPORT = $(HANDOFF_DIR)/compare_views.txt
 
 # Every level's set, checked, and the views against detailed timing
 # The Vt reports come from their own targets, which must run first.
-handoff: attn_tile-vt-report $(HANDOFF_TOP_BUILD)/attn_top_vt.rpt $(HANDOFF_FILES) $(HANDOFF_COMPARE_REPORT)
+handoff: attn_tile-vt-report $(HANDOFF_TOP_VT_REPORT) $(HANDOFF_FILES) $(HANDOFF_COMPARE_REPORT)
 	@missing=0; \
 	for file in $(HANDOFF_FILES) $(HANDOFF_COMPARE_REPORT); do \
 	    if [ -s $$file ]; then \
@@ -76,7 +79,11 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/attn_top/attn_top_$(corner).s
 	@$(call handoff_copy,$<,$@)
 
 # Descriptions of the sets
-$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/README.txt): $(HANDOFF_DIR)/%/README.txt: flow/handoff/%.txt
+$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/README.txt): $(HANDOFF_DIR)/%/README.txt: $(HANDOFF_README_DIR)/%.txt
+	@$(call handoff_copy,$<,$@)
+
+# Vt report of the top
+$(HANDOFF_DIR)/attn_top/attn_top_vt.rpt: $(HANDOFF_TOP_VT_REPORT) $(HANDOFF_TOP_SOURCE)
 	@$(call handoff_copy,$<,$@)
 
 # Views, netlists, constraints and Vt reports
@@ -176,3 +183,27 @@ handoff-compare-fault: $(filter $(HANDOFF_DIR)/attn_tile/%,$(HANDOFF_COMPARE_INP
 	    echo "FAILED: the comparison took a shift view that is optimistic on rst_n"; exit 1; \
 	fi
 	@echo "the comparison refused the wrong corner, the missing pin and the optimistic reset arcs, as it must"
+
+# Where the top's views take fitted early loads, the comparison must also
+# refuse the SS view as written before the fit, whose lumped input
+# capacitance is optimistic on hold
+ifneq ($(ECO_VIEWS_EARLY_LOADS),)
+HANDOFF_FAULT_LUMPED = $(HANDOFF_DIR)/compare_fault_lumped
+HANDOFF_LUMPED_VIEW = $(call eco_view_written,$(ECO_VIEWS_DIR)/attn_top_SS.lib)
+.PHONY: handoff-compare-fault-lumped
+handoff-compare-fault: handoff-compare-fault-lumped
+handoff-compare-fault-lumped: $(HANDOFF_LUMPED_VIEW) $(filter $(HANDOFF_DIR)/attn_tile/attn_tile_SS.lib,$(HANDOFF_COMPARE_INPUTS)) \
+		$(addprefix $(HANDOFF_DIR)/attn_top/,attn_top.v attn_top_SS.spef attn_top_func.sdc)
+	@rm -rf $(HANDOFF_FAULT_LUMPED)
+	@mkdir -p $(HANDOFF_FAULT_LUMPED)
+	@echo "expecting the comparison to refuse the SS view without fitted early loads"
+	@$(call handoff_measure,attn_top,func,SS,detail,$(HANDOFF_FAULT_LUMPED))
+	@$(call handoff_measure,attn_top,func,SS,view,$(HANDOFF_FAULT_LUMPED),COMPARE_VIEW=$(HANDOFF_LUMPED_VIEW))
+	@$(call handoff_judge,$(HANDOFF_FAULT_LUMPED),attn_top,func,SS,$(HANDOFF_FAULT_LUMPED)/compare_views.txt) \
+	    > $(HANDOFF_FAULT_LUMPED)/judge.log; \
+	status=$$?; grep 'FAILED' $(HANDOFF_FAULT_LUMPED)/judge.log | head -n 3; \
+	if [ $$status -ne 1 ] || ! grep -q "view optimistic: attn_top func SS .* hold requirement" $(HANDOFF_FAULT_LUMPED)/judge.log; then \
+	    echo "FAILED: the comparison took a view without fitted early loads"; exit 1; \
+	fi
+	@echo "the comparison refused the view without fitted early loads, as it must"
+endif
