@@ -440,9 +440,10 @@ reach their first cell over long wires, whose resistance shields part of
 that capacitance from the driver. Your timing therefore takes your driver
 slower into the view than it is on the real wire. That is pessimistic for
 setup at those inputs and optimistic for hold, most on
-``s_axis_load_tdata``, ``wb_s_data`` and ``scan_in``. A view cannot express
-the shielding. The fix would be a buffer at each of those pins, which the
-frozen layout does not have. When you time the
+``s_axis_load_tdata``, ``wb_s_data`` and ``scan_in``. The release 1.1 views
+give the early analysis that lumped value too, and the frozen layout has no
+buffer at those pins. The views of the 900 MHz grade take the shielding
+into account, as the section on the grade below describes. When you time the
 top's inputs against its views, keep 25 ps of hold margin on them, or time
 the nets from your drivers to the first cells with the set's netlist and
 SPEF. The same effect on the ``clk`` pin makes the early clock to output and
@@ -471,6 +472,54 @@ Every other figure, both levels and modes      1 ps
 The release 1.1 run gives the largest difference of each figure, in each
 mode at each corner, and the port where it stands. Its report marks as
 estimates the figures whose worst detailed path passes an SRAM.
+
+Views of the 900 MHz grade
+--------------------------
+
+``make handoff-900`` builds the sets of the 900 MHz grade under
+``build/handoff/900/``, by the rules of ``make handoff``. The tile's set
+comes from the grade's tile. The top's set comes from the final stage of
+the grade's top, whose views are written as those of the ECO top are, in
+``build/attn_top_900/handoff/``. The sets hold the files of the table
+above, and ``make handoff-900-compare-fault`` runs the comparison's faults
+on them.
+
+The late analysis of each top input takes the pin's whole capacitance, as
+in release 1.1. For the early analysis, the first value of each input's
+``rise_capacitance_range`` and ``fall_capacitance_range`` is smaller. It is
+the load under which the constraints' port driver (``BUFx2_ASAP7_75t_R``)
+gives the view the hold slack of the routed wires at that input. The load
+is fitted for rise and fall apart, in each mode at each corner, in a
+wrapper around the written view, and it never exceeds the late value. With
+that driver, hold at the inputs is exact, and the 25 ps margin of release
+1.1 no longer applies. The comparison holds every figure of both levels to
+1 ps of optimism, and it refuses the grade's SS view as written before the
+fit.
+
+Grade views run 01 gives the largest optimism on hold at the top's inputs,
+the same in both modes:
+
+======  ===========================  ======================  =================
+Corner  Lumped capacitance           Fitted early            Largest setup
+                                     capacitance             optimism, fitted
+======  ===========================  ======================  =================
+SS      17.1 ps                      0.0 ps                  0.4 ps
+TT      14.5 ps                      0.0 ps                  0.6 ps
+FF      11.3 ps                      0.0 ps                  0.5 ps
+======  ===========================  ======================  =================
+
+The fitted load is 67 to 100% of the pin capacitance. Setup at the long
+inputs stays pessimistic, by up to 18.4 ps at SS.
+
+A stronger driver sees less of a long wire than ``BUFx2_ASAP7_75t_R``
+does, so the fit is optimistic for it. With ``BUFx4``, ``BUFx12f`` or
+``BUFx24`` in place of the constraints' driver on both sides of the
+comparison, the grade's views were optimistic on hold at the inputs by up
+to 6.1 ps at SS and 1.9 ps at FF (grade views run 01). If your drivers of
+the top's inputs are stronger than ``BUFx2_ASAP7_75t_R``, keep 7 ps of
+hold margin on them, or time those nets with the set's netlist and SPEF. A
+weaker driver (``HB1xp67``) left hold within 0.6 ps, but setup up to 1.9 ps
+optimistic at SS, as it does with the release 1.1 views.
 
 Vt mix and leakage
 ------------------
