@@ -32,7 +32,8 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 `attn_top_11_clock_trunk.rst`_         top      sign-off slack   +32.7      0      +12.3      0         --     --
 `attn_top_12_release.rst`_             top      sign-off PASS    +32.7      0      +12.3      0         0      3,877
 `attn_top_eco_01_release.rst`_         ECO top  sign-off PASS    +31.8      0      +12.3      0         0      3,879
-`attn_top_900_views_01.rst`_           top 900  hand-off views   --         --     --         --        --     --
+`attn_top_900_01_first_reading.rst`_   900      GDS (flow)       -56.4      -401   +10.4      0         0      --
+`attn_top_900_05_views.rst`_           top 900  hand-off views   --         --     --         --        --     --
 =====================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
@@ -56,7 +57,8 @@ Record                                 Level    Stage reached    WNS (ps)   TNS 
 .. _attn_top_11_clock_trunk.rst: attn_top_11_clock_trunk.rst
 .. _attn_top_12_release.rst: attn_top_12_release.rst
 .. _attn_top_eco_01_release.rst: attn_top_eco_01_release.rst
-.. _attn_top_900_views_01.rst: attn_top_900_views_01.rst
+.. _attn_top_900_01_first_reading.rst: attn_top_900_01_first_reading.rst
+.. _attn_top_900_05_views.rst: attn_top_900_05_views.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on

@@ -1,4 +1,4 @@
-Grade views run 01: early capacitance at the top's inputs
+900 MHz run 05: early capacitance at the top's inputs
 =========================================================
 
 The release 1.1 views of the top are optimistic on hold at its data
@@ -6,7 +6,7 @@ inputs, by up to 21.7 ps at SS, and the 1.1 hand-off asks for 25 ps of
 margin there. This run found the cause in the views, mended it in the views
 of the 900 MHz grade, and built the grade's hand-off sets with
 ``make handoff-900`` on the grade's routed tile and top of commit
-``08198ce`` (``excerpts/attn_top_900_views_01.txt``).
+``08198ce`` (``excerpts/attn_top_900_05_views.txt``).
 
 Cause
 -----
