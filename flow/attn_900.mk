@@ -17,6 +17,12 @@ ATTN_TOP_900_BUILD = build/attn_top_900
 # earlier.
 GRADE_900_TOP_SYNTH_MARGIN = 100
 
+# Pins of the top
+# The grade drops into the 800 MHz floorplan, so its top takes the west and
+# east pins of the 800 MHz top's floorplan. The writeback pins stand where
+# the same script puts them at both grades.
+GRADE_900_PIN_SOURCE = $(ATTN_TOP_BUILD)/2_1_floorplan.def
+
 # Sources
 # The grade has the release 1.1 function, so its sources are the ECO's
 # patched copy. The grade's own RTL patches, in grade_900/, are applied on
@@ -54,7 +60,7 @@ GRADE_900_MAKE = CORE_PERIOD_PS=$(GRADE_900_PERIOD_PS) SPEED_GRADE=900 \
 	ATTN_TILE_BUILD=$(ATTN_TILE_900_BUILD) ATTN_TOP_BUILD=$(ATTN_TOP_900_BUILD) \
 	ATTN_TILE_RTL="$(addprefix $(GRADE_900_SRC)/,$(ATTN_TILE_RTL))" ATTN_TILE_INCLUDE=$(GRADE_900_SRC)/rtl \
 	ATTN_TOP_RTL="$(addprefix $(GRADE_900_SRC)/,$(ATTN_TOP_RTL))" ATTN_TOP_INCLUDE=$(GRADE_900_SRC)/rtl \
-	ATTN_TOP_SYNTH_MARGIN=$(GRADE_900_TOP_SYNTH_MARGIN) \
+	ATTN_TOP_SYNTH_MARGIN=$(GRADE_900_TOP_SYNTH_MARGIN) ATTN_TOP_PIN_SOURCE=$(GRADE_900_PIN_SOURCE) \
 	ATTN_TILE_FIGURE=doc/figures/attn_tile_900_routed.png ATTN_TOP_FIGURES=doc/figures/attn_top_900 \
 	CHECKS_BUILD=$(ATTN_TOP_900_BUILD)/checks CHECK_FOURSTATE_RTL_DIR=$(GRADE_900_SRC)/rtl \
 	CHECK_FOURSTATE_BENCH=$(GRADE_900_SRC)/tests/fourstate/attn_top_fourstate_tb.sv
@@ -64,7 +70,7 @@ GRADE_900_MAKE = CORE_PERIOD_PS=$(GRADE_900_PERIOD_PS) SPEED_GRADE=900 \
 attn_tile_900-%: grade_900-sources
 	@$(GRADE_900_MAKE) attn_tile-$*
 
-attn_top_900-%: grade_900-sources
+attn_top_900-%: grade_900-sources $(GRADE_900_PIN_SOURCE)
 	@$(GRADE_900_MAKE) attn_top-$*
 
 # Own checks of the grade, each with its fault

@@ -101,9 +101,15 @@ $(ATTN_TOP_BUILD)/1_synth.v: $(ATTN_TOP_RTL) $(ATTN_TOP_INCLUDE)/attn_config.vh 
 	echo "synthesis took $$(( $$(date +%s) - start )) s"
 
 # Floorplan, pins and taps
+# ATTN_TOP_PIN_SOURCE names another top's DEF whose west and east pins this
+# layout takes, in place of placing them.
+ATTN_TOP_PIN_SOURCE ?=
 $(ATTN_TOP_BUILD)/2_1_floorplan.odb: $(ATTN_TOP_BUILD)/1_synth.v $(ATTN_TOP_COMMON) $(TILE_LEF) \
-		$(ATTN_TOP_FLOW)/floorplan.tcl $(ATTN_TOP_FLOW)/pins.tcl
-	@$(call run_layout,$(ATTN_TOP_FLOW)/floorplan.tcl,$(ATTN_TOP_LOGS)/2_1_floorplan.log,$(ATTN_TOP_ENV))
+		$(ATTN_TOP_FLOW)/floorplan.tcl $(ATTN_TOP_FLOW)/pins.tcl $(ATTN_TOP_PIN_SOURCE)
+	@$(call run_layout,$(ATTN_TOP_FLOW)/floorplan.tcl,$(ATTN_TOP_LOGS)/2_1_floorplan.log,\
+		$(ATTN_TOP_ENV) PIN_SOURCE_DEF=$(ATTN_TOP_PIN_SOURCE))
+
+$(ATTN_TOP_BUILD)/2_1_floorplan.def: $(ATTN_TOP_BUILD)/2_1_floorplan.odb
 
 # Power grid and bumps
 $(ATTN_TOP_BUILD)/2_2_pdn.odb: $(ATTN_TOP_BUILD)/2_1_floorplan.odb $(ATTN_TOP_COMMON) $(ATTN_TOP_FLOW)/pdn.tcl \

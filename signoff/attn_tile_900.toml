@@ -8,6 +8,15 @@ synth = "build/attn_tile_900/1_synth.v"
 def = "build/attn_tile_900/6_final.def"
 gds = "build/attn_tile_900/6_final.gds"
 
+# What the grade keeps of the 800 MHz tile
+# The grade drops into the 800 MHz floorplan, so the release 1.0 tile's
+# routed layout is the start that its ports, pin shapes, pin order and
+# outline are held to.
+[frozen]
+start = "build/attn_tile/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 900 MHz grade drops into the 800 MHz floorplan, so it keeps the release 1.0 tile's ports, pins and outline"
+
 # Modes
 # The constraints take the grade's core period in ps from CORE_PERIOD_PS.
 [[mode]]

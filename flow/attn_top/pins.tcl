@@ -57,12 +57,55 @@ for {set index 0} {$index < $count} {incr index} {
         -location [list $x [expr {$die_top - $pin_length / 2}]] -pin_size [list $pin_width $pin_length]
 }
 
+# Copy pins from another layout's DEF
+# A speed grade drops into the 800 MHz floorplan, so its pins take the
+# shapes and places that the 800 MHz top's DEF gives them.
+proc copy_pins {def_file ports} {
+    global block
+    set wanted [dict create]
+    foreach port $ports {
+        dict set wanted [get_full_name $port] 1
+    }
+    set file [open $def_file]
+    set text [read $file]
+    close $file
+    set start [string first "\nPINS " $text]
+    set end [string first "\nEND PINS" $text]
+    if {$start < 0 || $end < 0} {
+        error "pins.tcl: no PINS section in $def_file"
+    }
+    set copied 0
+    foreach entry [regexp -all -inline {\n\s*- [^;]+;} [string range $text $start $end]] {
+        if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+                $entry -> name layer_name x0 y0 x1 y1 x y]} continue
+        set name [string map {\\ {}} $name]
+        if {![dict exists $wanted $name]} continue
+        set term [$block findBTerm $name]
+        foreach pin [$term getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $term]
+        set layer [[$block getTech] findLayer $layer_name]
+        odb::dbBox_create $pin $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $pin setPlacementStatus PLACED
+        incr copied
+    }
+    if {$copied != [dict size $wanted]} {
+        error "pins.tcl: $copied of [dict size $wanted] pins found in $def_file"
+    }
+    puts "pins: $copied pins copied from $def_file"
+}
+
 # Place the other pins
 # Clock, resets, APB, load and scan enter from the west, and P/dS and the
 # interrupt leave to the east, each where its logic is placed.
 set west_ports [get_ports {clk rst_n pclk presetn apb_* s_axis_load_* scan_en scan_mode scan_in[*] scan_out[*]}]
 set east_ports [get_ports {m_axis_pds_* irq_done}]
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:*
-place_pins -hor_layers $::env(PIN_HOR_LAYER) -ver_layers $::env(PIN_VER_LAYER)
+if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
+    copy_pins $::env(PIN_SOURCE_DEF) [concat $west_ports $east_ports]
+} else {
+    set_io_pin_constraint -pin_names $west_ports -region left:*
+    set_io_pin_constraint -pin_names $east_ports -region right:*
+    place_pins -hor_layers $::env(PIN_HOR_LAYER) -ver_layers $::env(PIN_VER_LAYER)
+}
 puts "pins: $count writeback bits on [llength $tracks] free $::env(PIN_VER_LAYER) tracks, [llength $west_ports] west, [llength $east_ports] east"
