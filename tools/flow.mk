@@ -25,8 +25,9 @@ LAYOUT_SUMMARY = ^(scan netlist|classes|outline|pins|scan swap|scan chains|routi
 # Timing sessions of the own checks
 # $(LAYOUT_TIMER) N SCRIPT times with N threads. The layout tool reads a
 # SPEF at each instance of a hierarchy (read_spef -path), where the installed
-# OpenSTA attached none of the sixteen tiles' parasitics.
-LAYOUT_TIMER = laypnr -no_init -no_splash -exit -threads
+# OpenSTA attached none of the sixteen tiles' parasitics. Flat timing takes
+# its readings of the timer from hooks/flat_timing.tcl.
+LAYOUT_TIMER = HOOKS_DIR=$(TOOLS_DIR)/hooks laypnr -no_init -no_splash -exit -threads
 
 run_layout = start=$$(date +%s); \
 	if ! $(3) $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1; then \
