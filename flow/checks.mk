@@ -253,15 +253,34 @@ CHECK_FLAT_SDC ?= constraints/attn_top.sdc
 CHECK_FLAT_THREADS ?= 3
 CHECK_FLAT_ENV = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	FLAT_PARASITICS=$(CHECK_FLAT_PARASITICS)
+
+# Tile parasitics of flat timing
+# The flow's extraction by default. With CHECK_FLAT_TILE_PARASITICS=signoff
+# the tiles take the parasitics of the tile's sign-off run in
+# CHECK_TILE_SIGNOFF, whose extraction carries about 10% less wire
+# capacitance, so that flat timing inside a tile compares with the tile's
+# own sign-off on the same wires.
+CHECK_FLAT_TILE_PARASITICS ?= flow
+CHECK_TILE_SIGNOFF ?= build/signoff/attn_tile
+ifeq ($(CHECK_FLAT_TILE_PARASITICS),flow)
+CHECK_FLAT_TILE_SPEF_SS = $(CHECK_TILE_SPEF_SS)
+CHECK_FLAT_TILE_SPEF_FF = $(CHECK_TILE_SPEF_FF)
+else ifeq ($(CHECK_FLAT_TILE_PARASITICS),signoff)
+CHECK_FLAT_TILE_SPEF_SS = $(CHECK_TILE_SIGNOFF)/parasitics/SS.spef
+CHECK_FLAT_TILE_SPEF_FF = $(CHECK_TILE_SIGNOFF)/parasitics/FF.spef
+else
+$(error CHECK_FLAT_TILE_PARASITICS must be flow or signoff, not '$(CHECK_FLAT_TILE_PARASITICS)')
+endif
+
 # $(call check_flat,MODE,CORNER,SDC,LOG_STEM,EXTRA_ENVIRONMENT)
 check_flat = $(CHECK_FLAT_ENV) FLAT_LIBS="$(CHECK_LIBS_$(2))" \
-	FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(2)) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF_$(2)) $(5) \
+	FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(2)) FLAT_TILE_SPEF=$(CHECK_FLAT_TILE_SPEF_$(2)) $(5) \
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4).paths.rpt \
 	$(LAYOUT_TIMER) $(CHECK_FLAT_THREADS) scripts/check_flat.tcl > $(4).log 2>&1
 CHECK_FLAT_RUNS = func_SS func_FF shift_SS shift_FF
 check-flat:
 	@mkdir -p $(CHECKS_LOGS)
-	@echo "flat: timing both modes at SS and FF side by side, logs in $(CHECKS_LOGS)/flat_*.log"
+	@echo "flat: timing both modes at SS and FF side by side, tile parasitics from the $(CHECK_FLAT_TILE_PARASITICS), logs in $(CHECKS_LOGS)/flat_*.log"
 	@pids=""; \
 	for run in $(CHECK_FLAT_RUNS); do \
 	    mode=$${run%_*}; corner=$${run#*_}; \
@@ -280,7 +299,7 @@ check-flat:
 	[ $$failed -eq 0 ]
 
 # The check must refuse a 700 ps core clock, a missing top SPEF, and a tile
-# SPEF without a tenth of its nets
+# SPEF without a tenth of its nets, the SPEF that the check reads
 check-flat-fault:
 	@mkdir -p $(CHECKS_BUILD)/flat_fault
 	@$(call check_flat,func,SS,tests/faults/own_flat_tight.sdc,$(CHECKS_BUILD)/flat_fault/tight); \
@@ -294,7 +313,7 @@ check-flat-fault:
 	if [ $$status -eq 0 ] || ! grep -q "missing file" $(CHECKS_BUILD)/flat_fault/missing.log; then \
 	    echo "FAILED: flat timing ran without the top's SPEF"; exit 1; \
 	fi
-	@python3 tests/faults/own_spef_cut.py --spef $(CHECK_TILE_SPEF_FF) --output $(CHECKS_BUILD)/flat_fault/attn_tile_cut.spef
+	@python3 tests/faults/own_spef_cut.py --spef $(CHECK_FLAT_TILE_SPEF_FF) --output $(CHECKS_BUILD)/flat_fault/attn_tile_cut.spef
 	@$(call check_flat,func,FF,$(CHECK_FLAT_SDC),$(CHECKS_BUILD)/flat_fault/cut,\
 	    FLAT_TILE_SPEF=$(CHECKS_BUILD)/flat_fault/attn_tile_cut.spef); \
 	status=$$?; grep '^flat:' $(CHECKS_BUILD)/flat_fault/cut.log | grep -E 'u_tile_00 |FAILED'; \

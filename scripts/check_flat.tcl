@@ -141,59 +141,106 @@ set outputs [get_pins -of_objects $tiles -filter "direction == output"]
 group_path -name into_tiles -through $inputs
 group_path -name out_of_tiles -through $outputs
 
-# Report slack
-set setup_wns [worst_slack -max]
-set setup_tns [total_negative_slack -max]
-set hold_wns [worst_slack -min]
-set hold_tns [total_negative_slack -min]
-puts [format "flat: %-5s %s  setup WNS %8.1f ps TNS %10.1f ps  hold WNS %8.1f ps TNS %10.1f ps" \
-    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-puts "flat: timed in [expr {[clock seconds] - $started}] s so far"
+# Registers of each tile
+set tile_registers [dict create]
+foreach tile $tiles {
+    set name [get_full_name $tile]
+    dict set tile_registers $name [get_cells $name/* -filter "is_sequential == 1"]
+}
 
-# Show the worst paths that cross a tile boundary
+# Take the timer's readings
+# The timer's hook, where the timer has one, names each reading and the
+# commands that set it up. The router's timer delays a gate whose inputs carry
+# one signal and switch together, which the sign-off command's timer does not,
+# so its hook gives a reading as sign-off times and one with that delay.
+# Without a hook there is one reading, the timer's own.
+set readings {own {}}
+if {[info exists ::env(HOOKS_DIR)] && [file exists $::env(HOOKS_DIR)/flat_timing.tcl]} {
+    source $::env(HOOKS_DIR)/flat_timing.tcl
+    set readings $flat_readings
+}
 set report $::env(FLAT_REPORT)
 file delete $report
-foreach {delay side} {max setup min hold} {
-    foreach {group way} {into_tiles "into a tile" out_of_tiles "out of a tile"} {
+set failed_readings {}
+foreach {reading setup_commands} $readings {
+    eval $setup_commands
+
+    # Report slack
+    set setup_wns [worst_slack -max]
+    set setup_tns [total_negative_slack -max]
+    set hold_wns [worst_slack -min]
+    set hold_tns [total_negative_slack -min]
+    puts [format "flat: %-5s %s %-7s setup WNS %8.1f ps TNS %10.1f ps  hold WNS %8.1f ps TNS %10.1f ps" \
+        $mode $corner $reading $setup_wns $setup_tns $hold_wns $hold_tns]
+    if {$setup_wns < 0 || $hold_wns < 0} {
+        lappend failed_readings $reading
+    }
+
+    # Find the worst instance of the tile
+    # Its figure compares with the tile's own sign-off, which times the same
+    # registers alone.
+    foreach {delay side} {max setup min hold} {
+        set worst ""
+        foreach {name registers} $tile_registers {
+            foreach path [sta::find_timing_paths -path_delay $delay -to $registers \
+                -group_path_count 1 -endpoint_path_count 1] {
+                set slack [expr {[$path slack] * 1e12}]
+                if {$worst eq "" || $slack < [lindex $worst 0]} {
+                    set worst [list $slack [get_full_name [$path pin]]]
+                }
+            }
+        }
+        if {$worst eq ""} {
+            fail "no $side path ends in a tile"
+        }
+        puts [format "flat: %-5s %s %-7s %s inside the tiles %8.1f ps at %s" \
+            $mode $corner $reading $side {*}$worst]
+    }
+
+    # Show the worst paths that cross a tile boundary
+    foreach {delay side} {max setup min hold} {
+        foreach {group way} {into_tiles "into a tile" out_of_tiles "out of a tile"} {
+            sta::redirect_string_begin
+            report_checks -path_group $group -path_delay $delay -group_path_count 3 -format end
+            set text [sta::redirect_string_end]
+            puts "flat: $mode $corner $reading $side, worst paths $way:"
+            foreach line [split $text "\n"] {
+                if {[regexp {\((MET|VIOLATED)\)$} $line]} {
+                    puts "flat:   $line"
+                }
+            }
+            sta::redirect_string_begin
+            report_checks -path_group $group -path_delay $delay -fields {fanout} -digits 1
+            set text [sta::redirect_string_end]
+            set handle [open $report a]
+            puts $handle "# $mode $corner $reading $side, worst path $way\n$text"
+            close $handle
+        }
+    }
+
+    # Show the worst endpoints of every path group, the top's and the tiles' own included
+    foreach {delay side} {max setup min hold} {
         sta::redirect_string_begin
-        report_checks -path_group $group -path_delay $delay -group_path_count 3 -format end
+        report_checks -path_delay $delay -group_path_count 4 -endpoint_path_count 1 -format end
         set text [sta::redirect_string_end]
-        puts "flat: $mode $corner $side, worst paths $way:"
+        puts "flat: $mode $corner $reading $side, worst endpoints of each group:"
         foreach line [split $text "\n"] {
             if {[regexp {\((MET|VIOLATED)\)$} $line]} {
                 puts "flat:   $line"
             }
         }
         sta::redirect_string_begin
-        report_checks -path_group $group -path_delay $delay -fields {fanout} -digits 1
+        report_checks -path_delay $delay -fields {slew cap input_pins} -digits 1
         set text [sta::redirect_string_end]
         set handle [open $report a]
-        puts $handle "# $mode $corner $side, worst path $way\n$text"
+        puts $handle "# $mode $corner $reading $side, worst path of the design\n$text"
         close $handle
     }
-}
-
-# Show the worst endpoints of every path group, the top's and the tiles' own included
-foreach {delay side} {max setup min hold} {
-    sta::redirect_string_begin
-    report_checks -path_delay $delay -group_path_count 4 -endpoint_path_count 1 -format end
-    set text [sta::redirect_string_end]
-    puts "flat: $mode $corner $side, worst endpoints of each group:"
-    foreach line [split $text "\n"] {
-        if {[regexp {\((MET|VIOLATED)\)$} $line]} {
-            puts "flat:   $line"
-        }
-    }
-    sta::redirect_string_begin
-    report_checks -path_delay $delay -fields {slew cap input_pins} -digits 1
-    set text [sta::redirect_string_end]
-    set handle [open $report a]
-    puts $handle "# $mode $corner $side, worst path of the design\n$text"
-    close $handle
+    puts "flat: $reading reading done, [expr {[clock seconds] - $started}] s so far"
 }
 puts "flat: full paths in $report, [expr {[clock seconds] - $started}] s in all"
 
-if {$setup_wns < 0 || $hold_wns < 0} {
-    fail "negative slack in mode $mode at $corner"
+if {[llength $failed_readings] > 0} {
+    fail "negative slack in mode $mode at $corner, reading [join $failed_readings {, }]"
 }
 puts "flat: mode $mode meets setup and hold at $corner"
