@@ -1045,10 +1045,11 @@ off, each measured:
 
 * Flat timing reads a tile path up to 7.1 ps below the tile's own flow
   (+0.9 against +8.0 ps, ``u_dot`` lane 3 adder register in ``u_tile_06``,
-  on a trial layout of top run 11). There the tile's clock comes through the
-  top's tree, with its slew and on-chip variation, which moves the tile's
-  own clock arrivals by a few ps and changes the register that sets the
-  worst path.
+  on a trial layout of top run 11). On the release layout the difference
+  comes from a delay that the router's timer adds for inputs of one gate
+  that switch together, in some tile copies and not in the tile alone. The
+  tile's clock, which comes through the top's tree, moves the tile's paths
+  by under 0.1 ps (tile 900 MHz run 02).
 * The top's sign-off read its worst setup path 5.3 ps below the top's flow
   (+91.2 against +96.5 ps, top run 08).
 * The tile views are up to 2.4 ps optimistic at SS at the tile ports,
