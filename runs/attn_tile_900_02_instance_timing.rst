@@ -114,7 +114,11 @@ The router's own reading stays below the sign-off reading, by 5.0 ps on
 the sign-off SPEF (``u_tile_10``) and 9.2 ps on the flow's. If that reading
 is to bind, the tile's constraints would need a setup margin of at least
 2 ps in sign-off modes, and none was added. Why the router's
-timer charges the delay in some copies and not in others was not found.
+timer charges the delay in some copies and not in others was not found: on
+the tile alone, a clock source latency of 0 to 370 ps, a clock transition
+of 20 to 75 ps and the tile number held at 0, 1, 3, 6 or 10 left that gate
+without it, and in the flat session a 20 ps latency on the top's clock left
+the copies that have it unchanged.
 No fault exercises a design where only one reading has negative slack.
 Flat timing kept the flow's SPEF for the top, because the top's sign-off
 SPEF was not made, and the tile's clock conditions showed no effect on its
