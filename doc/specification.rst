@@ -1049,7 +1049,7 @@ off, each measured:
   comes from a delay that the router's timer adds for inputs of one gate
   that switch together, in some tile copies and not in the tile alone. The
   tile's clock, which comes through the top's tree, moves the tile's paths
-  by under 0.1 ps (tile 900 MHz run 02).
+  by under 0.1 ps (900 MHz run 06).
 * The top's sign-off read its worst setup path 5.3 ps below the top's flow
   (+91.2 against +96.5 ps, top run 08).
 * The tile views are up to 2.4 ps optimistic at SS at the tile ports,

@@ -1,5 +1,5 @@
-Tile 900 MHz run 02: the tile alone against its sixteen copies
-===============================================================
+900 MHz run 06: the tile alone against its sixteen copies
+==========================================================
 
 On the release 1.0 layouts, flat timing read the tile's worst setup path at
 SS at +5.9 ps, while the tile's own flow read +15.0 ps and its sign-off
@@ -76,7 +76,7 @@ The check's three faults (a 700 ps clock, a missing top SPEF and a tile SPEF
 cut by a tenth, now the SPEF that the check reads) fail in both settings.
 ``make attn_tile-final THREADS=3`` leaves the tile's DEF at the digest in
 ``eco/release_1.0.sha256``. The lines are in
-``excerpts/attn_tile_900_02_flat.txt``.
+``excerpts/attn_top_900_06_flat.txt``.
 
 =============================================  ==============  ==============
 Release 1.0 layouts, func mode                 Before          After (grade)
