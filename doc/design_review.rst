@@ -10,7 +10,10 @@ and kept only faults that a failing case could show. The plan was then fixed,
 and the specification carries every fix. A later change to the architecture
 goes through the same review and adds rows here. The release 1.1 change and
 its ECO plan were reviewed in the same way, with the statement of work,
-before the ECO's layout script was written, and gave rows R30 to R43.
+before the ECO's layout script was written, and gave rows R30 to R43. The
+plan of the 900 MHz speed grade was reviewed with the statement of work,
+the grade's limits and the documents and run records of the 800 MHz design,
+before any work on the grade, and gave rows G1 to G5.
 
 .. list-table::
    :header-rows: 1
@@ -553,3 +556,61 @@ caught, and five are proved equal to the design under the bus rules.
      - Low
      - The merge reads every LEF by absolute path.
      - Sign-off DRC and LVS of the ECO top's GDS
+   * - G1
+     - The top's drop at 900 MHz passes its 2% share. Top run 12 reads
+       1.861% on ``VDD`` and 1.814% on ``VSS`` at 186.8 mW. At 1.111 ns the
+       dynamic power grows by 1.125 and each SRAM counts 5.7 mW, about
+       210.6 mW in all, so the drop comes to about 2.10% and 2.05%. The
+       bump sites can't move, because the grade must drop into the same
+       floorplan.
+     - High
+     - The grade's limits share the 3% a rail as 0.5% in the tile, which
+       read 0.12% at 800 MHz, and 2.5% in the top. The bump sites stay.
+     - The grade's sign-off drop at both levels, and their sum in the
+       release record (900 MHz run 07)
+   * - G2
+     - An input buffer at each pin of the grade's top can't be placed. The
+       ``wb_s`` pins lie on the south edges of tiles 2 to 5 and face the V
+       SRAMs elsewhere, 84 to 132 um from the nearest row of the top, and
+       the load pins lie beside tiles 0 and 8, outside the spine. The wire
+       behind each pin stays, so the hold views stay optimistic by 13 to
+       22 ps.
+     - Medium
+     - The views carry an early capacitance at each input, fitted to the
+       hold slack of the routed wires, where the optimism arises. The
+       7 ps margin that remains for drivers stronger than the constraints'
+       stays in the integration notes with its reason. The pins don't move.
+     - The views comparison of the grade in both modes at each corner
+       (900 MHz run 05)
+   * - G3
+     - The top instantiates the tile with no parameter override. A tile
+       retimed behind a parameter would elaborate at the top with its
+       800 MHz default, and the top's bench and levels check would judge
+       another tile than the one built.
+     - Medium
+     - Both grade levels elaborate one copy of the sources, to which any
+       RTL change of the grade is applied as a patch. None was needed.
+     - The grade top's levels check, which needs the tile's run on the
+       same RTL and GDS (900 MHz run 07)
+   * - G4
+     - A pending row ``*`` for the grade's open items also matches keys of
+       the 800 MHz levels, such as ``attn_top:ir``, so release 1.0 or 1.1
+       could read SIGNOFF OPEN.
+     - Medium
+     - The 800 MHz configurations must keep passing with no pending row of
+       theirs, and the grade's settings leave their builds unchanged.
+     - The release run's verdicts for ``attn_tile``, ``attn_top`` and
+       ``attn_top_eco`` (900 MHz run 07)
+   * - G5
+     - The budgets derived from the period meet the statement of work's
+       budgets in ns. The tile's port budget is 24% of the period and the
+       top's scan budget in mode ``func`` 20% of it, while the crossing
+       bound is a fixed 1,250 ps. At 1.111 ns these give 266.6 and
+       222.2 ps, and the crossing bound stays one 800 MHz period.
+     - Low
+     - The statement of work's port budgets stay in ns. The project's own
+       budgets (tile ports, scan ports in mode ``func``, the crossing
+       bound) are derived again at 1.111 ns, and the constraints take the
+       crossing bound from the period.
+     - The grade's sign-off constraint checks, and the specification's
+       section on the grade, which derives the budgets

@@ -5,12 +5,12 @@ Sorsogon-ATTN integration
 Sorsogon-ATTN reaches you as one hardened block, ``attn_top``. It holds
 sixteen copies of the tile ``attn_tile``, the eight 256x128 SRAMs that keep K
 and V, and the top's own logic, and it runs on two asynchronous clocks,
-``clk`` at 800 MHz and ``pclk`` at 100 MHz. Every signal port is registered
-inside the block. What you see at the ports and registers is specified in the
-interface document (Sorsogon-ATTN interface), and the floorplan, clocking,
-scan and resets in the specification (Sorsogon-ATTN specification). Figures
-name the run that made them, and the run records hold the reports behind
-them.
+``clk`` at 800 MHz, or at 900 MHz in the speed grade of release 1.2, and
+``pclk`` at 100 MHz. Every signal port is registered inside the block. What
+you see at the ports and registers is specified in the interface document
+(Sorsogon-ATTN interface), and the floorplan, clocking, scan and resets in
+the specification (Sorsogon-ATTN specification). Figures name the run that
+made them, and the run records hold the reports behind them.
 
 Release 1.1
 ===========
@@ -43,6 +43,37 @@ front-end masks are made again, and so is every metal and via mask that the
 those masks differ from 1.0's only near the APB registers and along the
 route of ``apb_pwdata[2]``. The specification's section on the release 1.1
 change lists the cells and nets.
+
+Release 1.2
+===========
+
+Release 1.2 is a 900 MHz speed grade of release 1.1, for a chip that needs
+more throughput from the block. ``clk`` runs at 1.111 ns in mode ``func``,
+and the function, the outline, the edge and layer of every pin, the bump
+sites and the port budgets in ns are those of release 1.1. Software sees no difference. The
+registers, ``ID`` included, read as in release 1.1, and a block takes the
+same number of ``clk`` cycles, so it ends sooner. Both levels were laid out
+again at the new period by the same scripts (the specification, section
+900 MHz speed grade), so every figure that follows the layout differs.
+Read these parts again:
+
+* The clocks. Take the insertion delay of ``clk`` from the grade's views.
+* The budgets of the ``clk`` scan ports and of ``rst_n`` in mode ``func``,
+  which follow the period (section Port budgets). The data and APB budgets
+  stay in ns.
+* The positions of the west and east pins, which the pin placer sets for
+  each layout. Take them from the grade's abstract. The writeback pins stay
+  where the floorplan fixes them.
+* The scan chains, whose lengths follow the grade's layout (section Scan).
+* The shares of the static drop and the assumed SRAM power (section
+  Power).
+* The views, which ``make handoff-900`` builds. Their early capacitance at
+  the inputs is fitted to the routed wires, so the 25 ps hold margin of
+  release 1.1 does not apply (section Views of the 900 MHz grade).
+
+The grade's top is still the module ``attn_top`` with the tile
+``attn_tile`` inside, in the build folders ``build/attn_top_900`` and
+``build/attn_tile_900``.
 
 Outline
 =======
@@ -164,17 +195,23 @@ the specification assumes. The power and the top's drop are therefore
 estimates. The feed points are taken as ideal sources, and the drop in the
 bumps, the package and the board comes on top of these figures.
 
+In the 900 MHz grade the tile has 0.5% and the top 2.5%, and each SRAM
+counts 5.7 mW (the specification, section 900 MHz speed grade). The grade
+is fed at the same bumps and feed points, and 900 MHz run 07 gives its drop
+at both levels and their sum.
+
 Clocks
 ======
 
-=========  ==============  ==============  =============================================
-Clock      Mode ``func``   Mode ``shift``  Drives
-=========  ==============  ==============  =============================================
-``clk``    1.25 ns         10 ns           The top's core registers, the eight SRAM clock
-                                           pins and the sixteen tile clock pins
-``pclk``   10 ns           10 ns           The APB registers and the ``pclk`` side of
-                                           the crossings
-=========  ==============  ==============  =============================================
+=========  ==============  ==============  ==============  =============================================
+Clock      Mode ``func``   Mode ``func``,  Mode ``shift``  Drives
+           at 800 MHz      900 MHz grade
+=========  ==============  ==============  ==============  =============================================
+``clk``    1.25 ns         1.111 ns        10 ns           The top's core registers, the eight SRAM clock
+                                                           pins and the sixteen tile clock pins
+``pclk``   10 ns           10 ns           10 ns           The APB registers and the ``pclk`` side of
+                                                           the crossings
+=========  ==============  ==============  ==============  =============================================
 
 Both clocks have 40 ps of setup and 10 ps of hold uncertainty, and the
 timing takes 5% on-chip variation. The two clocks are asynchronous, and all
@@ -202,10 +239,12 @@ Clock-tree path of ``pclk``              152.3 to 172.3 ps     99.1 to 112.8 ps
 The ``clk`` figures come from the project's clock check, which gives none for
 ``pclk``. The ``pclk`` row gives the shortest and longest clock-tree path of
 the Liberty views with an ideal edge at the pin. These figures follow the
-layout and will change with the next release. The Liberty views carry the
-tree's delay at each corner as the clock pin's clock-tree path. The port
-budgets count from the mean clock arrival at the port registers, and the constraints of each mode name one register whose clock
-arrival stands for that mean (the reference pin of the port delays). Balance
+layout and will change with the next release. The 900 MHz grade has a tree
+of the same structure in its own layout, so take its figures from its
+views. The Liberty views carry the tree's delay at each corner as the clock
+pin's clock-tree path. The port budgets count from the mean clock arrival at
+the port registers, and the constraints of each mode name one register whose
+clock arrival stands for that mean (the reference pin of the port delays). Balance
 your tree so that the block's neighbours see ``clk`` when that register does.
 
 The budgets of ``pclk`` leave half of its period outside the block, which
@@ -300,8 +339,12 @@ block. The resets enter only their synchronizers (in mode ``shift``, the
 bypass behind them). Their paths are bounded to one period of the clock of
 their domain and have no hold check. All inputs are timed with a
 ``BUFx2_ASAP7_75t_R`` driver, and all outputs with a 4 fF load and a slew
-limit of 320 ps. The constraints
-are written in ps and fF.
+limit of 320 ps. The constraints are written in ps and fF.
+
+In the 900 MHz grade two budgets follow the shorter period in mode
+``func``: the scan ports of chains 0 to 15 keep 222.2 ps, a fifth of
+1,111 ps, and ``rst_n`` is bounded to 1,111 ps. Every other budget of the
+table holds for the grade too.
 
 Writeback pass-through
 ======================
@@ -349,6 +392,11 @@ the shifted bit. Take the polarity of each chain from the netlist. The port
 registers are on the chains too, and the stream handshakes and
 ``wb_n_valid`` toggle while the chains shift. Keep the neighbouring blocks
 from taking them as transfers in test mode.
+
+The 900 MHz grade has its own layout, so its chains have other lengths, and
+chain 16 holds the 79 ``pclk`` flip-flops of release 1.1. Take the lengths
+and the polarity from the grade's order file
+(``build/attn_top_900/scan_chains.txt``) and netlist.
 
 Views
 =====
@@ -428,6 +476,7 @@ Reset        Mode ``func``  Mode ``shift``
 ``presetn``  10,000 ps      10,000 ps
 ===========  =============  ==============
 
+In the 900 MHz grade the bound of ``rst_n`` in mode ``func`` is 1,111 ps.
 The bound counts from the pin to the synchronizer, or in mode ``shift`` to
 every register of the domain, without clock latency on either side. Your
 path to the pin and the view's arc together must fit within it.

@@ -13,6 +13,11 @@ that you can see at the ports and registers.
 Ports of attn_top
 =================
 
+The core clock ``clk`` runs at 800 MHz (1.25 ns), or at 900 MHz (1.111 ns)
+in the 900 MHz grade of release 1.2, and ``pclk`` at 100 MHz in both. The
+grade has the ports, registers and cycle behaviour of release 1.1, and the
+budgets of the table below hold for both grades.
+
 Every port is registered inside the block. A budget is the part of the cycle
 that the outside uses, counted from the mean clock arrival at the port
 registers. An input arrives at most that long after the clock edge, and an
@@ -59,8 +64,9 @@ output changes only at a clock edge. ``scan_mode`` is a constant in each mode. T
 scan budgets of ``scan_in`` and ``scan_out`` are a fifth of the shift period
 and apply in mode ``shift`` against the chain's own clock, which is ``clk``
 for chains 0 to 15 and ``pclk`` for chain 16. In mode ``func`` chains 0 to 15
-keep a fifth of the core period (250 ps). ``scan_en`` is a constant in each
-mode, like ``scan_mode``: in mode ``func`` you must hold both at 0.
+keep a fifth of the core period (250 ps, and 222.2 ps in the 900 MHz
+grade). ``scan_en`` is a constant in each mode, like ``scan_mode``: in mode
+``func`` you must hold both at 0.
 
 Load stream
 ===========
@@ -234,7 +240,9 @@ block's first load beat to the edge at which the core raised done, for the
 last block that ended. It takes the new value at the edge at which
 ``DONE_PENDING`` is set, and it counts modulo 2\ :sup:`32`. The core raises
 done two edges after the edge that accepts the last P/dS beat, or for an
-aborted block as the load stream section states.
+aborted block as the load stream section states. In the workload of the
+top's testbench, with neither stream stalled, a block reads 7,180 cycles,
+which is 8.98 us at 800 MHz and 7.98 us in the 900 MHz grade.
 
 Interrupt
 =========
@@ -269,9 +277,11 @@ Tile ports
 ``attn_tile`` is placed sixteen times inside ``attn_top``, and you see its
 ports only when you work inside the block. Every input is captured in a
 register at the tile's edge, the ``bus_data`` capture register being the word
-register, and ``res_valid`` and ``res_data`` come straight from registers. The
-port budgets and their derivation are in the specification's section on tile
-port budgets, and the tile bus rules in its section on the tile bus.
+register, and ``res_valid`` and ``res_data`` come straight from registers.
+Every input and output keeps 24% of the core period outside the tile, which
+is 300 ps at 800 MHz and 266.6 ps in the 900 MHz grade. The derivation is in
+the specification's section on tile port budgets, and the tile bus rules in
+its section on the tile bus.
 
 ==============  ===  =====  ==============================================================
 Port            Dir  Width  Function

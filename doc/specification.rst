@@ -36,7 +36,8 @@ Top level     ``attn_top``    Sequencer, APB registers, load path, spine, eight
                               SRAMs, result collector, writeback pass-through
 Tile level    ``attn_tile``   Hardened once, placed as ``u_tile_00`` to
                               ``u_tile_15``. Tile n owns query row n.
-Core clock    ``clk``         1.25 ns in mode ``func``, 10 ns in mode ``shift``
+Core clock    ``clk``         1.25 ns in mode ``func`` (1.111 ns in the 900 MHz
+                              grade), 10 ns in mode ``shift``
 APB clock     ``pclk``        10 ns in both modes, asynchronous to ``clk``.
                               The tile has no APB clock.
 Core reset    ``rst_n``       Active low and asynchronous. It is asserted and
@@ -886,9 +887,10 @@ The SRAMs block M1 to M4 only, and their pins are on M4 along one long edge.
 
 The static drop of 3% a rail is shared between the levels because their drops
 add. The tile's share is 1% and the top's 2% of the typical supply, and every
-SRAM counts 5 mW. Each tile counts with the power of its own sign-off run,
-which the top's run takes from a whole tile run in the same build. After a
-tile run of some checks alone, the tiles count as drawing nothing and the
+SRAM counts 5 mW. The 900 MHz grade shares it as 0.5% and 2.5% and counts
+5.7 mW for each SRAM, as its section derives. Each tile counts with the
+power of its own sign-off run, which the top's run takes from a whole tile
+run in the same build. After a tile run of some checks alone, the tiles count as drawing nothing and the
 top's drop reads low. Run the tile's whole sign-off before you check the
 top's power and IR drop, as ``make signoff`` does.
 
@@ -952,8 +954,10 @@ copy in each column, the registers of one column share their clock path down
 to the line. Each copy is the kit's clock gate with the gate's own enable and
 test inputs, named after the gate with the column added.
 
-The table gives the arrivals on the extracted wires of the final layout, as
-the midpoint of early and late arrival.
+The table gives the arrivals on the extracted wires of the final layout of
+release 1.0 (top run 12), as the midpoint of early and late arrival. The
+900 MHz grade builds the same structure, and its arrivals follow its own
+layout.
 
 ==========================================  =============  =============
 Sinks                                       SS             FF
@@ -984,9 +988,12 @@ path from the SRAMs to the hub read register gains it.
 
 The ``pclk`` tree drives the APB registers and the ``pclk`` side of the
 crossings. Every crossing between the domains goes through ``attn_sync`` or
-``attn_reset_sync``. ``CTRL.START`` and the core's done are levels held until
-the other side acknowledges them. The busy, done and ``core_ready`` flags
-cross back the same way. No other setting crosses, because the core reads
+``attn_reset_sync``, and the constraints bound each crossing to one
+functional core period in both modes, so that a multi-bit value that holds
+still has settled before the synchronized flag that qualifies it.
+``CTRL.START`` and the core's done are levels held until the other side
+acknowledges them. The busy, done and ``core_ready`` flags cross back the
+same way. No other setting crosses, because the core reads
 none from the APB side.
 
 Every clock gate of the RTL is an ``attn_clock_gate``, which wraps the kit's
@@ -1085,20 +1092,33 @@ Tile port budgets
 
 Every tile port is registered inside the tile. Branch register c sits in the
 spine beside pair c and drives the input registers of both tiles of the pair
-over up to about 130 um of wire. The 1,250 ps cycle from the branch register
-to a tile's input register is split in two parts:
+over up to about 130 um of wire. The cycle from the branch register to a
+tile's input register is split in two parts:
 
-* Outside the tile, 300 ps, for the branch register's clock-to-output and the
-  buffered wire along the spine to the tile's pins.
-* Inside the tile, the remaining 910 ps after the 40 ps of setup uncertainty,
-  for the wire from the pin to the input register and its setup.
+=======  ========  ========  ==============================================
+Part     800 MHz   900 MHz   Covers
+=======  ========  ========  ==============================================
+Outside  300 ps    266.6 ps  24% of the cycle, for the branch register's
+                             clock-to-output and the buffered wire along the
+                             spine to the tile's pins
+Inside   910 ps    804.4 ps  The rest after the 40 ps of setup uncertainty,
+                             for the wire from the pin to the input register
+                             and its setup
+Cycle    1,250 ps  1,111 ps
+=======  ========  ========  ==============================================
+
+At SS the outside part spends about 90 ps of clock-to-output, 120 ps in two
+buffers and up to 40 um of wire, and 30 ps of skew, about 240 ps in all. The
+800 MHz share keeps 60 ps in hand over that sum, and the 900 MHz share
+26.6 ps.
 
 The result outputs are split the same way. The tile's result registers and
 their wire to the pins take the inside part, and the wire to the collector's
-first registers in the spine takes 300 ps outside. The tile's constraints use
-these planned values, input 300 ps and output 300 ps of the 1,250 ps cycle, so
-that one netlist times in all sixteen placements. Flat timing checks the real
-sum in each placement.
+first registers in the spine takes the outside part, where the collector's
+register spends about 30 ps of setup in place of the clock-to-output. The
+tile's constraints use these planned values as 24% of the period on every
+input and output, so that one netlist times in all sixteen placements. Flat
+timing checks the real sum in each placement.
 
 Release 1.1 change
 ==================
@@ -1183,3 +1203,219 @@ now ends at the new register. No cell of release 1.0 moves, and none is
 removed or resized. Release 1.0 has no spare cells, so the new cells bring
 new base layers, and the change is an all-layer ECO. The integration notes
 give what that means for the masks.
+
+900 MHz speed grade
+===================
+
+Release 1.2 is a speed grade of the block for an accelerator that needs more
+throughput. It has the function of release 1.1, with the error interrupt.
+It keeps the outlines, the bump sites, the edge and layer of every pin and
+the places of the writeback pins of the 800 MHz block, so that it drops into
+the same floorplan. The west and east pins are placed for each layout, as in
+every release. The grade is closed at a core period of 1.111 ns in mode
+``func``. Its levels are ``attn_tile_900``, placed sixteen times, and
+``attn_top_900``. A block still takes 7,180 cycles from the first load beat
+to ``irq_done`` (top testbench, run workload), which is 7.98 us at 900 MHz
+against 8.98 us at 800 MHz.
+
+Limits
+------
+
+The grade keeps the corners, the cell ceilings, the top routing layers, scan
+shift and ``pclk`` at 100 MHz, the clock uncertainties (40 ps for setup,
+10 ps for hold), the port budgets of the statement of work in ns, the Vt
+mix, the limit of 7,600 cycles for a block and the frozen die areas. Three
+limits change:
+
+=========================  ===========  ===========  =======================================
+Limit                      800 MHz      900 MHz      Reason
+=========================  ===========  ===========  =======================================
+Core clock, mode ``func``  1.25 ns      1.111 ns     The purpose of the grade
+SRAM power for the drop    5 mW         5.7 mW       5 mW scaled with the clock by
+                                                     1,250/1,111 and rounded up
+Static drop, tile and top  1% and 2%    0.5% and     The top's drop grows past 2%, and the
+                                        2.5%         tile uses little of its share (below)
+=========================  ===========  ===========  =======================================
+
+The grade's locked limits stand in ``signoff/attn_tile_900.limits.toml`` and
+``signoff/attn_top_900.limits.toml``.
+
+Budgets derived from the period
+-------------------------------
+
+The port budgets of the statement of work (load stream 560 ps, P/dS stream
+440 ps, writeback pass-through 680 ps, APB 5 ns) stay in ns, because the
+wires and neighbours outside the block are the same in both grades. The
+budgets that the project derives from the period are derived again at
+1,111 ps (design review G5):
+
+==========================================  ===============  ========  ========
+Budget                                      Rule             800 MHz   900 MHz
+==========================================  ===============  ========  ========
+Tile ports, outside the tile                24% of a period  300 ps    266.6 ps
+Tile ports, inside the tile                 The rest, less   910 ps    804.4 ps
+                                            40 ps
+Top scan ports of chains 0 to 15, ``func``  20% of a period  250 ps    222.2 ps
+Crossings between ``clk`` and ``pclk``      One ``func``     1,250 ps  1,111 ps
+                                            period
+``rst_n`` to its synchronizer, ``func``     One period       1,250 ps  1,111 ps
+==========================================  ===============  ========  ========
+
+The section on tile port budgets shows that the 900 MHz share still covers
+the outside path. Mode ``shift`` keeps its 10 ns period and its budgets,
+2,400 ps at the tile ports and 2,000 ps at the scan ports, but its crossings
+take the functional bound too. Releases 1.0 and 1.1 bounded the crossings by
+a fixed 1,250 ps. The constraints now take the bound from the functional
+period, which gives the same value at 800 MHz.
+
+Under the fixed budgets the part of the cycle that is left inside the top
+shrinks by the whole 139 ps. For an input it covers the wire from the pin to
+the first register and its setup, and for an output the register's clock to
+output and the wire to the pin, each after the 40 ps of setup uncertainty:
+
+==========================  ========  =======  =======
+Ports                       Budget    800 MHz  900 MHz
+==========================  ========  =======  =======
+``s_axis_load_*``           560 ps    650 ps   511 ps
+``m_axis_pds_*``            440 ps    770 ps   631 ps
+``wb_s_*``, ``wb_n_*``      680 ps    530 ps   391 ps
+==========================  ========  =======  =======
+
+The writeback keeps the least, and the first writeback clock gate, whose
+enable comes from ``wb_s_valid``, set the worst path of the grade's first
+layout (900 MHz run 01).
+
+Static drop and SRAM power
+--------------------------
+
+The 3% a rail is still shared between the levels, because their drops add,
+but in other parts (design review G1). At 800 MHz the top read 1.861% on
+``VDD`` and 1.814% on ``VSS`` at 186.8 mW of workload power (top run 12),
+and the tile 0.12% of its 1% (tile run 07). At 1.111 ns the dynamic power
+grows by 1,250/1,111 = 1.125 and each SRAM counts 5.7 mW, so the workload
+draws about 210.6 mW, and the top's drop comes to about 2.10% on ``VDD`` and
+2.05% on ``VSS``. The bump sites must stay for the grade to drop in, so the
+feeds cannot move closer to the load. The grade therefore gives the top
+2.5%, which leaves it about 0.4 points, and the tile 0.5%. The tile's drop
+grows by the same factor to well under its new share.
+
+The grade's top keeps the bump sites and feed points of the 800 MHz top.
+Its sign-off reads ``signoff/attn_top_bumps.toml``, and its power-grid stage
+must write the same feed points again. 900 MHz run 03 measures the grade's
+drop at each level against the new shares and records the grade's power
+grid. The release run (900 MHz run 07) gives the drop at both levels and
+their sum.
+
+How the grade is built
+----------------------
+
+The grade is built by the scripts and constraints of the 800 MHz block, with
+parameters. ``make attn_tile_900-TARGET`` and ``make attn_top_900-TARGET``
+run make again on any target of the tile's or the top's flow (``make
+attn_top_900-final``, for example) with these parameters:
+
+* ``CORE_PERIOD_PS=1111``, which both constraint files read as the
+  functional period in ps. Unset, it gives 1,250. The sign-off
+  configurations of the grade pass it in the ``vars`` of each mode.
+* ``SPEED_GRADE=900``, which makes each level's ``settings.tcl`` source its
+  ``settings_900.tcl`` last, so that a grade setting overrides the one of
+  800 MHz.
+* The build folders ``build/attn_tile_900`` and ``build/attn_top_900``.
+* The sources, a copy of the release 1.1 patched sources in
+  ``build/grade_900/src``.
+
+Both levels of the grade elaborate that one copy. The top instantiates the
+tile with no parameter override, so a grade change behind a parameter
+default would reach the top's bench and levels check with the 800 MHz
+value (design review G3). An RTL change of the grade is therefore a patch
+in ``grade_900/``, which make applies to the copy. No patch was needed,
+because no path class called for retiming (900 MHz run 01).
+
+Every setting of the grade is off by default, or has the 800 MHz value.
+``make`` must still rebuild releases 1.0 and 1.1 with the digests in
+``eco/release_1.0.sha256``, and their sign-off configurations must pass
+unchanged with no pending row of theirs (design review G4).
+
+The grade's own files are these:
+
+========================================  ==============================================
+File                                      Holds
+========================================  ==============================================
+``flow/attn_900.mk``                      The period, build folders and sources of the
+                                          grade, and the top's synthesis margin
+``flow/attn_tile/settings_900.tcl``       The tile's grade settings
+``flow/attn_top/settings_900.tcl``        The top's grade settings for the clock tree,
+                                          timing repair and routing
+``designs/attn_tile_900.json``,           The designs, on the grade's sources and
+``designs/attn_top_900.json``             period
+``signoff/attn_tile_900.toml``,           The sign-off configurations, with the derived
+``signoff/attn_top_900.toml``             budgets of the tile ports and scan ports
+``signoff/attn_tile_900.limits.toml``,    The grade's locked limits
+``signoff/attn_top_900.limits.toml``
+========================================  ==============================================
+
+Closure
+-------
+
+The tile closed at 1,111 ps with the 800 MHz flow unchanged, at +39.2 ps of
+setup after detailed routing and +15.0 ps after leakage recovery in the
+flow's own timing, with 0.5% SLVT (900 MHz run 01). The top met setup on its
+placement, but its final database read -56.4 ps at SS, on the writeback's
+first clock gate and the cycle counter. It needed four changes of its
+layout, each a grade setting (900 MHz run 02):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Change
+     - Setting
+     - Reason
+   * - Synthesis margin
+     - ``GRADE_900_TOP_SYNTH_MARGIN`` = 100 in ``flow/attn_900.mk``, which
+       the top's constraints read as ``SYNTH_SETUP_MARGIN_PS``
+     - Synthesis sized the carry of the 32-bit cycle counter, a chain of 19
+       gates, to meet its own estimate exactly, which left nothing for the
+       clock tree and the wires. The 100 ps of setup apply to synthesis
+       alone.
+   * - SLVT writeback gate
+     - ``CLOCK_GATE_LATE_INSTANCES`` and ``CLOCK_GATE_LATE_MASTER``
+       (``ICGx2_ASAP7_75t_SL``)
+     - The gate's enable comes from ``wb_s_valid`` at the end of its 680 ps
+       budget, while its clock pin, at the head of a tree of 228 registers,
+       is early. The RVT gate's enable was 56 ps short. The SLVT cell needs
+       20 ps less enable setup and drives its tree faster.
+   * - Setup margin
+     - ``SETUP_MARGIN`` = 20
+     - The repairs after the clock tree aim 20 ps past zero, so that
+       detailed routing and the sign-off extraction find slack in hand.
+   * - Hold repair on the routes
+     - ``ROUTE_ECO_HOLD_MARGIN`` = 4
+     - The writeback inputs kept +11 ps of hold on the global routes and
+       lost up to 14 ps to the detailed routes. A margin of 25 ps on the
+       global routes doubled the delay cells, so the last misses are
+       repaired on the routed wires, with a 4 ps margin.
+
+The clock trunk stage swaps the writeback gate before it copies the gate
+into each column, so the copies are SLVT too. They are the one exception to the rule
+that SLVT cells come only from timing repair, and the Vt mix counts them.
+
+Tile timing at its instances
+----------------------------
+
+The tile's constraints in the grade describe the conditions of its sixteen
+instances in the top, so that the tile's own timing agrees with flat timing
+inside the instances. On the release 1.0 layout flat timing read the tile's
+worst path at +5.9 ps at SS, 9.1 ps below the tile's own flow (top run
+12). 900 MHz run 06 gives the tile's timing against its instances.
+
+Leakage recovery
+----------------
+
+Recovery in the grade weighs each swap's saving of leakage against the
+slack that the swap costs, so that a path keeps its faster cells where the
+saving is small. At the 800 MHz top, recovery moved 8 cells of the
+sequencer's counter and took the flow's setup from +50.6 to +19.4 ps for
+0.1 uW at SS (top run 12). The floors of the section on threshold voltage
+still apply. 900 MHz run 04 gives the mix, the leakage and the slack before
+and after.
