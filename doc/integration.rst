@@ -50,7 +50,8 @@ Release 1.2
 Release 1.2 is a 900 MHz speed grade of release 1.1, for a chip that needs
 more throughput from the block. ``clk`` runs at 1.111 ns in mode ``func``,
 and the function, the outline, the edge and layer of every pin, the bump
-sites and the port budgets in ns are those of release 1.1. Software sees no difference. The
+sites, every pin's place and the port budgets in ns are those of release
+1.1. Software sees no difference. The
 registers, ``ID`` included, read as in release 1.1, and a block takes the
 same number of ``clk`` cycles, so it ends sooner. Both levels were laid out
 again at the new period by the same scripts (the specification, section
@@ -61,9 +62,6 @@ Read these parts again:
 * The budgets of the ``clk`` scan ports and of ``rst_n`` in mode ``func``,
   which follow the period (section Port budgets). The data and APB budgets
   stay in ns.
-* The positions of the west and east pins, which the pin placer sets for
-  each layout. Take them from the grade's abstract. The writeback pins stay
-  where the floorplan fixes them.
 * The scan chains, whose lengths follow the grade's layout (section Scan).
 * The shares of the static drop and the assumed SRAM power (section
   Power).
@@ -114,7 +112,8 @@ the positions that the section on the writeback pass-through gives. The pin
 placer puts the west and east pins near the logic behind them, and their
 order can change from one layout to the next. Take their positions from the
 abstract of the release that you integrate. The spans below are those of the
-release layout (top run 12).
+release layout (top run 12). The 900 MHz grade copies these pins from the
+800 MHz top's floorplan, so its pins stand exactly there.
 
 ==============================================  =====  =====  =====  ==============================
 Port group                                      Pins   Edge   Layer  Span in the release layout

@@ -1212,8 +1212,10 @@ Release 1.2 is a speed grade of the block for an accelerator that needs more
 throughput. It has the function of release 1.1, with the error interrupt.
 It keeps the outlines, the bump sites, the edge and layer of every pin and
 the places of the writeback pins of the 800 MHz block, so that it drops into
-the same floorplan. The west and east pins are placed for each layout, as in
-every release. The grade is closed at a core period of 1.111 ns in mode
+the same floorplan. Its top takes the west and east pins from the floorplan
+of the 800 MHz top, so every pin of both levels stands where release 1.0
+has it, and sign-off holds both levels to the ports, pin shapes, pin order
+and outline of the release 1.0 layouts. The grade is closed at a core period of 1.111 ns in mode
 ``func``. Its levels are ``attn_tile_900``, placed sixteen times, and
 ``attn_top_900``. A block still takes 7,180 cycles from the first load beat
 to ``irq_done`` (top testbench, run workload), which is 7.98 us at 900 MHz
@@ -1398,8 +1400,7 @@ layout, each a grade setting (900 MHz run 02):
        repaired on the routed wires, with a 4 ps margin.
 
 The clock trunk stage swaps the writeback gate before it copies the gate
-into each column, so the copies are SLVT too. They are the one exception to the rule
-that SLVT cells come only from timing repair, and the Vt mix counts them.
+into each column, so the copies are SLVT too, and the Vt mix counts them.
 
 Tile timing at its instances
 ----------------------------
