@@ -97,17 +97,28 @@ test ci:
 	    "attn_tile-equivalence=$(MAKE) --no-print-directory attn_tile-equivalence ATTN_TILE_EQUIV_STAGE=3_1_gpl" \
 	    "early=$(MAKE) --no-print-directory early"
 
-# Both levels from the sources to GDS and views, the ECO of release 1.1 on
-# the routed top, the sign-off command at both levels and on the ECO top,
-# and the project's own checks. Once the tile's views exist, its sign-off
-# runs beside the top's layout, and the own checks beside the top's and the
-# ECO top's sign-off. Those two run one after the other, since one sign-off
-# run of a top can take most of the memory. Both wait for the tile's run,
-# whose verdict their levels checks read, but run whatever that verdict is.
-.PHONY: signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-eco-layout signoff-eco signoff-checks
+# Release sign-off
+# Both grades from the sources to GDS and views. The 800 MHz tile, top and
+# ECO top are rebuilt and held to the digests of releases 1.0 and 1.1, the
+# sign-off command runs on the 900 MHz tile and top, and the project's own
+# checks and the hand-off sets run on both grades. The top's sign-off and
+# the own checks wait for the tile's sign-off, whose verdict the top's
+# levels check and whose parasitics the grade's flat timing read, but run
+# whatever that verdict is. make signoff-800 signs off the three 800 MHz
+# configurations, as release 1.1 did.
+.PHONY: signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-eco-layout signoff-eco \
+	signoff-digests signoff-900-tile-layout signoff-900-tile signoff-900-top-layout signoff-900-top \
+	signoff-checks signoff-800
 signoff:
 	@rm -f build/steps/signoff.*.status
-	@$(MAKE) --no-print-directory -k -j 4 signoff-top signoff-eco signoff-checks; \
+	@$(MAKE) --no-print-directory -k -j 4 signoff-digests signoff-900-top signoff-checks; \
+	status=$$?; grep -h -E '^=== .* (passed|FAILED)' build/steps/signoff.*.status 2>/dev/null; \
+	if grep -q -E '^=== .* FAILED' build/steps/signoff.*.status; then status=1; fi; \
+	exit $$status
+
+signoff-800:
+	@rm -f build/steps/signoff.*.status
+	@$(MAKE) --no-print-directory -k -j 4 signoff-top signoff-eco; \
 	status=$$?; grep -h -E '^=== .* (passed|FAILED)' build/steps/signoff.*.status 2>/dev/null; \
 	if grep -q -E '^=== .* FAILED' build/steps/signoff.*.status; then status=1; fi; \
 	exit $$status
@@ -116,39 +127,70 @@ signoff-tile-layout:
 	@mkdir -p build/steps
 	@scripts/run_steps.sh \
 	    "attn_tile-layout=$(MAKE) --no-print-directory -j 1 attn_tile-final attn_tile-views attn_tile-picture" \
-	    | tee build/steps/signoff.1-tile-layout.status
+	    | tee build/steps/signoff.01-tile-layout.status
 
 signoff-tile: signoff-tile-layout
 	@scripts/run_steps.sh \
 	    "attn_tile-signoff=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	    | tee build/steps/signoff.2-tile.status || true
+	    | tee build/steps/signoff.02-tile.status || true
 
 signoff-top-layout: signoff-tile-layout
 	@scripts/run_steps.sh \
 	    "attn_top-layout=$(MAKE) --no-print-directory -j 1 attn_top-final attn_top-gds attn_top-views attn_top-picture" \
-	    | tee build/steps/signoff.3-top-layout.status
+	    | tee build/steps/signoff.03-top-layout.status
 
 signoff-top: signoff-top-layout signoff-tile
 	@scripts/run_steps.sh \
 	    "attn_top-signoff=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	    | tee build/steps/signoff.4-top.status
+	    | tee build/steps/signoff.04-top.status
 
 signoff-eco-layout: signoff-top-layout
 	@scripts/run_steps.sh \
 	    "attn_top_eco-layout=$(MAKE) --no-print-directory -j 1 attn_top_eco-all" \
-	    | tee build/steps/signoff.5-eco-layout.status
+	    | tee build/steps/signoff.05-eco-layout.status
 
 signoff-eco: signoff-eco-layout signoff-tile signoff-top
 	@scripts/run_steps.sh \
 	    "attn_top_eco-signoff=signoff run signoff/attn_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	    | tee build/steps/signoff.6-eco.status
+	    | tee build/steps/signoff.06-eco.status
 
-signoff-checks: signoff-top-layout signoff-eco-layout
+# The rebuilt 800 MHz layouts must be those of releases 1.0 and 1.1
+signoff-digests: signoff-top-layout signoff-eco-layout
+	@scripts/run_steps.sh \
+	    "release-digests=sha256sum --check eco/release_1.0.sha256 eco/release_1.1.sha256" \
+	    | tee build/steps/signoff.07-digests.status
+
+signoff-900-tile-layout:
+	@mkdir -p build/steps
+	@scripts/run_steps.sh \
+	    "attn_tile_900-layout=$(MAKE) --no-print-directory -j 1 attn_tile_900-final attn_tile_900-views attn_tile_900-picture" \
+	    | tee build/steps/signoff.08-tile-900-layout.status
+
+signoff-900-tile: signoff-900-tile-layout
+	@scripts/run_steps.sh \
+	    "attn_tile_900-signoff=signoff run signoff/attn_tile_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	    | tee build/steps/signoff.09-tile-900.status || true
+
+# The grade's top takes its pins from the 800 MHz top's floorplan, and its
+# sign-off holds both grade levels to the 800 MHz layouts
+signoff-900-top-layout: signoff-900-tile-layout signoff-top-layout
+	@scripts/run_steps.sh \
+	    "attn_top_900-layout=$(MAKE) --no-print-directory -j 1 attn_top_900-final attn_top_900-gds attn_top_900-picture" \
+	    | tee build/steps/signoff.10-top-900-layout.status
+
+signoff-900-top: signoff-900-top-layout signoff-900-tile
+	@scripts/run_steps.sh \
+	    "attn_top_900-signoff=signoff run signoff/attn_top_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	    | tee build/steps/signoff.11-top-900.status
+
+signoff-checks: signoff-top-layout signoff-eco-layout signoff-900-top-layout signoff-900-tile
 	@scripts/run_steps.sh \
 	    "own-checks=$(MAKE) --no-print-directory -j 1 check-all" \
 	    "eco-checks=$(MAKE) --no-print-directory -j 1 check-eco" \
 	    "handoff=$(MAKE) --no-print-directory -j 1 handoff" \
-	    | tee build/steps/signoff.7-checks.status
+	    "own-checks-900=$(MAKE) --no-print-directory -j 1 check-900" \
+	    "handoff-900=$(MAKE) --no-print-directory -j 1 handoff-900" \
+	    | tee build/steps/signoff.12-checks.status
 
 clean: attn_tile-clean attn_top-clean
 	rm -rf build/signoff build/steps build/unit
