@@ -241,8 +241,11 @@ last block that ended. It takes the new value at the edge at which
 ``DONE_PENDING`` is set, and it counts modulo 2\ :sup:`32`. The core raises
 done two edges after the edge that accepts the last P/dS beat, or for an
 aborted block as the load stream section states. In the workload of the
-top's testbench, with neither stream stalled, a block reads 7,180 cycles,
-which is 8.98 us at 800 MHz and 7.98 us in the 900 MHz grade.
+top's testbench, with neither stream stalled, ``CYCLES`` reads 7,163 in
+both grades. ``irq_done`` rises 7,180 ``clk`` cycles after the first load
+beat at 800 MHz (8.98 us) and 7,190 in the 900 MHz grade (7.99 us), because
+the done flag's crossing into the 100 MHz ``pclk`` domain spans more core
+cycles at the higher clock.
 
 Interrupt
 =========
