@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -35,7 +36,16 @@ class CheckError(Exception):
     pass
 
 
-def read_settings(path):
+# A level's settings end with this block, which sources a speed grade's own
+# settings last
+GRADE_BLOCK = [
+    'if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} {',
+    "source [file join $::env(FLOW_DIR) settings_$::env(SPEED_GRADE).tcl]",
+    "}",
+]
+
+
+def read_settings(path, overlay=False):
     """Return the ::env settings of a Tcl settings file, refusing anything else."""
     settings = {}
     lines = open(path).read().splitlines()
@@ -44,6 +54,16 @@ def read_settings(path):
         line = lines[index].strip()
         index += 1
         if not line or line.startswith("#"):
+            continue
+        if line == GRADE_BLOCK[0]:
+            block = [entry.strip() for entry in lines[index - 1:index + 2]]
+            if block != GRADE_BLOCK:
+                raise CheckError(f"{path}:{index}: cannot read the speed grade block")
+            index += 2
+            grade = os.environ.get("SPEED_GRADE", "")
+            if grade:
+                print(f"reading the settings of speed grade {grade}", flush=True)
+                settings.update(read_settings(os.path.join(os.path.dirname(path), f"settings_{grade}.tcl"), overlay=True))
             continue
         match = re.match(r"set\s+::env\((\w+)\)\s+(.*)$", line)
         if not match:
@@ -59,7 +79,7 @@ def read_settings(path):
         if "$" in value or re.search(r"\[\s*[A-Za-z_]\w*\s", value):
             raise CheckError(f"{path}:{index}: {name} needs Tcl to evaluate")
         settings[name] = " ".join(value.split())
-    if not settings:
+    if not settings and not overlay:
         raise CheckError(f"{path}: no settings found")
     return settings
 
