@@ -13,7 +13,11 @@ its ECO plan were reviewed in the same way, with the statement of work,
 before the ECO's layout script was written, and gave rows R30 to R43. The
 plan of the 900 MHz speed grade was reviewed with the statement of work,
 the grade's limits and the documents and run records of the 800 MHz design,
-before any work on the grade, and gave rows G1 to G5.
+before any work on the grade, and gave rows G1 to G5. The grade's
+constraints, its closure plan and closure, its power grid plan, the fix of
+its views and the check of the tile's instance timing were then reviewed
+again, by a reading apart from that work, before the release layout, and
+gave rows R44 to R53.
 
 .. list-table::
    :header-rows: 1
@@ -599,8 +603,11 @@ caught, and five are proved equal to the design under the bus rules.
      - Medium
      - The 800 MHz configurations must keep passing with no pending row of
        theirs, and the grade's settings leave their builds unchanged.
-     - The release run's verdicts for ``attn_tile``, ``attn_top`` and
-       ``attn_top_eco`` (900 MHz run 07)
+     - The project's pending list holds no row of the 800 MHz levels, and
+       the locked ``*`` row is not in it. The release run holds the rebuilt
+       1.0 and 1.1 layouts to their digests, so their sign-off verdicts
+       stay those of ECO run 01, and ``make signoff-800`` runs the three
+       configurations again (900 MHz run 07)
    * - G5
      - The budgets derived from the period meet the statement of work's
        budgets in ns. The tile's port budget is 24% of the period and the
@@ -614,3 +621,89 @@ caught, and five are proved equal to the design under the bus rules.
        crossing bound from the period.
      - The grade's sign-off constraint checks, and the specification's
        section on the grade, which derives the budgets
+
+   * - R44
+     - The grid plan scaled the 800 MHz drop with power, but the grade's
+       tile read 0.18% and 0.19% for 1.15 times the power (0.12% at
+       800 MHz), and the grade top's drop had not been measured. On the
+       tile's ratio the top would read up to 2.94% against 2.5%.
+     - Medium
+     - The grade's top was measured: 2.142% on ``VDD`` and 2.087% on
+       ``VSS``, 2.325% and 2.276% with the tile, within the shares, so the
+       grid stays. The north row's extra drop was traced to the phase of
+       the M6 straps at the tiles' mid-height.
+     - 900 MHz runs 03 and 07, the sign-off drop at both levels
+   * - R45
+     - ``make signoff`` no longer runs the sign-off command on the three
+       800 MHz configurations, while design review G4 named their verdicts
+       as its test.
+     - Medium
+     - The release run holds the rebuilt 800 MHz layouts to the digests of
+       releases 1.0 and 1.1, which the work order allows, and the documents
+       say so. ``make signoff-800`` signs them off again.
+     - 900 MHz run 07, the digest step
+   * - R46
+     - The rule that the tile's sign-off reads within 3 ps of flat timing
+       at its worst instance was checked by hand, and flat timing could
+       read a sign-off SPEF of an older tile with the same net names.
+     - Medium
+     - ``check-tile-flat`` compares the tile's sign-off setup at SS and
+       hold at FF with flat timing's sign-off reading inside the tiles, and
+       fails when the sign-off run judged another DEF. Its fault takes a
+       report 10 ps high.
+     - ``make check-900`` (900 MHz run 07)
+   * - R47
+     - The 7 ps hold margin for drivers stronger than the constraints' and
+       the figures of run 05 come from a layout that the grade dropped, with
+       the placer's own west and east pins, in mode ``func`` at SS and FF
+       only.
+     - Medium
+     - The release run compares every view of the grade's final top in
+       both modes at SS, TT and FF for the constraints' driver. The
+       stronger-driver figures stay as measured on that earlier layout,
+       and the integration notes say so.
+     - ``make handoff-900`` (900 MHz run 07)
+   * - R48
+     - The closure record credited the SLVT writeback gate with the whole
+       62.7 ps gain, where the cell's enable setup gives at most 27 ps.
+     - Low
+     - Run 02 gives the gain to the gate, the synthesis margin and the
+       layout that followed together, since no try separated them.
+     - 900 MHz run 02
+   * - R49
+     - The hold repair on the routed wires chose the nets to route again by
+       their count of cell pins, which misses the driver's side of a new
+       delay cell, and in the last layout it padded endpoints rather than
+       mended misses.
+     - Low
+     - It compares each net's whole set of pins before and after, and the
+       record says what the repair did in each layout.
+     - The detailed route stage's log, 900 MHz runs 02 and 07
+   * - R50
+     - The flow's multicycle on ``scan_en`` kept eight core periods, which
+       is 8,888 ps at 1.111 ns, not the 10 ns shift period it stands for.
+     - Low
+     - It takes as many core periods as fit in 10 ns, eight at 800 MHz and
+       nine at 900 MHz.
+     - The top's constraints in mode ``flow``
+   * - R51
+     - A new synthesis margin did not synthesize the top again.
+     - Low
+     - The margin stands in a file that changes only with its value, on
+       which the synthesis depends.
+     - ``flow/attn_top.mk``
+   * - R52
+     - A late-gate pattern that matched no gate left the gate RVT without a
+       message.
+     - Low
+     - Every pattern must match a gate, and the clock stage prints the
+       swaps.
+     - The clock tree stage's log
+   * - R53
+     - The tile's frozen pin check had not run, the grade's pins were not
+       tied to the release digests, and records were cited that did not
+       yet exist.
+     - Low
+     - The grade's top layout waits for the digest step, the release run
+       runs both frozen checks, and the records are written.
+     - 900 MHz run 07

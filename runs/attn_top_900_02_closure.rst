@@ -56,7 +56,13 @@ its delay line. That took setup to +2.6 ps but put scan neighbours of the
 split registers on clock paths 100 ps apart: hold repair at the global
 routes needed 4,474 delay cells and the routes still missed hold by
 10.5 ps, so the split was dropped. The SLVT gate alone
-(``CLOCK_GATE_LATE_MASTER``) closed the gate with +6.3 ps.
+(``CLOCK_GATE_LATE_MASTER``), with the synthesis margin and the layout
+that followed, left the gate's enable at +6.3 ps. The cell itself accounts
+for at most 27 ps of the 62.7 ps: swapped in place on the run 01 layout it
+gained 21.8 ps and left ``first_data[31]`` 26.9 ps short, because its
+faster tree clocked the gated registers earlier. No try separated the rest
+of the gain, which came with the new synthesis and the tree built again
+around the new cell.
 
 Repair margin
 -------------
@@ -76,8 +82,11 @@ to 14 ps on the detailed routes, because the wire behind each south pin is
 long and its extraction differs most from the estimate. A 25 ps margin on
 the global routes doubled the delay cells. A hold repair on the extracted
 routes (``ROUTE_ECO_HOLD_MARGIN``, in the detailed route stage, with every
-placed cell locked and only the nets with new pins routed again) mends the
-last misses: 448 cells at a 4 ps margin, against 1,771 at 10 ps.
+placed cell locked and only the nets whose pins changed routed again) took
+448 cells at a 4 ps margin, for seven endpoints that missed hold by up to
+3.4 ps and those within 4 ps of it, against 1,771 cells at 10 ps. On the
+layout with the 800 MHz pins no endpoint missed hold after the detailed
+route, and its 319 cells padded endpoints within the margin.
 
 Pins
 ----
