@@ -1073,6 +1073,22 @@ lighter input load that the new cell puts on its driver. The tile's worst
 hold path at FF is a scan hop of the ``u_do_row`` registers (+11.8 ps), and
 the hold floor keeps it from losing any slack.
 
+The 900 MHz grade also weighs each swap against the setup slack that it
+spends (``LEAKAGE_MIN_SAVING_PER_PS`` in each level's grade settings). A
+batch that lowers the level's worst setup slack is undone and split down to
+single cells, and a single cell that lowers it must save at least 10 nW of
+leakage at SS for each ps it takes. Swaps that leave the worst slack where it
+was are taken as before. The figure comes from the 800 MHz levels. There an
+LVT to RVT swap saves 6.2 nW at SS on average and an SLVT to LVT swap
+38 nW, and all but a few dozen of them spend no slack. The two swaps on the
+``u_sequencer`` counter that took the top from +50.6 to +19.4 ps saved 0.3
+and 0.65 nW a ps, and the tile's swaps that spent slack saved 3.8 nW a ps
+or more. A ps of setup must buy more than a mean LVT to RVT swap saves for
+nothing, and 10 nW a ps is that figure rounded up. At the tile the rule
+changes little, because the swaps that follow take the slack that a refused
+one leaves, down to the floor. The stage lists every swap that spent slack,
+with its saving and verdict, in ``reports/5_3_leakage_swaps.txt``.
+
 The stage reports the mix and the leakage at SS before and after. The Vt
 report of each level (``make attn_tile-vt-report`` and ``make
 attn_top-vt-report``) gives the final layout's mix by count and area, its

@@ -18,3 +18,9 @@ set ::env(SETUP_MARGIN) 20
 # doubled the delay cells, so the last misses are repaired on the routed
 # wires instead, with this margin in ps.
 set ::env(ROUTE_ECO_HOLD_MARGIN) 4
+
+# Leakage recovery
+# A swap that lowers the worst setup slack must save at least this many nW
+# at SS for each ps that it takes, more than a typical LVT to RVT swap saves
+# (6 nW) without spending any.
+set ::env(LEAKAGE_MIN_SAVING_PER_PS) 10

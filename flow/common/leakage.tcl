@@ -43,6 +43,11 @@ proc timing_met {} {
     expr {[sta::worst_slack -max] >= $setup_floor && [sta::worst_slack -min] >= $hold_floor}
 }
 
+# Leakage of one cell at the slow corner, in nW
+proc cell_leakage_nw {inst} {
+    expr {[lindex [sta::instance_power [get_cells [$inst getName]] [sta::cmd_scene]] 2] * 1e9}
+}
+
 # Move a list of instances to the masters given beside them
 proc swap_all {pairs} {
     foreach {inst master} $pairs {
@@ -122,6 +127,21 @@ foreach inst [$block getInsts] {
 }
 puts "leakage: [llength $movable] LVT and SLVT cells may move, $kept_clock on the clock network, $kept_port on port paths and $kept_marked dont_touch stay"
 
+# Weigh swaps against the setup they spend
+# With LEAKAGE_MIN_SAVING_PER_PS set, a swap that lowers the level's worst
+# setup slack must save at least that many nW at the slow corner for each ps
+# it takes. A batch that lowers it is split down to single cells, so that
+# each cell is weighed alone. Without the setting any swap that keeps the
+# floors stands.
+set weigh [info exists ::env(LEAKAGE_MIN_SAVING_PER_PS)]
+if {$weigh} {
+    set min_saving $::env(LEAKAGE_MIN_SAVING_PER_PS)
+    set swap_report $::env(REPORTS_DIR)/5_3_leakage_swaps.txt
+    set swap_file [open $swap_report w]
+    puts $swap_file "# step instance master slack_ps spent_ps saving_nw verdict"
+    puts [format "leakage: a swap that spends setup must save %.2f nW a ps, swaps in %s" $min_saving $swap_report]
+}
+
 # Raise one step of threshold voltage
 # Cells go in order of their setup slack, most first, in batches that grow
 # while timing holds. A batch that breaks a floor is undone and split, and a
@@ -137,36 +157,84 @@ foreach {from to} {SL L L R} {
     }
     set candidates [lsort -real -decreasing -index 2 $candidates]
 
+    set step_setup [sta::worst_slack -max]
+    set step_leakage [leakage_uw]
+    set setup_now $step_setup
     set moved 0
     set refused 0
     set updates 0
+    set spending {0 0.0 0.0}
+    set declined {0 0.0 0.0}
     set batch 256
     set index 0
     while {$index < [llength $candidates]} {
         set pairs {}
         set undo {}
         foreach candidate [lrange $candidates $index [expr {$index + $batch - 1}]] {
-            lassign $candidate inst twin
+            lassign $candidate inst twin slack
             lappend pairs $inst $twin
             lappend undo $inst [$inst getMaster]
         }
         set size [expr {[llength $pairs] / 2}]
         swap_all $pairs
         incr updates
-        if {[timing_met]} {
-            incr moved $size
-            incr index $size
-            set batch [expr {min(2 * $batch, 2048)}]
-        } elseif {$size == 1} {
+        if {![timing_met]} {
             swap_all $undo
-            incr refused
-            incr index
-        } else {
-            swap_all $undo
-            set batch [expr {$size / 2}]
+            if {$size == 1} {
+                incr refused
+                incr index
+            } else {
+                set batch [expr {$size / 2}]
+            }
+            continue
         }
+
+        # Weigh a swap that lowers the worst setup slack
+        if {$weigh} {
+            set setup_after [sta::worst_slack -max]
+            set spent [expr {$setup_now - $setup_after}]
+            if {$spent > 0 && $size > 1} {
+                swap_all $undo
+                set batch [expr {$size / 2}]
+                continue
+            }
+            if {$spent > 0} {
+                # Read the cell's leakage in both masters
+                # Each power query after a swap costs a new activity pass, so
+                # only the cells that spend setup are read.
+                set leakage_to [cell_leakage_nw $inst]
+                swap_all $undo
+                set saving [expr {[cell_leakage_nw $inst] - $leakage_to}]
+                set verdict [expr {$saving >= $min_saving * $spent ? "moved" : "declined"}]
+                puts $swap_file [format "%s-%s %s %s %.2f %.3f %.3f %s" $from $to [$inst getName] \
+                    [[lindex $undo 1] getName] $slack $spent $saving $verdict]
+                if {$verdict eq "declined"} {
+                    lassign $declined count total_saving total_spent
+                    set declined [list [incr count] [expr {$total_saving + $saving}] [expr {$total_spent + $spent}]]
+                    incr index
+                    continue
+                }
+                swap_all $pairs
+                lassign $spending count total_saving total_spent
+                set spending [list [incr count] [expr {$total_saving + $saving}] [expr {$total_spent + $spent}]]
+            }
+            set setup_now $setup_after
+        }
+        incr moved $size
+        incr index $size
+        set batch [expr {min(2 * $batch, 2048)}]
     }
     puts [format "leakage: %s to %s, %d moved, %d kept by timing, %d timing updates" $from $to $moved $refused $updates]
+    puts [format "leakage: %s to %s saved %.2f uW at %s and took setup from %.1f to %.1f ps" $from $to \
+        [expr {$step_leakage - [leakage_uw]}] $leakage_corner $step_setup [sta::worst_slack -max]]
+    if {$weigh} {
+        puts [format "leakage: %s to %s, %d moved that spent %.1f ps of setup for %.1f nW, %d declined that would have spent %.1f ps for %.1f nW" \
+            $from $to [lindex $spending 0] [lindex $spending 2] [lindex $spending 1] \
+            [lindex $declined 0] [lindex $declined 2] [lindex $declined 1]]
+    }
+}
+if {$weigh} {
+    close $swap_file
 }
 
 # Report the result
