@@ -95,6 +95,37 @@ foreach corner $corners {
     }
 }
 
+# Report insertion delay and skew over the level's own flip-flops
+# The figures above count every sink, at the top the intended leads of the
+# SRAM and tile clock pins too. Here each register's arrival is the mean of
+# its early and late arrival, as for the SRAM figures below.
+set registers {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] getType] eq "CORE"} {
+        lappend registers $pin
+    }
+}
+if {[llength $registers] == 0} {
+    fail "no flip-flop on clk"
+}
+puts "clocks: $level [llength $registers] flip-flops on clk, without macro or tile pins"
+foreach corner $corners {
+    set arrivals {}
+    foreach pin $registers {
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival eq ""} {
+            fail "no clock arrival at [get_full_name $pin] at $corner"
+        }
+        lappend arrivals $arrival
+    }
+    lassign [spread $arrivals] low high mean
+    set early [lindex $registers [lsearch -exact -real $arrivals $low]]
+    set late [lindex $registers [lsearch -exact -real $arrivals $high]]
+    puts [format "clocks: %s clk %s  flip-flops only, insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps, from %s to %s" \
+        $level $corner $low $high $mean [expr {$high - $low}] [get_full_name $early] [get_full_name $late]]
+}
+
 # Report the SRAM side of the top for the early SRAM clock
 if {$level eq "attn_top"} {
     set srams [get_cells -filter "ref_name == fakeram_256x128" *]
