@@ -172,8 +172,9 @@ signoff-900-tile: signoff-900-tile-layout
 	    | tee build/steps/signoff.09-tile-900.status || true
 
 # The grade's top takes its pins from the 800 MHz top's floorplan, and its
-# sign-off holds both grade levels to the 800 MHz layouts
-signoff-900-top-layout: signoff-900-tile-layout signoff-top-layout
+# sign-off holds both grade levels to the 800 MHz layouts, once their
+# digests show them to be the releases'
+signoff-900-top-layout: signoff-900-tile-layout signoff-top-layout signoff-digests
 	@scripts/run_steps.sh \
 	    "attn_top_900-layout=$(MAKE) --no-print-directory -j 1 attn_top_900-final attn_top_900-gds attn_top_900-picture" \
 	    | tee build/steps/signoff.10-top-900-layout.status

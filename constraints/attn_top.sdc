@@ -124,9 +124,15 @@ set_output_delay {*}$core_outside -min 0 $writeback_outputs
 # corner a session. On the trunk-clocked top sign-off read a load-stream
 # input 15.9 ps below the flow's own hold at FF (-7.3 ps, where the flow
 # kept at least +8.6), so the layout flow repairs every core input against
-# an arrival 16 ps earlier than its budget.
+# an arrival 16 ps earlier than its budget. A speed grade measures its own
+# lead and gives it as FLOW_INPUT_HOLD_LEAD_PS.
 if {$mode eq "flow"} {
-    set_input_delay {*}$core_outside -min -16 [concat $load_inputs [get_ports m_axis_pds_tready] $writeback_inputs]
+    set input_hold_lead 16
+    if {[info exists ::env(FLOW_INPUT_HOLD_LEAD_PS)] && $::env(FLOW_INPUT_HOLD_LEAD_PS) ne ""} {
+        set input_hold_lead $::env(FLOW_INPUT_HOLD_LEAD_PS)
+    }
+    set_input_delay {*}$core_outside -min [expr {-$input_hold_lead}] \
+        [concat $load_inputs [get_ports m_axis_pds_tready] $writeback_inputs]
 }
 
 # APB and interrupt
@@ -162,10 +168,12 @@ if {$mode eq "flow"} {
 
     # Give scan_en the shift clock's period
     # The tester switches scan_en only around shift cycles of 10 ns, so its
-    # paths to every scan flip-flop, clock gate and tile get eight core
-    # periods here, as they have in shift mode, and hold stays at edge 0.
-    set_multicycle_path 8 -setup -from [get_ports scan_en]
-    set_multicycle_path 7 -hold -from [get_ports scan_en]
+    # paths to every scan flip-flop, clock gate and tile get as many whole
+    # core periods as fit in one shift period (eight at 800 MHz, nine at
+    # 900 MHz), and hold stays at edge 0.
+    set scan_en_periods [expr {int(10000 / $core_period)}]
+    set_multicycle_path $scan_en_periods -setup -from [get_ports scan_en]
+    set_multicycle_path [expr {$scan_en_periods - 1}] -hold -from [get_ports scan_en]
 }
 
 # Clock crossings

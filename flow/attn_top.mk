@@ -88,7 +88,16 @@ attn_top-check-floorplan: $(ATTN_TOP_LOGS)/3_5_check_floorplan.log
 
 # Synthesis
 # The tile and the SRAMs are cells of their Liberty views.
-$(ATTN_TOP_BUILD)/1_synth.v: $(ATTN_TOP_RTL) $(ATTN_TOP_INCLUDE)/attn_config.vh $(ATTN_TOP_SDC) $(TILE_LIB_SS) $(TOOLS_DIR)/synth.tcl
+# The margin is written to a file that changes only with its value, so that
+# a new margin synthesizes again
+ATTN_TOP_SYNTH_PARAMETERS = $(ATTN_TOP_BUILD)/1_synth.parameters
+write_top_synth_parameters = echo "SYNTH_SETUP_MARGIN_PS=$(ATTN_TOP_SYNTH_MARGIN)"
+$(ATTN_TOP_SYNTH_PARAMETERS): FORCE
+	@mkdir -p $(@D)
+	@$(write_top_synth_parameters) | cmp -s - $@ || $(write_top_synth_parameters) > $@
+
+$(ATTN_TOP_BUILD)/1_synth.v: $(ATTN_TOP_RTL) $(ATTN_TOP_INCLUDE)/attn_config.vh $(ATTN_TOP_SDC) $(TILE_LIB_SS) $(TOOLS_DIR)/synth.tcl \
+		$(ATTN_TOP_SYNTH_PARAMETERS)
 	@mkdir -p $(ATTN_TOP_REPORTS) $(ATTN_TOP_LOGS)
 	@echo "synthesis of attn_top"
 	@start=$$(date +%s); \

@@ -79,7 +79,8 @@ check-floorplan-fault:
 	echo "the floorplan check refused the 20 um channel, as it must"
 
 # Every check and every fault, each to the end
-CHECK_TARGETS = check-floorplan check-scan check-fourstate check-vt check-clocks check-depth check-flat check-tile-views
+CHECK_TARGETS = check-floorplan check-scan check-fourstate check-vt check-clocks check-depth check-flat \
+	$(if $(filter signoff,$(CHECK_FLAT_TILE_PARASITICS)),check-tile-flat) check-tile-views
 check-all:
 	@mkdir -p $(CHECKS_LOGS)
 	@passed=0; failed=0; \
@@ -321,6 +322,33 @@ check-flat-fault:
 	    echo "FAILED: flat timing ran with a tenth of the tile's nets unannotated"; exit 1; \
 	fi
 	@echo "flat timing refused the fast clock, the missing SPEF and the cut tile SPEF, as it must"
+
+# The tile's sign-off against flat timing inside its instances
+# Where flat timing reads the tile's sign-off parasitics, the tile's sign-off
+# setup at SS and hold at FF may read at most CHECK_TILE_FLAT_TOLERANCE ps
+# above flat timing's sign-off reading inside the tiles, and the sign-off run
+# must have judged the tile DEF that flat timing read. It reads the logs of
+# check-flat.
+CHECK_TILE_FLAT_TOLERANCE ?= 3
+CHECK_TILE_FLAT = python3 scripts/compare_tile_flat.py --def $(CHECK_TILE_DEF) \
+	--flat-ss $(CHECKS_LOGS)/flat_func_SS.log --flat-ff $(CHECKS_LOGS)/flat_func_FF.log \
+	--tolerance $(CHECK_TILE_FLAT_TOLERANCE)
+.PHONY: check-tile-flat check-tile-flat-fault
+check-tile-flat:
+	@$(CHECK_TILE_FLAT) --report $(CHECK_TILE_SIGNOFF)/report.json
+
+# The check must refuse a tile report whose setup reads 10 ps higher
+check-tile-flat-fault:
+	@mkdir -p $(CHECKS_BUILD)/tile_flat_fault
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["figures"]["setup_slack_func_SS_ns"] += 0.010; json.dump(report, open(sys.argv[2], "w"))' \
+	    $(CHECK_TILE_SIGNOFF)/report.json $(CHECKS_BUILD)/tile_flat_fault/report.json
+	@$(CHECK_TILE_FLAT) --report $(CHECKS_BUILD)/tile_flat_fault/report.json > $(CHECKS_BUILD)/tile_flat_fault/check.log; \
+	status=$$?; cat $(CHECKS_BUILD)/tile_flat_fault/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q "reads its instances too well" $(CHECKS_BUILD)/tile_flat_fault/check.log; then \
+	    echo "FAILED: the check took a tile sign-off 10 ps above flat timing"; exit 1; \
+	fi; \
+	echo "the check refused the tile sign-off 10 ps above flat timing, as it must"
 
 # Tile timing views against flat timing at the tile ports, at SS, TT and FF
 # Each corner's view and the tile's netlist with that corner's SPEF are timed

@@ -187,8 +187,10 @@ proc node_x {node} {
 # Gates with a late enable
 # A gate whose enable comes late, such as one behind a top input, takes
 # CLOCK_GATE_LATE_MASTER, a cell with a shorter enable setup, before it is
-# copied.
+# copied. Every pattern must match a gate.
+set late_swapped [dict create]
 proc swap_late_gate {gate} {
+    global late_swapped
     if {![info exists ::env(CLOCK_GATE_LATE_INSTANCES)]} return
     foreach pattern $::env(CLOCK_GATE_LATE_INSTANCES) {
         if {[string match $pattern [$gate getName]]} {
@@ -197,6 +199,7 @@ proc swap_late_gate {gate} {
                 error "clock_trunk.tcl: no master $::env(CLOCK_GATE_LATE_MASTER)"
             }
             $gate swapMaster $master
+            dict incr late_swapped $pattern
             return
         }
     }
@@ -250,6 +253,14 @@ foreach iterm $gate_pins {
         $copy setLocation [expr {round([node_x $node])}] [expr {round($spine_y)}]
         $copy setPlacementStatus PLACED
         lappend split_gates [$copy findITerm $::env(CLOCK_GATE_INPUT)]
+    }
+}
+if {[info exists ::env(CLOCK_GATE_LATE_INSTANCES)]} {
+    foreach pattern $::env(CLOCK_GATE_LATE_INSTANCES) {
+        if {![dict exists $late_swapped $pattern]} {
+            error "clock_trunk.tcl: CLOCK_GATE_LATE_INSTANCES pattern $pattern matches no clock gate"
+        }
+        puts "clock: [dict get $late_swapped $pattern] gate $pattern made $::env(CLOCK_GATE_LATE_MASTER)"
     }
 }
 set gate_pins $split_gates

@@ -26,7 +26,18 @@ puts "route: $violations violations left"
 # Repair the last hold misses on the routed wires
 # Where the settings give ROUTE_ECO_HOLD_MARGIN, in ps, hold is repaired
 # again on the extracted wires. Every placed cell is locked, so only the new
-# delay cells move, and only the nets whose pins changed are routed again.
+# delay cells move, and only the nets whose pins changed, on either side of
+# a new cell, are routed again.
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    foreach term [$net getBTerms] {
+        lappend pins [$term getName]
+    }
+    lsort $pins
+}
 if {$violations == 0 && [info exists ::env(ROUTE_ECO_HOLD_MARGIN)]} {
     source $::env(FLOW_DIR)/sram_clock.tcl
     set spef_file $::env(REPORTS_DIR)/5_2_route_eco.spef
@@ -40,7 +51,7 @@ if {$violations == 0 && [info exists ::env(ROUTE_ECO_HOLD_MARGIN)]} {
     }
     set nets_before [dict create]
     foreach net [$block getNets] {
-        dict set nets_before [$net getName] [llength [$net getITerms]]
+        dict set nets_before [$net getName] [net_pins $net]
     }
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
     global_route -start_incremental
@@ -55,7 +66,7 @@ if {$violations == 0 && [info exists ::env(ROUTE_ECO_HOLD_MARGIN)]} {
     set rerouted 0
     foreach net [$block getNets] {
         set name [$net getName]
-        if {[dict exists $nets_before $name] && [dict get $nets_before $name] == [llength [$net getITerms]]} continue
+        if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
