@@ -977,7 +977,7 @@ tile clock pins. Beside it, it prints the same figures over each level's own
 flip-flops alone. On the release 1.0 layout they are 440.2 to 514.6 ps
 (74.4 ps of skew) at SS and 266.2 to 312.8 ps (46.5 ps) at FF at the top,
 and 165.3 to 184.6 ps (19.4 ps) and 91.5 to 104.0 ps (12.6 ps) in the tile
-(top 900 run 04). Neither register figure has a limit of its own, and the
+(900 MHz run 04). Neither register figure has a limit of its own, and the
 check's pass rule is unchanged.
 
 The SRAM clock pins hang on a branch that leads the hub registers driving

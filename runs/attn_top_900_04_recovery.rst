@@ -1,4 +1,4 @@
-Top 900 run 04: leakage recovery weighed against setup
+900 MHz run 04: leakage recovery weighed against setup
 ======================================================
 
 Leakage recovery took any swap that kept the level above its floors. At the
