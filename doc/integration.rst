@@ -544,8 +544,9 @@ that driver, hold at the inputs is exact, and the 25 ps margin of release
 1 ps of optimism, and it refuses the grade's SS view as written before the
 fit.
 
-900 MHz run 05 gives the largest optimism on hold at the top's inputs,
-the same in both modes:
+900 MHz run 05 gives the largest optimism on hold at the top's inputs on
+an earlier layout of the grade, the same in both modes, and 900 MHz run 07
+gives the comparison on the release layout:
 
 ======  ===========================  ======================  =================
 Corner  Lumped capacitance           Fitted early            Largest setup
@@ -563,7 +564,10 @@ A stronger driver sees less of a long wire than ``BUFx2_ASAP7_75t_R``
 does, so the fit is optimistic for it. With ``BUFx4``, ``BUFx12f`` or
 ``BUFx24`` in place of the constraints' driver on both sides of the
 comparison, the grade's views were optimistic on hold at the inputs by up
-to 6.1 ps at SS and 1.9 ps at FF (900 MHz run 05). If your drivers of
+to 6.1 ps at SS and 1.9 ps at FF (900 MHz run 05). That was measured in
+mode ``func`` at SS and FF only, on an earlier layout whose west and east
+pins the placer had set, and the release layout was not measured with
+other drivers (design review R47). If your drivers of
 the top's inputs are stronger than ``BUFx2_ASAP7_75t_R``, keep 7 ps of
 hold margin on them, or time those nets with the set's netlist and SPEF. A
 weaker driver (``HB1xp67``) left hold within 0.6 ps, but setup up to 1.9 ps

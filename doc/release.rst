@@ -1,6 +1,44 @@
 =========================
-Sorsogon-ATTN release 1.1
+Sorsogon-ATTN release 1.2
 =========================
+
+Release 1.2 is Sorsogon-ATTN at commit ``@@RELEASE_COMMIT@@``: release 1.1 with a 900 MHz
+speed grade of the block beside it. The grade has the function of release
+1.1, the outlines, pins and bump sites of the 800 MHz block, and its own
+levels ``attn_tile_900`` and ``attn_top_900``, closed at a core period of
+1.111 ns. Releases 1.0 and 1.1 are unchanged. One ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of that commit rebuilt the
+800 MHz tile, top and ECO top and held them to the digests of releases 1.0
+and 1.1, laid out and signed off both 900 MHz levels, ran the project's own
+checks on both grades and built the hand-off sets of both, in @@SIGNOFF_MINUTES@@ minutes
+on 15 cores (900 MHz run 07):
+
+@@RELEASE_TABLE@@
+
+Releases 1.0 and 1.1 were not signed off again in this run. Their rebuilt
+layouts have the digests that ECO run 01 signed off, and ``make
+signoff-800`` runs their three configurations. Later commits change only
+documents and records.
+
+What changed in 1.2
+===================
+
+* Two new levels, ``attn_tile_900`` and ``attn_top_900``, with their
+  designs, sign-off configurations and locked limits: the core clock at
+  1.111 ns, 5.7 mW for each SRAM, and the static drop shared as 0.5% tile
+  and 2.5% top (specification, section 900 MHz speed grade).
+* The constraints take the functional period as a parameter, and the
+  budgets that the project derives from it are derived again at 1,111 ps
+  (interface and integration notes).
+* The grade's top takes the 800 MHz top's pins, and its sign-off holds both
+  grade levels to the ports, pins and outline of release 1.0.
+* The grade's hand-off views carry an early capacitance at the top's
+  inputs, fitted to the routed wires, so the 25 ps hold margin of release
+  1.1 no longer applies to them (integration notes, section Views of the
+  900 MHz grade).
+
+Release 1.1
+===========
 
 Release 1.1 is Sorsogon-ATTN at commit ``249f41c``: release 1.0 with an
 error interrupt, ``CTRL.ERR_IRQ_EN``, added to the signed-off top by a
@@ -27,7 +65,7 @@ Hand-off        ECO run 01      ``make handoff``: the ECO top's set beside the
 Later commits change only documents and records.
 
 What changed in 1.1
-===================
+-------------------
 
 * ``CTRL`` bit 2, ``ERR_IRQ_EN``, and ``irq_done`` raised by a refused
   start while it is set (interface, sections on the registers and the

@@ -1391,8 +1391,9 @@ The tile closed at 1,111 ps with the 800 MHz flow unchanged, at +39.2 ps of
 setup after detailed routing and +15.0 ps after leakage recovery in the
 flow's own timing, with 0.5% SLVT (900 MHz run 01). The top met setup on its
 placement, but its final database read -56.4 ps at SS, on the writeback's
-first clock gate and the cycle counter. It needed four changes of its
-layout, each a grade setting (900 MHz run 02):
+first clock gate and the cycle counter. It needed these changes of its
+layout, each a grade setting (900 MHz run 02), and the review of the
+grade's closure (design review R44 to R53) added the input hold lead:
 
 .. list-table::
    :header-rows: 1
@@ -1414,7 +1415,8 @@ layout, each a grade setting (900 MHz run 02):
      - The gate's enable comes from ``wb_s_valid`` at the end of its 680 ps
        budget, while its clock pin, at the head of a tree of 228 registers,
        is early. The RVT gate's enable was 56 ps short. The SLVT cell needs
-       20 ps less enable setup and drives its tree faster.
+       20 ps less enable setup, and with the synthesis margin and the tree
+       built again around it the enable met setup.
    * - Setup margin
      - ``SETUP_MARGIN`` = 20
      - The repairs after the clock tree aim 20 ps past zero, so that
@@ -1423,8 +1425,20 @@ layout, each a grade setting (900 MHz run 02):
      - ``ROUTE_ECO_HOLD_MARGIN`` = 4
      - The writeback inputs kept +11 ps of hold on the global routes and
        lost up to 14 ps to the detailed routes. A margin of 25 ps on the
-       global routes doubled the delay cells, so the last misses are
-       repaired on the routed wires, with a 4 ps margin.
+       global routes doubled the delay cells, so hold is repaired again on
+       the routed wires, with a 4 ps margin, and every net whose pins
+       change is routed again.
+   * - Input hold lead
+     - ``FLOW_INPUT_HOLD_LEAD_PS`` = 4
+     - The 800 MHz flow repairs core input hold against an arrival 16 ps
+       early, which sign-off needed on the release 1.0 top. On the grade's
+       top sign-off read the writeback inputs' hold 12.5 ps above the
+       flow's, so the flow padded them with delay that their setup needed.
+   * - Pins
+     - ``ATTN_TOP_PIN_SOURCE``, the 800 MHz top's floorplan
+     - The pin placer set the west and east pins from the grade's own
+       netlist. They are copied from the 800 MHz top, so that the grade
+       drops into its floorplan.
 
 The clock trunk stage swaps the writeback gate before it copies the gate
 into each column, so the copies are SLVT too, and the Vt mix counts them.
@@ -1453,9 +1467,15 @@ Leakage recovery
 ----------------
 
 Recovery in the grade weighs each swap's saving of leakage against the
-slack that the swap costs, so that a path keeps its faster cells where the
-saving is small. At the 800 MHz top, recovery moved 8 cells of the
-sequencer's counter and took the flow's setup from +50.6 to +19.4 ps for
-0.1 uW at SS (top run 12). The floors of the section on threshold voltage
-still apply. 900 MHz run 04 gives the mix, the leakage and the slack before
-and after.
+slack that the swap costs. A batch of swaps that lowers the level's worst
+setup slack is undone and tried again cell by cell, and a cell that spends
+setup moves only if it saves at least 10 nW at SS for each ps it spends
+(``LEAKAGE_MIN_SAVING_PER_PS``), more than a typical LVT to RVT swap saves
+without spending any (6.2 nW). At the 800 MHz top, recovery had moved two
+cells of the sequencer's counter for 14 nW and taken the flow's setup from
++50.6 to +19.4 ps (top run 12). On the grade's release layout the top's
+recovery declined 28 such swaps, which would have spent 291.9 ps of setup
+in sum for 400.9 nW, and kept +37.4 ps, while its other swaps saved
+13.2 uW at SS. In the tile the rule declined 16 swaps, but the others still
+take the flow to the 15 ps floor, as at 800 MHz (900 MHz runs 04 and 07).
+The floors of the section on threshold voltage still apply.

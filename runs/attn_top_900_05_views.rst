@@ -5,8 +5,11 @@ The release 1.1 views of the top are optimistic on hold at its data
 inputs, by up to 21.7 ps at SS, and the 1.1 hand-off asks for 25 ps of
 margin there. This run found the cause in the views, mended it in the views
 of the 900 MHz grade, and built the grade's hand-off sets with
-``make handoff-900`` on the grade's routed tile and top of commit
-``08198ce`` (``excerpts/attn_top_900_05_views.txt``).
+``make handoff-900`` on the grade's routed tile and on the top of the first
+closure try of run 02, with split clock gates and the placer's own west and
+east pins, which that run later dropped
+(``excerpts/attn_top_900_05_views.txt``). 900 MHz run 07 repeats the
+comparison on the release layout.
 
 Cause
 -----
