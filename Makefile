@@ -101,17 +101,17 @@ test ci:
 # Both grades from the sources to GDS and views. The 800 MHz tile, top and
 # ECO top are rebuilt and held to the digests of releases 1.0 and 1.1, the
 # sign-off command runs on the 900 MHz tile and top, and the project's own
-# checks and the hand-off sets run on both grades. The top's sign-off and
-# the own checks wait for the tile's sign-off, whose verdict the top's
-# levels check and whose parasitics the grade's flat timing read, but run
-# whatever that verdict is. make signoff-800 signs off the three 800 MHz
+# checks and the hand-off sets run on both grades. The top's sign-off waits
+# for the tile's, whose verdict its levels check reads, and the grade's own
+# checks wait for both, whose parasitics its flat timing reads. Each runs
+# whatever the verdicts are. make signoff-800 signs off the three 800 MHz
 # configurations, as release 1.1 did.
 .PHONY: signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-eco-layout signoff-eco \
 	signoff-digests signoff-900-tile-layout signoff-900-tile signoff-900-top-layout signoff-900-top \
-	signoff-checks signoff-800
+	signoff-checks signoff-checks-900 signoff-800
 signoff:
 	@rm -f build/steps/signoff.*.status
-	@$(MAKE) --no-print-directory -k -j 4 signoff-digests signoff-900-top signoff-checks; \
+	@$(MAKE) --no-print-directory -k -j 4 signoff-digests signoff-900-top signoff-checks signoff-checks-900; \
 	status=$$?; grep -h -E '^=== .* (passed|FAILED)' build/steps/signoff.*.status 2>/dev/null; \
 	if grep -q -E '^=== .* FAILED' build/steps/signoff.*.status; then status=1; fi; \
 	exit $$status
@@ -182,16 +182,21 @@ signoff-900-top-layout: signoff-900-tile-layout signoff-top-layout signoff-diges
 signoff-900-top: signoff-900-top-layout signoff-900-tile
 	@scripts/run_steps.sh \
 	    "attn_top_900-signoff=signoff run signoff/attn_top_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	    | tee build/steps/signoff.11-top-900.status
+	    | tee build/steps/signoff.11-top-900.status || true
 
-signoff-checks: signoff-top-layout signoff-eco-layout signoff-900-top-layout signoff-900-tile
+signoff-checks: signoff-top-layout signoff-eco-layout
 	@scripts/run_steps.sh \
 	    "own-checks=$(MAKE) --no-print-directory -j 1 check-all" \
 	    "eco-checks=$(MAKE) --no-print-directory -j 1 check-eco" \
 	    "handoff=$(MAKE) --no-print-directory -j 1 handoff" \
+	    | tee build/steps/signoff.12-checks.status
+
+# The grade's flat timing reads the parasitics of both grade sign-off runs
+signoff-checks-900: signoff-900-top signoff-900-tile
+	@scripts/run_steps.sh \
 	    "own-checks-900=$(MAKE) --no-print-directory -j 1 check-900" \
 	    "handoff-900=$(MAKE) --no-print-directory -j 1 handoff-900" \
-	    | tee build/steps/signoff.12-checks.status
+	    | tee build/steps/signoff.13-checks-900.status
 
 clean: attn_tile-clean attn_top-clean
 	rm -rf build/signoff build/steps build/unit

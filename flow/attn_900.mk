@@ -55,9 +55,10 @@ $(GRADE_900_STAMP): $(ECO_TOP_STAMP) $(GRADE_900_PATCHES) $(GRADE_900_LIST)
 	@echo "grade 900: the sources are ready in $(GRADE_900_SRC)"
 
 # Parameters of the grade's runs of make
-# The grade's flat timing reads the tile's parasitics from the tile's own
-# sign-off run, so that its figure inside the tiles compares with that run's.
-# The tile's sign-off must therefore come before check-900.
+# The grade's flat timing reads each level's parasitics from its own
+# sign-off run, so that its figure inside the tiles compares with the tile's
+# run, and the top's long input wires are timed on the extraction that the
+# top's run judges. Both sign-off runs must therefore come before check-900.
 GRADE_900_MAKE = CORE_PERIOD_PS=$(GRADE_900_PERIOD_PS) SPEED_GRADE=900 \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	ATTN_TILE_BUILD=$(ATTN_TILE_900_BUILD) ATTN_TOP_BUILD=$(ATTN_TOP_900_BUILD) \
@@ -67,6 +68,7 @@ GRADE_900_MAKE = CORE_PERIOD_PS=$(GRADE_900_PERIOD_PS) SPEED_GRADE=900 \
 	ATTN_TILE_FIGURE=doc/figures/attn_tile_900_routed.png ATTN_TOP_FIGURES=doc/figures/attn_top_900 \
 	CHECKS_BUILD=$(ATTN_TOP_900_BUILD)/checks CHECK_FOURSTATE_RTL_DIR=$(GRADE_900_SRC)/rtl \
 	CHECK_FLAT_TILE_PARASITICS=signoff CHECK_TILE_SIGNOFF=build/signoff/attn_tile_900 \
+	CHECK_FLAT_TOP_PARASITICS=signoff CHECK_TOP_SIGNOFF=build/signoff/attn_top_900 \
 	CHECK_FOURSTATE_BENCH=$(GRADE_900_SRC)/tests/fourstate/attn_top_fourstate_tb.sv
 
 # Any target of the tile's or the top's flow, for the grade
