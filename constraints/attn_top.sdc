@@ -93,8 +93,19 @@ set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # Port budgets
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set apb_outside [at_mean_arrival pclk]
+
+# Count the budgets from the top's own registers
+# Flat timing of the whole hierarchy gives PORT_REFERENCE_PINS, the reference
+# pin that the top's own sign-off chose for each clock, because the mean
+# arrival over the flat netlist would take in the tiles' registers too.
+proc port_reference {clock} {
+    if {[info exists ::env(PORT_REFERENCE_PINS)] && [dict exists $::env(PORT_REFERENCE_PINS) $clock]} {
+        return [list -clock $clock -reference_pin [get_pins [dict get $::env(PORT_REFERENCE_PINS) $clock]]]
+    }
+    return [at_mean_arrival $clock]
+}
+set core_outside [port_reference clk]
+set apb_outside [port_reference pclk]
 
 # Load stream
 set load_inputs [get_ports {s_axis_load_tdata[*] s_axis_load_tvalid s_axis_load_tlast}]

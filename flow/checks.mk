@@ -277,22 +277,27 @@ endif
 # The flow's extraction by default. With CHECK_FLAT_TOP_PARASITICS=signoff
 # the top takes the parasitics of its own sign-off run in CHECK_TOP_SIGNOFF,
 # so that the top's long input wires are timed on the extraction that
-# sign-off judges, as the tiles' are.
+# sign-off judges, as the tiles' are. The top's port budgets then also count
+# from the reference pins that the top's sign-off chose, since the mean
+# clock arrival over the flat netlist would take in the tiles' registers.
 CHECK_FLAT_TOP_PARASITICS ?= flow
 CHECK_TOP_SIGNOFF ?= build/signoff/attn_top
 ifeq ($(CHECK_FLAT_TOP_PARASITICS),flow)
 CHECK_FLAT_TOP_SPEF_SS = $(CHECK_TOP_SPEF_SS)
 CHECK_FLAT_TOP_SPEF_FF = $(CHECK_TOP_SPEF_FF)
+CHECK_FLAT_TOP_SIGNOFF =
 else ifeq ($(CHECK_FLAT_TOP_PARASITICS),signoff)
 CHECK_FLAT_TOP_SPEF_SS = $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef
 CHECK_FLAT_TOP_SPEF_FF = $(CHECK_TOP_SIGNOFF)/parasitics/FF.spef
+CHECK_FLAT_TOP_SIGNOFF = $(CHECK_TOP_SIGNOFF)
 else
 $(error CHECK_FLAT_TOP_PARASITICS must be flow or signoff, not '$(CHECK_FLAT_TOP_PARASITICS)')
 endif
 
 # $(call check_flat,MODE,CORNER,SDC,LOG_STEM,EXTRA_ENVIRONMENT)
 check_flat = $(CHECK_FLAT_ENV) FLAT_LIBS="$(CHECK_LIBS_$(2))" \
-	FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF_$(2)) FLAT_TILE_SPEF=$(CHECK_FLAT_TILE_SPEF_$(2)) $(5) \
+	FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF_$(2)) FLAT_TILE_SPEF=$(CHECK_FLAT_TILE_SPEF_$(2)) \
+	FLAT_TOP_SIGNOFF=$(CHECK_FLAT_TOP_SIGNOFF) $(5) \
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4).paths.rpt \
 	$(LAYOUT_TIMER) $(CHECK_FLAT_THREADS) scripts/check_flat.tcl > $(4).log 2>&1
 CHECK_FLAT_RUNS = func_SS func_FF shift_SS shift_FF

@@ -86,7 +86,11 @@ if {$parasitics eq "spef"} {
         if {[dict size $missing] > 0 && [tcl::mathop::+ {*}[dict values $missing]] >= 2000} {
             continue
         }
+        # A driver is a cell pin or a top input port
         set pin [get_pins -quiet $line]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $line]
+        }
         if {$pin eq ""} {
             fail "unparsed line in the parasitic annotation report: '$line'"
         }
@@ -123,6 +127,37 @@ if {$parasitics eq "spef"} {
     }
     if {$partial > 0} {
         fail "$partial drivers are only partly annotated"
+    }
+}
+
+# Take the top's port references from its sign-off run
+# The port budgets count from the top's own registers. Over the flat netlist
+# the constraints' mean clock arrival would take in the tiles' registers, so
+# the check gives them the reference pin of each clock that the top's
+# sign-off chose in this mode at this corner.
+if {[info exists ::env(FLAT_TOP_SIGNOFF)] && $::env(FLAT_TOP_SIGNOFF) ne ""} {
+    set effective $::env(FLAT_TOP_SIGNOFF)/timing/$mode/$corner/effective.sdc
+    need $effective
+    set references [dict create]
+    set file [open $effective]
+    foreach line [split [read $file] "\n"] {
+        if {![string match "set_input_delay *" $line] && ![string match "set_output_delay *" $line]} continue
+        if {![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> reference]} continue
+        if {![regexp -- {-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} {
+            fail "unparsed line in $effective: '$line'"
+        }
+        if {[dict exists $references $clock] && [dict get $references $clock] ne $reference} {
+            fail "$effective gives clock $clock two reference pins"
+        }
+        dict set references $clock $reference
+    }
+    close $file
+    if {[dict size $references] == 0} {
+        fail "$effective gives no port reference pin"
+    }
+    set ::env(PORT_REFERENCE_PINS) $references
+    dict for {clock reference} $references {
+        puts "flat: $mode $corner port budgets of $clock count from $reference, as the top's sign-off"
     }
 }
 
