@@ -196,8 +196,22 @@ bumps, the package and the board comes on top of these figures.
 
 In the 900 MHz grade the tile has 0.5% and the top 2.5%, and each SRAM
 counts 5.7 mW (the specification, section 900 MHz speed grade). The grade
-is fed at the same bumps and feed points, and 900 MHz run 07 gives its drop
-at both levels and their sum.
+is fed at the same bumps and feed points, on the same grid:
+
+=====  ==========  ==================  ==================  ==============
+Level  Share       Drop on ``VDD``     Drop on ``VSS``     Run
+=====  ==========  ==================  ==================  ==============
+Tile   0.5%        0.18%               0.19%               900 MHz run 07
+Top    2.5%        2.14%               2.09%               900 MHz run 07
+Sum    3%          2.32%               2.28%
+=====  ==========  ==================  ==================  ==============
+
+The grade's workload draws 214.5 mW, each tile at the 8.47 mW of its own
+sign-off run. In both grades the north row of tiles reads 2.5 to 3 mV more
+than the south row, because the top's M6 straps fall near the middle of the
+south tiles' supply pins and halfway between straps at the north tiles'
+(900 MHz run 03). The drop check feeds each tile's current in at the middle
+of its pins, so this part of the figure errs high.
 
 Clocks
 ======
@@ -239,8 +253,18 @@ The ``clk`` figures come from the project's clock check, which gives none for
 ``pclk``. The ``pclk`` row gives the shortest and longest clock-tree path of
 the Liberty views with an ideal edge at the pin. These figures follow the
 layout and will change with the next release. The 900 MHz grade has a tree
-of the same structure in its own layout, so take its figures from its
-views. The Liberty views carry the tree's delay at each corner as the clock
+of the same structure in its own layout:
+
+=======================================  ====================  ====================
+Figure (900 MHz run 07)                  SS                    FF
+=======================================  ====================  ====================
+Insertion delay of ``clk``               331.1 to 582.6 ps     215.5 to 334.9 ps
+Over the top's flip-flops alone          465.7 to 541.3 ps     281.2 to 329.0 ps
+Tile clock pins                          344.3 to 353.9 ps     219.8 to 226.8 ps
+SRAM clock pins                          352.5 to 356.3 ps     229.3 to 232.3 ps
+=======================================  ====================  ====================
+
+Take the grade's ``pclk`` path from its views. The Liberty views carry the tree's delay at each corner as the clock
 pin's clock-tree path. The port budgets count from the mean clock arrival at
 the port registers, and the constraints of each mode name one register whose
 clock arrival stands for that mean (the reference pin of the port delays). Balance
@@ -583,6 +607,9 @@ Tile               91.4%    8.1%    0.5%     7.03 uW     tile run 07
 Top's own cells    97.6%    2.3%    0.0%     4.97 uW     top run 12
 SRAMs (estimate)                             1,031.2 uW  top run 12
 Block                                        1,148.7 uW
+Tile, 900 MHz      88.4%    11.0%   0.6%     8.40 uW     900 MHz run 07
+Top's own, 900     89.3%    4.8%    5.9%     25.82 uW    900 MHz run 07
+Block, 900 MHz                               1,191.5 uW  900 MHz run 07
 =================  =======  ======  =======  ==========  ============
 
 The shares count cells. The specification limits SLVT to 25% and asks for
@@ -592,6 +619,17 @@ view and is an estimate, so the block's total is an estimate too.
 
 What was checked
 ================
+
+Release 1.2 was built by one ``make signoff`` run from a clean checkout of
+commit ``c8ed671`` (900 MHz run 07). It rebuilt the 800 MHz tile, top and
+ECO top with the digests of releases 1.0 and 1.1, and gave SIGNOFF PASS for
+``attn_tile_900`` and ``attn_top_900``, whose runs add the frozen check of
+ports, pins and outline against the release 1.0 layouts. The own checks
+below passed on both grades. On the grade, flat timing times both levels on
+their sign-off parasitics and counts the top's port budgets from the
+reference pins of the top's sign-off, and a check of its own holds the
+tile's sign-off to flat timing inside its instances, within 3 ps. The
+800 MHz configurations were not signed off again in that run.
 
 Release 1.1 was built by one ``make signoff`` run from a clean checkout of
 commit ``249f41c`` (ECO run 01). It rebuilt the tile and the top of release

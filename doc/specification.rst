@@ -1326,15 +1326,20 @@ grows by 1,250/1,111 = 1.125 and each SRAM counts 5.7 mW, so the workload
 draws about 210.6 mW, and the top's drop comes to about 2.10% on ``VDD`` and
 2.05% on ``VSS``. The bump sites must stay for the grade to drop in, so the
 feeds cannot move closer to the load. The grade therefore gives the top
-2.5%, which leaves it about 0.4 points, and the tile 0.5%. The tile's drop
-grows by the same factor to well under its new share.
+2.5%, which leaves it about 0.4 points, and the tile 0.5%.
 
-The grade's top keeps the bump sites and feed points of the 800 MHz top.
-Its sign-off reads ``signoff/attn_top_bumps.toml``, and its power-grid stage
-must write the same feed points again. 900 MHz run 03 measures the grade's
-drop at each level against the new shares and records the grade's power
-grid. The release run (900 MHz run 07) gives the drop at both levels and
-their sum.
+The grade's top keeps the bump sites, feed points and grid of the 800 MHz
+top. Its sign-off reads ``signoff/attn_top_bumps.toml``, and its power-grid
+stage must write the same feed points again. On the release layout the top
+reads 2.14% on ``VDD`` and 2.09% on ``VSS`` at 214.5 mW, the tile 0.18% and
+0.19% at 8.47 mW, and the two levels together 2.32% and 2.28% (900 MHz run
+07), so the grid needed no change. The tile's drop grew 1.5 times for 1.15
+times the power, so the drop does not scale with power alone (design
+review R44). The north row of tiles reads 2.5 to 3 mV more than the south
+row at both grades, because the top's M6 straps, 5.4 um apart, fall near
+the middle of the south tiles' M5 supply pins and halfway between straps at
+the north tiles', 142.56 um higher, and the drop check feeds each tile's
+current in at that middle (900 MHz run 03).
 
 How the grade is built
 ----------------------
