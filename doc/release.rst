@@ -13,7 +13,22 @@ and 1.1, laid out and signed off both 900 MHz levels, ran the project's own
 checks on both grades and built the hand-off sets of both, in @@SIGNOFF_MINUTES@@ minutes
 on 15 cores (900 MHz run 07):
 
-@@RELEASE_TABLE@@
+================  ===============  =====================================================
+Part              Run              Verdict
+================  ===============  =====================================================
+Tile, 900 MHz     900 MHz run 07   SIGNOFF PASS, @@TILE_CHECKS@@ checks, with the frozen check
+                                   against the release 1.0 tile
+Top, 900 MHz      900 MHz run 07   SIGNOFF PASS, @@TOP_CHECKS@@ checks, with the frozen check
+                                   against the release 1.0 top and the levels check
+1.0 and 1.1       900 MHz run 07   The rebuilt tile, top and ECO top equal the digests
+                                   of ``eco/release_1.0.sha256`` and
+                                   ``eco/release_1.1.sha256``
+Own checks        900 MHz run 07   18 of 18 on the grade with their faults, 16 of 16 on
+                                   the 1.0 top, 5 of 5 on the ECO top
+Hand-off          900 MHz run 07   ``make handoff`` and ``make handoff-900``: the
+                                   sets of both grades, every view compared with
+                                   detailed timing in both modes at SS, TT and FF
+================  ===============  =====================================================
 
 Releases 1.0 and 1.1 were not signed off again in this run. Their rebuilt
 layouts have the digests that ECO run 01 signed off, and ``make
