@@ -2,7 +2,7 @@
 Sorsogon-ATTN release 1.2
 =========================
 
-Release 1.2 is Sorsogon-ATTN at commit ``@@RELEASE_COMMIT@@``: release 1.1 with a 900 MHz
+Release 1.2 is Sorsogon-ATTN at commit ``c8ed671``: release 1.1 with a 900 MHz
 speed grade of the block beside it. The grade has the function of release
 1.1, the outlines, pins and bump sites of the 800 MHz block, and its own
 levels ``attn_tile_900`` and ``attn_top_900``, closed at a core period of
@@ -10,15 +10,15 @@ levels ``attn_tile_900`` and ``attn_top_900``, closed at a core period of
 SIGNOFF_FLAGS=--record`` on a clean checkout of that commit rebuilt the
 800 MHz tile, top and ECO top and held them to the digests of releases 1.0
 and 1.1, laid out and signed off both 900 MHz levels, ran the project's own
-checks on both grades and built the hand-off sets of both, in @@SIGNOFF_MINUTES@@ minutes
+checks on both grades and built the hand-off sets of both, in 119 minutes
 on 15 cores (900 MHz run 07):
 
 ================  ===============  =====================================================
 Part              Run              Verdict
 ================  ===============  =====================================================
-Tile, 900 MHz     900 MHz run 07   SIGNOFF PASS, @@TILE_CHECKS@@ checks, with the frozen check
+Tile, 900 MHz     900 MHz run 07   SIGNOFF PASS, 28 checks, with the frozen check
                                    against the release 1.0 tile
-Top, 900 MHz      900 MHz run 07   SIGNOFF PASS, @@TOP_CHECKS@@ checks, with the frozen check
+Top, 900 MHz      900 MHz run 07   SIGNOFF PASS, 31 checks, with the frozen check
                                    against the release 1.0 top and the levels check
 1.0 and 1.1       900 MHz run 07   The rebuilt tile, top and ECO top equal the digests
                                    of ``eco/release_1.0.sha256`` and

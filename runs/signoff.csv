@@ -11,6 +11,18 @@ attn_tile,setup_slack_ns,0.020322
 attn_tile,synth_cells,25015
 attn_tile,timed_endpoints,25868
 attn_tile,wire_length_um,115582
+attn_tile_900,cell_area_um2,4648.63
+attn_tile_900,core_area_um2,7959.98
+attn_tile_900,die_area_um2,8082.69
+attn_tile_900,excepted_endpoints,0
+attn_tile_900,exceptions,2
+attn_tile_900,hold_slack_ns,0.013846
+attn_tile_900,period_ns,1.111
+attn_tile_900,power_mw,8.47462
+attn_tile_900,setup_slack_ns,0.018835
+attn_tile_900,synth_cells,24914
+attn_tile_900,timed_endpoints,25868
+attn_tile_900,wire_length_um,114590
 attn_top,bench_block_cycles,7180
 attn_top,cell_area_um2,3877.36
 attn_top,core_area_um2,60819.6
@@ -25,6 +37,20 @@ attn_top,setup_slack_ns,0.032701
 attn_top,synth_cells,13249
 attn_top,timed_endpoints,33754
 attn_top,wire_length_um,806786
+attn_top_900,bench_block_cycles,7190
+attn_top_900,cell_area_um2,3949.5
+attn_top_900,core_area_um2,60819.6
+attn_top_900,die_area_um2,161660
+attn_top_900,excepted_endpoints,672
+attn_top_900,exceptions,10
+attn_top_900,hold_slack_ns,0.012312
+attn_top_900,max_delays_ns,11.111
+attn_top_900,period_ns,1.111
+attn_top_900,power_mw,214.458
+attn_top_900,setup_slack_ns,0.013328
+attn_top_900,synth_cells,13273
+attn_top_900,timed_endpoints,33758
+attn_top_900,wire_length_um,821208
 attn_top_eco,bench_block_cycles,7180
 attn_top_eco,cell_area_um2,3878.56
 attn_top_eco,core_area_um2,60819.6

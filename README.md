@@ -4,62 +4,60 @@ Sorsogon-ATTN is the attention backward engine of a training accelerator. For
 sixteen query rows against a block of 128 keys it rebuilds each row's
 log-sum-exp, recomputes every probability P, and forms dS = P(dP - D), which
 leave the block rounded to BF16 for the neighbouring matrix engine. It is
-hardened on ASAP7 at 800 MHz in two levels: sixteen copies of one tile
-(`attn_tile`, one query row each, four BF16 lanes) and a top (`attn_top`) with
-the sequencer, the APB registers, the load path, eight 256x128 SRAMs holding K
-and V, the operand broadcast spine and the vector unit's writeback
-pass-through. Release 1.1 adds an error interrupt, made as an ECO on the
-routed top of release 1.0.
+hardened on ASAP7 in two levels: sixteen copies of one tile (`attn_tile`, one
+query row each, four BF16 lanes) and a top (`attn_top`) with the sequencer,
+the APB registers, the load path, eight 256x128 SRAMs holding K and V, the
+operand broadcast spine and the vector unit's writeback pass-through.
+Release 1.0 runs at 800 MHz, and release 1.1 adds an error interrupt, made as
+an ECO on its routed top. Release 1.2 adds a 900 MHz speed grade
+(`attn_tile_900` and `attn_top_900`) with the function of 1.1, in the same
+outlines and on the same pins, so that it drops into the 800 MHz floorplan.
 
 ![The placed top: sixteen tiles in two rows, the hub with the eight SRAMs in the middle, the spine between the rows](doc/figures/attn_top_placed.png)
 
 ## Targets and results
 
-Release 1.1 is signed off by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit `249f41c`, which rebuilt both levels of release 1.0, made the ECO on the routed top, and ran the sign-off command on the tile, the top and the ECO top and the project's own checks in 156 minutes: ECO run 01. The rebuilt tile and top have release 1.0's digests and sign-off figures (tile run 07 and top run 12, release 1.0 at commit `64bff2c`), so the rows below that name those runs hold for 1.1 too. The records are in [runs/](runs/README.rst), and the [release note](doc/release.rst) lists what each release holds.
+Release 1.2 is signed off by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit `c8ed671`, which rebuilt the 800 MHz tile, top and ECO top and held them to the digests of releases 1.0 and 1.1, laid out and signed off both 900 MHz levels, and ran the project's own checks and hand-off sets of both grades in 119 minutes: 900 MHz run 07. The 800 MHz figures are those of release 1.1 (tile run 07, top run 12, ECO run 01), which the digests show to be unchanged. The records are in [runs/](runs/README.rst), and the [release note](doc/release.rst) lists what each release holds.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | 800 MHz, releases 1.0 and 1.1 | 900 MHz, release 1.2 (run 07) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty | 800 MHz | tile +20.3 ps, top +32.7 ps (sign-off) | tile 07, top 12 |
-| Hold at FF, 10 ps uncertainty | met | tile +11.5 ps, top +12.3 ps (sign-off) | tile 07, top 12 |
-| Flat timing across both levels, each tile at its own instance with its parasitics | setup and hold met in both modes at SS and FF | func: setup +5.9 ps at SS, hold +11.7 ps at FF; shift: +755.2 ps at SS, +11.7 ps at FF | check-flat, top 12 |
-| Tile timing views against flat timing at the tile pins | within a few ps, or pessimistic | at most 2.2 ps optimistic at SS, 1.4 at TT, 0.7 at FF on register paths | check-tile-views, top 12 |
-| Block time, first load beat to `irq_done` | at most 7,600 cycles | 7,180 cycles | top testbench, run workload |
-| Cells per tile (planned 26,000) | limit 52,000, synthesis at most 1.5 times that | 25,015 synthesized, 28,161 placed | tile 07 |
-| Top's own cells (planned 14,000) | limit 28,000 | 13,249 synthesized, 25,361 placed | top 12 |
-| Hold repair cells in the top | far fewer than top run 08 | 3,267 (7,353 in top run 08) | top 12 |
-| Vt mix, each level | SLVT at most 25%, RVT at least 30% | tile 91.4% RVT, 8.1% LVT, 0.5% SLVT; top 97.6%, 2.3%, 0.0% | check-vt, top 12 |
-| TT leakage, after recovery | reported | tile 7.03 uW (18.5 uW before); top's own cells 4.97 uW; block about 1,149 uW with the SRAMs' 1,031 uW, an estimate | check-vt, tile 07 |
-| Tile utilization | 58% | 58.7% | tile 07 |
-| Top's own region utilization | 52% | 50.9% placed | check-floorplan, top 12 |
-| Outline | about twice as wide as tall, channels at most 12 um, die area within the frozen outline | tile 8,082.7 um2 (goal 8,083), top 580.2 x 278.6 um, 161,660 um2 (goal 161,661), aspect 2.08, spine 10.8 um | tile 07, top 12 |
-| SRAM read to tile word register | exactly 4 cycles | 4 on all 16,384 paths | check-depth, top 12 |
-| SRAM input hold at FF (design review R1) | met without delay cells | +49.9 ps worst of 1,104 inputs, SRAM clock 58.4 ps early at FF, no delay cell | check-clocks, top 12 |
-| Top clock tree skew | about half of top run 08's | 224 ps at SS and 99 ps at FF counting the SRAM and tile pins' intended leads (185 and 106 ps in run 08); hold cells down by 56% | check-clocks, top 12 |
-| Static IR drop | 3% a rail: tile 1%, top 2% | tile 0.12%; top 1.86% on VDD and 1.81% on VSS; tile and top together 1.98% on VDD and 1.94% on VSS | tile 07, top 12 |
-| Coverage, lines and branches | at least 90% | tile 99.5% and 99.3%, top 96.3% and 93.8% | tile 07, top 12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | tile 29 and 18, top 29 and 19 | tile 07, top 12 |
-| ECO top: setup at SS and hold at FF, both modes | met | func +31.8 ps at SS and +12.3 ps at FF, shift +766.4 ps and +12.3 ps (sign-off) | ECO 01 |
-| ECO size: cells added, moved, removed, resized; nets routed again | fewest cells; no start cell moved; only the changed nets | 8 cells added (goal at most 8), none moved, removed or resized; 22 nets, exactly those whose pins change | ECO 01 |
-| ECO top: flat timing, func setup SS / hold FF | met | +5.9 / +11.7 ps, as on 1.0 | check-eco, ECO 01 |
-| ECO top: static drop, VDD and VSS | 2% of the 3% | 1.86% on VDD and 1.81% on VSS, as on 1.0 | ECO 01 |
-| ECO top: leakage | reported | 1,036.85 uW at SS with the SRAMs (1.2 nW more than on 1.0); own cells 4.97 uW at TT | ECO 01, check-eco |
-| ECO top: coverage and mutants on the patched sources | top's bars | lines 96.3%, branches 93.8%; mutants 29 of 30, 19 of 20 in control | ECO 01 |
-| ECO top: scan chain 16 | one longer | 79 flip-flops, all chains shift | check-eco, ECO 01 |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 40 ps uncertainty, sign-off | 800 MHz; 900 MHz in the grade | tile +20.3 ps, top +32.7 ps, ECO top +31.8 ps (tile 07, top 12, ECO 01) | tile +18.8 ps, top +13.3 ps |
+| Hold at FF, 10 ps uncertainty, sign-off | met | tile +11.5 ps, top +12.3 ps | tile +13.8 ps, top +12.3 ps |
+| Both modes at SS, TT and FF | met | shift setup +766.4 ps at SS (ECO 01) | every corner and mode met; shift setup +787.5 ps at SS |
+| Flat timing across both levels, func setup SS / hold FF | met in both modes | +5.9 / +11.7 ps (check-flat, top 12) | +12.8 / +12.3 ps, inside the tiles +18.8 / +13.9 ps (check-900) |
+| Tile's sign-off against flat timing at its worst instance | within 3 ps, or pessimistic | 14.4 ps optimistic (900 MHz run 06) | 0.0 ps (check-tile-flat) |
+| Tile views against flat timing at the tile pins | within a few ps, or pessimistic | at most 2.2 ps optimistic at SS (top 12) | passed (check-tile-views) |
+| Top's Liberty views against detailed timing | within 1 ps, or pessimistic | hold at the data inputs up to 21.7 ps optimistic, 25 ps margin asked (ECO 01) | every figure within 0.9 ps, both modes at SS, TT and FF (handoff-900) |
+| Block time, first load beat to `irq_done` | at most 7,600 cycles | 7,180 cycles, 8.98 us | 7,190 cycles, 7.99 us |
+| Cells per tile (planned 26,000) | limit 52,000 | 25,015 synthesized, 28,161 placed | 24,914 synthesized, 28,134 placed |
+| Top's own cells (planned 14,000) | limit 28,000 | 13,265 synthesized, 25,369 placed (ECO 01) | 13,273 synthesized, 26,110 placed |
+| Hold repair cells in the top | few | 3,267 (top 12) | 3,215 on the global routes and 462 on the routed wires |
+| Vt mix, each level | SLVT at most 25%, RVT at least 30% | tile 91.4% RVT, 0.5% SLVT; top 97.6%, 0.0% | tile 88.4% RVT, 0.6% SLVT; top 89.3%, 5.9% |
+| TT leakage, after recovery | reported | tile 7.03 uW, top's own 4.97 uW, block about 1,149 uW with the SRAMs, an estimate | tile 8.40 uW, top's own 25.82 uW, block about 1,191 uW, an estimate |
+| Workload power and energy of one block | reported | 186.8 mW, 1.68 uJ, estimates | 214.5 mW, 1.71 uJ, estimates |
+| Tile utilization; top's own region | 58%; 52% | 58.7%; 52.1% routed | 58.9%; 52.3% routed |
+| Outline and pins | the frozen outlines; the grade on the 800 MHz pins | tile 8,082.7 um2, top 161,660 um2, aspect 2.08, spine 10.8 um | the same outlines, and every port, pin shape and pin order of both levels equal to release 1.0's (sign-off frozen check) |
+| SRAM read to tile word register | exactly 4 cycles | 4 on all 16,384 paths | 4 on all 16,384 paths (check-depth) |
+| SRAM input hold at FF (design review R1) | met without delay cells | +49.9 ps, SRAM clock 58.4 ps early | +52.6 ps, SRAM clock 62.0 ps early, no delay cell |
+| Top clock tree over flip-flops alone, skew SS / FF | reported | 74.4 / 46.5 ps, insertion 440 to 515 ps at SS | 75.6 / 47.8 ps, insertion 466 to 541 ps at SS |
+| Top clock tree with the SRAM and tile pins' leads, skew SS / FF | reported | 224.4 / 98.6 ps | 251.6 / 119.4 ps |
+| Static drop a rail, VDD / VSS | 3%: tile 1% and top 2%; grade 0.5% and 2.5% | tile 0.12 / 0.12%, top 1.86 / 1.81%, sum 1.98 / 1.94% | tile 0.18 / 0.19%, top 2.14 / 2.09%, sum 2.32 / 2.28% |
+| Coverage, lines and branches | at least 90% | tile 99.5% and 99.3%, top 96.3% and 93.8% | the same on the grade's sources |
+| Mutants caught | 26 of 30, 14 of 20 in control | tile 29 and 18, top 29 and 19 | tile 29 and 18, top 29 and 19 |
+| ECO of release 1.1: cells added, moved, removed, resized; nets routed again | fewest cells, only the changed nets | 8, 0, 0, 0; 22 nets (ECO 01) | not applicable |
 
 ## Status
 
-Release 1.1 is signed off: SIGNOFF PASS for the tile (27 checks), the top of release 1.0 (30 checks) and the ECO top (32 checks, with the frozen check, the ECO's goals and its fault), all in ECO run 01. The project's own checks pass on the 1.0 top (sixteen with their faults) and on the ECO top (scan, four-state reset on the patched RTL, flat timing, clocks, Vt and leakage), and `make handoff` built the ECO top's set beside the tile's. The RTL, constraints and flow scripts of release 1.0 are unchanged, and `make` still rebuilds its databases with the same digests; the 1.1 change stands as patches in [eco/](eco/) and as the ECO stages of `make attn_top_eco-all` (specification, section Release 1.1 change).
+Release 1.2 is signed off: SIGNOFF PASS for `attn_tile_900` (28 checks) and `attn_top_900` (31 checks, with the frozen check against the release 1.0 layouts) in 900 MHz run 07, with the rebuilt 800 MHz tile, top and ECO top equal to the digests of releases 1.0 and 1.1, the project's own checks passing on both grades, and the hand-off sets of both built. Releases 1.0 and 1.1 are unchanged, and their sign-off verdicts are those of ECO run 01; `make signoff-800` signs them off again.
 
-- Closed in 1.1: the error interrupt in the interface and the specification; the RTL and testbench patches, with the testbench checking `irq_done` at every `pclk` edge and the cases of design review R39 and R40; coverage and mutants on the patched sources at the top's bars; the netlist change derived from the patched RTL's synthesis and proved equal to it by the sign-off equivalence check with `scan_mode` free; the ECO of eight cells on free sites with the new register on chain 16, its clock from the existing leaf and only the 22 changed nets routed again; its sign-off configuration with the frozen check and goals; the own checks on the ECO top; hand-off views without the reset optimism, shift-mode views and the comparison in both modes; the review of the change (R30 to R43); the masks list; CI with the ECO's lock, design and bench.
-- Closed in 1.0 and unchanged: the specification, interface and review table, with the closure reading (R14 to R18), the clock tree reading (R19 to R25) and the surviving mutants (R26 to R29); the bit-exact model; the RTL at `LANES` = 4; both testbenches in Verilator and the four-state simulator; scan chains, the top's clock trunk, routing, GDS and views at both levels; leakage recovery; Vt reports; constraints by mode; the own checks, each seen to fail on a bad input; flat timing with every level's parasitics; the integration notes.
-- Margins that stay, each with its measured reason in the constraints or the specification: a 16 ps early arrival for core input hold in the layout flow (top run 11), the top's 15 ps hold repair margin, and the 15 ps setup floor of leakage recovery.
-- Not met or not checked in 1.1: the equivalence checker gave no answer on the ECO top in four runs of up to 15 minutes, so the sign-off command's equivalence and RTL checks alone prove the ECO netlist ([tools/README.rst](tools/README.rst)). The sign-off DRC checks a fifth of the die's windows at random, so it may not have looked at the changed area, where the router reported no violation. The mutants of the sign-off check drew no line of the change; hand-made mutants of the new lines were caught once, outside any committed check. The ECO top's coverage and mutants run in `make signoff`, not in CI, to keep CI near its time. Four of the eight new cells stand in the rectangle of the load-control placement region, which holds no group in the final database.
-- Weaknesses: setup at SS fell by 0.9 ps (+32.7 to +31.8 ps) on a `clk` path beside the new wires, through coupling. The top's data inputs stay optimistic in the Liberty views on hold by up to 21.7 ps at SS, which the integration notes tell you to keep as margin. The clock check's skew did not halve (top run 11). Flat setup inside the tiles reads +5.9 ps, 9.1 ps below the tile's own flow. The top keeps 0.14 points of its 2% drop share, and the north row of tiles reads 2.5 to 3 mV above the south row, untraced. At the top, recovery spent 31 ps of setup for 0.1 uW at SS. A start that a core reset drops still raises no interrupt (design review R41).
-- Mutants: every survivor of the sign-off check is caught by a test or proved equal to the design by `make mutant-proofs` ([tests/mutants](tests/mutants/README.rst), design review R27 to R29). The ECO configuration draws the same mutants, with the same two survivors, top 20 and 104, that the proofs cover.
-- CI (`.ci/run`, which runs `make test` in seven steps) passed on a clean clone of `249f41c` with an empty HOME in 29.5 minutes, above the 20 minutes aimed at; the commits after it change documents and records only.
+- Closed in 1.2: the grade's levels, designs, sign-off configurations and locked limits; the constraints and flow with the period and the grade's settings as parameters, and the derived budgets at 1,111 ps; the first reading by path class and the closure plan (900 MHz run 01); closure of both levels at 1.111 ns without RTL changes (run 02); the tile's sign-off held to flat timing at its instances, within 3 ps by a check of its own (run 06); the drop within the new shares, with the north-south difference traced to the phase of the top's M6 straps (run 03); recovery that weighs each swap's saving against the slack it spends (run 04); views within 1 ps of detailed timing at every figure, with the input hold fixed in the views (run 05); the drop-in pins and outline held by sign-off; the review of the grade's plan (G1 to G5) and of its implementation (R44 to R53); CI with the grade's lock, design, bench and early runs.
+- Closed in 1.1 and 1.0 and unchanged: the error interrupt by an ECO, the specification, interface and review table, the bit-exact model, the RTL, both testbenches, scan, routing, GDS and views at both levels, leakage recovery, Vt reports, constraints by mode, the own checks and the integration notes.
+- Not met or not checked in 1.2: the 900 MHz top keeps the least setup at the writeback inputs, +13.3 ps at SS in sign-off, because their 680 ps budget stays in ns. The hold margin of 7 ps that the integration notes give for drivers stronger than the constraints' was measured on an earlier layout of the grade, in mode `func` at SS and FF only (design review R47). Releases 1.0 and 1.1 were held to their digests in the release run, not signed off again. The 800 MHz flat check still counts its port budgets from the mean over both levels' registers. The sign-off DRC samples a part of the die's windows.
+- Weaknesses that stay from 1.1: the equivalence checker gave no answer on the ECO top, so the sign-off command's equivalence and RTL checks alone prove the ECO netlist ([tools/README.rst](tools/README.rst)); the mutants of the sign-off check drew no line of the ECO's change; four ECO cells stand in the load-control region's rectangle; a start that a core reset drops raises no interrupt (design review R41); the 1.1 views keep their 25 ps input hold margin.
+- CI (`.ci/run`, which runs `make test`) passed on a clean clone of `c8ed671` with an empty HOME in 45 minutes (44 min 56 s), while the release run shared the machine. It now also runs the lock, design and bench checks and the early sign-off of both 900 MHz levels.
 - Open: nothing. [signoff/pending](signoff/pending) is empty.
 
-RTL freeze: the RTL is frozen at commit `84718e8`. Three later changes, all in the top, each name their reason in their commit and are listed in the specification's section on the outline at RTL freeze: `d3a36cc` and `5c9efa7` (reset and start behaviour, design review R9 and R11) and `6827f83` (sign-off reports of top run 07). Release 1.1 changes no file in `rtl/`; its RTL change is the patch `eco/attn_apb_regs.patch`.
+RTL freeze: the RTL is frozen at commit `84718e8`, with the three later changes listed in the specification's section on the outline at RTL freeze. Release 1.1 changes no file in `rtl/`; its RTL change is the patch `eco/attn_apb_regs.patch`. The 900 MHz grade needed no RTL change.
 
 ## Using the repository
 
@@ -71,14 +69,18 @@ on a new machine.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration run: model tests, both testbenches with coverage and mutants, the ECO configuration's bench on the patched sources, the proofs of the mutants that are equal to the design, the same benches in the four-state simulator, the tile's flow through global placement with its floorplan check and equivalence proof, and the early sign-off of both levels |
+| `make test` | The continuous-integration run: model tests, both testbenches with coverage and mutants, the benches of the ECO configuration and of both 900 MHz levels, the proofs of the mutants that are equal to the design, the same benches in the four-state simulator, the tile's flow through global placement with its floorplan check and equivalence proof, and the early sign-off of the four levels |
 | `make attn_tile-place`, `make attn_top-place` | Synthesis through detailed placement of one level |
-| `make signoff` | Both levels from a clean checkout to GDS and hand-off views, the release 1.1 ECO on the routed top, then the sign-off command on the tile, the top and the ECO top, the project's own checks on both tops and the hand-off sets, in about 160 minutes on 15 cores. Add `SIGNOFF_FLAGS=--record` after a change that moves the main figures, and commit `runs/signoff.csv` |
+| `make attn_tile_900-TARGET`, `make attn_top_900-TARGET` | Any target of the tile's or the top's flow for the 900 MHz grade, such as `make attn_top_900-final`, with the grade's period, settings, sources and build folders |
+| `make attn_tile_900-path-classes`, `make attn_top_900-path-classes` | The worst setup path of each class at one stage, with its depth and Vt flavours |
+| `make signoff` | Release 1.2's sign-off from a clean checkout: the 800 MHz tile, top and ECO top rebuilt and held to the digests of releases 1.0 and 1.1, both 900 MHz levels laid out and signed off, the project's own checks and the hand-off sets of both grades, in about 120 minutes on 15 cores. Add `SIGNOFF_FLAGS=--record` after a change that moves the main figures, and commit `runs/signoff.csv` |
+| `make signoff-800` | The sign-off command on the three 800 MHz configurations, as release 1.1 ran it |
 | `make attn_top_eco-all` | The ECO: the patched sources, their synthesis, the derived netlist change, the layout change on the 1.0 top's database, extraction, GDS, picture, views, Vt report and the list of changed layers, in `build/attn_top_eco/` |
 | `make check-eco` | The own checks on the ECO top: scan shift, four-state reset of the patched RTL with its fault, flat timing, clocks, Vt and leakage |
 | `make bench-eco`, `make attn_top_eco-bench` | The ECO configuration's lock, design and bench on the patched sources; the second adds coverage and mutants |
 | `make handoff` | The hand-off sets in `build/handoff/`, the ECO top's beside the tile's: GDS, LEF, Liberty at SS, TT and FF of both modes, netlist, SPEF at each corner, the constraints of both modes and the Vt report, with each Liberty view compared with detailed timing at its ports in both modes |
 | `make check-all` | The project's own checks on the built layouts, each with its fault: floorplan targets, scan shift, four-state reset, Vt mix and leakage, clocks and SRAM hold, broadcast depth, flat timing, tile views against flat timing |
+| `make check-900`, `make handoff-900` | The same checks on the 900 MHz grade, with the tile's sign-off against flat timing inside its instances, and the grade's hand-off sets in `build/handoff/900/` |
 | `make attn_tile-vt-report`, `make attn_top-vt-report` | The Vt report of one level: the mix by count and area, the TT leakage and the rule it meets; the top's adds the block total |
 | `make unit-test` | The unit benches of the arithmetic units, the tile and the top |
 
@@ -86,9 +88,9 @@ Build results go to `build/`, which you can make a link to a larger disk.
 
 ## Documents
 
-- [Specification](doc/specification.rst): numerics, tile bus, schedule, memory map, floorplan, clocking, scan and resets
+- [Specification](doc/specification.rst): numerics, tile bus, schedule, memory map, floorplan, clocking, scan, resets, the release 1.1 change and the 900 MHz speed grade
 - [Interface](doc/interface.rst): ports, stream formats, registers, and the outcome of colliding requests
 - [Integration](doc/integration.rst): outline, pins, power and bumps, clocks, resets, port budgets, scan and the hand-off views
 - [Design review](doc/design_review.rst): the review's findings and the test or run that covers each
 - [Run records](runs/README.rst): every run that decided something, with the table of runs
-- [Release note](doc/release.rst): releases 1.1 and 1.0, their commits and the runs that sign them off
+- [Release note](doc/release.rst): releases 1.2, 1.1 and 1.0, their commits and the runs that sign them off
