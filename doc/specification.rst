@@ -1484,3 +1484,119 @@ in sum for 400.9 nW, and kept +37.4 ps, while its other swaps saved
 13.2 uW at SS. In the tile the rule declined 16 swaps, but the others still
 take the flow to the 15 ps floor, as at 800 MHz (900 MHz runs 04 and 07).
 The floors of the section on threshold voltage still apply.
+
+Spare cells
+===========
+
+A block's base layers are its most expensive masks. From release 1.3 the
+900 MHz grade has a base of its own that carries spare cells, so that a fix
+found after the base is made can be wired in the metal and via layers
+alone. The spare base is the level pair ``attn_tile_900_spares``, placed
+sixteen times, and ``attn_top_900_spares``. It has the RTL, constraints,
+flow scripts and settings of release 1.2; the spares are a parameter of the
+flow (``SPARE_CELLS``), and release 1.2's levels ``attn_tile_900`` and
+``attn_top_900`` stay as released, held to their digests. This rule was
+set before any fix on the spare base was derived, and it does not depend on
+one.
+
+Kinds
+-----
+
+Spares come as groups of logic gates and as single scan flip-flops, all
+RVT, the highest threshold voltage, which the Vt rule always allows.
+
+====================  ====================  ====================================================
+Kind                  Cell                  Why it is there
+====================  ====================  ====================================================
+Inverter              INVx1                 Polarity. The kit's scan flip-flop has only an
+                                            inverted output, so a spare flip-flop used as a
+                                            register usually needs one.
+Buffer                BUFx2                 Drive a long new net, or add delay to a short new
+                                            path that misses hold.
+NAND2, NOR2           NAND2xp5, NOR2xp5     Any two-input function with the inverter; the
+                                            usual terms of a decode or an enable.
+AOI21, OAI21          AOI21xp5, OAI21xp5    The set and clear terms of a flag in one cell:
+                                            next = set or (flag and not clear).
+XOR2                  XOR2xp5               Compares and counters, whose bits toggle.
+AO22                  AO22x1                A two-way select. The kit has no two-input
+                                            multiplexer, and AO22 with an inverter on the
+                                            select stands in for one.
+Tie pair              TIEHIx1, TIELOx1      A constant for a changed function. The TIELO of
+                                            each group also holds the inputs of the group's
+                                            gates and the D input of nearby spare flip-flops.
+Scan flip-flop        SDFHx1                New state: a flag, a counter bit or a pipeline
+                                            stage. Every register of the block is scanned, so
+                                            a spare register is a scan flip-flop too.
+====================  ====================  ====================================================
+
+A group is one cell of each of the ten logic kinds, 0.729 um2. Each gate
+input of a group is tied to the group's TIELO, and its output drives
+nothing. The gates and ties are kept as they are by every later repair
+(``dont_touch``).
+
+Flip-flops
+----------
+
+A spare flip-flop sits on the clock of its region: ``pclk`` in the APB
+region and ``clk`` everywhere else. It is clocked in the base, so the clock
+tree is built with it as a sink, and it is stitched into its region's scan
+chain like any other register: ``SE`` on ``scan_en``, ``SI`` on the output
+of the flip-flop before it in the chain order, and its output on the next
+``SI`` or the chain's ``scan_out``. Only ``D`` is tied, to the TIELO of the
+nearest group. A fix that uses the flip-flop changes its ``D`` net and adds
+loads to its output, and changes no clock or scan net. The chains of the
+section on scan keep their number and their ports, and grow by the spare
+flip-flops of their clock.
+
+Where they stand
+----------------
+
+Spares are spread over each level's standard-cell area (the rows outside
+macros, tiles and placement blockages) by a rule of distance. Sites are
+chosen one at a time, each at the point of the area that lies farthest from
+the sites already chosen, by the Manhattan distance; in a control region
+that distance counts double, so the sites there come about half as far
+apart. Groups and flip-flops are chosen separately, and the flip-flops of
+each clock over that clock's region alone. The figure of the rule is the
+farthest point of the area from a group (every group has every logic kind),
+and from a spare flip-flop of its clock, over the whole area and over the
+control regions; each level's run record gives them.
+
+Control regions are where fixes are most likely: the bounding box of the
+placed cells of
+
+- at the top, the APB registers (``u_apb_regs``, the APB region and its
+  ``pclk`` spares), the sequencer (``u_sequencer``) and the load control
+  (``u_load_path`` but its beat data registers);
+- in the tile, its bus decode and step control, the registers of
+  ``attn_tile`` outside its dot product, scalar unit and row registers.
+
+The cells of a group are placed around their site, and the spares are added
+after global placement, before the scan chains are stitched; detailed
+placement then legalizes them with the rest.
+
+How many
+--------
+
+The number is set by the area that each level has left under its
+utilization bound, measured on release 1.2.
+
+=====================  ================================  ==================================
+Quantity               Tile                              Top
+=====================  ================================  ==================================
+Bound                  58 +/- 1.5% of the rows           Region 52 +/- 2%
+Release 1.2            58.9%, 0.6 points (48 um2) left   52.3%, 1.7 points (495 um2) left
+Groups                 26 (260 cells, 19.0 um2)          40 (400 cells, 29.2 um2)
+Flip-flops             16 on ``clk`` (5.8 um2)           8 on ``pclk`` in the APB region,
+                                                         24 on ``clk`` (11.7 um2)
+Cells                  276, 1.0% of 28,134 placed        432, 1.7% of the top's own 26,110
+Area                   24.8 um2, about 0.3 points        40.8 um2, about 0.14 points
+=====================  ================================  ==================================
+
+The tile keeps half of what it has left for the spread of the repairs from
+one build to the next, which moved its utilization by 0.2 points between
+the 800 MHz and 900 MHz layouts. The top has area to spare, and its count
+is set by 1 to 2% of its own cells. The eight ``pclk`` flip-flops are
+enough for a fix of a few states in the APB registers. The sixteen tiles
+carry 4,416 of the block's 5,328 spares, and a fix inside the tiles would
+have to be the same in all sixteen, since they are one macro.
