@@ -1598,5 +1598,5 @@ one build to the next, which moved its utilization by 0.2 points between
 the 800 MHz and 900 MHz layouts. The top has area to spare, and its count
 is set by 1 to 2% of its own cells. The eight ``pclk`` flip-flops are
 enough for a fix of a few states in the APB registers. The sixteen tiles
-carry 4,416 of the block's 5,328 spares, and a fix inside the tiles would
+carry 4,416 of the block's 4,848 spares, and a fix inside the tiles would
 have to be the same in all sixteen, since they are one macro.
