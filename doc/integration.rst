@@ -75,6 +75,42 @@ The grade's top is still the module ``attn_top`` with the tile
 ``attn_tile`` inside, in the build folders ``build/attn_top_900`` and
 ``build/attn_tile_900``.
 
+Release 1.3
+===========
+
+Release 1.3 is the 900 MHz grade with one more interrupt source. When a core
+reset drops a start that the APB side has accepted, or cuts off a block
+before its done, ``IRQ`` bit 2, ``RESET_ERR``, is set, and it raises
+``irq_done`` while ``CTRL.ERR_IRQ_EN`` is 1. Up to release 1.2 such a start
+or block set no bit, so software that waited on ``irq_done`` hung (design
+review R41). The change is a metal-only ECO on the grade's base with spare
+cells, so the outline, pins, budgets and clocks stay those of the grade.
+
+What software does:
+
+#. Set ``ERR_IRQ_EN`` with ``IRQ_EN`` in every write of ``CTRL``.
+#. On ``irq_done``, read ``IRQ``. ``DONE_PENDING`` reports a block that
+   ended, ``START_ERR`` a refused start and ``RESET_ERR`` a start or block
+   that a core reset lost. A core reset sets exactly one of
+   ``DONE_PENDING`` and ``RESET_ERR`` for the block that it meets.
+#. Clear each bit that you have handled by writing 1 to it. ``irq_done``
+   falls when no enabled bit is left.
+#. After ``RESET_ERR``, flush the load source and the P/dS sink, wait for
+   ``STATUS.CORE_READY``, and write the start again.
+#. Write a start only after the block before has set ``DONE_PENDING`` or
+   ``RESET_ERR``. A start written in the first ``pclk`` cycle in which a cut
+   block shows ``BUSY`` at 0 runs as usual, but the cut block then sets no
+   ``RESET_ERR``.
+
+Software for releases 1.2 and earlier keeps the timeout of the section on
+resets. On release 1.3 it needs none for a core reset. ``RESET_ERR`` is set
+within five ``pclk`` cycles (50 ns) of the core entering reset, also for the
+shortest reset, which may never show in ``STATUS.CORE_READY``. A reset of
+both domains together, or with ``presetn`` up to 13.3 ns after ``rst_n``,
+sets nothing and gives no pulse on ``irq_done``, because the APB registers
+reset with it. The registers, ``ID`` included, do not tell release 1.3
+from 1.2, so software takes the release from the version of the chip.
+
 Outline
 =======
 
@@ -314,15 +350,18 @@ Ports                                     ``rst_n`` alone                      `
                                           lost and no done follows. From       stays 0 until you set ``IRQ_EN``,
                                           release 1.1, a start refused while   or from release 1.1
                                           ``CORE_READY`` reads 0 raises it if  ``ERR_IRQ_EN``. A done that the
-                                          ``ERR_IRQ_EN`` is 1.                 core holds is set again in
-                                                                               ``DONE_PENDING``.
+                                          ``ERR_IRQ_EN`` is 1. From release    core holds is set again in
+                                          1.3 the lost block or start raises   ``DONE_PENDING``.
+                                          it through ``RESET_ERR``.
 ``wb_n_*``                                Unchanged, and the beats pass        Unchanged
 ========================================  ===================================  ===================================
 
-A start that the core drops in its reset, or a block that ``rst_n`` cuts
-off, sets neither ``DONE_PENDING`` nor ``START_ERR``, so it raises no
-interrupt even with both enables set. Software that waits on ``irq_done``
-must also time out and read ``STATUS.CORE_READY``.
+In releases 1.0 to 1.2 a start that the core drops in its reset, or a block
+that ``rst_n`` cuts off, sets neither ``DONE_PENDING`` nor ``START_ERR``, so
+it raises no interrupt even with both enables set. Software for those
+releases that waits on ``irq_done`` must also time out and read
+``STATUS.CORE_READY``. Release 1.3 sets ``IRQ.RESET_ERR`` for them (section
+Release 1.3).
 
 Note that the core does not realign the load stream after a reset. You must
 reset or flush the load source and the P/dS sink together with the core. The

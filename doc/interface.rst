@@ -16,7 +16,8 @@ Ports of attn_top
 The core clock ``clk`` runs at 800 MHz (1.25 ns), or at 900 MHz (1.111 ns)
 in the 900 MHz grade of release 1.2, and ``pclk`` at 100 MHz in both. The
 grade has the ports, registers and cycle behaviour of release 1.1, and the
-budgets of the table below hold for both grades.
+budgets of the table below hold for both grades. Release 1.3, on the 900 MHz
+grade, adds ``IRQ.RESET_ERR`` and changes nothing else at the ports.
 
 Every port is registered inside the block. A budget is the part of the cycle
 that the outside uses, counted from the mean clock arrival at the port
@@ -158,7 +159,9 @@ The APB3 slave runs on ``pclk``. It decodes ``apb_paddr[11:2]`` and ignores
 access at the first edge at which it sees ``apb_psel`` and ``apb_penable``
 both 1, and in the cycle after that edge it drives ``apb_pready`` to 1 with
 ``apb_prdata`` and ``apb_pslverr``. A read returns the register values as they
-stood before that sampling edge, and a write takes effect at that edge. An
+stood before that sampling edge, and a write takes effect at that edge.
+``apb_prdata`` keeps the data of the last read until the next read is
+answered, through writes too, and reads 0 after an APB reset. An
 access whose setup phase falls while the slave is in reset, or in the first
 cycles after ``presetn`` rises, is taken the same way once the slave runs, and
 so takes more wait states.
@@ -175,7 +178,8 @@ Offset   Name        Access  Reset            Function
 
 Offsets 0x014 to 0xFFC read 0 and ignore writes. Writes to ``STATUS``,
 ``CYCLES`` and ``ID`` are ignored. Bits that the tables below do not list read
-0. ``apb_pslverr`` is 1 only for a refused start.
+0. ``apb_pslverr`` is 1 only for a refused start, in the cycle in which
+``apb_pready`` answers it.
 
 ``CTRL``
 
@@ -185,9 +189,9 @@ Bit    Field           Access  Function
 0      ``START``       W1      Writing 1 requests a block. Reads 1 until the core
                                takes the block. Writing 0 has no effect.
 1      ``IRQ_EN``      RW      Enables ``irq_done`` on ``IRQ.DONE_PENDING``
-2      ``ERR_IRQ_EN``  RW      Enables ``irq_done`` on ``IRQ.START_ERR``. Added in
-                               release 1.1, where release 1.0 read 0 and ignored
-                               the bit.
+2      ``ERR_IRQ_EN``  RW      Enables ``irq_done`` on ``IRQ.START_ERR``, and from
+                               release 1.3 on ``IRQ.RESET_ERR``. Added in release
+                               1.1, where release 1.0 read 0 and ignored the bit.
 =====  ==============  ======  =======================================================
 
 A write with ``START`` = 1 is refused when ``CORE_READY`` reads 0, when
@@ -233,7 +237,21 @@ Bit    Field               Access  Function
                                    included
 1      ``START_ERR``       W1C     Set when a start is refused. Raises ``irq_done``
                                    while ``CTRL.ERR_IRQ_EN`` is 1 (release 1.1).
+2      ``RESET_ERR``       W1C     Set when a core reset drops an accepted start or cuts off
+                                   its block before the done arrives. Raises ``irq_done``
+                                   while ``CTRL.ERR_IRQ_EN`` is 1 (release 1.3). Releases 1.0
+                                   to 1.2 read 0 and ignore the bit.
 =====  ==================  ======  ============================================================
+
+The APB side follows a block from the accepted start until its done
+arrives, and again from ``BUSY`` when the block runs on through an APB
+reset. ``RESET_ERR`` is set at the fourth ``pclk`` edge after the core's
+``clk`` edge 4 of a reset that meets a running block, and by the fifth when
+the reset meets a start that the core has not taken or has just taken. A
+reset in the last cycles of a block sets either ``DONE_PENDING`` or
+``RESET_ERR``, never both. The specification's section on the release 1.3
+change gives the edges. ``RESET_ERR`` leaves ``CTRL``, ``STATUS`` and the
+other ``IRQ`` bits alone, and it refuses no start.
 
 ``CYCLES`` holds the number of ``clk`` cycles from the edge that accepted the
 block's first load beat to the edge at which the core raised done, for the
@@ -251,15 +269,16 @@ Interrupt
 =========
 
 ``irq_done`` is a ``pclk`` register output equal to (``DONE_PENDING`` AND
-``IRQ_EN``) OR (``START_ERR`` AND ``ERR_IRQ_EN``). It changes at the same
-edge as those bits, so a refused start with ``ERR_IRQ_EN`` = 1 raises it at
-the edge that samples the write, and it reads 1 in the cycle in which
-``apb_pready`` and ``apb_pslverr`` answer that write. Release 1.0 had the
-first term alone.
+``IRQ_EN``) OR ((``START_ERR`` OR ``RESET_ERR``) AND ``ERR_IRQ_EN``). It
+changes at the same edge as those bits, so a refused start with
+``ERR_IRQ_EN`` = 1 raises it at the edge that samples the write, and it
+reads 1 in the cycle in which ``apb_pready`` and ``apb_pslverr`` answer that
+write. Release 1.0 had the first term alone, and releases 1.1 and 1.2 have
+no ``RESET_ERR``.
 
 ``irq_done`` is a level. You clear the done term by writing 1 to
 ``IRQ.DONE_PENDING`` or 0 to ``CTRL.IRQ_EN``, and the error term by writing 1
-to ``IRQ.START_ERR`` or 0 to ``CTRL.ERR_IRQ_EN``. While both terms are true,
+to ``IRQ.START_ERR`` and ``IRQ.RESET_ERR`` or 0 to ``CTRL.ERR_IRQ_EN``. While both terms are true,
 clearing one leaves ``irq_done`` at 1, held by the other. Read ``IRQ`` to
 see which event raised it. A pending bit whose enable is 0 stays pending, and
 it raises ``irq_done`` as soon as you set its enable.
@@ -323,7 +342,8 @@ specification's section on resets.
      - ``CORE_READY`` reads 0, so the start is refused with ``apb_pslverr``,
        ``START_ERR`` is set and no block runs. With ``ERR_IRQ_EN`` = 1
        ``irq_done`` rises with it (release 1.1). A start accepted in the few
-       cycles before ``CORE_READY`` falls is dropped without an error.
+       cycles before ``CORE_READY`` falls is dropped, without an error up to
+       release 1.2 and with ``RESET_ERR`` from release 1.3.
    * - Start whose setup phase is the first ``pclk`` cycle after ``rst_n``
        rises
      - If ``rst_n`` rises less than about three ``clk`` cycles before a
@@ -331,17 +351,37 @@ specification's section on resets.
        sampled, so the start is refused with ``apb_pslverr`` and no block
        runs. With a longer lead it reads 1, and the start is accepted and
        runs exactly one block.
-   * - ``rst_n`` falls while a start is pending
+   * - ``rst_n`` falls while a start is pending, or just after the core
+       has taken it
      - The start is dropped, together with any block that the core had begun
        for it. ``START`` reads 0 once ``CORE_READY`` reads 0, and no block
-       runs after the reset until you write a new start.
+       runs after the reset until you write a new start. From release 1.3
+       ``RESET_ERR`` is set by the fifth ``pclk`` edge after the core's
+       ``clk`` edge 4, and ``irq_done`` rises with it if ``ERR_IRQ_EN`` is 1.
    * - ``rst_n`` falls during a block
      - The block is lost. ``s_axis_load_tready`` and ``m_axis_pds_tvalid``
        fall at the third ``clk`` edge, ``BUSY`` falls, no done follows, and a
        partly sent key is cut off. Reset or flush the load source and the
        P/dS sink, then send the block again from beat 0 after a new start.
        A source that keeps the rest of the cut block makes the next block end
-       early with ``LOAD_ERR``.
+       early with ``LOAD_ERR``. From release 1.3 ``RESET_ERR`` is set at the
+       fourth ``pclk`` edge after the core's ``clk`` edge 4, also for the
+       shortest reset, which may never show in ``CORE_READY``.
+   * - ``rst_n`` falls in the last cycles of a block (release 1.3)
+     - Either ``DONE_PENDING`` or ``RESET_ERR`` is set, never both, as the
+       specification's section on the release 1.3 change gives for each
+       edge. A done that the APB side sees this way can set ``CYCLES`` and
+       ``LOAD_ERR`` to 0, because the reset clears the core's figures before
+       they are taken.
+   * - Start written in the ``pclk`` cycle after ``BUSY`` falls, before
+       ``DONE`` reads 1 (release 1.3)
+     - Accepted, and followed when the block's done arrives. If a core reset
+       drops it, ``RESET_ERR`` is set beside ``DONE_PENDING``.
+   * - Start sampled at the first ``pclk`` edge at which ``BUSY`` reads 0
+       after a core reset cut off the block (release 1.3)
+     - Accepted, and it runs one block. The block that the reset cut off
+       sets no ``RESET_ERR``. Write a start only after ``DONE_PENDING`` or
+       ``RESET_ERR`` of the block before.
    * - Load beat offered while the core is in reset or idle
      - Not accepted. ``s_axis_load_tready`` stays 0 and the beat waits at
        the source until the next block takes it as its first beat.
@@ -359,6 +399,16 @@ specification's section on resets.
      - The block finishes and the core holds its done. After ``presetn``
        rises ``DONE_PENDING`` is set and ``CYCLES`` and ``LOAD_ERR`` take the
        block's values, but ``irq_done`` stays 0 until you set ``IRQ_EN``.
+       The APB reset sets no ``RESET_ERR`` and gives no pulse on
+       ``irq_done``. From release 1.3 the APB side follows the block again
+       from ``BUSY`` once its registers run, so a core reset that cuts the
+       block off afterwards sets ``RESET_ERR``.
+   * - ``rst_n`` and ``presetn`` fall together during a block, or
+       ``presetn`` falls up to 13.3 ns after ``rst_n`` (release 1.3)
+     - The block is lost and the APB registers reset. ``RESET_ERR`` is not
+       set and ``irq_done`` gives no pulse. A ``presetn`` that falls later
+       may find ``RESET_ERR`` set, with ``irq_done`` at 1 if ``ERR_IRQ_EN``
+       is 1, until the registers reset at its fourth edge.
    * - Write of 1 to ``IRQ.DONE_PENDING`` at the edge at which a new done is
        seen
      - The new done wins, and ``DONE_PENDING`` stays set
@@ -378,7 +428,11 @@ specification's section on resets.
    * - Done and refused start pending with both enables at 1 (release 1.1)
      - ``irq_done`` is 1 while either term is true. Clearing one term, by
        its ``IRQ`` bit or its enable, leaves ``irq_done`` at 1 until the
-       other is cleared too.
+       other is cleared too. ``RESET_ERR`` joins the error term in the same
+       way (release 1.3).
+   * - Write of 1 to ``IRQ.RESET_ERR`` at the edge at which a loss sets it
+       (release 1.3)
+     - The loss wins, and ``RESET_ERR`` stays set
    * - ``presetn`` alone with ``ERR_IRQ_EN`` set (release 1.1)
      - ``ERR_IRQ_EN``, ``START_ERR`` and ``irq_done`` are 0 from the fourth
        ``pclk`` edge after ``presetn`` falls, like the other APB registers,

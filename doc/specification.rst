@@ -709,7 +709,8 @@ written before its reset as a new one. Write the start again once
 ``CORE_READY`` reads 0 raises ``irq_done`` if ``ERR_IRQ_EN`` is 1, but a
 dropped start sets no ``IRQ`` bit and raises nothing. With no start pending, ``core_ready`` is low only
 while the core is in reset, so a short core reset may never show as 0 in
-``CORE_READY``.
+``CORE_READY``. From release 1.3 a dropped start or a lost block sets
+``IRQ.RESET_ERR`` (section Release 1.3 change).
 
 APB reset alone
 ---------------
@@ -1600,3 +1601,203 @@ is set by 1 to 2% of its own cells. The eight ``pclk`` flip-flops are
 enough for a fix of a few states in the APB registers. The sixteen tiles
 carry 4,416 of the block's 4,848 spares, and a fix inside the tiles would
 have to be the same in all sixteen, since they are one macro.
+
+Release 1.3 change
+==================
+
+Release 1.3 closes design review R41. Up to release 1.2 a start that a
+core reset drops, or a block that a core reset cuts off, sets no ``IRQ``
+bit, so software that waits on ``irq_done`` hangs even with both enables
+set. From release 1.3 the APB side follows each block from the start that it
+accepts until the block's done arrives. When the core loses the block or its
+start to a core reset first, ``IRQ`` bit 2, ``RESET_ERR``, is set, and
+
+    ``irq_done`` = (``DONE_PENDING`` and ``IRQ_EN``) or ((``START_ERR`` or
+    ``RESET_ERR``) and ``ERR_IRQ_EN``)
+
+The interface gives the field and the outcome of colliding requests. The
+change is the metal-only ECO ``attn_top_900_eco`` on the routed spare base
+``attn_top_900_spares``. Its RTL is the patch
+``eco/release_1.3/attn_apb_regs.patch``, which ``make
+attn_top_900_eco-sources`` applies to a copy of the release 1.2 sources
+(``build/grade_900/src``, the release 1.0 trees with the release 1.1
+patches) in ``build/attn_top_900_eco/src``. The release 1.1 copy takes only
+``eco/*.patch``, so releases 1.0, 1.1 and 1.2 build as before.
+
+How the block is followed
+-------------------------
+
+The change adds three registers to ``u_apb_regs``. They reset
+synchronously with the other APB registers, because the spare flip-flops of
+the APB region (SDFHx1) have no reset pin.
+
+=========================  ====================================  ===========================================
+Register                   Set                                   Cleared
+=========================  ====================================  ===========================================
+``block_open``             A start is accepted, or ``BUSY``      The block's done arrives, or the block
+                           reads 1                               counts as lost
+``idle_seen``              The core looks idle                   The core does not look idle
+``reset_error``            The block counts as lost              A write of 1 to ``IRQ`` bit 2, unless a
+                           (``RESET_ERR``)                       loss sets it at the same edge
+=========================  ====================================  ===========================================
+
+The core looks idle when ``BUSY``, ``CTRL.START`` and the synchronized done
+flag are all 0. A block counts as lost when ``block_open`` is 1, the
+core looks idle at two ``pclk`` edges running, and the APB reset
+synchronizer's output is still high. The change reads only flags that the
+APB side already takes into ``pclk`` (the synchronized ``busy``,
+``core_ready`` and ``done_flag``, ``START`` itself and the APB reset
+synchronizer's output), so it adds no crossing and no port. ``RESET_ERR`` does not touch ``START_ERR``,
+``DONE_PENDING``, ``CTRL`` or ``STATUS``, and it refuses no start.
+
+While a block runs ``BUSY`` reads 1, and when it ends the core lowers
+``busy`` one ``clk`` edge before it raises its done. Both cross through
+two-flop synchronizers, and since they change 1.1 ns apart, at most one
+``pclk`` edge falls between their arrivals, even when one synchronizer
+resolves an edge late. The core can therefore look idle at one edge at the
+end of a normal block, never at two, and a normal block always ends with its
+done. Its results, cycle counts and ``irq_done`` timing are those of release
+1.2.
+
+A done that arrives while a newer accepted start still waits for the core
+(``START`` reads 1 and the acknowledge has not come back) ends the block
+before it, so it leaves ``block_open`` set for the newer start. Such a start
+is written in the ``pclk`` cycle after ``BUSY`` falls, before
+``DONE_PENDING`` is set, which the interface allows.
+
+A core reset
+------------
+
+A core reset clears ``busy``, the start acknowledge, ``core_ready`` and the
+held done at its ``clk`` edge 4 (section Resets), and no done follows. A
+start that is still pending keeps ``core_ready`` at 0 after the reset, since
+the core sets it only once it sees ``START`` at 0, so ``CORE_READY`` reads 0
+and the APB side clears ``START``. Either way the core looks idle from then
+on.
+
+===========================================  ==========================================================
+Case                                         ``RESET_ERR`` and ``irq_done`` set
+===========================================  ==========================================================
+Block running, ``START`` already 0           At the fourth ``pclk`` edge after the core's ``clk`` edge 4
+Start accepted, not yet taken or just taken  By the fifth ``pclk`` edge after the core's ``clk`` edge 4
+===========================================  ==========================================================
+
+The shortest core reset, ``rst_n`` low for four ``clk`` cycles, holds
+``core_ready`` at 0 for about four ``clk`` cycles (4.4 ns at 900 MHz). A
+``pclk`` edge falls in that window only at some phases, so ``CORE_READY``
+may never read 0, which is the case of design review S1. ``BUSY``, however,
+falls at ``clk`` edge 4 and stays 0 until the next start, so the loss is
+seen at every phase of ``pclk``.
+
+A reset in the block's last drain cycles meets its done. The core raises
+done two ``clk`` edges after the edge L that takes the last P/dS beat, and
+holds it until the APB side acknowledges it, but the reset clears it. When a
+``pclk`` edge samples the done before the core's ``clk`` edge 4, the done
+arrives and sets ``DONE_PENDING``. Otherwise ``BUSY`` has fallen and no done
+follows, and ``RESET_ERR`` is set. Exactly one of the two is set, and which
+one depends on the phase of ``pclk``:
+
+======================================  ===================================================
+Core's ``clk`` edge 4                   Outcome
+======================================  ===================================================
+At L or earlier                         The last beat is cut off, ``RESET_ERR``
+L + 1 or L + 2                          The done is never raised, ``RESET_ERR``
+L + 3 to L + 11                         ``DONE_PENDING`` if a ``pclk`` edge falls while the
+                                        done is high, else ``RESET_ERR``
+L + 12 or later                         ``DONE_PENDING``, because the done is high for more
+                                        than one ``pclk`` period
+======================================  ===================================================
+
+The APB side takes ``CYCLES`` and ``LOAD_ERR`` from the core two ``pclk``
+edges after it first samples the done. A core reset before then clears the
+core's figures first, so such a done sets ``DONE_PENDING`` with ``CYCLES``
+and ``LOAD_ERR`` at 0. This is so in releases 1.0 to 1.2 as well.
+
+An APB reset
+------------
+
+An APB reset clears the three registers at its edge 4, with the other APB
+registers. A block that runs through it is followed again from ``BUSY``
+once the registers run, so a core reset that cuts it off later sets
+``RESET_ERR``, and its done clears ``block_open`` as usual.
+
+When both resets fall together, the synchronized ``BUSY`` can fall at APB
+edge 2, before the registers reset at edge 4, which is the case of design
+review S5. A loss therefore counts only while the APB reset synchronizer's
+output (``apb_port_reset_n``), which falls at APB edge 2, is high. The core
+looks idle at the earliest from the second ``pclk`` edge after its ``clk``
+edge 4, so a ``presetn`` that falls before that edge sets no ``RESET_ERR``
+and gives no pulse on ``irq_done``. This covers ``presetn`` falling with
+``rst_n``, up to 13.3 ns after it at 900 MHz (three ``clk`` cycles and one
+``pclk`` period), or before it and still low when it falls. A later ``presetn`` may find ``RESET_ERR``
+set, and clears it at its edge 4, as it clears ``START_ERR``.
+
+What is not reported
+--------------------
+
+A start accepted in the ``pclk`` cycle in which the core first looks idle
+after a core reset cut off the block before it takes that block's place in
+``block_open``, so the block's loss sets nothing. The new start runs as
+usual. Software that writes a start only after ``DONE_PENDING`` or
+``RESET_ERR`` of the block before never meets this case. A start or block
+that an APB reset meets and that does not run on is forgotten with the
+other APB registers.
+
+How it is verified
+------------------
+
+The release 1.3 bench is the release 1.1 bench with the patch
+``eco/release_1.3/attn_top_tb.patch``. It keeps a reference of
+``RESET_ERR`` beside those of the other ``IRQ`` bits and checks
+``irq_done`` against all of them at every ``pclk`` edge, so every run of
+the bench also checks that no block sets the error by mistake. The sign-off
+configuration ``attn_top_900_eco`` runs it on the patched RTL. The bench
+has at most twelve runs, so the case of the earlier benches' run
+``load_realign`` runs inside ``core_reset``, and ``reset_lost`` takes its
+place.
+
+==============  =====================================================================
+Run             Release 1.3 cases
+==============  =====================================================================
+workload        Every block with ``ERR_IRQ_EN`` set: the same results, ``CYCLES``
+                and 7,190 cycles to ``irq_done`` as in release 1.2, and no error
+core_reset      ``RESET_ERR`` for a block cut off in the load and in pass two, and
+                for a start pending at the reset
+start_reset     The reset 0 to 12 ``clk`` cycles after an accepted start, and
+                stepped over one ``pclk`` period from the edge that accepts it,
+                before and after the core takes it, with the shortest reset on
+                half of the steps; starts written in the first cycles of a reset
+reset_lost      The shortest core reset in pass two, its fall stepped over one
+                ``pclk`` period in steps of 1 ns, with ``irq_done`` checked to the
+                edge for ``ERR_IRQ_EN`` at 1 and three ways to clear; a reset at
+                edges L to L + 11 of the last P/dS beat, whose outcome and
+                ``irq_done`` edge the bench works out from the phases; a start in
+                the cycle after ``BUSY`` falls, dropped by a reset
+apb_reset       Both resets together at eleven phases, ``presetn`` 1 to 13 ns after
+                ``rst_n``, and ``presetn`` alone at eleven phases, with no error and
+                no pulse, and the block followed again afterwards
+==============  =====================================================================
+
+Run on the release 1.2 RTL, the patched bench fails the runs
+``core_reset``, ``apb_reset``, ``start_reset`` and ``reset_lost`` and
+passes the other eight (build/signoff/attn_top_900_eco.release_1.2_rtl).
+On the patched RTL the ECO's function run
+(build/signoff/attn_top_900_eco.function) gives these figures:
+
+=====================================  ==============  ===================
+Check                                  Bar             Result
+=====================================  ==============  ===================
+Bench, twelve runs                     all pass        all pass, 29.8 s
+Block cycles, run workload             7,600 at most   7,190
+Coverage, lines                        90%             96.3%
+Coverage, branches                     90%             93.8%
+Mutants                                26 of 30        29 of 30
+Mutants in control logic               14 of 20        20 of 20
+=====================================  ==============  ===================
+
+The mutants are drawn over the APB registers and the top's own logic alone,
+because the other modules are those of release 1.2, whose sign-off draws
+over them. 12 of the 50 fall on lines of the change, and all are caught.
+The survivor holds the write enable of one V macro at 1, which rewrites
+words in pass two only after they have been read, and every block loads V
+again before it reads it.

@@ -39,6 +39,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 `attn_top_900_05_views.rst`_             top 900  hand-off views   --         --     --         --        --     --
 `attn_top_900_06_instance_timing.rst`_   900      flat timing      +20.3      0      +11.5      --        --     --
 `attn_top_900_07_release.rst`_           top 900  sign-off PASS    +13.3      0      +12.3      0         0      3,950
+`attn_top_900_eco_01_function.rst`_      ECO 900  function         --         --     --         --        --     --
 =======================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
@@ -69,6 +70,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 .. _attn_top_900_05_views.rst: attn_top_900_05_views.rst
 .. _attn_top_900_06_instance_timing.rst: attn_top_900_06_instance_timing.rst
 .. _attn_top_900_07_release.rst: attn_top_900_07_release.rst
+.. _attn_top_900_eco_01_function.rst: attn_top_900_eco_01_function.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
@@ -93,3 +95,6 @@ on a clean checkout of ``64bff2c``.
 ECO run 01 is release 1.1, made with ``--record`` on a clean checkout of
 ``249f41c``: the tile and the top of release 1.0 rebuilt with their
 digests and figures, and the ECO of the error interrupt on the routed top.
+ECO 900 run 01 is the function of release 1.3 on its patched RTL: bench,
+coverage and mutants of the sign-off configuration ``attn_top_900_eco``,
+before the ECO's layout.
