@@ -265,22 +265,11 @@ def signature(values):
     return values.tobytes()
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Derive the smallest netlist change of an ECO")
-    parser.add_argument("--old", required=True, help="netlist of the start database")
-    parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--lib", action="append", required=True, help="Liberty files")
-    parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held in both")
-    parser.add_argument("--skip-pin", action="append", default=[], help="macro pins left out of the comparison")
-    parser.add_argument("--scan-cell", required=True, help="flip-flop master of new registers")
-    parser.add_argument("--port-buffer", required=True, help="buffer master for a newly read input port")
-    parser.add_argument("--prefix", default="eco_", help="prefix of new instance and net names")
-    parser.add_argument("--words", type=int, default=1024)
-    parser.add_argument("--seed", type=int, default=11)
-    parser.add_argument("--output", required=True, help="patch description (JSON)")
-    parser.add_argument("--tcl", help="the same description as a Tcl dictionary, for the layout tool")
-    arguments = parser.parse_args()
+def compare_netlists(arguments):
+    """Simulate both netlists side by side and return what differs.
 
+    The arguments are those of main() that name the netlists, Liberty,
+    constants, skipped pins, words and seed."""
     constants = {}
     for item in arguments.constant:
         port, value = item.split("=")
@@ -354,6 +343,32 @@ def main():
         raise SystemExit(f"eco: FAILED: points only in the start netlist: {unmatched[:5]}")
     if any(not key.startswith("reg:") for key in changed):
         raise SystemExit("eco: FAILED: a changed point is not a register input")
+    return argparse.Namespace(library=library, constants=constants, skipped=skipped, variables=variables,
+                              old_ports=old_ports, old_instances=old_instances, new_ports=new_ports,
+                              new_instances=new_instances, old=old, new=new, added=added, changed=changed)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Derive the smallest netlist change of an ECO")
+    parser.add_argument("--old", required=True, help="netlist of the start database")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--lib", action="append", required=True, help="Liberty files")
+    parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held in both")
+    parser.add_argument("--skip-pin", action="append", default=[], help="macro pins left out of the comparison")
+    parser.add_argument("--scan-cell", required=True, help="flip-flop master of new registers")
+    parser.add_argument("--port-buffer", required=True, help="buffer master for a newly read input port")
+    parser.add_argument("--prefix", default="eco_", help="prefix of new instance and net names")
+    parser.add_argument("--words", type=int, default=1024)
+    parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--output", required=True, help="patch description (JSON)")
+    parser.add_argument("--tcl", help="the same description as a Tcl dictionary, for the layout tool")
+    arguments = parser.parse_args()
+
+    compared = compare_netlists(arguments)
+    library, constants, skipped, variables = compared.library, compared.constants, compared.skipped, compared.variables
+    old_ports, old_instances = compared.old_ports, compared.old_instances
+    new_ports, new_instances = compared.new_ports, compared.new_instances
+    old, new, added, changed = compared.old, compared.new, compared.added, compared.changed
 
     # Index the start netlist's nets by function
     # A net equal to a wanted function is reused as it is, and one equal to
