@@ -20,7 +20,7 @@ HARNESS_BUILD = $(TOOLS_DIR)/build_harness.sh
 # commands, then prints the script's own summary lines and its time.
 # Steps source their laypnr-only options and commands from $(TOOLS_DIR)/hooks.
 LAYOUT = HOOKS_DIR=$(TOOLS_DIR)/hooks laypnr -threads $(THREADS) -no_init -no_splash -exit
-LAYOUT_SUMMARY = ^(scan netlist|classes|outline|pins|scan swap|scan chains|routing|abstract|extracted|utilization|timing|leakage|checks|removed|saved|FAIL)
+LAYOUT_SUMMARY = ^(scan netlist|classes|outline|pins|scan swap|scan chains|spares|routing|abstract|extracted|utilization|timing|leakage|checks|removed|saved|FAIL)
 
 # Timing sessions of the own checks
 # $(LAYOUT_TIMER) N SCRIPT times with N threads. The layout tool reads a
