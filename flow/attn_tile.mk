@@ -19,7 +19,8 @@ ATTN_TILE_RTL ?= rtl/attn_clock_gate.v $(wildcard rtl/generated/*.v) \
 	rtl/attn_dot.v rtl/attn_row_register.v rtl/attn_exp.v rtl/attn_ln.v rtl/attn_stats.v \
 	rtl/attn_grad.v rtl/attn_scalar.v rtl/attn_tile.v
 ATTN_TILE_INCLUDE ?= rtl
-ATTN_TILE_COMMON = $(ATTN_TILE_FLOW)/settings.tcl $(wildcard $(ATTN_TILE_FLOW)/settings_$(SPEED_GRADE).tcl) $(ATTN_TILE_SDC) \
+ATTN_TILE_COMMON = $(ATTN_TILE_FLOW)/settings.tcl $(wildcard $(ATTN_TILE_FLOW)/settings_$(SPEED_GRADE).tcl) \
+	$(if $(SPARE_CELLS),$(ATTN_TILE_FLOW)/settings_spares.tcl) $(ATTN_TILE_SDC) \
 	$(FLOW_COMMON)/open_stage.tcl $(FLOW_COMMON)/read_constraints.tcl $(FLOW_COMMON)/save_stage.tcl
 ATTN_TILE_ENV = FLOW_DIR=$(ATTN_TILE_FLOW) FLOW_COMMON=$(FLOW_COMMON) SDC_FILE=$(ATTN_TILE_SDC) \
 	RESULTS_DIR=$(ATTN_TILE_BUILD) REPORTS_DIR=$(ATTN_TILE_REPORTS)
@@ -77,7 +78,8 @@ $(ATTN_TILE_BUILD)/3_1_gpl.odb: $(ATTN_TILE_BUILD)/2_3_scan.odb $(ATTN_TILE_COMM
 	@$(call run_layout,$(ATTN_TILE_FLOW)/global_place.tcl,$(ATTN_TILE_LOGS)/3_1_gpl.log,$(ATTN_TILE_ENV))
 
 # Scan chains, stitched by location
-$(ATTN_TILE_BUILD)/3_2_chains.odb: $(ATTN_TILE_BUILD)/3_1_gpl.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/scan_chains.tcl
+$(ATTN_TILE_BUILD)/3_2_chains.odb: $(ATTN_TILE_BUILD)/3_1_gpl.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/scan_chains.tcl \
+		$(if $(SPARE_CELLS),$(FLOW_COMMON)/spare_cells.tcl)
 	@$(call run_layout,$(ATTN_TILE_FLOW)/scan_chains.tcl,$(ATTN_TILE_LOGS)/3_2_chains.log,\
 		$(ATTN_TILE_ENV) SCAN_CHAIN_FILE=$(ATTN_TILE_BUILD)/scan_chains.tsv)
 

@@ -45,7 +45,8 @@ TT_LIB_FILES = $(call asap7_libs,RVT,TT) $(call asap7_libs,LVT,TT) $(call asap7_
 # The top's settings stand in $(ATTN_TOP_FLOW)/settings.tcl. Here are only
 # the paths, given to each command rather than as target variables, which
 # would pass on to the tile's rules behind TILE_LEF.
-ATTN_TOP_COMMON = $(ATTN_TOP_FLOW)/settings.tcl $(wildcard $(ATTN_TOP_FLOW)/settings_$(SPEED_GRADE).tcl) $(ATTN_TOP_SDC) $(TILE_LIB_FF) $(ATTN_TOP_HOOK) \
+ATTN_TOP_COMMON = $(ATTN_TOP_FLOW)/settings.tcl $(wildcard $(ATTN_TOP_FLOW)/settings_$(SPEED_GRADE).tcl) \
+	$(if $(SPARE_CELLS),$(ATTN_TOP_FLOW)/settings_spares.tcl) $(ATTN_TOP_SDC) $(TILE_LIB_FF) $(ATTN_TOP_HOOK) \
 	$(FLOW_COMMON)/open_stage.tcl $(ATTN_TOP_FLOW)/open_stage.tcl $(ATTN_TOP_FLOW)/report_timing.tcl \
 	$(FLOW_COMMON)/read_constraints.tcl $(FLOW_COMMON)/save_stage.tcl
 # The tool layer may give a hook that each stage runs after reading the
@@ -136,7 +137,8 @@ $(ATTN_TOP_BUILD)/3_1_gpl.odb: $(ATTN_TOP_BUILD)/2_3_scan.odb $(ATTN_TOP_COMMON)
 	@$(call run_layout,$(ATTN_TOP_FLOW)/global_place.tcl,$(ATTN_TOP_LOGS)/3_1_gpl.log,$(ATTN_TOP_ENV))
 
 # Scan chains, stitched by location
-$(ATTN_TOP_BUILD)/3_2_chains.odb: $(ATTN_TOP_BUILD)/3_1_gpl.odb $(ATTN_TOP_COMMON) $(ATTN_TOP_FLOW)/scan_chains.tcl
+$(ATTN_TOP_BUILD)/3_2_chains.odb: $(ATTN_TOP_BUILD)/3_1_gpl.odb $(ATTN_TOP_COMMON) $(ATTN_TOP_FLOW)/scan_chains.tcl \
+		$(if $(SPARE_CELLS),$(FLOW_COMMON)/spare_cells.tcl)
 	@$(call run_layout,$(ATTN_TOP_FLOW)/scan_chains.tcl,$(ATTN_TOP_LOGS)/3_2_chains.log,$(ATTN_TOP_ENV))
 
 # Repair and detailed placement, with the stage checks

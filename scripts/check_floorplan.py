@@ -36,11 +36,16 @@ class CheckError(Exception):
     pass
 
 
-# A level's settings end with this block, which sources a speed grade's own
-# settings last
+# A level's settings end with these blocks, which source a speed grade's own
+# settings and the spare base's
 GRADE_BLOCK = [
     'if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} {',
     "source [file join $::env(FLOW_DIR) settings_$::env(SPEED_GRADE).tcl]",
+    "}",
+]
+SPARE_BLOCK = [
+    'if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {',
+    "source [file join $::env(FLOW_DIR) settings_spares.tcl]",
     "}",
 ]
 
@@ -64,6 +69,15 @@ def read_settings(path, overlay=False):
             if grade:
                 print(f"reading the settings of speed grade {grade}", flush=True)
                 settings.update(read_settings(os.path.join(os.path.dirname(path), f"settings_{grade}.tcl"), overlay=True))
+            continue
+        if line == SPARE_BLOCK[0]:
+            block = [entry.strip() for entry in lines[index - 1:index + 2]]
+            if block != SPARE_BLOCK:
+                raise CheckError(f"{path}:{index}: cannot read the spare cell block")
+            index += 2
+            if os.environ.get("SPARE_CELLS", ""):
+                print("reading the settings of the spare cells", flush=True)
+                settings.update(read_settings(os.path.join(os.path.dirname(path), "settings_spares.tcl"), overlay=True))
             continue
         match = re.match(r"set\s+::env\((\w+)\)\s+(.*)$", line)
         if not match:

@@ -6,6 +6,13 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 
+# Add the spare cells
+# With SPARE_CELLS set, the spares go in ahead of stitching, so that the
+# spare flip-flops join the chains like any other.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+    source $::env(FLOW_COMMON)/spare_cells.tcl
+}
+
 # Find the scan flip-flops
 set flops {}
 foreach inst [$block getInsts] {

@@ -114,3 +114,10 @@ set ::env(FILL_CELLS) {
 if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} {
     source [file join $::env(FLOW_DIR) settings_$::env(SPEED_GRADE).tcl]
 }
+
+# Spare cells
+# With SPARE_CELLS set, the counts, cells and regions of the spares come
+# from settings_spares.tcl beside this file.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+    source [file join $::env(FLOW_DIR) settings_spares.tcl]
+}

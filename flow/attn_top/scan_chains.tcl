@@ -6,6 +6,13 @@ source $::env(FLOW_DIR)/open_stage.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Add the spare cells
+# With SPARE_CELLS set, the spares go in ahead of stitching, so that the
+# spare flip-flops join the chains like any other.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+    source $::env(FLOW_COMMON)/spare_cells.tcl
+}
+
 # Centre of a cell, pin or port in um
 proc centre {object} {
     global dbu

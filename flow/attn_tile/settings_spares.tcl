@@ -1,0 +1,37 @@
+# Tile spare cells
+
+# Groups
+# Each group holds one cell of each logic kind and a tie pair. The kit has no
+# NOR2xp5, so NOR2xp33, on the footprint of NAND2xp5, stands in.
+set ::env(SPARE_GROUPS) 26
+set ::env(SPARE_GROUP_CELLS) {
+    INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R
+    AOI21xp5_ASAP7_75t_R OAI21xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R AO22x1_ASAP7_75t_R
+    TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+}
+set ::env(SPARE_TIE_LOW) TIELOx1_ASAP7_75t_R
+
+# Flip-flops
+# Each entry gives a clock port, the count and the control region whose
+# area the clock's flip-flops cover. An empty region means the area outside
+# every other clock's region.
+set ::env(SPARE_FLOP_CELL) SDFHx1_ASAP7_75t_R
+set ::env(SPARE_FLOPS) {
+    clk 16 {}
+}
+
+# Control regions
+# Each entry names a region and the patterns of the instances whose placed
+# bounding box it is, included and excluded. The tile's control is its bus
+# decode and step control. The tile ID and reset registers stand at the pin
+# edge and the result valid beside the result path, far from the rest, so
+# they stay out and keep the box on the decode.
+set ::env(SPARE_CONTROL_REGIONS) {
+    control {
+        bus_valid_q* bus_op_q* bus_tag_q* g_phase.* d_start_q* dot_active_q* dot_count_q* use_do_q* use_o_q*
+    } {}
+}
+
+# Site grid
+# Sites are picked from points this far apart in um, on every fourth row.
+set ::env(SPARE_GRID) 1.08
