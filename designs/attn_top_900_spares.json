@@ -1,0 +1,112 @@
+{
+  "top": "attn_top",
+  "files": [
+    "build/grade_900/src/rtl/attn_clock_gate.v",
+    "build/grade_900/src/rtl/attn_sync.v",
+    "build/grade_900/src/rtl/attn_reset_sync.v",
+    "build/grade_900/src/rtl/generated/attn_exp_table.v",
+    "build/grade_900/src/rtl/generated/attn_ln_recip_table.v",
+    "build/grade_900/src/rtl/generated/attn_ln_table.v",
+    "build/grade_900/src/rtl/attn_fp_add.v",
+    "build/grade_900/src/rtl/attn_fp_mul.v",
+    "build/grade_900/src/rtl/attn_bf16_mul.v",
+    "build/grade_900/src/rtl/attn_bf16_round.v",
+    "build/grade_900/src/rtl/attn_scale8.v",
+    "build/grade_900/src/rtl/attn_dot.v",
+    "build/grade_900/src/rtl/attn_row_register.v",
+    "build/grade_900/src/rtl/attn_exp.v",
+    "build/grade_900/src/rtl/attn_ln.v",
+    "build/grade_900/src/rtl/attn_stats.v",
+    "build/grade_900/src/rtl/attn_grad.v",
+    "build/grade_900/src/rtl/attn_scalar.v",
+    "build/grade_900/src/rtl/attn_tile.v",
+    "build/grade_900/src/rtl/attn_reset_ctrl.v",
+    "build/grade_900/src/rtl/attn_apb_regs.v",
+    "build/grade_900/src/rtl/attn_sequencer.v",
+    "build/grade_900/src/rtl/attn_load_path.v",
+    "build/grade_900/src/rtl/attn_sram_port.v",
+    "build/grade_900/src/rtl/attn_sram.v",
+    "build/grade_900/src/rtl/attn_bus_stage.v",
+    "build/grade_900/src/rtl/attn_broadcast.v",
+    "build/grade_900/src/rtl/attn_collector.v",
+    "build/grade_900/src/rtl/attn_writeback.v",
+    "build/grade_900/src/rtl/attn_top.v"
+  ],
+  "inc": [
+    "build/grade_900/src/rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "attn_top_tb",
+    "files": [
+      "build/grade_900/src/tb/attn_top_tb.sv"
+    ],
+    "inc": [
+      "build/grade_900/src/tb",
+      "build/grade_900/src/rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=throttle +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=apb_reset +seed=5",
+      "+test=writeback +seed=6",
+      "+test=special",
+      "+test=framing +seed=7",
+      "+test=registers",
+      "+test=start_reset +seed=8",
+      "+test=load_realign +seed=9",
+      "+test=apb_reset_done +seed=10"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/attn_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "attn_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/attn_900_spares.mk",
+    "sdc": [
+      "constraints/attn_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
