@@ -35,3 +35,12 @@ set ::env(SPARE_CONTROL_REGIONS) {
 # Site grid
 # Sites are picked from points this far apart in um, on every fourth row.
 set ::env(SPARE_GRID) 1.08
+
+# Hold repair on the global routes
+# Time in ps. The spares take 0.31 points of the tile's utilization, and
+# the first spare layout's hold repair took 0.27 points more than release
+# 1.2's, which left the tile at 59.51% against its bound of 59.5%. Aiming
+# 1 ps lower on the global routes, 3 ps above HOLD_MARGIN and so still above
+# the 1.5 to 2.5 ps by which global routes read hold better than the
+# extracted tile, saves 116 cells and 8.6 um2 there.
+set ::env(ROUTE_HOLD_MARGIN) 16
