@@ -80,7 +80,8 @@ check-floorplan-fault:
 
 # Every check and every fault, each to the end
 CHECK_TARGETS = check-floorplan check-scan check-fourstate check-vt check-clocks check-depth check-flat \
-	$(if $(filter signoff,$(CHECK_FLAT_TILE_PARASITICS)),check-tile-flat) check-tile-views
+	$(if $(filter signoff,$(CHECK_FLAT_TILE_PARASITICS)),check-tile-flat) check-tile-views \
+	$(if $(SPARE_CELLS),check-spares)
 check-all:
 	@mkdir -p $(CHECKS_LOGS)
 	@passed=0; failed=0; \
@@ -417,3 +418,60 @@ check-tile-views-fault:
 	    echo "FAILED: the comparison passed the slow view at the fast corner"; exit 1; \
 	fi; \
 	echo "the comparison refused the slow view at the fast corner, as it must"
+
+# Spare cells of both levels
+# With SPARE_CELLS set, each level's final layout must hold every spare of
+# its settings_spares.tcl with its cell, placed, with its gate inputs on its
+# group's TIELO, and each flip-flop clocked from its clock port through
+# buffers alone, SE on scan_en and D tied, on a traced chain. The check
+# writes the level's spare list from the final DEF, which an ECO maps new
+# gates onto, and a report of the spares by kind and region, their area,
+# TT leakage, the utilization and the figures of the placement rule.
+CHECK_SPARES_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF_FILES) $(CHECK_SRAM_LEF),--lef $(lef))
+CHECK_SPARES_LIBS = $(foreach lib,$(TYPICAL_LIB_FILES),--lib $(lib))
+CHECK_SPARES_TILE = python3 scripts/check_spares.py --level tile $(CHECK_SPARES_LEFS) $(CHECK_SPARES_LIBS) \
+	--settings $(ATTN_TILE_FLOW)/settings_spares.tcl
+CHECK_SPARES_TOP = python3 scripts/check_spares.py --level top $(CHECK_SPARES_LEFS) --lef $(CHECK_TILE_LEF) \
+	$(CHECK_SPARES_LIBS) --settings $(ATTN_TOP_FLOW)/settings_spares.tcl --tile-netlist $(CHECK_TILE_NETLIST)
+SPARES_TILE_LIST = $(ATTN_TILE_BUILD)/spare_cells_final.tsv
+SPARES_TOP_LIST = $(ATTN_TOP_BUILD)/spare_cells_final.tsv
+spares_tile = $(CHECK_SPARES_TILE) --def $(CHECK_TILE_DEF) --netlist $(CHECK_TILE_NETLIST) \
+	--list $(SPARES_TILE_LIST) --report $(ATTN_TILE_BUILD)/attn_tile_spares.rpt
+spares_top = $(CHECK_SPARES_TOP) --def $(CHECK_TOP_DEF) --netlist $(CHECK_TOP_NETLIST) \
+	--list $(SPARES_TOP_LIST) --report $(ATTN_TOP_BUILD)/attn_top_spares.rpt
+
+.PHONY: attn_tile-spares attn_top-spares check-spares check-spares-fault
+attn_tile-spares: $(SPARES_TILE_LIST)
+attn_top-spares: $(SPARES_TOP_LIST)
+$(SPARES_TILE_LIST): $(ATTN_TILE_BUILD)/6_final.odb scripts/check_spares.py $(ATTN_TILE_FLOW)/settings_spares.tcl
+	@$(spares_tile)
+$(SPARES_TOP_LIST): $(ATTN_TOP_BUILD)/6_final.odb $(SPARES_TILE_LIST) scripts/check_spares.py $(ATTN_TOP_FLOW)/settings_spares.tcl
+	@$(spares_top)
+
+# The check runs on every call, whatever the lists' dates
+check-spares:
+	@mkdir -p $(CHECKS_LOGS)
+	@tile=0; top=0; \
+	$(spares_tile) > $(CHECKS_LOGS)/spares_tile.log 2>&1 || tile=1; \
+	grep -E '^spares: (FAIL|PASS|farthest|[0-9]+ spares|leakage)' $(CHECKS_LOGS)/spares_tile.log; \
+	$(spares_top) > $(CHECKS_LOGS)/spares_top.log 2>&1 || top=1; \
+	grep -E '^spares: (FAIL|PASS|farthest|[0-9]+ spares|leakage)' $(CHECKS_LOGS)/spares_top.log; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
+
+# The check must refuse a tile whose spare flip-flop has SE tied low and
+# whose spare NAND2 went LVT
+CHECK_SPARES_FAULT = $(CHECKS_BUILD)/spares_fault
+check-spares-fault:
+	@rm -rf $(CHECK_SPARES_FAULT)
+	@mkdir -p $(CHECK_SPARES_FAULT)
+	@python3 tests/faults/own_spares_break.py --netlist $(CHECK_TILE_NETLIST) --def $(CHECK_TILE_DEF) \
+	    --output-netlist $(CHECK_SPARES_FAULT)/attn_tile.v --output-def $(CHECK_SPARES_FAULT)/attn_tile.def
+	@$(CHECK_SPARES_TILE) --def $(CHECK_SPARES_FAULT)/attn_tile.def --netlist $(CHECK_SPARES_FAULT)/attn_tile.v \
+	    --list $(CHECK_SPARES_FAULT)/spare_cells.tsv --report $(CHECK_SPARES_FAULT)/attn_tile_spares.rpt \
+	    > $(CHECK_SPARES_FAULT)/check.log 2>&1; \
+	status=$$?; grep -E '^spares: (FAIL|PASS)' $(CHECK_SPARES_FAULT)/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q "FAIL spare_ff_clk_3: SE comes from" $(CHECK_SPARES_FAULT)/check.log \
+	    || ! grep -q "FAIL spare_g05_nand2: cell NAND2xp5_ASAP7_75t_L" $(CHECK_SPARES_FAULT)/check.log; then \
+	    echo "FAILED: the spare check passed the tied scan enable or the LVT spare"; exit 1; \
+	fi; \
+	echo "the spare check refused the tied scan enable and the LVT spare, as it must"
