@@ -255,10 +255,14 @@ $(ATTN_TILE_BUILD)/attn_tile_func.sdc $(ATTN_TILE_BUILD)/attn_tile_shift.sdc: $(
 ATTN_TILE_FIGURE ?= doc/figures/attn_tile_routed.png
 attn_tile-picture: $(ATTN_TILE_FIGURE)
 ATTN_TILE_PICTURE = $(ATTN_TILE_REPORTS)/6_final_layout.png
-$(ATTN_TILE_FIGURE): $(ATTN_TILE_BUILD)/6_final.def $(ATTN_TILE_FLOW)/image.tcl
+# With SPARE_CELLS set, the spares of the level's spare list are marked.
+$(ATTN_TILE_FIGURE): $(ATTN_TILE_BUILD)/6_final.def $(ATTN_TILE_FLOW)/image.tcl \
+		$(if $(SPARE_CELLS),$(ATTN_TILE_BUILD)/spare_cells_final.tsv scripts/mark_spares.py)
 	@mkdir -p doc/figures
 	@IMAGE_DEF=$(ATTN_TILE_BUILD)/6_final.def IMAGE_FILE=$(ATTN_TILE_PICTURE) IMAGE_WIDTH=1200 \
 		$(VIEWER) $(ATTN_TILE_FLOW)/image.tcl > $(ATTN_TILE_LOGS)/picture.log 2>&1 || { tail -n 20 $(ATTN_TILE_LOGS)/picture.log; exit 1; }
+	$(if $(SPARE_CELLS),@python3 scripts/mark_spares.py --image $(ATTN_TILE_PICTURE) --def $(ATTN_TILE_BUILD)/6_final.def \
+		--list $(ATTN_TILE_BUILD)/spare_cells_final.tsv)
 	@convert $(ATTN_TILE_PICTURE) -resize 400x -colors 32 -strip $@
 	@size=$$(stat -c %s $@); echo "picture $@, $$size bytes"; \
 	    if [ $$size -ge 200000 ]; then echo "FAILED: $@ is over 200 kB"; rm -f $@; exit 1; fi

@@ -222,8 +222,10 @@ attn_top-ci: attn_top-gpl
 # estimated congestion stays in the reports.
 $(ATTN_TOP_FIGURES)_placed.png: PICTURE_STAGE = 3_4_detail
 $(ATTN_TOP_FIGURES)_final.png: PICTURE_STAGE = 6_final
+# With SPARE_CELLS set, the final picture marks the spares of the top's list.
 $(ATTN_TOP_FIGURES)_placed.png: $(ATTN_TOP_BUILD)/3_4_detail.odb $(ATTN_TOP_FLOW)/image.tcl
-$(ATTN_TOP_FIGURES)_final.png: $(ATTN_TOP_BUILD)/6_final.odb $(ATTN_TOP_FLOW)/image.tcl
+$(ATTN_TOP_FIGURES)_final.png: $(ATTN_TOP_BUILD)/6_final.odb $(ATTN_TOP_FLOW)/image.tcl \
+	$(if $(SPARE_CELLS),$(ATTN_TOP_BUILD)/spare_cells_final.tsv scripts/mark_spares.py)
 $(ATTN_TOP_FIGURES)_placed.png $(ATTN_TOP_FIGURES)_final.png:
 	@mkdir -p doc/figures
 	@$(ATTN_TOP_ENV) IMAGE_DEF=$(ATTN_TOP_BUILD)/$(PICTURE_STAGE).def \
@@ -231,6 +233,9 @@ $(ATTN_TOP_FIGURES)_placed.png $(ATTN_TOP_FIGURES)_final.png:
 	    CONGESTION_FILE=$(ATTN_TOP_REPORTS)/$(PICTURE_STAGE)_congestion.png \
 	    $(VIEWER) $(ATTN_TOP_FLOW)/image.tcl > $(ATTN_TOP_LOGS)/$(PICTURE_STAGE)_image.log 2>&1 \
 	    || { tail -n 20 $(ATTN_TOP_LOGS)/$(PICTURE_STAGE)_image.log; exit 1; }
+	$(if $(SPARE_CELLS),@if [ $(PICTURE_STAGE) = 6_final ]; then python3 scripts/mark_spares.py \
+	    --image $(ATTN_TOP_REPORTS)/6_final_layout.png --def $(ATTN_TOP_BUILD)/6_final.def \
+	    --list $(ATTN_TOP_BUILD)/spare_cells_final.tsv; fi)
 	@convert $(ATTN_TOP_REPORTS)/$(PICTURE_STAGE)_layout.png -resize 900x -strip -colors 128 PNG8:$@
 	@size=$$(stat -c %s $@); echo "wrote $@ ($$size bytes)"; \
 	    if [ $$size -ge 300000 ]; then echo "FAILED: $@ is over 300 kB"; exit 1; fi

@@ -9,6 +9,15 @@ read_def $::env(IMAGE_DEF)
 # Show cells and macros, leave out the grid
 set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Blockages/Placement true}]
+
+# Frame the die exactly where the spares are marked on the picture
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    lappend options -area [list [expr {[$die xMin] / $micron}] [expr {[$die yMin] / $micron}] \
+        [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]]
+}
 set image [file normalize $::env(IMAGE_FILE)]
 file delete -force $image
 save_image {*}$options -width $::env(IMAGE_WIDTH) $image
