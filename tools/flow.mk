@@ -10,6 +10,17 @@ space := $(empty) $(empty)
 # DONT_USE_CELLS, SDC_FILE, RESULTS_DIR and REPORTS_DIR from the environment.
 SYNTH = SYNTH_THREADS=$(THREADS) gatesyn $(TOOLS_DIR)/synth.tcl
 
+# Cut mapping
+# $(call map_cut,CUT,NETLIST,CELLS,LIBERTY,LOG) synthesizes the module eco_cut
+# of CUT from CELLS alone, reading LIBERTY, and writes NETLIST.
+map_cut = start=$$(date +%s); \
+	if ! CUT_MODULE=eco_cut CUT_VERILOG=$(1) CUT_NETLIST=$(2) CUT_CELLS="$(3)" LIB_FILES="$(4)" \
+	    gatesyn $(TOOLS_DIR)/map_cut.tcl > $(5) 2>&1; then \
+	    tail -n 20 $(5); echo "FAILED: cut mapping, log in $(5)"; rm -f $(2); exit 1; \
+	fi; \
+	grep -E '^(cut cells|\s+[0-9]+\s+[0-9.]+\s+\w+_ASAP7)' $(5); \
+	echo "cut mapping took $$(( $$(date +%s) - start )) s"
+
 # Simulation harnesses
 # $(HARNESS_BUILD) FOLDER TOP FILES builds a C++ harness around RTL and prints
 # the program's path. The proofs of equal mutants run one over every argument.
