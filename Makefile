@@ -19,6 +19,7 @@ include flow/handoff.mk
 include flow/eco_sources.mk
 include flow/attn_900.mk
 include flow/attn_900_spares.mk
+include flow/attn_top_900_eco.mk
 include flow/handoff_900.mk
 
 .PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-eco bench-900 bench-sim mutant-proofs early signoff clean

@@ -22,6 +22,7 @@ $(ATTN_TOP_ECO_BUILD)/1_synth.v: $(ATTN_TOP_ECO_SOURCES_STAMP) $(ATTN_TOP_SDC) $
 	@mkdir -p $(ATTN_TOP_ECO_REPORTS) $(ATTN_TOP_ECO_LOGS)
 	@echo "synthesis of the patched attn_top"
 	@start=$$(date +%s); \
+	SYNTH_SETUP_MARGIN_PS=$(ATTN_TOP_SYNTH_MARGIN) \
 	DESIGN_NAME=attn_top VERILOG_FILES="$(ATTN_TOP_ECO_RTL)" VERILOG_INCLUDE_DIRS=$(ATTN_TOP_ECO_SRC)/rtl \
 	LIB_FILES="$(SYNTH_LIB_FILES) $(SRAM_LIB) $(TILE_LIB_SS)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
 	SDC_FILE=$(ATTN_TOP_SDC) RESET_INPUTS="rst_n presetn" RESULTS_DIR=$(ATTN_TOP_ECO_BUILD) \
@@ -77,9 +78,14 @@ $(ATTN_TOP_ECO_BUILD)/7_1_eco.odb: $(ATTN_TOP_ECO_BUILD)/7_0_edit.odb $(ATTN_TOP
 	    $(ATTN_TOP_ECO_ENV) ECO_HOLD_MARGIN=$(ATTN_TOP_ECO_HOLD_MARGIN))
 
 # Final database and timing on extracted wires
+# ATTN_TOP_ECO_ROUTED names the routed database, and ATTN_TOP_ECO_NEW_CELLS
+# the cells whose paths are reported and drawn.
+ATTN_TOP_ECO_ROUTED ?= $(ATTN_TOP_ECO_BUILD)/7_1_eco.odb
+ATTN_TOP_ECO_NEW_CELLS ?= eco_11_* u_apb_regs.err_irq_enable*
 $(ATTN_TOP_ECO_BUILD)/7_final.odb $(ATTN_TOP_ECO_BUILD)/7_final.def $(ATTN_TOP_ECO_BUILD)/7_final.spef &: \
-		$(ATTN_TOP_ECO_BUILD)/7_1_eco.odb $(ATTN_TOP_LATE) $(ATTN_TOP_ECO_FLOW)/finish.tcl
-	@$(call run_layout,$(ATTN_TOP_ECO_FLOW)/finish.tcl,$(ATTN_TOP_ECO_LOGS)/7_final.log,$(ATTN_TOP_ECO_ENV))
+		$(ATTN_TOP_ECO_ROUTED) $(ATTN_TOP_LATE) $(ATTN_TOP_ECO_FLOW)/finish.tcl
+	@$(call run_layout,$(ATTN_TOP_ECO_FLOW)/finish.tcl,$(ATTN_TOP_ECO_LOGS)/7_final.log,\
+	    $(ATTN_TOP_ECO_ENV) ECO_ROUTED_DB=$(ATTN_TOP_ECO_ROUTED) ECO_NEW_CELLS="$(ATTN_TOP_ECO_NEW_CELLS)")
 
 # GDS of the kit's cells, the tile and the ECO top's wires
 # The merge reads the LEF views by absolute path, so no via is lost to a
@@ -133,12 +139,15 @@ attn_top_eco-equivalence: $(ATTN_TOP_ECO_BUILD)/7_final.odb $(ATTN_TOP_ECO_SOURC
 # The new cells and the changed nets, around the APB registers. Highlighting
 # needs the viewer's window system, here drawn off screen.
 ATTN_TOP_ECO_VIEWER = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(THREADS) -no_init -no_splash -exit
+ATTN_TOP_ECO_FIGURE ?= doc/figures/attn_top_eco.png
+ATTN_TOP_ECO_IMAGE_AREA ?= 30 128 62 148
 .PHONY: attn_top_eco-picture
-attn_top_eco-picture: doc/figures/attn_top_eco.png
-doc/figures/attn_top_eco.png: $(ATTN_TOP_ECO_BUILD)/7_final.def $(ATTN_TOP_ECO_FLOW)/image.tcl
-	@mkdir -p doc/figures
+attn_top_eco-picture: $(ATTN_TOP_ECO_FIGURE)
+$(ATTN_TOP_ECO_FIGURE): $(ATTN_TOP_ECO_BUILD)/7_final.def $(ATTN_TOP_ECO_FLOW)/image.tcl
+	@mkdir -p $(dir $@)
 	@$(ATTN_TOP_ENV) IMAGE_DEF=$(ATTN_TOP_ECO_BUILD)/7_final.def IMAGE_NETS=$(ATTN_TOP_ECO_BUILD)/changed_nets.txt \
-	    IMAGE_FILE=$(ATTN_TOP_ECO_REPORTS)/7_final_eco.png IMAGE_WIDTH=1600 IMAGE_AREA="30 128 62 148" \
+	    IMAGE_CELLS="$(ATTN_TOP_ECO_NEW_CELLS)" \
+	    IMAGE_FILE=$(ATTN_TOP_ECO_REPORTS)/7_final_eco.png IMAGE_WIDTH=1600 IMAGE_AREA="$(ATTN_TOP_ECO_IMAGE_AREA)" \
 	    $(ATTN_TOP_ECO_VIEWER) $(ATTN_TOP_ECO_FLOW)/image.tcl > $(ATTN_TOP_ECO_LOGS)/7_final_image.log 2>&1 \
 	    || { tail -n 20 $(ATTN_TOP_ECO_LOGS)/7_final_image.log; exit 1; }
 	@convert $(ATTN_TOP_ECO_REPORTS)/7_final_eco.png -resize 900x -strip -colors 64 PNG8:$@
@@ -157,12 +166,12 @@ $(ATTN_TOP_ECO_BUILD)/attn_top_vt.rpt: $(ATTN_TOP_ECO_BUILD)/7_final.def $(VT_TI
 # The same checks as the release 1.0 top's, each run on the ECO's netlist,
 # layout, extraction and chain order, and the four-state simulation on the
 # patched RTL. Logs go to their own folder.
-ATTN_TOP_ECO_CHECKS = build/checks_eco
+ATTN_TOP_ECO_CHECKS ?= build/checks_eco
 ATTN_TOP_ECO_CHECK_VARIABLES = CHECKS_BUILD=$(ATTN_TOP_ECO_CHECKS) \
 	CHECK_TOP_NETLIST=$(ATTN_TOP_ECO_BUILD)/7_final.v CHECK_TOP_DEF=$(ATTN_TOP_ECO_BUILD)/7_final.def \
 	CHECK_TOP_CHAINS=$(ATTN_TOP_ECO_BUILD)/scan_chains.txt CHECK_VT_TOP_DEF=$(ATTN_TOP_ECO_BUILD)/7_final.def \
 	$(foreach corner,SS TT FF,CHECK_TOP_SPEF_$(corner)=$(ATTN_TOP_ECO_BUILD)/7_final.spef)
-ATTN_TOP_ECO_CHECK_TARGETS = check-scan attn_top_eco-fourstate check-flat check-clocks check-vt
+ATTN_TOP_ECO_CHECK_TARGETS ?= check-scan attn_top_eco-fourstate check-flat check-clocks check-vt
 .PHONY: check-eco
 check-eco:
 	@mkdir -p $(ATTN_TOP_ECO_CHECKS)/logs

@@ -9,7 +9,7 @@ foreach file $::env(SLOW_LIB_FILES) {
 foreach file $::env(FAST_LIB_FILES) {
     read_liberty -corner FF $file
 }
-read_db $::env(RESULTS_DIR)/7_1_eco.odb
+read_db $::env(ECO_ROUTED_DB)
 set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/read_constraints.tcl
 set_propagated_clock [all_clocks]
@@ -30,7 +30,7 @@ report_clock_skew > $::env(REPORTS_DIR)/$stage.skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/$stage.limits.rpt
 
 # Report the paths through the new cells at both corners
-set new_pins [get_pins -quiet -of_objects [get_cells {eco_11_* u_apb_regs.err_irq_enable*}]]
+set new_pins [get_pins -quiet -of_objects [get_cells $::env(ECO_NEW_CELLS)]]
 report_checks -through $new_pins -path_delay max -group_path_count 5 -fields {slew capacitance} \
     > $::env(REPORTS_DIR)/$stage.eco_paths.rpt
 report_checks -through $new_pins -path_delay min -group_path_count 5 -fields {slew capacitance} \

@@ -7,8 +7,9 @@ foreach file [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
 read_def $::env(IMAGE_DEF)
 
 # Highlight the new cells and the changed nets
-select -type Inst -name eco_11_* -highlight 0
-select -type Inst -name {u_apb_regs.err_irq_enable*} -highlight 0
+foreach pattern $::env(IMAGE_CELLS) {
+    select -type Inst -name $pattern -highlight 0
+}
 set changes [open $::env(IMAGE_NETS)]
 foreach net [split [string trim [read $changes]] \n] {
     select -type Net -name $net -highlight 1
