@@ -190,7 +190,7 @@ signoff-checks: signoff-top-layout signoff-eco-layout
 	@scripts/run_steps.sh \
 	    "own-checks=$(MAKE) --no-print-directory -j 1 check-all" \
 	    "eco-checks=$(MAKE) --no-print-directory -j 1 check-eco" \
-	    "handoff=$(MAKE) --no-print-directory -j 1 handoff" \
+	    "handoff=$(MAKE) --no-print-directory -j 1 handoff-set" \
 	    | tee build/steps/signoff.12-checks.status
 
 # The grade's flat timing reads the parasitics of both grade sign-off runs

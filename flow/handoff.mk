@@ -33,11 +33,19 @@ handoff_files = $(1).gds $(1).lef $(call handoff_views,$(1)) $(1).v \
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/,$(call handoff_files,$(level))))
 HANDOFF_COMPARE_REPORT = $(HANDOFF_DIR)/compare_views.txt
 
-.PHONY: handoff handoff-compare handoff-compare-fault
+.PHONY: handoff handoff-set handoff-compare handoff-compare-fault
+
+# The sets of every release
+# The 800 MHz set holds the release 1.1 top, and the 900 MHz grade's sets of
+# releases 1.2 and 1.3 stand in build/handoff/900 and build/handoff/900_eco.
+handoff:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-set
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-900
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-900-eco
 
 # Every level's set, checked, and the views against detailed timing
 # The Vt reports come from their own targets, which must run first.
-handoff: attn_tile-vt-report $(HANDOFF_TOP_VT_REPORT) $(HANDOFF_FILES) $(HANDOFF_COMPARE_REPORT)
+handoff-set: attn_tile-vt-report $(HANDOFF_TOP_VT_REPORT) $(HANDOFF_FILES) $(HANDOFF_COMPARE_REPORT)
 	@missing=0; \
 	for file in $(HANDOFF_FILES) $(HANDOFF_COMPARE_REPORT); do \
 	    if [ -s $$file ]; then \

@@ -16,7 +16,7 @@ HANDOFF_900_PARAMETERS = HANDOFF_DIR=$(HANDOFF_900_DIR) HANDOFF_README_DIR=flow/
 
 .PHONY: handoff-900 handoff-900-compare-fault
 handoff-900: grade_900-sources
-	@$(GRADE_900_MAKE) $(HANDOFF_900_PARAMETERS) handoff
+	@$(GRADE_900_MAKE) $(HANDOFF_900_PARAMETERS) handoff-set
 
 handoff-900-compare-fault: grade_900-sources
 	@$(GRADE_900_MAKE) $(HANDOFF_900_PARAMETERS) handoff-compare-fault
