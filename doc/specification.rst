@@ -1600,3 +1600,145 @@ is set by 1 to 2% of its own cells. The eight ``pclk`` flip-flops are
 enough for a fix of a few states in the APB registers. The sixteen tiles
 carry 4,416 of the block's 4,848 spares, and a fix inside the tiles would
 have to be the same in all sixteen, since they are one macro.
+
+Release 1.3 change
+==================
+
+Release 1.3 makes the change of design review R41 on the routed spare top
+``attn_top_900_spares`` as a metal-only ECO. The interface document gives
+the function. The new logic is wired from spare cells in the metal and via
+layers alone: no cell is added, moved, removed or resized, fill and decap
+included, and the clock tree, the ports, the pin shapes and order and the
+outline stay as the spare top has them. The RTL change stands as patches in
+``eco/release_1.3/``, which make applies to a copy of the grade's sources,
+so that ``make`` still builds the spare top as it was signed off. The ECO
+top is the level ``attn_top_900_eco``.
+
+How the ECO is made
+-------------------
+
+``make attn_top_900_eco-all`` runs these stages, each into
+``build/attn_top_900_eco``:
+
+#. The patched top is synthesized with the grade's settings: the core
+   period of 1,111 ps, the top's synthesis margin of 100 ps and the spare
+   tile's SS view. This netlist is the reference of the equivalence check.
+#. The spare top's final netlist and the new one are simulated side by
+   side on 65,536 random vectors, with the registers paired by name,
+   ``scan_en`` low and ``scan_mode`` free. The spares and the scan pins
+   stay out of the comparison. Registers that are new, or whose next state
+   differs, are the change.
+#. The cut of each such register is its fan-in in the new netlist, walked
+   back to the first nets that equal a net of the spare top or its
+   complement, the output of a new register, or a constant. A changed
+   register whose next state only gains ones takes its old next state ORed
+   with a product of up to three nets of the cut, where that needs no more
+   cells, so that the old logic stays in use. Each leaf of the cut reads,
+   of the spare top's nets that carry its function in either polarity, the
+   one with a pin nearest the centre of the changed registers.
+#. The cut, written as a module of its own, is synthesized again from the
+   spare list's gate kinds alone, each counted as one cell, because a spare
+   of any kind is one spare. An inverter of a leaf whose complement already
+   runs in the spare top is dropped, and its loads read that net.
+#. Each output of the mapped cut is compared with the cut over every value
+   of the leaves that it reads, which proves them equal, and the spare top
+   with the mapped cut wired in is simulated against the new netlist at
+   every register and output on the same vectors as before.
+#. The registers and gates of the mapped cut take free spares by the rule
+   below. The cut as built from those spares, with their own cells, is
+   proved again as in the previous step. The stage fails if a gate finds no
+   spare.
+#. A copy of the spare top's database gets the new connections. Each used
+   gate moves its inputs from its group's TIELO net to the new nets, and
+   each used flip-flop moves its ``D``. The stage refuses the result if a
+   cell was added, moved, removed or resized, or if a clock, scan enable or
+   scan input pin changed its net.
+#. The changed nets are routed in a session of their own, which holds every
+   other net as special wiring, on M2 and M3 alone. Their wires are then
+   spliced into the edited layout, so every other wire, and every layer
+   from V3 up and M1, stays as the spare top has it.
+#. Extraction, timing at SS and FF, the GDS, its comparison with the spare
+   top's GDS layer by layer, the picture, the Vt report and the hand-off
+   views follow by the stages of the release 1.1 ECO.
+
+The equivalence check of the sign-off command proves the ECO netlist equal
+to the resynthesized one with ``scan_mode`` free, and its RTL check proves
+it equal to the patched RTL.
+
+Mapping onto the spares
+-----------------------
+
+A spare gate is free while every input is on its group's TIELO net and
+its output drives nothing. A spare flip-flop is free while its ``D`` is on a
+TIELO net. The spare list of the spare top's final layout gives each
+spare's kind, group and region, and the final DEF gives its place. A
+distance is Manhattan, between cell centres, in um.
+
+#. Each new register, in the order of its name, takes the free ``pclk``
+   spare flip-flop of the APB region nearest the centre of the changed
+   registers. Its ``D`` leaves the tie net for the register's next state.
+   Its output, which also runs to the next scan input of its chain, feeds
+   the new gates, so no clock, scan enable or scan input changes.
+#. The gates are taken in order of their level from the leaves, then by
+   name. A gate can take a spare of its own kind, or of another kind that
+   computes the same function with its other inputs left on the tie net or
+   joined to one of the gate's inputs: an AOI21 with ``B`` tied low stands
+   for a NAND2, and with ``A1`` and ``A2`` joined for a NOR2.
+#. A spare is allowed only where every net of the gate stays within the
+   reach of its driver (below): the leaves' drivers and the spares of the
+   gates that drive it to the spare, and the spare to the registers and the
+   gates that it drives.
+#. Of the allowed spares, one of the gate's own kind comes first, then the
+   one nearest the mean place of the gate's connections placed so far (its
+   leaves' pins, the spares of the gates that drive it and the registers
+   that it drives), then the first by name.
+#. Where a choice leaves a later gate without an allowed spare, the next
+   spare in that order is tried, going back to earlier gates where needed.
+   The search gives up after 200,000 tries, and the stage then fails like a
+   gate that finds no spare.
+
+The result repeats exactly, because every choice has a fixed order. The
+mapping table (``mapping.tsv``) gives each new register and gate, the kind
+and spare that it took, its group and region, the distance from the mean
+place of its connections, its farthest connection and its nets.
+
+Reach of a driver
+-----------------
+
+The fix lives in the ``pclk`` domain and reads only signals that are
+already synchronized into it, so its paths run from ``pclk`` registers and
+APB inputs to ``pclk`` registers in a period of 10 ns. At SS a spare gate
+takes at most about 200 ps into the largest load that its reach allows,
+even after an input transition of 240 ps, and a spare flip-flop about
+230 ps from its clock. A path through ten gates therefore takes about
+2.2 ns, so setup bounds no distance. Wire adds delay, so hold sets no upper
+bound either. A new path too short for hold after routing takes a spare
+BUFx2 in series.
+
+The bound comes from the output transition. The constraints and the kit's
+pins allow 320 ps. A driver's reach keeps its output transition at SS
+within three quarters of that, 240 ps, which leaves the rest to the wire's
+resistance and to a slower input transition than the 40 ps assumed. From
+the driver's Liberty tables at an input transition of 40 ps, the load C at
+which its output transition reaches 240 ps gives the reach
+
+    reach = (C - 1.2 fF) / (0.185 fF/um) / 1.25
+
+with two loads of 0.6 fF, the wire capacitance of M2 (the larger of the
+two routing layers, 0.154 fF/um on M3) and a routed length of 1.25 times
+the Manhattan distance. An input port's driver is the BUFx2 of the
+constraints.
+
+==================  ==================  ===============
+Driver              Load at 240 ps      Reach
+==================  ==================  ===============
+NOR2xp33            5.6 fF              19.2 um
+XOR2xp5             8.2 fF              30.2 um
+AOI21xp5            8.3 fF              30.8 um
+OAI21xp5            8.4 fF              31.0 um
+NAND2xp5            11.0 fF             42.3 um
+SDFHx1 (QN)         16.2 fF             64.9 um
+AO22x1              16.6 fF             66.5 um
+INVx1               16.8 fF             67.2 um
+BUFx2               33.2 fF             138.4 um
+==================  ==================  ===============
