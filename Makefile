@@ -21,6 +21,7 @@ include flow/attn_900.mk
 include flow/attn_900_spares.mk
 include flow/attn_top_900_eco.mk
 include flow/handoff_900.mk
+include flow/eco_13_sources.mk
 
 .PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-eco bench-900 bench-sim mutant-proofs early signoff clean
 
