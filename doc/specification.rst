@@ -1696,6 +1696,11 @@ distance is Manhattan, between cell centres, in um.
    spare in that order is tried, going back to earlier gates where needed.
    The search gives up after 200,000 tries, and the stage then fails like a
    gate that finds no spare.
+#. The change's wire is then shortened. It counts the distance from each
+   driver to each of its loads. Gate by gate, in the same order, a gate
+   moves to the allowed spare, free or taken by a gate that can take its
+   spare in exchange, that shortens the wire most, until no move shortens
+   it.
 
 The result repeats exactly, because every choice has a fixed order. The
 mapping table (``mapping.tsv``) gives each new register and gate, the kind

@@ -530,6 +530,61 @@ def main():
         raise SystemExit("eco: FAILED: no choice of spares keeps every net within the reach of its driver")
     print(f"eco: spares found in {steps} steps of the search")
 
+    # Shorten the wire
+    # The change's wire is the sum of the distances from each driver to
+    # each of its loads. Gate by gate, in the same order, a gate moves to
+    # another spare that can take it, free or held by a gate that can take
+    # its own in exchange, where that shortens the wire most and keeps every
+    # net within its reach, until no move shortens it.
+    def wire():
+        total = 0.0
+        for gate in order:
+            place = free[taken[gate]]["place"]
+            total += sum(distance(place, other) for other, _ in fixed_inputs[gate])
+            total += sum(distance(place, other) for other in loads_of[gate])
+            total += sum(distance(place, free[taken[driver]]["place"]) for driver in gate_inputs[gate])
+        return total
+
+    holder = {name: gate for gate, name in taken.items()}
+    before = wire()
+    moves = 0
+    improved = True
+    while improved and moves < arguments.search_limit:
+        improved = False
+        for gate in order:
+            current = taken[gate]
+            best = (0.0, None)
+            for name in candidates[gate]:
+                if name == current:
+                    continue
+                other = holder.get(name)
+                if other is not None and current not in candidates[other]:
+                    continue
+                taken[gate] = name
+                if other is not None:
+                    taken[other] = current
+                fine = fits(gate, name, taken) and (other is None or fits(other, current, taken))
+                after = wire() if fine else None
+                taken[gate] = current
+                if other is not None:
+                    taken[other] = name
+                if fine and before - after > best[0] + 1e-6:
+                    best = (before - after, name)
+            if best[1] is not None:
+                name = best[1]
+                other = holder.get(name)
+                taken[gate] = name
+                holder[name] = gate
+                if other is not None:
+                    taken[other] = current
+                    holder[current] = other
+                else:
+                    del holder[current]
+                before -= best[0]
+                moves += 1
+                improved = True
+    print(f"eco: {moves} moves shortened the change's wire to {before:.1f} um")
+
     anchors = {}
     for position, gate in enumerate(order):
         anchors[gate] = ranked(gate, {other: taken[other] for other in order[:position]}, set())[:2]
