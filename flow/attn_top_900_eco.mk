@@ -131,7 +131,7 @@ $(SPARE_ECO_BUILD)/mapping.tsv $(SPARE_ECO_BUILD)/spares_used.tsv $(SPARE_ECO_BU
 		$(SPARE_ECO_START).def $(SPARE_ECO_SPARES) scripts/eco_spares.py
 	@$(call spare_eco_map,$(SPARE_ECO_REACH),$(SPARE_ECO_BUILD)) > $(SPARE_ECO_LOGS)/mapping.log 2>&1 \
 	    || { grep -E 'FAILED' $(SPARE_ECO_LOGS)/mapping.log; rm -f $(SPARE_ECO_BUILD)/mapping.tsv; exit 1; }
-	@grep -E '^eco: (reach|.* takes|the change|[0-9]+ spares)' $(SPARE_ECO_LOGS)/mapping.log
+	@grep -E '^eco: (reach|.* takes|the change|[0-9]+ spares|[0-9]+ changed nets|[0-9]+ moves)' $(SPARE_ECO_LOGS)/mapping.log
 	@column -t -s $$'\t' $(SPARE_ECO_BUILD)/spares_used.tsv
 
 # Proof of the cut as built

@@ -58,6 +58,20 @@ def record_pin(text, ports, units):
         ports[re.sub(r"\\(.)", r"\1", name)] = (int(place.group(1)) / units, int(place.group(2)) / units)
 
 
+def read_def_layers(path, names):
+    """Metal layers of the routes of the named nets: {net: set of layers}."""
+    with open(path) as handle:
+        text = handle.read()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    layers = {}
+    for entry in re.split(r"(?m)^(?=\s*- )", text[start:end]):
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        if match and re.sub(r"\\(.)", r"\1", match.group(1)) in names:
+            layers[re.sub(r"\\(.)", r"\1", match.group(1))] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", entry))
+    return layers
+
+
 def read_lef_sizes(paths):
     sizes = {}
     for path in paths:
@@ -658,6 +672,17 @@ def main():
         handle.write("set edit " + tcl_value(edit) + "\n")
     with open(arguments.nets, "w") as handle:
         handle.write("\n".join(sorted(changed_nets)) + "\n")
+
+    # Report the layers of the changed start nets
+    # A start net that changes its pins has wires of its own, which a route
+    # of the whole net would take off every layer that they use.
+    start_changed = sorted(net for net in changed_nets if net in pins_of)
+    layers = read_def_layers(arguments.def_file, set(start_changed))
+    high = [net for net in start_changed if any(int(layer[1:]) > 3 for layer in layers.get(net, ()))]
+    top = max((int(layer[1:]) for net in start_changed for layer in layers.get(net, ())), default=0)
+    print(f"eco: {len(start_changed)} changed nets of the start, {len(high)} of them with wires above M3, up to M{top}")
+    for net in start_changed:
+        print(f"eco: changed start net {net}: {' '.join(sorted(layers.get(net, ())))}")
 
     # Write the table and the spares used and left
     columns = ["gate", "kind", "cell", "spare", "group", "region", "distance", "farthest", "nets"]
