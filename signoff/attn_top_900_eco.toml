@@ -4,10 +4,45 @@ include = ["signoff/attn_top_900.limits.toml", "signoff/attn_top_bumps.toml"]
 design = "designs/attn_top_900_eco.json"
 patience = 4
 
-# Layout
-# The netlist and layout files, the [frozen] table against the spare base's
-# routed top and the goals on the size of the change come with the ECO's
-# layout script.
+[files]
+synth = "build/attn_top_900_eco/1_synth.v"
+def = "build/attn_top_900_eco/7_final.def"
+gds = "build/attn_top_900_eco/7_final.gds"
+
+# What the ECO keeps of the spare top
+# A metal-only change: the same cells in the same places, fill and decap
+# included, the clock tree, the ports, pins, pin order and outline, and
+# every layer above the two that the changed nets are routed on. The new
+# vias onto M1 pins and the wires on M2 and M3 are the change.
+[frozen]
+start = "build/attn_top_900_spares/6_final.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 connects spare cells of the routed spare top in M1 to M3 and their vias alone, so its base layers, clock tree, ports, pins, outline and the layers from V3 up stay as the spare top has them"
+
+# Size of the change
+# No cell is added, moved, removed or resized. The mapping of the release
+# 1.3 change connects 27 spares and moves two register inputs, which
+# changes the pins of 55 nets, 24 of them new, and only those are routed.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 55
 
 # Modes
 # The constraints take the grade's core period in ps from CORE_PERIOD_PS.
@@ -77,6 +112,13 @@ reason = "unchanged since release 1.2, whose sign-off draws mutants over it"
 [[mutants.keep]]
 module = "attn_writeback"
 reason = "unchanged since release 1.2, whose sign-off draws mutants over it"
+
+# Bump feed points
+# The spare top's power-grid stage writes them; the committed copy must
+# equal the built one.
+[[rebuilt]]
+committed = "signoff/attn_top_bumps.toml"
+built = "build/attn_top_900_spares/2_2_pdn_bumps.toml"
 
 # Scan
 [[inserted]]
