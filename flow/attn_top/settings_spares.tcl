@@ -35,3 +35,13 @@ set ::env(SPARE_CONTROL_REGIONS) {
 # Site grid
 # Sites are picked from points this far apart in um, on every fourth row.
 set ::env(SPARE_GRID) 1.08
+
+# Core input hold in the layout flow
+# Time in ps. The spare tile's clock tree came out 14 ps later than release
+# 1.2's, which moved the top's taps, and on the first spare top sign-off
+# read the writeback inputs' hold at FF 15.9 ps above the flow's (+41.1
+# against +25.2 ps), while their setup at SS missed by 16.3 ps under the
+# delay that the flow's repair had added for hold. The spare base takes its
+# own lead from that reading, 4 - 15.9 ps, so the flow repairs core input
+# hold against an arrival 12 ps after the budget.
+set ::env(FLOW_INPUT_HOLD_LEAD_PS) -12
