@@ -88,7 +88,8 @@ def glob_match(name, pattern):
     return re.fullmatch(expression, name) is not None
 
 
-def soft_blockages(text):
+def soft_blockages(path):
+    text = open(path).read()
     match = re.search(r"^BLOCKAGES \d+ ;\n(.*?)^END BLOCKAGES", text, re.M | re.S)
     if not match:
         return []
@@ -98,15 +99,6 @@ def soft_blockages(text):
             for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body):
                 found.append(tuple(int(value) for value in rect))
     return found
-
-
-def region_boxes(text):
-    """Boxes of the placement regions, which the legalizer keeps for their members."""
-    match = re.search(r"^REGIONS \d+ ;\n(.*?)^END REGIONS", text, re.M | re.S)
-    if not match:
-        return []
-    return [tuple(int(value) for value in rect)
-            for rect in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(1))]
 
 
 class Layout:
@@ -121,10 +113,9 @@ class Layout:
         self.components = {part["name"]: part for part in self.design["components"]}
         text = open(path).read()
         self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+) ;", text).group(1))
-        soft = {tuple(value / self.units for value in rect) for rect in soft_blockages(text)}
+        soft = {tuple(value / self.units for value in rect) for rect in soft_blockages(path)}
         self.keep_outs = [rect for kind, rect in self.design["blockages"]
                           if kind == "PLACEMENT" and rect not in soft]
-        self.keep_outs += [tuple(value / self.units for value in rect) for rect in region_boxes(text)]
         for part in self.design["components"]:
             if self.macros[part["master"]]["class"].startswith("BLOCK") and part["x"] is not None:
                 self.keep_outs.append(self.box(part))

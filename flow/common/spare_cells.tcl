@@ -185,16 +185,9 @@ proc ::spares::insert {} {
 
     # Sample the standard-cell area
     # Points lie every SPARE_GRID um along every fourth row, outside macros,
-    # tiles and placement blockages. They also stay out of the placement
-    # regions, whose boxes the legalizer keeps for their own members (the
-    # top's reset and load control at the spine's west end). A point in a
-    # control region weighs double.
+    # tiles and placement blockages. A point in a control region weighs
+    # double.
     set keep_outs {}
-    foreach region [$block getRegions] {
-        foreach box [$region getBoundaries] {
-            lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
