@@ -1653,10 +1653,15 @@ How the ECO is made
    each used flip-flop moves its ``D``. The stage refuses the result if a
    cell was added, moved, removed or resized, or if a clock, scan enable or
    scan input pin changed its net.
-#. The changed nets are routed in a session of their own, which holds every
-   other net as special wiring, on M2 and M3 alone. Their wires are then
-   spliced into the edited layout, so every other wire, and every layer
-   from V3 up and M1, stays as the spare top has it.
+#. The changed nets are routed on M2 and M3 alone, in a session of their
+   own that holds every other net as special wiring, so that the router
+   moves no other wire, and their wires are spliced into the edited layout.
+   A net of the spare top whose pins change must keep its own wires too,
+   because many of them run on M4 to M7: only the branches to its new pins
+   are routed, and the wires that led to a pin that it lost are cut back to
+   the rest of the net. Every layer from V3 up then stays as the spare top
+   has it, and M1 changes only by the landings of the new vias on the
+   cells' pins.
 #. Extraction, timing at SS and FF, the GDS, its comparison with the spare
    top's GDS layer by layer, the picture, the Vt report and the hand-off
    views follow by the stages of the release 1.1 ECO.
@@ -1703,9 +1708,10 @@ distance is Manhattan, between cell centres, in um.
    it.
 
 The result repeats exactly, because every choice has a fixed order. The
-mapping table (``mapping.tsv``) gives each new register and gate, the kind
-and spare that it took, its group and region, the distance from the mean
-place of its connections, its farthest connection and its nets.
+mapping table (``mapping.tsv``) gives each new register and gate, its own
+cell, the spare that it took and that spare's kind, group and region, the
+distance from the mean place of its connections, its farthest connection
+and its nets.
 
 Reach of a driver
 -----------------

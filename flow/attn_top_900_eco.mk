@@ -17,8 +17,8 @@ ECO_900_MAKE = $(SPARES_900_MAKE) SPARE_ECO=1 ATTN_TOP_ECO_BUILD=$(ATTN_TOP_900_
 # after the mapping has run. The picture shows the APB region and its
 # neighbours along the spine.
 ifdef SPARE_ECO
-ATTN_TOP_ECO_NEW_CELLS = $(shell tail -n +2 $(ATTN_TOP_ECO_BUILD)/mapping.tsv | cut -f4)
-ATTN_TOP_ECO_IMAGE_AREA = 30 125 110 155
+ATTN_TOP_ECO_NEW_CELLS = $(shell tail -n +2 $(ATTN_TOP_ECO_BUILD)/mapping.tsv | cut -f5)
+ATTN_TOP_ECO_IMAGE_AREA = 30 130 100 150
 endif
 
 # Any stage of the ECO, such as make attn_top_900_eco-map or make attn_top_900_eco-all
@@ -37,7 +37,7 @@ SPARE_ECO_SPARES = $(SPARES_TOP_LIST)
 SPARE_ECO_LIBS = $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib))
 
 .PHONY: spare_eco-synth spare_eco-cut spare_eco-map spare_eco-edit spare_eco-route spare_eco-final spare_eco-layers \
-	spare_eco-all spare_eco-cut-fault spare_eco-map-fault
+	spare_eco-all spare_eco-cut-fault spare_eco-map-fault spare_eco-mapping-picture
 
 spare_eco-synth: attn_top_eco-synth
 
@@ -156,6 +156,22 @@ spare_eco-map-fault: $(SPARE_ECO_BUILD)/cut_check.log
 	    echo "FAILED: the mapping took spares out of reach"; exit 1; \
 	fi; \
 	echo "the mapping refused the spares out of reach, as it must"
+
+# Picture of the mapping
+# The spare top around the APB registers, with the spares that the mapping
+# takes and the start nets whose pins change.
+SPARE_ECO_MAPPING_FIGURE = doc/figures/attn_top_900_eco_mapping.png
+spare_eco-mapping-picture: $(SPARE_ECO_MAPPING_FIGURE)
+$(SPARE_ECO_MAPPING_FIGURE): $(SPARE_ECO_BUILD)/built_check.log $(SPARE_ECO_START).def $(ATTN_TOP_ECO_FLOW)/image.tcl
+	@grep -v '^eco_13_net_' $(SPARE_ECO_BUILD)/changed_nets.txt > $(SPARE_ECO_BUILD)/changed_start_nets.txt
+	@$(ATTN_TOP_ENV) IMAGE_DEF=$(SPARE_ECO_START).def IMAGE_NETS=$(SPARE_ECO_BUILD)/changed_start_nets.txt \
+	    IMAGE_CELLS="$$(tail -n +2 $(SPARE_ECO_BUILD)/mapping.tsv | cut -f5)" \
+	    IMAGE_FILE=$(SPARE_ECO_REPORTS)/mapping.png IMAGE_WIDTH=1600 IMAGE_AREA="$(ATTN_TOP_ECO_IMAGE_AREA)" \
+	    $(ATTN_TOP_ECO_VIEWER) $(ATTN_TOP_ECO_FLOW)/image.tcl > $(SPARE_ECO_LOGS)/mapping_image.log 2>&1 \
+	    || { tail -n 20 $(SPARE_ECO_LOGS)/mapping_image.log; exit 1; }
+	@convert $(SPARE_ECO_REPORTS)/mapping.png -resize 900x -strip -colors 64 PNG8:$@
+	@size=$$(stat -c %s $@); echo "wrote $@ ($$size bytes)"; \
+	    if [ $$size -ge 300000 ]; then echo "FAILED: $@ is over 300 kB"; exit 1; fi
 
 # Edit of the spare top
 # A copy of the spare top's database gets the new connections: each used

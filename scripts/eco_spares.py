@@ -306,7 +306,8 @@ def main():
         entry, reach, _ = take(choices[0][1], middle, [])
         flop_of[register["name"]] = entry
         qn = start_instances[entry["instance"]][1]["QN"][0]
-        table.append({"gate": register["name"], "kind": "flop", "cell": entry["cell"], "spare": entry["instance"],
+        table.append({"gate": register["name"], "function": register["cell"], "kind": "flop", "cell": entry["cell"],
+                      "spare": entry["instance"],
                       "group": entry["group"], "region": entry["region"], "distance": reach, "farthest": 0.0,
                       "nets": f"QN={qn}"})
         print(f"eco: {register['name']} takes {entry['instance']}, {reach:.1f} um from the change's centre")
@@ -612,7 +613,8 @@ def main():
         spare_of[gate] = entry
         pins_of_spare[gate] = {spare_pin: pins[gate_pin][0] for spare_pin, gate_pin in mapping.items()}
         connections = " ".join(f"{pin}={net_name[net]}" for pin, net in sorted(pins_of_spare[gate].items()))
-        table.append({"gate": gate, "kind": entry["kind"], "cell": entry["cell"], "spare": entry["instance"],
+        table.append({"gate": gate, "function": cell, "kind": entry["kind"], "cell": entry["cell"],
+                      "spare": entry["instance"],
                       "group": entry["group"], "region": entry["region"], "distance": reach, "farthest": far,
                       "nets": connections})
         stands = "" if entry["cell"] == cell else f", standing for a {cell}"
@@ -685,7 +687,7 @@ def main():
         print(f"eco: changed start net {net}: {' '.join(sorted(layers.get(net, ())))}")
 
     # Write the table and the spares used and left
-    columns = ["gate", "kind", "cell", "spare", "group", "region", "distance", "farthest", "nets"]
+    columns = ["gate", "function", "kind", "cell", "spare", "group", "region", "distance", "farthest", "nets"]
     with open(arguments.table, "w") as handle:
         handle.write("\t".join(columns) + "\n")
         for row in table:
