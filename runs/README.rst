@@ -39,6 +39,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 `attn_top_900_05_views.rst`_             top 900  hand-off views   --         --     --         --        --     --
 `attn_top_900_06_instance_timing.rst`_   900      flat timing      +20.3      0      +11.5      --        --     --
 `attn_top_900_07_release.rst`_           top 900  sign-off PASS    +13.3      0      +12.3      0         0      3,950
+`attn_top_900_eco_01_mapping.rst`_       ECO 900  spare mapping    --         --     --         --        --     --
 =======================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
@@ -69,6 +70,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 .. _attn_top_900_05_views.rst: attn_top_900_05_views.rst
 .. _attn_top_900_06_instance_timing.rst: attn_top_900_06_instance_timing.rst
 .. _attn_top_900_07_release.rst: attn_top_900_07_release.rst
+.. _attn_top_900_eco_01_mapping.rst: attn_top_900_eco_01_mapping.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
