@@ -367,7 +367,7 @@ def main():
     compared = compare_netlists(arguments)
     library, constants, skipped, variables = compared.library, compared.constants, compared.skipped, compared.variables
     old_ports, old_instances = compared.old_ports, compared.old_instances
-    new_ports, new_instances = compared.new_ports, compared.new_instances
+    new_ports = compared.new_ports
     old, new, added, changed = compared.old, compared.new, compared.added, compared.changed
 
     # Index the start netlist's nets by function

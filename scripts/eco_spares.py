@@ -624,7 +624,7 @@ def main():
     # Write the cut as built from the spares
     # Each spare keeps its own cell, and the inputs that stay on its tie net
     # read a net that nothing drives, which the proof takes as 0.
-    lines = [f"// Cut as built from the spares, written by scripts/eco_spares.py", f"module {cut['module']} (" +
+    lines = ["// Cut as built from the spares, written by scripts/eco_spares.py", f"module {cut['module']} (" +
              ", ".join(list(ports_of_cut)) + ");"]
     lines += [f"  {direction} {port};" for port, direction in ports_of_cut.items()]
     for gate in order:
