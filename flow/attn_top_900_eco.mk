@@ -176,7 +176,7 @@ $(SPARE_ECO_MAPPING_FIGURE): $(SPARE_ECO_BUILD)/built_check.log $(SPARE_ECO_STAR
 # Edit of the spare top
 # A copy of the spare top's database gets the new connections: each used
 # spare leaves its tie net, and no cell is added, moved, removed or resized.
-# The chains stay as they are.
+# The chains and every wire stay as they are.
 SPARE_ECO_ENV = $(ATTN_TOP_ENV) RESULTS_DIR=$(SPARE_ECO_BUILD) REPORTS_DIR=$(SPARE_ECO_REPORTS) \
 	ECO_START_DB=$(SPARE_ECO_START).odb ECO_EDIT=$(SPARE_ECO_BUILD)/edit.tcl \
 	ECO_CHANGED_NETS=$(SPARE_ECO_BUILD)/changed_nets.txt
@@ -188,18 +188,26 @@ $(SPARE_ECO_BUILD)/7_0_edit.def: $(SPARE_ECO_START).odb $(SPARE_ECO_BUILD)/built
 	@$(call run_layout,$(SPARE_ECO_FLOW)/edit.tcl,$(SPARE_ECO_LOGS)/7_0_edit.log,$(SPARE_ECO_ENV))
 
 # Route of the changed nets
-# A scratch session holds every other net as special wiring and routes the
-# changed nets on SPARE_ECO_LAYERS alone. Their wires are then spliced into
-# the edited DEF, whose other nets keep every shape, so the layers above
-# stay as the base has them.
+# The changed nets of the spare top keep their wires: these are cut back
+# from the pins that the nets lost, and a scratch session, which holds every
+# wire as special wiring and every other net as a special net, routes the
+# new nets and the branches to the new pins on SPARE_ECO_LAYERS alone. The
+# new wires are then joined to the changed nets, so the layers above stay as
+# the spare top has them.
 SPARE_ECO_LAYERS ?= M2-M3
+SPARE_ECO_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF_FILES),--lef $(lef))
 spare_eco-route: $(SPARE_ECO_BUILD)/7_1_route.odb
-$(SPARE_ECO_BUILD)/7_1_scratch.def: $(SPARE_ECO_BUILD)/7_0_edit.def $(SPARE_ECO_FLOW)/route.tcl
+$(SPARE_ECO_BUILD)/7_0_pruned.def: $(SPARE_ECO_BUILD)/7_0_edit.def $(SPARE_ECO_START).def scripts/def_route.py
+	@python3 scripts/def_route.py prune --start $(SPARE_ECO_START).def --edited $< $(SPARE_ECO_LEFS) \
+	    --nets $(SPARE_ECO_BUILD)/changed_nets.txt --output $@ > $(SPARE_ECO_LOGS)/7_0_pruned.log 2>&1 \
+	    || { tail -n 20 $(SPARE_ECO_LOGS)/7_0_pruned.log; rm -f $@; exit 1; }
+	@tail -n 1 $(SPARE_ECO_LOGS)/7_0_pruned.log
+$(SPARE_ECO_BUILD)/7_1_scratch.def: $(SPARE_ECO_BUILD)/7_0_pruned.def $(SPARE_ECO_FLOW)/route.tcl
 	@$(call run_layout,$(SPARE_ECO_FLOW)/route.tcl,$(SPARE_ECO_LOGS)/7_1_scratch.log,\
 	    $(SPARE_ECO_ENV) ECO_EDIT_DEF=$< ECO_SCRATCH_DEF=$@ ECO_LAYERS=$(SPARE_ECO_LAYERS))
-$(SPARE_ECO_BUILD)/7_1_route.def: $(SPARE_ECO_BUILD)/7_0_edit.def $(SPARE_ECO_BUILD)/7_1_scratch.def scripts/def_splice.py
-	@python3 scripts/def_splice.py --base $(SPARE_ECO_BUILD)/7_0_edit.def --routed $(SPARE_ECO_BUILD)/7_1_scratch.def \
-	    --nets $(SPARE_ECO_BUILD)/changed_nets.txt --output $@
+$(SPARE_ECO_BUILD)/7_1_route.def: $(SPARE_ECO_BUILD)/7_0_pruned.def $(SPARE_ECO_BUILD)/7_1_scratch.def scripts/def_route.py
+	@python3 scripts/def_route.py splice --base $(SPARE_ECO_BUILD)/7_0_pruned.def \
+	    --routed $(SPARE_ECO_BUILD)/7_1_scratch.def --nets $(SPARE_ECO_BUILD)/changed_nets.txt --output $@
 $(SPARE_ECO_BUILD)/7_1_route.odb: $(SPARE_ECO_BUILD)/7_1_route.def $(SPARE_ECO_FLOW)/load_def.tcl
 	@$(call run_layout,$(SPARE_ECO_FLOW)/load_def.tcl,$(SPARE_ECO_LOGS)/7_1_route.log,\
 	    $(SPARE_ECO_ENV) ECO_DEF=$< ECO_DB=$@)

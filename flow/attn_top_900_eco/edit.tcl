@@ -126,13 +126,12 @@ if {$edit_scan ne $start_scan} {
 }
 puts "spares: no cell added, moved, removed or resized, no clock or scan pin changed"
 
-# Take out the changed nets' wires
-# They are routed again in a session of their own. Every other net keeps
-# its wires.
+# Check the changed nets
+# Their wires stay, to be cut back from the pins that they lost and joined
+# to their new pins after this stage.
 set file [open $::env(ECO_CHANGED_NETS)]
 set changed [split [string trim [read $file]] \n]
 close $file
-set destroyed 0
 foreach name $changed {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -141,12 +140,8 @@ foreach name $changed {
     if {[$net getSigType] in {CLOCK POWER GROUND}} {
         fail "changed net $name is a [$net getSigType] net"
     }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
 }
-puts "routing: [llength $changed] changed nets, $destroyed wires taken out"
+puts "routing: [llength $changed] changed nets, their wires kept"
 
 set stage 7_0_edit
 source $::env(FLOW_COMMON)/save_stage.tcl

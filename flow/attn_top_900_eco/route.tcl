@@ -6,9 +6,10 @@ foreach file [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
     read_lef $file
 }
 
-# Open the edited layout from its DEF
-# This session only routes. Its database is thrown away, and the wires of
-# the changed nets reach the layout through the edited DEF.
+# Open the cut-back layout from its DEF
+# This session only routes, since it reads the DEF (a database of the
+# router does not load here). Its new wires reach the layout when they are
+# joined to that DEF.
 read_def $::env(ECO_EDIT_DEF)
 set block [ord::get_db_block]
 if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
@@ -23,16 +24,18 @@ foreach name $changed {
     set is_changed($name) 1
 }
 
-# Hold every other net as special wiring
+# Hold every wire as special wiring
 # The router moves the wires of regular nets around new ones, clock trunks
 # included, whatever their wire type. Special wiring is never touched, so
-# each held net becomes special, with its wires as special wires.
+# every wire becomes special wiring of its net. Every other net becomes
+# special too, and a changed net stays regular, so that the router joins its
+# new pins to its held wires.
 set held 0
 set boxes 0
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [info exists is_changed([$net getName])]} continue
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set special [odb::dbSWire_create $net ROUTED]
@@ -53,10 +56,12 @@ foreach net [$block getNets] {
         }
         odb::dbWire_destroy $wire
     }
-    $net setSpecial
-    incr held
+    if {![info exists is_changed([$net getName])]} {
+        $net setSpecial
+        incr held
+    }
 }
-puts "routing: $held nets held as special wiring, $boxes shapes"
+puts "routing: $held nets held as special wiring, $boxes shapes held"
 
 # Route the changed nets on the ECO's layers alone
 set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(ECO_LAYERS)
@@ -79,16 +84,17 @@ if {$violations != 0} {
     error "the route of the changed nets left $violations violations (see $drc_report)"
 }
 
-# Every changed net must be routed
+# Every new net must be routed
 set unrouted {}
 foreach name $changed {
     set net [$block findNet $name]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    if {[llength [$net getSWires]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
         lappend unrouted $name
     }
 }
 if {[llength $unrouted]} {
-    error "changed nets without wires: [join [lrange $unrouted 0 9] {, }]"
+    error "new nets without wires: [join [lrange $unrouted 0 9] {, }]"
 }
 puts "routing: [llength $changed] changed nets routed on $::env(ECO_LAYERS)"
 write_def $::env(ECO_SCRATCH_DEF)
