@@ -7,9 +7,8 @@ foreach file [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
 }
 
 # Open the cut-back layout from its DEF
-# This session only routes, since it reads the DEF (a database of the
-# router does not load here). Its new wires reach the layout when they are
-# joined to that DEF.
+# This session only routes, and its database is thrown away. Its new wires
+# reach the layout when they are joined to that DEF.
 read_def $::env(ECO_EDIT_DEF)
 set block [ord::get_db_block]
 if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
