@@ -138,16 +138,20 @@ What the layout must watch
 
 The change touches 55 nets: 24 new ones and 31 of the spare top whose
 pins change (the nets that the leaves read, among them the two old next
-states and the three flip-flops' outputs, and the six groups' tie nets). Of those
-31, 20 have wires above M3, 13 up to M4, one to M5, two to M6 and four to
-M7, such as ``_08725_``, the synchronized done, which crosses 80 um of the
-spine on M5 to M7. The route script as written takes out a changed net's
-wires and routes the whole net on M2 and M3, which would change M4 to M7
-and their vias. The layout stage must route only the branches to the new
-pins and cut back the wires to the pins that a net loses (the used spares'
-inputs on the tie nets, the ``D`` pins of ``irq_done`` and
-``apb_prdata[2]``), or the frozen check's held layers fail. M1 changes by
-the landings of the new V1 vias in any case.
+states and the three flip-flops' outputs, and the six groups' tie nets).
+Of those 31, 20 have wires above M3, 13 up to M4, one to M5, two to M6 and
+four to M7, such as ``_08725_``, the synchronized done, which crosses 80 um
+of the spine on M5 to M7. A route that takes out a changed net's wires and
+routes the whole net on M2 and M3 would therefore change M4 to M7 and their
+vias. The route stage keeps those wires instead. A DEF step cuts each net
+back from the pins that it lost, and a scratch session holds every wire as
+special wiring and routes only the new nets and the branches to new pins.
+The cut was tried on the spare top's DEF with the lost pins taken out of
+the nets' pin lists by hand: 8 nets lost 86 of their statements, and each
+kept its other pins on one piece of wire. Whether the router joins a
+changed net's new pins to its held wires, rather than routing the whole
+net again beside them on M2 and M3, is not known until the route runs. M1
+changes by the landings of the new V1 vias in any case.
 
 Not run
 -------
