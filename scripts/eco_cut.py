@@ -12,8 +12,6 @@ import numpy as np
 from eco_derive import MACROS, Simulation, compare_netlists, read_netlist, signature
 from eco_spares import read_def_places, read_lef_sizes
 
-BUFFERS = re.compile(r"^(BUF|HB)")
-
 
 def verilog_function(expression, names):
     """Turn a Liberty function into a Verilog expression over the given pin names."""
