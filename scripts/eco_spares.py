@@ -320,10 +320,10 @@ def main():
     # Each leaf reads the start net that the cut chose, and its place is
     # that net's pin nearest the change's centre.
     def nearest_pin(net):
-        places = [point(pin) for pin in pins_of.get(net, [])]
-        if not places:
+        spots = [point(pin) for pin in pins_of.get(net, [])]
+        if not spots:
             raise SystemExit(f"eco: FAILED: no pin on the start net {net}")
-        return min(places, key=lambda place: (distance(place, middle), place))
+        return min(spots, key=lambda spot: (distance(spot, middle), spot))
 
     leaf_net = {}
     leaf_place = {}
