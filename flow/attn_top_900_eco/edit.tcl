@@ -45,7 +45,7 @@ proc snapshot {} {
         lappend cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         foreach term [$inst getITerms] {
             set pin [[$term getMTerm] getName]
-            if {$pin in {CLK SE SI} || [$term isClocked]} {
+            if {$pin in {CLK SE SI} || [[$term getMTerm] getSigType] eq "CLOCK"} {
                 set net [$term getNet]
                 lappend scan [list [$inst getName] $pin [expr {$net eq "NULL" ? "" : [$net getName]}]]
             }
