@@ -1716,7 +1716,7 @@ and its nets.
 Reach of a driver
 -----------------
 
-The fix lives in the ``pclk`` domain and reads only signals that are
+The fix is in the ``pclk`` domain and reads only signals that are
 already synchronized into it, so its paths run from ``pclk`` registers and
 APB inputs to ``pclk`` registers in a period of 10 ns. At SS a spare gate
 takes at most about 200 ps into the largest load that its reach allows,
@@ -1737,8 +1737,9 @@ which its output transition reaches 240 ps gives the reach
 
 with two loads of 0.6 fF, the wire capacitance of M2 (the larger of the
 two routing layers, 0.154 fF/um on M3) and a routed length of 1.25 times
-the Manhattan distance. An input port's driver is the BUFx2 of the
-constraints.
+the Manhattan distance. The cells of the spare top that drive the leaves
+reach by the same rule, and an input port's driver is the BUFx2 of the
+constraints. The spare kinds reach:
 
 ==================  ==================  ===============
 Driver              Load at 240 ps      Reach
