@@ -1,4 +1,4 @@
-ECO 900 run 01: the release 1.3 change mapped onto spares
+ECO 900 run 02: the release 1.3 change mapped onto spares
 ===========================================================
 
 ``make attn_top_900_eco-map`` ran on commit ``394e861``, on a spare base
