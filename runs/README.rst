@@ -99,4 +99,5 @@ ECO run 01 is release 1.1, made with ``--record`` on a clean checkout of
 digests and figures, and the ECO of the error interrupt on the routed top.
 ECO 900 run 01 is the function of release 1.3 on its patched RTL: bench,
 coverage and mutants of the sign-off configuration ``attn_top_900_eco``,
-before the ECO's layout.
+before the ECO's layout. ECO 900 run 02 maps that change onto the spare
+top's spares and stops before the first layout edit.
