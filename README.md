@@ -78,7 +78,7 @@ on a new machine.
 | `make attn_top_eco-all` | The ECO: the patched sources, their synthesis, the derived netlist change, the layout change on the 1.0 top's database, extraction, GDS, picture, views, Vt report and the list of changed layers, in `build/attn_top_eco/` |
 | `make check-eco` | The own checks on the ECO top: scan shift, four-state reset of the patched RTL with its fault, flat timing, clocks, Vt and leakage |
 | `make bench-eco`, `make attn_top_eco-bench` | The ECO configuration's lock, design and bench on the patched sources; the second adds coverage and mutants |
-| `make handoff` | The hand-off sets in `build/handoff/`, the ECO top's beside the tile's: GDS, LEF, Liberty at SS, TT and FF of both modes, netlist, SPEF at each corner, the constraints of both modes and the Vt report, with each Liberty view compared with detailed timing at its ports in both modes |
+| `make handoff` | The hand-off sets of releases 1.1, 1.2 and 1.3 in `build/handoff/`, `build/handoff/900` and `build/handoff/900_eco`, each top's beside its tile's: GDS, LEF, Liberty at SS, TT and FF of both modes, netlist, SPEF at each corner, the constraints of both modes and the Vt report, with each Liberty view compared with detailed timing at its ports in both modes; `make handoff-set` builds the release 1.1 set alone |
 | `make check-all` | The project's own checks on the built layouts, each with its fault: floorplan targets, scan shift, four-state reset, Vt mix and leakage, clocks and SRAM hold, broadcast depth, flat timing, tile views against flat timing |
 | `make check-900`, `make handoff-900` | The same checks on the 900 MHz grade, with the tile's sign-off against flat timing inside its instances, and the grade's hand-off sets in `build/handoff/900/` |
 | `make attn_tile-vt-report`, `make attn_top-vt-report` | The Vt report of one level: the mix by count and area, the TT leakage and the rule it meets; the top's adds the block total |
