@@ -18,6 +18,8 @@ include flow/attn_top_eco_views.mk
 include flow/handoff.mk
 include flow/eco_sources.mk
 include flow/attn_900.mk
+include flow/attn_900_spares.mk
+include flow/attn_top_900_eco.mk
 include flow/handoff_900.mk
 include flow/eco_13_sources.mk
 
@@ -189,7 +191,7 @@ signoff-checks: signoff-top-layout signoff-eco-layout
 	@scripts/run_steps.sh \
 	    "own-checks=$(MAKE) --no-print-directory -j 1 check-all" \
 	    "eco-checks=$(MAKE) --no-print-directory -j 1 check-eco" \
-	    "handoff=$(MAKE) --no-print-directory -j 1 handoff" \
+	    "handoff=$(MAKE) --no-print-directory -j 1 handoff-set" \
 	    | tee build/steps/signoff.12-checks.status
 
 # The grade's flat timing reads the parasitics of both grade sign-off runs

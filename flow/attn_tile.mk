@@ -19,7 +19,8 @@ ATTN_TILE_RTL ?= rtl/attn_clock_gate.v $(wildcard rtl/generated/*.v) \
 	rtl/attn_dot.v rtl/attn_row_register.v rtl/attn_exp.v rtl/attn_ln.v rtl/attn_stats.v \
 	rtl/attn_grad.v rtl/attn_scalar.v rtl/attn_tile.v
 ATTN_TILE_INCLUDE ?= rtl
-ATTN_TILE_COMMON = $(ATTN_TILE_FLOW)/settings.tcl $(wildcard $(ATTN_TILE_FLOW)/settings_$(SPEED_GRADE).tcl) $(ATTN_TILE_SDC) \
+ATTN_TILE_COMMON = $(ATTN_TILE_FLOW)/settings.tcl $(wildcard $(ATTN_TILE_FLOW)/settings_$(SPEED_GRADE).tcl) \
+	$(if $(SPARE_CELLS),$(ATTN_TILE_FLOW)/settings_spares.tcl) $(ATTN_TILE_SDC) \
 	$(FLOW_COMMON)/open_stage.tcl $(FLOW_COMMON)/read_constraints.tcl $(FLOW_COMMON)/save_stage.tcl
 ATTN_TILE_ENV = FLOW_DIR=$(ATTN_TILE_FLOW) FLOW_COMMON=$(FLOW_COMMON) SDC_FILE=$(ATTN_TILE_SDC) \
 	RESULTS_DIR=$(ATTN_TILE_BUILD) REPORTS_DIR=$(ATTN_TILE_REPORTS)
@@ -77,7 +78,8 @@ $(ATTN_TILE_BUILD)/3_1_gpl.odb: $(ATTN_TILE_BUILD)/2_3_scan.odb $(ATTN_TILE_COMM
 	@$(call run_layout,$(ATTN_TILE_FLOW)/global_place.tcl,$(ATTN_TILE_LOGS)/3_1_gpl.log,$(ATTN_TILE_ENV))
 
 # Scan chains, stitched by location
-$(ATTN_TILE_BUILD)/3_2_chains.odb: $(ATTN_TILE_BUILD)/3_1_gpl.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/scan_chains.tcl
+$(ATTN_TILE_BUILD)/3_2_chains.odb: $(ATTN_TILE_BUILD)/3_1_gpl.odb $(ATTN_TILE_COMMON) $(ATTN_TILE_FLOW)/scan_chains.tcl \
+		$(if $(SPARE_CELLS),$(FLOW_COMMON)/spare_cells.tcl)
 	@$(call run_layout,$(ATTN_TILE_FLOW)/scan_chains.tcl,$(ATTN_TILE_LOGS)/3_2_chains.log,\
 		$(ATTN_TILE_ENV) SCAN_CHAIN_FILE=$(ATTN_TILE_BUILD)/scan_chains.tsv)
 
@@ -253,10 +255,14 @@ $(ATTN_TILE_BUILD)/attn_tile_func.sdc $(ATTN_TILE_BUILD)/attn_tile_shift.sdc: $(
 ATTN_TILE_FIGURE ?= doc/figures/attn_tile_routed.png
 attn_tile-picture: $(ATTN_TILE_FIGURE)
 ATTN_TILE_PICTURE = $(ATTN_TILE_REPORTS)/6_final_layout.png
-$(ATTN_TILE_FIGURE): $(ATTN_TILE_BUILD)/6_final.def $(ATTN_TILE_FLOW)/image.tcl
+# With SPARE_CELLS set, the spares of the level's spare list are marked.
+$(ATTN_TILE_FIGURE): $(ATTN_TILE_BUILD)/6_final.def $(ATTN_TILE_FLOW)/image.tcl \
+		$(if $(SPARE_CELLS),$(ATTN_TILE_BUILD)/spare_cells_final.tsv scripts/mark_spares.py)
 	@mkdir -p doc/figures
 	@IMAGE_DEF=$(ATTN_TILE_BUILD)/6_final.def IMAGE_FILE=$(ATTN_TILE_PICTURE) IMAGE_WIDTH=1200 \
 		$(VIEWER) $(ATTN_TILE_FLOW)/image.tcl > $(ATTN_TILE_LOGS)/picture.log 2>&1 || { tail -n 20 $(ATTN_TILE_LOGS)/picture.log; exit 1; }
+	$(if $(SPARE_CELLS),@python3 scripts/mark_spares.py --image $(ATTN_TILE_PICTURE) --def $(ATTN_TILE_BUILD)/6_final.def \
+		--list $(ATTN_TILE_BUILD)/spare_cells_final.tsv)
 	@convert $(ATTN_TILE_PICTURE) -resize 400x -colors 32 -strip $@
 	@size=$$(stat -c %s $@); echo "picture $@, $$size bytes"; \
 	    if [ $$size -ge 200000 ]; then echo "FAILED: $@ is over 200 kB"; rm -f $@; exit 1; fi

@@ -45,7 +45,8 @@ TT_LIB_FILES = $(call asap7_libs,RVT,TT) $(call asap7_libs,LVT,TT) $(call asap7_
 # The top's settings stand in $(ATTN_TOP_FLOW)/settings.tcl. Here are only
 # the paths, given to each command rather than as target variables, which
 # would pass on to the tile's rules behind TILE_LEF.
-ATTN_TOP_COMMON = $(ATTN_TOP_FLOW)/settings.tcl $(wildcard $(ATTN_TOP_FLOW)/settings_$(SPEED_GRADE).tcl) $(ATTN_TOP_SDC) $(TILE_LIB_FF) $(ATTN_TOP_HOOK) \
+ATTN_TOP_COMMON = $(ATTN_TOP_FLOW)/settings.tcl $(wildcard $(ATTN_TOP_FLOW)/settings_$(SPEED_GRADE).tcl) \
+	$(if $(SPARE_CELLS),$(ATTN_TOP_FLOW)/settings_spares.tcl) $(ATTN_TOP_SDC) $(TILE_LIB_FF) $(ATTN_TOP_HOOK) \
 	$(FLOW_COMMON)/open_stage.tcl $(ATTN_TOP_FLOW)/open_stage.tcl $(ATTN_TOP_FLOW)/report_timing.tcl \
 	$(FLOW_COMMON)/read_constraints.tcl $(FLOW_COMMON)/save_stage.tcl
 # The tool layer may give a hook that each stage runs after reading the
@@ -136,7 +137,8 @@ $(ATTN_TOP_BUILD)/3_1_gpl.odb: $(ATTN_TOP_BUILD)/2_3_scan.odb $(ATTN_TOP_COMMON)
 	@$(call run_layout,$(ATTN_TOP_FLOW)/global_place.tcl,$(ATTN_TOP_LOGS)/3_1_gpl.log,$(ATTN_TOP_ENV))
 
 # Scan chains, stitched by location
-$(ATTN_TOP_BUILD)/3_2_chains.odb: $(ATTN_TOP_BUILD)/3_1_gpl.odb $(ATTN_TOP_COMMON) $(ATTN_TOP_FLOW)/scan_chains.tcl
+$(ATTN_TOP_BUILD)/3_2_chains.odb: $(ATTN_TOP_BUILD)/3_1_gpl.odb $(ATTN_TOP_COMMON) $(ATTN_TOP_FLOW)/scan_chains.tcl \
+		$(if $(SPARE_CELLS),$(FLOW_COMMON)/spare_cells.tcl)
 	@$(call run_layout,$(ATTN_TOP_FLOW)/scan_chains.tcl,$(ATTN_TOP_LOGS)/3_2_chains.log,$(ATTN_TOP_ENV))
 
 # Repair and detailed placement, with the stage checks
@@ -220,8 +222,10 @@ attn_top-ci: attn_top-gpl
 # estimated congestion stays in the reports.
 $(ATTN_TOP_FIGURES)_placed.png: PICTURE_STAGE = 3_4_detail
 $(ATTN_TOP_FIGURES)_final.png: PICTURE_STAGE = 6_final
+# With SPARE_CELLS set, the final picture marks the spares of the top's list.
 $(ATTN_TOP_FIGURES)_placed.png: $(ATTN_TOP_BUILD)/3_4_detail.odb $(ATTN_TOP_FLOW)/image.tcl
-$(ATTN_TOP_FIGURES)_final.png: $(ATTN_TOP_BUILD)/6_final.odb $(ATTN_TOP_FLOW)/image.tcl
+$(ATTN_TOP_FIGURES)_final.png: $(ATTN_TOP_BUILD)/6_final.odb $(ATTN_TOP_FLOW)/image.tcl \
+	$(if $(SPARE_CELLS),$(ATTN_TOP_BUILD)/spare_cells_final.tsv scripts/mark_spares.py)
 $(ATTN_TOP_FIGURES)_placed.png $(ATTN_TOP_FIGURES)_final.png:
 	@mkdir -p doc/figures
 	@$(ATTN_TOP_ENV) IMAGE_DEF=$(ATTN_TOP_BUILD)/$(PICTURE_STAGE).def \
@@ -229,6 +233,9 @@ $(ATTN_TOP_FIGURES)_placed.png $(ATTN_TOP_FIGURES)_final.png:
 	    CONGESTION_FILE=$(ATTN_TOP_REPORTS)/$(PICTURE_STAGE)_congestion.png \
 	    $(VIEWER) $(ATTN_TOP_FLOW)/image.tcl > $(ATTN_TOP_LOGS)/$(PICTURE_STAGE)_image.log 2>&1 \
 	    || { tail -n 20 $(ATTN_TOP_LOGS)/$(PICTURE_STAGE)_image.log; exit 1; }
+	$(if $(SPARE_CELLS),@if [ $(PICTURE_STAGE) = 6_final ]; then python3 scripts/mark_spares.py \
+	    --image $(ATTN_TOP_REPORTS)/6_final_layout.png --def $(ATTN_TOP_BUILD)/6_final.def \
+	    --list $(ATTN_TOP_BUILD)/spare_cells_final.tsv; fi)
 	@convert $(ATTN_TOP_REPORTS)/$(PICTURE_STAGE)_layout.png -resize 900x -strip -colors 128 PNG8:$@
 	@size=$$(stat -c %s $@); echo "wrote $@ ($$size bytes)"; \
 	    if [ $$size -ge 300000 ]; then echo "FAILED: $@ is over 300 kB"; exit 1; fi
