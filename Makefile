@@ -101,18 +101,31 @@ test ci:
 	    "early=$(MAKE) --no-print-directory early"
 
 # Release sign-off
-# Both grades from the sources to GDS and views. The 800 MHz tile, top and
-# ECO top are rebuilt and held to the digests of releases 1.0 and 1.1, the
-# sign-off command runs on the 900 MHz tile and top, and the project's own
-# checks and the hand-off sets run on both grades. The top's sign-off waits
-# for the tile's, whose verdict its levels check reads, and the grade's own
-# checks wait for both, whose parasitics its flat timing reads. Each runs
-# whatever the verdicts are. make signoff-800 signs off the three 800 MHz
-# configurations, as release 1.1 did.
+# Release 1.3 from the sources to GDS and views. The 800 MHz tile, top and
+# ECO top and the 900 MHz tile and top are rebuilt and held to the digests
+# of releases 1.0, 1.1 and 1.2. The sign-off command runs on the spare tile,
+# the spare top and the ECO top, one at a time, since each top run needs
+# most of the memory. The project's own checks run on the spare base and
+# the ECO top, and make handoff builds the sets of 1.1, 1.2 and 1.3. The
+# spare top's sign-off waits for the spare tile's, whose verdict its levels
+# check reads, and the own checks wait for the runs whose parasitics their
+# flat timing reads. Each runs whatever the verdicts are. make signoff-800
+# signs off the three 800 MHz configurations, as release 1.1 did, and
+# make signoff-900 the grade's two, with the own checks of both grades, as
+# release 1.2 did.
 .PHONY: signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-eco-layout signoff-eco \
 	signoff-digests signoff-900-tile-layout signoff-900-tile signoff-900-top-layout signoff-900-top \
-	signoff-checks signoff-checks-900 signoff-800
+	signoff-checks signoff-checks-900 signoff-800 signoff-900 signoff-digests-900 \
+	signoff-spares-tile-layout signoff-spares-tile signoff-spares-top-layout signoff-spares-top \
+	signoff-eco-900-layout signoff-eco-900 signoff-checks-13
 signoff:
+	@rm -f build/steps/signoff.*.status
+	@$(MAKE) --no-print-directory -k -j 4 signoff-digests signoff-digests-900 signoff-checks-13; \
+	status=$$?; grep -h -E '^=== .* (passed|FAILED)' build/steps/signoff.*.status 2>/dev/null; \
+	if grep -q -E '^=== .* FAILED' build/steps/signoff.*.status; then status=1; fi; \
+	exit $$status
+
+signoff-900:
 	@rm -f build/steps/signoff.*.status
 	@$(MAKE) --no-print-directory -k -j 4 signoff-digests signoff-900-top signoff-checks signoff-checks-900; \
 	status=$$?; grep -h -E '^=== .* (passed|FAILED)' build/steps/signoff.*.status 2>/dev/null; \
@@ -200,6 +213,54 @@ signoff-checks-900: signoff-900-top signoff-900-tile
 	    "own-checks-900=$(MAKE) --no-print-directory -j 1 check-900" \
 	    "handoff-900=$(MAKE) --no-print-directory -j 1 handoff-900" \
 	    | tee build/steps/signoff.13-checks-900.status
+
+# The rebuilt 900 MHz layouts must be those of release 1.2
+signoff-digests-900: signoff-900-top-layout
+	@scripts/run_steps.sh \
+	    "release-digests-900=sha256sum --check eco/release_1.2.sha256" \
+	    | tee build/steps/signoff.14-digests-900.status
+
+signoff-spares-tile-layout:
+	@mkdir -p build/steps
+	@scripts/run_steps.sh \
+	    "attn_tile_900_spares-layout=$(MAKE) --no-print-directory -j 1 attn_tile_900_spares-final attn_tile_900_spares-views attn_tile_900_spares-picture" \
+	    | tee build/steps/signoff.15-spares-tile-layout.status
+
+signoff-spares-tile: signoff-spares-tile-layout
+	@scripts/run_steps.sh \
+	    "attn_tile_900_spares-signoff=signoff run signoff/attn_tile_900_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	    | tee build/steps/signoff.16-spares-tile.status || true
+
+# The spare top takes its pins from the 800 MHz top's floorplan, as the
+# grade's top does
+signoff-spares-top-layout: signoff-spares-tile-layout signoff-top-layout signoff-digests
+	@scripts/run_steps.sh \
+	    "attn_top_900_spares-layout=$(MAKE) --no-print-directory -j 1 attn_top_900_spares-final attn_top_900_spares-gds attn_top_900_spares-picture" \
+	    | tee build/steps/signoff.17-spares-top-layout.status
+
+signoff-spares-top: signoff-spares-top-layout signoff-spares-tile
+	@scripts/run_steps.sh \
+	    "attn_top_900_spares-signoff=signoff run signoff/attn_top_900_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	    | tee build/steps/signoff.18-spares-top.status || true
+
+signoff-eco-900-layout: signoff-spares-top-layout
+	@scripts/run_steps.sh \
+	    "attn_top_900_eco-layout=$(MAKE) --no-print-directory -j 1 attn_top_900_eco-all" \
+	    | tee build/steps/signoff.19-eco-900-layout.status
+
+signoff-eco-900: signoff-eco-900-layout signoff-spares-top
+	@scripts/run_steps.sh \
+	    "attn_top_900_eco-signoff=signoff run signoff/attn_top_900_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	    | tee build/steps/signoff.20-eco-900.status || true
+
+# The own checks' flat timing reads the parasitics of the three sign-off
+# runs, and make handoff the 800 MHz, grade and ECO layouts
+signoff-checks-13: signoff-spares-tile signoff-spares-top signoff-eco-900 signoff-900-top-layout signoff-eco-layout
+	@scripts/run_steps.sh \
+	    "own-checks-spares=$(MAKE) --no-print-directory -j 1 check-900-spares" \
+	    "own-checks-eco-900=$(MAKE) --no-print-directory -j 1 check-900-eco" \
+	    "handoff=$(MAKE) --no-print-directory -j 1 handoff" \
+	    | tee build/steps/signoff.21-checks-13.status
 
 clean: attn_tile-clean attn_top-clean
 	rm -rf build/signoff build/steps build/unit
