@@ -23,7 +23,7 @@ include flow/attn_top_900_eco.mk
 include flow/handoff_900.mk
 include flow/eco_13_sources.mk
 
-.PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-eco bench-900 bench-sim mutant-proofs early signoff clean
+.PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-eco bench-900 bench-13 bench-sim mutant-proofs early signoff clean
 
 all: attn_tile-views attn_top-views attn_top_eco-all
 
@@ -47,7 +47,7 @@ unit-test:
 # Testbenches, coverage and mutants of both levels, on the RTL
 # The two levels run side by side, each with its own share of the cores.
 bench:
-	@$(MAKE) --no-print-directory -j 4 --output-sync=target bench-tile bench-top bench-eco bench-900
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target bench-tile bench-top bench-eco bench-900 bench-13
 
 bench-tile:
 	@scripts/run_steps.sh \
@@ -69,6 +69,15 @@ bench-900: grade_900-sources
 	    "attn_tile_900-function=signoff run signoff/attn_tile_900.toml -j 2 --only lock,design,bench --out build/signoff/attn_tile_900.ci" \
 	    "attn_top_900-function=signoff run signoff/attn_top_900.toml -j 2 --only lock,design,bench --out build/signoff/attn_top_900.ci"
 
+# Release 1.3: the spare base's lock, design and bench on the grade's
+# sources, and the ECO top's on the patched ones. The ECO's coverage and
+# mutants run in make signoff.
+bench-13: grade_900-sources attn_top_900_eco-sources
+	@scripts/run_steps.sh \
+	    "attn_tile_900_spares-function=signoff run signoff/attn_tile_900_spares.toml -j 2 --only lock,design,bench --out build/signoff/attn_tile_900_spares.ci" \
+	    "attn_top_900_spares-function=signoff run signoff/attn_top_900_spares.toml -j 2 --only lock,design,bench --out build/signoff/attn_top_900_spares.ci" \
+	    "attn_top_900_eco-function=signoff run signoff/attn_top_900_eco.toml -j 2 --only lock,design,bench --out build/signoff/attn_top_900_eco.ci"
+
 # The same testbench runs in the four-state simulator
 bench-sim:
 	@scripts/run_steps.sh \
@@ -82,12 +91,18 @@ mutant-proofs:
 
 # Constraints and taps of both levels before routing
 # The top's early run reads the tile's timing view at every corner.
-early: attn_tile-gpl attn_tile-views attn_top-synth attn_tile_900-gpl attn_tile_900-views attn_top_900-synth
+# The spare tile's early run reads its detailed placement, the first stage
+# that holds the spares.
+early: attn_tile-gpl attn_tile-views attn_top-synth attn_tile_900-gpl attn_tile_900-views attn_top_900-synth \
+		attn_tile_900_spares-place attn_tile_900_spares-views attn_top_900_spares-synth attn_top_900_eco-synth
 	@scripts/run_steps.sh \
 	    "attn_tile-early=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) --early build/attn_tile/3_1_gpl.def" \
 	    "attn_top-early=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) --early build/attn_top/1_synth.v" \
 	    "attn_tile_900-early=signoff run signoff/attn_tile_900.toml -j $(SIGNOFF_JOBS) --early build/attn_tile_900/3_1_gpl.def" \
-	    "attn_top_900-early=signoff run signoff/attn_top_900.toml -j $(SIGNOFF_JOBS) --early build/attn_top_900/1_synth.v"
+	    "attn_top_900-early=signoff run signoff/attn_top_900.toml -j $(SIGNOFF_JOBS) --early build/attn_top_900/1_synth.v" \
+	    "attn_tile_900_spares-early=signoff run signoff/attn_tile_900_spares.toml -j $(SIGNOFF_JOBS) --early build/attn_tile_900_spares/3_3_detail.def" \
+	    "attn_top_900_spares-early=signoff run signoff/attn_top_900_spares.toml -j $(SIGNOFF_JOBS) --early build/attn_top_900_spares/1_synth.v" \
+	    "attn_top_900_eco-early=signoff run signoff/attn_top_900_eco.toml -j $(SIGNOFF_JOBS) --early build/attn_top_900_eco/1_synth.v"
 
 # Everything that continuous integration runs
 test ci:
