@@ -1514,7 +1514,7 @@ Inverter              INVx1                 Polarity. The kit's scan flip-flop h
                                             register usually needs one.
 Buffer                BUFx2                 Drive a long new net, or add delay to a short new
                                             path that misses hold.
-NAND2, NOR2           NAND2xp5, NOR2xp5     Any two-input function with the inverter; the
+NAND2, NOR2           NAND2xp5, NOR2xp33    Any two-input function with the inverter; the
                                             usual terms of a decode or an enable.
 AOI21, OAI21          AOI21xp5, OAI21xp5    The set and clear terms of a flag in one cell:
                                             next = set or (flag and not clear).
