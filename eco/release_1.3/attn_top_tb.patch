@@ -512,7 +512,7 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
          start_block(RANDOM0, 1);
          wait_irq(10000, "block on the rest of the cut block");
          if (!block_aborted)
-@@ -1587,6 +1829,110 @@
+@@ -1587,6 +1829,116 @@
          expect_status(1, 0, "STATUS in a block after APB reset");
          wait_irq(30000, "block with APB reset in the load");
          finish_block("block with APB reset in the load", 1);
@@ -523,6 +523,12 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
 +            resets_in_block(0.35 + 1.0 * step + $urandom_range(0, 200) * 0.001, 0.0, step % 4);
 +        for (int step = 1; step <= 13; step++)
 +            resets_in_block($urandom_range(100, 9900) * 0.001, 1.0 * step, step % 4);
++
++        // Both resets in the last cycles of a block, where BUSY has fallen before
++        // the reset, with presetn 0 to 13.3 ns behind rst_n in steps of 0.5 ns
++        measure_clk_step();
++        for (int step = 0; step <= 27; step++)
++            resets_in_drain(step < 27 ? 0.5 * step : 13.3, 10 - step % 9, step, step % 4);
 +
 +        // APB reset alone, stepped, after which the APB side takes the running block up again
 +        for (int step = 0; step <= 10; step++)
@@ -623,7 +629,7 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
      endtask
  
      // ------------------------------------------------------------------
-@@ -1735,8 +2081,15 @@
+@@ -1735,8 +2087,15 @@
          apb_write(CTRL, IRQ_EN, 0);
          drive_load(RANDOM0, 0, 0, 0);
          start_block(RANDOM0, 1);
@@ -639,7 +645,7 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
          abort_done_cycles = cycles_shadow;
          note($sformatf("an aborted block raises done %0d cycles after its only beat", abort_done_cycles));
  
-@@ -1767,6 +2120,235 @@
+@@ -1767,6 +2126,341 @@
          run_block(RANDOM1, "block after the sweep");
      endtask
  
@@ -855,14 +861,120 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
 +        note({what, ": DONE_PENDING and RESET_ERR"});
 +    endtask
 +
-+    task automatic test_reset_lost();
-+        realtime first_edge;
++    // Both resets in the last cycles of a block, presetn lag_ns behind rst_n.
++    // The last P/dS beat is taken at edge L, chosen so that the first pclk edge
++    // after BUSY falls at L + 1 comes before the done rises at L + 2. The
++    // shortest core reset clears the done at edge L + shift, before the next
++    // pclk edge can sample it. The APB side then sees BUSY fall one pclk period
++    // earlier than in a reset that meets a running block, and no done. Neither
++    // RESET_ERR nor a pulse on irq_done may follow.
++    task automatic resets_in_drain(input real lag_ns, input int shift, input int step, input int case_index);
++        string what;
++        realtime busy_fall;
++        realtime busy_sample;
++        realtime fall_time;
++        realtime reset_edge;
++        realtime presetn_phase;
++        real gap;
++        real gap_target;
++        real lead_ns;
++        int edges;
++        int errors_before;
 +
-+        // The clk period as the simulator runs it, to a picosecond
++        errors_before = errors;
++        err_irq_on = 1;
++        pds_ready_percent = 100;
++        drive_load(case_index, -1, 0, 0);
++        start_block(case_index, 1);
++        wait (pds_beat >= PDS_BEATS - 1);
++        pds_hold_low = 1;
++        wait (m_axis_pds_tvalid === 1'b1);
++
++        // Find a clk edge E whose L = E + 8 puts a pclk edge between L + 1 and
++        // L + 2, near a gap that steps down across that clk period. The clocks
++        // drift by about 8 ps a pclk period, so each step waits a few hundred ns.
++        gap_target = 0.1 + (clk_step - 0.2) * (6 - step % 7) / 6.0;
++        edges = 0;
++        forever begin
++            @(posedge clk);
++            edges++;
++            busy_fall = $realtime + 9.0 * clk_step;
++            gap = pclk_edge_after(busy_fall) - busy_fall;
++            if (gap > gap_target - 0.02 && gap < gap_target + 0.02)
++                break;
++            if (edges > 3000 && gap > 0.1 && gap < clk_step - 0.1)
++                break;
++        end
++
++        // Step the lead of rst_n over its clk edge, away from the pclk edges at presetn
++        lead_ns = (0.1 + 0.1 * ((step * 4) % 9)) * clk_step;
++        fall_time = busy_fall + (shift - 4.0) * clk_step - lead_ns;
++        presetn_phase = fall_time + lag_ns - (pclk_edge_after(fall_time + lag_ns) - pclk_period);
++        if (presetn_phase < 0.05 || presetn_phase > pclk_period - 0.05)
++            lead_ns += lead_ns > 0.5 * clk_step ? -0.1 : 0.1;
++        what = $sformatf("core reset at edge L+%0d with rst_n %0.3f ns before its edge 1, pclk edge %0.3f ns after BUSY falls, presetn %0.1f ns after rst_n",
++                         shift, lead_ns, gap, lag_ns);
++
++        // Release the beat for edge E + 8, and drop rst_n for the core's edge 4 at L + shift
++        fork
++            begin
++                repeat (7) @(posedge clk);
++                pds_hold_low = 0;
++            end
++            begin
++                repeat (4 + shift) @(posedge clk);
++                #(clk_step - lead_ns);
++                fall_time = $realtime;
++                fork
++                    shortest_core_reset(reset_edge);
++                    begin
++                        #(lag_ns);
++                        presetn = 1'b0;
++                    end
++                join
++            end
++        join
++
++        // Check that the case ran as planned
++        busy_sample = pclk_edge_after(block_end_time + clk_step);
++        if (pds_beat != PDS_BEATS || block_end_time < busy_fall - clk_step - 0.001
++            || block_end_time > busy_fall - clk_step + 0.001)
++            fail($sformatf("%s: the last beat was not taken at the chosen edge", what));
++        if (busy_sample > block_end_time + 2.0 * clk_step - 0.05 || busy_sample + pclk_period < reset_edge + 0.05)
++            fail($sformatf("%s: a pclk edge can sample the done before the reset clears it", what));
++
++        // Hold presetn until the registers have reset, and release it
++        pclk_edges(5);
++        #($urandom_range(1, 999) * 0.001 * pclk_period);
++        presetn = 1'b1;
++        first_cycle_after_release();
++        wait_core_ready(what);
++        if (irq_rise_time > fall_time)
++            fail($sformatf("%s: irq_done rose %0.3f ns after rst_n fell", what, irq_rise_time - fall_time));
++        expect_read(CTRL, 0, 32'hFFFFFFFF, {what, ": CTRL after the resets"});
++        expect_read(IRQ, 0, 32'hFFFFFFFF, {what, ": IRQ after the resets"});
++        expect_status(0, 0, {what, ": STATUS after the resets"});
++
++        // No error is left pending behind ERR_IRQ_EN
++        apb_write(CTRL, IRQ_EN | ERR_IRQ_EN, 0);
++        expect_irq(0, {what, ": irq_done with both enables set again"});
++        expect_read(IRQ, 0, 32'hFFFFFFFF, {what, ": IRQ with both enables set again"});
++        apb_write(CTRL, 0, 0);
++        if (errors == errors_before)
++            note({what, ": no error and no pulse"});
++    endtask
++
++    // The clk period as the simulator runs it, to a picosecond
++    task automatic measure_clk_step();
++        realtime first_edge;
 +        @(posedge clk);
 +        first_edge = $realtime;
 +        repeat (10) @(posedge clk);
 +        clk_step = ($realtime - first_edge) / 10.0;
++    endtask
++
++    task automatic test_reset_lost();
++        measure_clk_step();
 +        apb_write(CTRL, IRQ_EN, 0);
 +
 +        for (int step = 0; step <= 10; step++)
@@ -875,7 +987,7 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
      task automatic test_writeback();
          wb_percent = 97;
          drive_load(RANDOM3, -1, 0, 0);
-@@ -2108,6 +2690,7 @@
+@@ -2108,6 +2802,7 @@
              "start_reset":   return 9;
              "load_realign":  return 10;
              "apb_reset_done": return 11;
@@ -883,7 +995,7 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
              default:        return -1;
          endcase
      endfunction
-@@ -2141,6 +2724,7 @@
+@@ -2141,6 +2836,7 @@
      initial begin
          wait (test_running && test_number == 3);
          test_core_reset();
@@ -891,7 +1003,7 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
          test_running = 0;
      end
  
-@@ -2192,21 +2776,28 @@
+@@ -2192,21 +2888,28 @@
          test_running = 0;
      end
  
@@ -910,7 +1022,7 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
 -            "core_reset":   return 30000;
 -            "apb_reset":    return 50000;
 +            "core_reset":   return 50000;
-+            "apb_reset":    return 110000;
++            "apb_reset":    return 520000;
              "writeback":    return 10000;
              "special":      return 64000;
              "framing":      return 30000;
