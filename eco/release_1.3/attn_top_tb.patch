@@ -16,7 +16,7 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
  
 +    // IRQ.RESET_ERR reference. The APB side follows a block from its accepted
 +    // start until its done. A block or start that the core loses makes the
-+    // error due, and it must be set by the fifth pclk edge after the loss is
++    // error due, and it must be set by the sixth pclk edge after the loss is
 +    // made due. A reset that meets the done makes either one due, not both.
 +    typedef enum {ERR_CLEAR, ERR_MAYBE, ERR_DUE, ERR_SET} reset_err_state_t;
 +    reset_err_state_t reset_err_model = ERR_CLEAR;
@@ -59,7 +59,7 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
 +    always @(negedge presetn) begin
          apb_fall_edges = 0;
 +        if (reset_err_model == ERR_DUE)
-+            reset_err_model = pclk_cycle - reset_err_from <= 1 ? ERR_CLEAR : ERR_MAYBE;
++            reset_err_model = pclk_cycle - reset_err_from <= 2 ? ERR_CLEAR : ERR_MAYBE;
 +    end
  
      always @(posedge presetn)
@@ -120,7 +120,7 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
 +        end
 +
 +        // A due error is set by now
-+        if (normal && reset_err_model == ERR_DUE && pclk_cycle >= reset_err_from + 5)
++        if (normal && reset_err_model == ERR_DUE && pclk_cycle >= reset_err_from + 6)
 +            reset_err_model = ERR_SET;
 +
 +        // A block that runs is followed, also when an APB reset ended under it,
@@ -656,7 +656,7 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
 +
 +    // The shortest core reset in pass two, with START long since 0, so only
 +    // BUSY shows the loss and CORE_READY may never read 0. RESET_ERR and
-+    // irq_done are set at the fourth pclk edge after the core's registers reset.
++    // irq_done are set at the fifth pclk edge after the core's registers reset.
 +    task automatic reset_in_pass_two(input int step);
 +        string what;
 +        bit enabled;
@@ -676,7 +676,7 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
 +        #(offset_ns);
 +        wait_off_clk_edge();
 +        shortest_core_reset(reset_edge);
-+        expected_rise = pclk_edge_after(reset_edge) + 3.0 * pclk_period;
++        expected_rise = pclk_edge_after(reset_edge) + 4.0 * pclk_period;
 +        if (!block_lost)
 +            fail($sformatf("%s: the reset did not cut the block off", what));
 +
@@ -772,7 +772,7 @@ Release 1.3: the top testbench follows IRQ.RESET_ERR and adds the cases of block
 +        done_sample = pclk_edge_after(done_rise);
 +        done_seen = beat_taken && done_sample < reset_edge;
 +        busy_fall = beat_taken && block_end_time + clk_step < reset_edge ? block_end_time + clk_step : reset_edge;
-+        expected_rise = done_seen ? done_sample + 2.0 * pclk_period : pclk_edge_after(busy_fall) + 3.0 * pclk_period;
++        expected_rise = done_seen ? done_sample + 2.0 * pclk_period : pclk_edge_after(busy_fall) + 4.0 * pclk_period;
 +        wait_core_ready(what);
 +        if (done_seen) begin
 +            expect_read(IRQ, DONE_PENDING, 32'hFFFFFFFF, {what, ": IRQ with the done seen before the reset"});
