@@ -98,18 +98,20 @@ What software does:
 #. After ``RESET_ERR``, flush the load source and the P/dS sink, wait for
    ``STATUS.CORE_READY``, and write the start again.
 #. Write a start only after the block before has set ``DONE_PENDING`` or
-   ``RESET_ERR``. A start written in the first ``pclk`` cycle in which a cut
-   block shows ``BUSY`` at 0 runs as usual, but the cut block then sets no
-   ``RESET_ERR``.
+   ``RESET_ERR``. A start sampled in the first two ``pclk`` cycles in which
+   a cut block shows ``BUSY`` at 0 runs as usual, but the cut block then
+   sets no ``RESET_ERR``.
 
 Software for releases 1.2 and earlier keeps the timeout of the section on
 resets. On release 1.3 it needs none for a core reset. ``RESET_ERR`` is set
-within five ``pclk`` cycles (50 ns) of the core entering reset, also for the
+within six ``pclk`` cycles (60 ns) of the core entering reset, also for the
 shortest reset, which may never show in ``STATUS.CORE_READY``. A reset of
-both domains together, or with ``presetn`` up to 13.3 ns after ``rst_n``,
+both domains together, or with ``presetn`` up to 13.33 ns after ``rst_n``,
 sets nothing and gives no pulse on ``irq_done``, because the APB registers
-reset with it. The registers, ``ID`` included, do not tell release 1.3
-from 1.2, so software takes the release from the version of the chip.
+reset with it. The interface gives the exact bound, which depends on the
+phase of ``pclk`` and is never shorter than that. The registers, ``ID``
+included, do not tell release 1.3 from 1.2, so software takes the release
+from the version of the chip.
 
 Outline
 =======

@@ -245,12 +245,13 @@ Bit    Field               Access  Function
 
 The APB side follows a block from the accepted start until its done
 arrives, and again from ``BUSY`` when the block runs on through an APB
-reset. ``RESET_ERR`` is set at the fourth ``pclk`` edge after the core's
-``clk`` edge 4 of a reset that meets a running block, and by the fifth when
+reset. ``RESET_ERR`` is set at the fifth ``pclk`` edge after the core's
+``clk`` edge 4 of a reset that meets a running block, and by the sixth when
 the reset meets a start that the core has not taken or has just taken. A
 reset in the last cycles of a block sets either ``DONE_PENDING`` or
-``RESET_ERR``, never both. The specification's section on the release 1.3
-change gives the edges. ``RESET_ERR`` leaves ``CTRL``, ``STATUS`` and the
+``RESET_ERR``, never both, and its ``RESET_ERR`` can come at the fourth
+edge. The specification's section on the release 1.3 change gives the
+edges. ``RESET_ERR`` leaves ``CTRL``, ``STATUS`` and the
 other ``IRQ`` bits alone, and it refuses no start.
 
 ``CYCLES`` holds the number of ``clk`` cycles from the edge that accepted the
@@ -356,7 +357,7 @@ specification's section on resets.
      - The start is dropped, together with any block that the core had begun
        for it. ``START`` reads 0 once ``CORE_READY`` reads 0, and no block
        runs after the reset until you write a new start. From release 1.3
-       ``RESET_ERR`` is set by the fifth ``pclk`` edge after the core's
+       ``RESET_ERR`` is set by the sixth ``pclk`` edge after the core's
        ``clk`` edge 4, and ``irq_done`` rises with it if ``ERR_IRQ_EN`` is 1.
    * - ``rst_n`` falls during a block
      - The block is lost. ``s_axis_load_tready`` and ``m_axis_pds_tvalid``
@@ -365,7 +366,7 @@ specification's section on resets.
        P/dS sink, then send the block again from beat 0 after a new start.
        A source that keeps the rest of the cut block makes the next block end
        early with ``LOAD_ERR``. From release 1.3 ``RESET_ERR`` is set at the
-       fourth ``pclk`` edge after the core's ``clk`` edge 4, also for the
+       fifth ``pclk`` edge after the core's ``clk`` edge 4, also for the
        shortest reset, which may never show in ``CORE_READY``.
    * - ``rst_n`` falls in the last cycles of a block (release 1.3)
      - Either ``DONE_PENDING`` or ``RESET_ERR`` is set, never both, as the
@@ -377,11 +378,13 @@ specification's section on resets.
        ``DONE`` reads 1 (release 1.3)
      - Accepted, and followed when the block's done arrives. If a core reset
        drops it, ``RESET_ERR`` is set beside ``DONE_PENDING``.
-   * - Start sampled at the first ``pclk`` edge at which ``BUSY`` reads 0
-       after a core reset cut off the block (release 1.3)
+   * - Start sampled at the first or second ``pclk`` edge at which ``BUSY``
+       reads 0 after a core reset cut off the block (release 1.3)
      - Accepted, and it runs one block. The block that the reset cut off
        sets no ``RESET_ERR``. Write a start only after ``DONE_PENDING`` or
-       ``RESET_ERR`` of the block before.
+       ``RESET_ERR`` of the block before. A start written after a read that
+       shows ``BUSY`` at 0 is sampled at the fourth such edge at the
+       earliest, so it never meets this case.
    * - Load beat offered while the core is in reset or idle
      - Not accepted. ``s_axis_load_tready`` stays 0 and the beat waits at
        the source until the next block takes it as its first beat.
@@ -403,12 +406,16 @@ specification's section on resets.
        ``irq_done``. From release 1.3 the APB side follows the block again
        from ``BUSY`` once its registers run, so a core reset that cuts the
        block off afterwards sets ``RESET_ERR``.
-   * - ``rst_n`` and ``presetn`` fall together during a block, or
-       ``presetn`` falls up to 13.3 ns after ``rst_n`` (release 1.3)
+   * - ``rst_n`` and ``presetn`` fall together during a block or in its
+       last cycles, or ``presetn`` falls up to 13.33 ns after ``rst_n``
+       (release 1.3)
      - The block is lost and the APB registers reset. ``RESET_ERR`` is not
-       set and ``irq_done`` gives no pulse. A ``presetn`` that falls later
-       may find ``RESET_ERR`` set, with ``irq_done`` at 1 if ``ERR_IRQ_EN``
-       is 1, until the registers reset at its fourth edge.
+       set and ``irq_done`` gives no pulse. This holds for a ``presetn``
+       that falls before the second ``pclk`` edge after the core's ``clk``
+       edge 4, which is never sooner than 13.33 ns after ``rst_n`` falls. A
+       ``presetn`` that falls later may find ``RESET_ERR`` set, with
+       ``irq_done`` at 1 if ``ERR_IRQ_EN`` is 1, until the registers reset
+       at its fourth edge.
    * - Write of 1 to ``IRQ.DONE_PENDING`` at the edge at which a new done is
        seen
      - The new done wins, and ``DONE_PENDING`` stays set

@@ -1627,9 +1627,9 @@ patches) in ``build/attn_top_900_eco/src``. The release 1.1 copy takes only
 How the block is followed
 -------------------------
 
-The change adds three registers to ``u_apb_regs``. They reset
-synchronously with the other APB registers, because the spare flip-flops of
-the APB region (SDFHx1) have no reset pin.
+The change adds four registers to ``u_apb_regs``, each on a ``pclk`` spare
+flip-flop. They reset synchronously with the other APB registers, because
+the spare flip-flops of the APB region (SDFHx1) have no reset pin.
 
 =========================  ====================================  ===========================================
 Register                   Set                                   Cleared
@@ -1637,13 +1637,15 @@ Register                   Set                                   Cleared
 ``block_open``             A start is accepted, or ``BUSY``      The block's done arrives, or the block
                            reads 1                               counts as lost
 ``idle_seen``              The core looks idle                   The core does not look idle
+``idle_seen_twice``        The core looks idle and               The core does not look idle
+                           ``idle_seen`` is 1
 ``reset_error``            The block counts as lost              A write of 1 to ``IRQ`` bit 2, unless a
                            (``RESET_ERR``)                       loss sets it at the same edge
 =========================  ====================================  ===========================================
 
 The core looks idle when ``BUSY``, ``CTRL.START`` and the synchronized done
 flag are all 0. A block counts as lost when ``block_open`` is 1, the
-core looks idle at two ``pclk`` edges running, and the APB reset
+core looks idle at three ``pclk`` edges running, and the APB reset
 synchronizer's output is still high. The change reads only flags that the
 APB side already takes into ``pclk`` (the synchronized ``busy``,
 ``core_ready`` and ``done_flag``, ``START`` itself and the APB reset
@@ -1657,7 +1659,8 @@ two-flop synchronizers, and since they change 1.1 ns apart, at most one
 resolves an edge late. The core can therefore look idle at one edge at the
 end of a normal block, never at two, and a normal block always ends with its
 done. Its results, cycle counts and ``irq_done`` timing are those of release
-1.2.
+1.2. Two idle edges would tell a lost block from a normal end. The third is
+there for the APB reset (section An APB reset).
 
 A done that arrives while a newer accepted start still waits for the core
 (``START`` reads 1 and the acknowledge has not come back) ends the block
@@ -1678,8 +1681,8 @@ on.
 ===========================================  ==========================================================
 Case                                         ``RESET_ERR`` and ``irq_done`` set
 ===========================================  ==========================================================
-Block running, ``START`` already 0           At the fourth ``pclk`` edge after the core's ``clk`` edge 4
-Start accepted, not yet taken or just taken  By the fifth ``pclk`` edge after the core's ``clk`` edge 4
+Block running, ``START`` already 0           At the fifth ``pclk`` edge after the core's ``clk`` edge 4
+Start accepted, not yet taken or just taken  By the sixth ``pclk`` edge after the core's ``clk`` edge 4
 ===========================================  ==========================================================
 
 The shortest core reset, ``rst_n`` low for four ``clk`` cycles, holds
@@ -1694,8 +1697,9 @@ done two ``clk`` edges after the edge L that takes the last P/dS beat, and
 holds it until the APB side acknowledges it, but the reset clears it. When a
 ``pclk`` edge samples the done before the core's ``clk`` edge 4, the done
 arrives and sets ``DONE_PENDING``. Otherwise ``BUSY`` has fallen and no done
-follows, and ``RESET_ERR`` is set. Exactly one of the two is set, and which
-one depends on the phase of ``pclk``:
+follows, and ``RESET_ERR`` is set at the fifth ``pclk`` edge after ``BUSY``
+falls. Exactly one of the two is set, and which one depends on the phase of
+``pclk``:
 
 ======================================  ===================================================
 Core's ``clk`` edge 4                   Outcome
@@ -1713,10 +1717,18 @@ edges after it first samples the done. A core reset before then clears the
 core's figures first, so such a done sets ``DONE_PENDING`` with ``CYCLES``
 and ``LOAD_ERR`` at 0. This is so in releases 1.0 to 1.2 as well.
 
+When the core's ``clk`` edge 4 comes after L + 1, ``BUSY`` has already
+fallen at L + 1. If the first ``pclk`` edge after L + 1 comes before the
+done rises at L + 2, and the reset clears the done before the next
+``pclk`` edge, the APB side sees ``BUSY`` fall one ``pclk`` edge earlier
+than in a reset that meets a running block. ``RESET_ERR`` is then set at
+the fourth ``pclk`` edge after the core's ``clk`` edge 4, which is the
+earliest that a core reset sets it.
+
 An APB reset
 ------------
 
-An APB reset clears the three registers at its edge 4, with the other APB
+An APB reset clears the four registers at its edge 4, with the other APB
 registers. A block that runs through it is followed again from ``BUSY``
 once the registers run, so a core reset that cuts it off later sets
 ``RESET_ERR``, and its done clears ``block_open`` as usual.
@@ -1724,24 +1736,38 @@ once the registers run, so a core reset that cuts it off later sets
 When both resets fall together, the synchronized ``BUSY`` can fall at APB
 edge 2, before the registers reset at edge 4, which is the case of design
 review S5. A loss therefore counts only while the APB reset synchronizer's
-output (``apb_port_reset_n``), which falls at APB edge 2, is high. The core
-looks idle at the earliest from the second ``pclk`` edge after its ``clk``
-edge 4, so a ``presetn`` that falls before that edge sets no ``RESET_ERR``
-and gives no pulse on ``irq_done``. This covers ``presetn`` falling with
-``rst_n``, up to 13.3 ns after it at 900 MHz (three ``clk`` cycles and one
-``pclk`` period), or before it and still low when it falls. A later ``presetn`` may find ``RESET_ERR``
-set, and clears it at its edge 4, as it clears ``START_ERR``.
+output (``apb_port_reset_n``), which falls at APB edge 2, is high. A loss
+counts at the fourth ``pclk`` edge after the core's ``clk`` edge 4 at the
+earliest (section A core reset). A ``presetn`` that falls before the second
+``pclk`` edge after the core's ``clk`` edge 4 takes ``apb_port_reset_n`` low
+by the third, so it sets no ``RESET_ERR`` and gives no pulse on
+``irq_done``. That edge comes more than three ``clk`` cycles and one
+``pclk`` period after ``rst_n`` falls, so at every phase no error and no
+pulse follow when
+
+* ``presetn`` falls with ``rst_n`` or up to 13.33 ns after it at 900 MHz
+  (3 x 1.111 ns + 10 ns), or
+* ``presetn`` falls before ``rst_n`` and is still low when it falls.
+
+A later ``presetn`` may find ``RESET_ERR`` set, and clears it at its edge 4,
+as it clears ``START_ERR``. A loss counted at the second idle edge, as the
+change was first written, held this window only up to about 3.4 ns at the
+worst phase (design review V3), because in the last cycles of a block it
+counted one ``pclk`` edge earlier.
 
 What is not reported
 --------------------
 
-A start accepted in the ``pclk`` cycle in which the core first looks idle
-after a core reset cut off the block before it takes that block's place in
-``block_open``, so the block's loss sets nothing. The new start runs as
-usual. Software that writes a start only after ``DONE_PENDING`` or
-``RESET_ERR`` of the block before never meets this case. A start or block
-that an APB reset meets and that does not run on is forgotten with the
-other APB registers.
+A start accepted in one of the first two ``pclk`` cycles in which the core
+looks idle after a core reset cut off the block before it takes that
+block's place in ``block_open``, so the block's loss sets nothing. The new
+start runs as usual. Software that writes a start only after
+``DONE_PENDING`` or ``RESET_ERR`` of the block before never meets this
+case. Nor does software that reads ``BUSY`` at 0 before it writes a start,
+because that read is sampled at the first idle edge at the earliest and the
+start at the fourth, after the loss has counted at the third. A start or
+block that an APB reset meets and that does not run on is forgotten with
+the other APB registers.
 
 How it is verified
 ------------------
@@ -1773,21 +1799,29 @@ reset_lost      The shortest core reset in pass two, its fall stepped over one
                 edges L to L + 11 of the last P/dS beat, whose outcome and
                 ``irq_done`` edge the bench works out from the phases; a start in
                 the cycle after ``BUSY`` falls, dropped by a reset
-apb_reset       Both resets together at eleven phases, ``presetn`` 1 to 13 ns after
-                ``rst_n``, and ``presetn`` alone at eleven phases, with no error and
-                no pulse, and the block followed again afterwards
+apb_reset       Both resets together at eleven phases and ``presetn`` 1 to 13 ns
+                after ``rst_n``, in the load; the shortest core reset at edges
+                L + 2 to L + 10 of the last P/dS beat, where the APB side sees
+                ``BUSY`` fall before the reset and no done, with ``presetn`` 0 to
+                13.3 ns after ``rst_n`` in steps of 0.5 ns; ``presetn`` alone at
+                eleven phases. No error and no pulse, and the block is followed
+                again afterwards
 ==============  =====================================================================
 
 Run on the release 1.2 RTL, the patched bench fails the runs
 ``core_reset``, ``apb_reset``, ``start_reset`` and ``reset_lost`` and
 passes the other eight (build/signoff/attn_top_900_eco.release_1.2_rtl).
-On the patched RTL the ECO's function run
-(build/signoff/attn_top_900_eco.function) gives these figures:
+Run on the first release 1.3 RTL, which counted a loss at the second idle
+edge, it fails 10 of the 28 drain steps of ``apb_reset``, with ``presetn``
+4.5 ns and 9.0 to 13.3 ns after ``rst_n``
+(build/signoff/attn_top_900_eco.v3_case). On the patched RTL the ECO's
+function run (build/signoff/attn_top_900_eco.function) gives these
+figures:
 
 =====================================  ==============  ===================
 Check                                  Bar             Result
 =====================================  ==============  ===================
-Bench, twelve runs                     all pass        all pass, 29.8 s
+Bench, twelve runs                     all pass        all pass, 35.0 s
 Block cycles, run workload             7,600 at most   7,190
 Coverage, lines                        90%             96.3%
 Coverage, branches                     90%             93.8%
@@ -1797,7 +1831,7 @@ Mutants in control logic               14 of 20        20 of 20
 
 The mutants are drawn over the APB registers and the top's own logic alone,
 because the other modules are those of release 1.2, whose sign-off draws
-over them. 12 of the 50 fall on lines of the change, and all are caught.
+over them. 14 of the 50 fall on lines of the change, and all are caught.
 The survivor holds the write enable of one V macro at 1, which rewrites
 words in pass two only after they have been read, and every block loads V
 again before it reads it.
