@@ -1891,9 +1891,11 @@ the spare top has them. ``make attn_top_900_eco-all`` runs these stages, each in
    top's GDS layer by layer, the picture, the Vt report and the hand-off
    views follow by the stages of the release 1.1 ECO.
 
-The equivalence check of the sign-off command proves the ECO netlist equal
-to the resynthesized one with ``scan_mode`` free, and its RTL check proves
-it equal to the patched RTL.
+The sign-off command proves the ECO netlist equal to the resynthesized one
+(equivalence) and to the patched RTL (RTL check) in functional mode only,
+because the configuration's scan hold keeps ``scan_en`` and ``scan_mode``
+at 0. A difference that shows only with ``scan_mode`` at 1 is left to the
+ECO's own comparisons (steps 2 and 5), which leave ``scan_mode`` free.
 
 Mapping onto the spares
 -----------------------
