@@ -41,6 +41,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 `attn_top_900_07_release.rst`_           top 900  sign-off PASS    +13.3      0      +12.3      0         0      3,950
 `attn_top_900_eco_01_function.rst`_      ECO 900  function         --         --     --         --        --     --
 `attn_top_900_eco_02_mapping.rst`_       ECO 900  spare mapping    --         --     --         --        --     --
+`attn_top_900_eco_03_function_v3.rst`_   ECO 900  function         --         --     --         --        --     --
 =======================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
@@ -73,6 +74,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 .. _attn_top_900_07_release.rst: attn_top_900_07_release.rst
 .. _attn_top_900_eco_01_function.rst: attn_top_900_eco_01_function.rst
 .. _attn_top_900_eco_02_mapping.rst: attn_top_900_eco_02_mapping.rst
+.. _attn_top_900_eco_03_function_v3.rst: attn_top_900_eco_03_function_v3.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
@@ -100,4 +102,6 @@ digests and figures, and the ECO of the error interrupt on the routed top.
 ECO 900 run 01 is the function of release 1.3 on its patched RTL: bench,
 coverage and mutants of the sign-off configuration ``attn_top_900_eco``,
 before the ECO's layout. ECO 900 run 02 maps that change onto the spare
-top's spares and stops before the first layout edit.
+top's spares and stops before the first layout edit. ECO 900 run 03 is the
+function again after the change came to count a loss at the third idle
+edge (design review V3), so run 02's mapping is of the earlier RTL.
