@@ -132,7 +132,10 @@ Besides the V3 case above, the patched bench was built in a scratch folder
 on the release 1.2 ``attn_apb_regs.v``. It failed ``core_reset``,
 ``start_reset``, ``reset_lost`` and ``apb_reset`` and passed the other
 eight, as in run 01. The locked benches of ``attn_top_900`` pass unchanged
-(build/signoff/attn_top_900.ci, 16 of 16 items, 7,190 block cycles).
+(build/signoff/attn_top_900.ci, 16 of 16 items, 7,190 block cycles), and
+the four-state reset simulation passes on the patched sources with the new
+register (build/checks_v3/fourstate/run.log, ``make check-fourstate`` with
+the patched RTL and bench).
 
 Not checked
 -----------
