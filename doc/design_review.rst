@@ -17,7 +17,12 @@ before any work on the grade, and gave rows G1 to G5. The grade's
 constraints, its closure plan and closure, its power grid plan, the fix of
 its views and the check of the tile's instance timing were then reviewed
 again, by a reading apart from that work, before the release layout, and
-gave rows R44 to R53.
+gave rows R44 to R53. The plan of release 1.3, a spare-cell base and a
+metal-only ECO, was reviewed with the statement of work before any work on
+it and gave rows S1 to S5. The spare rule, the function change with its
+bench cases, and the ECO stage with its mapping rule were then read by a
+reviewer apart from that work, with the statement of work, before the first
+ECO layout, and gave rows V1 to V6.
 
 .. list-table::
    :header-rows: 1
@@ -540,9 +545,14 @@ caught, and five are proved equal to the design under the bus rules.
        ``irq_done`` still hangs with both enables set. An APB reset clears
        ``START_ERR``, so a refusal just before it is lost.
      - Medium
-     - The interface and integration notes state both cases and tell
-       software to time out and read ``STATUS.CORE_READY``.
-     - Documented only
+     - Release 1.3 sets ``IRQ.RESET_ERR`` for a start or block that a
+       core reset loses, which raises ``irq_done`` with ``ERR_IRQ_EN``
+       (rows S1 and S5). For releases 1.2 and earlier, the interface and
+       integration notes still tell software to time out and read
+       ``STATUS.CORE_READY``. A refusal lost to an APB reset stays
+       documented only.
+     - ``attn_top_900_eco`` bench, runs ``core_reset``, ``start_reset``,
+       ``reset_lost`` and ``apb_reset`` (ECO 900 runs 01 and 03)
    * - R42
      - The hand-off views of 1.0 were optimistic on ``rst_n`` and
        ``presetn``, and the comparison skipped arcless ports and mode
@@ -707,3 +717,147 @@ caught, and five are proved equal to the design under the bus rules.
      - The grade's top layout waits for the digest step, the release run
        runs both frozen checks, and the records are written.
      - 900 MHz run 07
+   * - S1
+     - A block runs in pass two with ``START`` already cleared, and
+       ``rst_n`` is low for its minimum of four ``clk`` cycles.
+       ``core_ready`` is 0 for about 4.4 ns, so at most ``pclk`` phases
+       ``CORE_READY`` never reads 0, ``BUSY`` falls, and neither a done nor
+       an error follows. A reset in the last drain cycle can clear ``BUSY``
+       one ``pclk`` cycle before ``CORE_READY`` falls.
+     - High
+     - The APB side follows each block from its accepted start, or from
+       ``BUSY`` after an APB reset, until its done. A block counts as lost
+       when ``BUSY``, ``START`` and the synchronized done read 0 at three
+       ``pclk`` edges running (two before V3), which sets
+       ``IRQ.RESET_ERR`` and raises ``irq_done`` with ``ERR_IRQ_EN``. A
+       reset around the last beat sets exactly one of ``DONE_PENDING`` and
+       ``RESET_ERR``.
+     - Runs ``reset_lost`` (the shortest reset in pass two stepped over
+       10 ns in 1 ns steps, ``irq_done`` checked to the edge; a reset
+       stepped from the last beat's edge to 11 edges after it),
+       ``start_reset`` and ``core_reset`` of the ``attn_top_900_eco``
+       bench, on the patched RTL (ECO 900 run 03) and in the sign-off
+       command's gate simulation of the ECO netlist
+   * - S2
+     - A spare scan flip-flop with ``SI`` and ``SE`` tied is on no traced
+       chain, and the scan check fails it. A non-scan spare fails the
+       floorplan check's scan rule, and after the ECO a working register
+       would be on no chain.
+     - High
+     - Every spare flip-flop is an SDFHx1 clocked in the base from its
+       region's clock and stitched into its region's chain, with only
+       ``D`` tied. The ECO changes ``D`` and adds loads to the output, and
+       no clock or scan net.
+     - The spare check (spares on a traced chain, ``SE`` on ``scan_en``,
+       clocked from their port) and the scan shift simulation through
+       every chain in ``make check-900-spares`` and ``make check-900-eco``;
+       the sign-off frozen check of the clock tree on the ECO top
+   * - S3
+     - Spares at 2% of the tile's 28,134 cells take 56 um2 and would put
+       the tile at 59.6 to 59.7% of its rows against 58 +/- 1.5%.
+     - Medium
+     - Each level's count is set by the area left under its bound: 276
+       spares in the tile (1.0%) and 432 at the top (1.7%), from cells that
+       the kit has (AO22 in place of a multiplexer). The spare tile's hold
+       repair on the global routes aims 1 ps lower, which kept its repair
+       from taking the 0.27 points more that the first spare layout took.
+     - The floorplan check on the spare base at both levels (the tile at
+       59.40% on the spare base's layouts)
+   * - S4
+     - Release 1.2 had no digest, and a spare base reusing its level names
+       would write the same ``6_final`` files in one ``make signoff``,
+       with the grade's top reading whichever tile views came last.
+     - Medium
+     - Release 1.2's digests (``eco/release_1.2.sha256``) were recorded
+       from a clean build of its release commit, and a second build of the
+       current sources gave the same. The spare base has its own level
+       names, designs, build folders and configurations.
+     - The release run's digest steps for 1.0, 1.1 and 1.2, and the spare
+       base's own sign-off
+   * - S5
+     - ``presetn`` and ``rst_n`` fall together during a block with
+       ``ERR_IRQ_EN`` = 1. The synchronized ``CORE_READY`` can fall at
+       ``pclk`` edge 2 while the registers reset only from edge 4, so the
+       error and ``irq_done`` are set for one cycle and a handler reads
+       ``IRQ`` as 0.
+     - Low
+     - The error's set term is held off once the APB reset reaches the
+       port reset, and a loss waits for a third idle edge, so that this
+       also holds in the last cycles of a block (V3). The case joins the
+       interface's table of colliding requests.
+     - Run ``apb_reset``: both resets together at eleven phases,
+       ``presetn`` 1 to 13 ns behind ``rst_n`` in the load, ``presetn``
+       alone, and the 28 drain steps of V3 (ECO 900 run 03)
+   * - V1
+     - The first route of the changed nets stopped before routing: the
+       router found no access point for 21 pins. Seventeen were existing
+       pins of changed nets, which it would have routed whole again beside
+       their kept wires, and four were new pins of used spares under their
+       own group's tie wire on M2.
+     - High
+     - The route keeps every existing wire, routes only the new nets and
+       the new branches to new pins, and frees only the tie net's pieces
+       over the pins that the tie loses. The stage fails on any pin
+       without access or any net left open.
+     - The ECO's route stage log and the sign-off routing and frozen checks
+       of ``attn_top_900_eco``
+   * - V2
+     - Cutting the changed nets back from the pins that they lose removed
+       an M4 segment and two V3 vias of the old next state of
+       ``irq_done`` and a V3 via of a tie net, on layers that the frozen
+       table holds.
+     - High
+     - The cut-back stays on the layers that the change may change, and
+       the stage fails when a cut would reach a held layer.
+     - The ECO's layer comparison against the spare top's GDS, and the
+       sign-off frozen check of the held layers
+   * - V3
+     - The shortest core reset lands in a block's last cycles, after
+       ``BUSY`` has fallen and before the done arrives. With a loss at the
+       second idle edge, ``RESET_ERR`` and ``irq_done`` were set at the
+       third ``pclk`` edge after the core's reset, and a ``presetn``
+       4.5 ns behind ``rst_n`` (about 3.4 ns at the worst phase) reached
+       the port reset one edge late, so ``irq_done`` stayed high for 20 ns
+       against the documented 13.3 ns window.
+     - Medium
+     - A loss counts at the third idle ``pclk`` edge running
+       (``idle_seen_twice``, a fourth ``pclk`` flip-flop). ``RESET_ERR``
+       comes one edge later, and a ``presetn`` that falls within 13.33 ns
+       of ``rst_n``, or before it and still low, sets nothing. A start
+       written in the first two idle edges after a cut-off block now
+       hides that block's loss, which the integration notes rule out for
+       software that reads ``BUSY`` at 0 first.
+     - Run ``apb_reset``, 28 drain steps with ``presetn`` 0 to 13.3 ns
+       behind in 0.5 ns steps, 10 of which fail on the two-edge RTL (ECO
+       900 run 03)
+   * - V4
+     - The first mapping was made on a spare top that missed setup by
+       6.8 ps in the flow (6.6 ps in a sign-off slack run), which a metal
+       change cannot repair.
+     - Medium
+     - The spare base is closed and signed off before the ECO's layout,
+       whose start is the signed-off spare top.
+     - The spare base's sign-off, and the release run's order: the ECO's
+       sign-off follows the spare top's
+   * - V5
+     - The driver reach of the mapping bounded each new branch alone, with
+       neither the net's existing load nor its other new branches: one new
+       load at 60 um on one net gave about 312 ps of transition, two about
+       514 ps, against the 240 ps aim.
+     - Low
+     - Each net is bounded by its whole load after the change, the
+       extracted start load and pins plus every new pin and its wire,
+       against the load at which its driver reaches 240 ps.
+     - The mapping's fault run, which adds 16 fF to every start net, and
+       the sign-off electrical check of the ECO top
+   * - V6
+     - The specification named NOR2xp5, which the kit does not have, and
+       said that sign-off proves the ECO netlist with ``scan_mode`` free,
+       while the configuration holds it at 0.
+     - Low
+     - The kinds table names NOR2xp33, and the specification says that
+       the equivalence and RTL checks compare functional mode only.
+       ``scan_mode`` = 1 is compared only by the ECO's own random
+       comparisons.
+     - The specification's sections on spare cells and the release 1.3
+       change
