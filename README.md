@@ -69,11 +69,12 @@ on a new machine.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration run: model tests, both testbenches with coverage and mutants, the benches of the ECO configuration and of both 900 MHz levels, the proofs of the mutants that are equal to the design, the same benches in the four-state simulator, the tile's flow through global placement with its floorplan check and equivalence proof, and the early sign-off of the four levels |
+| `make test` | The continuous-integration run: model tests, both testbenches with coverage and mutants, the benches of the ECO configuration, of both 900 MHz levels, of both spare levels and of the release 1.3 ECO top, the proofs of the mutants that are equal to the design, the same benches in the four-state simulator, the tile's flow through global placement with its floorplan check and equivalence proof, and the early sign-off of the 800 MHz, 900 MHz and spare levels and of the release 1.3 ECO top |
 | `make attn_tile-place`, `make attn_top-place` | Synthesis through detailed placement of one level |
 | `make attn_tile_900-TARGET`, `make attn_top_900-TARGET` | Any target of the tile's or the top's flow for the 900 MHz grade, such as `make attn_top_900-final`, with the grade's period, settings, sources and build folders |
 | `make attn_tile_900-path-classes`, `make attn_top_900-path-classes` | The worst setup path of each class at one stage, with its depth and Vt flavours |
-| `make signoff` | Release 1.2's sign-off from a clean checkout: the 800 MHz tile, top and ECO top rebuilt and held to the digests of releases 1.0 and 1.1, both 900 MHz levels laid out and signed off, the project's own checks and the hand-off sets of both grades, in about 120 minutes on 15 cores. Add `SIGNOFF_FLAGS=--record` after a change that moves the main figures, and commit `runs/signoff.csv` |
+| `make signoff` | Release 1.3's sign-off from a clean checkout: the 800 MHz tile, top and ECO top and the 900 MHz tile and top rebuilt and held to the digests of releases 1.0, 1.1 and 1.2, the spare tile, spare top and ECO top laid out and signed off one after another, the project's own checks on the spare base and the ECO top, and the hand-off sets of 1.1, 1.2 and 1.3. Add `SIGNOFF_FLAGS=--record` after a change that moves the main figures, and commit `runs/signoff.csv` |
+| `make signoff-900` | Release 1.2's sign-off run: the digests of 1.0 and 1.1, both 900 MHz levels laid out and signed off, and the own checks and hand-off sets of both grades, in about 120 minutes on 15 cores |
 | `make signoff-800` | The sign-off command on the three 800 MHz configurations, as release 1.1 ran it |
 | `make attn_top_eco-all` | The ECO: the patched sources, their synthesis, the derived netlist change, the layout change on the 1.0 top's database, extraction, GDS, picture, views, Vt report and the list of changed layers, in `build/attn_top_eco/` |
 | `make check-eco` | The own checks on the ECO top: scan shift, four-state reset of the patched RTL with its fault, flat timing, clocks, Vt and leakage |
@@ -81,6 +82,11 @@ on a new machine.
 | `make handoff` | The hand-off sets of releases 1.1, 1.2 and 1.3 in `build/handoff/`, `build/handoff/900` and `build/handoff/900_eco`, each top's beside its tile's: GDS, LEF, Liberty at SS, TT and FF of both modes, netlist, SPEF at each corner, the constraints of both modes and the Vt report, with each Liberty view compared with detailed timing at its ports in both modes; `make handoff-set` builds the release 1.1 set alone |
 | `make check-all` | The project's own checks on the built layouts, each with its fault: floorplan targets, scan shift, four-state reset, Vt mix and leakage, clocks and SRAM hold, broadcast depth, flat timing, tile views against flat timing |
 | `make check-900`, `make handoff-900` | The same checks on the 900 MHz grade, with the tile's sign-off against flat timing inside its instances, and the grade's hand-off sets in `build/handoff/900/` |
+| `make attn_tile_900_spares-TARGET`, `make attn_top_900_spares-TARGET` | Any target of either level's flow for the spare base of release 1.3: the grade with `SPARE_CELLS` set and build folders of its own, such as `make attn_top_900_spares-final` |
+| `make check-900-spares` | The own checks on the spare base, with the spare check (every spare placed, RVT, tied, clocked and on a chain) and its fault |
+| `make attn_top_900_eco-all` | The metal-only ECO of release 1.3 on the routed spare top: the patched sources and their synthesis, the netlist change mapped onto free spares, the edit, the route of the changed nets' new branches on M2 to M4, extraction, GDS, the layer comparison, picture, views and Vt report, in `build/attn_top_900_eco/`; stages such as `make attn_top_900_eco-map` run alone |
+| `make check-900-eco`, `make handoff-900-eco` | The own checks on the ECO top (scan shift, four-state reset of the release 1.3 RTL with its fault, flat timing, clocks, Vt and leakage), and its hand-off set in `build/handoff/900_eco/` |
+| `make bench-13`, `make attn_top_900_eco-bench` | The lock, design and bench of the spare levels and the ECO top; the second runs the ECO top's bench with coverage and mutants on the release 1.3 RTL |
 | `make attn_tile-vt-report`, `make attn_top-vt-report` | The Vt report of one level: the mix by count and area, the TT leakage and the rule it meets; the top's adds the block total |
 | `make unit-test` | The unit benches of the arithmetic units, the tile and the top |
 
