@@ -59,7 +59,7 @@ ATTN_TOP_ENV = FLOW_DIR=$(ATTN_TOP_FLOW) FLOW_COMMON=$(FLOW_COMMON) SDC_FILE=$(A
 	MACRO_LEF_FILES="$(SRAM_LEF) $(TILE_LEF)"
 
 # Stages from the clock tree on also measure the SRAM clock
-ATTN_TOP_LATE = $(ATTN_TOP_COMMON) $(ATTN_TOP_FLOW)/sram_clock.tcl
+ATTN_TOP_LATE = $(ATTN_TOP_COMMON) $(ATTN_TOP_FLOW)/sram_clock.tcl $(ATTN_TOP_FLOW)/route_hold_lead.tcl
 
 # A stage whose checks fail leaves no database behind, so make runs it again
 .DELETE_ON_ERROR:

@@ -56,6 +56,7 @@ if {$violations == 0 && [info exists ::env(ROUTE_ECO_HOLD_MARGIN)]} {
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
     global_route -start_incremental
     set before [instance_names]
+    source $::env(FLOW_DIR)/route_hold_lead.tcl
     unset_dont_use $::env(HOLD_DELAY_CELLS)
     repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
     count_new $before "route hold repair"

@@ -25,6 +25,7 @@ set before [instance_names]
 repair_timing -setup -skip_buffer_removal {*}[setup_margin_option]
 count_new $before "setup repair"
 set before [instance_names]
+source $::env(FLOW_DIR)/route_hold_lead.tcl
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 count_new $before "hold repair"

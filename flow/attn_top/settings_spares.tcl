@@ -36,12 +36,22 @@ set ::env(SPARE_CONTROL_REGIONS) {
 # Sites are picked from points this far apart in um, on every fourth row.
 set ::env(SPARE_GRID) 1.08
 
-# Core input hold in the layout flow
-# Time in ps. The spare tile's clock tree came out 14 ps later than release
-# 1.2's, which moved the top's taps, and on the first spare top sign-off
-# read the writeback inputs' hold at FF 15.9 ps above the flow's (+41.1
-# against +25.2 ps), while their setup at SS missed by 16.3 ps under the
-# delay that the flow's repair had added for hold. The spare base takes its
-# own lead from that reading, 4 - 15.9 ps, so the flow repairs core input
-# hold against an arrival 12 ps after the budget.
-set ::env(FLOW_INPUT_HOLD_LEAD_PS) -12
+# Clock balance against the tiles
+# Time in ps at FF. The spare tile's clock tree came out deeper than
+# release 1.2's, and the top's tree, which balances to it, found the tiles'
+# registers 20.5 ps later at SS and 11.6 ps later at FF (531.1 and 327.8
+# ps). Its taps followed them, one delay buffer later for the writeback
+# gate, and the writeback inputs then missed setup at SS in sign-off by
+# 16.3 ps with their hold delay. A lag of 22 ps keeps the top's own
+# registers where release 1.2 has them.
+set ::env(CLOCK_TILE_LAG) 22
+
+# Core input hold on the routes
+# Time in ps. With the lag above, sign-off read the writeback inputs' hold
+# at FF 17.1 ps above the flow's (+28.5 against +11.4 ps), and their setup
+# at SS 3.5 ps short under the delay that the flow had added for hold. Hold
+# repair on the routes counts core input hold with a lead of -6 ps, 10 ps
+# less than the grade's, which gives that delay back to setup. The lead
+# stays the grade's for placement and the clock tree, because the layout
+# tool's setup repair also weighs hold and the placement would move.
+set ::env(ROUTE_INPUT_HOLD_LEAD_PS) -6
