@@ -19,9 +19,11 @@ include flow/handoff.mk
 include flow/eco_sources.mk
 include flow/attn_900.mk
 include flow/attn_900_spares.mk
+include flow/attn_top_900_eco.mk
 include flow/handoff_900.mk
+include flow/eco_13_sources.mk
 
-.PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-eco bench-900 bench-sim mutant-proofs early signoff clean
+.PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-eco bench-900 bench-13 bench-sim mutant-proofs early signoff clean
 
 all: attn_tile-views attn_top-views attn_top_eco-all
 
@@ -45,7 +47,7 @@ unit-test:
 # Testbenches, coverage and mutants of both levels, on the RTL
 # The two levels run side by side, each with its own share of the cores.
 bench:
-	@$(MAKE) --no-print-directory -j 4 --output-sync=target bench-tile bench-top bench-eco bench-900
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target bench-tile bench-top bench-eco bench-900 bench-13
 
 bench-tile:
 	@scripts/run_steps.sh \
@@ -67,6 +69,15 @@ bench-900: grade_900-sources
 	    "attn_tile_900-function=signoff run signoff/attn_tile_900.toml -j 2 --only lock,design,bench --out build/signoff/attn_tile_900.ci" \
 	    "attn_top_900-function=signoff run signoff/attn_top_900.toml -j 2 --only lock,design,bench --out build/signoff/attn_top_900.ci"
 
+# Release 1.3: the spare base's lock, design and bench on the grade's
+# sources, and the ECO top's on the patched ones. The ECO's coverage and
+# mutants run in make signoff.
+bench-13: grade_900-sources attn_top_900_eco-sources
+	@scripts/run_steps.sh \
+	    "attn_tile_900_spares-function=signoff run signoff/attn_tile_900_spares.toml -j 2 --only lock,design,bench --out build/signoff/attn_tile_900_spares.ci" \
+	    "attn_top_900_spares-function=signoff run signoff/attn_top_900_spares.toml -j 2 --only lock,design,bench --out build/signoff/attn_top_900_spares.ci" \
+	    "attn_top_900_eco-function=signoff run signoff/attn_top_900_eco.toml -j 2 --only lock,design,bench --out build/signoff/attn_top_900_eco.ci"
+
 # The same testbench runs in the four-state simulator
 bench-sim:
 	@scripts/run_steps.sh \
@@ -80,12 +91,18 @@ mutant-proofs:
 
 # Constraints and taps of both levels before routing
 # The top's early run reads the tile's timing view at every corner.
-early: attn_tile-gpl attn_tile-views attn_top-synth attn_tile_900-gpl attn_tile_900-views attn_top_900-synth
+# The spare tile's early run reads its detailed placement, the first stage
+# that holds the spares.
+early: attn_tile-gpl attn_tile-views attn_top-synth attn_tile_900-gpl attn_tile_900-views attn_top_900-synth \
+		attn_tile_900_spares-place attn_tile_900_spares-views attn_top_900_spares-synth attn_top_900_eco-synth
 	@scripts/run_steps.sh \
 	    "attn_tile-early=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) --early build/attn_tile/3_1_gpl.def" \
 	    "attn_top-early=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) --early build/attn_top/1_synth.v" \
 	    "attn_tile_900-early=signoff run signoff/attn_tile_900.toml -j $(SIGNOFF_JOBS) --early build/attn_tile_900/3_1_gpl.def" \
-	    "attn_top_900-early=signoff run signoff/attn_top_900.toml -j $(SIGNOFF_JOBS) --early build/attn_top_900/1_synth.v"
+	    "attn_top_900-early=signoff run signoff/attn_top_900.toml -j $(SIGNOFF_JOBS) --early build/attn_top_900/1_synth.v" \
+	    "attn_tile_900_spares-early=signoff run signoff/attn_tile_900_spares.toml -j $(SIGNOFF_JOBS) --early build/attn_tile_900_spares/3_3_detail.def" \
+	    "attn_top_900_spares-early=signoff run signoff/attn_top_900_spares.toml -j $(SIGNOFF_JOBS) --early build/attn_top_900_spares/1_synth.v" \
+	    "attn_top_900_eco-early=signoff run signoff/attn_top_900_eco.toml -j $(SIGNOFF_JOBS) --early build/attn_top_900_eco/1_synth.v"
 
 # Everything that continuous integration runs
 test ci:
@@ -99,18 +116,31 @@ test ci:
 	    "early=$(MAKE) --no-print-directory early"
 
 # Release sign-off
-# Both grades from the sources to GDS and views. The 800 MHz tile, top and
-# ECO top are rebuilt and held to the digests of releases 1.0 and 1.1, the
-# sign-off command runs on the 900 MHz tile and top, and the project's own
-# checks and the hand-off sets run on both grades. The top's sign-off waits
-# for the tile's, whose verdict its levels check reads, and the grade's own
-# checks wait for both, whose parasitics its flat timing reads. Each runs
-# whatever the verdicts are. make signoff-800 signs off the three 800 MHz
-# configurations, as release 1.1 did.
+# Release 1.3 from the sources to GDS and views. The 800 MHz tile, top and
+# ECO top and the 900 MHz tile and top are rebuilt and held to the digests
+# of releases 1.0, 1.1 and 1.2. The sign-off command runs on the spare tile,
+# the spare top and the ECO top, one at a time, since each top run needs
+# most of the memory. The project's own checks run on the spare base and
+# the ECO top, and make handoff builds the sets of 1.1, 1.2 and 1.3. The
+# spare top's sign-off waits for the spare tile's, whose verdict its levels
+# check reads, and the own checks wait for the runs whose parasitics their
+# flat timing reads. Each runs whatever the verdicts are. make signoff-800
+# signs off the three 800 MHz configurations, as release 1.1 did, and
+# make signoff-900 the grade's two, with the own checks of both grades, as
+# release 1.2 did.
 .PHONY: signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-eco-layout signoff-eco \
 	signoff-digests signoff-900-tile-layout signoff-900-tile signoff-900-top-layout signoff-900-top \
-	signoff-checks signoff-checks-900 signoff-800
+	signoff-checks signoff-checks-900 signoff-800 signoff-900 signoff-digests-900 \
+	signoff-spares-tile-layout signoff-spares-tile signoff-spares-top-layout signoff-spares-top \
+	signoff-eco-900-layout signoff-eco-900 signoff-checks-13
 signoff:
+	@rm -f build/steps/signoff.*.status
+	@$(MAKE) --no-print-directory -k -j 4 signoff-digests signoff-digests-900 signoff-checks-13; \
+	status=$$?; grep -h -E '^=== .* (passed|FAILED)' build/steps/signoff.*.status 2>/dev/null; \
+	if grep -q -E '^=== .* FAILED' build/steps/signoff.*.status; then status=1; fi; \
+	exit $$status
+
+signoff-900:
 	@rm -f build/steps/signoff.*.status
 	@$(MAKE) --no-print-directory -k -j 4 signoff-digests signoff-900-top signoff-checks signoff-checks-900; \
 	status=$$?; grep -h -E '^=== .* (passed|FAILED)' build/steps/signoff.*.status 2>/dev/null; \
@@ -189,7 +219,7 @@ signoff-checks: signoff-top-layout signoff-eco-layout
 	@scripts/run_steps.sh \
 	    "own-checks=$(MAKE) --no-print-directory -j 1 check-all" \
 	    "eco-checks=$(MAKE) --no-print-directory -j 1 check-eco" \
-	    "handoff=$(MAKE) --no-print-directory -j 1 handoff" \
+	    "handoff=$(MAKE) --no-print-directory -j 1 handoff-set" \
 	    | tee build/steps/signoff.12-checks.status
 
 # The grade's flat timing reads the parasitics of both grade sign-off runs
@@ -198,6 +228,54 @@ signoff-checks-900: signoff-900-top signoff-900-tile
 	    "own-checks-900=$(MAKE) --no-print-directory -j 1 check-900" \
 	    "handoff-900=$(MAKE) --no-print-directory -j 1 handoff-900" \
 	    | tee build/steps/signoff.13-checks-900.status
+
+# The rebuilt 900 MHz layouts must be those of release 1.2
+signoff-digests-900: signoff-900-top-layout
+	@scripts/run_steps.sh \
+	    "release-digests-900=sha256sum --check eco/release_1.2.sha256" \
+	    | tee build/steps/signoff.14-digests-900.status
+
+signoff-spares-tile-layout:
+	@mkdir -p build/steps
+	@scripts/run_steps.sh \
+	    "attn_tile_900_spares-layout=$(MAKE) --no-print-directory -j 1 attn_tile_900_spares-final attn_tile_900_spares-views attn_tile_900_spares-picture" \
+	    | tee build/steps/signoff.15-spares-tile-layout.status
+
+signoff-spares-tile: signoff-spares-tile-layout
+	@scripts/run_steps.sh \
+	    "attn_tile_900_spares-signoff=signoff run signoff/attn_tile_900_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	    | tee build/steps/signoff.16-spares-tile.status || true
+
+# The spare top takes its pins from the 800 MHz top's floorplan, as the
+# grade's top does
+signoff-spares-top-layout: signoff-spares-tile-layout signoff-top-layout signoff-digests
+	@scripts/run_steps.sh \
+	    "attn_top_900_spares-layout=$(MAKE) --no-print-directory -j 1 attn_top_900_spares-final attn_top_900_spares-gds attn_top_900_spares-picture" \
+	    | tee build/steps/signoff.17-spares-top-layout.status
+
+signoff-spares-top: signoff-spares-top-layout signoff-spares-tile
+	@scripts/run_steps.sh \
+	    "attn_top_900_spares-signoff=signoff run signoff/attn_top_900_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	    | tee build/steps/signoff.18-spares-top.status || true
+
+signoff-eco-900-layout: signoff-spares-top-layout
+	@scripts/run_steps.sh \
+	    "attn_top_900_eco-layout=$(MAKE) --no-print-directory -j 1 attn_top_900_eco-all" \
+	    | tee build/steps/signoff.19-eco-900-layout.status
+
+signoff-eco-900: signoff-eco-900-layout signoff-spares-top
+	@scripts/run_steps.sh \
+	    "attn_top_900_eco-signoff=signoff run signoff/attn_top_900_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	    | tee build/steps/signoff.20-eco-900.status || true
+
+# The own checks' flat timing reads the parasitics of the three sign-off
+# runs, and make handoff the 800 MHz, grade and ECO layouts
+signoff-checks-13: signoff-spares-tile signoff-spares-top signoff-eco-900 signoff-900-top-layout signoff-eco-layout
+	@scripts/run_steps.sh \
+	    "own-checks-spares=$(MAKE) --no-print-directory -j 1 check-900-spares" \
+	    "own-checks-eco-900=$(MAKE) --no-print-directory -j 1 check-900-eco" \
+	    "handoff=$(MAKE) --no-print-directory -j 1 handoff" \
+	    | tee build/steps/signoff.21-checks-13.status
 
 clean: attn_tile-clean attn_top-clean
 	rm -rf build/signoff build/steps build/unit
