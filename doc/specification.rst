@@ -1530,10 +1530,11 @@ Scan flip-flop        SDFHx1                New state: a flag, a counter bit or 
                                             a spare register is a scan flip-flop too.
 ====================  ====================  ====================================================
 
-A group is one cell of each of the ten logic kinds, 0.729 um2. Each gate
-input of a group is tied to the group's TIELO, and its output drives
-nothing. The gates and ties are kept as they are by every later repair
-(``dont_touch``).
+A group is one cell of each of the ten logic kinds, 0.729 um2. The kit has
+no NOR2xp5, so a group's NOR2 is NOR2xp33, on the footprint of NAND2xp5,
+which that area counts. Each gate input of a group is tied to the group's
+TIELO, and its output drives nothing. The gates and ties are kept as they
+are by every later repair (``dont_touch``).
 
 Flip-flops
 ----------
@@ -1601,6 +1602,74 @@ is set by 1 to 2% of its own cells. The eight ``pclk`` flip-flops are
 enough for a fix of a few states in the APB registers. The sixteen tiles
 carry 4,416 of the block's 4,848 spares, and a fix inside the tiles would
 have to be the same in all sixteen, since they are one macro.
+
+How the flow adds them
+----------------------
+
+The spares are a parameter of the flow. With ``SPARE_CELLS`` set, each
+level's ``settings.tcl`` sources ``settings_spares.tcl`` beside it last,
+which gives the counts, the cells, the control regions by instance pattern
+and the region of each clock's flip-flops. ``make attn_tile_900_spares-TARGET``
+and ``make attn_top_900_spares-TARGET`` run the grade's make again with
+``SPARE_CELLS=1`` and the build folders ``build/attn_tile_900_spares`` and
+``build/attn_top_900_spares``, and the spare top reads the spare tile's
+views. Without the parameter every script does what it did in release 1.2.
+
+The scan chain stage of each level runs ``flow/common/spare_cells.tcl`` on
+the globally placed design before it stitches the chains:
+
+#. Each control region is boxed from the placed instances that its
+   patterns find (table below).
+#. The standard-cell area is sampled at points 1.08 um apart along every
+   fourth row, outside macros, tiles and placement blockages. A point in a
+   control region weighs double, and the first site is the point nearest
+   the middle of the area.
+#. The groups take their sites. A group's ten cells stand side by side in
+   the site's row, centred on it, and the net of its TIELO
+   (``spare_gNN_lo``) takes every gate input of the group.
+#. Each clock's flip-flops take the sites of that clock's region. A
+   flip-flop is clocked from the net of its clock port, its ``SE`` is on
+   ``scan_en``, and its ``D`` is on the TIELO net of the nearest group,
+   where its ``SI`` also waits until stitching.
+#. The gates and ties are marked ``dont_touch`` once all their pins, the
+   supplies included, are connected, because odb refuses to connect a pin
+   of a ``dont_touch`` cell. An ECO must clear the mark on each spare that
+   it connects. The flip-flops stay free, since a ``dont_touch`` sink stops
+   the clock tree builder.
+
+Stitching then takes the spare flip-flops in by its usual rule. The tile's
+four chains grow from 1,611 to 1,615 flip-flops, and the top's ``clk``
+segments from 393 or 394 to 394 or 395, with chain 16 from 79 to 87
+flip-flops.
+
+Spares are named ``spare_gNN_KIND`` (``KIND`` is ``inv``, ``buf``,
+``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``, ``ao22``, ``tiehi`` or
+``tielo``) and ``spare_ff_CLOCK_N``. The stage writes their sites to
+``spare_cells.tsv`` in the level's build folder. ``make
+attn_tile_900_spares-spares`` and ``make attn_top_900_spares-spares`` check
+the final layout and write ``spare_cells_final.tsv`` from the final DEF,
+which is the list that an ECO maps new gates onto: instance, kind, cell,
+group, region, clock, x and y of the cell's centre in um, and tie net.
+
+=====  =========  =======================================================
+Level  Region     Instances whose placed bounding box it is
+=====  =========  =======================================================
+Tile   control    The bus decode and step control: ``bus_valid_q``,
+                  ``bus_op_q``, ``bus_tag_q``, ``g_phase``, ``d_start_q``,
+                  ``dot_active_q``, ``dot_count_q``, ``use_do_q``,
+                  ``use_o_q``
+Top    apb        ``u_apb_regs`` but its synchronizer stages, whose first
+                  stages stand beside their sources in the core
+Top    sequencer  ``u_sequencer``
+Top    load       ``u_load_path`` but its beat data registers
+=====  =========  =======================================================
+
+The tile's ID, reset and result registers are left out of its control
+region: the first two stand at the pin edge and the last beside the result
+path, far from the decode, and with them the box would cover half the tile.
+Note that the top's sequencer and load control each stand partly at the
+spine's west end and partly in the hub, so their boxes span the west half
+of the spine.
 
 Release 1.3 change
 ==================
