@@ -235,7 +235,7 @@ $(ATTN_TOP_FIGURES)_placed.png $(ATTN_TOP_FIGURES)_final.png:
 	    || { tail -n 20 $(ATTN_TOP_LOGS)/$(PICTURE_STAGE)_image.log; exit 1; }
 	$(if $(SPARE_CELLS),@if [ $(PICTURE_STAGE) = 6_final ]; then python3 scripts/mark_spares.py \
 	    --image $(ATTN_TOP_REPORTS)/6_final_layout.png --def $(ATTN_TOP_BUILD)/6_final.def \
-	    --list $(ATTN_TOP_BUILD)/spare_cells_final.tsv; fi)
+	    --list $(ATTN_TOP_BUILD)/spare_cells_final.tsv --radius 0.006; fi)
 	@convert $(ATTN_TOP_REPORTS)/$(PICTURE_STAGE)_layout.png -resize 900x -strip -colors 128 PNG8:$@
 	@size=$$(stat -c %s $@); echo "wrote $@ ($$size bytes)"; \
 	    if [ $$size -ge 300000 ]; then echo "FAILED: $@ is over 300 kB"; exit 1; fi
