@@ -28,8 +28,10 @@ handoff_views = $(sort $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOF
 # Files of one level's set
 # $(call handoff_files,LEVEL) names them as they stand in the level's build,
 # but for the GDS, which is copied from the merged layout, and the README.
+# A set with an empty HANDOFF_README_DIR has no README.
 handoff_files = $(1).gds $(1).lef $(call handoff_views,$(1)) $(1).v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) $(1)_func.sdc $(1)_shift.sdc $(1)_vt.rpt README.txt
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) $(1)_func.sdc $(1)_shift.sdc $(1)_vt.rpt \
+	$(if $(HANDOFF_README_DIR),README.txt)
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/,$(call handoff_files,$(level))))
 HANDOFF_COMPARE_REPORT = $(HANDOFF_DIR)/compare_views.txt
 
@@ -87,8 +89,10 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/attn_top/attn_top_$(corner).s
 	@$(call handoff_copy,$<,$@)
 
 # Descriptions of the sets
+ifneq ($(HANDOFF_README_DIR),)
 $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/README.txt): $(HANDOFF_DIR)/%/README.txt: $(HANDOFF_README_DIR)/%.txt
 	@$(call handoff_copy,$<,$@)
+endif
 
 # Vt report of the top
 $(HANDOFF_DIR)/attn_top/attn_top_vt.rpt: $(HANDOFF_TOP_VT_REPORT) $(HANDOFF_TOP_SOURCE)
