@@ -147,9 +147,10 @@ handoff_measure = COMPARE_LEVEL=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPA
 	fi; \
 	[ $$status -eq 0 ]
 
-# $(call handoff_judge,FOLDER,LEVELS,MODES,CORNERS,REPORT) compares the tables
+# $(call handoff_judge,FOLDER,LEVELS,MODES,CORNERS,REPORT[,LIMITS]) compares
+# the tables, by default under HANDOFF_OPTIMISM_LIMITS
 handoff_judge = COMPARE_DIR=$(1) COMPARE_LEVELS="$(2)" COMPARE_MODES="$(3)" COMPARE_CORNERS="$(4)" \
-	COMPARE_ESTIMATE_CELLS=fakeram_256x128 COMPARE_LIMITS="$(HANDOFF_OPTIMISM_LIMITS)" COMPARE_REPORT=$(5) \
+	COMPARE_ESTIMATE_CELLS=fakeram_256x128 COMPARE_LIMITS="$(if $(6),$(6),$(HANDOFF_OPTIMISM_LIMITS))" COMPARE_REPORT=$(5) \
 	tclsh scripts/compare_views.tcl
 
 handoff-compare: $(HANDOFF_COMPARE_REPORT)
@@ -159,6 +160,45 @@ $(HANDOFF_COMPARE_REPORT): $(HANDOFF_COMPARE_INPUTS)
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(foreach side,detail view,{ $(call handoff_measure,$(level),$(mode),$(corner),$(side),$(HANDOFF_COMPARE)); } &&)))) true
 	@$(call handoff_judge,$(HANDOFF_COMPARE),$(HANDOFF_LEVELS),$(HANDOFF_MODES),$(HANDOFF_CORNERS),$@)
+
+# Views against detailed timing under other port drivers
+# The early loads of the top's inputs are fitted for the constraints' own
+# driver. Each cell of HANDOFF_DRIVERS takes its place on both sides, and
+# its report, drivers/compare_views_CELL.txt, is held to the margins that
+# the integration notes ask for with a driver other than the constraints'.
+# The list holds the constraints' own cell, so that its report repeats the
+# set's own figures, every stronger buffer of the kit and the weakest. Give
+# HANDOFF_DRIVERS=CELL on the command line to measure one driver.
+HANDOFF_DRIVERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
+	BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+	BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+HANDOFF_DRIVER_LEVELS = attn_top
+
+# Margins with another driver, in ps, as level, figure and limit
+# The driver of clk changes too, which moves the early clock to output of
+# the top's views by up to 1.1 ps, so the figures other than input hold get
+# 2 ps here.
+HANDOFF_DRIVER_LIMITS = attn_top hold 7 * * 2
+HANDOFF_DRIVER_DIR = $(HANDOFF_DIR)/drivers
+HANDOFF_DRIVER_REPORTS = $(foreach driver,$(HANDOFF_DRIVERS),$(HANDOFF_DRIVER_DIR)/compare_views_$(driver).txt)
+
+.PHONY: handoff-compare-drivers
+handoff-compare-drivers: $(HANDOFF_DRIVER_REPORTS)
+	@echo "Largest optimism of each figure, in ps, by driver"
+	@for driver in $(HANDOFF_DRIVERS); do \
+	    sed -n '/^level .* optimism /,/^$$/p' $(HANDOFF_DRIVER_DIR)/compare_views_$$driver.txt \
+	        | grep -E ' (setup|hold) requirement ' | sed "s/^/$$driver  /"; \
+	done
+
+$(HANDOFF_DRIVER_DIR)/compare_views_%.txt: $(HANDOFF_COMPARE_INPUTS)
+	@rm -rf $(HANDOFF_DRIVER_DIR)/$*
+	@mkdir -p $(HANDOFF_DRIVER_DIR)/$*
+	@echo "compare: driver $*"
+	@$(foreach level,$(HANDOFF_DRIVER_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(foreach side,detail view,{ $(call handoff_measure,$(level),$(mode),$(corner),$(side),$(HANDOFF_DRIVER_DIR)/$*,\
+	        COMPARE_DRIVER=$*); } &&)))) true
+	@COMPARE_DRIVER=$* $(call handoff_judge,$(HANDOFF_DRIVER_DIR)/$*,$(HANDOFF_DRIVER_LEVELS),$(HANDOFF_MODES),\
+	    $(HANDOFF_CORNERS),$@,$(HANDOFF_DRIVER_LIMITS))
 
 # The comparison must refuse the tile's FF view at SS, a tile view without its
 # res_valid pin, and a top shift view whose reset arcs credit the clock

@@ -39,3 +39,8 @@ handoff-900-spares: grade_900-sources
 
 handoff-900-spares-compare-fault: grade_900-sources
 	@$(SPARES_900_MAKE) $(HANDOFF_900_SPARES_PARAMETERS) handoff-compare-fault
+
+# Spare base's views under other port drivers
+.PHONY: handoff-900-spares-drivers
+handoff-900-spares-drivers: grade_900-sources
+	@$(SPARES_900_MAKE) $(HANDOFF_900_SPARES_PARAMETERS) handoff-compare-drivers

@@ -5,6 +5,10 @@ set levels $::env(COMPARE_LEVELS)
 set modes $::env(COMPARE_MODES)
 set corners $::env(COMPARE_CORNERS)
 set report $::env(COMPARE_REPORT)
+set driver ""
+if {[info exists ::env(COMPARE_DRIVER)]} {
+    set driver $::env(COMPARE_DRIVER)
+}
 file delete $report $report.failed
 
 proc fail {message} {
@@ -45,6 +49,17 @@ proc read_table {level mode corner side} {
         if {![dict exists $header $key] || [dict get $header $key] ne $value} {
             fail "$mode at $corner was not read: $file is not the $side table of $level in mode $mode at $corner"
         }
+    }
+
+    # Refuse a table measured with another port driver
+    set measured ""
+    if {[dict exists $header driver]} {
+        set measured [dict get $header driver]
+    }
+    if {$measured ne $::driver} {
+        set found [expr {$measured eq "" ? "the constraints' driver" : $measured}]
+        set named [expr {$::driver eq "" ? "the constraints' driver" : $::driver}]
+        fail "$file was measured with $found, not $named"
     }
     if {![dict size $rows]} {
         fail "$file holds no ports"
@@ -236,6 +251,11 @@ puts $handle "the budget stands. Differences are the view minus the detailed fig
 puts $handle "ps. A positive difference on a late clock to output or a requirement means"
 puts $handle "that the view is pessimistic, and on an early clock to output that it is"
 puts $handle "optimistic for hold at the receiving register."
+if {$driver ne ""} {
+    puts $handle ""
+    puts $handle "Every port driver of the constraints is replaced by $driver on both sides,"
+    puts $handle "so input figures count from the input of that cell."
+}
 puts $handle ""
 puts $handle "Largest optimism of each figure in ps, with its port bit and the limit it is"
 puts $handle "held to. A negative optimism is pessimism."

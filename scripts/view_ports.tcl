@@ -212,6 +212,25 @@ close $handle
 regsub -all {\\\n\s*} $text { } text
 regsub -all -line {^current_design .*$} $text {} text
 set references [regsub -all {\s*-reference_pin \[get_pins \{[^\}]*\}\]} $text {} text]
+
+# Replace the port driver on request
+# The top's early input loads are fitted for the constraints' own driver.
+# COMPARE_DRIVER puts another cell in every set_driving_cell, so that both
+# sides measure what the views give with that driver.
+set driver ""
+if {[info exists ::env(COMPARE_DRIVER)]} {
+    set driver $::env(COMPARE_DRIVER)
+}
+if {$driver ne ""} {
+    if {![llength [get_lib_cells -quiet */$driver]]} {
+        fail "driver $driver is in none of the libraries read"
+    }
+    set replaced [regsub -all -line {^(set_driving_cell .*-lib_cell )\S+} $text "\\1$driver" text]
+    if {!$replaced} {
+        fail "no set_driving_cell in $::env(COMPARE_SDC) to replace by $driver"
+    }
+    puts "compare: $level $mode $corner $side, $replaced port driver statements take $driver"
+}
 set constraints [file rootname $table].sdc
 set handle [open $constraints w]
 puts -nonewline $handle $text
@@ -336,6 +355,9 @@ puts $handle "# level $level"
 puts $handle "# mode $mode"
 puts $handle "# corner $corner"
 puts $handle "# side $side"
+if {$driver ne ""} {
+    puts $handle "# driver $driver"
+}
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
