@@ -229,7 +229,7 @@ if {$driver ne ""} {
     if {!$replaced} {
         fail "no set_driving_cell in $::env(COMPARE_SDC) to replace by $driver"
     }
-    puts "compare: $level $mode $corner $side, $replaced port driver statements take $driver"
+    puts "compare: $level $mode $corner $side, port drivers replaced by $driver in $replaced set_driving_cell"
 }
 set constraints [file rootname $table].sdc
 set handle [open $constraints w]
