@@ -18,12 +18,15 @@ HANDOFF_900_DIR = build/handoff/900
 ATTN_TOP_900_VIEWS = $(ATTN_TOP_900_BUILD)/handoff
 HANDOFF_900_PARAMETERS = $(call handoff_900_parameters,$(HANDOFF_900_DIR),flow/handoff/900,$(ATTN_TOP_900_BUILD))
 
-.PHONY: handoff-900 handoff-900-compare-fault
+.PHONY: handoff-900 handoff-900-compare-fault handoff-900-drivers
 handoff-900: grade_900-sources
 	@$(GRADE_900_MAKE) $(HANDOFF_900_PARAMETERS) handoff-set
 
 handoff-900-compare-fault: grade_900-sources
 	@$(GRADE_900_MAKE) $(HANDOFF_900_PARAMETERS) handoff-compare-fault
+
+handoff-900-drivers: grade_900-sources
+	@$(GRADE_900_MAKE) $(HANDOFF_900_PARAMETERS) handoff-compare-drivers
 
 # Sets of the spare base
 # The spare tile and the spare top give sets by the same rules, in
