@@ -42,6 +42,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 `attn_top_900_eco_01_function.rst`_      ECO 900  function         --         --     --         --        --     --
 `attn_top_900_eco_02_mapping.rst`_       ECO 900  spare mapping    --         --     --         --        --     --
 `attn_top_900_eco_03_function_v3.rst`_   ECO 900  function         --         --     --         --        --     --
+`attn_top_900_spares_02_drivers.rst`_    spares   hand-off views   --         --     --         --        --     --
 =======================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
@@ -75,6 +76,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 .. _attn_top_900_eco_01_function.rst: attn_top_900_eco_01_function.rst
 .. _attn_top_900_eco_02_mapping.rst: attn_top_900_eco_02_mapping.rst
 .. _attn_top_900_eco_03_function_v3.rst: attn_top_900_eco_03_function_v3.rst
+.. _attn_top_900_spares_02_drivers.rst: attn_top_900_spares_02_drivers.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
@@ -105,3 +107,6 @@ before the ECO's layout. ECO 900 run 02 maps that change onto the spare
 top's spares and stops before the first layout edit. ECO 900 run 03 is the
 function again after the change came to count a loss at the third idle
 edge (design review V3), so run 02's mapping is of the earlier RTL.
+Spare base run 02 compares the spare top's views with detailed timing
+under every stronger buffer of the kit as the port driver, in both modes
+at SS, TT and FF, on a build of the spare base that was not signed off.
