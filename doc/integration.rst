@@ -628,17 +628,21 @@ The fitted load is 67 to 100% of the pin capacitance. Setup at the long
 inputs stays pessimistic, by up to 18.4 ps at SS.
 
 A stronger driver sees less of a long wire than ``BUFx2_ASAP7_75t_R``
-does, so the fit is optimistic for it. With ``BUFx4``, ``BUFx12f`` or
-``BUFx24`` in place of the constraints' driver on both sides of the
-comparison, the grade's views were optimistic on hold at the inputs by up
-to 6.1 ps at SS and 1.9 ps at FF (900 MHz run 05). That was measured in
-mode ``func`` at SS and FF only, on an earlier layout whose west and east
-pins the placer had set, and the release layout was not measured with
-other drivers (design review R47). If your drivers of
-the top's inputs are stronger than ``BUFx2_ASAP7_75t_R``, keep 7 ps of
-hold margin on them, or time those nets with the set's netlist and SPEF. A
-weaker driver (``HB1xp67``) left hold within 0.6 ps, but setup up to 1.9 ps
-optimistic at SS, as it does with the release 1.1 views.
+does, so the fit is optimistic for it. ``make handoff-900-drivers`` and
+``make handoff-900-spares-drivers`` put each buffer of the kit in place of
+the constraints' driver on both sides of the comparison. With every buffer
+from ``BUFx3`` to ``BUFx24``, the views were optimistic on hold at the
+inputs by up to 5.9 ps at SS, 3.6 ps at TT and 2.2 ps at FF on the release
+1.2 top, and by up to 5.4, 3.5 and 2.0 ps on the spare base of release 1.3,
+the same in both modes and largest on ``s_axis_load_tdata`` (spare base
+run 02). The release 1.3 ECO top has the same input wires as the spare
+base but for the nets that the ECO changes, so the spare base's figures
+hold for it at every other input. If your drivers of the top's inputs are
+stronger than ``BUFx2_ASAP7_75t_R``, keep 7 ps of hold margin on them, or
+time those nets with the set's netlist and SPEF. Setup stayed within
+0.9 ps and the other figures within 1.1 ps with those drivers. A weaker
+driver (``HB1xp67``) left hold within 1.9 ps and setup within 1.2 ps on
+both tops.
 
 Vt mix and leakage
 ------------------
