@@ -81,6 +81,7 @@ on a new machine.
 | `make handoff` | The hand-off sets of releases 1.1, 1.2 and 1.3 in `build/handoff/`, `build/handoff/900` and `build/handoff/900_eco`, each top's beside its tile's: GDS, LEF, Liberty at SS, TT and FF of both modes, netlist, SPEF at each corner, the constraints of both modes and the Vt report, with each Liberty view compared with detailed timing at its ports in both modes; `make handoff-set` builds the release 1.1 set alone |
 | `make check-all` | The project's own checks on the built layouts, each with its fault: floorplan targets, scan shift, four-state reset, Vt mix and leakage, clocks and SRAM hold, broadcast depth, flat timing, tile views against flat timing |
 | `make check-900`, `make handoff-900` | The same checks on the 900 MHz grade, with the tile's sign-off against flat timing inside its instances, and the grade's hand-off sets in `build/handoff/900/` |
+| `make handoff-900-spares`, `make handoff-900-drivers`, `make handoff-900-spares-drivers` | The spare base's sets in `build/handoff/900_spares/`, and the top's views of release 1.2 or of the spare base compared with detailed timing under each buffer of the kit as the port driver, held to the 7 ps hold margin of the integration notes |
 | `make attn_tile-vt-report`, `make attn_top-vt-report` | The Vt report of one level: the mix by count and area, the TT leakage and the rule it meets; the top's adds the block total |
 | `make unit-test` | The unit benches of the arithmetic units, the tile and the top |
 
