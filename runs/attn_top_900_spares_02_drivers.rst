@@ -125,7 +125,10 @@ parameter, and compared again after it. Each report is byte-identical, and
 so are its 24 tables, 24 constraint copies and 12 wrappers. The spare set's
 28 files and the 1.2 set's 30 files did not change. The report of ``BUFx2``
 under ``drivers/`` gives the same figures at every port of the top as the
-set's own report.
+set's own report. ``make handoff-900-spares-compare-fault`` still refuses
+the wrong corner, the missing pin, the optimistic reset arcs and the spare
+base's SS view as written before the fit (18.8 ps of hold optimism on
+``s_axis_load_tdata[222]``).
 
 The new checks were each seen to fail once:
 
