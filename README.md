@@ -87,6 +87,7 @@ on a new machine.
 | `make attn_top_900_eco-all` | The metal-only ECO of release 1.3 on the routed spare top: the patched sources and their synthesis, the netlist change mapped onto free spares, the edit, the route of the changed nets' new branches on M2 to M4, extraction, GDS, the layer comparison, picture, views and Vt report, in `build/attn_top_900_eco/`; stages such as `make attn_top_900_eco-map` run alone |
 | `make check-900-eco`, `make handoff-900-eco` | The own checks on the ECO top (scan shift, four-state reset of the release 1.3 RTL with its fault, flat timing, clocks, Vt and leakage), and its hand-off set in `build/handoff/900_eco/` |
 | `make bench-13`, `make attn_top_900_eco-bench` | The lock, design and bench of the spare levels and the ECO top; the second runs the ECO top's bench with coverage and mutants on the release 1.3 RTL |
+| `make handoff-900-spares`, `make handoff-900-drivers`, `make handoff-900-spares-drivers` | The spare base's sets in `build/handoff/900_spares/`, and the top's views of release 1.2 or of the spare base compared with detailed timing under each buffer of the kit as the port driver, held to the 7 ps hold margin of the integration notes |
 | `make attn_tile-vt-report`, `make attn_top-vt-report` | The Vt report of one level: the mix by count and area, the TT leakage and the rule it meets; the top's adds the block total |
 | `make unit-test` | The unit benches of the arithmetic units, the tile and the top |
 
