@@ -670,9 +670,17 @@ caught, and five are proved equal to the design under the bus rules.
      - Medium
      - The release run compares every view of the grade's final top in
        both modes at SS, TT and FF for the constraints' driver. The
-       stronger-driver figures stay as measured on that earlier layout,
-       and the integration notes say so.
-     - ``make handoff-900`` (900 MHz run 07)
+       comparison now takes the port driver as a parameter. On the spare
+       base of release 1.3 and on the release 1.2 top, every buffer of the
+       kit from ``BUFx3`` to ``BUFx24``, and ``HB1xp67``, replaced the
+       constraints' driver on both sides, in both modes at SS, TT and FF.
+       Hold at the inputs was at most 5.4 ps optimistic on the spare base
+       and 5.9 ps on release 1.2, both on ``s_axis_load_tdata``, so the
+       7 ps margin stays, and each driver's report is held to it. The ECO
+       top's changed nets were not measured.
+     - ``make handoff-900`` (900 MHz run 07); ``make
+       handoff-900-spares-drivers`` and ``make handoff-900-drivers``
+       (spare base run 02)
    * - R48
      - The closure record credited the SLVT writeback gate with the whole
        62.7 ps gain, where the cell's enable setup gives at most 27 ps.
