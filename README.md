@@ -48,12 +48,18 @@ Release 1.2 is signed off by one `make signoff SIGNOFF_FLAGS=--record` on a clea
 
 ## Status
 
+Release 1.3 is in work and not released. It gives the 900 MHz grade a base with spare cells (`attn_tile_900_spares`, `attn_top_900_spares`) and makes a metal-only fix on it (`attn_top_900_eco`) that closes design review R41: a start or block that a core reset loses now sets `IRQ.RESET_ERR` and raises `irq_done` with `ERR_IRQ_EN`. Releases 1.0, 1.1 and 1.2 stay as released.
+
+- Closed for 1.3: release 1.2's digests, recorded from a clean build of its release commit and matched by a second build (`eco/release_1.2.sha256`, S4); the spare rule in the specification, written before the fix; the spare levels with their designs, build folders and sign-off configurations on the grade's locked limits, and the spares as the flow parameter `SPARE_CELLS`; the spare check and report, seen to fail on a tied scan enable and an LVT spare; the spare tile signed off (SIGNOFF PASS, 28 checks: setup +29.1 ps at SS, hold +13.8 ps at FF, 59.40% of its rows, drop 0.19%); the function change as patches in `eco/release_1.3/` with its bench cases, 12 bench runs passing, coverage 96.3% and 93.8%, mutants 29 of 30 with 14 on the new lines, all caught (ECO 900 run 03); the stronger-driver hold margin of R47 measured again on the spare base in both modes at SS, TT and FF, 5.4 ps at most against the 7 ps asked (spare base run 02); the ECO stage through its mapping rule, edit, route of the changed nets' new branches on M2 to M4 with V4 to M9 held, GDS and layer comparison (ECO 900 runs 02 and 04); the review of the plan (S1 to S5) and of the spare rule, function and ECO stage before the first ECO layout (V1 to V6), each with its fix; `make signoff` as the 1.3 run; CI with the spare levels' and the ECO's lock, design, bench and early runs.
+- Open for 1.3: SPARE_TOP_STATUS The first ECO layout (ECO 900 run 04) failed sign-off on three groups: the spare top's own slew miss, which the base has since mended; a spare wired to the port net `apb_pwdata[2]` with no buffer between; and the read of `RESET_ERR`, which the side-by-side comparison had not found as a change, so `apb_prdata[2]` kept its 1.2 next state (the sign-off equivalence and gate simulation caught it). With the read added, the change is 33 gates, and the mapping finds no set of free spares within its load bound in 200,000 tries, so the mended change has no layout yet. The ECO top's hand-off comparison refuses the shift-mode views on the setup requirement of `presetn`, 9.4 ps optimistic at SS, cause not found. The release run of 1.3 has not been made.
+- Weaknesses listed for 1.3: the spare base carries five closure settings of its own in `settings_spares.tcl` (the tile's route hold margin and leakage setup margin, the top's tile lag, route input hold lead and slow-net mend), each with its reason, where the plan asked for the grade with spares and nothing else; the tile stands at 59.40% against its 59.5% bound; after the first mapping the APB region had no INV, NAND2, NOR2, AOI21 or OAI21 spare left; a start written in the first two idle `pclk` edges after a cut-off block hides that block's loss, which the integration notes rule out for software that reads `BUSY` first; the sign-off equivalence and RTL checks compare the ECO in functional mode only.
+
 Release 1.2 is signed off: SIGNOFF PASS for `attn_tile_900` (28 checks) and `attn_top_900` (31 checks, with the frozen check against the release 1.0 layouts) in 900 MHz run 07, with the rebuilt 800 MHz tile, top and ECO top equal to the digests of releases 1.0 and 1.1, the project's own checks passing on both grades, and the hand-off sets of both built. Releases 1.0 and 1.1 are unchanged, and their sign-off verdicts are those of ECO run 01; `make signoff-800` signs them off again.
 
 - Closed in 1.2: the grade's levels, designs, sign-off configurations and locked limits; the constraints and flow with the period and the grade's settings as parameters, and the derived budgets at 1,111 ps; the first reading by path class and the closure plan (900 MHz run 01); closure of both levels at 1.111 ns without RTL changes (run 02); the tile's sign-off held to flat timing at its instances, within 3 ps by a check of its own (run 06); the drop within the new shares, with the north-south difference traced to the phase of the top's M6 straps (run 03); recovery that weighs each swap's saving against the slack it spends (run 04); views within 1 ps of detailed timing at every figure, with the input hold fixed in the views (run 05); the drop-in pins and outline held by sign-off; the review of the grade's plan (G1 to G5) and of its implementation (R44 to R53); CI with the grade's lock, design, bench and early runs.
 - Closed in 1.1 and 1.0 and unchanged: the error interrupt by an ECO, the specification, interface and review table, the bit-exact model, the RTL, both testbenches, scan, routing, GDS and views at both levels, leakage recovery, Vt reports, constraints by mode, the own checks and the integration notes.
-- Not met or not checked in 1.2: the 900 MHz top keeps the least setup at the writeback inputs, +13.3 ps at SS in sign-off, because their 680 ps budget stays in ns. The hold margin of 7 ps that the integration notes give for drivers stronger than the constraints' was measured on an earlier layout of the grade, in mode `func` at SS and FF only (design review R47). Releases 1.0 and 1.1 were held to their digests in the release run, not signed off again. The 800 MHz flat check still counts its port budgets from the mean over both levels' registers. The sign-off DRC samples a part of the die's windows.
-- Weaknesses that stay from 1.1: the equivalence checker gave no answer on the ECO top, so the sign-off command's equivalence and RTL checks alone prove the ECO netlist ([tools/README.rst](tools/README.rst)); the mutants of the sign-off check drew no line of the ECO's change; four ECO cells stand in the load-control region's rectangle; a start that a core reset drops raises no interrupt (design review R41); the 1.1 views keep their 25 ps input hold margin.
+- Not met or not checked in 1.2: the 900 MHz top keeps the least setup at the writeback inputs, +13.3 ps at SS in sign-off, because their 680 ps budget stays in ns. The hold margin of 7 ps that the integration notes give for drivers stronger than the constraints' was first measured on an earlier layout of the grade; measured again on the release 1.2 top in both modes at SS, TT and FF with every buffer of the kit, the views were at most 5.9 ps optimistic on input hold (spare base run 02, design review R47). Releases 1.0 and 1.1 were held to their digests in the release run, not signed off again. The 800 MHz flat check still counts its port budgets from the mean over both levels' registers. The sign-off DRC samples a part of the die's windows.
+- Weaknesses that stay from 1.1: the equivalence checker gave no answer on the ECO top, so the sign-off command's equivalence and RTL checks alone prove the ECO netlist ([tools/README.rst](tools/README.rst)); the mutants of the sign-off check drew no line of the ECO's change; four ECO cells stand in the load-control region's rectangle; a start that a core reset drops raises no interrupt (design review R41, fixed in release 1.3's RTL); the 1.1 views keep their 25 ps input hold margin.
 - CI (`.ci/run`, which runs `make test`) passed on a clean clone of `c8ed671` with an empty HOME in 45 minutes (44 min 56 s), while the release run shared the machine. It now also runs the lock, design and bench checks and the early sign-off of both 900 MHz levels.
 - Open: nothing. [signoff/pending](signoff/pending) is empty.
 
