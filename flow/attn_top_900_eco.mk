@@ -121,7 +121,7 @@ spare_eco-cut-fault: $(SPARE_ECO_MAPPED) $(SPARE_ECO_CUT)
 SPARE_ECO_REACH = --transition 240 --input-slew 40 --pin-load 1.2 --wire-cap 0.185 --detour 1.25 \
 	--port-driver BUFx2_ASAP7_75t_R
 SPARE_ECO_MAPPING = --cut $(SPARE_ECO_CUT) --mapped $(SPARE_ECO_MAPPED) $(SPARE_ECO_LIBS) \
-	--netlist $(SPARE_ECO_START).v $(SPARE_ECO_PLACES) \
+	--netlist $(SPARE_ECO_START).v $(SPARE_ECO_PLACES) --parasitics $(SPARE_ECO_START).spef \
 	--spares $(SPARE_ECO_SPARES) --flop-clock pclk --flop-region apb --prefix eco_13_
 spare_eco_map = python3 scripts/eco_spares.py $(SPARE_ECO_MAPPING) $(1) \
 	--table $(2)/mapping.tsv --usage $(2)/spares_used.tsv --tcl $(2)/edit.tcl --nets $(2)/changed_nets.txt \
@@ -146,15 +146,18 @@ $(SPARE_ECO_BUILD)/built_check.log: $(SPARE_ECO_BUILD)/cut_built.v $(SPARE_ECO_C
 spare_eco-map: $(SPARE_ECO_BUILD)/built_check.log
 
 # The mapping must refuse every spare when the routed length is taken as a
-# thousand times the distance, which shrinks each reach below 0.1 um
+# thousand times the distance, which shrinks each reach below 0.1 um, and
+# when every net of the spare top starts 16 fF heavier, which leaves an
+# INVx1 leaf driver 0.8 fF for its new loads
 spare_eco-map-fault: $(SPARE_ECO_BUILD)/cut_check.log
 	@mkdir -p $(SPARE_ECO_BUILD)/fault
-	@$(call spare_eco_map,$(subst --detour 1.25,--detour 1000,$(SPARE_ECO_REACH)),$(SPARE_ECO_BUILD)/fault) \
-	    > $(SPARE_ECO_BUILD)/fault/mapping.log 2>&1; \
-	status=$$?; grep 'FAILED: [0-9]* gates' $(SPARE_ECO_BUILD)/fault/mapping.log; \
-	if [ $$status -eq 0 ] || ! grep -q 'gates find no spare within the reach' $(SPARE_ECO_BUILD)/fault/mapping.log; then \
-	    echo "FAILED: the mapping took spares out of reach"; exit 1; \
-	fi; \
+	@for fault in "$(subst --detour 1.25,--detour 1000,$(SPARE_ECO_REACH))" "$(SPARE_ECO_REACH) --added-load 16"; do \
+	    $(call spare_eco_map,$$fault,$(SPARE_ECO_BUILD)/fault) > $(SPARE_ECO_BUILD)/fault/mapping.log 2>&1; \
+	    status=$$?; grep 'FAILED: [0-9]* gates' $(SPARE_ECO_BUILD)/fault/mapping.log; \
+	    if [ $$status -eq 0 ] || ! grep -q 'gates find no spare within the reach' $(SPARE_ECO_BUILD)/fault/mapping.log; then \
+	        echo "FAILED: the mapping took spares out of reach"; exit 1; \
+	    fi; \
+	done; \
 	echo "the mapping refused the spares out of reach, as it must"
 
 # Picture of the mapping
@@ -188,29 +191,59 @@ $(SPARE_ECO_BUILD)/7_0_edit.def: $(SPARE_ECO_START).odb $(SPARE_ECO_BUILD)/built
 	@$(call run_layout,$(SPARE_ECO_FLOW)/edit.tcl,$(SPARE_ECO_LOGS)/7_0_edit.log,$(SPARE_ECO_ENV))
 
 # Route of the changed nets
-# The changed nets of the spare top keep their wires: these are cut back
-# from the pins that the nets lost, and a scratch session, which holds every
-# wire as special wiring and every other net as a special net, routes the
-# new nets and the branches to the new pins on SPARE_ECO_LAYERS alone. The
-# new wires are then joined to the changed nets, so the layers above stay as
-# the spare top has them.
+# The changed nets of the spare top keep their wires. These are cut back
+# from the pins that the nets lost, on M1 to M3 alone, and a tie net gives up
+# its M2 over each pin that it lost, since the pin's new net needs the room.
+# A scratch session holds every wire as special wiring and routes only the
+# new nets and the branches of the changed ones, from anchors on their own
+# wire to the pins off it, on SPARE_ECO_LAYERS. The new wires are then joined
+# to the changed nets, and the joined layout must pass the router's check.
 SPARE_ECO_LAYERS ?= M2-M3
+SPARE_ECO_CHANGE_LAYERS = M1 M2 M3
 SPARE_ECO_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF_FILES),--lef $(lef))
+SPARE_ECO_PRUNE = --start $(SPARE_ECO_START).def --edited $(SPARE_ECO_BUILD)/7_0_edit.def $(SPARE_ECO_LEFS) \
+	--nets $(SPARE_ECO_BUILD)/changed_nets.txt --change-layers $(SPARE_ECO_CHANGE_LAYERS)
 spare_eco-route: $(SPARE_ECO_BUILD)/7_1_route.odb
-$(SPARE_ECO_BUILD)/7_0_pruned.def: $(SPARE_ECO_BUILD)/7_0_edit.def $(SPARE_ECO_START).def scripts/def_route.py
-	@python3 scripts/def_route.py prune --start $(SPARE_ECO_START).def --edited $< $(SPARE_ECO_LEFS) \
-	    --nets $(SPARE_ECO_BUILD)/changed_nets.txt --output $@ > $(SPARE_ECO_LOGS)/7_0_pruned.log 2>&1 \
-	    || { tail -n 20 $(SPARE_ECO_LOGS)/7_0_pruned.log; rm -f $@; exit 1; }
-	@tail -n 1 $(SPARE_ECO_LOGS)/7_0_pruned.log
-$(SPARE_ECO_BUILD)/7_1_scratch.def: $(SPARE_ECO_BUILD)/7_0_pruned.def $(SPARE_ECO_FLOW)/route.tcl
+$(SPARE_ECO_BUILD)/7_0_pruned.def $(SPARE_ECO_BUILD)/route_plan.tcl &: $(SPARE_ECO_BUILD)/7_0_edit.def \
+		$(SPARE_ECO_START).def scripts/def_route.py
+	@python3 scripts/def_route.py prune $(SPARE_ECO_PRUNE) --output $(SPARE_ECO_BUILD)/7_0_pruned.def \
+	    --plan $(SPARE_ECO_BUILD)/route_plan.tcl > $(SPARE_ECO_LOGS)/7_0_pruned.log 2>&1 \
+	    || { tail -n 20 $(SPARE_ECO_LOGS)/7_0_pruned.log; rm -f $(SPARE_ECO_BUILD)/7_0_pruned.def; exit 1; }
+	@grep -E 'loses|FAILED' $(SPARE_ECO_LOGS)/7_0_pruned.log; tail -n 1 $(SPARE_ECO_LOGS)/7_0_pruned.log
+$(SPARE_ECO_BUILD)/7_1_scratch.def: $(SPARE_ECO_BUILD)/7_0_pruned.def $(SPARE_ECO_BUILD)/route_plan.tcl \
+		$(SPARE_ECO_FLOW)/route.tcl
 	@$(call run_layout,$(SPARE_ECO_FLOW)/route.tcl,$(SPARE_ECO_LOGS)/7_1_scratch.log,\
-	    $(SPARE_ECO_ENV) ECO_EDIT_DEF=$< ECO_SCRATCH_DEF=$@ ECO_LAYERS=$(SPARE_ECO_LAYERS))
+	    $(SPARE_ECO_ENV) ECO_EDIT_DEF=$< ECO_SCRATCH_DEF=$@ ECO_LAYERS=$(SPARE_ECO_LAYERS) \
+	    ECO_ROUTE_PLAN=$(SPARE_ECO_BUILD)/route_plan.tcl)
 $(SPARE_ECO_BUILD)/7_1_route.def: $(SPARE_ECO_BUILD)/7_0_pruned.def $(SPARE_ECO_BUILD)/7_1_scratch.def scripts/def_route.py
 	@python3 scripts/def_route.py splice --base $(SPARE_ECO_BUILD)/7_0_pruned.def \
-	    --routed $(SPARE_ECO_BUILD)/7_1_scratch.def --nets $(SPARE_ECO_BUILD)/changed_nets.txt --output $@
+	    --routed $(SPARE_ECO_BUILD)/7_1_scratch.def --lef $(TECH_LEF) --change-layers $(SPARE_ECO_CHANGE_LAYERS) \
+	    --nets $(SPARE_ECO_BUILD)/changed_nets.txt --output $@
 $(SPARE_ECO_BUILD)/7_1_route.odb: $(SPARE_ECO_BUILD)/7_1_route.def $(SPARE_ECO_FLOW)/load_def.tcl
 	@$(call run_layout,$(SPARE_ECO_FLOW)/load_def.tcl,$(SPARE_ECO_LOGS)/7_1_route.log,\
 	    $(SPARE_ECO_ENV) ECO_DEF=$< ECO_DB=$@)
+
+# The cut-back must refuse to take a held layer, and the check of the
+# joined layout must refuse the cut-back layout, whose branches are missing
+.PHONY: spare_eco-route-fault
+spare_eco-route-fault: $(SPARE_ECO_BUILD)/7_0_pruned.def
+	@mkdir -p $(SPARE_ECO_BUILD)/fault
+	@python3 scripts/def_route.py prune $(SPARE_ECO_PRUNE) --trim-layers $(SPARE_ECO_CHANGE_LAYERS) M4 \
+	    --output $(SPARE_ECO_BUILD)/fault/7_0_pruned.def --plan $(SPARE_ECO_BUILD)/fault/route_plan.tcl \
+	    > $(SPARE_ECO_BUILD)/fault/7_0_pruned.log 2>&1; \
+	status=$$?; grep 'FAILED' $(SPARE_ECO_BUILD)/fault/7_0_pruned.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'on the held layer' $(SPARE_ECO_BUILD)/fault/7_0_pruned.log; then \
+	    echo "FAILED: the cut-back took wire off a held layer"; exit 1; \
+	fi; \
+	echo "the cut-back refused to take a held layer, as it must"
+	@if $(SPARE_ECO_ENV) REPORTS_DIR=$(SPARE_ECO_BUILD)/fault ECO_DEF=$< ECO_DB=$(SPARE_ECO_BUILD)/fault/7_1_route.odb \
+	    $(LAYOUT) -log $(SPARE_ECO_BUILD)/fault/7_1_route.log $(SPARE_ECO_FLOW)/load_def.tcl > /dev/null 2>&1; then \
+	    echo "FAILED: the check of the joined layout took a layout without its branches"; exit 1; \
+	fi; \
+	grep -E '^routing:' $(SPARE_ECO_BUILD)/fault/7_1_route.log; \
+	grep -q 'violation type: Open' $(SPARE_ECO_BUILD)/fault/7_1_route_drc.rpt \
+	    || { echo "FAILED: the check of the joined layout found no open net"; exit 1; }; \
+	echo "the check of the joined layout refused the layout without its branches, as it must"
 
 # Final database, GDS, picture, Vt report and views by the 1.1 ECO's rules
 spare_eco-final: $(SPARE_ECO_BUILD)/7_final.odb

@@ -26,15 +26,16 @@ foreach name $changed {
 # Hold every wire as special wiring
 # The router moves the wires of regular nets around new ones, clock trunks
 # included, whatever their wire type. Special wiring is never touched, so
-# every wire becomes special wiring of its net. Every other net becomes
-# special too, and a changed net stays regular, so that the router joins its
-# new pins to its held wires.
+# every wire becomes special wiring of its net, and every net becomes
+# special but the new nets and the changed nets that have branches to draw.
+source $::env(ECO_ROUTE_PLAN)
 set held 0
 set boxes 0
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
+    set name [$net getName]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set special [odb::dbSWire_create $net ROUTED]
@@ -55,45 +56,75 @@ foreach net [$block getNets] {
         }
         odb::dbWire_destroy $wire
     }
-    if {![info exists is_changed([$net getName])]} {
+    if {![info exists is_changed($name)] || ($wire ne "NULL" && ![dict exists $route_plan $name])} {
         $net setSpecial
         incr held
     }
 }
 puts "routing: $held nets held as special wiring, $boxes shapes held"
 
+# Leave only the branches to route
+# A changed net of the spare top keeps the pins that its held wire reaches
+# out of this session, so the router does not route them again beside that
+# wire. It reaches the wire at anchors, pins of the net on the wire itself,
+# and joins them to the pins off the wire.
+set anchors 0
+dict for {name entry} $route_plan {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "no changed net $name in the route session"
+    }
+    foreach pin [dict get $entry held] {
+        lassign $pin instance_name pin_name
+        if {$instance_name eq "PIN"} {
+            set port [$block findBTerm $pin_name]
+            if {$port eq "NULL"} {
+                error "no port $pin_name on $name"
+            }
+            $port disconnect
+            continue
+        }
+        set instance [$block findInst $instance_name]
+        if {$instance eq "NULL"} {
+            error "no instance $instance_name on $name"
+        }
+        $instance setDoNotTouch 0
+        [$instance findITerm $pin_name] disconnect
+    }
+    foreach anchor [dict get $entry anchors] {
+        lassign $anchor layer_name x1 y1 x2 y2
+        set port [odb::dbBTerm_create $net "eco_anchor_$anchors"]
+        $port setIoType INOUT
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2
+        $pin setPlacementStatus FIRM
+        incr anchors
+    }
+}
+puts "routing: [dict size $route_plan] changed nets of the spare top routed as branches from $anchors anchors"
+
 # Route the changed nets on the ECO's layers alone
+# The session's own count of violations takes in the held wire on the pins
+# that it left out of their nets, so the joined layout is checked instead,
+# after the splice.
 set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(ECO_LAYERS)
 global_route
-set drc_report $::env(REPORTS_DIR)/7_1_route_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    foreach line [split [read $file] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
-        }
-    }
-    close $file
-}
-puts "routing: $violations violations left"
-if {$violations != 0} {
-    error "the route of the changed nets left $violations violations (see $drc_report)"
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/7_1_scratch_drc.rpt -verbose 1
 
-# Every new net must be routed
+# Every net that the session routes must have wires
 set unrouted {}
+set routed 0
 foreach name $changed {
     set net [$block findNet $name]
-    if {[llength [$net getSWires]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-        && [$net getWire] eq "NULL"} {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    incr routed
+    if {[$net getWire] eq "NULL"} {
         lappend unrouted $name
     }
 }
 if {[llength $unrouted]} {
-    error "new nets without wires: [join [lrange $unrouted 0 9] {, }]"
+    error "changed nets without wires: [join [lrange $unrouted 0 9] {, }]"
 }
-puts "routing: [llength $changed] changed nets routed on $::env(ECO_LAYERS)"
+puts "routing: $routed changed nets routed on $::env(ECO_LAYERS)"
 write_def $::env(ECO_SCRATCH_DEF)
