@@ -122,6 +122,64 @@ def read_transitions(paths, cells):
     return tables
 
 
+def read_pin_caps(paths, cells):
+    """Input pin capacitances of the named cells in fF: {cell: {pin: fF}}."""
+    caps = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for cell in cells:
+            if cell in caps:
+                continue
+            match = re.search(r'\n\s*cell\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(cell), text)
+            if not match:
+                continue
+            following = re.search(r"\n\s*cell\s*\(", text[match.end():])
+            body = text[match.end():match.end() + following.start()] if following else text[match.end():]
+            pins = {}
+            for pin in re.finditer(r'\n\s*pin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+                head = body[pin.end():pin.end() + 600]
+                if re.search(r"direction\s*:\s*\"?input", head):
+                    value = re.search(r"\bcapacitance\s*:\s*([\d.eE+-]+)", head)
+                    if value:
+                        pins[pin.group(1)] = float(value.group(1))
+            caps[cell] = pins
+    return caps
+
+
+def read_spef_loads(path, names):
+    """Total capacitance of the named nets in fF, from a SPEF with a name map in pF or fF."""
+    index = {}
+    loads = {}
+    scale = 1.0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                scale = float(value) * {"PF": 1000.0, "FF": 1.0}[unit.upper()]
+            elif line.startswith("*") and len(line.split()) == 2 and line[1].isdigit():
+                key, name = line.split()
+                name = re.sub(r"\\(.)", r"\1", name)
+                if name in names:
+                    index[key] = name
+            elif line.startswith("*D_NET"):
+                _, key, total = line.split()[:3]
+                name = index.get(key, re.sub(r"\\(.)", r"\1", key))
+                if name in names:
+                    loads[name] = float(total) * scale
+    return loads
+
+
+def transition_at(tables, slew, load):
+    """Largest output transition of the tables at the given input slew and load."""
+    worst = 0.0
+    for slews, loads, rows in tables:
+        column = [interpolate(list(zip(slews, [row[index] for row in rows])), slew) for index in range(len(loads))]
+        worst = max(worst, interpolate(list(zip(loads, column)), load))
+    return worst
+
+
 def interpolate(points, x):
     """Linear interpolation, and extrapolation past either end, of (x, y) points."""
     for (x0, y0), (x1, y1) in zip(points, points[1:]):
@@ -191,7 +249,11 @@ def main():
     parser.add_argument("--spares", required=True, help="spare list of the start database (TSV)")
     parser.add_argument("--transition", type=float, required=True, help="output transition allowed at SS, ps")
     parser.add_argument("--input-slew", type=float, required=True, help="input transition of the drivers, ps")
-    parser.add_argument("--pin-load", type=float, required=True, help="pin capacitance of a net's loads, fF")
+    parser.add_argument("--pin-load", type=float, required=True,
+                        help="pin capacitance of the loads in a driver's reach as printed, fF")
+    parser.add_argument("--parasitics", required=True, help="SPEF of the start database")
+    parser.add_argument("--added-load", type=float, default=0.0,
+                        help="capacitance added to the load of every start net, fF; for the fault run")
     parser.add_argument("--wire-cap", type=float, required=True, help="wire capacitance, fF/um")
     parser.add_argument("--detour", type=float, required=True, help="routed length over Manhattan distance")
     parser.add_argument("--port-driver", required=True, help="driver of an input port in the constraints")
@@ -468,9 +530,95 @@ def main():
         for driver in gate_inputs[gate]:
             gate_loads[driver].append(gate)
 
+    # Load of each net after the change
+    # A driver may take the load at which its output transition at SS
+    # reaches the share of the limit that the specification derives. A net
+    # of the spare top starts from its extracted wire and its pins, and each
+    # new pin adds its own capacitance and a wire from the net's nearest pin.
+    # A new net adds, for each load, its pin and a wire from the driver.
+    caps = read_pin_caps(arguments.lib, set(kind_of_cell) | {cell for cell, _ in start_instances.values()})
+    start_nets = set(leaf_net.values()) | {leaf_net[target["leaf"]] for target in cut["targets"] if not target["port"]}
+    spef = read_spef_loads(arguments.parasitics, start_nets)
+    missing = sorted(net for net in start_nets if net not in spef and len(pins_of.get(net, [])) > 1)
+    if missing:
+        raise SystemExit(f"eco: FAILED: no parasitics of the start nets {missing[:5]} in {arguments.parasitics}")
+    start_load = {}
+    for net in start_nets:
+        pins_load = sum(caps.get(start_instances[instance][0], {}).get(pin, 0.0) for instance, pin in pins_of[net]
+                        if instance != "port" and pin in library[start_instances[instance][0]]["inputs"])
+        start_load[net] = spef.get(net, 0.0) + pins_load + arguments.added_load
+    start_points = {net: [point(pin) for pin in pins_of[net]] for net in start_nets}
+    spare_place = {name: entry["place"] for name, entry in free.items()}
+    spare_cell = {name: entry["cell"] for name, entry in free.items()}
+    per_um = arguments.wire_cap * arguments.detour
+
+    def register_load(target):
+        if target["new"]:
+            entry = flop_of[target["register"]]
+            return entry["place"], caps[entry["cell"]]["D"]
+        return centre(target["register"]), caps[start_instances[target["register"]][0]][target["pin"]]
+
+    members = {}
+    for gate in order:
+        cell, pins = gates[gate]
+        for pin in library[cell]["inputs"]:
+            net = pins[pin][0]
+            key = ("start", leaf_net[net]) if net in leaf_net else ("cut", net)
+            members.setdefault(key, {"driver": None, "loads": [], "fixed": []})["loads"].append((gate, pin))
+        for pin in library[cell]["outputs"]:
+            if pin in pins:
+                key = ("cut", pins[pin][0])
+                members.setdefault(key, {"driver": None, "loads": [], "fixed": []})["driver"] = gate
+    for target in cut["targets"]:
+        key = ("cut", target["port"]) if target["port"] else ("start", leaf_net[target["leaf"]])
+        members.setdefault(key, {"driver": None, "loads": [], "fixed": []})["fixed"].append(register_load(target))
+    nets_of_gate = {gate: [key for key, entry in members.items()
+                           if entry["driver"] == gate or any(load == gate for load, _ in entry["loads"])]
+                    for gate in order}
+
+    def pin_load(gate, pin, name):
+        mapping = stand_in[(gates[gate][0], spare_cell[name])]
+        return sum(caps[spare_cell[name]][spare_pin] for spare_pin, gate_pin in mapping.items() if gate_pin == pin)
+
+    def net_load(key, taken):
+        """(load, limit) in fF of a net with the spares placed so far, or None before its driver is placed."""
+        entry = members[key]
+        if key[0] == "start":
+            net = key[1]
+            load = start_load[net]
+            limit = load_of[start_instances[net_driver[net]][0] if net in net_driver else arguments.port_driver]
+
+            def reach(place):
+                return min(distance(place, spot) for spot in start_points[net])
+        else:
+            if entry["driver"] not in taken:
+                return None
+            origin = spare_place[taken[entry["driver"]]]
+            load = 0.0
+            limit = load_of[spare_cell[taken[entry["driver"]]]]
+
+            def reach(place):
+                return distance(place, origin)
+        for gate, pin in entry["loads"]:
+            if gate in taken:
+                load += pin_load(gate, pin, taken[gate]) + per_um * reach(spare_place[taken[gate]])
+        for place, cap in entry["fixed"]:
+            load += cap + per_um * reach(place)
+        return load, limit
+
+    def fits(gate, name, taken):
+        trial = dict(taken)
+        trial[gate] = name
+        for key in nets_of_gate[gate]:
+            result = net_load(key, trial)
+            if result is not None and result[0] > result[1]:
+                return False
+        return True
+
     # Spares that a gate may take on its own
-    # A spare must compute the gate, and lie within the reach of the gate's
-    # leaves and of its own kind from the registers that it drives.
+    # A spare must compute the gate and keep the loads of its input nets of
+    # the spare top, and of its output net to the registers that it drives,
+    # within their limits.
     candidates = {}
     for gate in order:
         cell = gates[gate][0]
@@ -478,11 +626,8 @@ def main():
         for name, entry in free.items():
             if entry["kind"] == "flop" or (cell, entry["cell"]) not in stand_in:
                 continue
-            if any(distance(entry["place"], place) > reach for place, reach in fixed_inputs[gate]):
-                continue
-            if any(distance(entry["place"], place) > reach_of[entry["cell"]] for place in loads_of[gate]):
-                continue
-            found.append(name)
+            if fits(gate, name, {}):
+                found.append(name)
         if not found:
             failures.append(f"{gate} ({cell}) finds no free spare within the reach of its leaves and registers")
         candidates[gate] = found
@@ -490,18 +635,6 @@ def main():
         for failure in failures:
             print(f"eco: FAILED: {failure}")
         raise SystemExit(f"eco: FAILED: {len(failures)} gates find no spare within the reach")
-
-    def fits(gate, name, taken):
-        place = free[name]["place"]
-        for driver in gate_inputs[gate]:
-            if driver in taken:
-                entry = free[taken[driver]]
-                if distance(place, entry["place"]) > reach_of[entry["cell"]]:
-                    return False
-        for load in gate_loads[gate]:
-            if load in taken and distance(place, free[taken[load]]["place"]) > reach_of[free[name]["cell"]]:
-                return False
-        return True
 
     def ranked(gate, taken, used):
         cell = gates[gate][0]
@@ -620,6 +753,24 @@ def main():
         stands = "" if entry["cell"] == cell else f", standing for a {cell}"
         print(f"eco: {gate} ({entry['kind']}{stands}) takes {entry['instance']} in {entry['region']}, "
               f"{reach:.1f} um from its connections' centre, farthest connection {far:.1f} um")
+
+    # Report the load of each changed net
+    # The transition is read from the driver's tables at the estimated load
+    # and the input transition of the reach.
+    worst = 0.0
+    for key in sorted(members, key=lambda item: (item[0], item[1])):
+        load, limit = net_load(key, taken)
+        net = key[1] if key[0] == "start" else net_name.get(key[1], key[1])
+        if key[0] == "start":
+            driver = start_instances[net_driver[key[1]]][0] if key[1] in net_driver else arguments.port_driver
+            start = f"{start_load[key[1]]:.1f} fF at the start, "
+        else:
+            driver = spare_cell[taken[members[key]["driver"]]]
+            start = ""
+        slew = transition_at(tables[driver], arguments.input_slew, load)
+        worst = max(worst, slew)
+        print(f"eco: net {net} ({driver}): {start}{load:.1f} of {limit:.1f} fF after the change, about {slew:.0f} ps")
+    print(f"eco: the largest estimated transition of a changed net is {worst:.0f} ps")
 
     # Write the cut as built from the spares
     # Each spare keeps its own cell, and the inputs that stay on its tie net
