@@ -292,7 +292,10 @@ def prune(arguments):
             return False
 
         def open_end(element, others):
-            """Whether a via has a layer, or a segment an end, that meets no other statement and no kept pin."""
+            """Whether a via has a layer, or a segment an end, that meets no other statement and no kept pin.
+
+            A patch joins nothing, so it counts for neither."""
+            others = [other for other in others if not other.rect]
             if element.rect:
                 return neighbours(element, others) == 0
             if element.via:
