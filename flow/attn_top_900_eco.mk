@@ -120,18 +120,20 @@ spare_eco-cut-fault: $(SPARE_ECO_MAPPED) $(SPARE_ECO_CUT)
 # stage fails if a gate finds no spare.
 SPARE_ECO_REACH = --transition 240 --input-slew 40 --pin-load 1.2 --wire-cap 0.185 --detour 1.25 \
 	--port-driver BUFx2_ASAP7_75t_R
+SPARE_ECO_REFUSED = eco/release_1.3/spares_refused.tsv
 SPARE_ECO_MAPPING = --cut $(SPARE_ECO_CUT) --mapped $(SPARE_ECO_MAPPED) $(SPARE_ECO_LIBS) \
 	--netlist $(SPARE_ECO_START).v $(SPARE_ECO_PLACES) --parasitics $(SPARE_ECO_START).spef \
-	--spares $(SPARE_ECO_SPARES) --flop-clock pclk --flop-region apb --prefix eco_13_
+	--spares $(SPARE_ECO_SPARES) --refuse $(SPARE_ECO_REFUSED) --flop-clock pclk --flop-region apb --prefix eco_13_
 spare_eco_map = python3 scripts/eco_spares.py $(SPARE_ECO_MAPPING) $(1) \
 	--table $(2)/mapping.tsv --usage $(2)/spares_used.tsv --tcl $(2)/edit.tcl --nets $(2)/changed_nets.txt \
 	--built $(2)/cut_built.v
 $(SPARE_ECO_BUILD)/mapping.tsv $(SPARE_ECO_BUILD)/spares_used.tsv $(SPARE_ECO_BUILD)/edit.tcl \
 		$(SPARE_ECO_BUILD)/changed_nets.txt $(SPARE_ECO_BUILD)/cut_built.v &: $(SPARE_ECO_BUILD)/cut_check.log \
-		$(SPARE_ECO_START).def $(SPARE_ECO_SPARES) scripts/eco_spares.py
+		$(SPARE_ECO_START).def $(SPARE_ECO_SPARES) $(SPARE_ECO_REFUSED) scripts/eco_spares.py
 	@$(call spare_eco_map,$(SPARE_ECO_REACH),$(SPARE_ECO_BUILD)) > $(SPARE_ECO_LOGS)/mapping.log 2>&1 \
 	    || { grep -E 'FAILED' $(SPARE_ECO_LOGS)/mapping.log; rm -f $(SPARE_ECO_BUILD)/mapping.tsv; exit 1; }
-	@grep -E '^eco: (reach|.* takes|the change|[0-9]+ spares|[0-9]+ changed nets|[0-9]+ moves)' $(SPARE_ECO_LOGS)/mapping.log
+	@grep -E '^eco: (reach|.* takes|.* is refused|the change|the largest|[0-9]+ spares|[0-9]+ changed nets|[0-9]+ moves)' \
+	    $(SPARE_ECO_LOGS)/mapping.log
 	@column -t -s $$'\t' $(SPARE_ECO_BUILD)/spares_used.tsv
 
 # Proof of the cut as built

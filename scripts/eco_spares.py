@@ -258,6 +258,7 @@ def main():
     parser.add_argument("--detour", type=float, required=True, help="routed length over Manhattan distance")
     parser.add_argument("--port-driver", required=True, help="driver of an input port in the constraints")
     parser.add_argument("--search-limit", type=int, default=200000, help="steps of the search for spares")
+    parser.add_argument("--refuse", help="spares that the mapping must not take, one a line with its reason (TSV)")
     parser.add_argument("--flop-clock", default="pclk", help="clock of the spare flip-flops for new registers")
     parser.add_argument("--flop-region", default="apb", help="region of the spare flip-flops for new registers")
     parser.add_argument("--prefix", default="eco_", help="prefix of new net names")
@@ -336,6 +337,20 @@ def main():
         if usable:
             free[name] = dict(spare, place=centre(name))
     print(f"eco: {len(free)} of {len(spares)} spares are free")
+
+    # Leave out the refused spares
+    # A spare whose new pins the route could not reach without a rule fault
+    # is refused, with its reason, in the list that the stage reads.
+    if arguments.refuse:
+        with open(arguments.refuse) as handle:
+            for line in handle:
+                if not line.strip() or line.startswith("#"):
+                    continue
+                name = line.split("\t")[0].strip()
+                if name not in start_instances:
+                    raise SystemExit(f"eco: FAILED: refused spare {name} is not in {arguments.netlist}")
+                if free.pop(name, None) is not None:
+                    print(f"eco: {name} is refused: {line.split(chr(9), 1)[-1].strip()}")
 
     used = {}
     table = []
@@ -630,6 +645,7 @@ def main():
                 found.append(name)
         if not found:
             failures.append(f"{gate} ({cell}) finds no free spare within the reach of its leaves and registers")
+        print(f"eco: {gate} ({cell}) can take {len(found)} spares on its own")
         candidates[gate] = found
     if failures:
         for failure in failures:
@@ -645,36 +661,43 @@ def main():
                    for name in candidates[gate] if name not in used and fits(gate, name, taken)]
         return anchor, points, sorted(choices)
 
-    # Take the nearest spare for each gate, in order
-    # Each gate in turn takes the spare that the rule ranks first: one of
-    # its own kind before one of another kind that computes it, then the one
+    # Take the nearest spare for each gate
+    # The gate with the fewest spares left that fit goes next, ties by level
+    # and name, and takes the spare that the rule ranks first: one of its
+    # own kind before one of another kind that computes it, then the one
     # nearest the mean of its connections placed so far, then by name. A
-    # spare is taken only if every later gate can still find one; otherwise
+    # spare is taken only if every other gate can still find one; otherwise
     # the next in rank is tried, going back to earlier gates where needed.
     # The search gives up after arguments.search_limit steps.
     taken = {}
     claimed = set()
     steps = 0
 
-    def search(position):
+    def search():
         nonlocal steps
-        if position == len(order):
+        left = [gate for gate in order if gate not in taken]
+        if not left:
             return True
-        gate = order[position]
+        options = {}
+        for gate in left:
+            options[gate] = sum(1 for candidate in candidates[gate]
+                                if candidate not in claimed and fits(gate, candidate, taken))
+            if not options[gate]:
+                return False
+        gate = min(left, key=lambda other: (options[other], order.index(other)))
         for _, _, name in ranked(gate, taken, claimed)[2]:
             steps += 1
             if steps > arguments.search_limit:
                 raise SystemExit(f"eco: FAILED: the search for spares gave up after {arguments.search_limit} steps")
             taken[gate] = name
             claimed.add(name)
-            if all(any(candidate not in claimed and fits(later, candidate, taken) for candidate in candidates[later])
-                   for later in order[position + 1:]) and search(position + 1):
+            if search():
                 return True
             del taken[gate]
             claimed.discard(name)
         return False
 
-    if not search(0):
+    if not search():
         raise SystemExit("eco: FAILED: no choice of spares keeps every net within the reach of its driver")
     print(f"eco: spares found in {steps} steps of the search")
 
