@@ -198,13 +198,16 @@ $(SPARE_ECO_BUILD)/7_0_edit.def: $(SPARE_ECO_START).odb $(SPARE_ECO_BUILD)/built
 # its M2 over each pin that it lost, since the pin's new net needs the room.
 # A scratch session holds every wire as special wiring and routes only the
 # new nets and the branches of the changed ones, from anchors on their own
-# wire to the pins off it, on SPARE_ECO_LAYERS. The new wires are then joined
-# to the changed nets, and the joined layout must pass the router's check.
-SPARE_ECO_LAYERS ?= M2-M3
-SPARE_ECO_CHANGE_LAYERS = M1 M2 M3
+# wire to the pins off it. The new wires are then joined to the changed
+# nets, and the joined layout must pass the router's check. The route takes
+# M4 as well as M2 and M3: on M2 and M3 alone the release 1.3 change left
+# more nets than tracks around the APB registers.
+SPARE_ECO_LAYERS ?= M2-M4
+SPARE_ECO_CUT_LAYERS = M1 M2 M3
+SPARE_ECO_NEW_LAYERS = M1 M2 M3 M4
 SPARE_ECO_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF_FILES),--lef $(lef))
 SPARE_ECO_PRUNE = --start $(SPARE_ECO_START).def --edited $(SPARE_ECO_BUILD)/7_0_edit.def $(SPARE_ECO_LEFS) \
-	--nets $(SPARE_ECO_BUILD)/changed_nets.txt --change-layers $(SPARE_ECO_CHANGE_LAYERS)
+	--nets $(SPARE_ECO_BUILD)/changed_nets.txt --change-layers $(SPARE_ECO_CUT_LAYERS)
 spare_eco-route: $(SPARE_ECO_BUILD)/7_1_route.odb
 $(SPARE_ECO_BUILD)/7_0_pruned.def $(SPARE_ECO_BUILD)/route_plan.tcl &: $(SPARE_ECO_BUILD)/7_0_edit.def \
 		$(SPARE_ECO_START).def scripts/def_route.py
@@ -219,7 +222,7 @@ $(SPARE_ECO_BUILD)/7_1_scratch.def: $(SPARE_ECO_BUILD)/7_0_pruned.def $(SPARE_EC
 	    ECO_ROUTE_PLAN=$(SPARE_ECO_BUILD)/route_plan.tcl)
 $(SPARE_ECO_BUILD)/7_1_route.def: $(SPARE_ECO_BUILD)/7_0_pruned.def $(SPARE_ECO_BUILD)/7_1_scratch.def scripts/def_route.py
 	@python3 scripts/def_route.py splice --base $(SPARE_ECO_BUILD)/7_0_pruned.def \
-	    --routed $(SPARE_ECO_BUILD)/7_1_scratch.def --lef $(TECH_LEF) --change-layers $(SPARE_ECO_CHANGE_LAYERS) \
+	    --routed $(SPARE_ECO_BUILD)/7_1_scratch.def --lef $(TECH_LEF) --change-layers $(SPARE_ECO_NEW_LAYERS) \
 	    --nets $(SPARE_ECO_BUILD)/changed_nets.txt --output $@
 $(SPARE_ECO_BUILD)/7_1_route.odb: $(SPARE_ECO_BUILD)/7_1_route.def $(SPARE_ECO_FLOW)/load_def.tcl
 	@$(call run_layout,$(SPARE_ECO_FLOW)/load_def.tcl,$(SPARE_ECO_LOGS)/7_1_route.log,\
@@ -230,7 +233,7 @@ $(SPARE_ECO_BUILD)/7_1_route.odb: $(SPARE_ECO_BUILD)/7_1_route.def $(SPARE_ECO_F
 .PHONY: spare_eco-route-fault
 spare_eco-route-fault: $(SPARE_ECO_BUILD)/7_0_pruned.def
 	@mkdir -p $(SPARE_ECO_BUILD)/fault
-	@python3 scripts/def_route.py prune $(SPARE_ECO_PRUNE) --trim-layers $(SPARE_ECO_CHANGE_LAYERS) M4 \
+	@python3 scripts/def_route.py prune $(SPARE_ECO_PRUNE) --trim-layers $(SPARE_ECO_CUT_LAYERS) M4 \
 	    --output $(SPARE_ECO_BUILD)/fault/7_0_pruned.def --plan $(SPARE_ECO_BUILD)/fault/route_plan.tcl \
 	    > $(SPARE_ECO_BUILD)/fault/7_0_pruned.log 2>&1; \
 	status=$$?; grep 'FAILED' $(SPARE_ECO_BUILD)/fault/7_0_pruned.log; \

@@ -12,18 +12,19 @@ gds = "build/attn_top_900_eco/7_final.gds"
 # What the ECO keeps of the spare top
 # A metal-only change: the same cells in the same places, fill and decap
 # included, the clock tree, the ports, pins, pin order and outline, and
-# every layer above the two that the changed nets are routed on. The new
-# vias onto M1 pins and the wires on M2 and M3 are the change.
+# every layer from V4 up. The new vias onto M1 pins and the wires on M2 to
+# M4 are the change. M2 and M3 alone left more nets than tracks around the
+# APB registers, so the route takes M4 and V3 too.
 [frozen]
 start = "build/attn_top_900_spares/6_final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.3 connects spare cells of the routed spare top in M1 to M3 and their vias alone, so its base layers, clock tree, ports, pins, outline and the layers from V3 up stay as the spare top has them"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 connects spare cells of the routed spare top in M1 to M4 and their vias alone, since M2 and M3 alone could not hold the new wires around the APB registers, so its base layers, clock tree, ports, pins, outline and the layers from V4 up stay as the spare top has them"
 
 # Size of the change
 # No cell is added, moved, removed or resized. The mapping of the release
-# 1.3 change connects 27 spares and moves two register inputs, which
-# changes the pins of 55 nets, 24 of them new, and only those are routed.
+# 1.3 change connects 29 spares and moves one register input, which changes
+# the pins of 50 nets, 25 of them new, and only those are routed.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -42,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 55
+max = 50
 
 # Modes
 # The constraints take the grade's core period in ps from CORE_PERIOD_PS.
