@@ -10,7 +10,7 @@ ATTN_TOP_900_ECO_BUILD = build/attn_top_900_eco
 ECO_900_MAKE = $(SPARES_900_MAKE) SPARE_ECO=1 ATTN_TOP_ECO_BUILD=$(ATTN_TOP_900_ECO_BUILD) \
 	ATTN_TOP_ECO_SRC=$(ECO_13_SRC) ATTN_TOP_ECO_RTL="$(addprefix $(ECO_13_SRC)/,$(ATTN_TOP_RTL))" \
 	ATTN_TOP_ECO_SOURCES_STAMP=$(ECO_13_STAMP) ATTN_TOP_ECO_ROUTED=$(ATTN_TOP_900_ECO_BUILD)/7_1_route.odb \
-	ATTN_TOP_ECO_FIGURE=doc/figures/attn_top_900_eco.png
+	ATTN_TOP_ECO_FIGURE=$(ATTN_TOP_900_ECO_BUILD)/reports/7_final_eco_unmarked.png
 
 # Recipe settings of the 1.1 ECO's rules in that run
 # The used spares are read from the mapping table when a rule needs them,
@@ -250,10 +250,23 @@ spare_eco-route-fault: $(SPARE_ECO_BUILD)/7_0_pruned.def
 	    || { echo "FAILED: the check of the joined layout found no open net"; exit 1; }; \
 	echo "the check of the joined layout refused the layout without its branches, as it must"
 
-# Final database, GDS, picture, Vt report and views by the 1.1 ECO's rules
+# Final database, GDS, Vt report and views by the 1.1 ECO's rules
 spare_eco-final: $(SPARE_ECO_BUILD)/7_final.odb
 spare_eco-gds: $(SPARE_ECO_BUILD)/7_final.gds
-spare_eco-picture: attn_top_eco-picture
+
+# Picture of the ECO top
+# The 1.1 ECO's picture of the changed nets around the APB registers, with
+# each used spare marked: gates as white squares, flip-flops as cyan circles.
+SPARE_ECO_FIGURE = doc/figures/attn_top_900_eco.png
+spare_eco-picture: $(SPARE_ECO_FIGURE)
+$(SPARE_ECO_FIGURE): $(ATTN_TOP_ECO_FIGURE) $(SPARE_ECO_BUILD)/mapping.tsv $(SPARE_ECO_SPARES) scripts/mark_spares.py
+	@cp $(SPARE_ECO_REPORTS)/7_final_eco.png $(SPARE_ECO_REPORTS)/7_final_eco_marked.png
+	@python3 scripts/mark_spares.py --image $(SPARE_ECO_REPORTS)/7_final_eco_marked.png \
+	    --def $(SPARE_ECO_BUILD)/7_final.def --list $(SPARE_ECO_SPARES) --used $(SPARE_ECO_BUILD)/mapping.tsv \
+	    --area $(ATTN_TOP_ECO_IMAGE_AREA) --radius 0.004
+	@convert $(SPARE_ECO_REPORTS)/7_final_eco_marked.png -resize 900x -strip -colors 64 PNG8:$@
+	@size=$$(stat -c %s $@); echo "wrote $@ ($$size bytes)"; \
+	    if [ $$size -ge 300000 ]; then echo "FAILED: $@ is over 300 kB"; exit 1; fi
 spare_eco-vt-report: attn_top_eco-vt-report
 spare_eco-views: attn_top_eco-views
 

@@ -13,6 +13,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the DEF whose die the picture frames")
     parser.add_argument("--list", required=True, help="the spare list of the layout")
     parser.add_argument("--radius", type=float, default=0.02, help="mark radius as a share of the picture's width")
+    parser.add_argument("--area", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="the part of the die that the picture frames, um; the whole die if left out")
+    parser.add_argument("--used", help="an ECO's mapping table: mark each spare that it takes, not the groups")
     args = parser.parse_args()
 
     # Read the die and the picture's size
@@ -23,21 +26,33 @@ def main():
     if not units or not die:
         sys.exit(f"marks: no UNITS or DIEAREA in {args.def_file}")
     x1, y1, x2, y2 = (int(value) / float(units.group(1)) for value in die.groups())
+    if args.area:
+        x1, y1, x2, y2 = args.area
     size = subprocess.run(["identify", "-format", "%w %h", args.image], capture_output=True, text=True, check=True)
     width, height = (int(value) for value in size.stdout.split())
 
     # Place a mark at each group's mean position and at each flip-flop
+    # With a mapping table, each used spare is a group of its own
+    used = None
+    if args.used:
+        with open(args.used) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            used = {dict(zip(header, line.rstrip("\n").split("\t")))["spare"] for line in handle if line.strip()}
     groups = {}
     flops = []
     with open(args.list) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         for line in handle:
             row = dict(zip(header, line.rstrip("\n").split("\t")))
+            if used is not None and row["instance"] not in used:
+                continue
             point = (float(row["x"]), float(row["y"]))
             if row["kind"] == "flop":
                 flops.append(point)
             else:
-                groups.setdefault(row["group"], []).append(point)
+                groups.setdefault(row["instance"] if used is not None else row["group"], []).append(point)
+    if used is not None and len(groups) + len(flops) != len(used):
+        sys.exit(f"marks: {len(used) - len(groups) - len(flops)} spares of {args.used} are not in {args.list}")
     if not groups and not flops:
         sys.exit(f"marks: no spare in {args.list}")
 
