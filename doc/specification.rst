@@ -1947,18 +1947,46 @@ the spare top has them. ``make attn_top_900_eco-all`` runs these stages, each in
    each used flip-flop moves its ``D``. The stage refuses the result if a
    cell was added, moved, removed or resized, or if a clock, scan enable or
    scan input pin changed its net.
-#. The changed nets are routed on M2 and M3 alone, in a session of their
-   own that holds every other net as special wiring, so that the router
-   moves no other wire, and their wires are spliced into the edited layout.
-   A net of the spare top whose pins change must keep its own wires too,
-   because many of them run on M4 to M7: only the branches to its new pins
-   are routed, and the wires that led to a pin that it lost are cut back to
-   the rest of the net. Every layer from V3 up then stays as the spare top
-   has it, and M1 changes only by the landings of the new vias on the
-   cells' pins.
+#. The changed nets keep every wire that they have in the spare top. A
+   net that lost a pin is cut back from it on M1 to M3 alone: the via and
+   wire on the lost pin go, then each statement on those layers with an
+   open end, until none has one. A branch on M4 or above that led to the
+   lost pin stays as a stub of its net. A tie net also gives up its M2 over
+   each pin that it lost, because the pin's new net needs that track for
+   its via, so a tie net can fall into pieces.
+#. A session of its own, read from the DEF, holds every wire as special
+   wiring, so that the router moves none of it. The new nets are routed
+   whole. A changed net of the spare top leaves out of this session the
+   pins that its held wire still reaches, and gets one anchor, a pin shape
+   on its held M2 or M3 wire, on each piece of that wire, nearest the pins
+   off the wire, and one on each held stub. The router then draws only the
+   branches that join the anchors to the new pins, on M2 to M4. The stage
+   fails if a pin has no access point or a net has no wire.
+#. The new wires are joined to their nets. New wire that lies along the
+   net's own held wire is left out, and new wire on a layer above M4 makes
+   the stage fail. The joined layout must then pass the router's own check
+   with no violation, open net or dead end.
 #. Extraction, timing at SS and FF, the GDS, its comparison with the spare
-   top's GDS layer by layer, the picture, the Vt report and the hand-off
-   views follow by the stages of the release 1.1 ECO.
+   top's GDS layer by layer, the Vt report and the hand-off views follow by
+   the stages of the release 1.1 ECO. The slack and output transition
+   through each used spare are reported, and the picture marks each used
+   spare.
+
+The change needs the layers M1 to M4 and the vias between them, and every
+layer from V4 up stays as the spare top has them:
+
+=========  ======================================================
+Layer      Why it changes
+=========  ======================================================
+M1, V1     New vias land on the spares' pins, and the cut-back
+           takes the vias off the pins that tie nets and the old
+           next state lost.
+M2         The cut-back, the tie nets' M2 over their lost pins,
+           and the new wires.
+V2, M3     The cut-back and the new wires.
+V3, M4     New wires alone. On M2 and M3 alone the router found
+           more nets than tracks around the APB registers.
+=========  ======================================================
 
 The sign-off command proves the ECO netlist equal to the resynthesized one
 (equivalence) and to the patched RTL (RTL check) in functional mode only,
@@ -1971,7 +1999,10 @@ Mapping onto the spares
 
 A spare gate is free while every input is on its group's TIELO net and
 its output drives nothing. A spare flip-flop is free while its ``D`` is on a
-TIELO net. The spare list of the spare top's final layout gives each
+TIELO net. A spare in the stage's list of refused spares
+(``eco/release_1.3/spares_refused.tsv``) is never free. Each entry gives
+the violation that the route could not mend at that spare, because the
+held wires leave its pins one way out for two nets. The spare list of the spare top's final layout gives each
 spare's kind, group and region, and the final DEF gives its place. A
 distance is Manhattan, between cell centres, in um.
 
@@ -1980,25 +2011,23 @@ distance is Manhattan, between cell centres, in um.
    registers. Its ``D`` leaves the tie net for the register's next state.
    Its output, which also runs to the next scan input of its chain, feeds
    the new gates, so no clock, scan enable or scan input changes.
-#. The gates are taken in order of their level from the leaves, then by
-   name. A gate can take a spare of its own kind, or of another kind that
+#. A gate can take a spare of its own kind, or of another kind that
    computes the same function with its other inputs left on the tie net or
    joined to one of the gate's inputs: an AOI21 with ``B`` tied low stands
    for a NAND2, and with ``A1`` and ``A2`` joined for a NOR2.
-#. A spare is allowed only where every net of the gate stays within the
-   reach of its driver (below): the leaves' drivers and the spares of the
-   gates that drive it to the spare, and the spare to the registers and the
-   gates that it drives.
+#. A spare is allowed only where every net of the gate keeps its driver
+   within its load bound (below), with every new load placed so far.
 #. Of the allowed spares, one of the gate's own kind comes first, then the
    one nearest the mean place of the gate's connections placed so far (its
    leaves' pins, the spares of the gates that drive it and the registers
    that it drives), then the first by name.
-#. Where a choice leaves a later gate without an allowed spare, the next
-   spare in that order is tried, going back to earlier gates where needed.
-   The search gives up after 200,000 tries, and the stage then fails like a
-   gate that finds no spare.
+#. The gate with the fewest allowed spares left goes next, ties by its
+   level from the leaves and then by name. Where a choice leaves another
+   gate without an allowed spare, the next spare in that order is tried,
+   going back to earlier gates where needed. The search gives up after
+   200,000 tries, and the stage then fails like a gate that finds no spare.
 #. The change's wire is then shortened. It counts the distance from each
-   driver to each of its loads. Gate by gate, in the same order, a gate
+   driver to each of its loads. Gate by gate, by level and name, a gate
    moves to the allowed spare, free or taken by a gate that can take its
    spare in exchange, that shortens the wire most, until no move shortens
    it.
@@ -2023,30 +2052,37 @@ bound either. A new path too short for hold after routing takes a spare
 BUFx2 in series.
 
 The bound comes from the output transition. The constraints and the kit's
-pins allow 320 ps. A driver's reach keeps its output transition at SS
-within three quarters of that, 240 ps, which leaves the rest to the wire's
-resistance and to a slower input transition than the 40 ps assumed. From
-the driver's Liberty tables at an input transition of 40 ps, the load C at
-which its output transition reaches 240 ps gives the reach
+pins allow 320 ps. A driver may take the load C at which its output
+transition at SS reaches three quarters of that, 240 ps, from its Liberty
+tables at an input transition of 150 ps, which leaves the rest to the
+wire's resistance. The bound covers the whole net after the change:
 
-    reach = (C - 1.2 fF) / (0.185 fF/um) / 1.25
+    C >= start load + sum over new loads of (pin + 0.185 fF/um x 1.25 x d)
 
-with two loads of 0.6 fF, the wire capacitance of M2 (the larger of the
-two routing layers, 0.154 fF/um on M3) and a routed length of 1.25 times
-the Manhattan distance. The cells of the spare top that drive the leaves
-reach by the same rule, and an input port's driver is the BUFx2 of the
-constraints. The spare kinds reach:
+A net of the spare top starts from its extracted capacitance and the
+Liberty capacitance of its pins, and each new load's wire runs from the
+net's nearest pin. A new net starts from nothing, and each load's wire runs
+from the driver. The wire capacitance is that of M2, the largest of the
+routing layers (0.154 fF/um on M3), and the routed length is 1.25 times the
+Manhattan distance d. The cells of the spare top that drive the leaves are
+bound by the same rule, and an input port's driver is the BUFx2 of the
+constraints. With an input transition of 40 ps, as first set, a NOR2 built
+from an AOI21 reached 371 ps after the route, since the spares that feed it
+are slower than that.
+
+For a single new load of 0.6 fF on a new net, the bound gives each spare
+kind a reach, C less 0.6 fF over 0.185 fF/um and 1.25:
 
 ==================  ==================  ===============
 Driver              Load at 240 ps      Reach
 ==================  ==================  ===============
-NOR2xp33            5.6 fF              19.2 um
-XOR2xp5             8.2 fF              30.2 um
-AOI21xp5            8.3 fF              30.8 um
-OAI21xp5            8.4 fF              31.0 um
-NAND2xp5            11.0 fF             42.3 um
-SDFHx1 (QN)         16.2 fF             64.9 um
-AO22x1              16.6 fF             66.5 um
-INVx1               16.8 fF             67.2 um
-BUFx2               33.2 fF             138.4 um
+NOR2xp33            5.2 fF              20.1 um
+AOI21xp5            7.8 fF              31.0 um
+OAI21xp5            7.8 fF              31.1 um
+XOR2xp5             7.8 fF              31.0 um
+NAND2xp5            10.3 fF             41.8 um
+INVx1               15.6 fF             65.0 um
+SDFHx1 (QN)         16.2 fF             67.5 um
+AO22x1              16.5 fF             68.9 um
+BUFx2               33.1 fF             140.6 um
 ==================  ==================  ===============
