@@ -199,7 +199,9 @@ def cut(arguments):
     # Of the start nets that carry a leaf's function or its complement, the
     # one with a pin nearest the centre of the changed registers is read, so
     # that the cut reads a signal where it already runs. A tie goes to the
-    # true polarity, then to the net's name. Pins of macros don't count.
+    # true polarity, then to the net's name. Pins of macros don't count. An
+    # input port's own net is never read, because a port must meet its
+    # buffer and no logic.
     _, places, port_places = read_def_places(arguments.def_file)
     sizes = read_lef_sizes(arguments.lef)
 
@@ -224,9 +226,13 @@ def cut(arguments):
                    and any(name.startswith(module) for module in modules)]
     middle = (sum(x for x, _ in anchors) / len(anchors), sum(y for _, y in anchors) / len(anchors))
     print(f"eco: the changed registers' centre is at {middle[0]:.1f} {middle[1]:.1f} um")
+    input_ports = {port for port, direction in compared.old_ports.items() if direction == "input"}
+
     def nearest(nets):
         best = None
         for net in nets:
+            if net in input_ports:
+                continue
             for place in pins_of.get(net, []):
                 key = (abs(place[0] - middle[0]) + abs(place[1] - middle[1]), net)
                 if best is None or key < best:
@@ -240,7 +246,7 @@ def cut(arguments):
             continue
         true, complement = nearest(leaf["true"]), nearest(leaf["complement"])
         if true is None and complement is None:
-            raise SystemExit(f"eco: FAILED: no placed pin on the start nets of {source}")
+            raise SystemExit(f"eco: FAILED: no placed pin on the start nets of {source} but input ports")
         if complement is None or (true is not None and true[0] <= complement[0]):
             chosen[source], opposite[source] = true[1], complement[1] if complement else None
         else:
