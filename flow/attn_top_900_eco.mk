@@ -43,14 +43,17 @@ spare_eco-synth: attn_top_eco-synth
 
 # Netlist change
 # The spare top's netlist and the resynthesized one are simulated side by
-# side with registers paired by name, scan_en low and scan_mode free. The
+# side with registers paired by name, scan_en low and scan_mode free, on
+# 524,288 vectors. On 65,536 the read of RESET_ERR into apb_prdata[2],
+# which needs one APB address and phase, went unseen, and sign-off's
+# equivalence found it. The
 # spares, whose inputs are tied, and the scan pins, which the synthesized
 # netlist lacks, stay out of the comparison. The cut of each new or changed
 # register stops at nets that equal a start net, and is written as a module
 # of its own.
 SPARE_ECO_COMPARE = --old $(SPARE_ECO_START).v --new $(SPARE_ECO_BUILD)/1_synth.v $(SPARE_ECO_LIBS) \
 	--constant scan_en=0 --skip-pin '/scan_in\[' --skip-pin '/scan_out\[' --skip-pin 'port:scan_out' \
-	--skip-pin '^reg:spare_'
+	--skip-pin '^reg:spare_' --words 8192
 SPARE_ECO_PLACES = --def $(SPARE_ECO_START).def $(foreach lef,$(TECH_LEF) $(SC_LEF_FILES),--lef $(lef))
 SPARE_ECO_CUT = $(SPARE_ECO_BUILD)/cut.json
 spare_eco-cut: $(SPARE_ECO_CUT)
