@@ -1918,7 +1918,7 @@ the spare top has them. ``make attn_top_900_eco-all`` runs these stages, each in
    period of 1,111 ps, the top's synthesis margin of 100 ps and the spare
    tile's SS view. This netlist is the reference of the equivalence check.
 #. The spare top's final netlist and the new one are simulated side by
-   side on 65,536 random vectors, with the registers paired by name,
+   side on 524,288 random vectors, with the registers paired by name,
    ``scan_en`` low and ``scan_mode`` free. The spares and the scan pins
    stay out of the comparison. Registers that are new, or whose next state
    differs, are the change.
@@ -1929,7 +1929,9 @@ the spare top has them. ``make attn_top_900_eco-all`` runs these stages, each in
    with a product of up to three nets of the cut, where that needs no more
    cells, so that the old logic stays in use. Each leaf of the cut reads,
    of the spare top's nets that carry its function in either polarity, the
-   one with a pin nearest the centre of the changed registers.
+   one with a pin nearest the centre of the changed registers. An input
+   port's own net is never read, because a port meets its buffer and no
+   logic.
 #. The cut, written as a module of its own, is synthesized again from the
    spare list's gate kinds alone, each counted as one cell, because a spare
    of any kind is one spare. An inverter of a leaf whose complement already
