@@ -179,7 +179,8 @@ clocks, crossings and the bench. Three groups failed::
             fail registers: 1 of 6415 registers' next states differ from the synthesised netlist: u_apb_regs.apb_prdata[2]
 
 The slew at ``_15208_/B`` is the spare top's own (below). The other two
-are the stage's. The netlist change was found on 65,536 random vectors, and
+are the stage's, and both are mended in it, though the mended change has
+no layout yet. The netlist change was found on 65,536 random vectors, and
 on them the read of ``RESET_ERR`` into ``apb_prdata[2]``, which needs one
 APB address and phase, never showed, so ``apb_prdata[2]`` kept its old next
 state and ``IRQ`` read bit 2 as 0 in four gate-level runs. On 524,288
@@ -228,10 +229,13 @@ What failed or went unchecked
 -----------------------------
 
 - The layout of this record is not the stage's last word. With the two
-  fixes above, the change grows to 33 gates, and the mapping of that cut
-  had not ended after 20 minutes of its 200,000 tries when this record was
-  written. Its route, its own checks and its sign-off have not run, and the
-  ECO top is not signed off.
+  fixes above, the change grows to 33 gates (6 targets, 28 leaves), and
+  the mapping of that cut finds no spares within the load bound: the
+  search gave up after its 200,000 tries. The APB region had no NOR2,
+  AOI21 or OAI21 left after the smaller change. The mapping rule (the
+  150 ps input transition, the refused spares, or buffers from spare
+  BUFx2 cells on long nets) or the spare base must give way before the
+  ECO can be laid out again. The ECO top is not signed off.
 - The spare top's own full sign-off, run on the same layout after this
   run's route, read FAIL on one item: slew at SS in both modes, 320.5 ps
   at ``_15208_/B`` (``u_reset_ctrl.core_bypass_n``) against 320 ps. That
