@@ -10,7 +10,7 @@ ATTN_TOP_900_ECO_BUILD = build/attn_top_900_eco
 ECO_900_MAKE = $(SPARES_900_MAKE) SPARE_ECO=1 ATTN_TOP_ECO_BUILD=$(ATTN_TOP_900_ECO_BUILD) \
 	ATTN_TOP_ECO_SRC=$(ECO_13_SRC) ATTN_TOP_ECO_RTL="$(addprefix $(ECO_13_SRC)/,$(ATTN_TOP_RTL))" \
 	ATTN_TOP_ECO_SOURCES_STAMP=$(ECO_13_STAMP) ATTN_TOP_ECO_ROUTED=$(ATTN_TOP_900_ECO_BUILD)/7_1_route.odb \
-	ATTN_TOP_ECO_FIGURE=doc/figures/attn_top_900_eco.png
+	ATTN_TOP_ECO_FIGURE=$(ATTN_TOP_900_ECO_BUILD)/reports/7_final_eco_unmarked.png
 
 # Recipe settings of the 1.1 ECO's rules in that run
 # The used spares are read from the mapping table when a rule needs them,
@@ -37,20 +37,23 @@ SPARE_ECO_SPARES = $(SPARES_TOP_LIST)
 SPARE_ECO_LIBS = $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib))
 
 .PHONY: spare_eco-synth spare_eco-cut spare_eco-map spare_eco-edit spare_eco-route spare_eco-final spare_eco-layers \
-	spare_eco-all spare_eco-cut-fault spare_eco-map-fault spare_eco-mapping-picture
+	spare_eco-slack spare_eco-all spare_eco-cut-fault spare_eco-map-fault spare_eco-mapping-picture
 
 spare_eco-synth: attn_top_eco-synth
 
 # Netlist change
 # The spare top's netlist and the resynthesized one are simulated side by
-# side with registers paired by name, scan_en low and scan_mode free. The
+# side with registers paired by name, scan_en low and scan_mode free, on
+# 524,288 vectors. On 65,536 the read of RESET_ERR into apb_prdata[2],
+# which needs one APB address and phase, went unseen, and sign-off's
+# equivalence found it. The
 # spares, whose inputs are tied, and the scan pins, which the synthesized
 # netlist lacks, stay out of the comparison. The cut of each new or changed
 # register stops at nets that equal a start net, and is written as a module
 # of its own.
 SPARE_ECO_COMPARE = --old $(SPARE_ECO_START).v --new $(SPARE_ECO_BUILD)/1_synth.v $(SPARE_ECO_LIBS) \
 	--constant scan_en=0 --skip-pin '/scan_in\[' --skip-pin '/scan_out\[' --skip-pin 'port:scan_out' \
-	--skip-pin '^reg:spare_'
+	--skip-pin '^reg:spare_' --words 8192
 SPARE_ECO_PLACES = --def $(SPARE_ECO_START).def $(foreach lef,$(TECH_LEF) $(SC_LEF_FILES),--lef $(lef))
 SPARE_ECO_CUT = $(SPARE_ECO_BUILD)/cut.json
 spare_eco-cut: $(SPARE_ECO_CUT)
@@ -118,20 +121,22 @@ spare_eco-cut-fault: $(SPARE_ECO_MAPPED) $(SPARE_ECO_CUT)
 # transition of 40 ps, two loads of 0.6 fF and 0.185 fF a um of M2 routed
 # 1.25 times the Manhattan distance; the specification derives these. The
 # stage fails if a gate finds no spare.
-SPARE_ECO_REACH = --transition 240 --input-slew 40 --pin-load 1.2 --wire-cap 0.185 --detour 1.25 \
+SPARE_ECO_REACH = --transition 240 --input-slew 150 --pin-load 1.2 --wire-cap 0.185 --detour 1.25 \
 	--port-driver BUFx2_ASAP7_75t_R
+SPARE_ECO_REFUSED = eco/release_1.3/spares_refused.tsv
 SPARE_ECO_MAPPING = --cut $(SPARE_ECO_CUT) --mapped $(SPARE_ECO_MAPPED) $(SPARE_ECO_LIBS) \
-	--netlist $(SPARE_ECO_START).v $(SPARE_ECO_PLACES) \
-	--spares $(SPARE_ECO_SPARES) --flop-clock pclk --flop-region apb --prefix eco_13_
+	--netlist $(SPARE_ECO_START).v $(SPARE_ECO_PLACES) --parasitics $(SPARE_ECO_START).spef \
+	--spares $(SPARE_ECO_SPARES) --refuse $(SPARE_ECO_REFUSED) --flop-clock pclk --flop-region apb --prefix eco_13_
 spare_eco_map = python3 scripts/eco_spares.py $(SPARE_ECO_MAPPING) $(1) \
 	--table $(2)/mapping.tsv --usage $(2)/spares_used.tsv --tcl $(2)/edit.tcl --nets $(2)/changed_nets.txt \
 	--built $(2)/cut_built.v
 $(SPARE_ECO_BUILD)/mapping.tsv $(SPARE_ECO_BUILD)/spares_used.tsv $(SPARE_ECO_BUILD)/edit.tcl \
 		$(SPARE_ECO_BUILD)/changed_nets.txt $(SPARE_ECO_BUILD)/cut_built.v &: $(SPARE_ECO_BUILD)/cut_check.log \
-		$(SPARE_ECO_START).def $(SPARE_ECO_SPARES) scripts/eco_spares.py
+		$(SPARE_ECO_START).def $(SPARE_ECO_SPARES) $(SPARE_ECO_REFUSED) scripts/eco_spares.py
 	@$(call spare_eco_map,$(SPARE_ECO_REACH),$(SPARE_ECO_BUILD)) > $(SPARE_ECO_LOGS)/mapping.log 2>&1 \
 	    || { grep -E 'FAILED' $(SPARE_ECO_LOGS)/mapping.log; rm -f $(SPARE_ECO_BUILD)/mapping.tsv; exit 1; }
-	@grep -E '^eco: (reach|.* takes|the change|[0-9]+ spares|[0-9]+ changed nets|[0-9]+ moves)' $(SPARE_ECO_LOGS)/mapping.log
+	@grep -E '^eco: (reach|.* takes|.* is refused|the change|the largest|[0-9]+ spares|[0-9]+ changed nets|[0-9]+ moves)' \
+	    $(SPARE_ECO_LOGS)/mapping.log
 	@column -t -s $$'\t' $(SPARE_ECO_BUILD)/spares_used.tsv
 
 # Proof of the cut as built
@@ -146,15 +151,18 @@ $(SPARE_ECO_BUILD)/built_check.log: $(SPARE_ECO_BUILD)/cut_built.v $(SPARE_ECO_C
 spare_eco-map: $(SPARE_ECO_BUILD)/built_check.log
 
 # The mapping must refuse every spare when the routed length is taken as a
-# thousand times the distance, which shrinks each reach below 0.1 um
+# thousand times the distance, which shrinks each reach below 0.1 um, and
+# when every net of the spare top starts 16 fF heavier, which leaves an
+# INVx1 leaf driver 0.8 fF for its new loads
 spare_eco-map-fault: $(SPARE_ECO_BUILD)/cut_check.log
 	@mkdir -p $(SPARE_ECO_BUILD)/fault
-	@$(call spare_eco_map,$(subst --detour 1.25,--detour 1000,$(SPARE_ECO_REACH)),$(SPARE_ECO_BUILD)/fault) \
-	    > $(SPARE_ECO_BUILD)/fault/mapping.log 2>&1; \
-	status=$$?; grep 'FAILED: [0-9]* gates' $(SPARE_ECO_BUILD)/fault/mapping.log; \
-	if [ $$status -eq 0 ] || ! grep -q 'gates find no spare within the reach' $(SPARE_ECO_BUILD)/fault/mapping.log; then \
-	    echo "FAILED: the mapping took spares out of reach"; exit 1; \
-	fi; \
+	@for fault in "$(subst --detour 1.25,--detour 1000,$(SPARE_ECO_REACH))" "$(SPARE_ECO_REACH) --added-load 16"; do \
+	    $(call spare_eco_map,$$fault,$(SPARE_ECO_BUILD)/fault) > $(SPARE_ECO_BUILD)/fault/mapping.log 2>&1; \
+	    status=$$?; grep 'FAILED: [0-9]* gates' $(SPARE_ECO_BUILD)/fault/mapping.log; \
+	    if [ $$status -eq 0 ] || ! grep -q 'gates find no spare within the reach' $(SPARE_ECO_BUILD)/fault/mapping.log; then \
+	        echo "FAILED: the mapping took spares out of reach"; exit 1; \
+	    fi; \
+	done; \
 	echo "the mapping refused the spares out of reach, as it must"
 
 # Picture of the mapping
@@ -188,34 +196,87 @@ $(SPARE_ECO_BUILD)/7_0_edit.def: $(SPARE_ECO_START).odb $(SPARE_ECO_BUILD)/built
 	@$(call run_layout,$(SPARE_ECO_FLOW)/edit.tcl,$(SPARE_ECO_LOGS)/7_0_edit.log,$(SPARE_ECO_ENV))
 
 # Route of the changed nets
-# The changed nets of the spare top keep their wires: these are cut back
-# from the pins that the nets lost, and a scratch session, which holds every
-# wire as special wiring and every other net as a special net, routes the
-# new nets and the branches to the new pins on SPARE_ECO_LAYERS alone. The
-# new wires are then joined to the changed nets, so the layers above stay as
-# the spare top has them.
-SPARE_ECO_LAYERS ?= M2-M3
+# The changed nets of the spare top keep their wires. These are cut back
+# from the pins that the nets lost, on M1 to M3 alone, and a tie net gives up
+# its M2 over each pin that it lost, since the pin's new net needs the room.
+# A scratch session holds every wire as special wiring and routes only the
+# new nets and the branches of the changed ones, from anchors on their own
+# wire to the pins off it. The new wires are then joined to the changed
+# nets, and the joined layout must pass the router's check. The route takes
+# M4 as well as M2 and M3: on M2 and M3 alone the release 1.3 change left
+# more nets than tracks around the APB registers.
+SPARE_ECO_LAYERS ?= M2-M4
+SPARE_ECO_CUT_LAYERS = M1 M2 M3
+SPARE_ECO_NEW_LAYERS = M1 M2 M3 M4
 SPARE_ECO_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF_FILES),--lef $(lef))
+SPARE_ECO_PRUNE = --start $(SPARE_ECO_START).def --edited $(SPARE_ECO_BUILD)/7_0_edit.def $(SPARE_ECO_LEFS) \
+	--nets $(SPARE_ECO_BUILD)/changed_nets.txt --change-layers $(SPARE_ECO_CUT_LAYERS)
 spare_eco-route: $(SPARE_ECO_BUILD)/7_1_route.odb
-$(SPARE_ECO_BUILD)/7_0_pruned.def: $(SPARE_ECO_BUILD)/7_0_edit.def $(SPARE_ECO_START).def scripts/def_route.py
-	@python3 scripts/def_route.py prune --start $(SPARE_ECO_START).def --edited $< $(SPARE_ECO_LEFS) \
-	    --nets $(SPARE_ECO_BUILD)/changed_nets.txt --output $@ > $(SPARE_ECO_LOGS)/7_0_pruned.log 2>&1 \
-	    || { tail -n 20 $(SPARE_ECO_LOGS)/7_0_pruned.log; rm -f $@; exit 1; }
-	@tail -n 1 $(SPARE_ECO_LOGS)/7_0_pruned.log
-$(SPARE_ECO_BUILD)/7_1_scratch.def: $(SPARE_ECO_BUILD)/7_0_pruned.def $(SPARE_ECO_FLOW)/route.tcl
+$(SPARE_ECO_BUILD)/7_0_pruned.def $(SPARE_ECO_BUILD)/route_plan.tcl &: $(SPARE_ECO_BUILD)/7_0_edit.def \
+		$(SPARE_ECO_START).def scripts/def_route.py
+	@python3 scripts/def_route.py prune $(SPARE_ECO_PRUNE) --output $(SPARE_ECO_BUILD)/7_0_pruned.def \
+	    --plan $(SPARE_ECO_BUILD)/route_plan.tcl > $(SPARE_ECO_LOGS)/7_0_pruned.log 2>&1 \
+	    || { tail -n 20 $(SPARE_ECO_LOGS)/7_0_pruned.log; rm -f $(SPARE_ECO_BUILD)/7_0_pruned.def; exit 1; }
+	@grep -E 'loses|FAILED' $(SPARE_ECO_LOGS)/7_0_pruned.log; tail -n 1 $(SPARE_ECO_LOGS)/7_0_pruned.log
+$(SPARE_ECO_BUILD)/7_1_scratch.def: $(SPARE_ECO_BUILD)/7_0_pruned.def $(SPARE_ECO_BUILD)/route_plan.tcl \
+		$(SPARE_ECO_FLOW)/route.tcl
 	@$(call run_layout,$(SPARE_ECO_FLOW)/route.tcl,$(SPARE_ECO_LOGS)/7_1_scratch.log,\
-	    $(SPARE_ECO_ENV) ECO_EDIT_DEF=$< ECO_SCRATCH_DEF=$@ ECO_LAYERS=$(SPARE_ECO_LAYERS))
+	    $(SPARE_ECO_ENV) ECO_EDIT_DEF=$< ECO_SCRATCH_DEF=$@ ECO_LAYERS=$(SPARE_ECO_LAYERS) \
+	    ECO_ROUTE_PLAN=$(SPARE_ECO_BUILD)/route_plan.tcl)
 $(SPARE_ECO_BUILD)/7_1_route.def: $(SPARE_ECO_BUILD)/7_0_pruned.def $(SPARE_ECO_BUILD)/7_1_scratch.def scripts/def_route.py
 	@python3 scripts/def_route.py splice --base $(SPARE_ECO_BUILD)/7_0_pruned.def \
-	    --routed $(SPARE_ECO_BUILD)/7_1_scratch.def --nets $(SPARE_ECO_BUILD)/changed_nets.txt --output $@
+	    --routed $(SPARE_ECO_BUILD)/7_1_scratch.def --lef $(TECH_LEF) --change-layers $(SPARE_ECO_NEW_LAYERS) \
+	    --nets $(SPARE_ECO_BUILD)/changed_nets.txt --output $@
 $(SPARE_ECO_BUILD)/7_1_route.odb: $(SPARE_ECO_BUILD)/7_1_route.def $(SPARE_ECO_FLOW)/load_def.tcl
 	@$(call run_layout,$(SPARE_ECO_FLOW)/load_def.tcl,$(SPARE_ECO_LOGS)/7_1_route.log,\
 	    $(SPARE_ECO_ENV) ECO_DEF=$< ECO_DB=$@)
 
-# Final database, GDS, picture, Vt report and views by the 1.1 ECO's rules
+# The cut-back must refuse to take a held layer, and the check of the
+# joined layout must refuse the cut-back layout, whose branches are missing
+.PHONY: spare_eco-route-fault
+spare_eco-route-fault: $(SPARE_ECO_BUILD)/7_0_pruned.def
+	@mkdir -p $(SPARE_ECO_BUILD)/fault
+	@python3 scripts/def_route.py prune $(SPARE_ECO_PRUNE) --trim-layers $(SPARE_ECO_CUT_LAYERS) M4 \
+	    --output $(SPARE_ECO_BUILD)/fault/7_0_pruned.def --plan $(SPARE_ECO_BUILD)/fault/route_plan.tcl \
+	    > $(SPARE_ECO_BUILD)/fault/7_0_pruned.log 2>&1; \
+	status=$$?; grep 'FAILED' $(SPARE_ECO_BUILD)/fault/7_0_pruned.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'on the held layer' $(SPARE_ECO_BUILD)/fault/7_0_pruned.log; then \
+	    echo "FAILED: the cut-back took wire off a held layer"; exit 1; \
+	fi; \
+	echo "the cut-back refused to take a held layer, as it must"
+	@if $(SPARE_ECO_ENV) REPORTS_DIR=$(SPARE_ECO_BUILD)/fault ECO_DEF=$< ECO_DB=$(SPARE_ECO_BUILD)/fault/7_1_route.odb \
+	    $(LAYOUT) -log $(SPARE_ECO_BUILD)/fault/7_1_route.log $(SPARE_ECO_FLOW)/load_def.tcl > /dev/null 2>&1; then \
+	    echo "FAILED: the check of the joined layout took a layout without its branches"; exit 1; \
+	fi; \
+	grep -E '^routing:' $(SPARE_ECO_BUILD)/fault/7_1_route.log; \
+	grep -q 'violation type: Open' $(SPARE_ECO_BUILD)/fault/7_1_route_drc.rpt \
+	    || { echo "FAILED: the check of the joined layout found no open net"; exit 1; }; \
+	echo "the check of the joined layout refused the layout without its branches, as it must"
+
+# Final database, GDS, Vt report and views by the 1.1 ECO's rules
 spare_eco-final: $(SPARE_ECO_BUILD)/7_final.odb
 spare_eco-gds: $(SPARE_ECO_BUILD)/7_final.gds
-spare_eco-picture: attn_top_eco-picture
+
+# Slack through each used spare
+spare_eco-slack: $(SPARE_ECO_REPORTS)/7_final.spare_slack.tsv
+$(SPARE_ECO_REPORTS)/7_final.spare_slack.tsv: $(SPARE_ECO_BUILD)/7_final.odb $(SPARE_ECO_BUILD)/mapping.tsv \
+		$(SPARE_ECO_FLOW)/spare_slack.tcl
+	@$(call run_layout,$(SPARE_ECO_FLOW)/spare_slack.tcl,$(SPARE_ECO_LOGS)/7_final_spare_slack.log,\
+	    $(SPARE_ECO_ENV) ECO_MAPPING=$(SPARE_ECO_BUILD)/mapping.tsv ECO_SLACK_REPORT=$@)
+
+# Picture of the ECO top
+# The 1.1 ECO's picture of the changed nets around the APB registers, with
+# each used spare marked: gates as white squares, flip-flops as cyan circles.
+SPARE_ECO_FIGURE = doc/figures/attn_top_900_eco.png
+spare_eco-picture: $(SPARE_ECO_FIGURE)
+$(SPARE_ECO_FIGURE): $(ATTN_TOP_ECO_FIGURE) $(SPARE_ECO_BUILD)/mapping.tsv $(SPARE_ECO_SPARES) scripts/mark_spares.py
+	@cp $(SPARE_ECO_REPORTS)/7_final_eco.png $(SPARE_ECO_REPORTS)/7_final_eco_marked.png
+	@python3 scripts/mark_spares.py --image $(SPARE_ECO_REPORTS)/7_final_eco_marked.png \
+	    --def $(SPARE_ECO_BUILD)/7_final.def --list $(SPARE_ECO_SPARES) --used $(SPARE_ECO_BUILD)/mapping.tsv \
+	    --area $(ATTN_TOP_ECO_IMAGE_AREA) --radius 0.004
+	@convert $(SPARE_ECO_REPORTS)/7_final_eco_marked.png -resize 900x -strip -colors 64 PNG8:$@
+	@size=$$(stat -c %s $@); echo "wrote $@ ($$size bytes)"; \
+	    if [ $$size -ge 300000 ]; then echo "FAILED: $@ is over 300 kB"; exit 1; fi
 spare_eco-vt-report: attn_top_eco-vt-report
 spare_eco-views: attn_top_eco-views
 
@@ -224,7 +285,7 @@ spare_eco-views: attn_top_eco-views
 # masks to make again. The sign-off frozen check holds the other layers.
 spare_eco-layers: attn_top_eco-layers
 
-spare_eco-all: spare_eco-gds spare_eco-layers spare_eco-picture spare_eco-views spare_eco-vt-report
+spare_eco-all: spare_eco-gds spare_eco-layers spare_eco-slack spare_eco-picture spare_eco-views spare_eco-vt-report
 
 # Own checks on the ECO top
 # The 1.1 ECO's check loop, on this ECO's netlist, layout, extraction and
