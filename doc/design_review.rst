@@ -807,16 +807,22 @@ caught, and five are proved equal to the design under the bus rules.
        the new branches to new pins, and frees only the tie net's pieces
        over the pins that the tie loses. The stage fails on any pin
        without access or any net left open.
-     - The ECO's route stage log and the sign-off routing and frozen checks
-       of ``attn_top_900_eco``
+     - The ECO's route stage log (no pin without access, no violation in
+       the joined layout) and the sign-off frozen check of
+       ``attn_top_900_eco``, which passed all 16 items on the first layout
+       (ECO 900 run 04)
    * - V2
      - Cutting the changed nets back from the pins that they lose removed
        an M4 segment and two V3 vias of the old next state of
        ``irq_done`` and a V3 via of a tie net, on layers that the frozen
        table holds.
      - High
-     - The cut-back stays on the layers that the change may change, and
-       the stage fails when a cut would reach a held layer.
+     - The cut-back stays on M1 to M3, a branch that runs higher stays as
+       a stub of its net, and the stage fails when a cut would reach a
+       held layer. With the fourth flip-flop of V3 the new branches need
+       M4 as well (M2 and M3 alone left more nets than tracks around the
+       APB registers), so M1 to M4 and V1 to V3 change, and V4 to M9 are
+       held.
      - The ECO's layer comparison against the spare top's GDS, and the
        sign-off frozen check of the held layers
    * - V3
