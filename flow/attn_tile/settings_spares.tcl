@@ -44,3 +44,11 @@ set ::env(SPARE_GRID) 1.08
 # the 1.5 to 2.5 ps by which global routes read hold better than the
 # extracted tile, saves 116 cells and 8.6 um2 there.
 set ::env(ROUTE_HOLD_MARGIN) 16
+
+# Leakage recovery
+# Time in ps. In the spare base's flat timing the router's own delay for
+# gate inputs that switch together read a tile path at -1.7 ps in one of
+# the sixteen copies (an AND4 in u_dot lane 1, tile 13), 17.8 ps below the
+# flow's reading of the same path in the tile. Recovery keeps 25 ps of
+# setup at SS in the spare tile, 10 ps more than the grade, to cover it.
+set ::env(LEAKAGE_SETUP_MARGIN) 25

@@ -55,3 +55,9 @@ set ::env(CLOCK_TILE_LAG) 22
 # stays the grade's for placement and the clock tree, because the layout
 # tool's setup repair also weighs hold and the placement would move.
 set ::env(ROUTE_INPUT_HOLD_LEAD_PS) -6
+
+# Slew mend after hold repair
+# Time in ps. Sign-off read 320.5 ps at the slew limit of 320 ps on the core
+# reset's long net to the sequencer (_15208_/B), which the global routes had
+# read below the mend limit of 256 ps. Nets over 240 ps get a repeater.
+set ::env(SLEW_MEND_LIMIT) 240
