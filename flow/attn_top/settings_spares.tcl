@@ -56,8 +56,11 @@ set ::env(CLOCK_TILE_LAG) 22
 # tool's setup repair also weighs hold and the placement would move.
 set ::env(ROUTE_INPUT_HOLD_LEAD_PS) -6
 
+
 # Slew mend after hold repair
-# Time in ps. Sign-off read 320.5 ps at the slew limit of 320 ps on the core
-# reset's long net to the sequencer (_15208_/B), which the global routes had
-# read below the mend limit of 256 ps. Nets over 240 ps get a repeater.
-set ::env(SLEW_MEND_LIMIT) 240
+# The mend's repeater on the core reset's bypass net (u_reset_ctrl.core_bypass_n)
+# drives two loads 180 um apart, and sign-off read 320.5 ps at the far one
+# (_15208_/B) against the kit's limit of 320 ps. A mend limit of 240 ps
+# repaired twice the nets and left 325.7 ps there, so the limit stays the
+# grade's and the repeater is a BUFx8, with half the drive resistance.
+set ::env(SLEW_BUFFER) BUFx8_ASAP7_75t_R
