@@ -55,3 +55,12 @@ set ::env(CLOCK_TILE_LAG) 22
 # stays the grade's for placement and the clock tree, because the layout
 # tool's setup repair also weighs hold and the placement would move.
 set ::env(ROUTE_INPUT_HOLD_LEAD_PS) -6
+
+
+# Slew mend after hold repair
+# The mend's repeater on the core reset's bypass net (u_reset_ctrl.core_bypass_n)
+# drives two loads 180 um apart, and sign-off read 320.5 ps at the far one
+# (_15208_/B) against the kit's limit of 320 ps. A mend limit of 240 ps
+# repaired twice the nets and left 325.7 ps there, so the limit stays the
+# grade's and the repeater is a BUFx8, with half the drive resistance.
+set ::env(SLEW_BUFFER) BUFx8_ASAP7_75t_R
