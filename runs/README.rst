@@ -42,6 +42,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 `attn_top_900_eco_01_function.rst`_      ECO 900  function         --         --     --         --        --     --
 `attn_top_900_eco_02_mapping.rst`_       ECO 900  spare mapping    --         --     --         --        --     --
 `attn_top_900_eco_03_function_v3.rst`_   ECO 900  function         --         --     --         --        --     --
+`attn_top_900_eco_04_layout.rst`_        ECO 900  sign-off FAIL    --         --     --         --        --     --
 `attn_top_900_spares_02_drivers.rst`_    spares   hand-off views   --         --     --         --        --     --
 =======================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
@@ -76,6 +77,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 .. _attn_top_900_eco_01_function.rst: attn_top_900_eco_01_function.rst
 .. _attn_top_900_eco_02_mapping.rst: attn_top_900_eco_02_mapping.rst
 .. _attn_top_900_eco_03_function_v3.rst: attn_top_900_eco_03_function_v3.rst
+.. _attn_top_900_eco_04_layout.rst: attn_top_900_eco_04_layout.rst
 .. _attn_top_900_spares_02_drivers.rst: attn_top_900_spares_02_drivers.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
@@ -107,6 +109,11 @@ before the ECO's layout. ECO 900 run 02 maps that change onto the spare
 top's spares and stops before the first layout edit. ECO 900 run 03 is the
 function again after the change came to count a loss at the third idle
 edge (design review V3), so run 02's mapping is of the earlier RTL.
+ECO 900 run 04 lays the change out on the closed spare top and signs it
+off: the frozen check passed with V4 to M9 held and no cell added, moved,
+removed or resized, and the run failed on the spare top's own slew, a spare
+on an input port's net and the read of ``RESET_ERR``, which the derivation
+had missed. Its report was not kept, so the table gives no figures.
 Spare base run 02 compares the spare top's views with detailed timing
 under every stronger buffer of the kit as the port driver, in both modes
 at SS, TT and FF, on a build of the spare base that was not signed off.
