@@ -113,7 +113,9 @@ ECO 900 run 04 lays the change out on the closed spare top and signs it
 off: the frozen check passed with V4 to M9 held and no cell added, moved,
 removed or resized, and the run failed on the spare top's own slew, a spare
 on an input port's net and the read of ``RESET_ERR``, which the derivation
-had missed. Its report was not kept, so the table gives no figures.
+had missed. It stopped during DRC, before writing its report, when its
+checkout was removed, so the table gives no figures and its DRC has no
+verdict.
 Spare base run 02 compares the spare top's views with detailed timing
 under every stronger buffer of the kit as the port driver, in both modes
 at SS, TT and FF, on a build of the spare base that was not signed off.
