@@ -194,6 +194,10 @@ One leaf read the port net ``apb_pwdata[2]`` itself, which was nearer the
 change than its buffer's output ``net5980``. A leaf now never reads an
 input port's own net.
 
+The run stopped during DRC, before it wrote its report, when its checkout
+was removed, so DRC on the ECO's wiring has no verdict from this run, and
+the groups above are read from the run's log.
+
 Before and after
 ----------------
 
