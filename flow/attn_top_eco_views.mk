@@ -46,10 +46,13 @@ $(ECO_VIEWS_SDC): $(ATTN_TOP_SDC)
 eco_view_mode = $(if $(findstring _shift_,$(notdir $(1))),shift,func)
 eco_view_corner = $(lastword $(subst _, ,$(basename $(notdir $(1)))))
 eco_view_written = $(if $(ECO_VIEWS_EARLY_LOADS),$(basename $(1))_lumped.lib,$(1))
-$(ECO_VIEWS_TIMING): $(ECO_VIEWS_DIR)/attn_top.spef $(ECO_VIEWS_SDC) $(ECO_VIEWS_FLOW)/timing_view.tcl \
-		$(FLOW_COMMON)/read_constraints.tcl
+# The arcs of an input under a bound are measured with the constraints' port
+# driver on the other inputs.
+ECO_VIEWS_DRIVERS = $(ECO_VIEWS_DIR)/views/attn_top_drivers.sdc
+$(ECO_VIEWS_TIMING): $(ECO_VIEWS_DIR)/attn_top.spef $(ECO_VIEWS_SDC) $(ECO_VIEWS_DRIVERS) \
+		$(ECO_VIEWS_FLOW)/timing_view.tcl $(FLOW_COMMON)/read_constraints.tcl
 	@$(call run_layout,$(ECO_VIEWS_FLOW)/timing_view.tcl,$(ECO_VIEWS_LOGS)/$(basename $(notdir $@)).log,\
-	    $(ECO_VIEWS_ENV) VIEW_SDC=$(ECO_VIEWS_SDC) VIEW_MODE=$(call eco_view_mode,$@) \
+	    $(ECO_VIEWS_ENV) VIEW_SDC=$(ECO_VIEWS_SDC) VIEW_DRIVERS=$(ECO_VIEWS_DRIVERS) VIEW_MODE=$(call eco_view_mode,$@) \
 	    VIEW_CORNER=$(call eco_view_corner,$@) VIEW_LIB=$(call eco_view_written,$@) \
 	    VIEW_LIB_FILES="$(ECO_VIEWS_LIBS_$(call eco_view_corner,$@))")
 	@grep '^views:' $(ECO_VIEWS_LOGS)/$(basename $(notdir $@)).log
@@ -63,7 +66,6 @@ $(ECO_VIEWS_TIMING): $(ECO_VIEWS_DIR)/attn_top.spef $(ECO_VIEWS_SDC) $(ECO_VIEWS
 # which the constraints' own port driver gives the view the hold slack of the
 # routed wires. The first session times those wires, the second fits the
 # loads in a wrapper around the view. The fit holds for that driver.
-ECO_VIEWS_DRIVERS = $(ECO_VIEWS_DIR)/views/attn_top_drivers.sdc
 eco_view_early_table = $(ECO_VIEWS_DIR)/views/$(basename $(notdir $(1)))_hold.tsv
 eco_view_early_env = $(ECO_VIEWS_ENV) VIEW_SDC=$(ECO_VIEWS_SDC) VIEW_DRIVERS=$(ECO_VIEWS_DRIVERS) \
 	VIEW_MODE=$(call eco_view_mode,$(1)) VIEW_CORNER=$(call eco_view_corner,$(1)) \
@@ -76,10 +78,11 @@ eco_view_early_loads = \
 	    $(call eco_view_early_env,$(1)) EARLY_LOADS_STEP=fit VIEW_LUMPED=$(call eco_view_written,$(1)) VIEW_LIB=$(1)); \
 	grep '^views:' $(ECO_VIEWS_LOGS)/$(basename $(notdir $(1)))_fit.log
 ifneq ($(ECO_VIEWS_EARLY_LOADS),)
-$(ECO_VIEWS_TIMING): $(ECO_VIEWS_DRIVERS) $(ECO_VIEWS_FLOW)/early_loads.tcl
+$(ECO_VIEWS_TIMING): $(ECO_VIEWS_FLOW)/early_loads.tcl
 endif
 
-# Port drivers of the constraints, which the fit of the early loads applies
+# Port drivers of the constraints, which the bounded arcs and the fit of the
+# early loads apply
 $(ECO_VIEWS_DRIVERS): $(ATTN_TOP_SDC)
 	@mkdir -p $(dir $@)
 	@grep '^ *set_driving_cell' $< > $@.part
