@@ -519,6 +519,12 @@ must apply your own 5% on-chip variation to them. The setup and hold arcs
 already hold the block's own 5% and the SRAM derate, so you must not derate
 them again.
 
+The setup arcs of ``rst_n`` and ``presetn`` are measured with the
+constraints' port driver (``BUFx2_ASAP7_75t_R``) on every other input,
+because the timer keeps the worst slew where another input meets a reset's
+path. If you drive the other inputs with a weaker cell, you must time the
+resets in mode ``shift`` on the netlist and SPEF.
+
 Resets
 ------
 

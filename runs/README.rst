@@ -43,6 +43,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 `attn_top_900_eco_02_mapping.rst`_       ECO 900  spare mapping    --         --     --         --        --     --
 `attn_top_900_eco_03_function_v3.rst`_   ECO 900  function         --         --     --         --        --     --
 `attn_top_900_eco_04_layout.rst`_        ECO 900  sign-off FAIL    --         --     --         --        --     --
+`attn_top_900_eco_05_presetn_view.rst`_  ECO 900  hand-off views   --         --     --         --        --     --
 `attn_top_900_spares_02_drivers.rst`_    spares   hand-off views   --         --     --         --        --     --
 =======================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
@@ -78,6 +79,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 .. _attn_top_900_eco_02_mapping.rst: attn_top_900_eco_02_mapping.rst
 .. _attn_top_900_eco_03_function_v3.rst: attn_top_900_eco_03_function_v3.rst
 .. _attn_top_900_eco_04_layout.rst: attn_top_900_eco_04_layout.rst
+.. _attn_top_900_eco_05_presetn_view.rst: attn_top_900_eco_05_presetn_view.rst
 .. _attn_top_900_spares_02_drivers.rst: attn_top_900_spares_02_drivers.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
@@ -115,7 +117,8 @@ removed or resized, and the run failed on the spare top's own slew, a spare
 on an input port's net and the read of ``RESET_ERR``, which the derivation
 had missed. It stopped during DRC, before writing its report, when its
 checkout was removed, so the table gives no figures and its DRC has no
-verdict.
+verdict. ECO 900 run 05 found why run 04's shift views were optimistic on
+``presetn`` and mended the views, without a layout.
 Spare base run 02 compares the spare top's views with detailed timing
 under every stronger buffer of the kit as the port driver, in both modes
 at SS, TT and FF, on a build of the spare base that was not signed off.

@@ -250,7 +250,8 @@ What failed or went unchecked
   the shift-mode views of the top: the setup requirement of ``presetn`` is
   optimistic by 9.4 ps at SS, 4.6 ps at TT and 1.9 ps at FF, against the
   1 ps allowed (detailed 1,222.7 ps, view 1,213.3 ps at SS). The functional
-  views and every tile view are within the limit. The cause was not found.
+  views and every tile view are within the limit. ECO 900 run 05 found the
+  cause in the way the views measure the reset arcs, and mended it.
 - Own checks on the ECO top (``make check-900-eco``): scan shift through
   all 17 chains, the four-state reset and its fault, clocks and Vt all
   passed. Flat timing with every tile at its instance reads the sign-off
