@@ -302,9 +302,15 @@ check-900-eco: grade_900-sources attn_top_900_eco-sources
 # Hand-off set of the ECO top
 # The rules of make handoff, with the spare tile and the ECO top, in
 # build/handoff/900_eco. The views take fitted early loads at the inputs, so
-# every figure of every view is held to 1 ps of optimism.
+# every figure of every view is held to 1 ps of optimism. They stand in a
+# folder of their own, because make attn_top_900_eco-all writes the plain
+# views of the ECO's final stage into its build folder, and the set would
+# otherwise take those.
+HANDOFF_900_ECO_VIEWS = $(ATTN_TOP_900_ECO_BUILD)/handoff
 HANDOFF_900_ECO_PARAMETERS = HANDOFF_DIR=build/handoff/900_eco HANDOFF_README_DIR=flow/handoff/900_eco \
-	ECO_VIEWS_EARLY_LOADS=1 HANDOFF_OPTIMISM_LIMITS="* * 1"
+	HANDOFF_TOP_BUILD=$(HANDOFF_900_ECO_VIEWS) HANDOFF_TOP_GDS=$(ATTN_TOP_900_ECO_BUILD)/7_final.gds \
+	HANDOFF_TOP_VT_REPORT=$(ATTN_TOP_900_ECO_BUILD)/attn_top_vt.rpt ECO_VIEWS_DIR=$(HANDOFF_900_ECO_VIEWS) \
+	ECO_VIEWS_EARLY_LOADS=1 HANDOFF_OPTIMISM_LIMITS="* * 1" ECO_VIEWS_RESET_DRIVERS=1
 
 .PHONY: handoff-900-eco handoff-900-eco-compare-fault
 handoff-900-eco: grade_900-sources attn_top_900_eco-sources

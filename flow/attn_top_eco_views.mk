@@ -46,13 +46,14 @@ $(ECO_VIEWS_SDC): $(ATTN_TOP_SDC)
 eco_view_mode = $(if $(findstring _shift_,$(notdir $(1))),shift,func)
 eco_view_corner = $(lastword $(subst _, ,$(basename $(notdir $(1)))))
 eco_view_written = $(if $(ECO_VIEWS_EARLY_LOADS),$(basename $(1))_lumped.lib,$(1))
-# The arcs of an input under a bound are measured with the constraints' port
-# driver on the other inputs.
+# With ECO_VIEWS_RESET_DRIVERS set, the arcs of an input under a bound are
+# measured with the constraints' port driver on the other inputs.
 ECO_VIEWS_DRIVERS = $(ECO_VIEWS_DIR)/views/attn_top_drivers.sdc
 $(ECO_VIEWS_TIMING): $(ECO_VIEWS_DIR)/attn_top.spef $(ECO_VIEWS_SDC) $(ECO_VIEWS_DRIVERS) \
 		$(ECO_VIEWS_FLOW)/timing_view.tcl $(FLOW_COMMON)/read_constraints.tcl
 	@$(call run_layout,$(ECO_VIEWS_FLOW)/timing_view.tcl,$(ECO_VIEWS_LOGS)/$(basename $(notdir $@)).log,\
-	    $(ECO_VIEWS_ENV) VIEW_SDC=$(ECO_VIEWS_SDC) VIEW_DRIVERS=$(ECO_VIEWS_DRIVERS) VIEW_MODE=$(call eco_view_mode,$@) \
+	    $(ECO_VIEWS_ENV) VIEW_SDC=$(ECO_VIEWS_SDC) VIEW_DRIVERS=$(ECO_VIEWS_DRIVERS) VIEW_RESET_DRIVERS=$(ECO_VIEWS_RESET_DRIVERS) \
+	    VIEW_MODE=$(call eco_view_mode,$@) \
 	    VIEW_CORNER=$(call eco_view_corner,$@) VIEW_LIB=$(call eco_view_written,$@) \
 	    VIEW_LIB_FILES="$(ECO_VIEWS_LIBS_$(call eco_view_corner,$@))")
 	@grep '^views:' $(ECO_VIEWS_LOGS)/$(basename $(notdir $@)).log

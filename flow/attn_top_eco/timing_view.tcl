@@ -60,21 +60,25 @@ write_timing_model -library_name $library $::env(VIEW_LIB)
 # path through its own port driver. The bounded arcs are therefore measured
 # with the constraints' driver on every input but the clock ports and the
 # bounded inputs, whose slews index the tables.
-set handle [open $::env(VIEW_DRIVERS)]
-set driver_text [string trim [read $handle]]
-close $handle
-if {![regexp {^set_driving_cell\s+(.*\S)\s+\[all_inputs\]$} $driver_text -> driver_options]} {
-    error "$::env(VIEW_DRIVERS) holds no single set_driving_cell on all inputs"
-}
-set driven {}
-foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name ni $clock_ports && $name ni $bounded} {
-        lappend driven $port
+# Releases 1.1 and 1.2 keep their views as released, so only a set that
+# asks for it (VIEW_RESET_DRIVERS) is measured so.
+if {[info exists ::env(VIEW_RESET_DRIVERS)] && $::env(VIEW_RESET_DRIVERS) ne ""} {
+    set handle [open $::env(VIEW_DRIVERS)]
+    set driver_text [string trim [read $handle]]
+    close $handle
+    if {![regexp {^set_driving_cell\s+(.*\S)\s+\[all_inputs\]$} $driver_text -> driver_options]} {
+        error "$::env(VIEW_DRIVERS) holds no single set_driving_cell on all inputs"
     }
+    set driven {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name ni $clock_ports && $name ni $bounded} {
+            lappend driven $port
+        }
+    }
+    set_driving_cell {*}$driver_options $driven
+    puts "views: [llength $driven] other inputs driven by set_driving_cell $driver_options"
 }
-set_driving_cell {*}$driver_options $driven
-puts "views: [llength $driven] other inputs driven by set_driving_cell $driver_options"
 
 # Data path and check of a bounded input, without clock latency
 # Every bounded end of the input counts, at the clock and data slews given,
