@@ -69,6 +69,14 @@ written as before. The session refuses a drivers file that does not hold
 exactly one ``set_driving_cell`` on all inputs, and was seen to do so on a
 file that drove ``presetn`` alone.
 
+Only the release 1.3 ECO set measures its reset arcs so
+(``ECO_VIEWS_RESET_DRIVERS``, which ``make handoff-900-eco`` sets), so the
+sets of releases 1.1 and 1.2 are written as released. That set's views now
+stand in a folder of their own, ``build/attn_top_900_eco/handoff``,
+because ``make attn_top_900_eco-all`` writes the final stage's plain views,
+without fitted early loads, into the ECO's build folder, and the set had
+taken those.
+
 The arcs then hold for the constraints' driver on the other inputs, as the
 fitted early loads do. A weaker driver on an input that meets a reset's
 path can still make a reset arc optimistic.
