@@ -1926,8 +1926,13 @@ the spare top has them. ``make attn_top_900_eco-all`` runs these stages, each in
    back to the first nets that equal a net of the spare top or its
    complement, the output of a new register, or a constant. A changed
    register whose next state only gains ones takes its old next state ORed
-   with a product of up to three nets of the cut, where that needs no more
-   cells, so that the old logic stays in use. Each leaf of the cut reads,
+   with a product of up to three nets of the cut, or of four leaves, where
+   that needs no more cells, so that the old logic stays in use. The four
+   leaves let the read of ``RESET_ERR`` into ``apb_prdata[2]`` take the
+   address and phase decode that the spare top already carries. With three
+   nets at most, that read needed a new decode from six leaves, and the
+   mapped change grew to 33 gates, for which the mapping found no spares
+   within the load bound. Each leaf of the cut reads,
    of the spare top's nets that carry its function in either polarity, the
    one with a pin nearest the centre of the changed registers. An input
    port's own net is never read, because a port meets its buffer and no

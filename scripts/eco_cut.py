@@ -124,10 +124,11 @@ def cut(arguments):
     # Widen an old next state
     # Where the new next state only adds ones to the old one, the target can
     # be the old net ORed with a product of up to three literals, nets of the
-    # new cut or their complements. The product that needs the fewest cells
-    # wins, and the widened form only where it needs fewer than the whole
-    # cut, so that the old cone stays in use and only the difference is
-    # built.
+    # new cut or their complements, or of four where all four are leaves.
+    # The product that needs the fewest cells wins, and the widened form
+    # only where it needs fewer than the whole cut, so that the old cone
+    # stays in use and only the difference is built. Four leaves let a read
+    # take the start netlist's own address decode instead of a new one.
     def widen(net, old_net):
         old.evaluate(old_net)
         target = new.values[net]
@@ -146,8 +147,10 @@ def cut(arguments):
                 if not (extra & ~value).any():
                     literals.append((candidate, invert, value))
         best = None
-        for size in (1, 2, 3):
+        for size in (1, 2, 3, 4):
             for group in itertools.combinations(literals, size):
+                if size == 4 and any(cone(candidate)[0] for candidate, _, _ in group):
+                    continue
                 product = group[0][2].copy()
                 for literal in group[1:]:
                     product &= literal[2]
