@@ -1932,7 +1932,10 @@ the spare top has them. ``make attn_top_900_eco-all`` runs these stages, each in
    address and phase decode that the spare top already carries. With three
    nets at most, that read needed a new decode from six leaves, and the
    mapped change grew to 33 gates, for which the mapping found no spares
-   within the load bound. Each leaf of the cut reads,
+   within the load bound. With four leaves it has 29 gates, and the
+   mapping still proves that no choice of spares keeps every net within
+   its bound, because its nine NOR2 and AOI21 gates reach the NOR2 and
+   AOI21 spares of six groups alone. Each leaf of the cut reads,
    of the spare top's nets that carry its function in either polarity, the
    one with a pin nearest the centre of the changed registers. An input
    port's own net is never read, because a port meets its buffer and no
