@@ -239,7 +239,11 @@ What failed or went unchecked
   AOI21 or OAI21 left after the smaller change. The mapping rule (the
   150 ps input transition, the refused spares, or buffers from spare
   BUFx2 cells on long nets) or the spare base must give way before the
-  ECO can be laid out again. The ECO top is not signed off.
+  ECO can be laid out again. The ECO top is not signed off. A later cut
+  rule, a product of four existing nets for a widened next state, reads
+  the spare top's own ``IRQ`` decode and takes the change to 29 gates, for
+  which the search shows that no choice of spares keeps every net within
+  its driver's load bound (specification, How the ECO is made).
 - The spare top's own full sign-off, run on the same layout after this
   run's route, read FAIL on one item: slew at SS in both modes, 320.5 ps
   at ``_15208_/B`` (``u_reset_ctrl.core_bypass_n``) against 320 ps. That
