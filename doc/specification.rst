@@ -1671,6 +1671,63 @@ Note that the top's sequencer and load control each stand partly at the
 spine's west end and partly in the hub, so their boxes span the west half
 of the spine.
 
+On the spare base (spare base run 01) the rule's figures, read from the
+final layouts, are these, in um by the Manhattan distance:
+
+==================================================  ======  ======
+Farthest point of the standard-cell area            Tile    Top
+==================================================  ======  ======
+From a group, whole area                            21.2    39.6
+From a group, control regions                       10.8    24.7
+From a ``clk`` flip-flop, its region                27.0    45.8
+From a ``clk`` flip-flop, control regions           12.8    27.1
+From a ``pclk`` flip-flop, the APB region           --      4.8
+==================================================  ======  ======
+
+The top's first figure is 8 um above that of its sites: a group sited in
+the reset synchronizers' region at the spine's west end is legalized 38 um
+east, since the legalizer keeps that region for its own members.
+
+Closure
+-------
+
+The spares moved the tile's clock tree from six levels to seven and eight,
+14 ps later, and the top balances its own tree to the tiles. The base
+needed five settings of its own, each in the level's
+``settings_spares.tcl`` (spare base run 01):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``ROUTE_HOLD_MARGIN``, tile
+     - 16 ps
+     - The tile's repairs took 0.27 points more than release 1.2's and
+       left it at 59.51% of its rows. One ps less of hold aimed for on the
+       global routes saves 8.6 um2, and the tile reads 59.40%.
+   * - ``LEAKAGE_SETUP_MARGIN``, tile
+     - 25 ps
+     - Flat timing with the router's delay for inputs that switch together
+       read a path of one tile copy at -1.7 ps, 17.8 ps below the flow's
+       reading in the tile.
+   * - ``CLOCK_TILE_LAG``, top
+     - 22 ps at FF
+     - The top found the tiles' registers 11.6 ps later at FF. The longer
+       lag keeps the top's own registers where release 1.2 has them.
+   * - ``ROUTE_INPUT_HOLD_LEAD_PS``, top
+     - -6 ps
+     - Sign-off read the writeback inputs' hold 17.1 ps above the flow's
+       while their setup missed by 3.5 ps. Hold repair on the routes counts
+       core input hold with this lead, and placement and the clock tree keep
+       the grade's, because the router's setup repair also weighs hold.
+   * - ``SLEW_BUFFER``, top
+     - BUFx8
+     - Sign-off read 320.5 ps on the far load of the core reset's bypass
+       net, whose mend repeater drives two loads 180 um apart.
+
 Release 1.3 change
 ==================
 

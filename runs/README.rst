@@ -39,6 +39,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 `attn_top_900_05_views.rst`_             top 900  hand-off views   --         --     --         --        --     --
 `attn_top_900_06_instance_timing.rst`_   900      flat timing      +20.3      0      +11.5      --        --     --
 `attn_top_900_07_release.rst`_           top 900  sign-off PASS    +13.3      0      +12.3      0         0      3,950
+`attn_top_900_spares_01_base.rst`_       spares   sign-off PASS    +8.5       0      +6.0       0         0      3,858
 `attn_top_900_eco_01_function.rst`_      ECO 900  function         --         --     --         --        --     --
 `attn_top_900_eco_02_mapping.rst`_       ECO 900  spare mapping    --         --     --         --        --     --
 `attn_top_900_eco_03_function_v3.rst`_   ECO 900  function         --         --     --         --        --     --
@@ -75,6 +76,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 .. _attn_top_900_05_views.rst: attn_top_900_05_views.rst
 .. _attn_top_900_06_instance_timing.rst: attn_top_900_06_instance_timing.rst
 .. _attn_top_900_07_release.rst: attn_top_900_07_release.rst
+.. _attn_top_900_spares_01_base.rst: attn_top_900_spares_01_base.rst
 .. _attn_top_900_eco_01_function.rst: attn_top_900_eco_01_function.rst
 .. _attn_top_900_eco_02_mapping.rst: attn_top_900_eco_02_mapping.rst
 .. _attn_top_900_eco_03_function_v3.rst: attn_top_900_eco_03_function_v3.rst
@@ -105,6 +107,10 @@ on a clean checkout of ``64bff2c``.
 ECO run 01 is release 1.1, made with ``--record`` on a clean checkout of
 ``249f41c``: the tile and the top of release 1.0 rebuilt with their
 digests and figures, and the ECO of the error interrupt on the routed top.
+Spare base run 01 is the 900 MHz grade with its spare cells, both levels
+laid out and signed off with ``--record``, the grade's own checks passed on
+them, and releases 1.0 to 1.2 rebuilt with their digests; its figures are
+the spare top's, with the tile's in its record.
 ECO 900 run 01 is the function of release 1.3 on its patched RTL: bench,
 coverage and mutants of the sign-off configuration ``attn_top_900_eco``,
 before the ECO's layout. ECO 900 run 02 maps that change onto the spare

@@ -23,6 +23,18 @@ attn_tile_900,setup_slack_ns,0.018835
 attn_tile_900,synth_cells,24914
 attn_tile_900,timed_endpoints,25868
 attn_tile_900,wire_length_um,114590
+attn_tile_900_spares,cell_area_um2,4685.81
+attn_tile_900_spares,core_area_um2,7959.98
+attn_tile_900_spares,die_area_um2,8082.69
+attn_tile_900_spares,excepted_endpoints,0
+attn_tile_900_spares,exceptions,2
+attn_tile_900_spares,hold_slack_ns,0.013769
+attn_tile_900_spares,period_ns,1.111
+attn_tile_900_spares,power_mw,8.57682
+attn_tile_900_spares,setup_slack_ns,0.029149
+attn_tile_900_spares,synth_cells,24914
+attn_tile_900_spares,timed_endpoints,25900
+attn_tile_900_spares,wire_length_um,115407
 attn_top,bench_block_cycles,7180
 attn_top,cell_area_um2,3877.36
 attn_top,core_area_um2,60819.6
@@ -51,6 +63,20 @@ attn_top_900,setup_slack_ns,0.013328
 attn_top_900,synth_cells,13273
 attn_top_900,timed_endpoints,33758
 attn_top_900,wire_length_um,821208
+attn_top_900_spares,bench_block_cycles,7190
+attn_top_900_spares,cell_area_um2,3857.65
+attn_top_900_spares,core_area_um2,60819.6
+attn_top_900_spares,die_area_um2,161660
+attn_top_900_spares,excepted_endpoints,672
+attn_top_900_spares,exceptions,10
+attn_top_900_spares,hold_slack_ns,0.005982
+attn_top_900_spares,max_delays_ns,11.111
+attn_top_900_spares,period_ns,1.111
+attn_top_900_spares,power_mw,215.734
+attn_top_900_spares,setup_slack_ns,0.008463
+attn_top_900_spares,synth_cells,13247
+attn_top_900_spares,timed_endpoints,33822
+attn_top_900_spares,wire_length_um,831993
 attn_top_eco,bench_block_cycles,7180
 attn_top_eco,cell_area_um2,3878.56
 attn_top_eco,core_area_um2,60819.6
