@@ -18,7 +18,7 @@ its port and on a chain (``excerpts/attn_top_900_spares_01_spares.txt``)::
 
 The spares cost the grade's closure little in area, but they moved the
 tile's clock tree, and the base took five settings of its own, each read
-from the reports of a layout that missed. Four other tries were taken
+from the reports of a layout that missed. Five other tries were taken
 back.
 
 Tile
@@ -98,8 +98,8 @@ place east of the region.
 
 The flow's own final timing reads -9.1 ps of setup at SS and -9.4 ps of
 hold at FF, because it counts the inputs with the grade's lead on two
-corners at once and its extraction differs from sign-off's. Sign-off, the
-judge, reads +8.5 ps and +6.0 ps.
+corners at once and its extraction differs from sign-off's. Sign-off reads
++8.5 ps and +6.0 ps.
 
 Spares
 ------
@@ -183,8 +183,8 @@ Lines from the reports::
     tile against flat: setup at SS, tile sign-off +29.1 ps, flat +29.1 ps at u_tile_05/u_dot.g_lane[3].u_add.g_bc_register.bc_stage[14]$_DFF_P_/D, sign-off +0.0 ps above flat, at most 3.0: ok
     20 passed, 0 failed
 
-Releases 1.0, 1.1 and 1.2 were rebuilt from this branch, after every
-change of the spare levels' scripts, and equal their digests
+Releases 1.0, 1.1 and 1.2 were rebuilt from this branch once the scripts
+that they run had their last change, and equal their digests
 (``excerpts/attn_top_900_spares_01_digests.txt``).
 
 .. figure:: ../doc/figures/attn_top_900_spares_final.png
