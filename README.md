@@ -51,7 +51,7 @@ Release 1.2 is signed off by one `make signoff SIGNOFF_FLAGS=--record` on a clea
 Release 1.3 is in work and not released. It gives the 900 MHz grade a base with spare cells (`attn_tile_900_spares`, `attn_top_900_spares`) and makes a metal-only fix on it (`attn_top_900_eco`) that closes design review R41: a start or block that a core reset loses now sets `IRQ.RESET_ERR` and raises `irq_done` with `ERR_IRQ_EN`. Releases 1.0, 1.1 and 1.2 stay as released.
 
 - Closed for 1.3: release 1.2's digests, recorded from a clean build of its release commit and matched by a second build (`eco/release_1.2.sha256`, S4); the spare rule in the specification, written before the fix; the spare levels with their designs, build folders and sign-off configurations on the grade's locked limits, and the spares as the flow parameter `SPARE_CELLS`; the spare check and report, seen to fail on a tied scan enable and an LVT spare; both spare levels closed and signed off with `--record` (spare base run 01): the spare tile on the layout of `2e45f16` (SIGNOFF PASS, 28 checks: setup +29.1 ps at SS, hold +13.8 ps at FF, 59.40% of its rows, drop 0.19%) and the spare top on that of `0311b5f` (SIGNOFF PASS, 31 checks: setup +8.5 ps at SS, hold +6.0 ps at FF, drop 2.16%, workload power 215.7 mW, TT leakage of its own 10.83 uW), with the own checks `make check-900-spares` passing 20 of 20 and flat timing at +1.0 ps setup and +6.0 ps hold, and releases 1.0 to 1.2 rebuilt to their digests from the same sources; the function change as patches in `eco/release_1.3/` with its bench cases, 12 bench runs passing, coverage 96.3% and 93.8%, mutants 29 of 30 with 14 on the new lines, all caught (ECO 900 run 03); the stronger-driver hold margin of R47 measured again on the spare base in both modes at SS, TT and FF, 5.4 ps at most against the 7 ps asked (spare base run 02); the ECO stage through its mapping rule, edit, route of the changed nets' new branches on M2 to M4 with V4 to M9 held, GDS and layer comparison (ECO 900 runs 02 and 04); the review of the plan (S1 to S5) and of the spare rule, function and ECO stage before the first ECO layout (V1 to V6), each with its fix; `make signoff` as the 1.3 run; CI with the spare levels' and the ECO's lock, design, bench and early runs, which passed on clean clones of `c889cdc` and `40ab7ff` with an empty HOME in 46 and 53 minutes while top sign-off runs shared the machine; no run was moved to `make signoff`.
-- Open for 1.3: The first ECO layout (ECO 900 run 04), on an earlier spare top, failed sign-off on three groups: the spare top's own slew miss, which the base has since mended; a spare wired to the port net `apb_pwdata[2]` with no buffer between; and the read of `RESET_ERR`, which the side-by-side comparison had not found as a change, so `apb_prdata[2]` kept its 1.2 next state (the sign-off equivalence and gate simulation caught it). With the read added, the change was 33 gates, for which the mapping's search gave up after 200,000 tries. A cut that reads the spare top's own `IRQ` decode (a product of four existing nets) takes it to 29 gates, and the search then shows that no choice of free spares keeps every net within its driver's load bound, though no spare kind runs short: the NOR2, AOI21 and OAI21 gates each reach only a few spares of six groups. So the mended change has no layout yet. Two-spare gates (an AO22 and an inverter for a NOR2) and spare buffers as repeaters are the next steps. The ECO top's hand-off comparison refuses the shift-mode views on the setup requirement of `presetn`, 9.4 ps optimistic at SS, cause not found. The ECO must be laid out again on the final spare base. The release run of 1.3 has not been made.
+- Open for 1.3: the first ECO layout (ECO 900 run 04), on an earlier spare top, failed sign-off on three groups: the spare top's own slew miss, which the base has since mended; a spare wired to the port net `apb_pwdata[2]` with no buffer between; and the read of `RESET_ERR`, which the side-by-side comparison had not found as a change, so `apb_prdata[2]` kept its 1.2 next state (the sign-off equivalence and gate simulation caught it). With the read added, the change was 33 gates, for which the mapping's search gave up after 200,000 tries. A cut that reads the spare top's own `IRQ` decode (a product of four existing nets) takes it to 29 gates, and the search then shows that no choice of free spares keeps every net within its driver's load bound, though no spare kind runs short: the NOR2, AOI21 and OAI21 gates each reach only a few spares of six groups. So the mended change has no layout yet. Two-spare gates (an AO22 and an inverter for a NOR2) and spare buffers as repeaters are the next steps. The ECO top's hand-off comparison refuses the shift-mode views on the setup requirement of `presetn`, 9.4 ps optimistic at SS, cause not found. The ECO must be laid out again on the final spare base. The release run of 1.3 has not been made.
 - Weaknesses listed for 1.3: the spare base carries five closure settings of its own in `settings_spares.tcl` (the tile's route hold margin and leakage setup margin, the top's tile lag, route input hold lead and slow-net mend), each with its reason, where the plan asked for the grade with spares and nothing else; the tile stands at 59.40% against its 59.5% bound; the spare top's margins are thin (+8.5 ps setup and +6.0 ps hold in sign-off, +1.0 ps setup in flat timing); after the first mapping the APB region had no INV, NAND2, NOR2, AOI21 or OAI21 spare left; a start written in the first two idle `pclk` edges after a cut-off block hides that block's loss, which the integration notes rule out for software that reads `BUSY` first; the sign-off equivalence and RTL checks compare the ECO in functional mode only.
 
 Release 1.2 is signed off: SIGNOFF PASS for `attn_tile_900` (28 checks) and `attn_top_900` (31 checks, with the frozen check against the release 1.0 layouts) in 900 MHz run 07, with the rebuilt 800 MHz tile, top and ECO top equal to the digests of releases 1.0 and 1.1, the project's own checks passing on both grades, and the hand-off sets of both built. Releases 1.0 and 1.1 are unchanged, and their sign-off verdicts are those of ECO run 01; `make signoff-800` signs them off again.
