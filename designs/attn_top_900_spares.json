@@ -1,39 +1,39 @@
 {
   "top": "attn_top",
   "files": [
-    "build/grade_900/src/rtl/attn_clock_gate.v",
-    "build/grade_900/src/rtl/attn_sync.v",
-    "build/grade_900/src/rtl/attn_reset_sync.v",
-    "build/grade_900/src/rtl/generated/attn_exp_table.v",
-    "build/grade_900/src/rtl/generated/attn_ln_recip_table.v",
-    "build/grade_900/src/rtl/generated/attn_ln_table.v",
-    "build/grade_900/src/rtl/attn_fp_add.v",
-    "build/grade_900/src/rtl/attn_fp_mul.v",
-    "build/grade_900/src/rtl/attn_bf16_mul.v",
-    "build/grade_900/src/rtl/attn_bf16_round.v",
-    "build/grade_900/src/rtl/attn_scale8.v",
-    "build/grade_900/src/rtl/attn_dot.v",
-    "build/grade_900/src/rtl/attn_row_register.v",
-    "build/grade_900/src/rtl/attn_exp.v",
-    "build/grade_900/src/rtl/attn_ln.v",
-    "build/grade_900/src/rtl/attn_stats.v",
-    "build/grade_900/src/rtl/attn_grad.v",
-    "build/grade_900/src/rtl/attn_scalar.v",
-    "build/grade_900/src/rtl/attn_tile.v",
-    "build/grade_900/src/rtl/attn_reset_ctrl.v",
-    "build/grade_900/src/rtl/attn_apb_regs.v",
-    "build/grade_900/src/rtl/attn_sequencer.v",
-    "build/grade_900/src/rtl/attn_load_path.v",
-    "build/grade_900/src/rtl/attn_sram_port.v",
-    "build/grade_900/src/rtl/attn_sram.v",
-    "build/grade_900/src/rtl/attn_bus_stage.v",
-    "build/grade_900/src/rtl/attn_broadcast.v",
-    "build/grade_900/src/rtl/attn_collector.v",
-    "build/grade_900/src/rtl/attn_writeback.v",
-    "build/grade_900/src/rtl/attn_top.v"
+    "build/spares_900/src/rtl/attn_clock_gate.v",
+    "build/spares_900/src/rtl/attn_sync.v",
+    "build/spares_900/src/rtl/attn_reset_sync.v",
+    "build/spares_900/src/rtl/generated/attn_exp_table.v",
+    "build/spares_900/src/rtl/generated/attn_ln_recip_table.v",
+    "build/spares_900/src/rtl/generated/attn_ln_table.v",
+    "build/spares_900/src/rtl/attn_fp_add.v",
+    "build/spares_900/src/rtl/attn_fp_mul.v",
+    "build/spares_900/src/rtl/attn_bf16_mul.v",
+    "build/spares_900/src/rtl/attn_bf16_round.v",
+    "build/spares_900/src/rtl/attn_scale8.v",
+    "build/spares_900/src/rtl/attn_dot.v",
+    "build/spares_900/src/rtl/attn_row_register.v",
+    "build/spares_900/src/rtl/attn_exp.v",
+    "build/spares_900/src/rtl/attn_ln.v",
+    "build/spares_900/src/rtl/attn_stats.v",
+    "build/spares_900/src/rtl/attn_grad.v",
+    "build/spares_900/src/rtl/attn_scalar.v",
+    "build/spares_900/src/rtl/attn_tile.v",
+    "build/spares_900/src/rtl/attn_reset_ctrl.v",
+    "build/spares_900/src/rtl/attn_apb_regs.v",
+    "build/spares_900/src/rtl/attn_sequencer.v",
+    "build/spares_900/src/rtl/attn_load_path.v",
+    "build/spares_900/src/rtl/attn_sram_port.v",
+    "build/spares_900/src/rtl/attn_sram.v",
+    "build/spares_900/src/rtl/attn_bus_stage.v",
+    "build/spares_900/src/rtl/attn_broadcast.v",
+    "build/spares_900/src/rtl/attn_collector.v",
+    "build/spares_900/src/rtl/attn_writeback.v",
+    "build/spares_900/src/rtl/attn_top.v"
   ],
   "inc": [
-    "build/grade_900/src/rtl"
+    "build/spares_900/src/rtl"
   ],
   "clocks": [
     {
@@ -62,11 +62,11 @@
   "bench": {
     "top": "attn_top_tb",
     "files": [
-      "build/grade_900/src/tb/attn_top_tb.sv"
+      "build/spares_900/src/tb/attn_top_tb.sv"
     ],
     "inc": [
-      "build/grade_900/src/tb",
-      "build/grade_900/src/rtl"
+      "build/spares_900/src/tb",
+      "build/spares_900/src/rtl"
     ],
     "data": [
       "tests/cases"

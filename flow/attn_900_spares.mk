@@ -9,23 +9,60 @@
 # checks read the spare levels' sign-off runs.
 ATTN_TILE_900_SPARES_BUILD = build/attn_tile_900_spares
 ATTN_TOP_900_SPARES_BUILD = build/attn_top_900_spares
+
+# Sources of the spare top
+# The spare top takes the grade's sources with the patches of
+# eco/release_1.3/base/ applied: the sequencer keeps the block's figures
+# through a core reset and drops busy two edges after done, and the bench's
+# core_reset run adds core resets that meet a done. The patches leave the
+# tile's sources alone, so the spare tile elaborates the grade's copy.
+SPARES_900_SRC = build/spares_900/src
+SPARES_900_PATCHES := $(sort $(wildcard eco/release_1.3/base/*.patch))
+SPARES_900_LIST = $(SPARES_900_SRC)/.sources
+SPARES_900_STAMP = $(SPARES_900_SRC)/.patched
+
+.PHONY: spares_900-sources
+spares_900-sources: $(SPARES_900_STAMP)
+
+# Rewrite the list only when a patch comes or goes
+write_spares_900_list = printf '%s\n' $(SPARES_900_PATCHES)
+$(SPARES_900_LIST): FORCE
+	@mkdir -p $(@D)
+	@$(write_spares_900_list) | cmp -s - $@ || $(write_spares_900_list) > $@
+
+$(SPARES_900_STAMP): $(GRADE_900_STAMP) $(SPARES_900_PATCHES) $(SPARES_900_LIST) flow/attn_900_spares.mk
+	@echo "spare base: copying $(GRADE_900_SRC) to $(SPARES_900_SRC)"
+	@find $(SPARES_900_SRC) -mindepth 1 -maxdepth 1 ! -name $(notdir $(SPARES_900_LIST)) -exec rm -rf {} +
+	@cp -r --preserve=mode $(addprefix $(GRADE_900_SRC)/,$(sort $(foreach tree,$(ECO_TOP_TREES),$(firstword $(subst /, ,$(tree)))))) \
+	    $(SPARES_900_SRC)/
+	@for patch in $(SPARES_900_PATCHES); do \
+	    echo "spare base: applying $$patch"; \
+	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(SPARES_900_SRC) < $$patch \
+	        || { echo "FAILED: $$patch does not apply cleanly to the release 1.2 sources"; exit 1; }; \
+	done
+	@touch $@
+	@echo "spare base: the sources are ready in $(SPARES_900_SRC)"
+
 SPARES_900_MAKE = SPARE_CELLS=1 $(GRADE_900_MAKE) \
 	ATTN_TILE_BUILD=$(ATTN_TILE_900_SPARES_BUILD) ATTN_TOP_BUILD=$(ATTN_TOP_900_SPARES_BUILD) \
+	ATTN_TOP_RTL="$(addprefix $(SPARES_900_SRC)/,$(ATTN_TOP_RTL))" ATTN_TOP_INCLUDE=$(SPARES_900_SRC)/rtl \
+	CHECK_FOURSTATE_RTL_DIR=$(SPARES_900_SRC)/rtl \
+	CHECK_FOURSTATE_BENCH=$(SPARES_900_SRC)/tests/fourstate/attn_top_fourstate_tb.sv \
 	ATTN_TILE_FIGURE=doc/figures/attn_tile_900_spares_routed.png ATTN_TOP_FIGURES=doc/figures/attn_top_900_spares \
 	CHECKS_BUILD=$(ATTN_TOP_900_SPARES_BUILD)/checks \
 	CHECK_TILE_SIGNOFF=build/signoff/attn_tile_900_spares CHECK_TOP_SIGNOFF=build/signoff/attn_top_900_spares
 
 # Any target of the tile's or the top's flow, for the spare base
 # For example, make attn_tile_900_spares-final or make attn_top_900_spares-spares.
-attn_tile_900_spares-%: grade_900-sources
+attn_tile_900_spares-%: grade_900-sources spares_900-sources
 	@$(SPARES_900_MAKE) attn_tile-$*
 
-attn_top_900_spares-%: grade_900-sources $(GRADE_900_PIN_SOURCE)
+attn_top_900_spares-%: grade_900-sources spares_900-sources $(GRADE_900_PIN_SOURCE)
 	@$(SPARES_900_MAKE) attn_top-$*
 
 # Own checks of the spare base, each with its fault
 # The flat timing reads both spare levels' sign-off parasitics, so both
 # sign-off runs come first.
 .PHONY: check-900-spares
-check-900-spares: grade_900-sources
+check-900-spares: grade_900-sources spares_900-sources
 	@$(SPARES_900_MAKE) check-all
