@@ -66,3 +66,29 @@ attn_top_900_spares-%: grade_900-sources spares_900-sources $(GRADE_900_PIN_SOUR
 .PHONY: check-900-spares
 check-900-spares: grade_900-sources spares_900-sources
 	@$(SPARES_900_MAKE) check-all
+
+# The core resets that meet a done, on the grade's sequencer
+# The bench's core_reset run runs on the spare top's sources with the
+# grade's sequencer, which clears the figures in a core reset and drops busy
+# before done. The target passes only if the run fails, with CYCLES read
+# as 0 where the block's count is due and the start in the window that busy
+# now closes answered without an error.
+SPARES_900_FAULT = build/spares_900/fault
+.PHONY: attn_top_900_spares-bench-fault
+attn_top_900_spares-bench-fault: grade_900-sources spares_900-sources
+	@rm -rf $(SPARES_900_FAULT) && mkdir -p $(SPARES_900_FAULT)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [f.replace(sys.argv[3], sys.argv[4]) if f.endswith("/attn_sequencer.v") else f for f in d["files"]]; \
+	    d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if p.startswith("+test=core_reset ")]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	    designs/attn_top_900_spares.json $(SPARES_900_FAULT)/design.json $(SPARES_900_SRC) $(GRADE_900_SRC)
+	@grep -q '$(GRADE_900_SRC)/rtl/attn_sequencer.v' $(SPARES_900_FAULT)/design.json \
+	    || { echo "bench fault: FAILED, the grade's sequencer is not in the run"; exit 1; }
+	@if $(TOOLS_DIR)/bench_sim.sh $(SPARES_900_FAULT)/design.json $(SPARES_900_FAULT) > $(SPARES_900_FAULT)/run.log 2>&1; then \
+	    echo "bench fault: FAILED, the core_reset run passed on the grade's sequencer"; exit 1; fi
+	@grep -h -E 'BENCH FAIL .*(CYCLES 0, expected|gave apb_pslverr 0, expected 1)' $(SPARES_900_FAULT)/*.log | head -n 4
+	@grep -q -E 'BENCH FAIL .*CYCLES 0, expected' $(SPARES_900_FAULT)/*.log \
+	    || { echo "bench fault: FAILED, no CYCLES of 0 where the block's count is due"; exit 1; }
+	@grep -q -E 'BENCH FAIL .*gave apb_pslverr 0, expected 1' $(SPARES_900_FAULT)/*.log \
+	    || { echo "bench fault: FAILED, the start in the window was not seen taken"; exit 1; }
+	@echo "bench fault: the core_reset run fails on the grade's sequencer, as it must"

@@ -2,7 +2,7 @@ Release 1.3 base: the bench's core_reset run adds core resets that meet a block'
 
 --- a/tb/attn_top_tb.sv
 +++ b/tb/attn_top_tb.sv
-@@ -1191,6 +1191,147 @@
+@@ -1191,6 +1191,149 @@
          run_block(RANDOM1, "throttle");
      endtask
  
@@ -91,7 +91,9 @@ Release 1.3 base: the bench's core_reset run adds core resets that meet a block'
 +        release_last_beat(gap_ns, last_edge);
 +        take_edge = figures_pclk_edge_after(last_edge + 2.0 * figures_clk_step) + 2.0 * pclk_period;
 +        reset_edge = last_edge + figures_clk_step * ($floor((take_edge - last_edge) / figures_clk_step) - shift);
-+        what = $sformatf("core reset %0.3f ns before the pclk edge that takes the figures", take_edge - reset_edge);
++        what = $sformatf("core reset %0.3f ns %s the pclk edge that takes the figures",
++                         reset_edge < take_edge ? take_edge - reset_edge : reset_edge - take_edge,
++                         reset_edge < take_edge ? "before" : "after");
 +        core_reset_at_edge(reset_edge);
 +        pclk_edges(8);
 +        finish_block(what, 1);
@@ -150,7 +152,7 @@ Release 1.3 base: the bench's core_reset run adds core resets that meet a block'
      task automatic test_core_reset();
          int stop_beat;
  
-@@ -1290,6 +1431,9 @@
+@@ -1290,6 +1433,9 @@
          drive_load(RANDOM2, -1, 0, 0);
          run_block(RANDOM2, "block after the dropped start");
          wait_cycles(2000);
@@ -160,3 +162,12 @@ Release 1.3 base: the bench's core_reset run adds core resets that meet a block'
      endtask
  
      // Starts that meet a core reset
+@@ -2198,7 +2344,7 @@
+             "workload":     return 45000;
+             "backpressure": return 30000;
+             "throttle":     return 30000;
+-            "core_reset":   return 30000;
++            "core_reset":   return 110000;
+             "apb_reset":    return 50000;
+             "writeback":    return 10000;
+             "special":      return 64000;
