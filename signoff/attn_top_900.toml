@@ -167,4 +167,4 @@ reason = "start request and acknowledge, done and its acknowledge, busy and core
 scheme = "qualified"
 from = ["u_sequencer.load_error", "u_sequencer.cycle_count"]
 to = ["u_apb_regs.block_error", "u_apb_regs.block_cycles"]
-reason = "the block's error flag and cycle count hold still from done until the next start, and the APB side captures them when the synchronized done flag rises"
+reason = "the block's error flag and cycle count hold still from done until the next start or a core reset, and the APB side captures them when the synchronized done flag rises; a core reset that clears them in the last core period before that edge can leave CYCLES and LOAD_ERR at a value that is neither the block's nor 0, a defect of this release that the specification states (Clocking, crossings)"

@@ -167,4 +167,4 @@ reason = "start request and acknowledge, done and its acknowledge, busy and core
 scheme = "qualified"
 from = ["u_sequencer.load_error", "u_sequencer.cycle_count"]
 to = ["u_apb_regs.block_error", "u_apb_regs.block_cycles"]
-reason = "the block's error flag and cycle count hold still from done until the next start, and the APB side captures them when the synchronized done flag rises"
+reason = "the block's error flag and cycle count hold still from done until the core takes the next start, a core reset included, and the APB side captures them when the synchronized done flag rises; busy falls two clk edges after done, so the APB side accepts a start no earlier than that pclk edge, and the core takes it three clk edges later"
