@@ -54,8 +54,8 @@ sites, every pin's place and the port budgets in ns are those of release
 1.1. Software sees no difference. The
 registers, ``ID`` included, read as in release 1.1, and a block takes the
 same number of ``clk`` cycles to its done, so it ends sooner. ``irq_done``,
-which the ``pclk`` domain raises, follows ten ``clk`` cycles later by count
-than at 800 MHz (interface, section on the registers). Both levels were laid out
+which the ``pclk`` domain raises, follows the done by 18 to 27 ``clk``
+cycles, against 16 to 24 at 800 MHz (interface, section on the registers). Both levels were laid out
 again at the new period by the same scripts (the specification, section
 900 MHz speed grade), so every figure that follows the layout differs.
 Read these parts again:

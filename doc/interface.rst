@@ -95,8 +95,9 @@ words 2b and 2b + 1 of the key, word 2b in ``tdata[127:0]`` and word 2b + 1 in
 beat 1215 and 0 on every other beat.
 
 The block raises ``s_axis_load_tready`` only in the load phases of a started
-block. During row beats it is high at most every other cycle, and during K and
-V beats it can be high every cycle. It is 0 while the engine is idle, while
+block. During row beats it falls for one cycle after each accepted beat, so
+row beats transfer at most every other cycle, and during K and V beats it can
+be high every cycle. It is 0 while the engine is idle, while
 the core is in reset, and from the cycle after the block's last accepted beat
 until the next start. You may leave ``tvalid`` low for any number of cycles
 between beats. Gaps only delay the block.
@@ -195,15 +196,23 @@ Bit    Field           Access  Function
 =====  ==============  ======  =======================================================
 
 A write with ``START`` = 1 is refused when ``CORE_READY`` reads 0, when
-``BUSY`` reads 1, when ``START`` already reads 1, or while the handshake of
-the previous start is still completing, which takes a few ``pclk`` cycles
-after ``START`` falls. A refused write ends with
+``BUSY`` reads 1, when ``START`` already reads 1, or at the first or second
+``pclk`` edge after ``START`` falls, while the core's acknowledge of the
+previous start crosses back. A refused write ends with
 ``apb_pslverr`` = 1, changes nothing in ``CTRL`` (``IRQ_EN`` and
 ``ERR_IRQ_EN`` included) and sets ``IRQ.START_ERR``. Every accepted write to
 ``CTRL`` loads both enables, so write the value that you want to keep in each.
 To change an enable while a block runs, write ``START`` = 0. Every accepted
-start runs exactly one block. The core takes a new start only after the APB
-side has seen the previous block's done.
+start runs exactly one block. With the core idle and no done held, the core
+takes the start at the third ``clk`` edge after the ``pclk`` edge that
+accepts it and raises ``s_axis_load_tready`` at the fourth. ``START`` reads 1
+in reads sampled up to the third ``pclk`` edge after the accepting edge and
+0 from the fourth, and ``BUSY`` reads 1 from the third while the block runs.
+The core takes a new start only after the APB side has acknowledged the
+previous block's done or a core reset has cleared it. Up to release 1.2 the
+``DONE_PENDING`` of a done cleared this way can be set after the next block
+has begun; from release 1.3 the APB side accepts no start before the edge
+that sets it.
 
 ``STATUS``
 
@@ -243,7 +252,9 @@ Bit    Field               Access  Function
                                    to 1.2 read 0 and ignore the bit.
 =====  ==================  ======  ============================================================
 
-The APB side follows a block from the accepted start until its done
+``RESET_ERR`` comes with the release 1.3 ECO, which is out of the build
+until it is derived again on the release 1.3 base (specification, section
+Release 1.3 change). The APB side follows a block from the accepted start until its done
 arrives, and again from ``BUSY`` when the block runs on through an APB
 reset. ``RESET_ERR`` is set at the fifth ``pclk`` edge after the core's
 ``clk`` edge 4 of a reset that meets a running block, and by the sixth when
@@ -261,10 +272,20 @@ last block that ended. It takes the new value at the edge at which
 done two edges after the edge that accepts the last P/dS beat, or for an
 aborted block as the load stream section states. In the workload of the
 top's testbench, with neither stream stalled, ``CYCLES`` reads 7,163 in
-both grades. ``irq_done`` rises 7,180 ``clk`` cycles after the first load
-beat at 800 MHz (8.98 us) and 7,190 in the 900 MHz grade (7.99 us), because
-the done flag's crossing into the 100 MHz ``pclk`` domain spans more core
-cycles at the higher clock.
+both grades. ``DONE_PENDING`` and ``irq_done`` come at the third ``pclk``
+edge after the core raises done, 16 to 24 ``clk`` cycles later at 800 MHz
+and 18 to 27 in the 900 MHz grade, so ``irq_done`` rises 7,179 to 7,187
+``clk`` cycles after the first load beat at 800 MHz and 7,181 to 7,190 in
+the 900 MHz grade. The workload run of the top's testbench measured 7,180
+(8.98 us) and 7,190 (7.99 us).
+
+``CYCLES`` and ``LOAD_ERR`` of a block whose done a core reset meets read
+the block's figures or 0. In releases 1.0 to 1.2 a core reset clears the
+figures, and one whose ``clk`` edge 4 comes in the last core period before
+the ``pclk`` edge that takes them can leave a value that is neither, a
+defect that those releases keep. From release 1.3 the core keeps them
+through the reset, so they read the block's (specification, section The
+block's figures through a core reset).
 
 Interrupt
 =========
@@ -371,9 +392,9 @@ specification's section on resets.
    * - ``rst_n`` falls in the last cycles of a block (release 1.3)
      - Either ``DONE_PENDING`` or ``RESET_ERR`` is set, never both, as the
        specification's section on the release 1.3 change gives for each
-       edge. A done that the APB side sees this way can set ``CYCLES`` and
-       ``LOAD_ERR`` to 0, because the reset clears the core's figures before
-       they are taken.
+       edge. A done that the APB side sees this way sets ``CYCLES`` and
+       ``LOAD_ERR`` to the block's figures, which the core keeps through the
+       reset.
    * - Start written in the ``pclk`` cycle after ``BUSY`` falls, before
        ``DONE`` reads 1 (release 1.3)
      - Accepted, and followed when the block's done arrives. If a core reset
@@ -399,9 +420,10 @@ specification's section on resets.
    * - ``presetn`` falls while a start is pending
      - The start may be lost or may run, and the order is free
    * - ``presetn`` falls during a block
-     - The block finishes and the core holds its done. After ``presetn``
-       rises ``DONE_PENDING`` is set and ``CYCLES`` and ``LOAD_ERR`` take the
-       block's values, but ``irq_done`` stays 0 until you set ``IRQ_EN``.
+     - The block finishes and the core holds its done. ``DONE_PENDING`` is
+       set at the fourth ``pclk`` edge after ``presetn`` rises, the first at
+       which the registers run, if the done has come by then, and ``CYCLES``
+       and ``LOAD_ERR`` take the block's values, but ``irq_done`` stays 0 until you set ``IRQ_EN``.
        The APB reset sets no ``RESET_ERR`` and gives no pulse on
        ``irq_done``. From release 1.3 the APB side follows the block again
        from ``BUSY`` once its registers run, so a core reset that cuts the

@@ -687,7 +687,9 @@ running when ``rst_n`` falls is lost. The sequencer stops, ``STATUS.BUSY``
 falls and no done follows. A key that is partly sent on the P/dS stream is
 cut off, so the sink must drop a partial key when the engine is reset. The
 tiles run for three edges after the top has entered reset, and the collector,
-being in reset, discards their results.
+being in reset, discards their results. Up to release 1.2 the reset also
+clears the block's cycle count and load error; from release 1.3 it leaves
+them as they are (section The block's figures through a core reset).
 
 The core does not realign the load stream after a reset. You must reset or
 flush the load source and the P/dS sink with the core before the next start.
@@ -729,8 +731,10 @@ All edges are ``pclk`` edges. A running block finishes with the values that
 it started with, because the core reads no setting from the APB side. The
 start request is the only control that crosses into the core, and
 ``CTRL.IRQ_EN`` acts only on the ``pclk`` side. The core holds its done until
-the APB side has seen it, so after ``presetn`` rises ``DONE_PENDING`` is set
-and ``CYCLES`` and ``LOAD_ERR`` take the block's values. The APB side
+the APB side has seen it, so ``DONE_PENDING`` is set at the fourth
+``pclk`` edge after ``presetn`` rises, the first at which the registers
+run, if the done has come by then, and ``CYCLES`` and ``LOAD_ERR`` take the
+block's values. The APB side
 acknowledges a done only at the fourth ``pclk`` edge after it sets
 ``DONE_PENDING``, and the core holds it until then. A done whose
 ``DONE_PENDING`` is set at edge 0 or later, counted from ``presetn`` falling,
@@ -1000,7 +1004,9 @@ The ``pclk`` tree drives the APB registers and the ``pclk`` side of the
 crossings. Every crossing between the domains goes through ``attn_sync`` or
 ``attn_reset_sync``, and the constraints bound each crossing to one
 functional core period in both modes, so that a multi-bit value that holds
-still has settled before the synchronized flag that qualifies it.
+still has settled before the synchronized flag that qualifies it. The
+block's figures hold still through their crossing only from release 1.3
+(section The block's figures through a core reset).
 ``CTRL.START`` and the core's done are levels held until the other side
 acknowledges them. The busy, done and ``core_ready`` flags cross back the
 same way. No other setting crosses, because the core reads
@@ -1245,9 +1251,7 @@ and outline of the release 1.0 layouts. The grade is closed at a core period of 
 ``func``. Its levels are ``attn_tile_900``, placed sixteen times, and
 ``attn_top_900``. A block takes 7,190 cycles from the first load beat to
 ``irq_done`` (top testbench, run workload, in the grade's bench run), which
-is 7.99 us at 900 MHz against 7,180 cycles and 8.98 us at 800 MHz. The ten
-more cycles are the done flag's crossing into the ``pclk`` domain, whose
-100 MHz period spans more core cycles.
+is 7.99 us at 900 MHz against 7,180 cycles and 8.98 us at 800 MHz.
 
 Limits
 ------
@@ -1493,10 +1497,12 @@ A block's base layers are its most expensive masks. From release 1.3 the
 900 MHz grade has a base of its own that carries spare cells, so that a fix
 found after the base is made can be wired in the metal and via layers
 alone. The spare base is the level pair ``attn_tile_900_spares``, placed
-sixteen times, and ``attn_top_900_spares``. It has the RTL, constraints,
-flow scripts and settings of release 1.2; the spares are a parameter of the
-flow (``SPARE_CELLS``), and release 1.2's levels ``attn_tile_900`` and
-``attn_top_900`` stay as released, held to their digests. This rule was
+sixteen times, and ``attn_top_900_spares``. It has the constraints, flow
+scripts and settings of release 1.2, and its RTL, with the one mend of
+section The block's figures through a core reset; the spares are a
+parameter of the flow (``SPARE_CELLS``), and release 1.2's levels
+``attn_tile_900`` and ``attn_top_900`` stay as released, held to their
+digests. This rule was
 set before any fix on the spare base was derived, and it does not depend on
 one.
 
@@ -1728,6 +1734,53 @@ needed five settings of its own, each in the level's
      - Sign-off read 320.5 ps on the far load of the core reset's bypass
        net, whose mend repeater drives two loads 180 um apart.
 
+The block's figures through a core reset
+========================================
+
+The sequencer's cycle count and load error, the block's figures, cross to
+the APB side without a synchronizer: the APB side takes all 33 bits at the
+``pclk`` edge at which the synchronized done first reads 1, the edge that
+sets ``DONE_PENDING``. The constraints bound each bit's path to one core
+period and set no limit on the skew between bits, so the figures must hold
+still from one core period before that edge until after it.
+
+Up to release 1.2 a core reset clears the figures with the core's other
+control registers, at ``clk`` edge 4. When that edge comes in the last core
+period before the ``pclk`` edge that takes them (at 800 MHz, edge 4 at
+about L + 18 to L + 26, with L the edge that takes the last P/dS beat,
+depending on the phase of ``pclk``), the APB side can take a mix of old and
+cleared bits, or a register can go metastable, so ``CYCLES`` and
+``LOAD_ERR`` can read a value that is neither the block's nor 0. Releases
+1.0, 1.1 and 1.2 keep this defect.
+
+The release 1.3 base mends it in the sequencer, by the patch
+``eco/release_1.3/base/attn_sequencer.patch``, which ``make
+spares_900-sources`` applies to the spare top's copy of the release 1.2
+sources in ``build/spares_900/src``:
+
+- ``cycle_count`` and ``load_error`` have no reset. Only a start clears
+  them, and they change only while a block runs, so they hold still from
+  the edge that raises done until the core takes the next start, through
+  any core reset. They are unknown from power-on until the first start,
+  and the APB side takes them only at a done.
+- ``busy`` falls two ``clk`` edges after done rises, where it fell one edge
+  before. Each flag's path is bounded to one core period, so done reaches
+  the APB side's synchronizer at least one core period before ``busy``
+  falls there, and the ``pclk`` edge that first samples ``busy`` low has
+  sampled done too. The APB side accepts a start two ``pclk`` edges after
+  that at the earliest, which is no earlier than the edge that takes the
+  figures, and the core takes the start three ``clk`` edges later. Up to
+  release 1.2 a start sampled one edge before that one could be accepted
+  when a core reset had cleared the done, and the new block then cleared
+  and counted the figures while they were taken.
+
+A done that a core reset meets therefore sets ``DONE_PENDING`` with the
+block's own figures, or is not seen at all. The start that up to release
+1.2 could be accepted in that window is refused, since ``BUSY`` still reads
+1. Done, ``DONE_PENDING`` and ``irq_done`` come at the same edges as in
+release 1.2, and ``BUSY`` reads 0 from the edge that sets ``DONE_PENDING``
+at the latest, as before.
+
 Release 1.3 change
 ==================
 
@@ -1749,6 +1802,13 @@ attn_top_900_eco-sources`` applies to a copy of the release 1.2 sources
 (``build/grade_900/src``, the release 1.0 trees with the release 1.1
 patches) in ``build/attn_top_900_eco/src``. The release 1.1 copy takes only
 ``eco/*.patch``, so releases 1.0, 1.1 and 1.2 build as before.
+
+This section describes the ECO as it was derived on the spare base before
+the mend of section The block's figures through a core reset, where
+``busy`` fell one ``clk`` edge before done. Its scripts and patches run at
+commit d857925. They stay in the tree but out of the build and of CI until
+the ECO is derived again on the mended base, where ``busy`` falls after
+done and the edges below that follow from ``BUSY`` move.
 
 How the block is followed
 -------------------------
