@@ -19,9 +19,7 @@ include flow/handoff.mk
 include flow/eco_sources.mk
 include flow/attn_900.mk
 include flow/attn_900_spares.mk
-include flow/attn_top_900_eco.mk
 include flow/handoff_900.mk
-include flow/eco_13_sources.mk
 
 .PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-eco bench-900 bench-13 bench-sim mutant-proofs early signoff clean
 
@@ -69,14 +67,12 @@ bench-900: grade_900-sources
 	    "attn_tile_900-function=signoff run signoff/attn_tile_900.toml -j 2 --only lock,design,bench --out build/signoff/attn_tile_900.ci" \
 	    "attn_top_900-function=signoff run signoff/attn_top_900.toml -j 2 --only lock,design,bench --out build/signoff/attn_top_900.ci"
 
-# Release 1.3: the spare base's lock, design and bench on the grade's
-# sources, and the ECO top's on the patched ones. The ECO's coverage and
-# mutants run in make signoff.
-bench-13: grade_900-sources attn_top_900_eco-sources
+# Release 1.3: the spare base's lock, design and bench, the spare tile on the
+# grade's sources and the spare top on its own patched copy
+bench-13: grade_900-sources spares_900-sources
 	@scripts/run_steps.sh \
 	    "attn_tile_900_spares-function=signoff run signoff/attn_tile_900_spares.toml -j 2 --only lock,design,bench --out build/signoff/attn_tile_900_spares.ci" \
-	    "attn_top_900_spares-function=signoff run signoff/attn_top_900_spares.toml -j 2 --only lock,design,bench --out build/signoff/attn_top_900_spares.ci" \
-	    "attn_top_900_eco-function=signoff run signoff/attn_top_900_eco.toml -j 2 --only lock,design,bench --out build/signoff/attn_top_900_eco.ci"
+	    "attn_top_900_spares-function=signoff run signoff/attn_top_900_spares.toml -j 2 --only lock,design,bench --out build/signoff/attn_top_900_spares.ci"
 
 # The same testbench runs in the four-state simulator
 bench-sim:
@@ -94,15 +90,14 @@ mutant-proofs:
 # The spare tile's early run reads its detailed placement, the first stage
 # that holds the spares.
 early: attn_tile-gpl attn_tile-views attn_top-synth attn_tile_900-gpl attn_tile_900-views attn_top_900-synth \
-		attn_tile_900_spares-place attn_tile_900_spares-views attn_top_900_spares-synth attn_top_900_eco-synth
+		attn_tile_900_spares-place attn_tile_900_spares-views attn_top_900_spares-synth
 	@scripts/run_steps.sh \
 	    "attn_tile-early=signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) --early build/attn_tile/3_1_gpl.def" \
 	    "attn_top-early=signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) --early build/attn_top/1_synth.v" \
 	    "attn_tile_900-early=signoff run signoff/attn_tile_900.toml -j $(SIGNOFF_JOBS) --early build/attn_tile_900/3_1_gpl.def" \
 	    "attn_top_900-early=signoff run signoff/attn_top_900.toml -j $(SIGNOFF_JOBS) --early build/attn_top_900/1_synth.v" \
 	    "attn_tile_900_spares-early=signoff run signoff/attn_tile_900_spares.toml -j $(SIGNOFF_JOBS) --early build/attn_tile_900_spares/3_3_detail.def" \
-	    "attn_top_900_spares-early=signoff run signoff/attn_top_900_spares.toml -j $(SIGNOFF_JOBS) --early build/attn_top_900_spares/1_synth.v" \
-	    "attn_top_900_eco-early=signoff run signoff/attn_top_900_eco.toml -j $(SIGNOFF_JOBS) --early build/attn_top_900_eco/1_synth.v"
+	    "attn_top_900_spares-early=signoff run signoff/attn_top_900_spares.toml -j $(SIGNOFF_JOBS) --early build/attn_top_900_spares/1_synth.v"
 
 # Everything that continuous integration runs
 test ci:
@@ -111,6 +106,7 @@ test ci:
 	    "bench=$(MAKE) --no-print-directory bench" \
 	    "bench-sim=$(MAKE) --no-print-directory bench-sim" \
 	    "mutant-proofs=$(MAKE) --no-print-directory mutant-proofs" \
+	    "figures=$(MAKE) --no-print-directory check-figures" \
 	    "attn_tile-flow=$(MAKE) --no-print-directory attn_tile-gpl attn_tile-check-floorplan attn_tile-check-floorplan-fault ATTN_TILE_CHECK_STAGE=3_1_gpl" \
 	    "attn_tile-equivalence=$(MAKE) --no-print-directory attn_tile-equivalence ATTN_TILE_EQUIV_STAGE=3_1_gpl" \
 	    "early=$(MAKE) --no-print-directory early"
@@ -118,13 +114,15 @@ test ci:
 # Release sign-off
 # Release 1.3 from the sources to GDS and views. The 800 MHz tile, top and
 # ECO top and the 900 MHz tile and top are rebuilt and held to the digests
-# of releases 1.0, 1.1 and 1.2. The sign-off command runs on the spare tile,
-# the spare top and the ECO top, one at a time, since each top run needs
-# most of the memory. The project's own checks run on the spare base and
-# the ECO top, and make handoff builds the sets of 1.1, 1.2 and 1.3. The
-# spare top's sign-off waits for the spare tile's, whose verdict its levels
-# check reads, and the own checks wait for the runs whose parasitics their
-# flat timing reads. Each runs whatever the verdicts are. make signoff-800
+# of releases 1.0, 1.1 and 1.2. The sign-off command runs on the spare tile
+# and the spare top. The project's own checks run on the spare base, with
+# the checks of the block's figures through a core reset, and make handoff
+# builds the sets of 1.1, 1.2 and the spare base. The spare top's sign-off
+# waits for the spare tile's, whose verdict its levels check reads, and the
+# own checks wait for the runs whose parasitics their flat timing reads.
+# Each runs whatever the verdicts are. The release 1.3 ECO is out of the
+# build until it is derived again on the mended spare base; its scripts
+# run at commit d857925. make signoff-800
 # signs off the three 800 MHz configurations, as release 1.1 did, and
 # make signoff-900 the grade's two, with the own checks of both grades, as
 # release 1.2 did.
@@ -132,7 +130,7 @@ test ci:
 	signoff-digests signoff-900-tile-layout signoff-900-tile signoff-900-top-layout signoff-900-top \
 	signoff-checks signoff-checks-900 signoff-800 signoff-900 signoff-digests-900 \
 	signoff-spares-tile-layout signoff-spares-tile signoff-spares-top-layout signoff-spares-top \
-	signoff-eco-900-layout signoff-eco-900 signoff-checks-13
+	signoff-checks-13
 signoff:
 	@rm -f build/steps/signoff.*.status
 	@$(MAKE) --no-print-directory -k -j 4 signoff-digests signoff-digests-900 signoff-checks-13; \
@@ -258,22 +256,12 @@ signoff-spares-top: signoff-spares-top-layout signoff-spares-tile
 	    "attn_top_900_spares-signoff=signoff run signoff/attn_top_900_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	    | tee build/steps/signoff.18-spares-top.status || true
 
-signoff-eco-900-layout: signoff-spares-top-layout
-	@scripts/run_steps.sh \
-	    "attn_top_900_eco-layout=$(MAKE) --no-print-directory -j 1 attn_top_900_eco-all" \
-	    | tee build/steps/signoff.19-eco-900-layout.status
-
-signoff-eco-900: signoff-eco-900-layout signoff-spares-top
-	@scripts/run_steps.sh \
-	    "attn_top_900_eco-signoff=signoff run signoff/attn_top_900_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	    | tee build/steps/signoff.20-eco-900.status || true
-
-# The own checks' flat timing reads the parasitics of the three sign-off
-# runs, and make handoff the 800 MHz, grade and ECO layouts
-signoff-checks-13: signoff-spares-tile signoff-spares-top signoff-eco-900 signoff-900-top-layout signoff-eco-layout
+# The own checks' flat timing reads the parasitics of both spare sign-off
+# runs, and make handoff the 800 MHz, grade and spare layouts
+signoff-checks-13: signoff-spares-tile signoff-spares-top signoff-900-top-layout signoff-eco-layout
 	@scripts/run_steps.sh \
 	    "own-checks-spares=$(MAKE) --no-print-directory -j 1 check-900-spares" \
-	    "own-checks-eco-900=$(MAKE) --no-print-directory -j 1 check-900-eco" \
+	    "figures-checks=$(MAKE) --no-print-directory -j 1 check-figures" \
 	    "handoff=$(MAKE) --no-print-directory -j 1 handoff" \
 	    | tee build/steps/signoff.21-checks-13.status
 

@@ -92,3 +92,13 @@ attn_top_900_spares-bench-fault: grade_900-sources spares_900-sources
 	@grep -q -E 'BENCH FAIL .*gave apb_pslverr 0, expected 1' $(SPARES_900_FAULT)/*.log \
 	    || { echo "bench fault: FAILED, the start in the window was not seen taken"; exit 1; }
 	@echo "bench fault: the core_reset run fails on the grade's sequencer, as it must"
+
+# The checks of the block's figures through a core reset: the bench's core
+# resets at a done on the grade's sequencer, and the crossing's timing model
+# on both sequencers
+.PHONY: check-figures
+check-figures:
+	@scripts/run_steps.sh \
+	    "figures-bench-fault=$(MAKE) --no-print-directory attn_top_900_spares-bench-fault" \
+	    "figures-crossing=$(MAKE) --no-print-directory check-crossing" \
+	    "figures-crossing-fault=$(MAKE) --no-print-directory check-crossing-fault"

@@ -39,11 +39,12 @@ HANDOFF_COMPARE_REPORT = $(HANDOFF_DIR)/compare_views.txt
 
 # The sets of every release
 # The 800 MHz set holds the release 1.1 top, and the 900 MHz grade's sets of
-# releases 1.2 and 1.3 stand in build/handoff/900 and build/handoff/900_eco.
+# release 1.2 and of the release 1.3 base stand in build/handoff/900 and
+# build/handoff/900_spares.
 handoff:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-set
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-900
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-900-eco
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-900-spares
 
 # Every level's set, checked, and the views against detailed timing
 # The Vt reports come from their own targets, which must run first.

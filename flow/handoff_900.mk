@@ -37,13 +37,13 @@ HANDOFF_900_SPARES_DIR = build/handoff/900_spares
 HANDOFF_900_SPARES_PARAMETERS = $(call handoff_900_parameters,$(HANDOFF_900_SPARES_DIR),,$(ATTN_TOP_900_SPARES_BUILD))
 
 .PHONY: handoff-900-spares handoff-900-spares-compare-fault
-handoff-900-spares: grade_900-sources
+handoff-900-spares: grade_900-sources spares_900-sources
 	@$(SPARES_900_MAKE) $(HANDOFF_900_SPARES_PARAMETERS) handoff-set
 
-handoff-900-spares-compare-fault: grade_900-sources
+handoff-900-spares-compare-fault: grade_900-sources spares_900-sources
 	@$(SPARES_900_MAKE) $(HANDOFF_900_SPARES_PARAMETERS) handoff-compare-fault
 
 # Spare base's views under other port drivers
 .PHONY: handoff-900-spares-drivers
-handoff-900-spares-drivers: grade_900-sources
+handoff-900-spares-drivers: grade_900-sources spares_900-sources
 	@$(SPARES_900_MAKE) $(HANDOFF_900_SPARES_PARAMETERS) handoff-compare-drivers
