@@ -19,6 +19,7 @@ include flow/handoff.mk
 include flow/eco_sources.mk
 include flow/attn_900.mk
 include flow/attn_900_spares.mk
+include flow/crossing.mk
 include flow/attn_top_900_eco.mk
 include flow/handoff_900.mk
 include flow/eco_13_sources.mk
