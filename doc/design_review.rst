@@ -22,7 +22,9 @@ metal-only ECO, was reviewed with the statement of work before any work on
 it and gave rows S1 to S5. The spare rule, the function change with its
 bench cases, and the ECO stage with its mapping rule were then read by a
 reviewer apart from that work, with the statement of work, before the first
-ECO layout, and gave rows V1 to V6.
+ECO layout, and gave rows V1 to V6. Rows D1 and D2 are defects found in the released
+design after release 1.2, each with its mend and the test or run that now
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -875,3 +877,35 @@ caught, and five are proved equal to the design under the bus rules.
        comparisons.
      - The specification's sections on spare cells and the release 1.3
        change
+   * - D1
+     - A block runs with neither stream stalled, and ``rst_n`` falls so that
+       the core's ``clk`` edge 4 comes in the last core period before the
+       ``pclk`` edge at which the APB side takes ``CYCLES`` and
+       ``LOAD_ERR``, 0.3 ns before it for example. The reset clears the
+       figures while they are taken, and the 33 paths bound to one core
+       period have no bound on their skew, so ``CYCLES`` can read a value
+       that is neither 7,163 nor 0, and a capture register can go
+       metastable. RTL simulation reads 0. A start sampled one ``pclk``
+       edge before that edge, after such a reset, could also begin its block
+       and change the figures while they were taken.
+     - High
+     - The release 1.3 base keeps ``cycle_count`` and ``load_error``
+       through a core reset and drops ``busy`` two ``clk`` edges after
+       done, so the APB side accepts no start before the edge that takes
+       the figures. Releases 1.0 to 1.2 keep the defect, and their
+       documents and configurations say so.
+     - The core_reset run of the spare top's bench, with five resets around
+       that edge and the start in the window, which fails on release 1.2's
+       sequencer (``make attn_top_900_spares-bench-fault``); the crossing's
+       timing model, ``make check-crossing``, with its fault on release
+       1.2's sequencer; spare base run 03
+   * - D2
+     - The release 1.0 top's unread-input allowance named ``apb_pwdata``
+       whole, so the structure check could not report a netlist or an ECO
+       edit that lost ``apb_pwdata[0]`` or ``[1]``, which ``CTRL`` and
+       ``IRQ`` read.
+     - Low
+     - The allowance lists ``apb_paddr[0]``, ``apb_paddr[1]`` and
+       ``apb_pwdata[2]`` to ``[31]``, the bits that release 1.0 leaves
+       unread.
+     - The release 1.0 top's sign-off again, top run 13
