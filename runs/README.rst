@@ -46,6 +46,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 `attn_top_900_eco_04_layout.rst`_        ECO 900  sign-off FAIL    --         --     --         --        --     --
 `attn_top_900_eco_05_presetn_view.rst`_  ECO 900  hand-off views   --         --     --         --        --     --
 `attn_top_900_spares_02_drivers.rst`_    spares   hand-off views   --         --     --         --        --     --
+`attn_top_13_unread_inputs.rst`_         top      sign-off PASS    +32.7      0      +12.3      0         0      3,877
 =======================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
@@ -128,3 +129,4 @@ verdict. ECO 900 run 05 found why run 04's shift views were optimistic on
 Spare base run 02 compares the spare top's views with detailed timing
 under every stronger buffer of the kit as the port driver, in both modes
 at SS, TT and FF, on a build of the spare base that was not signed off.
+.. _attn_top_13_unread_inputs.rst: attn_top_13_unread_inputs.rst
