@@ -84,6 +84,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 .. _attn_top_900_eco_04_layout.rst: attn_top_900_eco_04_layout.rst
 .. _attn_top_900_eco_05_presetn_view.rst: attn_top_900_eco_05_presetn_view.rst
 .. _attn_top_900_spares_02_drivers.rst: attn_top_900_spares_02_drivers.rst
+.. _attn_top_13_unread_inputs.rst: attn_top_13_unread_inputs.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
@@ -129,4 +130,5 @@ verdict. ECO 900 run 05 found why run 04's shift views were optimistic on
 Spare base run 02 compares the spare top's views with detailed timing
 under every stronger buffer of the kit as the port driver, in both modes
 at SS, TT and FF, on a build of the spare base that was not signed off.
-.. _attn_top_13_unread_inputs.rst: attn_top_13_unread_inputs.rst
+Top run 13 is the release 1.0 top signed off again, after its unread-input
+allowance was narrowed to the bits that its RTL leaves unread.
