@@ -168,3 +168,12 @@ scheme = "qualified"
 from = ["u_sequencer.load_error", "u_sequencer.cycle_count"]
 to = ["u_apb_regs.block_error", "u_apb_regs.block_cycles"]
 reason = "the block's error flag and cycle count hold still from done until the core takes the next start, a core reset included, and the APB side captures them when the synchronized done flag rises; busy falls two clk edges after done, so the APB side accepts a start no earlier than that pclk edge, and the core takes it three clk edges later"
+
+# Faults
+# The core resets that meet a done must fail the bench on release 1.2's
+# sequencer, which clears the block's figures in a core reset and drops busy
+# before done.
+[[fault]]
+name = "figures_cleared_by_core_reset"
+build = "cp build/grade_900/src/rtl/attn_sequencer.v build/spares_900/src/rtl/attn_sequencer.v"
+fails = "bench:run/test=core_reset,seed=4"

@@ -2,7 +2,7 @@ Release 1.3 base: the bench's core_reset run adds core resets that meet a block'
 
 --- a/tb/attn_top_tb.sv
 +++ b/tb/attn_top_tb.sv
-@@ -1191,6 +1191,149 @@
+@@ -1191,6 +1191,151 @@
          run_block(RANDOM1, "throttle");
      endtask
  
@@ -56,7 +56,9 @@ Release 1.3 base: the bench's core_reset run adds core resets that meet a block'
 +        end
 +        last_edge = $realtime + figures_clk_step;
 +        pds_hold_low = 0;
++        // Look after the stream checks of edge L have run
 +        @(posedge clk);
++        #0.1;
 +        if (pds_beat != PDS_BEATS || block_end_time < last_edge - 0.001 || block_end_time > last_edge + 0.001)
 +            fail("the last P/dS beat was not taken at the chosen clk edge");
 +    endtask
@@ -152,7 +154,7 @@ Release 1.3 base: the bench's core_reset run adds core resets that meet a block'
      task automatic test_core_reset();
          int stop_beat;
  
-@@ -1290,6 +1433,9 @@
+@@ -1290,6 +1435,9 @@
          drive_load(RANDOM2, -1, 0, 0);
          run_block(RANDOM2, "block after the dropped start");
          wait_cycles(2000);
@@ -162,7 +164,7 @@ Release 1.3 base: the bench's core_reset run adds core resets that meet a block'
      endtask
  
      // Starts that meet a core reset
-@@ -2198,7 +2344,7 @@
+@@ -2198,7 +2346,7 @@
              "workload":     return 45000;
              "backpressure": return 30000;
              "throttle":     return 30000;
