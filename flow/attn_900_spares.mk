@@ -30,16 +30,23 @@ $(SPARES_900_LIST): FORCE
 	@mkdir -p $(@D)
 	@$(write_spares_900_list) | cmp -s - $@ || $(write_spares_900_list) > $@
 
-$(SPARES_900_STAMP): $(GRADE_900_STAMP) $(SPARES_900_PATCHES) $(SPARES_900_LIST) flow/attn_900_spares.mk
+# The copy is patched in a folder of its own and then brought over by
+# content, so that a file whose text has not changed keeps its date and the
+# flow's stages that read it are not made again.
+SPARES_900_STAGING = build/spares_900/staging
+
+$(SPARES_900_STAMP): $(GRADE_900_STAMP) $(SPARES_900_PATCHES) $(SPARES_900_LIST)
 	@echo "spare base: copying $(GRADE_900_SRC) to $(SPARES_900_SRC)"
-	@find $(SPARES_900_SRC) -mindepth 1 -maxdepth 1 ! -name $(notdir $(SPARES_900_LIST)) -exec rm -rf {} +
+	@rm -rf $(SPARES_900_STAGING) && mkdir -p $(SPARES_900_STAGING)
 	@cp -r --preserve=mode $(addprefix $(GRADE_900_SRC)/,$(sort $(foreach tree,$(ECO_TOP_TREES),$(firstword $(subst /, ,$(tree)))))) \
-	    $(SPARES_900_SRC)/
+	    $(SPARES_900_STAGING)/
 	@for patch in $(SPARES_900_PATCHES); do \
 	    echo "spare base: applying $$patch"; \
-	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(SPARES_900_SRC) < $$patch \
+	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(SPARES_900_STAGING) < $$patch \
 	        || { echo "FAILED: $$patch does not apply cleanly to the release 1.2 sources"; exit 1; }; \
 	done
+	@rsync -r --checksum --delete --exclude=$(notdir $(SPARES_900_LIST)) --exclude=$(notdir $(SPARES_900_STAMP)) \
+	    $(SPARES_900_STAGING)/ $(SPARES_900_SRC)/
 	@touch $@
 	@echo "spare base: the sources are ready in $(SPARES_900_SRC)"
 

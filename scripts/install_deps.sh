@@ -9,6 +9,11 @@ if ! convert -version 2>/dev/null | grep -q ImageMagick; then
     missing="$missing imagemagick"
 fi
 
+# rsync brings patched source copies over by content
+if ! command -v rsync > /dev/null; then
+    missing="$missing rsync"
+fi
+
 if [ -n "$missing" ]; then
     echo "installing:$missing"
     apt-get update -qq
