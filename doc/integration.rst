@@ -78,7 +78,16 @@ The grade's top is still the module ``attn_top`` with the tile
 Release 1.3
 ===========
 
-Release 1.3 is the 900 MHz grade with one more interrupt source. When a core
+Release 1.3, in work, is the 900 MHz grade on a base with spare cells. Its
+base keeps ``CYCLES`` and ``LOAD_ERR`` steady through a core reset: on
+releases 1.0 to 1.2, a core reset as a block ends can leave that block's
+``CYCLES`` and ``LOAD_ERR`` at a value that is neither its own nor 0, so
+software must not trust them there (specification, section The block's
+figures through a core reset). The rest of this section is the release's
+ECO, which is deferred until it is derived again on the mended base
+(specification, section Release 1.3 change).
+
+It adds one more interrupt source. When a core
 reset drops a start that the APB side has accepted, or cuts off a block
 before its done, ``IRQ`` bit 2, ``RESET_ERR``, is set, and it raises
 ``irq_done`` while ``CTRL.ERR_IRQ_EN`` is 1. Up to release 1.2 such a start

@@ -52,6 +52,23 @@ What changed in 1.2
   1.1 no longer applies to them (integration notes, section Views of the
   900 MHz grade).
 
+Known defects
+-------------
+
+Releases 1.0, 1.1 and 1.2 keep a defect of the crossing of the block's
+figures into the APB side (design review D1): a core reset whose ``clk``
+edge 4 comes in the last core period before the ``pclk`` edge that takes
+``CYCLES`` and ``LOAD_ERR`` can leave them at a value that is neither the
+block's nor 0, where RTL simulation shows 0. Software that resets the core
+as a block ends cannot trust that block's ``CYCLES`` and ``LOAD_ERR``. The
+base of release 1.3 mends it (specification, section The block's figures
+through a core reset).
+
+The release 1.0 top's configuration listed all of ``apb_pwdata`` as unread
+(design review D2). It now lists only the bits that release 1.0 leaves
+unread, and the rebuilt release 1.0 top passes sign-off with it (top run
+13); the layout is unchanged.
+
 Release 1.1
 ===========
 
