@@ -47,6 +47,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 `attn_top_900_eco_05_presetn_view.rst`_  ECO 900  hand-off views   --         --     --         --        --     --
 `attn_top_900_spares_02_drivers.rst`_    spares   hand-off views   --         --     --         --        --     --
 `attn_top_13_unread_inputs.rst`_         top      sign-off PASS    +32.7      0      +12.3      0         0      3,877
+`attn_top_900_spares_03_figures.rst`_     spares   sign-off PASS    +37.2      0      +9.9       0         0      3,877
 =======================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
@@ -85,6 +86,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 .. _attn_top_900_eco_05_presetn_view.rst: attn_top_900_eco_05_presetn_view.rst
 .. _attn_top_900_spares_02_drivers.rst: attn_top_900_spares_02_drivers.rst
 .. _attn_top_13_unread_inputs.rst: attn_top_13_unread_inputs.rst
+.. _attn_top_900_spares_03_figures.rst: attn_top_900_spares_03_figures.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
@@ -132,3 +134,7 @@ under every stronger buffer of the kit as the port driver, in both modes
 at SS, TT and FF, on a build of the spare base that was not signed off.
 Top run 13 is the release 1.0 top signed off again, after its unread-input
 allowance was narrowed to the bits that its RTL leaves unread.
+Spare base run 03 is the spare top laid out again with the sequencer that
+keeps the block's figures through a core reset, signed off with ``--record``
+and a fault that plants release 1.2's sequencer, with the own checks, the
+figures checks and the base's hand-off set; its figures are the spare top's.

@@ -64,19 +64,19 @@ attn_top_900,synth_cells,13273
 attn_top_900,timed_endpoints,33758
 attn_top_900,wire_length_um,821208
 attn_top_900_spares,bench_block_cycles,7190
-attn_top_900_spares,cell_area_um2,3857.65
+attn_top_900_spares,cell_area_um2,3877.49
 attn_top_900_spares,core_area_um2,60819.6
 attn_top_900_spares,die_area_um2,161660
-attn_top_900_spares,excepted_endpoints,672
+attn_top_900_spares,excepted_endpoints,674
 attn_top_900_spares,exceptions,10
-attn_top_900_spares,hold_slack_ns,0.005982
+attn_top_900_spares,hold_slack_ns,0.009925
 attn_top_900_spares,max_delays_ns,11.111
 attn_top_900_spares,period_ns,1.111
-attn_top_900_spares,power_mw,215.734
-attn_top_900_spares,setup_slack_ns,0.008463
-attn_top_900_spares,synth_cells,13247
-attn_top_900_spares,timed_endpoints,33822
-attn_top_900_spares,wire_length_um,831993
+attn_top_900_spares,power_mw,215.945
+attn_top_900_spares,setup_slack_ns,0.037198
+attn_top_900_spares,synth_cells,13244
+attn_top_900_spares,timed_endpoints,33826
+attn_top_900_spares,wire_length_um,823833
 attn_top_eco,bench_block_cycles,7180
 attn_top_eco,cell_area_um2,3878.56
 attn_top_eco,core_area_um2,60819.6

@@ -21,7 +21,7 @@ releases 1.0 to 1.2 keep.
 
 ## Targets and results
 
-Release 1.2 is signed off by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit `c8ed671`, which rebuilt the 800 MHz tile, top and ECO top and held them to the digests of releases 1.0 and 1.1, laid out and signed off both 900 MHz levels, and ran the project's own checks and hand-off sets of both grades in 119 minutes: 900 MHz run 07. The 800 MHz figures are those of release 1.1 (tile run 07, top run 12, ECO run 01), which the digests show to be unchanged. The records are in [runs/](runs/README.rst), and the [release note](doc/release.rst) lists what each release holds. The last column is the base of release 1.3, in work and not released: the spare tile of spare base run 01, signed off again unchanged, and the spare top laid out again with the mend of the block's figures and signed off in spare base run 03, at commit `@COMMIT@`.
+Release 1.2 is signed off by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit `c8ed671`, which rebuilt the 800 MHz tile, top and ECO top and held them to the digests of releases 1.0 and 1.1, laid out and signed off both 900 MHz levels, and ran the project's own checks and hand-off sets of both grades in 119 minutes: 900 MHz run 07. The 800 MHz figures are those of release 1.1 (tile run 07, top run 12, ECO run 01), which the digests show to be unchanged. The records are in [runs/](runs/README.rst), and the [release note](doc/release.rst) lists what each release holds. The last column is the base of release 1.3, in work and not released: the spare tile of spare base run 01, signed off again unchanged, and the spare top laid out again with the mend of the block's figures and signed off in spare base run 03, at commit `b39243d`.
 
 | Target | Specification | 800 MHz, releases 1.0 and 1.1 | 900 MHz, release 1.2 (run 07) | Release 1.3 base, in work (spare base runs 01 and 03) |
 |---|---|---|---|---|
@@ -57,7 +57,7 @@ Release 1.3 is in work and not released. Its base gives the 900 MHz grade spare 
 - Closed now, the block's figures through a core reset (D1): the spare top's sequencer keeps `cycle_count` and `load_error` through a core reset and drops `busy` two `clk` edges after done, by the patch `eco/release_1.3/base/attn_sequencer.patch` on the spare top's own copy of the sources; the bench's core_reset run adds five core resets around the `pclk` edge that takes the figures and a start in the window that `busy` now closes, and fails on release 1.2's sequencer, both as the sign-off's fault `figures_cleared_by_core_reset` and in the other simulator (`make attn_top_900_spares-bench-fault`); the crossing is checked by a timing model (`make check-crossing`: no change of the 33 bits within a core period of 18,990 captures, 7,839 of them after a core reset, while release 1.2's sequencer gives 508 violations, `make check-crossing-fault`); the spare top laid out again and signed off with `--record` (spare base run 03: SIGNOFF PASS, 32 checks with the fault, setup +37.2 ps at SS, hold +9.9 ps at FF, drop 2.17%), the spare tile signed off again unchanged (SIGNOFF PASS, 29 checks), `make check-900-spares` 20 of 20 with flat timing at +29.1 ps setup and +9.9 ps hold, and the base's hand-off set within 1.0 ps in both modes at SS, TT and FF; the crossing's reason in every top configuration made true of its release; the specification, interface and review table (D1).
 - Closed now, the release 1.0 top's unread-input allowance (D2): it lists `apb_paddr[0]`, `apb_paddr[1]` and `apb_pwdata[2]` to `[31]`, and the rebuilt release 1.0 top, equal to its digests, passes sign-off with it (top run 13: SIGNOFF PASS, 31 checks, all 32 listed bits found unread).
 - Closed now, the documents: the interface's load tready, start refusal and start timing, `DONE_PENDING` after an APB reset, and the `irq_done` ranges of both grades (16 to 24 and 18 to 27 `clk` cycles after done, 7,179 to 7,187 and 7,181 to 7,190 from the first load beat; 7,180 and 7,190 are the workload run's figures), and the start after a core reset that clears a done; the SRAM hold figures marked as estimates.
-- Closed earlier for 1.3: release 1.2's digests (`eco/release_1.2.sha256`, S4); the spare rule, levels, designs, configurations and flow parameter `SPARE_CELLS`; the spare check with its faults; the spare base's first closure (spare base run 01); the stronger-driver hold margin of R47 on the spare base (spare base run 02, on an earlier layout); the reviews S1 to S5 and V1 to V6. The ECO's function, mapping and first layout (ECO 900 runs 01 to 05) stand at `d857925`.
+- Closed earlier for 1.3: release 1.2's digests (`eco/release_1.2.sha256`, S4); the spare rule, levels, designs, configurations and flow parameter `SPARE_CELLS`; the spare check with its faults; the spare base's first closure (spare base run 01); the stronger-driver hold margin of R47 on the spare base, at most 5.1 ps against the 7 ps asked (spare base run 03; 5.4 ps on the earlier layout of run 02); the reviews S1 to S5 and V1 to V6. The ECO's function, mapping and first layout (ECO 900 runs 01 to 05) stand at `d857925`.
 - Open for 1.3: the ECO of R41 must be derived again on the mended base, where `busy` falls after done, and laid out. Its mapping had shown that no choice of free spares keeps every net within its driver's load bound for the 29-gate change (ECO 900 run 04), and two-spare gates and spare buffers as repeaters were the next steps. The release run of 1.3 has not been made.
 - Weaknesses listed for 1.3: the spare base carries five closure settings of its own in `settings_spares.tcl`, each with its reason; the spare tile stands at 59.40% against its 59.5% bound; the two-edge spacing of `busy` after done rests on the paths' one-period bound and an argument, since no simulation here can tell it from one edge, and the crossing's timing model resolves its synchronizers at once; the sign-off's mutant draw took no line of the mend; the figures are unknown in the core from power-on to the first start, which the APB side never takes; the spare top's SRAM input hold is +28.3 ps against +52.6 ps in release 1.2.
 
