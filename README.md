@@ -70,7 +70,7 @@ Release 1.2 is signed off: SIGNOFF PASS for `attn_tile_900` (28 checks) and `att
 - CI (`.ci/run`, which runs `make test`) passed on a clean clone of `c8ed671` with an empty HOME in 45 minutes (44 min 56 s), while the release run shared the machine. It now also runs the lock, design and bench checks and the early sign-off of both 900 MHz levels.
 - Open: nothing. [signoff/pending](signoff/pending) is empty.
 
-RTL freeze: the RTL is frozen at commit `84718e8`, with the three later changes listed in the specification's section on the outline at RTL freeze. Release 1.1 changes no file in `rtl/`; its RTL change is the patch `eco/attn_apb_regs.patch`. The 900 MHz grade needed no RTL change.
+RTL freeze: the RTL is frozen at commit `84718e8`, with the three later changes listed in the specification's section on the outline at RTL freeze. Release 1.1 changes no file in `rtl/`; its RTL change is the patch `eco/attn_apb_regs.patch`. The 900 MHz grade needed no RTL change. The release 1.3 base changes the sequencer by the patch `eco/release_1.3/base/attn_sequencer.patch`, on the spare top's copy of the sources, and `rtl/` stays as released.
 
 ## Using the repository
 
