@@ -22,13 +22,21 @@ include flow/attn_900_spares.mk
 include flow/crossing.mk
 include flow/handoff_900.mk
 
-.PHONY: all test ci deps model-test unit-test bench bench-tile bench-top bench-eco bench-900 bench-13 bench-sim mutant-proofs early signoff clean
+.PHONY: all test ci deps sources check-sources model-test unit-test bench bench-tile bench-top bench-eco bench-900 bench-13 bench-sim mutant-proofs early signoff clean
 
 all: attn_tile-views attn_top-views attn_top_eco-all
 
 # Packages the checks and pictures need beyond the installed tools
 deps:
 	@scripts/install_deps.sh
+
+# Patched copies of the sources: release 1.1, the 900 MHz grade and the
+# spare base
+sources: attn_top_eco-sources grade_900-sources spares_900-sources
+
+# The same copies made by four runs of make at once
+check-sources:
+	@tests/sources/sources_side_by_side.sh build/tests/sources
 
 # Reference model
 model-test:
@@ -104,6 +112,7 @@ early: attn_tile-gpl attn_tile-views attn_top-synth attn_tile_900-gpl attn_tile_
 test ci:
 	@scripts/run_steps.sh \
 	    "model=$(MAKE) --no-print-directory model-test" \
+	    "sources=$(MAKE) --no-print-directory check-sources" \
 	    "bench=$(MAKE) --no-print-directory bench" \
 	    "bench-sim=$(MAKE) --no-print-directory bench-sim" \
 	    "mutant-proofs=$(MAKE) --no-print-directory mutant-proofs" \
@@ -121,6 +130,9 @@ test ci:
 # builds the sets of 1.1, 1.2 and the spare base. The spare top's sign-off
 # waits for the spare tile's, whose verdict its levels check reads, and the
 # own checks wait for the runs whose parasitics their flat timing reads.
+# The patched copies of the sources are made first, in one run of make,
+# and the layouts start side by side after it; the copies are also made
+# under a lock, so that any runs of make may ask for them at once.
 # Each runs whatever the verdicts are. The release 1.3 ECO is out of the
 # build until it is derived again on the mended spare base; its scripts
 # run at commit d857925. make signoff-800
@@ -131,7 +143,7 @@ test ci:
 	signoff-digests signoff-900-tile-layout signoff-900-tile signoff-900-top-layout signoff-900-top \
 	signoff-checks signoff-checks-900 signoff-800 signoff-900 signoff-digests-900 \
 	signoff-spares-tile-layout signoff-spares-tile signoff-spares-top-layout signoff-spares-top \
-	signoff-checks-13
+	signoff-checks-13 signoff-sources
 signoff:
 	@rm -f build/steps/signoff.*.status
 	@$(MAKE) --no-print-directory -k -j 4 signoff-digests signoff-digests-900 signoff-checks-13; \
@@ -153,7 +165,13 @@ signoff-800:
 	if grep -q -E '^=== .* FAILED' build/steps/signoff.*.status; then status=1; fi; \
 	exit $$status
 
-signoff-tile-layout:
+signoff-sources:
+	@mkdir -p build/steps
+	@scripts/run_steps.sh \
+	    "sources=$(MAKE) --no-print-directory -j 1 sources" \
+	    | tee build/steps/signoff.00-sources.status
+
+signoff-tile-layout: signoff-sources
 	@mkdir -p build/steps
 	@scripts/run_steps.sh \
 	    "attn_tile-layout=$(MAKE) --no-print-directory -j 1 attn_tile-final attn_tile-views attn_tile-picture" \
@@ -190,7 +208,7 @@ signoff-digests: signoff-top-layout signoff-eco-layout
 	    "release-digests=sha256sum --check eco/release_1.0.sha256 eco/release_1.1.sha256" \
 	    | tee build/steps/signoff.07-digests.status
 
-signoff-900-tile-layout:
+signoff-900-tile-layout: signoff-sources
 	@mkdir -p build/steps
 	@scripts/run_steps.sh \
 	    "attn_tile_900-layout=$(MAKE) --no-print-directory -j 1 attn_tile_900-final attn_tile_900-views attn_tile_900-picture" \
@@ -234,7 +252,7 @@ signoff-digests-900: signoff-900-top-layout
 	    "release-digests-900=sha256sum --check eco/release_1.2.sha256" \
 	    | tee build/steps/signoff.14-digests-900.status
 
-signoff-spares-tile-layout:
+signoff-spares-tile-layout: signoff-sources
 	@mkdir -p build/steps
 	@scripts/run_steps.sh \
 	    "attn_tile_900_spares-layout=$(MAKE) --no-print-directory -j 1 attn_tile_900_spares-final attn_tile_900_spares-views attn_tile_900_spares-picture" \

@@ -41,18 +41,11 @@ $(GRADE_900_LIST): FORCE
 	@mkdir -p $(@D)
 	@$(write_grade_900_list) | cmp -s - $@ || $(write_grade_900_list) > $@
 
-$(GRADE_900_STAMP): $(ECO_TOP_STAMP) $(GRADE_900_PATCHES) $(GRADE_900_LIST)
-	@echo "grade 900: copying $(ECO_TOP_SRC) to $(GRADE_900_SRC)"
-	@find $(GRADE_900_SRC) -mindepth 1 -maxdepth 1 ! -name $(notdir $(GRADE_900_LIST)) -exec rm -rf {} +
-	@cp -r --preserve=mode $(addprefix $(ECO_TOP_SRC)/,$(sort $(foreach tree,$(ECO_TOP_TREES),$(firstword $(subst /, ,$(tree)))))) \
-	    $(GRADE_900_SRC)/
-	@for patch in $(GRADE_900_PATCHES); do \
-	    echo "grade 900: applying $$patch"; \
-	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(GRADE_900_SRC) < $$patch \
-	        || { echo "FAILED: $$patch does not apply cleanly to the release 1.1 sources"; exit 1; }; \
-	done
-	@touch $@
-	@echo "grade 900: the sources are ready in $(GRADE_900_SRC)"
+# The copy is made under a lock, as the ECO's is
+$(GRADE_900_STAMP): $(ECO_TOP_STAMP) $(GRADE_900_PATCHES) $(GRADE_900_LIST) scripts/patch_sources.sh
+	@ITEMS="$(sort $(foreach tree,$(ECO_TOP_TREES),$(firstword $(subst /, ,$(tree)))))" \
+	    PATCHES="$(GRADE_900_PATCHES)" DEPS="$^" \
+	    scripts/patch_sources.sh "grade 900" "release 1.1" $(ECO_TOP_SRC) $(GRADE_900_SRC)
 
 # Parameters of the grade's runs of make
 # The grade's flat timing reads each level's parasitics from its own

@@ -30,25 +30,11 @@ $(SPARES_900_LIST): FORCE
 	@mkdir -p $(@D)
 	@$(write_spares_900_list) | cmp -s - $@ || $(write_spares_900_list) > $@
 
-# The copy is patched in a folder of its own and then brought over by
-# content, so that a file whose text has not changed keeps its date and the
-# flow's stages that read it are not made again.
-SPARES_900_STAGING = build/spares_900/staging
-
-$(SPARES_900_STAMP): $(GRADE_900_STAMP) $(SPARES_900_PATCHES) $(SPARES_900_LIST)
-	@echo "spare base: copying $(GRADE_900_SRC) to $(SPARES_900_SRC)"
-	@rm -rf $(SPARES_900_STAGING) && mkdir -p $(SPARES_900_STAGING)
-	@cp -r --preserve=mode $(addprefix $(GRADE_900_SRC)/,$(sort $(foreach tree,$(ECO_TOP_TREES),$(firstword $(subst /, ,$(tree)))))) \
-	    $(SPARES_900_STAGING)/
-	@for patch in $(SPARES_900_PATCHES); do \
-	    echo "spare base: applying $$patch"; \
-	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(SPARES_900_STAGING) < $$patch \
-	        || { echo "FAILED: $$patch does not apply cleanly to the release 1.2 sources"; exit 1; }; \
-	done
-	@rsync -r --checksum --delete --exclude=$(notdir $(SPARES_900_LIST)) --exclude=$(notdir $(SPARES_900_STAMP)) \
-	    $(SPARES_900_STAGING)/ $(SPARES_900_SRC)/
-	@touch $@
-	@echo "spare base: the sources are ready in $(SPARES_900_SRC)"
+# The copy is made under a lock, as the ECO's is
+$(SPARES_900_STAMP): $(GRADE_900_STAMP) $(SPARES_900_PATCHES) $(SPARES_900_LIST) scripts/patch_sources.sh
+	@ITEMS="$(sort $(foreach tree,$(ECO_TOP_TREES),$(firstword $(subst /, ,$(tree)))))" \
+	    PATCHES="$(SPARES_900_PATCHES)" DEPS="$^" \
+	    scripts/patch_sources.sh "spare base" "release 1.2" $(GRADE_900_SRC) $(SPARES_900_SRC)
 
 SPARES_900_MAKE = SPARE_CELLS=1 $(GRADE_900_MAKE) \
 	ATTN_TILE_BUILD=$(ATTN_TILE_900_SPARES_BUILD) ATTN_TOP_BUILD=$(ATTN_TOP_900_SPARES_BUILD) \

@@ -22,17 +22,11 @@ $(ECO_TOP_LIST): FORCE
 
 FORCE:
 
-$(ECO_TOP_STAMP): $(ECO_TOP_FILES) $(ECO_TOP_PATCHES) $(ECO_TOP_LIST) flow/eco_sources.mk
-	@echo "eco: copying $(ECO_TOP_TREES) to $(ECO_TOP_SRC)"
-	@find $(ECO_TOP_SRC) -mindepth 1 -maxdepth 1 ! -name $(notdir $(ECO_TOP_LIST)) -exec rm -rf {} +
-	@cp --parents --preserve=mode $(ECO_TOP_FILES) $(ECO_TOP_SRC)/
-	@for patch in $(ECO_TOP_PATCHES); do \
-	    echo "eco: applying $$patch"; \
-	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_TOP_SRC) < $$patch \
-	        || { echo "FAILED: $$patch does not apply cleanly to the release 1.0 sources"; exit 1; }; \
-	done
-	@touch $@
-	@echo "eco: the patched sources are ready in $(ECO_TOP_SRC)"
+# scripts/patch_sources.sh makes the copy under a lock, so that the runs of
+# make that make signoff starts side by side can all ask for it
+$(ECO_TOP_STAMP): $(ECO_TOP_FILES) $(ECO_TOP_PATCHES) $(ECO_TOP_LIST) flow/eco_sources.mk scripts/patch_sources.sh
+	@ITEMS="$(ECO_TOP_FILES)" PATCHES="$(ECO_TOP_PATCHES)" DEPS="$^" \
+	    scripts/patch_sources.sh eco "release 1.0" . $(ECO_TOP_SRC)
 
 # Testbench, coverage and mutants of the patched top
 attn_top_eco-bench: attn_top_eco-sources
