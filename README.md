@@ -83,11 +83,11 @@ on a new machine.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration run: model tests, both testbenches with coverage and mutants, the benches of the ECO configuration, of both 900 MHz levels and of both spare levels, the proofs of the mutants that are equal to the design, the same benches in the four-state simulator, the checks of the block's figures through a core reset, the tile's flow through global placement with its floorplan check and equivalence proof, and the early sign-off of the 800 MHz, 900 MHz and spare levels |
+| `make test` | The continuous-integration run: model tests, the patched source copies made by four runs of make at once, both testbenches with coverage and mutants, the benches of the ECO configuration, of both 900 MHz levels and of both spare levels, the proofs of the mutants that are equal to the design, the same benches in the four-state simulator, the checks of the block's figures through a core reset, the tile's flow through global placement with its floorplan check and equivalence proof, and the early sign-off of the 800 MHz, 900 MHz and spare levels |
 | `make attn_tile-place`, `make attn_top-place` | Synthesis through detailed placement of one level |
 | `make attn_tile_900-TARGET`, `make attn_top_900-TARGET` | Any target of the tile's or the top's flow for the 900 MHz grade, such as `make attn_top_900-final`, with the grade's period, settings, sources and build folders |
 | `make attn_tile_900-path-classes`, `make attn_top_900-path-classes` | The worst setup path of each class at one stage, with its depth and Vt flavours |
-| `make signoff` | Release 1.3's sign-off from a clean checkout: the 800 MHz tile, top and ECO top and the 900 MHz tile and top rebuilt and held to the digests of releases 1.0, 1.1 and 1.2, the spare tile and spare top laid out and signed off, the project's own checks and the figures checks on the spare base, and the hand-off sets of 1.1, 1.2 and the spare base. Add `SIGNOFF_FLAGS=--record` after a change that moves the main figures, and commit `runs/signoff.csv` |
+| `make signoff` | Release 1.3's sign-off from a clean checkout: the patched copies of the sources made first, then the 800 MHz tile, top and ECO top and the 900 MHz tile and top rebuilt and held to the digests of releases 1.0, 1.1 and 1.2, the spare tile and spare top laid out and signed off, the project's own checks and the figures checks on the spare base, and the hand-off sets of 1.1, 1.2 and the spare base. Add `SIGNOFF_FLAGS=--record` after a change that moves the main figures, and commit `runs/signoff.csv` |
 | `make signoff-900` | Release 1.2's sign-off run: the digests of 1.0 and 1.1, both 900 MHz levels laid out and signed off, and the own checks and hand-off sets of both grades, in about 120 minutes on 15 cores |
 | `make signoff-800` | The sign-off command on the three 800 MHz configurations, as release 1.1 ran it |
 | `make attn_top_eco-all` | The ECO: the patched sources, their synthesis, the derived netlist change, the layout change on the 1.0 top's database, extraction, GDS, picture, views, Vt report and the list of changed layers, in `build/attn_top_eco/` |
@@ -100,6 +100,7 @@ on a new machine.
 | `make check-900-spares` | The own checks on the spare base, with the spare check (every spare placed, RVT, tied, clocked and on a chain) and its fault |
 | `make attn_top_900_eco-all`, at commit `d857925` | The metal-only ECO of release 1.3 on the routed spare top, out of the build since the base's mend: the patched sources and their synthesis, the netlist change mapped onto free spares, the edit, the route of the changed nets' new branches on M2 to M4, extraction, GDS, the layer comparison, picture, views and Vt report, in `build/attn_top_900_eco/`; stages such as `make attn_top_900_eco-map` run alone |
 | `make check-900-eco`, `make handoff-900-eco`, at commit `d857925` | The own checks on the ECO top (scan shift, four-state reset of the release 1.3 RTL with its fault, flat timing, clocks, Vt and leakage), and its hand-off set in `build/handoff/900_eco/` |
+| `make sources`, `make check-sources` | The patched copies of the sources (release 1.1, the 900 MHz grade and the spare base, in `build/attn_top_eco/src`, `build/grade_900/src` and `build/spares_900/src`), each made under a lock so that runs of make side by side can ask for it; the second makes them alone and then in three rounds of four runs of make at once, from empty folders, and compares the copies |
 | `make bench-13` | The lock, design and bench of the spare levels, the spare top's on its patched sources (`make spares_900-sources`, in `build/spares_900/src`) |
 | `make check-figures` | The checks of the block's figures through a core reset: the spare bench's core_reset run on release 1.2's sequencer, which must fail (`make attn_top_900_spares-bench-fault`), and the crossing's timing model on the spare top's sequencer and, as its fault, on release 1.2's (`make check-crossing`, `make check-crossing-fault`) |
 | `make handoff-900-spares`, `make handoff-900-drivers`, `make handoff-900-spares-drivers` | The spare base's sets in `build/handoff/900_spares/`, and the top's views of release 1.2 or of the spare base compared with detailed timing under each buffer of the kit as the port driver, held to the 7 ps hold margin of the integration notes |
