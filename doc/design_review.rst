@@ -23,8 +23,8 @@ it and gave rows S1 to S5. The spare rule, the function change with its
 bench cases, and the ECO stage with its mapping rule were then read by a
 reviewer apart from that work, with the statement of work, before the first
 ECO layout, and gave rows V1 to V6. Rows D1 and D2 are defects found in the released
-design after release 1.2, each with its mend and the test or run that now
-covers it.
+design after release 1.2, and row D3 one found in its build, each with its
+mend and the test or run that now covers it.
 
 .. list-table::
    :header-rows: 1
@@ -909,3 +909,20 @@ caught, and five are proved equal to the design under the bus rules.
        ``apb_pwdata[2]`` to ``[31]``, the bits that release 1.0 leaves
        unread.
      - The release 1.0 top's sign-off again, top run 13
+   * - D3
+     - ``make signoff`` on a clean checkout starts the 900 MHz tile's and
+       the spare tile's layouts side by side, each in a run of make of its
+       own, and both made and patched the same copy of the sources at
+       once. One run applied a release 1.1 patch to a file the other had
+       already patched and stopped, and the 900 MHz tile and top, the
+       release 1.2 digests and the release 1.3 own checks and hand-off
+       did not run.
+     - High
+     - Each patched copy is made under a lock on its folder, patched in a
+       folder of its own and brought over by content, and a run that finds
+       the copy already made leaves it alone. ``make signoff`` makes the
+       copies first, in one run of make.
+     - ``make check-sources``, in ``make test``: the copies made by four
+       runs of make at once, three times, equal to the copies made alone;
+       it fails on the copy recipes that had the defect. One ``make
+       signoff`` on a clean checkout, spare base run 04

@@ -8,47 +8,48 @@ sign-off run), and area is the level's standard-cell area without taps and
 fill. "Flow" figures come from the flow's own timing, "sign-off" figures
 from the sign-off command. A dash means that the run did not measure it.
 
-=======================================  =======  ===============  =========  =====  =========  ========  =====  ==========
-Record                                   Level    Stage reached    WNS (ps)   TNS    Hold (ps)  Overflow  DRC    Area (um2)
-=======================================  =======  ===============  =========  =====  =========  ========  =====  ==========
-`attn_tile_00_first_placement.rst`_      tile     placement        +75.7      0      --         0         --     3,817
-`attn_tile_01_routed_hold.rst`_          tile     GDS (flow)       +35.5      0      +11.6      0         0      4,580
-`attn_tile_02_layout_signoff.rst`_       tile     sign-off         +43.2      0      +11.5      0         0      4,580
-`attn_tile_03_outline.rst`_              tile     GDS (flow)       +37.1      0      +7.4       0         0      4,613
-`attn_tile_04_frozen_signoff.rst`_       tile     sign-off PASS    +45.2      0      +7.1       0         0      4,613
-`attn_tile_05_clean_checkout.rst`_       tile     sign-off PASS    +45.2      0      +7.1       0         0      4,613
-`attn_tile_06_hold_margin.rst`_          tile     sign-off PASS    +44.9      0      +11.5      0         0      4,633
-`attn_tile_07_leakage.rst`_              tile     sign-off PASS    +20.3      0      +11.5      0         0      4,633
-`attn_top_01_placement.rst`_             top      placement        +117.2     0      --         0         --     3,448
-`attn_top_02_clock_tree.rst`_            top      clock tree       --         --     --         --        --     --
-`attn_top_03_routing.rst`_               top      GDS (flow)       +89.1      0      +11.3      0         0      3,934
-`attn_top_04_signoff.rst`_               top      sign-off         +83.5      0      +9.2       0         0      4,065
-`attn_top_05_frozen_signoff.rst`_        top      sign-off         +70.7      0      +10.9      0         0      4,109
-`attn_top_06_flat_margin.rst`_           top      GDS (flow)       +134.7     0      +4.2       0         0      --
-`attn_top_07_reset_trial.rst`_           top      sign-off         +106.8     0      +11.0      0         0      4,218
-`attn_top_08_release.rst`_               top      sign-off PASS    +91.2      0      +10.7      0         0      4,127
-`attn_top_09_flat_parasitics.rst`_       top      GDS (flow)       +128.4     0      +10.8      0         0      --
-`attn_top_10_ir_trace.rst`_              top      power and drop   --         --     --         --        --     --
-`attn_top_11_clock_trunk.rst`_           top      sign-off slack   +32.7      0      +12.3      0         --     --
-`attn_top_12_release.rst`_               top      sign-off PASS    +32.7      0      +12.3      0         0      3,877
-`attn_top_eco_01_release.rst`_           ECO top  sign-off PASS    +31.8      0      +12.3      0         0      3,879
-`attn_top_900_01_first_reading.rst`_     900      GDS (flow)       -56.4      -401   +10.4      0         0      --
-`attn_top_900_02_closure.rst`_           top 900  GDS (flow)       +12.1      0      +10.6      0         0      --
-`attn_top_900_03_drop.rst`_              900      power and drop   --         --     --         --        --     --
-`attn_top_900_04_recovery.rst`_          900      leakage (flow)   +33.6      0      --         --        --     --
-`attn_top_900_05_views.rst`_             top 900  hand-off views   --         --     --         --        --     --
-`attn_top_900_06_instance_timing.rst`_   900      flat timing      +20.3      0      +11.5      --        --     --
-`attn_top_900_07_release.rst`_           top 900  sign-off PASS    +13.3      0      +12.3      0         0      3,950
-`attn_top_900_spares_01_base.rst`_       spares   sign-off PASS    +8.5       0      +6.0       0         0      3,858
-`attn_top_900_eco_01_function.rst`_      ECO 900  function         --         --     --         --        --     --
-`attn_top_900_eco_02_mapping.rst`_       ECO 900  spare mapping    --         --     --         --        --     --
-`attn_top_900_eco_03_function_v3.rst`_   ECO 900  function         --         --     --         --        --     --
-`attn_top_900_eco_04_layout.rst`_        ECO 900  sign-off FAIL    --         --     --         --        --     --
-`attn_top_900_eco_05_presetn_view.rst`_  ECO 900  hand-off views   --         --     --         --        --     --
-`attn_top_900_spares_02_drivers.rst`_    spares   hand-off views   --         --     --         --        --     --
-`attn_top_13_unread_inputs.rst`_         top      sign-off PASS    +32.7      0      +12.3      0         0      3,877
-`attn_top_900_spares_03_figures.rst`_     spares   sign-off PASS    +37.2      0      +9.9       0         0      3,877
-=======================================  =======  ===============  =========  =====  =========  ========  =====  ==========
+=============================================  =======  ===============  =========  =====  =========  ========  =====  ==========
+Record                                         Level    Stage reached    WNS (ps)   TNS    Hold (ps)  Overflow  DRC    Area (um2)
+=============================================  =======  ===============  =========  =====  =========  ========  =====  ==========
+`attn_tile_00_first_placement.rst`_            tile     placement        +75.7      0      --         0         --     3,817
+`attn_tile_01_routed_hold.rst`_                tile     GDS (flow)       +35.5      0      +11.6      0         0      4,580
+`attn_tile_02_layout_signoff.rst`_             tile     sign-off         +43.2      0      +11.5      0         0      4,580
+`attn_tile_03_outline.rst`_                    tile     GDS (flow)       +37.1      0      +7.4       0         0      4,613
+`attn_tile_04_frozen_signoff.rst`_             tile     sign-off PASS    +45.2      0      +7.1       0         0      4,613
+`attn_tile_05_clean_checkout.rst`_             tile     sign-off PASS    +45.2      0      +7.1       0         0      4,613
+`attn_tile_06_hold_margin.rst`_                tile     sign-off PASS    +44.9      0      +11.5      0         0      4,633
+`attn_tile_07_leakage.rst`_                    tile     sign-off PASS    +20.3      0      +11.5      0         0      4,633
+`attn_top_01_placement.rst`_                   top      placement        +117.2     0      --         0         --     3,448
+`attn_top_02_clock_tree.rst`_                  top      clock tree       --         --     --         --        --     --
+`attn_top_03_routing.rst`_                     top      GDS (flow)       +89.1      0      +11.3      0         0      3,934
+`attn_top_04_signoff.rst`_                     top      sign-off         +83.5      0      +9.2       0         0      4,065
+`attn_top_05_frozen_signoff.rst`_              top      sign-off         +70.7      0      +10.9      0         0      4,109
+`attn_top_06_flat_margin.rst`_                 top      GDS (flow)       +134.7     0      +4.2       0         0      --
+`attn_top_07_reset_trial.rst`_                 top      sign-off         +106.8     0      +11.0      0         0      4,218
+`attn_top_08_release.rst`_                     top      sign-off PASS    +91.2      0      +10.7      0         0      4,127
+`attn_top_09_flat_parasitics.rst`_             top      GDS (flow)       +128.4     0      +10.8      0         0      --
+`attn_top_10_ir_trace.rst`_                    top      power and drop   --         --     --         --        --     --
+`attn_top_11_clock_trunk.rst`_                 top      sign-off slack   +32.7      0      +12.3      0         --     --
+`attn_top_12_release.rst`_                     top      sign-off PASS    +32.7      0      +12.3      0         0      3,877
+`attn_top_eco_01_release.rst`_                 ECO top  sign-off PASS    +31.8      0      +12.3      0         0      3,879
+`attn_top_900_01_first_reading.rst`_           900      GDS (flow)       -56.4      -401   +10.4      0         0      --
+`attn_top_900_02_closure.rst`_                 top 900  GDS (flow)       +12.1      0      +10.6      0         0      --
+`attn_top_900_03_drop.rst`_                    900      power and drop   --         --     --         --        --     --
+`attn_top_900_04_recovery.rst`_                900      leakage (flow)   +33.6      0      --         --        --     --
+`attn_top_900_05_views.rst`_                   top 900  hand-off views   --         --     --         --        --     --
+`attn_top_900_06_instance_timing.rst`_         900      flat timing      +20.3      0      +11.5      --        --     --
+`attn_top_900_07_release.rst`_                 top 900  sign-off PASS    +13.3      0      +12.3      0         0      3,950
+`attn_top_900_spares_01_base.rst`_             spares   sign-off PASS    +8.5       0      +6.0       0         0      3,858
+`attn_top_900_eco_01_function.rst`_            ECO 900  function         --         --     --         --        --     --
+`attn_top_900_eco_02_mapping.rst`_             ECO 900  spare mapping    --         --     --         --        --     --
+`attn_top_900_eco_03_function_v3.rst`_         ECO 900  function         --         --     --         --        --     --
+`attn_top_900_eco_04_layout.rst`_              ECO 900  sign-off FAIL    --         --     --         --        --     --
+`attn_top_900_eco_05_presetn_view.rst`_        ECO 900  hand-off views   --         --     --         --        --     --
+`attn_top_900_spares_02_drivers.rst`_          spares   hand-off views   --         --     --         --        --     --
+`attn_top_13_unread_inputs.rst`_               top      sign-off PASS    +32.7      0      +12.3      0         0      3,877
+`attn_top_900_spares_03_figures.rst`_          spares   sign-off PASS    +37.2      0      +9.9       0         0      3,877
+`attn_top_900_spares_04_make_signoff.rst`_     spares   sign-off PASS    +37.2      0      +9.9       0         0      3,877
+=============================================  =======  ===============  =========  =====  =========  ========  =====  ==========
 
 .. _attn_tile_00_first_placement.rst: attn_tile_00_first_placement.rst
 .. _attn_tile_01_routed_hold.rst: attn_tile_01_routed_hold.rst
@@ -87,6 +88,7 @@ Record                                   Level    Stage reached    WNS (ps)   TN
 .. _attn_top_900_spares_02_drivers.rst: attn_top_900_spares_02_drivers.rst
 .. _attn_top_13_unread_inputs.rst: attn_top_13_unread_inputs.rst
 .. _attn_top_900_spares_03_figures.rst: attn_top_900_spares_03_figures.rst
+.. _attn_top_900_spares_04_make_signoff.rst: attn_top_900_spares_04_make_signoff.rst
 
 The area of run 00 is the synthesized netlist's. Run 02 was made on the flow
 of the commit that took the tile to GDS, before the constraint on
