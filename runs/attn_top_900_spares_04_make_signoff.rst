@@ -59,8 +59,21 @@ the same commit. Exit status 0, with every step passed
   byte for byte, to those of spare base run 03. The layout figures of the
   release 1.3 base therefore stay those of run 03.
 
-Not run
--------
+The runs of the other grades
+----------------------------
 
-``make signoff-800`` and ``make signoff-900``, which take the same copies
-and now make them first in the same way, were not run after the change.
+``make signoff-900`` and ``make signoff-800``, which take the same copies
+and make them first in the same way, ran side by side on two clean clones
+of commit ``2cda8f5`` (documents only after ``6cd6cf9``), with an empty
+HOME, while CI ran on a third. Both exited 0 with every step passed:
+
+* ``make signoff-900``, 18:08 to 19:04 UTC (56 minutes): the 800 MHz
+  layouts equal to the digests of releases 1.0 and 1.1 and the 900 MHz
+  layouts to those of release 1.2; ``attn_tile_900`` SIGNOFF PASS, 29
+  checks, setup +18.8 ps; ``attn_top_900`` SIGNOFF PASS, 32 checks, setup
+  +13.3 ps, hold +12.3 ps; the own checks of both grades, the ECO's checks
+  and the hand-off sets of both grades.
+* ``make signoff-800``, 18:08 to 19:22 UTC (74 minutes): ``attn_tile``
+  SIGNOFF PASS, 28 checks; ``attn_top`` SIGNOFF PASS, 31 checks;
+  ``attn_top_eco`` SIGNOFF PASS, 33 checks; the rebuilt layouts equal to
+  the digests of releases 1.0 and 1.1.

@@ -58,8 +58,8 @@ Release 1.3 is in work and not released. Its base gives the 900 MHz grade spare 
 - Closed now, the release 1.0 top's unread-input allowance (D2): it lists `apb_paddr[0]`, `apb_paddr[1]` and `apb_pwdata[2]` to `[31]`, and the rebuilt release 1.0 top, equal to its digests, passes sign-off with it (top run 13: SIGNOFF PASS, 31 checks, all 32 listed bits found unread).
 - Closed now, the documents: the interface's load tready, start refusal and start timing, `DONE_PENDING` after an APB reset, and the `irq_done` ranges of both grades (16 to 24 and 18 to 27 `clk` cycles after done, 7,179 to 7,187 and 7,181 to 7,190 from the first load beat; 7,180 and 7,190 are the workload run's figures), and the start after a core reset that clears a done; the SRAM hold figures marked as estimates.
 - Closed earlier for 1.3: release 1.2's digests (`eco/release_1.2.sha256`, S4); the spare rule, levels, designs, configurations and flow parameter `SPARE_CELLS`; the spare check with its faults; the spare base's first closure (spare base run 01); the stronger-driver hold margin of R47 on the spare base, at most 5.1 ps against the 7 ps asked (spare base run 03; 5.4 ps on the earlier layout of run 02); the reviews S1 to S5 and V1 to V6. The ECO's function, mapping and first layout (ECO 900 runs 01 to 05) stand at `d857925`.
-- Closed now, `make signoff` from a clean checkout (design review D3): it makes the patched copies of the sources (release 1.1, the 900 MHz grade and the spare base) first, in one run of make, and makes each copy under a lock, so that runs of make side by side can ask for it. `make check-sources`, in `make test`, makes the copies in three rounds of four runs of make at once and compares them with the copies made alone. One `make signoff` on a clean clone of `6cd6cf9`, with an empty HOME, exited 0 in 54 minutes with every step passed (spare base run 04): the 800 MHz and 900 MHz layouts equal to the digests of releases 1.0, 1.1 and 1.2, SIGNOFF PASS for the spare tile (29 checks) and the spare top (33 checks), `make check-900-spares` 20 of 20, the figures checks and all three hand-off sets, and both spare levels' final layouts equal, byte for byte, to those of spare base run 03, whose figures stand. `make signoff-800` and `make signoff-900` were not run after the change.
-- CI (`.ci/run`, which runs `make test`) passed on a clean clone of `6cd6cf9` with an empty HOME in 24 minutes (9 steps, with `make check-sources`), while `make signoff` shared the machine; the release 1.3 ECO's runs left CI with the ECO.
+- Closed now, `make signoff` from a clean checkout (design review D3): it makes the patched copies of the sources (release 1.1, the 900 MHz grade and the spare base) first, in one run of make, and makes each copy under a lock, so that runs of make side by side can ask for it. `make check-sources`, in `make test`, makes the copies in three rounds of four runs of make at once and compares them with the copies made alone. One `make signoff` on a clean clone of `6cd6cf9`, with an empty HOME, exited 0 in 54 minutes with every step passed (spare base run 04): the 800 MHz and 900 MHz layouts equal to the digests of releases 1.0, 1.1 and 1.2, SIGNOFF PASS for the spare tile (29 checks) and the spare top (33 checks), `make check-900-spares` 20 of 20, the figures checks and all three hand-off sets, and both spare levels' final layouts equal, byte for byte, to those of spare base run 03, whose figures stand. `make signoff-900` (56 minutes) and `make signoff-800` (74 minutes) on clean clones of `2cda8f5` also exited 0 with every step passed, the sign-off command's verdict SIGNOFF PASS on all five of their levels and every rebuilt layout equal to its release's digests.
+- CI (`.ci/run`, which runs `make test`) passed on clean clones of `6cd6cf9` (24 minutes, while `make signoff` shared the machine) and of `2cda8f5` (32 minutes, beside `make signoff-800` and `make signoff-900`), with an empty HOME, 9 steps with `make check-sources`; the release 1.3 ECO's runs left CI with the ECO.
 - Open for 1.3: the ECO of R41 must be derived again on the mended base, where `busy` falls after done, and laid out. Its mapping had shown that no choice of free spares keeps every net within its driver's load bound for the 29-gate change (ECO 900 run 04), and two-spare gates and spare buffers as repeaters were the next steps. The release run of 1.3 has not been made.
 - Weaknesses listed for 1.3: the spare base carries five closure settings of its own in `settings_spares.tcl`, each with its reason; the spare tile stands at 59.40% against its 59.5% bound; the two-edge spacing of `busy` after done rests on the paths' one-period bound and an argument, since no simulation here can tell it from one edge, and the crossing's timing model resolves its synchronizers at once; the sign-off's mutant draw took no line of the mend; the figures are unknown in the core from power-on to the first start, which the APB side never takes; the spare top's SRAM input hold is +28.3 ps against +52.6 ps in release 1.2.
 
